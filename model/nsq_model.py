@@ -260,6 +260,14 @@ def beats_to_rails(beats):
     return rails
 
 
+def rails_to_input_beats(rails):
+    beats = []
+    for first in range(0, len(rails[0]), SAMPLES_PER_BEAT):
+        beat = [[rails[r][first + n] for r in range(RAILS)] for n in range(SAMPLES_PER_BEAT)]
+        beats.append(pack_input_beat(beat))
+    return beats
+
+
 def rails_to_beats(codes):
     beats = []
     for first in range(0, len(codes[0]), SAMPLES_PER_BEAT):
