@@ -195,6 +195,17 @@ def main():
     names = generate(CASES_DIR, order)
     print(f"wrote {len(names)} cases at NSQ_ORDER {order}: {', '.join(names)}")
 
+    # Only folders that hold nothing but generated files are removed, so a hand-made file is never lost.
+    for folder in sorted(CASES_DIR.iterdir()):
+        if folder.is_dir() and folder.name not in names:
+            if {entry.name for entry in folder.iterdir()} <= set(CASE_FILES):
+                for file_name in CASE_FILES:
+                    (folder / file_name).unlink(missing_ok=True)
+                folder.rmdir()
+                print(f"removed tests/cases/{folder.name}/, which cases.toml no longer lists")
+            else:
+                print(f"kept tests/cases/{folder.name}/, which cases.toml does not list but which holds other files")
+
 
 if __name__ == "__main__":
     main()
