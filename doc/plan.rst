@@ -1,0 +1,660 @@
+=========================
+Wharfe-NSQ specification
+=========================
+
+Wharfe-NSQ is the noise-shaping quantizer between the modulator and the four-bit DACs of the
+D-band backhaul transmitter. It takes 8-bit samples of four rails (I and Q of polarizations X and
+Y) at 15 GS/s per rail and returns one 4-bit offset-binary DAC code per sample at the same rate.
+We build it in ASAP7 at 1.125 GHz as one top level (``nsq_top``) that holds eight copies of one
+hardened tile (``nsq_tile``) and 12 two-port SRAMs of 128 words by 64 bits.
+
+Every rail is cut into overlapping blocks of 64 samples, and every block runs on its own engine
+at one sample per cycle. Sixteen blocks per rail are in flight at once, so there are 64 engines,
+eight to a tile. The top turns the beat stream into per-block word streams through an input
+memory, feeds the tiles, collects their codes in an output memory and reads them back in beat
+order a fixed number of beats later.
+
+The ports and registers, with the outcome of every access that can meet another, are given in
+*Wharfe-NSQ ports and registers*. The reference model (``model/nsq_model.py``) is bit-exact at
+the ports of ``nsq_top`` and is the arbiter where this text and the RTL disagree on a code.
+
+Data formats
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Format
+   * - Input beat
+     - 512 bits, 16 sample times by 4 rails. Sample n (0 to 15) of rail r is at
+       ``in_data[8*(4*n+r) +: 8]``, 8-bit two's complement. Rails r = 0 to 3 are XI, XQ, YI, YQ.
+   * - Output beat
+     - 256 bits in the same order, code at ``out_data[4*(4*n+r) +: 4]``, offset binary
+       (code = y + 8, y from -8 to 7).
+   * - Input word
+     - 64 bits, word p (0 to 7) of a beat is ``in_data[64*p +: 64]``, samples 2p and 2p+1 of
+       all four rails.
+   * - Output word
+     - 64 bits, four sample times by four rails, lane ``[4*(4*n+r) +: 4]`` for n = 0 to 3.
+       Word p' (0 to 3) of an output beat is ``out_data[64*p' +: 64]``.
+   * - Sample index
+     - Counts from the first beat accepted after a core reset. Beat b holds samples 16b to 16b+15.
+
+``in_valid`` is high on at most five of any six consecutive cycles, which is the same as never
+six in a row. At 1.125 GHz this is 0.9375 G beats/s, so 15 GS/s per rail. There is no
+backpressure.
+
+Block schedule
+==============
+
+Blocks and rounds
+-----------------
+
+Block k of a rail covers samples 56k-8 to 56k+55. Its first 8 samples are warm-up, whose codes are
+discarded, and the other 56 give output samples 56k to 56k+55. Samples with a negative index
+(the warm-up of block 0 after a core reset) are zero.
+
+A round is 16 consecutive blocks, 896 samples, which is exactly 56 beats. Block 16R+j of round R
+runs in block slot j (0 to 15), for all four rails at once. Tile t holds slot t (slot A of the
+tile) and slot t+8 (slot B). Slots 0 to 7 form group A and slots 8 to 15 form group B.
+
+* Group A of round R needs beats 56R-1 to 56R+27.
+* Group B of round R needs beats 56R+27 to 56R+55.
+* The eight slots of a group run in lockstep, read one input word every second cycle and process
+  one sample per cycle, so a group runs for 64 cycles.
+
+Group starts
+------------
+
+A free-running modulo-4 phase counter is 0 in the first cycle out of core reset. The input
+stage captures a beat at the edge e that accepts it, writes the rotated words into the banks at
+e+2, and a read of that beat may be issued from edge e+3 on.
+
+* Group A of round R is ready once beat 56R+27 is written. It starts on the first phase-0 cycle
+  at or after the cycle in which a read of that beat may be issued.
+* Group B of round R is ready once beat 56R+55 is written, and starts on the first phase-1
+  cycle likewise.
+* A group reads word c (c = 0 to 31) of each of its eight slots on cycle start + 2c, so group A
+  reads on even-phase cycles and group B on odd-phase cycles and they never read in the same
+  cycle.
+
+Slot m (0 to 7 within group g, g = 0 for A and 1 for B) reads global input word
+
+.. code-block:: text
+
+   w = 448R + 224g + 28m - 4 + c        beat = floor(w / 8), p = w mod 8
+
+Slot 0 of group A in round 0 gets zero words for c = 0 to 3, which are the warm-up samples of
+block 0 (beat -1). No memory read is made for them.
+
+Start spacing and overrun
+-------------------------
+
+Legal input accepts two beats 56 apart at least 56 + 11 = 67 cycles apart. The ready cycles of
+two successive starts of one group are therefore at least 67 cycles apart, and the phase wait (0 to 3 cycles) can take
+away at most 3 of them, so two starts of one group are at least 64 cycles apart. Exactly 64 is
+normal at the full rate, because the group then starts on the cycle after its previous run ends.
+
+Overrun is a sticky status bit (``STATUS[0]``), cleared only by a core reset. It is set by
+either of two rules.
+
+* ``in_valid`` is accepted in six consecutive cycles. This breaks the input rule at once, and
+  it is the only rule that a test can see.
+* A group starts less than 64 cycles after its previous start. A start that early needs 56 beats
+  in fewer than 67 cycles, which contains six in a row, so this rule never fires before the
+  first one. It stays as a defensive check.
+
+From the output beat paired with the sixth consecutive accepted beat on, every lane of every
+output beat carries code 8, and ``out_valid`` keeps following ``in_valid``. The output port never
+shows an unknown value, because unwritten memory words would otherwise reach it.
+
+Corner-turn and reassembly memories
+===================================
+
+Input memory
+------------
+
+The input memory is 8 banks. Word p of beat b is written to bank (p + b mod 4) mod 8 at address
+b mod 128. Every beat writes one word to each bank, because p + (b mod 4) runs through eight
+consecutive values mod 8.
+
+In one read cycle the eight slots of a group read the words w_m = w_0 + 28m, m = 0 to 7. We show
+that these are in eight different banks for every w_0. Let w_0 = 8q + p_0 and m = 2h + o with
+h = 0 to 3 and o = 0 or 1. Since 28m = 56h + 28o,
+
+.. code-block:: text
+
+   word position  p_m    = (p_0 + 4o) mod 8
+   beat           beat_m = q + 7h + 3o + floor((p_0 + 4o) / 8)
+
+For fixed o, beat_m mod 4 = (a_o - h) mod 4 with a constant a_o, because 7 = -1 mod 4. Over h = 0
+to 3 it takes all four values, so the four slots with that o read banks p_m, p_m+1, p_m+2 and
+p_m+3 mod 8. The even slots (o = 0) cover the four banks from p_0 and the odd slots (o = 1) the
+four banks from p_0+4, so the eight reads cover all eight banks. The write rotation is undone on
+the read side by a 64-bit 8:1 rotation mux per tile (tile m takes bank (p_m + beat_m mod 4) mod 8).
+
+Output memory
+-------------
+
+The output memory is 4 banks. Useful word k (0 to 13) of slot j in round R holds output samples
+56(16R+j) + 4k to +3. It is global output word
+
+.. code-block:: text
+
+   W = 224R + 14j + k        beat = floor(W / 4), p' = W mod 4
+
+and is written to bank (p' + beat) mod 4 at address beat mod 128. The even slots of a group are
+written on one cycle and the odd slots on the next. Group B's words pass one more register than
+group A's, and that register is the slot B delay inside the tile (see *Wharfe-NSQ ports and
+registers*, section Code bus). Group A therefore writes on two phases of the counter and group B
+on the other two, and the collect stage treats both groups alike.
+
+The four words written on one cycle are W_h = W_0 + 28h, h = 0 to 3, for slots j_0 + 2h. Since 28
+is a multiple of 4 they share p', and their beats are beat_0 + 7h. Their banks are
+(p' + beat_0 + 3h) mod 4, which are four different values. An output beat is read with one word
+from each bank, because p' + beat runs through four consecutive values.
+
+The split into even and odd slots matters. Splitting into slots 0 to 3 and 4 to 7 gives words
+14 apart, whose banks repeat.
+
+Check
+-----
+
+``python3 model/check_banks.py`` enumerates every read cycle of both groups over eight rounds and
+every beat write and read, and fails on any bank that is used twice in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mapping
+     - Access sets checked
+     - Conflicts
+   * - Input, as specified
+     - 544
+     - 0
+   * - Output, as specified
+     - 480
+     - 0
+   * - Input rotated by beat mod 2
+     - 544
+     - 512
+   * - Output bank p' without rotation
+     - 480
+     - 448
+   * - Output writes split into slots 0 to 3 and 4 to 7
+     - 480
+     - 256
+
+The testbench also asserts one access per bank port per cycle.
+
+Engine arithmetic
+=================
+
+Each engine (slot j, rail r) runs error feedback of order N = ``NSQ_ORDER`` (planned 4, allowed 3
+to 6, package ``nsq_pkg``). We give it in integer form in V units of 1/64 input LSB. For sample
+i = 0 to 63 of a block, with E[i-k] = 0 for i-k < 0, so that every block starts with its error
+history at zero:
+
+.. code-block:: text
+
+   X    = 8-bit signed input sample
+   D    = floor(s * A / 8)                   s = signed value of LFSR state bits [7:0]
+                                             A = 6-bit dither amplitude of the rail
+   V'   = 64*X + D + 512 - sum(k = 1..N) C_k * E[i-k]
+   y    = clamp(floor(V' / 1024), -8, 7)
+   code = y + 8
+   E[i] = floor(clamp(1024*y - V' + 512, -1024, 1024) / 64)
+
+The term 512 is the rounding offset of half a DAC step (8 input LSB), so y is V rounded half up to
+a multiple of 16 input LSB, then saturated. The error 16y - v in input LSB is clipped to one DAC
+step and truncated towards minus infinity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Range
+   * - C_k
+     - 8 bits signed, 6 fraction bits
+     - -128 to 127 (-2.0 to 1.984)
+   * - E
+     - 6 bits signed
+     - -16 to 16
+   * - C_k * E
+     - 13 bits signed
+     - -2,048 to 2,048
+   * - D
+     - 11 bits signed
+     - -1,008 to 1,000
+   * - V' at N = 6
+     - 16 bits signed
+     - -20,976 to 21,928
+   * - y
+     - 4 bits signed
+     - -8 to 7
+
+Note that E needs 6 bits because +16 is a legal value. The largest dither is just under one DAC
+step.
+
+Only C_1 * E[i-1] is inside the one-cycle loop. The terms for k of 2 and more, 64X, D and the
+rounding offset are summed one to three cycles ahead into a partial sum. Any partition that
+gives the values above is allowed.
+
+Dither LFSR
+-----------
+
+Each engine has a 16-bit Fibonacci LFSR with polynomial x^16 + x^15 + x^13 + x^4 + 1 (maximal
+length, period 65,535):
+
+.. code-block:: text
+
+   f      = S[15] ^ S[14] ^ S[12] ^ S[3]
+   S_next = {S[14:0], f}
+
+After a core reset the LFSR of engine e = 8t + 4s + r (tile t, s = 0 for slot A and 1 for slot B,
+rail r) holds S_0 = (e << 10) | 0x2B5, which is never zero. The m-th sample that the engine
+processes after the core reset uses S_m, and the state steps once per processed sample, warm-up
+included. An engine whose rail is disabled in a round processes nothing in that round, and its
+LFSR holds. The tile learns t from ``tile_id``, which the top ties off.
+
+Settings
+========
+
+A set holds the rail enables, one dither amplitude per rail and C_1 to C_N. Register writes go
+to a shadow set, and a ``COMMIT`` write copies the shadow into the held set and sends it to the
+core, which captures it into its pending set (see Resets, Commit crossing).
+
+Round R uses one set, S_R, for all 64 samples of all its blocks. S_R is the pending set at the
+edge that accepts beat 56R-1, as it stands before that edge. For round 0 it is the pending set at
+the edge that accepts beat 0. A set captured on the same edge as that acceptance therefore counts
+for the next round, and of several sets captured between two boundaries only the last is used.
+
+Every stage uses the set of the samples it works on.
+
+* The input stage switches to S_R at beat 56R-1. It writes the lanes of the rails enabled in S_R
+  for beats 56R to 56R+54, and for beat 56R-1 the lanes enabled in S_(R-1) or S_R, because group B
+  of round R-1 and group A of round R both read that beat. The lanes of a disabled rail hold their
+  last value and are never used.
+* The top loads S_R onto every tile's ``coef_*`` ports when group A of round R starts and holds it
+  until group A of round R+1 starts. Each slot latches it with the first word of its block, so
+  slot B of round R latches the same set. The dither summed ahead of a block's first sample
+  already uses that block's amplitude.
+* The tiles put code 8 into every lane of a rail that is disabled in S_R, in every useful word of
+  round R, and still send all 14 words of every block (all lanes 8 when every rail is off). The
+  output memory therefore holds 8 for those lanes, and output beats 56R to 56R+55 carry round R's
+  enables. The output stage applies no settings.
+
+After a core reset ``out_data`` is all code 8 until the first output beat, and a rail disabled
+in round 0 carries code 8 from output beat 0.
+
+Latency
+=======
+
+Output beat b (the codes of the samples of input beat b) leaves with input beat b+K, K = 100
+(``NSQ_LATENCY_BEATS``). If beat b+K is accepted at edge e, ``out_valid`` is high and ``out_data``
+carries beat b after edge e+6. ``out_valid`` stays low for the first K accepted beats after a
+core reset, a pause of the input pauses the output, and ``out_data`` holds its last value while
+``out_valid`` is low. The cadence at the output is therefore exactly the input's.
+
+Pipeline depths
+---------------
+
+We count depths in clock edges. All tiles see the same depths, because every tile has the same
+number of register stages on its feed, coefficient and code paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Symbol
+     - From, to
+     - Edges
+   * - P_w
+     - Acceptance edge e to the input bank write
+     - 2
+   * - W
+     - Phase wait of a group start after its ready cycle e+P_w+1
+     - 0 to 3
+   * - L_f
+     - Group start (read of word 0) to the edge that registers the code of block sample 0
+     - open until the RTL stage counts are in
+   * - L_c
+     - Code of a word's last sample (slot A, even slot) to the output bank write of that word
+     - open until the RTL stage counts are in
+   * - D_r
+     - Acceptance edge of beat b+K to the output bank read of beat b
+     - open until the RTL stage counts are in
+   * - 6
+     - Acceptance edge to ``out_valid`` and ``out_data``
+     - 6
+
+A read returns a word written at an earlier edge. A write and a read of one address on the same
+edge are never relied on.
+
+Lower bound
+-----------
+
+Output beat b must be written before it is read, with the input at its full rate and the group
+start as late as it can be. Word k of a slot has its last sample at block sample 4k+11, and odd
+slots and group B each add one edge. Relative to the acceptance of the group's last beat
+lambda, a word is written at
+
+.. code-block:: text
+
+   omega <= P_w + 1 + 3 + L_f + 4k + 11 + L_c + g + (m mod 2)
+
+The latest word relative to its read is word 13 of slot m = 0 of group B. It belongs to beat
+lambda - 24 and is written at most P_w + L_f + L_c + 68 edges after lambda. Its read is at edge
+e(lambda - 24 + K) + D_r. Legal input accepts n beats in no fewer than n + floor(n/5) cycles, so
+with n = K - 24 the bound is
+
+.. code-block:: text
+
+   n + floor(n/5) >= P_w + L_f + L_c + 69 - D_r,       K_min = 24 + the least such n
+
+Words of later slots belong to later beats and are written no later (within one edge), and
+earlier words of a slot are written 16 edges earlier per beat, so no other word is tighter. The
+plain five-in-six pattern reaches this bound too, when its start is aligned so that beat lambda
+opens a run of five and the group waits 3 cycles for its phase, so the testbench can reach it
+with a regular cadence.
+
+Upper bound
+-----------
+
+Output beat b+128 overwrites beat b. Every output beat is written only after the last input beat
+of its group has been accepted, and the last beat lambda of a group carries output words of beat
+lambda itself (words 12 and 13 of slot 7). If K were above 128, the read of beat lambda - 128
+would wait for input beat lambda - 128 + K, which comes after lambda, so a pause after lambda
+would let the write of beat lambda overwrite it first. With K = 128 the read is at e(lambda) + D_r
+and the write at least P_w + 1 + L_f + 59 + L_c edges later. Hence K_max = 128, whatever the
+depths.
+
+The input memory has its own ring. A group reads beats from lambda - 28 on, and its last read is
+at most P_w + 4 + 62 edges after lambda. The overwriting beat lambda - 28 + 128 is at least 100
+beats after lambda, so it is accepted at least 120 cycles later. The input ring therefore keeps a
+margin of at least 54 cycles, independent of K.
+
+Check
+-----
+
+``python3 model/check_latency.py --feed L_f --code L_c --read D_r`` computes both bounds and
+checks them by a search over random legal cadences with pauses, and it fails if K = 100 is
+outside them or if the search does not match the closed form. With the architecture's estimate
+of about 85 cycles from the last input beat of a group to its last output write (L_f + L_c about
+15) and D_r = 1, it gives 95 <= K <= 128, and K = 100 keeps 7 cycles of slack on the write-to-read
+path and 66 cycles on the ring. These are estimates until the depths in the table are filled in
+from the RTL.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode func
+     - Mode shift
+     - Domain
+   * - ``clk_core``
+     - 888.8 ps (1.125 GHz)
+     - 10 ns
+     - datapath, SRAMs, tiles, the core side of the register crossing
+   * - ``clk_cfg``
+     - 5 ns (200 MHz), asynchronous to ``clk_core``
+     - 10 ns
+     - register port and register file
+
+Both levels have the modes func and shift, and the SDC is written in ps and fF. The crossings
+between the domains are the commit toggle and its held set (a qualified crossing), the
+acknowledge toggle, and the overrun status bit, each through ``nsq_sync``.
+
+The crossing rules below assume that one ``clk_cfg`` period is longer than four ``clk_core``
+periods (5 ns against 3.56 ns). Functional behaviour in shift mode is not specified.
+
+The design is full scan with ASAP7 ``SDFH`` flops. They have a QN output only, so every chain
+inverts. Each tile has eight chains and the top has four. Top chain 0 to 3 uses ``scan_in[c]`` and
+``scan_out[c]``, and chain c of tile t uses ``scan_in[4+8t+c]`` and ``scan_out[4+8t+c]``. Chains
+never mix clock domains, no chain ends on the first stage of a synchronizer, and the reset
+synchronizer flops are left out of the chains. ``scan_en`` is the shift enable and also the test
+enable of every clock gate. The RTL declares the scan ports and ties the outputs low until the
+flow stitches the chains.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_cfg_n`` are asynchronous and active low. Each goes through its own
+``nsq_reset_sync``, which has two flops with asynchronous clear followed by two plain flops. The
+fourth flop drives the domain's synchronous reset. Every other flop has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one.
+
+* Assertion reaches the domain within two edges and is synchronous to its clock, so every
+  synchronous-reset flop sees one clean level. Without the two plain flops the asynchronous clear
+  could reach some flops of a register just before an edge and others just after it, and the
+  held set could be half cleared.
+* Release comes four edges after the first edge n that samples the raw reset high, so the domain
+  is out of reset from edge n+4 on. Metastability on the first flop can move n by one edge.
+* While a domain's reset is active, every clock-gate enable of the domain is forced on, so that
+  gated flops see the reset. The tile's own reset register and its root-gate enable flop are on
+  the ungated clock, and the tile gets ``rst_core_n`` as a synchronous input from a top register.
+
+Commit crossing
+---------------
+
+* A ``COMMIT`` write copies the shadow set into the held set and flips the request toggle on the
+  same ``clk_cfg`` edge.
+* The core synchronizes the toggle in ``nsq_sync``, which the core reset does not clear. When the
+  synchronized toggle differs from the capture flag, the core captures the held set into its
+  pending set and sets the flag to the toggle. This happens on the third or fourth ``clk_core``
+  edge after the ``COMMIT`` edge (the first ``clk_core`` edge after it counts as one), so the held
+  set has been stable for at least two core cycles, and it stays stable until the next
+  ``clk_cfg`` edge.
+* The capture flag is the acknowledge toggle, synchronized back into ``clk_cfg``. Commit done is
+  the equality of the request toggle and the synchronized acknowledge, a level and not an event.
+* A ``COMMIT`` write while a commit is pending is not acknowledged until the pending commit is
+  done, and it is then performed.
+
+Core reset alone
+----------------
+
+A core reset clears the datapath, the beat count, the sequencer, the LFSRs (to their seeds), the
+overrun bit and the output port, and leaves the register file as it is.
+
+* While the core is in reset, ``out_valid`` is low and ``out_data`` is all code 8, and
+  ``in_valid`` is ignored.
+* The capture flag is held at the inverse of the synchronized toggle. The acknowledge is then
+  the inverse of the request, so commit done reads 0 and a ``COMMIT`` write waits.
+* At edge n+4 the flag differs from the toggle, so the core captures the held set again (the
+  reload). This reload is not qualified, because the held set may have changed just before it.
+  ``in_valid`` is therefore ignored until edge n+9, and any capture from edge n+4 to edge n+8
+  replaces the set for round 0. A ``COMMIT`` that changed the held set within two core cycles of
+  the reload is captured again by edge n+8, through the synchronizer, so round 0 always uses one
+  committed set whole.
+* From edge n+9 on, ``in_valid`` is accepted and the first accepted beat is beat 0. Beats
+  before it count for nothing, neither for the beat number nor for overrun.
+
+Cfg reset alone
+---------------
+
+A cfg reset restores the default shadow and held set (rail enables F, dither 0, C_1 = 0x40,
+others 0) and commits them. The core is not reset and keeps running with its set.
+
+* While the cfg domain is in reset, ``cfg_ack`` is low and requests are not served. A request held
+  high through the reset is served at the first edge out of reset.
+* During the reset the request toggle is loaded with the inverse of the synchronized acknowledge
+  on every edge. A commit that was in flight completes, and the default set is committed again
+  each time the acknowledge returns, so the last capture of the reset is always of the defaults.
+  The core takes them from the next round boundary after that capture, whole.
+* A commit of a set S that was in flight when the reset asserted is captured before the held
+  set changes, because its capture takes at most four core cycles and the reset can change the
+  held set no earlier than the next ``clk_cfg`` edge. The core may therefore use S for the rounds
+  whose boundary falls before the defaults are captured, and never a mix of S and the defaults.
+
+Both resets
+-----------
+
+With both resets active, the capture flag follows the inverse of the request and the request
+follows the inverse of the acknowledge, a loop with two inversions that holds still. After both
+end, the core reloads the held set, which is the default set, and commit done returns when the
+acknowledge does.
+
+Minimum reset lengths
+---------------------
+
+The core reset must reach its deepest flop and hold it, and it must last long enough that the
+register port sees the core's reset state. We count from the first edge after the assertion.
+
+* Deepest flop. The synchronous reset is active after 2 edges, the top flops clear on the 3rd,
+  and the tile path adds the top reset register, T_r transport stages, the tile reset register,
+  the root-gate enable flop, the slot and rail enable flops and the gated flop itself. This is
+  7 + T_r edges from the assertion, and because every stage passes the full pulse on, the pulse
+  itself only needs to cover the two nested gate enables, 3 edges.
+* Register port. The overrun bit and the capture flag clear on the 3rd edge. Their
+  synchronizers into ``clk_cfg`` need up to 3 ``clk_cfg`` edges, and a read registers the status
+  on one more. Four ``clk_cfg`` periods are 20 ns, 22.5 ``clk_core`` cycles, so a status read
+  that starts after the reset ends shows overrun 0 and commit done 0 if the reset lasted at least
+  3 + 23 = 26 ``clk_core`` cycles.
+
+We set the minimum low time of ``rst_core_n`` to **32 clk_core cycles**, which covers both with
+a margin of 6 cycles and leaves room for T_r up to 24.
+
+The cfg reset must let a commit that was in flight at the assertion return, and then commit the
+defaults while it is still active. Its flops see the reset from the 3rd edge after the assertion,
+so a ``COMMIT`` can still be performed on the 2nd. The core captures it within four core cycles,
+before the 3rd edge, the acknowledge passes its synchronizer by the 5th edge, and the request
+toggle is reloaded for the defaults on the 6th. The domain stays in reset until 3 edges after the
+edge that samples the raw reset high, and metastability can cost one more, so a low time of 4
+``clk_cfg`` cycles covers this chain.
+
+We set the minimum low time of ``rst_cfg_n`` to **8 clk_cfg cycles**, twice the chain, which also
+lets the acknowledge and status synchronizers settle from a random start before the port serves
+a request. The testbench applies both
+resets at exactly these lengths, alone and together, from random start states and in every cycle
+of a transfer between the clocks.
+
+Power management
+================
+
+The targets are the specification's: standard-cell power at idle (``in_valid`` low) at most 15%
+of full load, with one polarization disabled at most 60%, and at least 90% of flops behind clock
+gates. Both ratios come from the testbench's own activity in the idle and one-polarization runs,
+compared with the workload run.
+
+* Every datapath register is gated by valid and by its rail with an explicit ``nsq_clock_gate``
+  on an ASAP7 ICG cell. The top keeps each rail in its own field of a word, so a disabled rail's
+  lanes hold still and the rotation muxes see constant data.
+* Every gate enable is a flop output, decoded one cycle early from the registered valid
+  pipeline, and the gate is placed beside that flop.
+* The input register stage is the exception. ``in_valid`` arrives with ``in_data``, 445 ps into
+  the cycle, so its 513 flops are gated straight from the pin, leaving about 300 ps for the
+  enable path. The idle run keeps ``in_data`` changing so that this gating is measured.
+* Each tile has a root gate and one gate per slot and rail for the engines. The SRAM clocks are
+  gated by their access enables inside ``nsq_sram_2p``.
+* No isolation gate sits in the engine loop. The multiplier operands are held by the clock gating
+  of their registers. Leakage counts against the idle ratio, so SLVT is used only where the loop
+  needs it.
+
+Floorplan and clocking
+======================
+
+The outline is re-derived from the first synthesis at the chosen order, and the figures below are
+those of order 4 with 23,000 cells per tile at about 0.11 um2 each.
+
+* The die is about 400 by 200 um. The PLL keep-out is the south-east corner, 100 by 67 um (a
+  quarter of the width by a third of the height), with no cells, no rows and no wiring below M8.
+* West, about 60 um: the input registers next to the modulator pins and the 8 input SRAMs in two
+  columns of four. The macro has all its pins on its west edge, so the banks are placed mirrored
+  to face the logic. The write and read rotation sit between the columns and the tiles.
+* Middle: two rows of four tiles, each about 52 by 83 um, with plain channels of 10 um between
+  tiles in a row. The north row is placed R0 with its pins on its south edge and the south row MX,
+  so both face the spine. The spine between the rows is about 25 um and carries the feed, code
+  and coefficient buses and the transport registers.
+* North-east, above the keep-out: the 4 output SRAMs, the collect and output stages, and the
+  register file under the north pins. The DAC pins are on the east edge above the keep-out.
+* Tiles route M1 to M6. The top routes to M7 and crosses the tiles only on M7.
+* Power: the tile straps M5 and M6 with pins on M6. The top adds M7 straps and an M8 and M9 mesh
+  fed at bump sites on M9. M5 straps cross the SRAMs, and the keep-out carries only M8 and M9.
+
+``clk_core`` enters at the north and a trunk runs down to the middle of the spine and along it to
+the tiles, both SRAM groups and the top flops. The SRAM clock pins get their own branch, 40 to
+80 ps ahead of the registers that drive them, because the macro view asks 50 ps of hold on every
+input and a flop beside the bank switches in about 31 ps at FF. Every tile port register sits
+behind the same gates at one tree depth, so each tile has one insertion delay, and the top tree
+is balanced to it. ``clk_cfg`` is a small tree under the north pins.
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Derivation
+     - Result
+   * - Rate per rail
+     - 1.125 GHz x 5/6 x 16 samples
+     - 15.0 GS/s
+   * - Engines
+     - 16 blocks in flight x 4 rails
+     - 64, 8 per tile
+   * - Block overhead
+     - 64 processed per 56 useful samples
+     - 14.3%
+   * - Engine loop budget
+     - 888.8 ps less 27 ps uncertainty, clock-to-Q, setup and 5% derate
+     - about 730 ps at SS, about 18 SLVT levels at 37 ps
+   * - SRAM read budget
+     - typical-only view 218 ps, budgeted 1.5 times at SS (estimate)
+     - 327 ps, captured beside the bank
+   * - Input memory
+     - 128 beats of 8 words
+     - 8 banks, 54 cycles of ring margin
+   * - Output memory
+     - 128 beats of 4 words
+     - 4 banks, K_max = 128
+   * - Latency
+     - K_min from the depth table, K_max = 128
+     - K = 100
+   * - Tile
+     - 23,000 x 0.11 um2 / 0.58
+     - 4,360 um2, about 52 x 83 um
+   * - Tile row
+     - 4 x 52 + 3 x 10
+     - 238 um
+   * - Tile block height
+     - 2 x 83 + 25 spine
+     - 191 um of 200
+   * - East edge of the south row
+     - 60 + 238
+     - 298 um, 2 um from the keep-out at 300 um
+   * - North-east region
+     - 100 x 133 um above the keep-out
+     - 4 SRAMs of 8.36 x 33.6 um and about 17,000 top cells shared with the west
+   * - Spine wires at its west end
+     - 8 feeds of 67, one coefficient bus of 60, reset
+     - about 600
+   * - Spine tracks
+     - 25 um on M4 (48 nm) and M6 (64 nm)
+     - 910, so about 66% use on the two layers
+   * - Order 6
+     - tiles about 12% larger
+     - die about 430 by 215 um
+
+The spine is the tightest figure. If the first placement shows congestion there, the spine is
+widened before the tiles are moved.
+
+Reference model and vectors
+===========================
+
+``model/nsq_model.py`` implements the engine arithmetic, the LFSRs, the block schedule and the
+round rule at transaction level. ``model/make_cases.py`` reads ``NSQ_ORDER`` from ``nsq_pkg`` and
+writes the vectors of every case in ``tests/cases/cases.toml`` into ``tests/cases/NAME/``
+(``in.hex``, ``out.hex`` and ``sets.hex``). Line b of ``out.hex`` is the output beat of input beat b,
+and it is paired at the port with input beat b+100. Samples after the last input beat of a case
+are taken as zero under the case's last set, so a testbench that flushes a case with zero beats
+can check every line. ``python3 model/make_cases.py --check`` regenerates the vectors into a
+scratch folder and fails if the committed ones differ. ``python3 -m unittest discover model``
+runs the model's hand-worked cases.
