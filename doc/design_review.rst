@@ -1,0 +1,186 @@
+========================
+Wharfe-NSQ design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in it and who worked
+from the requirements and the plan alone. Each finding below came with a failing case, and the
+specification carries every fix. Cases R2-1 to R2-4 were found later, after the first round, and
+changed the reset, reload, output and overrun rules. They are held to the same standard.
+
+Testbench runs are named by their plusargs (workload, idle, one_pol, swap, cadence, overrun,
+regs, reset_core, reset_cfg, reset_both, reset_random). The last column says whether the covering
+test or run has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 8 24 24 14
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - A core reset in mid-traffic closes the tile's root gate and the slot and rail gates about
+       one cycle after it asserts, before it reaches the gated flops. LFSRs, counters, partial
+       sums and packers keep old state, and every later beat differs from the model.
+     - serious
+     - Every gate enable is forced on while its domain is in reset. The tile's reset register
+       and root-gate enable flop are on the ungated clock. The minimum core reset length is
+       derived from the chain.
+     - reset_core (reset while the gates are closed, compared with the model), reset_random,
+       gate-level runs from random starts, the four-state reset simulation
+     - not run yet
+   * - DR-2
+     - Rails YI and YQ are off and a commit turning them on lands after beat 56R+10. The input
+       stage ungates from that beat, but block 16R+2 mixes frozen and live samples, and the
+       output stage applies the new enable to old codes.
+     - serious
+     - A new set takes effect at a round boundary, stage by stage. The input stage switches at
+       beat 56R-1 with both sets' lanes on, the engines latch at their block's first word, and
+       the tiles code disabled rails with 8.
+     - swap (coefficient and rail enable changes in mid-traffic, beat by beat against the model)
+     - not run yet
+   * - DR-3
+     - A commit written during a core reset, or within two core cycles of its end, is never
+       seen, or is reloaded without a qualifier and mixes old and new coefficients. An
+       event-based commit done never returns.
+     - serious
+     - The capture flag resets to the inverse of the synchronized toggle, so every core reset
+       ends with a reload, and a racing commit is captured again. Commit done is the equality of
+       the two toggles.
+     - regs (commit during a core reset, access in the first cycle after each reset),
+       reset_core, reset_cfg
+     - not run yet
+   * - DR-4
+     - At SS the shortest engine loop of the plan, 17 levels after the error register, needs
+       about 954 ps in LVT against 888.8 ps.
+     - serious
+     - Levels are budgeted from the Liberty, about 18 SLVT levels. Radix-8 recoding with 3C_1
+       formed at settings load, the rounding offset in the partial sum, the block-start clear in
+       the clip mux, and SLVT loop cells from synthesis.
+     - tile placement timing (loop reported, scan, gates, OCV and uncertainty in), SLVT share
+       script
+     - not run yet
+   * - DR-5
+     - The SRAM view asks 50 ps of hold on every input at every corner. A flop beside the bank
+       switches in about 31 ps at FF, so about 1,000 inputs fail hold by about 27 ps. The 10%
+       derate understates the read at SS.
+     - moderate
+     - The SRAM clock pins get their own branch, 40 to 80 ps early. The read is budgeted at
+       327 ps and marked as an estimate.
+     - top placement timing (hold at FF, read path in the setup report)
+     - not run yet
+   * - DR-6
+     - Tile flops ahead of the root gate and behind two gate levels differ by about 250 ps of
+       insertion delay at SS, so either the gated inputs or the ungated outputs fail hold at FF.
+     - moderate
+     - Every tile port register sits behind the same gates at one tree depth, and the top tree
+       is balanced to that one insertion delay.
+     - tile clock check on the port registers, flat timing across the hierarchy at FF
+     - not run yet
+   * - DR-7
+     - The platform's model of ``fakeregfile_128x64`` is single-port, ORs each write into the
+       old word and drives X when idle, so beat 128 would be ORed onto beat 0.
+     - moderate
+     - ``nsq_sram_2p`` carries the project's own two-port model with the Liberty pin names, plain
+       overwrite and held read data, in RTL and netlist simulation.
+     - workload (wraps both rings several times), gate-level runs
+     - not run yet
+   * - DR-8
+     - With two transport stages to far tiles and one to near ones, slots 6 and 1 both map to
+       bank 1 at word position 0 of round 0, and a commit in that cycle splits a group across
+       two sets.
+     - minor
+     - Every tile has the same stage count on feed, code and coefficient paths, with padding for
+       near tiles. Group B's words take one more register, inside the tile.
+     - testbench assertions in every run (``feed_first`` in one cycle at all tiles, one access
+       per bank port per cycle), ``model/check_banks.py``
+     - bank check run, 0 conflicts, and seen to fail on three wrong mappings. Assertions not run
+       yet.
+   * - DR-9
+     - At five beats in six a group can start exactly 64 cycles after its previous start, so a
+       busy test at 64 flags legal input. Dither summed ahead of a block's first sample would
+       use the old amplitude.
+     - moderate
+     - Overrun is a spacing below 64. Settings travel with the samples, and each stage uses the
+       set of the sample it works on.
+     - cadence (worst-case start alignment, irregular cadences, both latency bounds), swap
+       (commit between two groups), ``model/check_latency.py``
+     - latency check run on assumed depths only. Testbench runs not run yet.
+   * - DR-10
+     - With ``in_valid`` high every cycle after reset, groups overrun and unwritten memory words
+       reach ``out_data`` as X.
+     - minor
+     - After an overrun every lane carries code 8 until a core reset.
+     - overrun (code 8 and no X)
+     - not run yet
+   * - DR-11
+     - ``in_valid`` arrives with ``in_data`` 445 ps into the cycle, so the 513 input flops cannot
+       use an enable decoded a cycle early.
+     - minor
+     - The input register stage is gated straight from ``in_valid`` with about 300 ps for the
+       enable path, and the idle run keeps ``in_data`` changing.
+     - top placement timing (func setup of that path), gated-flop count, idle
+     - not run yet
+   * - DR-12
+     - At order 6 each tile grows by about 12%, and the tiles then exceed the die height or reach
+       the keep-out.
+     - minor
+     - The outline is derived from the first synthesis at the chosen order (about 430 by
+       215 um at order 6).
+     - floorplan derivation in the specification, floorplan check
+     - not run yet
+   * - R2-1
+     - A cfg reset asserted close to a ``clk_cfg`` edge reaches some synchronous-reset flops of
+       the held set before the edge and others after it. A commit of S in flight is then captured
+       half cleared, and the core runs a mix of S and the defaults.
+     - serious
+     - ``nsq_reset_sync`` has two plain flops after its two asynchronous-clear flops, so
+       assertion is synchronous. The held set then changes only on a ``clk_cfg`` edge, after the
+       capture of S.
+     - reset_cfg (cfg reset asserted in each phase of ``clk_cfg`` during traffic with S
+       committed, core ends with S or the defaults whole), reset_random
+     - not run yet
+   * - R2-2
+     - The reload at the end of a core reset samples the held set with no qualifier. A commit
+       performed just before the reload ends gives round 0 a mixed set.
+     - serious
+     - ``in_valid`` is ignored until four cycles after the reload, and a capture through the
+       synchronizer in that window replaces round 0's set.
+     - reset_core (a commit in each cycle around the end of a core reset, round 0 whole with
+       either set)
+     - not run yet
+   * - R2-3
+     - The DAC code of a disabled rail was undefined, both during a round with the rail off
+       and after a core reset.
+     - moderate
+     - The tiles write code 8 into the disabled rail's lanes, so it appears from output beat 56R
+       of the round, and ``out_data`` is all code 8 after a core reset.
+     - one_pol (code 8 on the disabled lanes, and after a reset with the rail disabled)
+     - not run yet
+   * - R2-4
+     - Input with runs of six valids, spaced so that every group start stays 64 or more cycles
+       after the previous one, passes the spacing check. Output beats are then read before they
+       are written, and wrong codes leave with no overrun.
+     - moderate
+     - Six consecutive accepted valids set overrun, and code 8 is sent from the output beat
+       paired with the sixth.
+     - overrun (that sequence, then code 8 on every lane)
+     - not run yet
+
+Checked and held
+================
+
+* The input and output bank mappings. The exhaustive check finds no conflict in 544 input and
+  480 output access sets, and the proofs are in *Wharfe-NSQ specification*, section
+  Corner-turn and reassembly memories.
+* The start spacing of at least 64 cycles for legal input, derived in the specification, section
+  Block schedule.
+* The latency bounds, 24 + n_min <= K <= 128, derived in the specification, section Latency.
+  The final K_min waits for the RTL stage counts.
+* The sustained 15 GS/s per rail, by derivation. The workload run measures it and has not been
+  run yet.
+* Port budgets, pin counts per edge, spine tracks against bus wires (about 66% use on M4 and M6),
+  the gated-flop share and the power ratios, all by estimate so far.
