@@ -141,7 +141,7 @@ test or run has been run.
        assertion is synchronous. The held set then changes only on a ``clk_cfg`` edge, after the
        capture of S.
      - reset_cfg (cfg reset asserted in each phase of ``clk_cfg`` during traffic with S
-       committed, core ends with S or the defaults whole), reset_random
+       committed, never a mix of S and the defaults), reset_random
      - not run yet
    * - R2-2
      - The reload at the end of a core reset samples the held set with no qualifier. A commit
