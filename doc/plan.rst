@@ -93,8 +93,9 @@ Start spacing and overrun
 -------------------------
 
 Legal input accepts two beats 56 apart at least 56 + 11 = 67 cycles apart. The ready cycles of
-two successive starts of one group are therefore at least 67 cycles apart, and the phase wait (0 to 3 cycles) can take
-away at most 3 of them, so two starts of one group are at least 64 cycles apart. Exactly 64 is
+two successive starts of one group are therefore at least 67 cycles apart, and the phase wait
+(0 to 3 cycles) can take away at most 3 of them, so two starts of one group are at least 64
+cycles apart. Exactly 64 is
 normal at the full rate, because the group then starts on the cycle after its previous run ends.
 
 Overrun is a sticky status bit (``STATUS[0]``), cleared only by a core reset. It is set by
@@ -107,8 +108,9 @@ either of two rules.
   first one. It stays as a defensive check.
 
 From the output beat paired with the sixth consecutive accepted beat on, every lane of every
-output beat carries code 8, and ``out_valid`` keeps following ``in_valid``. The output port never
-shows an unknown value, because unwritten memory words would otherwise reach it.
+output beat carries code 8, and ``out_valid`` keeps following ``in_valid``. The code is forced
+because words read after an overrun may never have been written, and the output port must never
+show an unknown value.
 
 Corner-turn and reassembly memories
 ===================================
