@@ -1,4 +1,4 @@
-source $::env(FLOW_COMMON)/libraries.tcl
+set_thread_count $::env(NUM_CORES)
 read_db $::env(TILE_DIR)/1_floorplan.odb
 
 # SUPPLIES
