@@ -244,21 +244,30 @@ module nsq_collect
     assign slot_address[tile] = middle_base + 7'(word_offset[6:2]);
   end
 
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      even_address[bank] = 7'd0;
-      odd_address[bank] = 7'd0;
+  for (genvar bank = 0; bank < 4; bank++) begin : g_plan
+    logic [6:0] even;
+    logic [6:0] odd;
+
+    for (genvar pair = 0; pair < 4; pair++) begin : g_match
+      assign even_slots[bank][pair] = slot_bank[2*pair] == 2'(bank);
+      assign odd_slots[bank][pair] = slot_bank[2*pair+1] == 2'(bank);
+    end
+
+    always_comb begin
+      even = 7'd0;
+      odd = 7'd0;
       for (int pair = 0; pair < 4; pair++) begin
-        even_slots[bank][pair] = slot_bank[2*pair] == 2'(bank);
-        odd_slots[bank][pair] = slot_bank[2*pair+1] == 2'(bank);
-        if (even_slots[bank][pair]) begin
-          even_address[bank] = even_address[bank] | slot_address[2*pair];
+        if (slot_bank[2*pair] == 2'(bank)) begin
+          even = even | slot_address[2*pair];
         end
-        if (odd_slots[bank][pair]) begin
-          odd_address[bank] = odd_address[bank] | slot_address[2*pair+1];
+        if (slot_bank[2*pair+1] == 2'(bank)) begin
+          odd = odd | slot_address[2*pair+1];
         end
       end
     end
+
+    assign even_address[bank] = even;
+    assign odd_address[bank] = odd;
   end
 
   always_ff @(posedge clk_core) begin

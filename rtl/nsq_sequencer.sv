@@ -225,16 +225,23 @@ module nsq_sequencer
     assign slot_address[slot] = base + word_offset[9:3];
   end
 
-  always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      bank_address[bank] = 7'd0;
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    logic [6:0] address;
+
+    for (genvar slot = 0; slot < 8; slot++) begin : g_match
+      assign bank_slots[bank][slot] = slot_bank[slot] == 3'(bank);
+    end
+
+    always_comb begin
+      address = 7'd0;
       for (int slot = 0; slot < 8; slot++) begin
-        bank_slots[bank][slot] = slot_bank[slot] == 3'(bank);
-        if (bank_slots[bank][slot]) begin
-          bank_address[bank] = bank_address[bank] | slot_address[slot];
+        if (slot_bank[slot] == 3'(bank)) begin
+          address = address | slot_address[slot];
         end
       end
     end
+
+    assign bank_address[bank] = address;
   end
 
   always_ff @(posedge clk_core) begin
