@@ -28,6 +28,7 @@ module nsq_in_stage
   logic             beat_valid;
   logic [3:0]       beat_lanes;
   logic [6:0]       beat_address;
+  logic             beat_clk;
 
   // ACCEPT WINDOW
   // in_valid is ignored for five edges after reset, so the reload of the committed
@@ -85,10 +86,15 @@ module nsq_in_stage
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (accept) begin
-      beat_address <= beat_number;
-    end
+  nsq_clock_gate beat_gate (
+    .clk        (clk_core),
+    .enable     (accept || !core_reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_address <= beat_number;
   end
 
   // WRITE ROTATION AND WRITE REGISTERS

@@ -4,6 +4,7 @@ module nsq_sequencer
 (
   input  logic            clk_core,
   input  logic            core_reset_n,
+  input  logic            scan_en,
 
   input  logic            accept,
   input  logic [3:0]      active_rail_en,
@@ -75,15 +76,25 @@ module nsq_sequencer
 
   logic [3:0]      output_rails;
   logic            output_round_start;
+  logic            accept_clk;
 
   // BEAT COUNT
-  always_ff @(posedge clk_core) begin
+  // The counters sit behind a gate taken straight from in_valid, so the late pin sees
+  // one gate enable instead of the increment logic.
+  nsq_clock_gate accept_gate (
+    .clk        (clk_core),
+    .enable     (accept || !core_reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (accept_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
     if (!core_reset_n) begin
       beat_number <= 7'd0;
       beat_in_round <= 6'd0;
       round_switch <= 1'b1;
       accepted_count <= 7'd0;
-    end else if (accept) begin
+    end else begin
       beat_number <= beat_number + 7'd1;
       if (beat_in_round == 6'(NSQ_ROUND_BEATS - 1)) begin
         beat_in_round <= 6'd0;
@@ -288,10 +299,10 @@ module nsq_sequencer
   // that of the last group B start, and every lane loads on the round's first beat.
   assign output_round_start = beat_in_round == 6'(FIRST_OUTPUT_OF_ROUND);
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge accept_clk) begin
     if (!core_reset_n) begin
       output_rails <= 4'h0;
-    end else if (accept && past_latency && output_round_start) begin
+    end else if (past_latency && output_round_start) begin
       output_rails <= rail_b;
     end
   end
@@ -308,11 +319,9 @@ module nsq_sequencer
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (accept) begin
-      emit_address <= beat_number + 7'(128 - NSQ_LATENCY_BEATS);
-      emit_force <= overrun || sixth_in_row;
-    end
+  always_ff @(posedge accept_clk) begin
+    emit_address <= beat_number + 7'(128 - NSQ_LATENCY_BEATS);
+    emit_force <= overrun || run_length == 3'(OVERRUN_RUN - 1);
   end
 
   // OVERRUN

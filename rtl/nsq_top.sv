@@ -132,6 +132,7 @@ module nsq_top
   nsq_sequencer u_sequencer (
     .clk_core      (clk_core),
     .core_reset_n  (core_reset_n),
+    .scan_en       (scan_en),
     .accept        (accept),
     .active_rail_en(active_rail_en),
     .group_rail_en (group_rail_en),
