@@ -18,7 +18,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk_core]
 set data_inputs [get_ports {rst_core_n tile_id[*] feed_* coef_*}]
 set data_outputs [get_ports {code_*}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {scan_in[*]}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {scan_en scan_in[*]}]
 set_load 8 $data_outputs
 set_load 8 [get_ports {scan_out[*]}]
 
@@ -27,15 +27,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # feed, coefficients, reset and tile index from the top's spine registers
-set_input_delay {*}$outside -max 460 $data_inputs
+set_input_delay {*}$outside -max 455 $data_inputs
 set_input_delay {*}$outside -min 20 $data_inputs
 
 # codes to the top's spine registers
-set_output_delay {*}$outside -max 395 $data_outputs
+set_output_delay {*}$outside -max 400 $data_outputs
 set_output_delay {*}$outside -min -8 $data_outputs
 
-# scan chains, which carry no functional path in this mode
-set_input_delay {*}$outside -max 460 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 20 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 395 [get_ports {scan_out[*]}]
+# scan enable and chains, which carry no functional path in this mode
+set_input_delay {*}$outside -max 455 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 20 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -8 [get_ports {scan_out[*]}]

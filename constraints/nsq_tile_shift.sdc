@@ -25,9 +25,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # functional ports keep their functional budgets
-set_input_delay {*}$outside -max 460 $data_inputs
+set_input_delay {*}$outside -max 455 $data_inputs
 set_input_delay {*}$outside -min 20 $data_inputs
-set_output_delay {*}$outside -max 395 $data_outputs
+set_output_delay {*}$outside -max 400 $data_outputs
 set_output_delay {*}$outside -min -8 $data_outputs
 
 # scan enable and chains from the top's north pins

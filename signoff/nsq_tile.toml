@@ -17,8 +17,8 @@ sdc = ["constraints/nsq_tile_shift.sdc"]
 # Every tile port meets a register of the top across the spine.
 [[timing.port]]
 name = "*"
-input_ns = [0.02, 0.46]
-output_ns = [-0.008, 0.395]
+input_ns = [0.02, 0.455]
+output_ns = [-0.008, 0.4]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 8
 
