@@ -10,7 +10,13 @@ file mkdir $reports
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports
+
+# The functional SDC holds scan_en at 0, and the resizer leaves a constant net alone, so the enable is freed while
+# the nets are repaired to give its 1,500 scan and gate pins a buffer tree. Timing is then repaired and reported
+# with it held again.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION
 set_placement_padding -global -left 1 -right 1
