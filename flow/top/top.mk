@@ -1,0 +1,116 @@
+ifndef PLATFORM_DIR
+include flow/common/platform.mk
+endif
+
+# RUN
+export FLOW_COMMON ?= $(CURDIR)/flow/common
+export TOP_BUILD := build/top
+TOP_LOGS := $(TOP_BUILD)/logs
+TOP_CPUS ?= 7-14
+export TOP_THREADS ?= 8
+TOP_RUN = taskset -c $(TOP_CPUS) /usr/bin/time -f '%e s wall, %M kB peak' -o $(TOP_LOGS)/$(1).time
+TOP_OPENROAD = FLOW_SDC=$(TOP_SDC) SCAN_EXCLUDE='$(TOP_SCAN_EXCLUDE)' $(call TOP_RUN,$(1)) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
+  -log $(TOP_LOGS)/$(1).log flow/top/$(1).tcl
+
+# HARDENED TILE
+# The tile flow writes these views. Until it does, point them at a provisional abstract.
+export TOP_TILE_LEF ?= build/tile/nsq_tile.lef
+export TOP_TILE_LIB_SLOW ?= build/tile/nsq_tile_slow.lib
+export TOP_TILE_LIB_FAST ?= build/tile/nsq_tile_fast.lib
+
+# SYNTHESIS
+# The tile is a black box here, and the SRAM comes from its Liberty, so its simulation model stays out.
+TOP_RTL ?= $(filter-out rtl/fakeregfile_128x64.sv,$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("designs/nsq_top.json"))["files"]))'))
+export TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
+TOP_SYNTH_DELAY_PS ?= 700
+export TOP_SDC := constraints/nsq_top_func.sdc
+export TOP_SHIFT_SDC := constraints/nsq_top_shift.sdc
+
+# FLOORPLAN
+export TOP_CHANNEL_UM ?= 10
+export TOP_SPINE_UM ?= 25
+export TOP_EDGE_UM ?= 4
+export TOP_WEST_UM ?= 60
+export TOP_KEEPOUT_GAP_UM ?= 2
+export TOP_KEEPOUT_MARGIN_UM ?= 4
+export TOP_INPUT_STRIP_UM ?= 8
+export TOP_BANK_CHANNEL_UM ?= 20
+export TOP_BANK_GAP_UM ?= 2.16
+export TOP_COLLECT_STRIP_UM ?= 20
+export TOP_MACRO_HALO_UM ?= 2
+export TOP_IN_BANKS ?= *input_bank*
+export TOP_OUT_BANKS ?= *output_bank*
+
+# PLACEMENT AND ROUTING
+export DONT_USE_REPAIR ?= $(DONT_USE_CELLS)
+export TOP_MIN_ROUTING_LAYER := M2
+export TOP_MAX_ROUTING_LAYER := M7
+export TOP_PLACE_DENSITY ?= 0.55
+
+# SCAN
+# The top's chains by clock, so that none mixes clocks. Synchronizer flops stay out of the chains, and the reset
+# synchronizers' clearing flops have no scan twin anyway.
+export TOP_SCAN_CHAIN_CLOCKS := clk_core clk_core clk_core clk_cfg
+TOP_SCAN_EXCLUDE := *_synchronizer/* *_reset_sync/*
+
+# TARGETS
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-paths top-ir top-check top-check-bad top-early top-picture
+
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-pdn: $(TOP_BUILD)/3_pdn.odb
+top-global: $(TOP_BUILD)/4_global.odb
+top-place: $(TOP_BUILD)/5_place.odb
+
+$(TOP_NETLIST): $(TOP_RTL) flow/common/synth.tcl
+	mkdir -p $(TOP_LOGS)
+	SYNTH_TOP=nsq_top SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=nsq_tile SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=$(TOP_BUILD)/reports/synth SYNTH_DELAY_PS=$(TOP_SYNTH_DELAY_PS) \
+	$(call TOP_RUN,synth) yosys -q -l $(TOP_LOGS)/synth.log -c flow/common/synth.tcl
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) flow/top/floorplan.tcl flow/top/helpers.tcl flow/top/libraries.tcl \
+  $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW)
+	mkdir -p $(TOP_LOGS)
+	$(call TOP_OPENROAD,floorplan)
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl
+	$(call TOP_OPENROAD,pdn)
+
+$(TOP_BUILD)/4_global.odb: $(TOP_BUILD)/3_pdn.odb flow/top/place_global.tcl flow/top/scan_stitch.tcl $(TOP_SDC)
+	$(call TOP_OPENROAD,place_global)
+
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_global.odb flow/top/place_repair.tcl $(TOP_SDC)
+	$(call TOP_OPENROAD,place_repair)
+
+# Worst path of each stage of the data flow.
+top-paths: $(TOP_BUILD)/5_place.odb flow/top/paths.tcl
+	$(call TOP_OPENROAD,paths)
+
+# Static drop at the typical corner, on the placed grid.
+export TOP_TILE_POWER_MW ?= 40
+
+top-ir: $(TOP_BUILD)/5_place.odb flow/top/ir.tcl
+	$(call TOP_OPENROAD,ir)
+
+# CHECKS
+# The floorplan check needs the tile's floorplan for its utilization. The second target shows it failing on a
+# broken copy of the placed top.
+TOP_TILE_FLOORPLAN ?= build/tile/1_floorplan.odb
+TOP_CHECK = openroad -python -no_splash -exit
+
+top-check: $(TOP_BUILD)/5_place.odb
+	$(TOP_CHECK) scripts/check_floorplan.py --odb $< --top-settings flow/top/top.mk \
+	  --tile-floorplan $(TOP_TILE_FLOORPLAN)
+
+top-check-bad: $(TOP_BUILD)/5_place.odb
+	$(TOP_CHECK) tests/check_floorplan_bad.py $< flow/top/top.mk $(TOP_BUILD)/check_bad
+
+TOP_EARLY_DB ?= $(TOP_BUILD)/5_place.odb
+top-early: $(TOP_EARLY_DB)
+	signoff run signoff/nsq_top.toml --early $(TOP_EARLY_DB) --out $(TOP_BUILD)/signoff_early
+
+# KLayout resolves LEF paths against the DEF's folder, so the tile's goes in absolute.
+top-picture: $(TOP_BUILD)/5_place.odb flow/top/picture.py
+	TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) $(PYTHON_EXE) flow/top/picture.py $(TOP_BUILD)/5_place.def \
+	  $(TOP_BUILD)/nsq_top_placed.png
