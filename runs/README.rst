@@ -19,3 +19,36 @@ not measured in that run.
      - DRC
      - Area
      - Record
+   * - tile-synth-1
+     - tile
+     - 0c91761
+     - synthesis, orders 3 to 6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,825
+     - tile-synth-1.rst
+   * - tile-place-1
+     - tile
+     - a8ab94d
+     - detailed placement
+     - +1.7
+     - 0
+     - +12.0
+     - -
+     - -
+     - 1,962
+     - tile-place-1.rst
+   * - tile-place-2
+     - tile
+     - 0c91761
+     - detailed placement
+     - +1.7
+     - 0
+     - +12.0
+     - -
+     - -
+     - 1,990
+     - tile-place-2.rst
