@@ -8,7 +8,7 @@ export DONT_USE_REPAIR := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* 
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 TIMED = /usr/bin/time -f "%e s" -o $(basename $@).time
 
-.PHONY: synth-tile synth-top-count tile-floorplan tile-pdn tile-pins tile-global tile-place tile-early tile-image clean-tile
+.PHONY: synth-tile synth-top-count tile-floorplan tile-pdn tile-pins tile-global tile-place tile-early tile-ci tile-image clean-tile
 
 # SYNTHESIS
 # NSQ_ORDER is a localparam of nsq_pkg, so another order is synthesized from a copy of the package in the build folder.
@@ -66,6 +66,10 @@ tile-place: $(TILE_DIR)/5_placed.odb
 TILE_EARLY_DB ?= $(TILE_DIR)/5_placed.odb
 tile-early: $(TILE_EARLY_DB)
 	signoff run signoff/nsq_tile.toml --early $(TILE_EARLY_DB) --out $(TILE_DIR)/signoff_early
+
+# CI route: the flow through global placement, then the early check on that database.
+tile-ci: $(TILE_DIR)/4_global.odb
+	signoff run signoff/nsq_tile.toml --early $(TILE_DIR)/4_global.odb --out $(TILE_DIR)/signoff_early_global
 
 tile-image: $(TILE_DIR)/5_placed.odb flow/tile/image.py
 	$(PYTHON_EXE) flow/tile/image.py $(TILE_DIR)/5_placed.def $(TILE_DIR)/nsq_tile_placed.png

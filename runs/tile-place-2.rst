@@ -77,7 +77,8 @@ Run times
 At 8 threads on a lightly loaded machine: synthesis 26 s, floorplan 10 s, grid 6 s, pins 0.3 s, global placement
 with stitching 51 s, repair and detailed placement 31 s. Floorplan to global placement takes 67 s and to the end of
 placement 98 s. With the machine fully loaded, global placement took 126 s. ``signoff run --early`` takes about
-30 s on either database.
+30 s on either database. ``make tile-ci`` (synthesis, the flow through global placement and the early check on
+its database) took 103 s from a fresh clone: synthesis 17 s, floorplan to global placement 65 s.
 
 Checks
 ------
