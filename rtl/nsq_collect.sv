@@ -27,7 +27,8 @@ module nsq_collect
   logic                        port_high;
   logic [3:0]                  port_word;
   logic [6:0]                  port_base;
-  logic                        port_fresh;
+  logic                        fresh_a;           // word 0 of a block next
+  logic                        fresh_b;
 
   logic                        receive_valid;
   logic                        receive_high;
@@ -66,16 +67,17 @@ module nsq_collect
   assign port_high = code_slot[0] ? high_b : high_a;
   assign port_word = code_slot[0] ? word_b : word_a;
   assign port_base = code_slot[0] ? base_b : base_a;
-  assign port_fresh = port_word == 4'd0;
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       high_a <= 1'b0;
+      fresh_a <= 1'b1;
       word_a <= 4'd0;
       base_a <= 7'd0;
     end else if (code_valid[0] && !code_slot[0]) begin
       high_a <= !high_a;
       if (high_a) begin
+        fresh_a <= word_a == 4'(LAST_WORD);
         if (word_a == 4'(LAST_WORD)) begin
           word_a <= 4'd0;
           base_a <= base_a + 7'(NSQ_ROUND_BEATS);
@@ -89,11 +91,13 @@ module nsq_collect
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       high_b <= 1'b0;
+      fresh_b <= 1'b1;
       word_b <= 4'd0;
       base_b <= 7'(NSQ_ROUND_BEATS / 2);
     end else if (code_valid[0] && code_slot[0]) begin
       high_b <= !high_b;
       if (high_b) begin
+        fresh_b <= word_b == 4'(LAST_WORD);
         if (word_b == 4'(LAST_WORD)) begin
           word_b <= 4'd0;
           base_b <= base_b + 7'(NSQ_ROUND_BEATS);
@@ -113,6 +117,7 @@ module nsq_collect
   // the first word of a block so that a disabled rail holds code 8.
   for (genvar tile = 0; tile < NSQ_TILES; tile++) begin : g_tile
     for (genvar rail = 0; rail < NSQ_RAILS; rail++) begin : g_lane
+      logic       fresh;
       logic       receive_enable;
       logic       receive_clk;
       logic       middle_clk;
@@ -123,7 +128,8 @@ module nsq_collect
       logic [7:0] arrive_lane;
       logic [7:0] low_lane;
 
-      assign receive_enable = code_valid[tile] && (collect_rails[rail] || port_fresh);
+      assign fresh = code_slot[tile] ? fresh_b : fresh_a;
+      assign receive_enable = code_valid[tile] && (collect_rails[rail] || fresh);
       assign receive_enables[tile][rail] = receive_enable;
 
       nsq_clock_gate receive_gate (

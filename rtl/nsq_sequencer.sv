@@ -295,8 +295,8 @@ module nsq_sequencer
   end
 
   // EMISSION
-  // Output beat b is read when input beat b+100 is accepted. Its round's rail set is
-  // that of the last group B start, and every lane loads on the round's first beat.
+  // The rail set of an output round is the one group B last started with. Every lane
+  // loads on the round's first beat, so a rail turned off shows the code 8 it was written with.
   assign output_round_start = beat_in_round == 6'(FIRST_OUTPUT_OF_ROUND);
 
   always_ff @(posedge accept_clk) begin
@@ -314,7 +314,8 @@ module nsq_sequencer
     end else begin
       emit_valid <= accept && past_latency;
       for (int rail = 0; rail < NSQ_RAILS; rail++) begin
-        emit_lanes[rail] <= accept && past_latency && (output_rails[rail] || output_round_start || overrun || sixth_in_row);
+        emit_lanes[rail] <= accept && past_latency &&
+                            (output_rails[rail] || output_round_start || overrun || sixth_in_row);
       end
     end
   end
