@@ -2,7 +2,7 @@
 package nsq_pkg;
 
   // FILTER
-  localparam int NSQ_ORDER = 4;
+  localparam int NSQ_ORDER = 6;
   localparam int NSQ_COEF_WIDTH = 8;
   localparam int NSQ_ERROR_WIDTH = 6;
   localparam int NSQ_SUM_WIDTH = 16;
