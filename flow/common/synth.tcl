@@ -37,10 +37,17 @@ hierarchy -check -top $top
 # Every RTL module keeps its boundary, so cells carry their module path and the loop module can take its own Vt.
 # Constants still cross boundaries through -hieropt.
 synth -top $top -hieropt -noabc -run :fine
+
+# VT BY MODULE
 # Elaboration names each copy of a module after its instance path, as in nsq_engine$nsq_tile.u_engine.
 foreach module [env_list SYNTH_SLVT_MODULES] {
-  set copies [tee -q -s result.string select -list-mod "${module}\$*"]
-  if {[string trim $copies] eq ""} {
+  set copies 0
+  foreach line [split [tee -q -s result.string select -list-mod "${module}\$*"] "\n"] {
+    if {[string match "${module}\$*" $line]} {
+      incr copies
+    }
+  }
+  if {$copies == 0} {
     error "SLVT module $module is not in the design"
   }
   setattr -mod -set nsq_slvt 1 "${module}\$*"
@@ -87,6 +94,8 @@ insbuf -buf {*}[list $::env(DRIVER_CELL) A Y]
 tee -o $reports/check.txt check -mapped
 check -assert -mapped
 set all_liberty [concat $lvt_liberty $slvt_liberty]
-foreach lib $::env(MACRO_LIBS) { lappend all_liberty -liberty $lib }
+foreach lib $::env(MACRO_LIBS) {
+  lappend all_liberty -liberty $lib
+}
 tee -o $reports/stat.txt stat -top $top {*}$all_liberty
 write_verilog -noattr -noexpr -nohex -nodec $netlist
