@@ -52,3 +52,14 @@ not measured in that run.
      - -
      - 1,990
      - tile-place-2.rst
+   * - tile-place-3
+     - tile
+     - fe3f465
+     - detailed placement, order 6
+     - -1.9
+     - -3.8
+     - +11.8
+     - -
+     - -
+     - 2,668
+     - tile-place-3.rst
