@@ -81,3 +81,13 @@ clean-tile:
 # TOP LEVEL
 # The top level's own targets are kept in flow/top/top.mk.
 -include flow/top/top.mk
+
+# ---------------------------------------------------------------------------------------------------------------
+# TESTS
+# Model self-test, committed vectors against the model, bank mappings and the latency bounds at the RTL's depths.
+.PHONY: test
+test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+	python3 model/make_cases.py --check
+	python3 model/check_banks.py
+	python3 model/check_latency.py --feed 10 --code 6 --read 3
