@@ -322,13 +322,13 @@ number of register stages on its feed, coefficient and code paths.
      - 0 to 3
    * - L_f
      - Group start (read of word 0) to the edge that registers the code of block sample 0
-     - open until the RTL stage counts are in
+     - 10
    * - L_c
      - Code of a word's last sample (slot A, even slot) to the output bank write of that word
-     - open until the RTL stage counts are in
+     - 6
    * - D_r
      - Acceptance edge of beat b+K to the output bank read of beat b
-     - open until the RTL stage counts are in
+     - 3
    * - 6
      - Acceptance edge to ``out_valid`` and ``out_data``
      - 6
@@ -356,6 +356,10 @@ with n = K - 24 the bound is
 .. code-block:: text
 
    n + floor(n/5) >= P_w + L_f + L_c + 69 - D_r,       K_min = 24 + the least such n
+
+With the depths above the right side is 84, the least n is 70 and K_min = 94, so K = 100 leaves
+8 cycles of write-to-read slack. ``model/check_latency.py`` computes this and searches legal
+cadences with pauses, and ``make test`` runs it at these depths.
 
 Words of later slots belong to later beats and are written no later (within one edge), and
 earlier words of a slot are written 16 edges earlier per beat, so no other word is tighter. The
