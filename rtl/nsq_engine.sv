@@ -5,6 +5,7 @@ module nsq_engine
   parameter int SLOT = 0,
   parameter int RAIL = 0
 ) (
+  input  logic                    root_clk,      // clock of the feed's control stages
   input  logic                    lane_clk,      // one edge per sample
   input  logic                    engine_clk,    // runs while the pipeline holds samples
   input  logic                    reset,
@@ -12,7 +13,7 @@ module nsq_engine
   input  logic [7:0]              sample,
   input  logic [5:0]              amplitude,
   input  logic                    clear,
-  input  logic [NSQ_ORDER:2]      mask,
+  input  logic [NSQ_ORDER:2]      mask_next,
   input  logic [NSQ_ORDER:1][7:0] coef,
   input  logic [NSQ_ORDER:1][8:0] coef_negative,
   input  logic [NSQ_ORDER:1][9:0] coef_triple,
@@ -27,6 +28,7 @@ module nsq_engine
   logic [7:0]  sample_reg;
   logic [15:0] sample_row;
   logic [15:0] dither_row;
+  logic [NSQ_ORDER:2] mask;
   logic [15:0] partial [2:NSQ_ORDER+1];
   logic [5:0]  error;
   logic        saturate_high;
@@ -63,7 +65,13 @@ module nsq_engine
   assign partial[NSQ_ORDER+1] = sample_row;
 
   // HISTORY TAPS
+  // Each mask register drives a single tap. It runs on the clock of the
+  // feed's first-flag stages, so it matches a decode of those flags exactly.
   // The first stage also takes the dither row.
+  always_ff @(posedge root_clk) begin
+    mask <= mask_next;
+  end
+
   for (genvar tap = NSQ_ORDER; tap >= 2; tap--) begin : history
     nsq_engine_tap #(
       .EXTRA(tap == NSQ_ORDER)

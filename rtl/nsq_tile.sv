@@ -31,7 +31,7 @@ module nsq_tile
   logic [1:0][3:0][7:0]      sample;
   logic [1:0][3:0][5:0]      amplitude;
   logic [1:0]                clear;
-  logic [1:0][NSQ_ORDER:2]   mask;
+  logic [1:0][NSQ_ORDER:2]   mask_next;
   logic [1:0][NSQ_ORDER:1][7:0] coef;
   logic [1:0][NSQ_ORDER:1][8:0] coef_negative;
   logic [1:0][NSQ_ORDER:1][9:0] coef_triple;
@@ -87,7 +87,7 @@ module nsq_tile
       .sample              (sample[slot]),
       .amplitude           (amplitude[slot]),
       .clear               (clear[slot]),
-      .mask                (mask[slot]),
+      .mask_next           (mask_next[slot]),
       .coef                (coef[slot]),
       .coef_negative       (coef_negative[slot]),
       .coef_triple         (coef_triple[slot]),
@@ -104,6 +104,7 @@ module nsq_tile
         .SLOT(slot),
         .RAIL(rail)
       ) engine (
+        .root_clk            (root_clk),
         .lane_clk            (lane_clk[slot][rail]),
         .engine_clk          (engine_clk[slot][rail]),
         .reset               (reset),
@@ -111,7 +112,7 @@ module nsq_tile
         .sample              (sample[slot][rail]),
         .amplitude           (amplitude[slot][rail]),
         .clear               (clear[slot]),
-        .mask                (mask[slot]),
+        .mask_next           (mask_next[slot]),
         .coef                (coef[slot]),
         .coef_negative       (coef_negative[slot]),
         .coef_triple         (coef_triple[slot]),

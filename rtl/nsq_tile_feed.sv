@@ -25,7 +25,7 @@ module nsq_tile_feed
   output logic [3:0][7:0]               sample,
   output logic [3:0][5:0]               amplitude,
   output logic                          clear,
-  output logic [NSQ_ORDER:2]            mask,
+  output logic [NSQ_ORDER:2]            mask_next,  // tap masks of the next cycle
   output logic [NSQ_ORDER:1][7:0]       coef,
   output logic [NSQ_ORDER:1][8:0]       coef_negative,
   output logic [NSQ_ORDER:1][9:0]       coef_triple,
@@ -66,6 +66,7 @@ module nsq_tile_feed
   logic [STAGES-1:0][3:0]       rail_valid_next;
   logic [3:0]                   engine_enable;
   logic [CODE_STAGE-2:0]        first_stage;
+  logic [NSQ_ORDER-2:0]         first_stage_next;
   logic [NSQ_ORDER:1]           tap_enable;
   logic [NSQ_ORDER:1]           tap_load_next;
   logic [NSQ_ORDER:1]           tap_clk;
@@ -211,8 +212,19 @@ module nsq_tile_feed
   // history tap reads no error from before the block start.
   assign clear = first_stage[NSQ_ORDER-2];
 
+  // The masks are decoded a cycle early from the inputs of the first-flag
+  // stages and registered in the engines, so that no decode sits between a
+  // flop and the adder of a tap.
+  for (genvar stage = 0; stage <= NSQ_ORDER - 2; stage++) begin : first_next
+    if (stage == 0) begin : entry
+      assign first_stage_next[stage] = first;
+    end else begin : shift
+      assign first_stage_next[stage] = first_stage[stage-1];
+    end
+  end
+
   for (genvar tap = 2; tap <= NSQ_ORDER; tap++) begin : history
-    assign mask[tap] = |first_stage[NSQ_ORDER-2:NSQ_ORDER-tap];
+    assign mask_next[tap] = !reset && |first_stage_next[NSQ_ORDER-2:NSQ_ORDER-tap];
   end
 
   // TAP SETTINGS
