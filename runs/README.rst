@@ -63,3 +63,14 @@ not measured in that run.
      - -
      - 2,668
      - tile-place-3.rst
+   * - tile-place-4
+     - tile
+     - e31b88a
+     - detailed placement, order 6
+     - +39.8
+     - 0
+     - +11.7
+     - -
+     - -
+     - 2,644
+     - tile-place-4.rst
