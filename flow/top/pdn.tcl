@@ -42,7 +42,6 @@ add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+source $::env(FLOW_COMMON)/supply_check.tcl
 
 write_db $::env(TOP_BUILD)/3_pdn.odb

@@ -8,11 +8,14 @@ set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
 # ELECTRICAL REPAIR
-# buffer_ports leaves out inputs under case analysis, so scan_en gets its buffer by hand.
+# The functional SDC holds scan_en at 0, and the resizer leaves a constant net alone, so the enable is freed while
+# the ports and nets are repaired, to give its 7,000 scan and gate pins a buffer tree. Timing is then repaired and
+# reported with it held again.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 buffer_ports
-insert_buffer -net scan_en -buffer_cell $::env(DRIVER_CELL) -buffer_name scan_en_input -net_name scan_en_buffered
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION
 set_placement_padding -global -left 1 -right 1
@@ -24,6 +27,8 @@ repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
+source $::env(FLOW_COMMON)/supply_check.tcl
 
 # REPORTS
 estimate_parasitics -placement
