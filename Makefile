@@ -8,7 +8,7 @@ export DONT_USE_REPAIR := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* 
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 TIMED = /usr/bin/time -f "%e s" -o $(basename $@).time
 
-.PHONY: synth-tile synth-top-count tile-floorplan tile-pdn tile-pins tile-global tile-place tile-early tile-ci tile-image clean-tile
+.PHONY: synth-tile synth-top-count tile-floorplan tile-pdn tile-pins tile-global tile-place tile-views tile-early tile-ci tile-image clean-tile
 
 # SYNTHESIS
 # NSQ_ORDER is a localparam of nsq_pkg, so another order is synthesized from a copy of the package in the build folder.
@@ -70,6 +70,21 @@ tile-early: $(TILE_EARLY_DB)
 # CI route: the flow through global placement, then the early check on that database.
 tile-ci: $(TILE_DIR)/4_global.odb
 	signoff run signoff/nsq_tile.toml --early $(TILE_DIR)/4_global.odb --out $(TILE_DIR)/signoff_early_global
+
+# VIEWS
+# The top is placed against these, written from the placed tile before its clock tree, so they are estimates.
+TILE_VIEWS := $(TILE_DIR)/nsq_tile_slow.lib $(TILE_DIR)/nsq_tile_fast.lib $(TILE_DIR)/nsq_tile_typical.lib
+VIEW_CORNER_slow := SS
+VIEW_CORNER_fast := FF
+VIEW_CORNER_typical := TT
+
+$(TILE_DIR)/nsq_tile_%.lib: $(TILE_DIR)/5_placed.odb flow/tile/views.tcl flow/tile/view_clock_arcs.py
+	$(TILE_ENV) VIEW_CORNER=$(VIEW_CORNER_$*) VIEW_NAME=$* $(OPENROAD) -log $(TILE_DIR)/views_$*.log flow/tile/views.tcl
+	python3 flow/tile/view_clock_arcs.py $(TILE_DIR)/nsq_tile_$*.raw.lib $@
+
+$(TILE_DIR)/nsq_tile.lef: $(TILE_DIR)/nsq_tile_slow.lib
+
+tile-views: $(TILE_VIEWS) $(TILE_DIR)/nsq_tile.lef
 
 tile-image: $(TILE_DIR)/5_placed.odb flow/tile/image.py
 	$(PYTHON_EXE) flow/tile/image.py $(TILE_DIR)/5_placed.def $(TILE_DIR)/nsq_tile_placed.png

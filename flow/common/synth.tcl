@@ -98,4 +98,9 @@ foreach lib $::env(MACRO_LIBS) {
   lappend all_liberty -liberty $lib
 }
 tee -o $reports/stat.txt stat -top $top {*}$all_liberty
+
+# Elaboration leaves the generate variables around a black-box instance as its parameters, which OpenSTA rejects.
+foreach module [env_list SYNTH_BLACKBOXES] {
+  setparam -unset rail -unset slot t:$module
+}
 write_verilog -noattr -noexpr -nohex -nodec $netlist
