@@ -74,3 +74,25 @@ not measured in that run.
      - -
      - 2,644
      - tile-place-4.rst
+   * - top-place-1
+     - top
+     - dd0605b
+     - detailed placement, order 4, estimated tile views
+     - +76.0
+     - 0
+     - -14.6
+     - -
+     - -
+     - 4,630
+     - top-place-1.rst
+   * - top-place-2
+     - top
+     - f965520
+     - detailed placement, order 6, estimated tile views
+     - +96.2
+     - 0
+     - -14.1
+     - -
+     - -
+     - 4,896
+     - top-place-2.rst
