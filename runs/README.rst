@@ -96,3 +96,14 @@ not measured in that run.
      - -
      - 4,896
      - top-place-2.rst
+   * - top-place-3
+     - top
+     - f965520
+     - detailed placement, order 6, tile flow's views before its clock tree
+     - +101.8
+     - 0
+     - -14.2
+     - -
+     - -
+     - 4,879
+     - top-place-3.rst
