@@ -27,7 +27,7 @@ Findings
   which treats the tile as balanced to the top's ideal clock, as it must be once both trees are built.
 * Synthesis writes the tile instances with the tile's generate variables as parameters (``nsq_tile #(.rail(...),
   .slot(...))``), which OpenROAD's Verilog reader rejects (STA-0171). We removed them from a copy of the netlist
-  for these runs. The fix belongs in the shared synthesis script and is open.
+  for these runs. Synthesis now unsets them itself (a9bba39).
 
 .. list-table::
    :header-rows: 1

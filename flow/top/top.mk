@@ -13,7 +13,7 @@ TOP_OPENROAD = FLOW_SDC=$(TOP_SDC) SCAN_EXCLUDE='$(TOP_SCAN_EXCLUDE)' $(call TOP
   -log $(TOP_LOGS)/$(1).log flow/top/$(1).tcl
 
 # HARDENED TILE
-# The tile flow writes these views. Until it does, point them at a provisional abstract.
+# The tile flow writes these views (make tile-views).
 export TOP_TILE_LEF ?= build/tile/nsq_tile.lef
 export TOP_TILE_LIB_SLOW ?= build/tile/nsq_tile_slow.lib
 export TOP_TILE_LIB_FAST ?= build/tile/nsq_tile_fast.lib
