@@ -31,7 +31,8 @@ test or run has been run.
        derived from the chain.
      - reset_core (reset while the gates are closed, compared with the model), reset_random,
        gate-level runs from random starts, the four-state reset simulation
-     - not run yet
+     - reset_core passes (bench of a3f5195). Gate-level runs and the four-state simulation not
+       run yet.
    * - DR-2
      - Rails YI and YQ are off and a commit turning them on lands after beat 56R+10. The input
        stage ungates from that beat, but block 16R+2 mixes frozen and live samples, and the
@@ -41,7 +42,7 @@ test or run has been run.
        beat 56R-1 with both sets' lanes on, the engines latch at their block's first word, and
        the tiles code disabled rails with 8.
      - swap (coefficient and rail enable changes in mid-traffic, beat by beat against the model)
-     - not run yet
+     - swap passes (bench of a3f5195).
    * - DR-3
      - A commit written during a core reset, or within two core cycles of its end, is never
        seen, or is reloaded without a qualifier and mixes old and new coefficients. An
@@ -52,7 +53,7 @@ test or run has been run.
        the two toggles.
      - regs (commit during a core reset, access in the first cycle after each reset),
        reset_core, reset_cfg
-     - not run yet
+     - regs, reset_core and reset_cfg pass (bench of a3f5195).
    * - DR-4
      - At SS the shortest engine loop of the plan, 17 levels after the error register, needs
        about 954 ps in LVT against 888.8 ps.
@@ -62,7 +63,8 @@ test or run has been run.
        the clip mux, and SLVT loop cells from synthesis.
      - tile placement timing (loop reported, scan, gates, OCV and uncertainty in), SLVT share
        script
-     - not run yet
+     - tile-place-4: worst setup slack +39.8 ps at SS, loop included, before the clock tree.
+       SLVT is 10% of the tile's cells by the placement count, with no share script yet.
    * - DR-5
      - The SRAM view asks 50 ps of hold on every input at every corner. A flop beside the bank
        switches in about 31 ps at FF, so about 1,000 inputs fail hold by about 27 ps. The 10%
@@ -71,7 +73,8 @@ test or run has been run.
      - The SRAM clock pins get their own branch, 40 to 80 ps early. The read is budgeted at
        327 ps and marked as an estimate.
      - top placement timing (hold at FF, read path in the setup report)
-     - not run yet
+     - open. top-place-3 misses hold at FF by 14.2 ps on SRAM inputs before the clock tree,
+       whose SRAM branch is not built yet.
    * - DR-6
      - Tile flops ahead of the root gate and behind two gate levels differ by about 250 ps of
        insertion delay at SS, so either the gated inputs or the ungated outputs fail hold at FF.
@@ -79,7 +82,7 @@ test or run has been run.
      - Every tile port register sits behind the same gates at one tree depth, and the top tree
        is balanced to that one insertion delay.
      - tile clock check on the port registers, flat timing across the hierarchy at FF
-     - not run yet
+     - not run yet (no clock tree).
    * - DR-7
      - The platform's model of ``fakeregfile_128x64`` is single-port, ORs each write into the
        old word and drives X when idle, so beat 128 would be ORed onto beat 0.
@@ -87,7 +90,7 @@ test or run has been run.
      - ``nsq_sram_2p`` carries the project's own two-port model with the Liberty pin names, plain
        overwrite and held read data, in RTL and netlist simulation.
      - workload (wraps both rings several times), gate-level runs
-     - not run yet
+     - workload passes (bench of a3f5195). Gate-level runs not run yet.
    * - DR-8
      - With two transport stages to far tiles and one to near ones, slots 6 and 1 both map to
        bank 1 at word position 0 of round 0, and a commit in that cycle splits a group across
@@ -97,8 +100,8 @@ test or run has been run.
        near tiles. Group B's words take one more register, inside the tile.
      - testbench assertions in every run (``feed_first`` in one cycle at all tiles, one access
        per bank port per cycle), ``model/check_banks.py``
-     - bank check run, 0 conflicts, and seen to fail on three wrong mappings. Assertions not run
-       yet.
+     - bank check passes, 0 conflicts, seen to fail on three wrong mappings. The RTL
+       assertions held in every bench run of a3f5195.
    * - DR-9
      - At five beats in six a group can start exactly 64 cycles after its previous start, so a
        busy test at 64 flags legal input. Dither summed ahead of a block's first sample would
@@ -108,14 +111,15 @@ test or run has been run.
        set of the sample it works on.
      - cadence (worst-case start alignment, irregular cadences, both latency bounds), swap
        (commit between two groups), ``model/check_latency.py``
-     - latency check run on assumed depths only. Testbench runs not run yet.
+     - cadence and swap pass (bench of a3f5195). The latency check passes at the RTL's depths
+       (K_min 94).
    * - DR-10
      - With ``in_valid`` high every cycle after reset, groups overrun and unwritten memory words
        reach ``out_data`` as X.
      - minor
      - After an overrun every lane carries code 8 until a core reset.
      - overrun (code 8 and no X)
-     - not run yet
+     - overrun passes (bench of a3f5195).
    * - DR-11
      - ``in_valid`` arrives with ``in_data`` 445 ps into the cycle, so the 513 input flops cannot
        use an enable decoded a cycle early.
@@ -123,7 +127,8 @@ test or run has been run.
      - The input register stage is gated straight from ``in_valid`` with about 300 ps for the
        enable path, and the idle run keeps ``in_data`` changing.
      - top placement timing (func setup of that path), gated-flop count, idle
-     - not run yet
+     - top-place-3: ``in_valid`` to the input gate enables +172.6 ps at SS. idle passes (bench
+       of a3f5195). No gated-flop count script yet.
    * - DR-12
      - At order 6 each tile grows by about 12%, and the tiles then exceed the die height or reach
        the keep-out.
@@ -131,7 +136,8 @@ test or run has been run.
      - The outline is derived from the first synthesis at the chosen order (about 430 by
        215 um at order 6).
      - floorplan derivation in the specification, floorplan check
-     - not run yet
+     - top-place-3: outline 416.88 by 208.44 um at order 6, and the floorplan check passes 70
+       of 70.
    * - R2-1
      - A cfg reset asserted close to a ``clk_cfg`` edge reaches some synchronous-reset flops of
        the held set before the edge and others after it. A commit of S in flight is then captured
@@ -142,7 +148,7 @@ test or run has been run.
        capture of S.
      - reset_cfg (cfg reset asserted in each phase of ``clk_cfg`` during traffic with S
        committed, never a mix of S and the defaults), reset_random
-     - not run yet
+     - reset_cfg passes (bench of a3f5195).
    * - R2-2
      - The reload at the end of a core reset samples the held set with no qualifier. A commit
        performed just before the reload ends gives round 0 a mixed set.
@@ -151,7 +157,9 @@ test or run has been run.
        synchronizer in that window replaces round 0's set.
      - reset_core (a commit in each cycle around the end of a core reset, round 0 whole with
        either set)
-     - not run yet
+     - reset_core passes (bench of a3f5195). A COMMIT waits while a core reset is in progress,
+       so no capture through the port can land between edges n+4 and n+8, and the run checks
+       both outcomes it can reach (the new set in round 0, or from round 1).
    * - R2-3
      - The DAC code of a disabled rail was undefined, both during a round with the rail off
        and after a core reset.
@@ -159,7 +167,7 @@ test or run has been run.
      - The tiles write code 8 into the disabled rail's lanes, so it appears from output beat 56R
        of the round, and ``out_data`` is all code 8 after a core reset.
      - one_pol (code 8 on the disabled lanes, and after a reset with the rail disabled)
-     - not run yet
+     - one_pol passes (bench of a3f5195).
    * - R2-4
      - Input with runs of six valids, spaced so that every group start stays 64 or more cycles
        after the previous one, passes the spacing check. Output beats are then read before they
@@ -168,7 +176,7 @@ test or run has been run.
      - Six consecutive accepted valids set overrun, and code 8 is sent from the output beat
        paired with the sixth.
      - overrun (that sequence, then code 8 on every lane)
-     - not run yet
+     - overrun passes (bench of a3f5195).
 
 Checked and held
 ================
@@ -179,8 +187,8 @@ Checked and held
 * The start spacing of at least 64 cycles for legal input, derived in the specification, section
   Block schedule.
 * The latency bounds, 24 + n_min <= K <= 128, derived in the specification, section Latency.
-  The final K_min waits for the RTL stage counts.
-* The sustained 15 GS/s per rail, by derivation. The workload run measures it and has not been
-  run yet.
+  At the RTL's depths K_min is 94, so K = 100 holds with 8 cycles of slack.
+* The sustained 15 GS/s per rail. The workload run measures 15.0 GS/s per rail (bench of
+  a3f5195).
 * Port budgets, pin counts per edge, spine tracks against bus wires (about 66% use on M4 and M6),
   the gated-flop share and the power ratios, all by estimate so far.
