@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] helpers.tcl]
+source [file join [file dirname [info script]] procs.tcl]
 
 # LIBRARIES
 read_lef $::env(TECH_LEF)

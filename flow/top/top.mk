@@ -69,7 +69,7 @@ $(TOP_NETLIST): $(TOP_RTL) flow/common/synth.tcl
 	SYNTH_REPORTS=$(TOP_BUILD)/reports/synth SYNTH_DELAY_PS=$(TOP_SYNTH_DELAY_PS) \
 	$(call TOP_RUN,synth) yosys -q -l $(TOP_LOGS)/synth.log -c flow/common/synth.tcl
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) flow/top/floorplan.tcl flow/top/helpers.tcl flow/top/libraries.tcl \
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) flow/top/floorplan.tcl flow/top/procs.tcl flow/top/libraries.tcl \
   $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW)
 	mkdir -p $(TOP_LOGS)
 	$(call TOP_OPENROAD,floorplan)
