@@ -24,7 +24,7 @@ the clock tree is built. Top figures also rest on the tile's own estimated views
 |---|---|---|---|
 | 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload, a3f5195 | met |
 | Testbench passes on the RTL | 10 of 10 runs | bench, a3f5195 | met |
-| Mutants: 85% of 30, 70% of 20 in control | 86.7%, 80% | mutants, edce17a | met, 10 survivors listed below |
+| Mutants: 85% of 30, 70% of 20 in control | 86.7%, 80% | mutants in .ci/run, d7c38b8 | met, 10 survivors listed below |
 | About 23,000 cells per tile, order 3 to 6 | 19,127 at order 6 (the largest allowed) | tile-place-4, e31b88a | open: 17% under the estimate |
 | About 17,000 cells at the top | 27,472 synthesized | top-place-3, 9139085 | open: 62% over the estimate |
 | Tile utilization 58% | 57.5% floorplan, 59% placed | tile-place-4, top-place-3 | met |
