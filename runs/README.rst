@@ -107,3 +107,25 @@ not measured in that run.
      - -
      - 4,879
      - top-place-3.rst
+   * - function-1
+     - top
+     - 8d23acc
+     - bench and mutants on the RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - function-1.rst
+   * - function-2
+     - top
+     - d7c38b8
+     - bench and mutants in .ci/run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - function-1.rst
