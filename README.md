@@ -39,6 +39,8 @@ the clock tree is built. Top figures also rest on the tile's own estimated views
 | Idle power at most 15%, one polarization off at most 60% | not measured | - | open |
 | Routing, DRC, LVS, GDS, sign-off in every mode | not reached | - | open |
 
+Every open miss stands in `signoff/pending` with its figure.
+
 The locked planned sizes in `signoff/*.limits.toml` are 46,000 cells for the tile and 34,000 for the top, twice
 the requirements' estimates of 23,000 and 17,000, so the size check there is looser than the specification.
 
