@@ -97,6 +97,9 @@ clean-tile:
 # The top level's own targets are kept in flow/top/top.mk.
 -include flow/top/top.mk
 
+# CHECKS AND SIMULATIONS
+-include $(sort $(wildcard make/*.mk))
+
 # ---------------------------------------------------------------------------------------------------------------
 # TESTS
 # Model self-test, committed vectors against the model, bank mappings and the latency bounds at the RTL's depths.
