@@ -8,7 +8,7 @@ export DONT_USE_REPAIR := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* 
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 TIMED = /usr/bin/time -f "%e s" -o $(basename $@).time
 
-.PHONY: synth-tile synth-top-count tile-floorplan tile-pdn tile-pins tile-global tile-place tile-views tile-early tile-ci tile-image clean-tile
+.PHONY: synth-tile synth-top-count tile-floorplan tile-pdn tile-pins tile-global tile-place tile-cts tile-grt tile-route tile-final tile-views tile-gds tile-handoff tile-early tile-ci tile-image clean-tile
 
 # SYNTHESIS
 # NSQ_ORDER is a localparam of nsq_pkg, so another order is synthesized from a copy of the package in the build folder.
@@ -51,6 +51,10 @@ $(TILE_DIR)/2_pdn.odb: $(TILE_DIR)/1_floorplan.odb flow/tile/pdn.tcl
 $(TILE_DIR)/3_pins.odb: $(TILE_DIR)/2_pdn.odb flow/tile/pins.tcl
 $(TILE_DIR)/4_global.odb: $(TILE_DIR)/3_pins.odb flow/tile/place_global.tcl
 $(TILE_DIR)/5_placed.odb: $(TILE_DIR)/4_global.odb flow/tile/place_repair.tcl
+$(TILE_DIR)/5_1_cts.odb: $(TILE_DIR)/5_placed.odb flow/tile/cts.tcl
+$(TILE_DIR)/5_2_grt.odb: $(TILE_DIR)/5_1_cts.odb flow/tile/global_route.tcl
+$(TILE_DIR)/5_3_route.odb: $(TILE_DIR)/5_2_grt.odb flow/tile/detail_route.tcl
+$(TILE_DIR)/6_final.odb: $(TILE_DIR)/5_3_route.odb flow/tile/finish.tcl
 
 $(TILE_DIR)/%.odb:
 	mkdir -p $(TILE_DIR)
@@ -61,6 +65,10 @@ tile-pdn: $(TILE_DIR)/2_pdn.odb
 tile-pins: $(TILE_DIR)/3_pins.odb
 tile-global: $(TILE_DIR)/4_global.odb
 tile-place: $(TILE_DIR)/5_placed.odb
+tile-cts: $(TILE_DIR)/5_1_cts.odb
+tile-grt: $(TILE_DIR)/5_2_grt.odb
+tile-route: $(TILE_DIR)/5_3_route.odb
+tile-final: $(TILE_DIR)/6_final.odb
 
 # The early check runs on the placed database, or on TILE_EARLY_DB (CI gives the globally placed one).
 TILE_EARLY_DB ?= $(TILE_DIR)/5_placed.odb
@@ -71,20 +79,52 @@ tile-early: $(TILE_EARLY_DB)
 tile-ci: $(TILE_DIR)/4_global.odb
 	signoff run signoff/nsq_tile.toml --early $(TILE_DIR)/4_global.odb --out $(TILE_DIR)/signoff_early_global
 
+# LAYOUT
+# KLayout finds the LEFs relative to the DEF's folder, so the technology file is written there.
+TILE_GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(TILE_DIR)/klayout.lyt: flow/common/platform.mk
+	mkdir -p $(TILE_DIR)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(TILE_DIR)
+
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb $(TILE_DIR)/klayout.lyt
+	klayout -zz -rd design_name=nsq_tile -rd in_def=$(TILE_DIR)/6_final.def -rd in_files="$(TILE_GDS_CELLS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TILE_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_DIR)/gds.log 2>&1 || { tail $(TILE_DIR)/gds.log; exit 1; }
+	! grep -q ERROR $(TILE_DIR)/gds.log
+
+tile-gds: $(TILE_DIR)/6_final.gds
+
 # VIEWS
-# The top is placed against these, written from the placed tile before its clock tree, so they are estimates.
+# The full build writes the hand-off views from the final tile and its SPEF, each corner in its own session and
+# from an SDC without a driving cell, which write_timing_model would add to every arc. CI places the top earlier,
+# against views of the placed tile (TILE_VIEW_DB = the placed database), whose clock-tree arcs are dropped.
+TILE_VIEW_DB ?= $(TILE_DIR)/6_final.odb
+TILE_VIEW_FINAL := $(if $(findstring 6_final,$(TILE_VIEW_DB)),1,)
 TILE_VIEWS := $(TILE_DIR)/nsq_tile_slow.lib $(TILE_DIR)/nsq_tile_fast.lib $(TILE_DIR)/nsq_tile_typical.lib
 VIEW_CORNER_slow := SS
 VIEW_CORNER_fast := FF
 VIEW_CORNER_typical := TT
 
-$(TILE_DIR)/nsq_tile_%.lib: $(TILE_DIR)/5_placed.odb flow/tile/views.tcl flow/tile/view_clock_arcs.py
-	$(TILE_ENV) VIEW_CORNER=$(VIEW_CORNER_$*) VIEW_NAME=$* $(OPENROAD) -log $(TILE_DIR)/views_$*.log flow/tile/views.tcl
-	python3 flow/tile/view_clock_arcs.py $(TILE_DIR)/nsq_tile_$*.raw.lib $@
+$(TILE_DIR)/views.sdc: constraints/nsq_tile_func.sdc
+	mkdir -p $(TILE_DIR)
+	grep -v "^set_driving_cell" $< > $@
+
+$(TILE_DIR)/nsq_tile_%.lib: $(TILE_VIEW_DB) $(TILE_DIR)/views.sdc flow/tile/views.tcl flow/tile/view_clock_arcs.py
+	$(TILE_ENV) FLOW_SDC=$(TILE_DIR)/views.sdc VIEW_DB=$(TILE_VIEW_DB) VIEW_SPEF=$(if $(TILE_VIEW_FINAL),$(TILE_DIR)/6_final.spef) \
+	  VIEW_CORNER=$(VIEW_CORNER_$*) VIEW_NAME=$* $(OPENROAD) -log $(TILE_DIR)/views_$*.log flow/tile/views.tcl
+	$(if $(TILE_VIEW_FINAL),cp $(TILE_DIR)/nsq_tile_$*.raw.lib $@,python3 flow/tile/view_clock_arcs.py $(TILE_DIR)/nsq_tile_$*.raw.lib $@)
 
 $(TILE_DIR)/nsq_tile.lef: $(TILE_DIR)/nsq_tile_slow.lib
 
+$(TILE_DIR)/nsq_tile.gds: $(TILE_DIR)/6_final.gds
+	cp $< $@
+
 tile-views: $(TILE_VIEWS) $(TILE_DIR)/nsq_tile.lef
+
+# Every hand-off file of the tile: GDS, LEF, Liberty a corner, netlist, SPEF and SDC.
+tile-handoff: tile-views $(TILE_DIR)/nsq_tile.gds
 
 tile-image: $(TILE_DIR)/5_placed.odb flow/tile/image.py
 	$(PYTHON_EXE) flow/tile/image.py $(TILE_DIR)/5_placed.def $(TILE_DIR)/nsq_tile_placed.png

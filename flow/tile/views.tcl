@@ -6,13 +6,27 @@ define_corners $corner
 foreach lib [concat $::env(LIBS_LVT_$corner) $::env(LIBS_SLVT_$corner)] {
   read_liberty $lib
 }
-read_db $::env(TILE_DIR)/5_placed.odb
-read_sdc $::env(FLOW_SDC)
-source $::env(FLOW_COMMON)/rc.tcl
-estimate_parasitics -placement
+read_db $::env(VIEW_DB)
 
-# ABSTRACT AND TIMING VIEW
+# PARASITICS
+# The final tile is timed on its extracted SPEF with the built tree. The placed tile has no tree yet, so its views
+# are estimates.
+# The SPEF is read again after the SDC, whose port loads are otherwise timed wrongly.
+if {$::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_sdc $::env(FLOW_SDC)
+  source $::env(FLOW_COMMON)/rc.tcl
+  estimate_parasitics -placement
+}
+
+# ABSTRACT, CONSTRAINTS AND TIMING VIEW
 if {$corner eq "SS"} {
   write_abstract_lef $::env(TILE_DIR)/nsq_tile.lef
+  write_sdc -no_timestamp $::env(TILE_DIR)/nsq_tile.sdc
 }
 write_timing_model -library_name nsq_tile_$::env(VIEW_NAME) $::env(TILE_DIR)/nsq_tile_$::env(VIEW_NAME).raw.lib
