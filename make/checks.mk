@@ -54,11 +54,22 @@ $(addprefix checks-flat-,$(FLAT_SESSIONS)): checks-flat-%:
 	  status=$$?; grep -E "^(ok|FAIL) |^flat timing|Error" $(FLAT_DIR)/$*/sta.log; exit $$status
 	grep -q "^flat timing .* PASS" $(FLAT_DIR)/$*/summary.txt
 
+# The bad-input test loads one tile output net in the SPEF and expects the func SS session to fail on it.
+.PHONY: checks-flat-bad checks-flat-placed-bad
+checks-flat-bad:
+	$(call checks_need,$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF))
+	python3 tests/flat_timing_bad.py $(FLAT_TILE_SPEF) $(FLAT_DIR)/bad
+
 # Before routing, the netlists and estimated SPEF of checks-placed-views, with ideal clocks since no tree is built.
+FLAT_PLACED := FLAT_DIR=$(CHECKS_DIR)/flat_placed FLAT_CLOCKS=ideal \
+  FLAT_TOP_NETLIST=$(CHECKS_PLACED)/nsq_top.v FLAT_TILE_NETLIST=$(CHECKS_PLACED)/nsq_tile.v \
+  FLAT_TOP_SPEF=$(CHECKS_PLACED)/nsq_top.spef FLAT_TILE_SPEF=$(CHECKS_PLACED)/nsq_tile.spef
+
 checks-flat-placed:
-	$(MAKE) checks-flat FLAT_DIR=$(CHECKS_DIR)/flat_placed FLAT_CLOCKS=ideal \
-	  FLAT_TOP_NETLIST=$(CHECKS_PLACED)/nsq_top.v FLAT_TILE_NETLIST=$(CHECKS_PLACED)/nsq_tile.v \
-	  FLAT_TOP_SPEF=$(CHECKS_PLACED)/nsq_top.spef FLAT_TILE_SPEF=$(CHECKS_PLACED)/nsq_tile.spef
+	$(MAKE) checks-flat $(FLAT_PLACED)
+
+checks-flat-placed-bad:
+	$(MAKE) checks-flat-bad $(FLAT_PLACED)
 
 # LAYOUT TARGETS
 # The final databases once the flows have written them, the placed ones until then.
