@@ -94,3 +94,11 @@ checks-targets-bad:
 $(addsuffix -bad,$(addprefix checks-,$(CHECKS_TARGETS))): checks-%-bad:
 	$(call checks_need,$(CHECKS_TILE_DB) $(CHECKS_TOP_DB))
 	$(CHECKS_PYTHON) tests/check_targets_bad.py $* $(CHECKS_TOP_DB) $(CHECKS_TILE_DB) $(CHECKS_DIR)/bad/$*
+
+# ALL
+.PHONY: checks checks-bad
+checks:
+	$(MAKE) -k checks-targets checks-flat
+
+checks-bad:
+	$(MAKE) -k checks-targets-bad checks-flat-bad

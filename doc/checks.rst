@@ -1,0 +1,233 @@
+======================================
+Layout target checks and flat timing
+======================================
+
+Some targets of the specification are not measured by ``signoff``: the tile utilization, the
+channels between tiles, the PLL keep-out, the SLVT share and the share of flops behind clock
+gates. We hold them with ``scripts/check_targets.py``, which reads the layout databases in
+OpenROAD's Python. Timing across the hierarchy is checked flat in OpenSTA by
+``scripts/flat_timing.tcl``, because ``signoff`` times the top against the tile's Liberty view
+and so leaves out every path inside the tile.
+
+Every check prints its figure and fails on a miss. A check that cannot read its input, finds
+no tile or times no path fails as well.
+
+Target checks
+=============
+
+The checks read the final databases (``build/tile/6_final.odb``, ``build/top/6_final.odb``)
+once the flows have written them, and the placed ones (``5_placed.odb``, ``5_place.odb``) until
+then. ``CHECKS_TILE_DB`` and ``CHECKS_TOP_DB`` name other databases. The first line of every
+check names the database that it read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - Make target
+     - Reads
+     - Limit
+     - What is measured
+   * - ``checks-utilization``
+     - tile
+     - 58 +- 1%
+     - Cell area over core area. Every standard cell with a function counts: logic, flops,
+       clock gates, tree and repair buffers and tie cells. Taps, end caps, fillers and decaps
+       are physical only and are left out. The figure with taps is printed beside it.
+   * - ``checks-channels``
+     - top
+     - 12 um
+     - The gap between neighbouring tiles in each of the two rows. Cells that the top places
+       in a channel are counted and printed, not judged.
+   * - ``checks-keepout``
+     - top
+     - none
+     - The south-east corner, a quarter of the die width by a third of its height. Any placed
+       instance that overlaps it, and any wire, via or fill shape on a layer below M8 there,
+       reported by kind (signal, clock and supply wires, vias, fill). A via counts when its
+       lower layer is below M8, so a V7 between M7 and M8 is a miss.
+   * - ``checks-slvt``
+     - both
+     - 35%
+     - SLVT cells (``*_ASAP7_75t_SL``) among the standard cells with a function, for the tile,
+       for the top's own cells, and for the design as the top plus eight tiles.
+   * - ``checks-gating``
+     - both
+     - 90%
+     - Each flop's clock pin is traced back through buffers and inverters. It is gated when
+       the trace ends at an ICG cell, and not gated at a port or any other driver, which is
+       then named. In the design figure a tile flop on the tile's clock port counts as gated
+       when the top reaches that tile's ``clk_core`` through a gate.
+
+``make checks-targets`` runs all five. The gating check also lists the ungated flops by unit,
+which is where a miss is found.
+
+Flat timing
+===========
+
+One OpenSTA session per mode and corner reads the Liberty of both Vt flavours and the SRAM at
+that corner, the tile netlist and then the top netlist, and links ``nsq_top``. The top SPEF is
+read once, and the tile SPEF once for every copy, with ``read_spef -path u_tile[N]``. The
+mode's SDC (``constraints/nsq_top_func.sdc`` or ``nsq_top_shift.sdc``) follows with clocks
+propagated. Its ``set_load`` comes after the parasitics, so the top SPEF is read a second time.
+
+Note that the SDC picks its port reference register from the flat tree, tile flops included,
+so port slack can differ by a few ps from the top's own sign-off.
+
+Each session reports setup and hold WNS and TNS, the 20 worst paths through any tile pin in
+each direction, and fails on any negative slack. The sessions are ``func`` and ``shift`` at SS,
+FF and TT. ``make -j2 checks-flat`` runs them all and then fails unless every session passed.
+The files come from make variables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``FLAT_TOP_NETLIST``
+     - ``build/top/6_final.v``
+   * - ``FLAT_TILE_NETLIST``
+     - ``build/tile/6_final.v``
+   * - ``FLAT_TOP_SPEF``
+     - ``build/top/6_final.spef``
+   * - ``FLAT_TILE_SPEF``
+     - ``build/tile/6_final.spef``
+   * - ``FLAT_CLOCKS``
+     - ``propagated`` (``ideal`` before the tree is built)
+
+A ``signoff`` run's files serve as well: ``OUT/layout/final.v`` for each level and
+``OUT/parasitics/CORNER.spef``. Reports go to ``build/checks/flat/MODE-CORNER/``.
+
+Before routing, ``make checks-placed-views`` writes netlists and estimated SPEF from the placed
+databases into ``build/checks/placed/``, and ``make checks-flat-placed`` times them with ideal
+clocks, because neither level has a tree yet.
+
+Bad-input tests
+===============
+
+Every check has a test that breaks a copy of its input under ``build/checks/bad/`` and passes
+only when the check fails and names each fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Make target
+     - Broken copy
+     - Expected failure
+   * - ``checks-utilization-bad``
+     - BUFx24 cells added to the tile, 3% of the core
+     - tile utilization 61.5%
+   * - ``checks-channels-bad``
+     - ``u_tile[1]`` moved 5 um east
+     - channel 15.37 um
+   * - ``checks-keepout-bad``
+     - a cell, an M2 signal wire, an M4 clock wire, an M5 VDD stripe, a VDD via from M7 to
+       M8 and an M1 fill shape in the keep-out
+     - each of the six named
+   * - ``checks-slvt-bad``
+     - every second LVT cell of the tile and the top swapped to SLVT
+     - tile 55.1%, top 50.0%, design 54.3%
+   * - ``checks-gating-bad``
+     - every sixth tile flop clocked from the tile's clock port
+     - tile 81.7%, design 84.0%
+   * - ``checks-flat-bad``
+     - the tile's ``code_data[0]`` net with a thousand times its capacitance in every
+       copy's SPEF
+     - func SS setup fails on the path from that port's register in a tile to ``u_collect``
+
+``make checks-targets-bad`` runs the first five. ``make checks-flat-placed-bad`` runs the last
+one on the placed views.
+
+Results on the placed databases
+===============================
+
+These figures come from the placed tile of run tile-place-4 and the placed top of run
+top-place-3. The timing figures rest on estimated parasitics, ideal clocks and the
+typical-only SRAM view, so all of them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Tile
+     - Top
+     - Design
+     - Result
+   * - Utilization
+     - 58.5% (59.1% with taps)
+     - -
+     - -
+     - pass
+   * - Widest channel
+     - -
+     - 10.37 um
+     - -
+     - pass
+   * - Keep-out
+     - -
+     - no cell, wire, via or fill
+     - -
+     - pass
+   * - SLVT share
+     - 10.3%
+     - 0.0%
+     - 8.6%
+     - pass
+   * - Flops behind gates
+     - 98.1%
+     - 89.0%
+     - 95.3%
+     - fail at the top
+
+The top's 775 ungated flops are in ``u_regs`` (272), ``u_collect`` (253), ``u_sequencer``
+(140), ``u_feed`` (55), ``u_out_stage`` (44) and ``u_in_stage`` (10), with one reset register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Setup across the boundary (ps)
+     - Hold across the boundary (ps)
+   * - func SS
+     - +39.8
+     - +10.6
+     - +212.5
+     - +78.2
+   * - func TT
+     - +206.4
+     - 0.0
+     - +355.6
+     - +53.4
+   * - func FF
+     - +249.2
+     - -14.2
+     - +396.0
+     - +35.8
+   * - shift SS
+     - +536.3
+     - +38.7
+     - +6395.4
+     - +103.8
+   * - shift TT
+     - +626.7
+     - +23.3
+     - +6461.7
+     - +75.8
+   * - shift FF
+     - +676.8
+     - +13.8
+     - +6498.4
+     - +61.1
+
+The hold miss at FF is on the SRAM write inputs (TNS -4496.6 ps), the same miss that the top
+flow reports before the SRAM clock branch is built. Every path across the tile boundary meets
+both checks at every corner. At SS the worst setup path across it runs from the top's tile reset
+register into a tile's engine enables, and at every functional corner the worst hold path runs
+from a tile's code register to ``u_collect``. Hold at TT is exactly 0.0 ps on the SRAM write
+address with ideal clocks.
+
+Each layout check takes about 2 s. A flat session took about 50 s at 4 threads on the placed
+views, about 180,000 cells, and ``make -j2 checks-flat-placed`` took 2.5 minutes.
