@@ -16,7 +16,7 @@ MIN_GATED_PCT = 90.0
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 FLOP = ("DFF", "SDF", "ASYNC_DFF")
 GATE = "ICG"
-PASS_THROUGH = ("BUF", "INV", "HB")
+PASS_THROUGH = ("BUF", "INV", "CKINV", "HB")
 
 
 def read_block(path):

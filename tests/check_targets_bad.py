@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 # Run as: openroad -python -exit tests/check_targets_bad.py CHECK TOP.odb TILE.odb WORK_FOLDER
-# Breaks copies of the top and tile databases for one target check and expects it to name each fault.
 import os
 import re
 import subprocess

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 # Run as: python3 tests/flat_timing_bad.py TILE.spef WORK_FOLDER, with the FLAT_* settings of make/checks.mk.
-# Loads one tile output net with a thousand times its capacitance and expects flat timing to fail across the boundary.
 import os
 import re
 import subprocess
@@ -35,8 +34,8 @@ with open(source) as spef, open(broken, "w") as output:
         elif inside and fields[:1] in (["*RES"], ["*END"]):
             section = None
             inside = fields[0] != "*END"
-        elif inside and section == "cap" and len(fields) == 3:
-            line = f"{fields[0]} {fields[1]} {float(fields[2]) * FACTOR:g}\n"
+        elif inside and section == "cap" and len(fields) in (3, 4):
+            line = " ".join(fields[:-1] + [f"{float(fields[-1]) * FACTOR:g}"]) + "\n"
             scaled += 1
         output.write(line)
 if not scaled:
