@@ -87,6 +87,13 @@ def check_utilization(args):
     percent = 100.0 * cell_area / core_area
     print(f"tile core {core_area:.1f} um2, {len(cells)} cells of {cell_area:.1f} um2, "
           f"{len(taps)} taps of {tap_area:.1f} um2 (with taps {100.0 * (cell_area + tap_area) / core_area:.1f}%)")
+
+    # Tree and hold repair cells, by the instance names that the tools give them
+    for label, prefixes in (("clock tree", ("clkbuf", "clkload")), ("hold buffers", ("hold",))):
+        added = [inst for inst in cells if inst.getName().split("/")[-1].startswith(prefixes)]
+        area = square_microns(block, sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                                         for inst in added))
+        print(f"{label}: {len(added)} cells of {area:.1f} um2, {100.0 * area / core_area:.1f}% of the core")
     check.expect(abs(percent - TILE_UTILIZATION_PCT) <= TILE_UTILIZATION_TOLERANCE_PCT,
                  f"tile utilization {percent:.1f}%",
                  f"target {TILE_UTILIZATION_PCT:.0f} +- {TILE_UTILIZATION_TOLERANCE_PCT:.0f}%")
