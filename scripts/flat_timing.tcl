@@ -2,7 +2,6 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set out $::env(FLAT_OUT)
 file mkdir $out
-sta::set_thread_count $::env(CHECKS_THREADS)
 
 # LIBRARIES
 # Only cells and SRAM. The tile is read as its netlist, so its own timing views stay out.
