@@ -1,0 +1,154 @@
+# SCAN SHIFT AND FOUR-STATE RESET SIMULATIONS
+# The netlists are the routed ones by default. SIMS_NETLISTS=placed takes netlists written from the placed
+# databases instead (make sims-placed-netlists), and any other pair can be given as SIMS_TILE_NETLIST and
+# SIMS_TOP_NETLIST.
+SIMS_DIR := $(BUILD)/sims
+SIMS_NETLISTS ?= final
+SIMS_THREADS ?= 4
+ifeq ($(SIMS_NETLISTS),placed)
+SIMS_TILE_NETLIST ?= $(SIMS_DIR)/placed/nsq_tile.v
+SIMS_TOP_NETLIST ?= $(SIMS_DIR)/placed/nsq_top.v
+else
+SIMS_TILE_NETLIST ?= $(BUILD)/tile/6_final.v
+SIMS_TOP_NETLIST ?= $(BUILD)/top/6_final.v
+endif
+SIMS_RUN := $(SIMS_DIR)/$(SIMS_NETLISTS)
+SIMS_TIME = /usr/bin/time -f "%e s" -o $(1).time
+
+.PHONY: sims sims-placed-netlists sims-scan sims-scan-tile sims-scan-top sims-reset sims-reset-rtl sims-reset-tile \
+  sims-reset-gates sims-bad sims-scan-bad sims-reset-bad
+
+sims: sims-scan sims-reset sims-bad
+
+# PLACED NETLISTS
+# Written on request only, so that no rule here can start the placement flows.
+sims-placed-netlists:
+	mkdir -p $(SIMS_DIR)/placed
+	SIMS_DB=$(BUILD)/tile/5_placed.odb SIMS_NETLIST=$(SIMS_DIR)/placed/nsq_tile.v \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/sims_netlist.tcl
+	SIMS_DB=$(BUILD)/top/5_place.odb SIMS_NETLIST=$(SIMS_DIR)/placed/nsq_top.v \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/sims_netlist.tcl
+
+# CELL MODELS
+# Every cell from the kit's Liberty except the clock gates, which tb/cells/asap7_icg.sv supplies.
+SIMS_CELLS := $(SIMS_DIR)/cells/asap7_cells.v
+SIMS_LIBERTY := $(LIBS_LVT_TT) $(LIBS_SLVT_TT)
+
+$(SIMS_CELLS): flow/common/platform.mk
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "$(foreach lib,$(SIMS_LIBERTY),read_liberty -ignore_miss_func $(lib);) \
+	  write_verilog -noattr $@"
+
+SIMS_MODELS := tb/cells/asap7_icg.sv $(SIMS_CELLS)
+
+# SCAN SHIFT
+# Chain lengths come from the stitch reports of the flows, checked against the scan flops of each netlist.
+SIMS_TILE_SCAN_REPORT ?= $(BUILD)/tile/4_global.log
+SIMS_TOP_SCAN_REPORT ?= $(BUILD)/top/logs/place_global.log
+SIMS_VERILATOR := verilator --binary --timing -j $(SIMS_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module scan_tb
+
+$(SIMS_RUN)/scan_tile/chains.txt: $(SIMS_TILE_NETLIST) $(SIMS_TILE_SCAN_REPORT) scripts/scan_chains.py
+	mkdir -p $(@D)
+	python3 scripts/scan_chains.py --tile-report $(SIMS_TILE_SCAN_REPORT) --tile-netlist $(SIMS_TILE_NETLIST) --out $@
+
+$(SIMS_RUN)/scan_top/chains.txt: $(SIMS_TILE_NETLIST) $(SIMS_TOP_NETLIST) $(SIMS_TILE_SCAN_REPORT) \
+  $(SIMS_TOP_SCAN_REPORT) scripts/scan_chains.py
+	mkdir -p $(@D)
+	python3 scripts/scan_chains.py --tile-report $(SIMS_TILE_SCAN_REPORT) --tile-netlist $(SIMS_TILE_NETLIST) \
+	  --top-report $(SIMS_TOP_SCAN_REPORT) --top-netlist $(SIMS_TOP_NETLIST) --out $@
+
+$(SIMS_RUN)/scan_tile/scan_tb: tb/scan/scan_tb.sv $(SIMS_MODELS) $(SIMS_TILE_NETLIST)
+	mkdir -p $(@D)
+	$(call SIMS_TIME,$(@D)/build) $(SIMS_VERILATOR) -Mdir $(@D)/obj -o ../scan_tb $^ \
+	  > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+
+$(SIMS_RUN)/scan_top/scan_tb: tb/scan/scan_tb.sv $(SIMS_MODELS) rtl/fakeregfile_128x64.sv $(SIMS_TILE_NETLIST) \
+  $(SIMS_TOP_NETLIST)
+	mkdir -p $(@D)
+	$(call SIMS_TIME,$(@D)/build) $(SIMS_VERILATOR) -DSCAN_TOP -Mdir $(@D)/obj -o ../scan_tb $^ \
+	  > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+
+sims-scan-tile sims-scan-top: sims-scan-%: $(SIMS_RUN)/scan_%/scan_tb $(SIMS_RUN)/scan_%/chains.txt
+	$(call SIMS_TIME,$(SIMS_RUN)/scan_$*/run) $< +chains=$(SIMS_RUN)/scan_$*/chains.txt \
+	  > $(SIMS_RUN)/scan_$*/run.log 2>&1 || (tail -20 $(SIMS_RUN)/scan_$*/run.log; exit 1)
+	grep '^SCAN PASS' $(SIMS_RUN)/scan_$*/run.log
+
+sims-scan: sims-scan-tile sims-scan-top
+
+# FOUR-STATE RESET
+# Three builds of nsq_top: RTL, RTL with the tile's netlist, and both netlists. Each runs with the cfg reset
+# ending last and with the core reset ending last.
+SIMS_IVERILOG := iverilog -g2012 -gsupported-assertions -s reset_tb
+SIMS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/nsq_top.json"))["files"]))')
+SIMS_RESET_RTL := tb/reset/reset_tb.sv tb/cells/asap7_icg.sv $(SIMS_RTL)
+SIMS_RESET_TILE := tb/reset/reset_tb.sv $(SIMS_MODELS) $(filter-out rtl/nsq_tile.sv,$(SIMS_RTL)) $(SIMS_TILE_NETLIST)
+SIMS_RESET_GATES := tb/reset/reset_tb.sv $(SIMS_MODELS) rtl/fakeregfile_128x64.sv $(SIMS_TILE_NETLIST) \
+  $(SIMS_TOP_NETLIST)
+
+$(SIMS_DIR)/rtl/reset/reset_tb.vvp: $(SIMS_RESET_RTL)
+$(SIMS_RUN)/reset_tile/reset_tb.vvp: $(SIMS_RESET_TILE)
+$(SIMS_RUN)/reset_gates/reset_tb.vvp: $(SIMS_RESET_GATES)
+
+%/reset_tb.vvp:
+	mkdir -p $(@D)
+	$(call SIMS_TIME,$(@D)/build) $(SIMS_IVERILOG) -o $@ $^ > $(@D)/build.log 2>&1 || \
+	  (grep -v 'sorry: constant selects' $(@D)/build.log; exit 1)
+
+# Both orders run to the end before the verdict, so that one failure does not hide the other.
+define SIMS_RESET_RUN
+	$(call SIMS_TIME,$(1)/run_cfg_last) vvp -n $(1)/reset_tb.vvp > $(1)/run_cfg_last.log 2>&1; \
+	$(call SIMS_TIME,$(1)/run_core_last) vvp -n $(1)/reset_tb.vvp +core_last > $(1)/run_core_last.log 2>&1; \
+	for order in cfg_last core_last; do \
+	  grep -H -E '^(RESET|[a-z_]+: [0-9]+ failures)' $(1)/run_$$order.log; \
+	done; \
+	grep -q '^RESET PASS' $(1)/run_cfg_last.log && grep -q '^RESET PASS' $(1)/run_core_last.log
+endef
+
+sims-reset-rtl: $(SIMS_DIR)/rtl/reset/reset_tb.vvp
+	$(call SIMS_RESET_RUN,$(<D))
+
+sims-reset-tile: $(SIMS_RUN)/reset_tile/reset_tb.vvp
+	$(call SIMS_RESET_RUN,$(<D))
+
+sims-reset-gates: $(SIMS_RUN)/reset_gates/reset_tb.vvp
+	$(call SIMS_RESET_RUN,$(<D))
+
+sims-reset: sims-reset-rtl sims-reset-tile sims-reset-gates
+
+# BAD INPUTS
+# Each must fail in the expected way. The scan copies are of the tile's netlist, one with a chain cut and one
+# with scan_in[0] and scan_in[1] exchanged. The reset copy of the RTL has no reset on cfg_ack.
+SIMS_BAD := $(SIMS_RUN)/bad
+
+$(SIMS_BAD)/scan_cut.v: $(SIMS_TILE_NETLIST) scripts/scan_break.py
+	mkdir -p $(@D)
+	python3 scripts/scan_break.py cut $< $@
+
+$(SIMS_BAD)/scan_swap.v: $(SIMS_TILE_NETLIST) scripts/scan_break.py
+	mkdir -p $(@D)
+	python3 scripts/scan_break.py swap $< $@ --chains 0,1
+
+$(SIMS_BAD)/scan_%/scan_tb: tb/scan/scan_tb.sv $(SIMS_MODELS) $(SIMS_BAD)/scan_%.v
+	mkdir -p $(@D)
+	$(SIMS_VERILATOR) -Mdir $(@D)/obj -o ../scan_tb $^ > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+
+sims-scan-bad: $(SIMS_BAD)/scan_cut/scan_tb $(SIMS_BAD)/scan_swap/scan_tb $(SIMS_RUN)/scan_tile/chains.txt
+	! $(SIMS_BAD)/scan_cut/scan_tb +chains=$(SIMS_RUN)/scan_tile/chains.txt > $(SIMS_BAD)/scan_cut/run.log 2>&1
+	grep -E '^chain [0-9]+: .* wrong' $(SIMS_BAD)/scan_cut/run.log
+	grep 'SCAN FAIL: 1 of 8 chains wrong' $(SIMS_BAD)/scan_cut/run.log
+	! $(SIMS_BAD)/scan_swap/scan_tb +chains=$(SIMS_RUN)/scan_tile/chains.txt > $(SIMS_BAD)/scan_swap/run.log 2>&1
+	grep -E '^chain [01]: .* wrong' $(SIMS_BAD)/scan_swap/run.log
+	grep 'SCAN FAIL: 2 of 8 chains wrong' $(SIMS_BAD)/scan_swap/run.log
+
+$(SIMS_DIR)/rtl/bad/nsq_regs.sv: rtl/nsq_regs.sv scripts/reset_drop.py
+	mkdir -p $(@D)
+	python3 scripts/reset_drop.py $< $@ --register cfg_ack --reset cfg_reset_n
+
+$(SIMS_DIR)/rtl/bad/reset_tb.vvp: $(subst rtl/nsq_regs.sv,$(SIMS_DIR)/rtl/bad/nsq_regs.sv,$(SIMS_RESET_RTL))
+
+sims-reset-bad: $(SIMS_DIR)/rtl/bad/reset_tb.vvp
+	! vvp -n $< > $(<D)/run.log 2>&1
+	grep -E '^cfg_ack: [0-9]+ failures' $(<D)/run.log
+	grep '^RESET FAIL' $(<D)/run.log
+
+sims-bad: sims-scan-bad sims-reset-bad
