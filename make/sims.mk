@@ -130,7 +130,8 @@ $(SIMS_BAD)/scan_swap.v: $(SIMS_TILE_NETLIST) scripts/scan_break.py
 
 $(SIMS_BAD)/scan_%/scan_tb: tb/scan/scan_tb.sv $(SIMS_MODELS) $(SIMS_BAD)/scan_%.v
 	mkdir -p $(@D)
-	$(SIMS_VERILATOR) -Mdir $(@D)/obj -o ../scan_tb $^ > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+	$(call SIMS_TIME,$(@D)/build) $(SIMS_VERILATOR) -Mdir $(@D)/obj -o ../scan_tb $^ > $(@D)/build.log 2>&1 || \
+	  (tail -20 $(@D)/build.log; exit 1)
 
 sims-scan-bad: $(SIMS_BAD)/scan_cut/scan_tb $(SIMS_BAD)/scan_swap/scan_tb $(SIMS_RUN)/scan_tile/chains.txt
 	! $(SIMS_BAD)/scan_cut/scan_tb +chains=$(SIMS_RUN)/scan_tile/chains.txt > $(SIMS_BAD)/scan_cut/run.log 2>&1
