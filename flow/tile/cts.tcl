@@ -25,12 +25,14 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1 > $reports/cts_latency.rpt
 
 # TIMING REPAIR
-# Hold is repaired with scan_en free as well, so that the shift paths between neighbouring chain flops get their
-# buffers here and not at the top.
+# Hold is repaired a second time with scan_en free, so that the shift paths (chain flop to chain flop, and the
+# enable to every SE pin) get their buffers here and not at the top. The functional SDC gives scan_en a budget of
+# the core clock, which its 2,000-pin tree cannot meet, so that pass may break setup on the enable: shift runs at
+# 10 ns, and the functional mode holds scan_en at 0.
 repair_timing -setup -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap
 repair_timing -hold -hold_margin 6
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 6 -allow_setup_violations
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

@@ -19,6 +19,9 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap
 repair_timing -hold -hold_margin 6
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 6 -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
