@@ -143,6 +143,10 @@ netlists did not exist yet and were not simulated. Times are wall-clock on 4 thr
      - 1 s
      - 4 s
 
+We also wrote the tile's netlist from its database after clock tree synthesis and global routing,
+which carries the clock buffers and inverters, and ran ``sims-scan-tile`` and ``sims-reset-tile`` on
+it. Both passed, so the zero-delay models handle a built clock tree.
+
 All of ``make sims`` took 12 minutes from an empty ``build/sims``, most of it in the Verilator build
 of the top.
 

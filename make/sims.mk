@@ -13,7 +13,8 @@ SIMS_TILE_NETLIST ?= $(BUILD)/tile/6_final.v
 SIMS_TOP_NETLIST ?= $(BUILD)/top/6_final.v
 endif
 SIMS_RUN := $(SIMS_DIR)/$(SIMS_NETLISTS)
-SIMS_TIME = /usr/bin/time -f "%e s" -o $(1).time
+SIMS_TIMEOUT ?= 3600
+SIMS_TIME = /usr/bin/time -f "%e s" -o $(1).time timeout $(SIMS_TIMEOUT)
 
 .PHONY: sims sims-placed-netlists sims-scan sims-scan-tile sims-scan-top sims-reset sims-reset-rtl sims-reset-tile \
   sims-reset-gates sims-bad sims-scan-bad sims-reset-bad
@@ -134,10 +135,10 @@ $(SIMS_BAD)/scan_%/scan_tb: tb/scan/scan_tb.sv $(SIMS_MODELS) $(SIMS_BAD)/scan_%
 	  (tail -20 $(@D)/build.log; exit 1)
 
 sims-scan-bad: $(SIMS_BAD)/scan_cut/scan_tb $(SIMS_BAD)/scan_swap/scan_tb $(SIMS_RUN)/scan_tile/chains.txt
-	! $(SIMS_BAD)/scan_cut/scan_tb +chains=$(SIMS_RUN)/scan_tile/chains.txt > $(SIMS_BAD)/scan_cut/run.log 2>&1
+	! timeout $(SIMS_TIMEOUT) $(SIMS_BAD)/scan_cut/scan_tb +chains=$(SIMS_RUN)/scan_tile/chains.txt > $(SIMS_BAD)/scan_cut/run.log 2>&1
 	grep -E '^chain [0-9]+: .* wrong' $(SIMS_BAD)/scan_cut/run.log
 	grep 'SCAN FAIL: 1 of 8 chains wrong' $(SIMS_BAD)/scan_cut/run.log
-	! $(SIMS_BAD)/scan_swap/scan_tb +chains=$(SIMS_RUN)/scan_tile/chains.txt > $(SIMS_BAD)/scan_swap/run.log 2>&1
+	! timeout $(SIMS_TIMEOUT) $(SIMS_BAD)/scan_swap/scan_tb +chains=$(SIMS_RUN)/scan_tile/chains.txt > $(SIMS_BAD)/scan_swap/run.log 2>&1
 	grep -E '^chain [01]: .* wrong' $(SIMS_BAD)/scan_swap/run.log
 	grep 'SCAN FAIL: 2 of 8 chains wrong' $(SIMS_BAD)/scan_swap/run.log
 
@@ -148,7 +149,7 @@ $(SIMS_DIR)/rtl/bad/nsq_regs.sv: rtl/nsq_regs.sv scripts/reset_drop.py
 $(SIMS_DIR)/rtl/bad/reset_tb.vvp: $(subst rtl/nsq_regs.sv,$(SIMS_DIR)/rtl/bad/nsq_regs.sv,$(SIMS_RESET_RTL))
 
 sims-reset-bad: $(SIMS_DIR)/rtl/bad/reset_tb.vvp
-	! vvp -n $< > $(<D)/run.log 2>&1
+	! timeout $(SIMS_TIMEOUT) vvp -n $< > $(<D)/run.log 2>&1
 	grep -E '^cfg_ack: [0-9]+ failures' $(<D)/run.log
 	grep '^RESET FAIL' $(<D)/run.log
 
