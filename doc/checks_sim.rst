@@ -174,6 +174,7 @@ condition takes the ``else`` branch in simulation. The netlist has no such branc
 cause we forced the capture flag to a known value for the first 30 ns in a scratch run of the same
 netlists, and both orders then passed with every ``scan_out`` bit known as well.
 
-A fix in the RTL needs one constant in the loop. For example, the capture flag can reset to 0 with
-a separate reload flag that forces one capture after every core reset. The netlist runs stay
-failing until such a change is made.
+A fix needs a constant somewhere in the loop. One way is to reset the capture flag to 0 and let a
+separate reload flag force one capture after every core reset. That changes the commit crossing of
+the specification, so it needs a design review before the RTL changes. Until then the runs on both
+netlists fail.
