@@ -489,10 +489,12 @@ others 0) and commits them. The core is not reset and keeps running with its set
 
 * While the cfg domain is in reset, ``cfg_ack`` is low and requests are not served. A request held
   high through the reset is served at the first edge out of reset.
-* During the reset the request toggle is loaded with the inverse of the synchronized acknowledge
-  on every edge. A commit that was in flight completes, and the default set is committed again
-  each time the acknowledge returns, so the last capture of the reset is always of the defaults.
-  The core takes them from the next round boundary after that capture, whole.
+* During the reset the request toggle is held at 0, and on the first edge after the reset it flips
+  once, which commits the defaults. Where the core's capture flag was 1, the forced 0 is itself a
+  toggle and the core also captures the defaults during the reset. Either way the last capture
+  is of the defaults, on the third or fourth ``clk_core`` edge after the first ``clk_cfg`` edge out
+  of the reset, and the core takes them from the next round boundary after that capture, whole.
+  Commit done reads 0 from the assertion until that capture is acknowledged.
 * A commit of a set S that was in flight when the reset asserted is captured before the held
   set changes, because its capture takes at most four core cycles and the reset can change the
   held set no earlier than the next ``clk_cfg`` edge. The core may therefore use S for the rounds
@@ -501,10 +503,12 @@ others 0) and commits them. The core is not reset and keeps running with its set
 Both resets
 -----------
 
-With both resets active, the capture flag follows the inverse of the request and the request
-follows the inverse of the acknowledge, a loop with two inversions that holds still. After both
-end, the core reloads the held set, which is the default set, and commit done returns when the
-acknowledge does.
+With both resets active, the request toggle is 0 and the capture flag is 1, so every flop of the
+crossing has a known value. (An earlier form loaded the toggle from the inverse of the
+acknowledge during a cfg reset. With the core in reset too, that closed a loop of six flops and
+two inversions with no constant in it, which a four-state simulation of the netlist could not
+resolve.) After both end, the core reloads the held set, which is the default set, captures it
+once more after the toggle flips, and commit done returns when the acknowledge does.
 
 Minimum reset lengths
 ---------------------
@@ -529,8 +533,8 @@ a margin of 6 cycles and leaves room for T_r up to 24.
 The cfg reset must let a commit that was in flight at the assertion return, and then commit the
 defaults while it is still active. Its flops see the reset from the 3rd edge after the assertion,
 so a ``COMMIT`` can still be performed on the 2nd. The core captures it within four core cycles,
-before the 3rd edge, the acknowledge passes its synchronizer by the 5th edge, and the request
-toggle is reloaded for the defaults on the 6th. The domain stays in reset until 3 edges after the
+before the 3rd edge, where the held set and the toggle take their reset values together, as a
+normal commit changes them. The domain stays in reset until 3 edges after the
 edge that samples the raw reset high, and metastability can cost one more, so a low time of 4
 ``clk_cfg`` cycles covers this chain.
 

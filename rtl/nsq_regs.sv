@@ -45,6 +45,7 @@ module nsq_regs
   logic                            acknowledge_sync;
   logic                            overrun_sync;
   logic                            commit_pending;
+  logic                            reset_commit;       // defaults still to commit
   logic                            commit_write;
   logic                            access;
   logic [31:0]                     read_value;
@@ -86,7 +87,7 @@ module nsq_regs
   );
 
   // ACCESS DECODE
-  assign commit_pending = request_toggle != acknowledge_sync;
+  assign commit_pending = request_toggle != acknowledge_sync || reset_commit;
   assign commit_write = cfg_we && cfg_addr == ADDRESS_COMMIT && cfg_wdata[0];
   assign access = cfg_req && !cfg_ack && !(commit_write && commit_pending);
 
@@ -164,17 +165,18 @@ module nsq_regs
     end
   end
 
-  // The inverse is written as a branch so that an unknown acknowledge at power-up
-  // still leaves a known toggle in four-state simulation.
+  // The toggle is held at 0 during a cfg reset and flips once on the first edge
+  // after it, which commits the defaults. Loading it from the acknowledge instead
+  // would close a loop through the capture flag while both resets are active.
   always_ff @(posedge clk_cfg) begin
     if (!cfg_reset_n) begin
-      if (acknowledge_sync) begin
-        request_toggle <= 1'b0;
-      end else begin
-        request_toggle <= 1'b1;
+      reset_commit <= 1'b1;
+      request_toggle <= 1'b0;
+    end else begin
+      reset_commit <= 1'b0;
+      if (reset_commit || (access && commit_write)) begin
+        request_toggle <= !request_toggle;
       end
-    end else if (access && commit_write) begin
-      request_toggle <= !request_toggle;
     end
   end
 
