@@ -17,6 +17,10 @@ NSQ_ORDER ?=
 SYNTH_DIR := $(BUILD)/synth$(if $(NSQ_ORDER),/order$(NSQ_ORDER))
 SYNTH_PACKAGE := $(if $(NSQ_ORDER),$(SYNTH_DIR)/nsq_pkg.sv,rtl/nsq_pkg.sv)
 SYNTH_FILES := $(SYNTH_PACKAGE) $(filter-out rtl/nsq_pkg.sv,$(RTL_FILES))
+# The tile is built from its own modules only, so that a change in the top's RTL leaves the tile's layout alone.
+TILE_MODULES := nsq_clock_gate nsq_dither nsq_engine nsq_engine_loop nsq_engine_tap nsq_tile nsq_tile_code nsq_tile_feed
+SYNTH_FILES_nsq_tile := $(SYNTH_PACKAGE) $(patsubst %,rtl/%.sv,$(TILE_MODULES))
+SYNTH_FILES_nsq_top := $(SYNTH_FILES)
 SYNTH_DELAY_PS := 700
 SLVT_MODULES_nsq_tile := nsq_engine_loop
 BLACKBOXES_nsq_top := nsq_tile
@@ -26,9 +30,10 @@ $(BUILD)/synth/order%/nsq_pkg.sv: rtl/nsq_pkg.sv
 	sed -E 's/(localparam int NSQ_ORDER = )[0-9]+;/\1$*;/' $< > $@
 	grep -q "NSQ_ORDER = $*;" $@
 
-$(SYNTH_DIR)/%.v: $(SYNTH_FILES) flow/common/synth.tcl flow/common/platform.mk
+.SECONDEXPANSION:
+$(SYNTH_DIR)/%.v: $$(SYNTH_FILES_$$*) flow/common/synth.tcl flow/common/platform.mk
 	mkdir -p $(SYNTH_DIR)/$*
-	SYNTH_TOP=$* SYNTH_FILES="$(SYNTH_FILES)" SYNTH_SLVT_MODULES="$(SLVT_MODULES_$*)" \
+	SYNTH_TOP=$* SYNTH_FILES="$(SYNTH_FILES_$*)" SYNTH_SLVT_MODULES="$(SLVT_MODULES_$*)" \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_DIR)/$* \
 	SYNTH_DELAY_PS=$(SYNTH_DELAY_PS) \
 	$(TIMED) yosys -q -l $(SYNTH_DIR)/$*/synth.log -c flow/common/synth.tcl
@@ -139,6 +144,30 @@ clean-tile:
 
 # CHECKS AND SIMULATIONS
 -include $(sort $(wildcard make/*.mk))
+
+# ---------------------------------------------------------------------------------------------------------------
+# SIGN-OFF
+# Every level from its RTL to GDS and hand-off views, the signoff command on each level (the tile first, since the
+# top's levels check reads the tile's run), then the project's own checks and simulations. A failing step does not
+# stop the later ones, and the target fails at the end if any step failed. It takes hours.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_STEPS := tile-handoff tile-signoff top-final top-signoff checks sims power
+
+.PHONY: signoff tile-signoff top-signoff
+tile-signoff:
+	signoff run signoff/nsq_tile.toml -j $(SIGNOFF_JOBS)
+
+top-signoff:
+	signoff run signoff/nsq_top.toml -j $(SIGNOFF_JOBS)
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== make $$step"; \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # ---------------------------------------------------------------------------------------------------------------
 # TESTS

@@ -3,10 +3,13 @@ read_db $::env(TILE_DIR)/5_3_route.odb
 set reports $::env(TILE_DIR)/reports
 
 # FILLER
-# Decaps first, then plain fillers, all LVT to keep leakage down.
+# Decaps first, then plain fillers. The SLVT set is listed too, since the filler must match the implant of the
+# engine loop's SLVT cells beside it.
 set fillers {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fillers ${name}_ASAP7_75t_L
+foreach vt {L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fillers
 check_placement -verbose
