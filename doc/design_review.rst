@@ -5,7 +5,9 @@ Wharfe-NSQ design review
 The plan was reviewed before any design work by reviewers who had no part in it and who worked
 from the requirements and the plan alone. Each finding below came with a failing case, and the
 specification carries every fix. Cases R2-1 to R2-4 were found later, after the first round, and
-changed the reset, reload, output and overrun rules. They are held to the same standard.
+changed the reset, reload, output and overrun rules. They are held to the same standard. Case
+R3-1 came from the four-state reset simulation of the netlists, and its fix changed the commit
+crossing, so the change was reviewed in the same way. That review gave R3-2 and R3-3.
 
 Testbench runs are named by their plusargs (workload, idle, one_pol, swap, cadence, overrun,
 regs, reset_core, reset_cfg, reset_both, reset_random). The last column says whether the covering
@@ -177,6 +179,39 @@ test or run has been run.
        paired with the sixth.
      - overrun (that sequence, then code 8 on every lane)
      - overrun passes (bench of a3f5195).
+   * - R3-1
+     - A four-state simulation of the placed netlists, with both resets at their minimum length,
+       leaves ``cfg_ack``, STATUS and ``out_data`` unknown for good. During a cfg reset the request
+       toggle took the inverse of the synchronized acknowledge, and during a core reset the
+       capture flag took the inverse of the synchronized toggle, a loop of six flops with two
+       inversions and no constant.
+     - moderate
+     - The toggle is cleared on the first edge of a cfg reset and is 1 on every later edge, so the
+       crossing has a constant on both sides while both resets are active.
+     - the four-state reset simulation on the netlists (``make sims-reset-gates``), reset_cfg,
+       reset_both
+     - see the results of this pass in the README
+   * - R3-2
+     - Reviewed change of R3-1, first form (toggle held at 0 in a cfg reset and flipped once on the
+       first edge after it). Both resets asserted, the cfg reset released first: the toggle flips
+       while the core is still in reset, commit done reads 1 for one ``clk_cfg`` edge, and a
+       ``COMMIT`` is served there.
+     - moderate
+     - Nothing flips after the reset. The defaults are committed by the flip to 1 on the second
+       edge of the reset.
+     - reset_both, regs
+     - as R3-1
+   * - R3-3
+     - Reviewed change of R3-1, present since the first RTL. With the toggle already at its reset
+       value, a cfg reset changes the held set with no toggle flip. If that edge falls inside the
+       core's reload window at the end of a core reset, round 0 runs with a mix of the old set and
+       the defaults that no later capture corrects before beat 55.
+     - serious
+     - The held set changes only together with a toggle flip: on the first edge of the reset
+       the toggle clears and the held set stays, on later edges the toggle is 1 and the held set
+       is the defaults.
+     - reset_both, reset_cfg (capture window of the defaults), the four-state reset simulation
+     - as R3-1
 
 Checked and held
 ================

@@ -386,20 +386,20 @@ In this table n is the first ``clk_core`` edge at which the core reset synchroni
        again if ``cfg_req`` is still high then.
    * - Register access on the first edge after a cfg reset
      - Served at edge n_c+4. Registers read their reset values. STATUS shows the core's overrun,
-       and commit done reads 0, because the default commit is sent on that edge. A ``COMMIT``
-       waits until the default commit is acknowledged.
+       and commit done reads 0 or 1 depending on where the default commit is. A ``COMMIT``
+       waits if the default commit is pending.
    * - ``in_valid`` during a cfg reset
      - Accepted normally. The core keeps its set until the defaults are captured, and uses them
-       from the next round boundary after that capture. The defaults may be captured from the
-       third ``clk_cfg`` edge after the assertion, and are captured for the last time on the third
-       or fourth ``clk_core`` edge after edge n_c+4, so a round boundary in between may use either
-       set.
+       from the next round boundary after that capture. The toggle flips for the defaults on the
+       second edge of the reset, and the core captures them on the third or fourth ``clk_core``
+       edge after it.
    * - Commit of a set S in flight when a cfg reset asserts
      - The core may use S for rounds whose boundary comes before the defaults are captured, and
        then the defaults. It never uses a mix of the two.
    * - Both resets at once
-     - The core reloads the default set at n+4 and captures it again after edge n_c+4, and commit
-       done returns when the acknowledge does
+     - The core reloads the default set at n+4, and commit done returns when the acknowledge does.
+       Every flop of the commit crossing is known once the cfg reset has reached its second edge
+       while the core is in reset.
    * - STATUS read while a bit changes
      - Each bit reads its old or new value as given in STATUS timing, independently of the other
    * - Six consecutive accepted beats

@@ -489,12 +489,11 @@ others 0) and commits them. The core is not reset and keeps running with its set
 
 * While the cfg domain is in reset, ``cfg_ack`` is low and requests are not served. A request held
   high through the reset is served at the first edge out of reset.
-* During the reset the request toggle is held at 0, and on the first edge after the reset it flips
-  once, which commits the defaults. Where the core's capture flag was 1, the forced 0 is itself a
-  toggle and the core also captures the defaults during the reset. Either way the last capture
-  is of the defaults, on the third or fourth ``clk_core`` edge after the first ``clk_cfg`` edge out
-  of the reset, and the core takes them from the next round boundary after that capture, whole.
-  Commit done reads 0 from the assertion until that capture is acknowledged.
+* On the first edge of the reset the request toggle is cleared and the held set is left as it
+  is. On every later edge of the reset the toggle is 1 and the held set is the default set, so the
+  held set changes only together with a toggle flip, as in a normal commit. The core captures the
+  defaults on the third or fourth ``clk_core`` edge after the second edge of the reset, and takes
+  them from the next round boundary after that capture, whole.
 * A commit of a set S that was in flight when the reset asserted is captured before the held
   set changes, because its capture takes at most four core cycles and the reset can change the
   held set no earlier than the next ``clk_cfg`` edge. The core may therefore use S for the rounds
@@ -503,12 +502,14 @@ others 0) and commits them. The core is not reset and keeps running with its set
 Both resets
 -----------
 
-With both resets active, the request toggle is 0 and the capture flag is 1, so every flop of the
-crossing has a known value. (An earlier form loaded the toggle from the inverse of the
-acknowledge during a cfg reset. With the core in reset too, that closed a loop of six flops and
-two inversions with no constant in it, which a four-state simulation of the netlist could not
-resolve.) After both end, the core reloads the held set, which is the default set, captures it
-once more after the toggle flips, and commit done returns when the acknowledge does.
+With both resets active, the request toggle is 1 from the second edge of the cfg reset and the
+capture flag is its inverse, 0, so every flop of the crossing has a known value once the cfg reset
+has reached its second edge while the core is still in reset. (An earlier form loaded the toggle
+from the inverse of the acknowledge during a cfg reset. With the core in reset too, that closed a
+loop of six flops and two inversions with no constant in it, which a four-state simulation of the
+netlist could not resolve. A later form held the held set's change apart from any toggle flip,
+so a core reload could sample it while it changed.) After both end, the core reloads the held
+set, which is the default set, and commit done returns when the acknowledge does.
 
 Minimum reset lengths
 ---------------------
@@ -533,8 +534,9 @@ a margin of 6 cycles and leaves room for T_r up to 24.
 The cfg reset must let a commit that was in flight at the assertion return, and then commit the
 defaults while it is still active. Its flops see the reset from the 3rd edge after the assertion,
 so a ``COMMIT`` can still be performed on the 2nd. The core captures it within four core cycles,
-before the 3rd edge, where the held set and the toggle take their reset values together, as a
-normal commit changes them. The domain stays in reset until 3 edges after the
+before the 3rd edge. The toggle clears on the 3rd edge, with the held set unchanged, and flips to 1
+with the defaults on the 4th, so each flip carries a stable held set and the two flips are a full
+``clk_cfg`` period apart, longer than the four core cycles that a capture takes. The domain stays in reset until 3 edges after the
 edge that samples the raw reset high, and metastability can cost one more, so a low time of 4
 ``clk_cfg`` cycles covers this chain.
 

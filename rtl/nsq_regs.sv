@@ -45,7 +45,7 @@ module nsq_regs
   logic                            acknowledge_sync;
   logic                            overrun_sync;
   logic                            commit_pending;
-  logic                            reset_commit;       // defaults still to commit
+  logic                            reset_seen;         // past the first edge of a cfg reset
   logic                            commit_write;
   logic                            access;
   logic [31:0]                     read_value;
@@ -87,7 +87,7 @@ module nsq_regs
   );
 
   // ACCESS DECODE
-  assign commit_pending = request_toggle != acknowledge_sync || reset_commit;
+  assign commit_pending = request_toggle != acknowledge_sync;
   assign commit_write = cfg_we && cfg_addr == ADDRESS_COMMIT && cfg_wdata[0];
   assign access = cfg_req && !cfg_ack && !(commit_write && commit_pending);
 
@@ -153,11 +153,17 @@ module nsq_regs
   end
 
   // HELD SET AND REQUEST TOGGLE
+  // A cfg reset clears the toggle on its first edge and leaves the held set alone.
+  // On every later edge of the reset the toggle is 1 and the held set is the
+  // defaults, so the held set only ever changes together with a toggle flip, and
+  // the crossing has a constant on both sides while both resets are active.
   always_ff @(posedge clk_cfg) begin
     if (!cfg_reset_n) begin
-      held_rail_en <= 4'hF;
-      held_dither <= '0;
-      held_taps <= DEFAULT_TAPS;
+      if (reset_seen) begin
+        held_rail_en <= 4'hF;
+        held_dither <= '0;
+        held_taps <= DEFAULT_TAPS;
+      end
     end else if (access && commit_write) begin
       held_rail_en <= shadow_rail_en;
       held_dither <= shadow_dither;
@@ -165,16 +171,17 @@ module nsq_regs
     end
   end
 
-  // The toggle is held at 0 during a cfg reset and flips once on the first edge
-  // after it, which commits the defaults. Loading it from the acknowledge instead
-  // would close a loop through the capture flag while both resets are active.
   always_ff @(posedge clk_cfg) begin
     if (!cfg_reset_n) begin
-      reset_commit <= 1'b1;
-      request_toggle <= 1'b0;
+      reset_seen <= 1'b1;
+      if (reset_seen) begin
+        request_toggle <= 1'b1;
+      end else begin
+        request_toggle <= 1'b0;
+      end
     end else begin
-      reset_commit <= 1'b0;
-      if (reset_commit || (access && commit_write)) begin
+      reset_seen <= 1'b0;
+      if (access && commit_write) begin
         request_toggle <= !request_toggle;
       end
     end
