@@ -229,5 +229,45 @@ register into a tile's engine enables, and at every functional corner the worst 
 from a tile's code register to ``u_collect``. Hold at TT is exactly 0.0 ps on the SRAM write
 address with ideal clocks.
 
+Results on the routed tile
+==========================
+
+The detail-routed tile of the tile flow at commit 4003360 (``build/tile/5_3_route.odb``, before
+filler and extraction) gives these figures. The top beside it is the top flow's database after
+its clock tree (``build/top/6_cts.odb``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Tile
+     - Top
+     - Design
+     - Result
+   * - Utilization
+     - 63.8% (64.4% with taps)
+     - -
+     - -
+     - fail
+   * - SLVT share
+     - 9.4%
+     - 11.7%
+     - 9.8%
+     - pass
+   * - Flops behind gates
+     - 98.1%
+     - 89.0%
+     - 95.3%
+     - fail at the top
+
+The tile grows by 5.3 points from placement to routing. The clock tree adds 1.4 points (307
+cells) and hold repair 2.9 points (1,785 buffers), while the core stays at 4,476.2 um2. The
+core is sized at 58% from the synthesized cells, so it will only meet the target at the final
+tile if it is sized for the cells that the tree and repair add. Flat timing has not been run
+on routed files yet, because neither level had written its final netlist and SPEF.
+
+Run times
+=========
+
 Each layout check takes about 2 s. A flat session took about 50 s at 4 threads on the placed
 views, about 180,000 cells, and ``make -j2 checks-flat-placed`` took 2.5 minutes.
