@@ -670,3 +670,21 @@ are taken as zero under the case's last set, so a testbench that flushes a case 
 can check every line. ``python3 model/make_cases.py --check`` regenerates the vectors into a
 scratch folder and fails if the committed ones differ. ``python3 -m unittest discover model``
 runs the model's hand-worked cases.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 3c8a83a, after the first full pass to GDS. The last changes before it
+came from that pass: the four-state reset simulation of the netlists showed a loop without a
+constant in the commit crossing (design review case R3-1), and the review of its fix gave R3-2
+and R3-3. From here on an RTL change needs a reason from a report, a review or a failing test,
+named in its commit message.
+
+Known weaknesses of the frozen RTL:
+
+* Some tile inputs reach logic and clock-gate enables before any register. ``feed_slot`` drives
+  the settings gate's enable through three gates, and ``rst_core_n`` reaches the tap enable registers through logic, so
+  these ports use up to 200 ps of the 455 ps input budget inside the tile. They meet timing, but
+  they depart from the rule that every gate enable is a flop output.
+* 775 flops of the top are on ungated clocks (register file, collection, sequencer), 89.0% of the
+  top's flops are behind gates. The whole design is at 95.3%.
