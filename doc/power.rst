@@ -1,0 +1,173 @@
+============
+Power ratios
+============
+
+The power targets compare standard-cell power in two reduced runs with full load. The
+specification's limits are idle (``in_valid`` low) at most 15% of full load and one polarization
+disabled at most 60%. Both come from the testbench's own activity, on the netlists of the whole
+design: the top with its 12 SRAMs and the tile's netlist in each of the eight copies.
+
+Method
+======
+
+We run three of the testbench's runs on the netlists and record the design's switching over each
+run's steady window:
+
+* ``+test=workload`` gives full load, from the first to the last output beat.
+* ``+test=idle`` holds ``in_valid`` low for 600 cycles while ``in_data`` keeps changing. The window
+  starts 150 cycles into the pause, after the pipeline has drained.
+* ``+test=one_pol`` runs with polarization Y disabled (``RAIL_EN`` 0x3), from the first to the last
+  output beat of that stretch.
+
+The bench prints each window as ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``. Both ends are
+rising edges of ``clk_core``.
+
+* Icarus (``iverilog -g2012``) runs the RTL first, and its window is passed to the netlist run.
+  The netlist run must pass the bench and print the same window, or the make stops. Verilator
+  gives other windows for the same runs, because the bench's cfg handshakes land on other edges
+  under its scheduling, so both runs use Icarus.
+* The cell models are written by Yosys (``read_liberty``) from the kit's TT Liberty. The clock
+  gates come from ``tb/power/icg_cells.v``, because their Liberty gives a state table that Yosys
+  does not model. The SRAM is ``rtl/fakeregfile_128x64.sv``.
+* ``tb/power/nsq_power_tb.sv`` wraps the bench and dumps ``bench.dut`` alone, from the window's
+  first edge. The dump is switched off 1 ps after the last edge, and ``scripts/power_window.py``
+  cuts the file at that edge, so every edge of the window is counted once and the unknowns that
+  ``$dumpoff`` writes are left out.
+* OpenSTA reads the libraries of the TT corner (0.7 V, 25 C), the netlists and the functional SDC,
+  then the trace with ``read_vcd``. The report stops when any pin lacks activity from the trace,
+  because OpenSTA takes an unannotated clock pin as toggling with its clock, so a stopped clock
+  would count as running.
+* Standard-cell power is the total less the ``Macro`` group (the 12 SRAMs) and the ``Pad`` group.
+  The tile is read as its netlist, so its cells are in the clock, sequential and combinational
+  groups of the top.
+* Clocks are ideal unless the top's SPEF is read, which implies a built clock tree. Without a tree
+  the port would drive every clock pin directly, and its slew would inflate the flops' internal
+  power.
+
+Windows
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - Run
+     - From (ns)
+     - To (ns)
+     - ``clk_core`` cycles
+   * - workload
+     - 282.194
+     - 685.710
+     - 454
+   * - idle
+     - 535.502
+     - 935.462
+     - 450
+   * - one_pol
+     - 670.600
+     - 982.568
+     - 351
+
+Results
+=======
+
+The routed netlists and their SPEF did not exist when these figures were taken. We used the top
+synthesized from the current RTL (``build/power/synth/nsq_top.v``, 27,376 cells, with the same
+script and settings as the top flow) and the tile's netlist written from its placed database
+(``build/power/placed/nsq_tile.v``, 19,272 cells, before its clock tree). Neither has parasitics,
+so no SPEF was read. Every one of the 662,260 pins was annotated from the trace in all three runs.
+
+.. list-table:: Power at TT in mW
+   :header-rows: 1
+   :widths: 16 12 12 14 12 14 10 10
+
+   * - Run
+     - Clock
+     - Sequential
+     - Combinational
+     - Leakage
+     - Standard cells
+     - SRAMs
+     - Ratio
+   * - workload
+     - 5.358
+     - 35.702
+     - 47.034
+     - 0.354
+     - 88.097
+     - 64.863
+     - 100.0%
+   * - idle
+     - 0.223
+     - 1.491
+     - 0.439
+     - 0.505
+     - 2.151
+     - 1.547
+     - 2.4%
+   * - one_pol
+     - 3.285
+     - 20.027
+     - 26.454
+     - 0.424
+     - 49.760
+     - 65.054
+     - 56.5%
+
+Leakage is part of the three groups before it and leaves out the SRAMs. Both ratios are within the
+specification's limits, and one_pol has 3.5 points of margin. Flop internal power (1.418 mW) is
+most of the idle figure.
+
+Estimates
+=========
+
+* No wire capacitance is included, so switching power is low in all three runs. Switching is a third
+  of standard-cell power in both workload and one_pol, so wire load will leave the one_pol ratio
+  nearly where it is and lower the idle ratio.
+* Neither netlist has a clock tree. The part of the tree above the gates runs in every run, so a
+  built tree will raise both ratios. The top netlist is from before scan insertion, so its flops
+  are DFFHQN rather than SDFH.
+* The simulation has zero delay, so glitches are not counted.
+* SRAM power is left out of the ratios. Its figures come from the kit's single typical SRAM view
+  and are estimates.
+
+Bad inputs
+==========
+
+``make power-bad`` must fail in two ways, and passes only when both failures are seen:
+
+* ``tests/power_bypass_gates.py`` rewrites the idle trace so that every clock gate output, and every
+  buffer or inverter below one, follows ``clk_core``. The idle run then reaches 44.5% of full load
+  (39.174 mW, of which 31.259 mW sequential), and the ratio script fails on the idle limit.
+* The idle trace is read under the bench's scope instead of the design's. All 662,260 pins are then
+  unannotated, and the report stops before it writes any power.
+
+Running it
+==========
+
+``make power`` runs on the flows' final files, ``build/top/6_final.v`` and ``.spef`` and
+``build/tile/6_final.v`` and ``.spef``. Other files can be given as ``POWER_TOP_NETLIST``,
+``POWER_TILE_NETLIST``, ``POWER_TOP_SPEF`` and ``POWER_TILE_SPEF`` (an empty SPEF is not read), with
+``POWER_NAME`` naming the folder under ``build/power``. The flows' files are never prerequisites,
+so make cannot start the tile or top flows. A checksum stamp stands in for them, and a missing file
+stops the run. ``make power-synth`` and ``make power-synth-bad`` give the figures above. They take
+the tile's final netlist and SPEF once they exist.
+
+.. list-table:: Times on one thread per job, ``make -j3``
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Step
+     - Time
+   * - Top synthesis
+     - 15 s
+   * - RTL windows, three runs
+     - 15 s
+   * - Netlist build (Icarus)
+     - 20 s
+   * - Netlist runs: idle, one_pol, workload
+     - 128 s, 273 s, 389 s
+   * - Power reports: idle, one_pol, workload
+     - 77 s, 107 s, 121 s
+
+The traces take 66 MB (idle), 366 MB (one_pol) and 779 MB (workload) in ``build/power/synth``.
