@@ -48,6 +48,24 @@ export TOP_MIN_ROUTING_LAYER := M2
 export TOP_MAX_ROUTING_LAYER := M7
 export TOP_PLACE_DENSITY ?= 0.55
 
+# CLOCK TREE
+# Each SRAM bank group gets its own branch, which leads the registers on the bank inputs by TOP_SRAM_LEAD_PS at FF
+# to cover the macro's 50 ps hold. Gates whose enables arrive late, and registers on port paths, are moved within
+# the skew limits below, and the core reset flop is clocked early.
+export TOP_CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
+export TOP_CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export TOP_SRAM_GATE_CELL ?= ICGx4_ASAP7_75t_L
+export TOP_BRANCH_BUFFER ?= BUFx8_ASAP7_75t_L
+export TOP_PORT_SKEW_PS ?= 35
+export TOP_INNER_SKEW_PS ?= 100
+export TOP_SRAM_LEAD_PS ?= 60
+export TOP_RESET_REGISTER ?= u_regs/core_reset_sync/rst_sync_n*
+export TOP_RESET_LEAD_PS ?= 100
+export TOP_HOLD_MARGIN_PS ?= 5
+
+# ROUTING
+export TOP_LAYER_ADJUSTMENT ?= 0.25
+
 # SCAN
 # The top's chains by clock, so that none mixes clocks. Synchronizer flops stay out of the chains, and the reset
 # synchronizers' clearing flops have no scan twin anyway.
@@ -55,13 +73,15 @@ export TOP_SCAN_CHAIN_CLOCKS := clk_core clk_core clk_core clk_cfg
 TOP_SCAN_EXCLUDE := *_synchronizer/* *_reset_sync/*
 
 # TARGETS
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top-paths top-ir top-check top-check-bad top-early top-picture
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-grt top-paths top-ir top-check top-check-bad top-early top-picture
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-global: $(TOP_BUILD)/4_global.odb
 top-place: $(TOP_BUILD)/5_place.odb
+top-cts: $(TOP_BUILD)/6_cts.odb
+top-grt: $(TOP_BUILD)/7_grt.odb
 
 $(TOP_NETLIST): $(TOP_RTL) flow/common/synth.tcl
 	mkdir -p $(TOP_LOGS)
@@ -82,6 +102,13 @@ $(TOP_BUILD)/4_global.odb: $(TOP_BUILD)/3_pdn.odb flow/top/place_global.tcl flow
 
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_global.odb flow/top/place_repair.tcl $(TOP_SDC)
 	$(call TOP_OPENROAD,place_repair)
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/clock_procs.tcl $(TOP_SDC)
+	rm -f $(TOP_BUILD)/reports/clock_cts.rpt
+	$(call TOP_OPENROAD,cts)
+
+$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_cts.odb flow/top/grt.tcl $(TOP_SDC)
+	$(call TOP_OPENROAD,grt)
 
 # Worst path of each stage of the data flow.
 top-paths: $(TOP_BUILD)/5_place.odb flow/top/paths.tcl

@@ -1,0 +1,206 @@
+# CLOCK BRANCHES
+proc mean_arrival {pins property} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin $property]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc arrival_range {pins property} {
+  set times [lsort -real [lmap pin $pins {get_property $pin $property}]]
+  return [list [lindex $times 0] [lindex $times end]]
+}
+
+# Nets of the clk_core tree, from the port down through its buffers.
+proc clock_tree_nets {} {
+  set queue [list [[ord::get_db_block] findNet clk_core]]
+  set nets {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[string match clock_branch_* [$net getName]]} {
+      continue
+    }
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# The arrival where a tree net starts, read at its earliest load.
+proc net_start_arrival {net property} {
+  set times {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend times [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $property]
+    }
+  }
+  return [tcl::mathfunc::min {*}$times]
+}
+
+proc net_start_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+# A buffer beside a set of clock gates, hung on the tree net that brings the given pins nearest the target arrival
+# (property arrival_min_rise for FF, arrival_max_rise for SS). The branch delay is first guessed from the nearest
+# net and then measured on each trial.
+proc hang_branch {name gate_pins target_pins target property} {
+  set block [ord::get_db_block]
+  set x 0
+  set y 0
+  foreach pin $gate_pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] gate_x gate_y
+    set x [expr {$x + $gate_x / [llength $gate_pins]}]
+    set y [expr {$y + $gate_y / [llength $gate_pins]}]
+  }
+  set tree [clock_tree_nets]
+  foreach pin $gate_pins {
+    set net [[[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]] getNet]
+    if {$net ne "NULL" && $net ni $tree && ![string match *_detached [$net getName]]} {
+      error "[get_full_name $pin] is behind a clock gate, and a branch of its own would bypass it"
+    }
+  }
+  set candidates {}
+  foreach net $tree {
+    lassign [net_start_location $net] net_x net_y
+    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}]
+    lappend candidates [list $net [net_start_arrival $net $property] $distance]
+  }
+
+  set master [[ord::get_db] findMaster $::env(TOP_BRANCH_BUFFER)]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block $name]
+  $branch setSigType CLOCK
+  [$buffer findITerm Y] connect $branch
+  foreach pin $gate_pins {
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $branch
+  }
+  set input [$buffer findITerm A]
+
+  set branch_delay ""
+  set tried {}
+  set best ""
+  for {set trial 0} {$trial < 6} {incr trial} {
+    set pick ""
+    set pick_cost ""
+    foreach candidate $candidates {
+      lassign $candidate net start distance
+      if {$net in $tried} {
+        continue
+      }
+      if {$branch_delay eq ""} {
+        set cost $distance
+      } else {
+        set cost [expr {abs($start + $branch_delay - $target) + 0.05 * $distance}]
+      }
+      if {$pick eq "" || $cost < $pick_cost} {
+        set pick $candidate
+        set pick_cost $cost
+      }
+    }
+    if {$pick eq ""} {
+      break
+    }
+    lassign $pick net start distance
+    lappend tried $net
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [mean_arrival $target_pins $property]
+    set branch_delay [expr {$arrival - $start}]
+    set error [expr {abs($arrival - $target)}]
+    puts [format "branch %s: tap %s at %.1f ps, %.0f um away, pins at %.1f ps, target %.1f ps" \
+      $name [$net getName] $start $distance $arrival $target]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $net $error]
+    }
+    if {$error <= 8.0} {
+      break
+    }
+  }
+  $input disconnect
+  $input connect [lindex $best 0]
+  estimate_parasitics -placement
+}
+
+# Whether a clock pin hangs on the ungated clk_core tree.
+proc on_core_tree {pin} {
+  set net [[[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]] getNet]
+  return [expr {$net ne "NULL" && $net in [clock_tree_nets]}]
+}
+
+# Clock pins of the top's own clk_core registers, without the banks, tiles and clock gates.
+proc core_register_clocks {} {
+  set cells {}
+  foreach cell [all_registers -clock clk_core -cells] {
+    set master [get_property $cell ref_name]
+    if {$master ni {nsq_tile fakeregfile_128x64} && ![string match ICG* $master]} {
+      lappend cells $cell
+    }
+  }
+  return [get_pins -of_objects $cells -filter "is_clock"]
+}
+
+# The clock pins of the registers behind one clock gate.
+proc gated_clock_pins {gate} {
+  set pins {}
+  foreach cell [get_cells -of_objects [get_fanout -from [get_pins [get_full_name $gate]/GCLK] -endpoints_only -flat]] {
+    foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Arrivals of the SRAM branches, the tiles and the registers at both corners.
+proc report_clock_branches {file gate_pins macro_pins driver_clocks} {
+  set lines {}
+  foreach {group pins} $macro_pins {
+    set drivers [dict get $driver_clocks $group]
+    foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
+      set driver_mean [mean_arrival $drivers $property]
+      lassign [arrival_range $pins $property] low high
+      lappend lines [format "%-6s %-3s input registers %7.1f  macro clock pins %7.1f..%7.1f  lead %6.1f..%6.1f ps" \
+        $group $corner $driver_mean $low $high [expr {$driver_mean - $high}] [expr {$driver_mean - $low}]]
+    }
+  }
+  set registers [core_register_clocks]
+  set tiles [get_pins -hier u_tile*/clk_core]
+  foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
+    lassign [arrival_range $registers $property] low high
+    lappend lines [format "clk_core %-3s registers mean %7.1f  range %7.1f..%7.1f ps" $corner \
+      [mean_arrival $registers $property] $low $high]
+    lassign [arrival_range $tiles $property] low high
+    lappend lines [format "clk_core %-3s tile clock pins %7.1f..%7.1f ps" $corner $low $high]
+  }
+  set text [join $lines \n]
+  puts $text
+  set channel [open $file a]
+  puts $channel $text
+  close $channel
+}

@@ -1,0 +1,171 @@
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] clock_procs.tcl]
+read_db $::env(TOP_BUILD)/5_place.odb
+source $::env(FLOW_COMMON)/constraints.tcl
+source $::env(FLOW_COMMON)/rc.tcl
+set_dont_use $::env(DONT_USE_REPAIR)
+set block [ord::get_db_block]
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+
+# SRAM CLOCK GATES
+# Each bank's read and write gates drive one 25 fF macro pin, which an ICGx1 reaches with a 140 ps slew at FF.
+set sram_gates [get_cells -hier *_bank*/*_gate/icg]
+foreach gate $sram_gates {
+  replace_cell [get_full_name $gate] $::env(TOP_SRAM_GATE_CELL)
+}
+
+# The registers that write and address each bank group, read before the tree exists.
+set groups {west *input_bank* east *output_bank*}
+foreach {group pattern} $groups {
+  set drivers {}
+  foreach pin [get_pins -hier $pattern/ram/*_in*] {
+    foreach cell [get_fanin -to $pin -startpoints_only -only_cells -flat] {
+      if {[get_property $cell ref_name] ni {fakeregfile_128x64 nsq_tile}} {
+        dict set drivers [get_full_name $cell] 1
+      }
+    }
+  }
+  set driver_clocks($group) [get_pins [lmap cell [dict keys $drivers] {string cat $cell /CLK}]]
+  set gate_pins($group) [get_pins -hier $pattern/*_gate/icg/CLK]
+  set macro_pins($group) [get_pins -hier $pattern/ram/*clk]
+  puts "$group banks: [llength $gate_pins($group)] clock gates, [dict size $drivers] registers on their inputs"
+}
+
+# The SRAM gates leave clk_core before the tree is built and join their own branch afterwards, so that the tree
+# builder neither balances them with the registers nor puts them on the tiles' macro tree.
+set branch_net [odb::dbNet_create $block sram_clock_detached]
+foreach gate $sram_gates {
+  set iterm [[sta::sta_to_db_inst $gate] findITerm CLK]
+  $iterm disconnect
+  $iterm connect $branch_net
+}
+
+# CLOCK TREE
+# clk_core runs from its north pin over the tiles, the top's gates and its registers. The tiles are sinks with the
+# insertion delay of their timing view. clk_cfg gets its own small tree.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf $::env(TOP_CTS_ROOT_BUFFER) -buf_list $::env(TOP_CTS_BUFFERS)
+
+# SRAM BRANCHES
+# Each bank group gets a buffer beside its gates, hung on the tree net that makes its macro clock pins lead their
+# input registers by TOP_SRAM_LEAD_PS at FF. The lead removes the 50 ps hold that the SRAM view asks on every input.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach {group pattern} $groups {
+  set target [expr {[mean_arrival $driver_clocks($group) arrival_min_rise] - $::env(TOP_SRAM_LEAD_PS)}]
+  hang_branch clock_branch_sram_$group $gate_pins($group) $macro_pins($group) $target arrival_min_rise
+}
+odb::dbNet_destroy $branch_net
+
+# POST-TREE CONSTRAINTS
+# Port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+source $::env(FLOW_COMMON)/constraints.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# LATE GATES
+# The tree clocks each gate ahead of its registers by the gate and its own subtree, about 130 ps at SS, and the
+# in_valid enables arrive 445 ps into the cycle. A gate whose enable misses its check is hung later. Registers on
+# port paths may then move TOP_PORT_SKEW_PS past the mean, inside the port skew window, and others
+# TOP_INNER_SKEW_PS.
+set register_mean [mean_arrival [core_register_clocks] arrival_max_rise]
+set port_registers {}
+foreach cell [get_cells -of_objects [get_fanout -from [get_ports {in_* cfg_* scan_in*}] -endpoints_only -flat]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+foreach cell [get_fanin -to [get_ports {out_* cfg_* scan_out*}] -startpoints_only -only_cells -flat] {
+  dict set port_registers [get_full_name $cell] 1
+}
+set late_gates {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin lib_pin_name] eq "ENA" && ![string match *_bank* [get_full_name $pin]]} {
+    lappend late_gates [list [get_cells -of_objects $pin] [get_property $path slack]]
+  }
+}
+foreach entry $late_gates {
+  lassign $entry gate slack
+  set gated [gated_clock_pins $gate]
+  set latest [expr {$register_mean + $::env(TOP_INNER_SKEW_PS)}]
+  foreach pin $gated {
+    if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+      set latest [expr {$register_mean + $::env(TOP_PORT_SKEW_PS)}]
+      break
+    }
+  }
+  set target [expr {min([mean_arrival $gated arrival_max_rise] - $slack + 10.0, $latest)}]
+  set name clock_branch_[regsub -all {[^A-Za-z0-9]+} [get_full_name $gate] _]
+  hang_branch $name [get_pins [get_full_name $gate]/CLK] $gated $target arrival_max_rise
+}
+
+# EARLY RESET
+# The core reset synchronizer's last flop drives the forced-on term of every gate enable, and the gates are clocked
+# about 150 ps ahead of their registers. That flop is hung TOP_RESET_LEAD_PS ahead of the register mean, which its
+# single-gate input path can afford.
+set reset_clock [get_pins $::env(TOP_RESET_REGISTER)/CLK]
+set target [expr {$register_mean - $::env(TOP_RESET_LEAD_PS)}]
+hang_branch clock_branch_core_reset $reset_clock $reset_clock $target arrival_max_rise
+
+# PORT REGISTERS
+# An ungated register on a port path that the tree put more than TOP_PORT_SKEW_PS from the mean is hung at the
+# mean. A gated one can only move with its gate, and is counted.
+set register_mean [mean_arrival [core_register_clocks] arrival_max_rise]
+set gated_offsets {}
+foreach pin [core_register_clocks] {
+  set register [get_full_name [$pin instance]]
+  if {![dict exists $port_registers $register]} {
+    continue
+  }
+  set offset [expr {[get_property $pin arrival_max_rise] - $register_mean}]
+  if {abs($offset) <= $::env(TOP_PORT_SKEW_PS)} {
+    continue
+  }
+  if {[on_core_tree $pin]} {
+    hang_branch clock_branch_[regsub -all {[^A-Za-z0-9]+} $register _] $pin $pin $register_mean arrival_max_rise
+  } else {
+    lappend gated_offsets $offset
+  }
+}
+if {[llength $gated_offsets]} {
+  set gated_offsets [lsort -real $gated_offsets]
+  puts [format "port registers: %d gated ones outside the window, %+.1f to %+.1f ps from the mean" \
+    [llength $gated_offsets] [lindex $gated_offsets 0] [lindex $gated_offsets end]]
+}
+report_clock_branches $reports/clock_cts.rpt [array get gate_pins] [array get macro_pins] [array get driver_clocks]
+
+# LEGALIZATION
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# TIMING REPAIR
+# Setup at SS and hold at FF, the hold margin covering the step from placement wires to extracted ones.
+repair_timing -setup -repair_tns 100
+# The platform bars the HB delay cells with its *xp* pattern. Hold repair gets them back, because one of them
+# replaces two or three buffers on the scan paths between registers of different arrival.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 60
+set_dont_use $::env(DONT_USE_REPAIR)
+detailed_placement
+check_placement -verbose
+global_connect
+source $::env(FLOW_COMMON)/supply_check.tcl
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_branches $reports/clock_cts.rpt [array get gate_pins] [array get macro_pins] [array get driver_clocks]
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/cts_setup_ss.rpt
+report_checks -path_delay min -corner ff -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/cts_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_design_area
+
+write_db $::env(TOP_BUILD)/6_cts.odb

@@ -1,0 +1,69 @@
+source [file join [file dirname [info script]] libraries.tcl]
+read_db $::env(TOP_BUILD)/6_cts.odb
+set ::clock_tree_built 1
+source $::env(FLOW_COMMON)/constraints.tcl
+set_propagated_clock [all_clocks]
+source $::env(FLOW_COMMON)/rc.tcl
+set_dont_use $::env(DONT_USE_REPAIR)
+set block [ord::get_db_block]
+set reports $::env(TOP_BUILD)/reports
+
+# KEEP-OUT
+# The floorplan obstructs M1 to M7 over the PLL keep-out. The router never uses M8 and M9, so those obstructions
+# are all that keeps signal wires off it, and a database without them must not be routed.
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMax] == [[$block getDieArea] xMax] && [$box yMin] == 0} {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  if {$layer ni $blocked} {
+    error "the keep-out has no routing obstruction on $layer"
+  }
+}
+
+# LAYERS
+# The top routes M2 to M7 and crosses the tiles on M7 alone.
+set layers $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
+set_routing_layers -signal $layers -clock $layers
+set_global_routing_layer_adjustment $layers $::env(TOP_LAYER_ADJUSTMENT)
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_grt.rpt -verbose
+
+# TIMING REPAIR
+# Repair on global-route parasitics, then put the moved and added cells back into legal sites and reroute their
+# nets.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+set_placement_padding -global -left 1 -right 1
+repair_design
+repair_timing -setup -repair_tns 100
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 60
+set_dont_use $::env(DONT_USE_REPAIR)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_grt_repair.rpt
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $reports/grt_setup_ss.rpt
+report_checks -path_delay min -corner ff -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -digits 1 > $reports/grt_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
+report_design_area
+
+write_db $::env(TOP_BUILD)/7_grt.odb
