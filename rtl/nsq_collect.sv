@@ -108,7 +108,24 @@ module nsq_collect
     end
   end
 
-  assert property (@(posedge clk_core) disable iff (!core_reset_n)
+  // ASSERTION ARMING
+  // The checks below are judged only after a reset of at least 16 edges has been
+  // seen. The count starts at zero in simulation, so a random start state cannot
+  // arm them before the reset has acted. Only assertions read it, so synthesis
+  // removes it.
+  logic [4:0] reset_edges = 5'd0;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      if (reset_edges != 5'd16) begin
+        reset_edges <= reset_edges + 5'd1;
+      end
+    end else if (reset_edges != 5'd16) begin
+      reset_edges <= 5'd0;
+    end
+  end
+
+  assert property (@(posedge clk_core) disable iff (!core_reset_n || reset_edges != 5'd16)
     (code_valid == '0 || code_valid == '1) && (code_valid == '0 || code_slot == '0 || code_slot == '1))
     else $error("tiles out of lockstep: valid %b slot %b", code_valid, code_slot);
 
@@ -287,7 +304,7 @@ module nsq_collect
 
   // Every write cycle must give each bank exactly one word.
   for (genvar bank = 0; bank < 4; bank++) begin : g_write_check
-    assert property (@(posedge clk_core) disable iff (!core_reset_n)
+    assert property (@(posedge clk_core) disable iff (!core_reset_n || reset_edges != 5'd16)
       !(middle_valid && middle_high) ||
         (even_slots[bank] != 4'd0 && (even_slots[bank] & (even_slots[bank] - 4'd1)) == 4'd0 &&
          odd_slots[bank] != 4'd0 && (odd_slots[bank] & (odd_slots[bank] - 4'd1)) == 4'd0))

@@ -289,8 +289,25 @@ module nsq_feed
     end
   end
 
+  // ASSERTION ARMING
+  // The checks below are judged only after a reset of at least 16 edges has been
+  // seen. The count starts at zero in simulation, so a random start state cannot
+  // arm them before the reset has acted. Only assertions read it, so synthesis
+  // removes it.
+  logic [4:0] reset_edges = 5'd0;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      if (reset_edges != 5'd16) begin
+        reset_edges <= reset_edges + 5'd1;
+      end
+    end else if (reset_edges != 5'd16) begin
+      reset_edges <= 5'd0;
+    end
+  end
+
   // All tiles must see the first word of a block in the same cycle.
-  assert property (@(posedge clk_core) disable iff (!core_reset_n)
+  assert property (@(posedge clk_core) disable iff (!core_reset_n || reset_edges != 5'd16)
     feed_first == '0 || feed_first == '1)
     else $error("feed_first differs between tiles: %b", feed_first);
 

@@ -278,9 +278,26 @@ module nsq_sequencer
     end
   end
 
+  // ASSERTION ARMING
+  // The checks below are judged only after a reset of at least 16 edges has been
+  // seen. The count starts at zero in simulation, so a random start state cannot
+  // arm them before the reset has acted. Only assertions read it, so synthesis
+  // removes it.
+  logic [4:0] reset_edges = 5'd0;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      if (reset_edges != 5'd16) begin
+        reset_edges <= reset_edges + 5'd1;
+      end
+    end else if (reset_edges != 5'd16) begin
+      reset_edges <= 5'd0;
+    end
+  end
+
   // Every plan must read each bank for exactly one slot.
   for (genvar bank = 0; bank < 8; bank++) begin : g_read_check
-    assert property (@(posedge clk_core) disable iff (!core_reset_n)
+    assert property (@(posedge clk_core) disable iff (!core_reset_n || reset_edges != 5'd16)
       !plan_now || (bank_slots[bank] != 8'd0 && (bank_slots[bank] & (bank_slots[bank] - 8'd1)) == 8'd0))
       else $error("input bank %0d read by %b", bank, bank_slots[bank]);
   end

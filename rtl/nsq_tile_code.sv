@@ -82,8 +82,25 @@ module nsq_tile_code
     code_data <= half_selected;
   end
 
+  // ASSERTION ARMING
+  // The checks below are judged only after a reset of at least 16 edges has been
+  // seen. The count starts at zero in simulation, so a random start state cannot
+  // arm them before the reset has acted. Only assertions read it, so synthesis
+  // removes it.
+  logic [4:0] reset_edges = 5'd0;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      if (reset_edges != 5'd16) begin
+        reset_edges <= reset_edges + 5'd1;
+      end
+    end else if (reset_edges != 5'd16) begin
+      reset_edges <= 5'd0;
+    end
+  end
+
   // CHECKS
   // The two slots use opposite halves of the 4-cycle bus period.
-  assert property (@(posedge clk_core) disable iff (reset) !((half_low[0] || half_high[0]) && (half_low[1] || half_high[1])));
+  assert property (@(posedge clk_core) disable iff (reset || reset_edges != 5'd16) !((half_low[0] || half_high[0]) && (half_low[1] || half_high[1])));
 
 endmodule

@@ -295,9 +295,26 @@ module nsq_tile_feed
   assign code_rail = rail_valid[CODE_STAGE+1];
   assign busy = word || phase || |valid || half_low || half_high;
 
+  // ASSERTION ARMING
+  // The checks below are judged only after a reset of at least 16 edges has been
+  // seen. The count starts at zero in simulation, so a random start state cannot
+  // arm them before the reset has acted. Only assertions read it, so synthesis
+  // removes it.
+  logic [4:0] reset_edges = 5'd0;
+
+  always_ff @(posedge root_clk) begin
+    if (reset) begin
+      if (reset_edges != 5'd16) begin
+        reset_edges <= reset_edges + 5'd1;
+      end
+    end else if (reset_edges != 5'd16) begin
+      reset_edges <= 5'd0;
+    end
+  end
+
   // CHECKS
   // Words of one slot come two cycles apart, so a word never lands while the
   // second sample of the previous one is being taken.
-  assert property (@(posedge root_clk) disable iff (reset) !(word && phase));
+  assert property (@(posedge root_clk) disable iff (reset || reset_edges != 5'd16) !(word && phase));
 
 endmodule
