@@ -129,3 +129,36 @@ not measured in that run.
      - -
      - -
      - function-1.rst
+   * - tile-cts-1
+     - tile
+     - e234eab
+     - clock tree and global route
+     - 0.0
+     - 0
+     - +6.0
+     - 0
+     - -
+     - 2,851
+     - tile-cts-1.rst
+   * - tile-route-1
+     - tile
+     - 4003360
+     - routed, filled, GDS and views
+     - +17.8
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 2,883
+     - tile-route-1.rst
+   * - tile-signoff-1
+     - tile
+     - 2d917a8
+     - whole signoff run, SIGNOFF PASS
+     - +11.3
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 2,855
+     - tile-signoff-1.rst
