@@ -33,8 +33,10 @@ test or run has been run.
        derived from the chain.
      - reset_core (reset while the gates are closed, compared with the model), reset_random,
        gate-level runs from random starts, the four-state reset simulation
-     - reset_core passes (bench of a3f5195). Gate-level runs and the four-state simulation not
-       run yet.
+     - reset_core passes (bench of 2d917a8). Gate-level runs from three random starts and from all
+       ones pass on the tile's synthesized and routed netlists (tile-signoff-1). The four-state
+       reset simulation passes on the RTL, on the RTL top with the routed tile, and on the
+       synthesized top with the routed tile. The top's own gate-level runs: see the README.
    * - DR-2
      - Rails YI and YQ are off and a commit turning them on lands after beat 56R+10. The input
        stage ungates from that beat, but block 16R+2 mixes frozen and live samples, and the
@@ -44,7 +46,7 @@ test or run has been run.
        beat 56R-1 with both sets' lanes on, the engines latch at their block's first word, and
        the tiles code disabled rails with 8.
      - swap (coefficient and rail enable changes in mid-traffic, beat by beat against the model)
-     - swap passes (bench of a3f5195).
+     - swap passes (bench of 2d917a8).
    * - DR-3
      - A commit written during a core reset, or within two core cycles of its end, is never
        seen, or is reloaded without a qualifier and mixes old and new coefficients. An
@@ -55,7 +57,7 @@ test or run has been run.
        the two toggles.
      - regs (commit during a core reset, access in the first cycle after each reset),
        reset_core, reset_cfg
-     - regs, reset_core and reset_cfg pass (bench of a3f5195).
+     - regs, reset_core and reset_cfg pass (bench of 2d917a8, which follows the reset rule of R3-3).
    * - DR-4
      - At SS the shortest engine loop of the plan, 17 levels after the error register, needs
        about 954 ps in LVT against 888.8 ps.
@@ -65,8 +67,9 @@ test or run has been run.
        the clip mux, and SLVT loop cells from synthesis.
      - tile placement timing (loop reported, scan, gates, OCV and uncertainty in), SLVT share
        script
-     - tile-place-4: worst setup slack +39.8 ps at SS, loop included, before the clock tree.
-       SLVT is 10% of the tile's cells by the placement count, with no share script yet.
+     - tile-signoff-1: worst setup slack +11.3 ps with extracted parasitics, scan, gates, 5% OCV and
+       uncertainty, in both modes. SLVT is 9.4% of the tile's cells and 10.4% of the design's
+       (checks-slvt).
    * - DR-5
      - The SRAM view asks 50 ps of hold on every input at every corner. A flop beside the bank
        switches in about 31 ps at FF, so about 1,000 inputs fail hold by about 27 ps. The 10%
@@ -84,7 +87,9 @@ test or run has been run.
      - Every tile port register sits behind the same gates at one tree depth, and the top tree
        is balanced to that one insertion delay.
      - tile clock check on the port registers, flat timing across the hierarchy at FF
-     - not run yet (no clock tree).
+     - tile-signoff-1: the 354 port registers lie within 23.3 ps of their mean at SS (limit 44.4
+       ps), and the slow view gives one insertion delay of 348 ps. Flat timing at FF: see the
+       README.
    * - DR-7
      - The platform's model of ``fakeregfile_128x64`` is single-port, ORs each write into the
        old word and drives X when idle, so beat 128 would be ORed onto beat 0.
@@ -92,7 +97,8 @@ test or run has been run.
      - ``nsq_sram_2p`` carries the project's own two-port model with the Liberty pin names, plain
        overwrite and held read data, in RTL and netlist simulation.
      - workload (wraps both rings several times), gate-level runs
-     - workload passes (bench of a3f5195). Gate-level runs not run yet.
+     - workload passes (bench of 2d917a8), and the tile's gate-level runs pass with the project's
+       SRAM model (tile-signoff-1).
    * - DR-8
      - With two transport stages to far tiles and one to near ones, slots 6 and 1 both map to
        bank 1 at word position 0 of round 0, and a commit in that cycle splits a group across
@@ -129,8 +135,8 @@ test or run has been run.
      - The input register stage is gated straight from ``in_valid`` with about 300 ps for the
        enable path, and the idle run keeps ``in_data`` changing.
      - top placement timing (func setup of that path), gated-flop count, idle
-     - top-place-3: ``in_valid`` to the input gate enables +172.6 ps at SS. idle passes (bench
-       of a3f5195). No gated-flop count script yet.
+     - The flop count by checks-gating gives 98.1% of the tile's flops and 95.3% of the design's
+       behind gates, but 89.0% of the top's alone. idle passes (bench of 2d917a8).
    * - DR-12
      - At order 6 each tile grows by about 12%, and the tiles then exceed the die height or reach
        the keep-out.
@@ -138,8 +144,8 @@ test or run has been run.
      - The outline is derived from the first synthesis at the chosen order (about 430 by
        215 um at order 6).
      - floorplan derivation in the specification, floorplan check
-     - top-place-3: outline 416.88 by 208.44 um at order 6, and the floorplan check passes 70
-       of 70.
+     - The outline is 453.6 by 226.8 um after the spine was widened to 45 um (top-route-1 and top-
+       route-2), and the floorplan check passes.
    * - R2-1
      - A cfg reset asserted close to a ``clk_cfg`` edge reaches some synchronous-reset flops of
        the held set before the edge and others after it. A commit of S in flight is then captured
@@ -190,7 +196,8 @@ test or run has been run.
        crossing has a constant on both sides while both resets are active.
      - the four-state reset simulation on the netlists (``make sims-reset-gates``), reset_cfg,
        reset_both
-     - see the results of this pass in the README
+     - The four-state reset simulation passes on the RTL and on the synthesized top with the routed
+       tile (RTL of 2d917a8). reset_cfg and reset_both pass (bench of f345df7).
    * - R3-2
      - Reviewed change of R3-1, first form (toggle held at 0 in a cfg reset and flipped once on the
        first edge after it). Both resets asserted, the cfg reset released first: the toggle flips
@@ -200,7 +207,7 @@ test or run has been run.
      - Nothing flips after the reset. The defaults are committed by the flip to 1 on the second
        edge of the reset.
      - reset_both, regs
-     - as R3-1
+     - reset_both and regs pass (bench of f345df7).
    * - R3-3
      - Reviewed change of R3-1, present since the first RTL. With the toggle already at its reset
        value, a cfg reset changes the held set with no toggle flip. If that edge falls inside the
@@ -211,7 +218,7 @@ test or run has been run.
        the toggle clears and the held set stays, on later edges the toggle is 1 and the held set
        is the defaults.
      - reset_both, reset_cfg (capture window of the defaults), the four-state reset simulation
-     - as R3-1
+     - reset_both and reset_cfg pass (bench of f345df7), and the four-state reset simulation passes.
 
 Checked and held
 ================

@@ -646,17 +646,20 @@ Sizes and margins
      - 100 x 133 um above the keep-out
      - 4 SRAMs of 8.36 x 33.6 um and about 17,000 top cells shared with the west
    * - Spine wires at its west end
-     - 8 feeds of 67, one coefficient bus of 60, reset
-     - about 600
+     - 8 feeds of 67, coefficients, reset, and the 8 code buses of 34 back to the east
+     - about 1,000 to 1,500
    * - Spine tracks
-     - 25 um on M4 (48 nm) and M6 (64 nm)
-     - 910, so about 66% use on the two layers
+     - 45 um on M2, M4 and M6 at their derated pitches, about 44 tracks per um
+     - about 2,000
    * - Order 6
      - tiles about 12% larger
      - die about 430 by 215 um
 
-The spine is the tightest figure. If the first placement shows congestion there, the spine is
-widened before the tiles are moved.
+The spine is the tightest figure. The first routed tile's abstract blocks M1 to M6 over the whole
+tile, so the top crosses a tile on M7 alone, which runs north-south, and every east-west wire
+between the banks and the tiles must run in the spine or along the die edges. With a 25 um spine
+the top's global route on those views was still removing overflow after 31 extra iterations, so
+the spine was widened to 45 um. The die then became 453.6 by 226.8 um.
 
 Reference model and vectors
 ===========================

@@ -7,7 +7,8 @@ tile = "build/tile"
 
 [files]
 synth = "build/top/1_synth.v"
-odb = "build/top/5_place.odb"
+odb = "build/top/6_final.odb"
+gds = "build/top/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -45,6 +45,9 @@ proc net_start_arrival {net property} {
       lappend times [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $property]
     }
   }
+  if {![llength $times]} {
+    return ""
+  }
   return [tcl::mathfunc::min {*}$times]
 }
 
@@ -78,10 +81,15 @@ proc hang_branch {name gate_pins target_pins target property} {
     }
   }
   set candidates {}
+  # A tree net whose loads have all moved to an earlier branch is no tap.
   foreach net $tree {
+    set arrival [net_start_arrival $net $property]
+    if {$arrival eq ""} {
+      continue
+    }
     lassign [net_start_location $net] net_x net_y
     set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}]
-    lappend candidates [list $net [net_start_arrival $net $property] $distance]
+    lappend candidates [list $net $arrival $distance]
   }
 
   set master [[ord::get_db] findMaster $::env(TOP_BRANCH_BUFFER)]

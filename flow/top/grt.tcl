@@ -25,10 +25,14 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # LAYERS
-# The top routes M2 to M7 and crosses the tiles on M7 alone.
+# The top routes M2 to M7 and crosses the tiles on M7 alone, which runs north to south. Every east to west bus
+# therefore takes the spine, where M4 and M6 carry only bus wires and keep most of their tracks.
 set layers $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
 set_global_routing_layer_adjustment $layers $::env(TOP_LAYER_ADJUSTMENT)
+foreach layer $::env(TOP_BUS_LAYERS) {
+  set_global_routing_layer_adjustment $layer $::env(TOP_BUS_LAYER_ADJUSTMENT)
+}
 
 # GLOBAL ROUTE
 pin_access

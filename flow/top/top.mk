@@ -29,7 +29,9 @@ export TOP_SHIFT_SDC := constraints/nsq_top_shift.sdc
 
 # FLOORPLAN
 export TOP_CHANNEL_UM ?= 10
-export TOP_SPINE_UM ?= 25
+# The spine carries every horizontal feed, code and coefficient wire, since the top crosses the routed tiles on M7
+# alone, which runs north-south. About 1,500 wires at its west end need 45 um at the derated M2, M4 and M6 tracks.
+export TOP_SPINE_UM ?= 45
 export TOP_EDGE_UM ?= 4
 export TOP_WEST_UM ?= 60
 export TOP_KEEPOUT_GAP_UM ?= 2
@@ -63,8 +65,11 @@ export TOP_RESET_REGISTER ?= u_regs/core_reset_sync/rst_sync_n*
 export TOP_RESET_LEAD_PS ?= 100
 export TOP_HOLD_MARGIN_PS ?= 5
 
-# ROUTING
+# ROUTING AND FILL
 export TOP_LAYER_ADJUSTMENT ?= 0.25
+export TOP_BUS_LAYERS ?= M4 M6
+export TOP_BUS_LAYER_ADJUSTMENT ?= 0.05
+export TOP_FILL_CELLS ?= FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
 # SCAN
 # The top's chains by clock, so that none mixes clocks. Synchronizer flops stay out of the chains, and the reset
@@ -73,7 +78,7 @@ export TOP_SCAN_CHAIN_CLOCKS := clk_core clk_core clk_core clk_cfg
 TOP_SCAN_EXCLUDE := *_synchronizer/* *_reset_sync/*
 
 # TARGETS
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-grt top-paths top-ir top-check top-check-bad top-early top-picture
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-grt top-route top-eco top-final top-gds top-routed-picture top-paths top-ir top-check top-check-bad top-early top-picture
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -82,6 +87,10 @@ top-global: $(TOP_BUILD)/4_global.odb
 top-place: $(TOP_BUILD)/5_place.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-grt: $(TOP_BUILD)/7_grt.odb
+top-route: $(TOP_BUILD)/8_route.odb
+top-eco: $(TOP_BUILD)/9_eco.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/6_final.gds
 
 $(TOP_NETLIST): $(TOP_RTL) flow/common/synth.tcl
 	mkdir -p $(TOP_LOGS)
@@ -109,6 +118,39 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/clock
 
 $(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_cts.odb flow/top/grt.tcl $(TOP_SDC)
 	$(call TOP_OPENROAD,grt)
+
+$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/top/route.tcl
+	$(call TOP_OPENROAD,route)
+
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/top/eco.tcl $(TOP_SDC)
+	$(call TOP_OPENROAD,eco)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/9_eco.odb flow/top/final.tcl $(TOP_SDC)
+	$(call TOP_OPENROAD,final)
+
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
+
+# GDS
+# The layer map and LEF list come from the platform's template, with LEF paths relative to the DEF's folder. The
+# SRAM has no GDS of its own, so its cell may stay empty.
+TOP_TILE_GDS ?= build/tile/nsq_tile.gds
+TOP_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+TOP_GDS_ALLOW_EMPTY ?= fakeregfile_128x64
+
+$(TOP_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_TILE_LEF)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_TILE_LEF) --reference-dir $(TOP_BUILD)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TOP_TILE_GDS)
+	GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' $(call TOP_RUN,gds) klayout -zz -rd design_name=nsq_top \
+	  -rd in_def=$(TOP_BUILD)/6_final.def -rd in_files="$(TOP_CELL_GDS) $(TOP_TILE_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/gds.log 2>&1 || (tail -20 $(TOP_LOGS)/gds.log; rm -f $@; false)
+	tail -3 $(TOP_LOGS)/gds.log
+
+top-routed-picture: $(TOP_BUILD)/6_final.odb flow/top/picture.py
+	TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) $(PYTHON_EXE) flow/top/picture.py $(TOP_BUILD)/6_final.def \
+	  $(TOP_BUILD)/nsq_top_routed.png routed
 
 # Worst path of each stage of the data flow.
 top-paths: $(TOP_BUILD)/5_place.odb flow/top/paths.tcl
