@@ -151,7 +151,7 @@ clean-tile:
 # top's levels check reads the tile's run), then the project's own checks and simulations. A failing step does not
 # stop the later ones, and the target fails at the end if any step failed. It takes hours.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_STEPS := tile-handoff tile-signoff top-final top-signoff checks sims power
+SIGNOFF_STEPS := tile-handoff tile-signoff top-gds top-signoff checks sims power
 
 .PHONY: signoff tile-signoff top-signoff
 tile-signoff:
