@@ -162,3 +162,25 @@ not measured in that run.
      - 0
      - 2,855
      - tile-signoff-1.rst
+   * - top-route-1
+     - top
+     - 2d917a8
+     - global route, stopped (did not converge)
+     - -18.7 (tree stage)
+     - -51.1
+     - +2.9
+     - not converged
+     - -
+     - 47,248 (with SRAMs)
+     - top-route-1.rst
+   * - top-route-2
+     - top
+     - 066cf30
+     - global route; detailed route unfinished
+     - -19.1
+     - -56.9
+     - +0.6
+     - 0
+     - -
+     - 47,355 (with SRAMs)
+     - top-route-2.rst
