@@ -174,7 +174,34 @@ condition takes the ``else`` branch in simulation. The netlist has no such branc
 cause we forced the capture flag to a known value for the first 30 ns in a scratch run of the same
 netlists, and both orders then passed with every ``scan_out`` bit known as well.
 
-A fix needs a constant somewhere in the loop. One way is to reset the capture flag to 0 and let a
-separate reload flag force one capture after every core reset. That changes the commit crossing of
-the specification, so it needs a design review before the RTL changes. Until then the runs on both
-netlists fail.
+The RTL of 3c8a83a puts the constant on the cfg side: the toggle is cleared on the first edge of a cfg
+reset and is 1 on every later edge, with the held set changing only together with a flip (design
+review cases R3-1 to R3-3).
+
+Results after the fix
+---------------------
+
+These runs used the routed tile (tile-route-1) and the top of top-route-2 written from its globally
+routed database, since the top's detailed route had not finished. The tile's stitch report was
+rebuilt from the chain lengths of the earlier tile run, because its log was overwritten.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40
+
+   * - Run
+     - Result
+   * - Scan shift, routed tile
+     - 8 chains of 250 to 252 flops pass
+   * - Scan shift, top of top-route-2 with the routed tile
+     - 68 chains pass (2,547 shifts)
+   * - Reset, RTL
+     - pass, both orders
+   * - Reset, RTL top with the routed tile
+     - pass, both orders
+   * - Reset, synthesized top with the routed tile
+     - pass, both orders
+   * - Reset, top of top-route-2 with the routed tile
+     - pass, both orders
+
+The runs on a routed top are still to be made.

@@ -4,51 +4,79 @@ Wharfe-NSQ is the four-rail noise-shaping quantizer that drives the four-bit DAC
 transmitter. It takes 8-bit samples of XI, XQ, YI and YQ at 15 GS/s per rail and returns 4-bit offset-binary DAC
 codes at the same rate, through a sixth-order error-feedback loop with dither. It is built in ASAP7 at 1.125 GHz
 as one top level (`nsq_top`) holding eight copies of one hardened engine tile (`nsq_tile`, eight engines each) and
-12 two-port SRAMs.
+12 two-port SRAMs, about 209,500 cells in all.
 
-![Placed top level](runs/nsq_top_placed.png)
+![Routed tile](runs/nsq_tile_routed.png)
 
-The placed top (run top-place-3): input banks in the west, two rows of four tiles with the spine between them,
-output banks and the register port in the north-east, and the PLL keep-out hatched in the south-east.
+The routed tile (run tile-route-1, routing metals M2 to M6 only): 54.9 by 86.4 um, pins on the south edge, M6
+supply straps across.
 
 ## Status
 
-The design is placed at full size on its floorplan at both levels. It is **not signed off**: there is no clock
-tree, routing or GDS yet, so `signoff` has judged only the function, the constraints and the taps.
+The tile is **signed off**: a whole `signoff run` of the tile gave `SIGNOFF PASS` (run tile-signoff-1). The top
+level and so the design as a whole are **not signed off**: the top, rebuilt on the routed tile's views with a wider
+spine, reached global route with no overflow and missed setup by 19.1 ps on its input lanes (run top-route-2), and
+its detailed route had not finished when this pass ended, so the top has no GDS and no whole signoff run yet.
 
-Figures are from the runs named, at the commit given; `runs/README.rst` has the table of runs. Timing is at SS
-(setup) and FF (hold) with placement parasitics and ideal clocks, so every timing figure is an estimate until
-the clock tree is built. Top figures also rest on the tile's own estimated views and the typical-only SRAM view.
+RTL freeze is declared at commit 3c8a83a (see *Wharfe-NSQ specification*, section RTL freeze). One change
+followed it, with the failing check named in its commit (2d917a8: the RTL's assertions are armed only after a
+reset has been seen, which gate-level simulation from random starts needed; the synthesized logic is unchanged).
 
-| Target (specification) | Measured | Run, commit | State |
+Figures are from the runs named; `runs/README.rst` has the table of runs and a record of each. Timing figures of
+the tile are signoff's own, with extracted parasitics at SS and FF. Figures that rest on the typical-only SRAM view
+are estimates.
+
+| Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload, a3f5195 | met |
-| Testbench passes on the RTL | 10 of 10 runs | bench, a3f5195 | met |
-| Mutants: 85% of 30, 70% of 20 in control | 86.7%, 80% | mutants in .ci/run, d7c38b8 | met, 10 survivors listed below |
-| About 23,000 cells per tile, order 3 to 6 | 19,127 at order 6 (the largest allowed) | tile-place-4, e31b88a | open: 17% under the estimate |
-| About 17,000 cells at the top | 27,472 synthesized | top-place-3, 9139085 | open: 62% over the estimate |
-| Tile utilization 58% | 57.5% floorplan, 59% placed | tile-place-4, top-place-3 | met |
-| Outline twice as wide as tall | 416.88 by 208.44 um | top-place-3, 9139085 | met |
-| Channels between tiles at most 12 um | 10.37 um | floorplan check, top-place-3 | met |
-| Keep-out: no rows, cells or wiring below M8 | none found | floorplan check, top-place-3 | met at placement |
-| Placed WNS within about 5% of 888.8 ps (-44 ps) | tile +39.8 ps, top +101.8 ps | tile-place-4, top-place-3 | met |
-| Hold 8 ps uncertainty, at FF | tile +11.7 ps, top -14.2 ps on SRAM inputs | tile-place-4, top-place-3 | open: SRAM clock branch not built |
-| SLVT at most 35% of cells | 10% of the tile's cells | tile-place-3 | met by count, no script yet |
-| At least 90% of flops behind clock gates | tile 97.7% (order 4), top 88% | synthesis counts of the RTL | estimate, no script yet |
-| Static IR drop 3% (tile 1.0%, top 2.0%) | top 1.7% at TT with 40 mW per tile | top-place-3 | estimate |
-| Idle power at most 15%, one polarization off at most 60% | not measured | - | open |
-| Routing, DRC, LVS, GDS, sign-off in every mode | not reached | - | open |
+| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload | met |
+| Testbench passes on the RTL and on netlists from random starts | 10 of 10 runs; gatesim of the tile passes | tile-signoff-1 | met |
+| Coverage 90% of lines and branches | 100% lines, 99.2% branches (top), in CI | .ci/run | met |
+| Mutants: 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | .ci/run | met, exactly at the first bar |
+| Setup at SS, hold at FF, both modes, extracted | tile +11.3 ps and +3.5 ps; top at global route -19.1 ps and +0.6 ps | tile-signoff-1, top-route-2 | met (tile), open (top) |
+| Uncertainty setup 27 ps, hold 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC, judged by signoff | tile-signoff-1 | met (tile) |
+| About 23,000 cells per tile, order 3 to 6 | 19,127 at order 6 (the largest allowed) | tile-signoff-1 | open: 17% under the estimate |
+| About 17,000 cells at the top | 27,275 synthesized | top-route-2 | open: 60% over the estimate |
+| Tile utilization 58% | 58.5% placed, 63.8% routed | checks-utilization | open: tree and hold buffers added 5 points |
+| Outline twice as wide as tall | 453.6 by 226.8 um | top-route-2 | met |
+| Channels between tiles at most 12 um | 10.37 um | checks-channels on top-route-2 | met |
+| Keep-out: no cells, no wiring below M8 | none found on the globally routed top | checks-keepout on top-route-2 | met so far, routing not final |
+| SLVT at most 35% of cells | tile 9.4%, top 15.7%, design 10.5% | checks-slvt on tile-route-1, top-route-2 | met |
+| At least 90% of flops behind clock gates | tile 98.1%, top 89.0%, design 95.3% | checks-gating on tile-route-1, top-route-2 | open at the top alone |
+| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.24% VDD, 0.25% VSS | tile-signoff-1 | met (tile) |
+| Idle power at most 15%, one polarization off at most 60% | 2.4% and 56.5% | power-synth (estimate) | met by estimate, see below |
+| DRC, LVS, routing, GDS | tile: 0 DRC markers, LVS clean, 0 router markers; top: not routed yet | tile-signoff-1 | met (tile), open (top) |
 
-Every open miss stands in `signoff/pending` with its figure.
+Every open miss stands in `signoff/pending` with its figure. The power ratios come from the testbench's three
+runs on the synthesized top and the placed tile without parasitics or clock tree (`make power-synth`), so they are
+estimates until `make power` runs on the final netlists. The one-polarization ratio has 3.5 points of margin.
 
 The locked planned sizes in `signoff/*.limits.toml` are 46,000 cells for the tile and 34,000 for the top, twice
 the requirements' estimates of 23,000 and 17,000, so the size check there is looser than the specification.
 
-The mutants left ten survivors. Two (a history tap loaded one cycle early, and a dropped carry term in the first-tap
-adder) got directed tests and are caught. The other eight change no value at the ports, by reasoning and by
-1.2 million cycles of side-by-side simulation each, not by proof: clock-gate enables stuck on whose extra loads
-nothing reads, a test enable stuck high while `scan_en` is 0, resets of flags that the next block rewrites before
-use, and a sequencer bit that is always 0.
+The mutants left eight survivors, all in the top's units (`nsq_out_stage`, `nsq_collect`, `nsq_feed`,
+`nsq_sequencer` and a clock gate's test pin). Earlier runs showed such survivors to change no value at the ports,
+by reasoning and long side-by-side simulation, not by proof: clock-gate enables stuck on whose extra loads nothing
+reads, a test enable stuck high while `scan_en` is 0, resets of flags that the next block rewrites before use, and
+a sequencer bit that is always 0.
+
+Known weaknesses, also listed in the specification: some tile inputs drive clock-gate enables through logic
+before any register, and 775 of the top's flops are on ungated clocks.
+
+## Own checks
+
+The signoff command does not measure some targets, so the project holds them with its own short scripts, each
+seen to fail on a bad input (`doc/checks.rst`, `doc/checks_sim.rst`, `doc/power.rst`).
+
+| Check | Command | Result |
+|---|---|---|
+| Scan shift through every chain | `make sims-scan` | tile: 8 chains of 250 to 252 flops pass on the routed netlist; top: 68 chains pass on the globally routed top of top-route-2 with the routed tile (not on a routed top yet) |
+| Four-state reset simulation (Icarus) | `make sims-reset` | pass on the RTL, the RTL top with the routed tile, and the globally routed top of top-route-2 with the routed tile |
+| Flat timing across the hierarchy | `make checks-flat` | not run: the top has no routed netlist and SPEF yet (listed in `signoff/pending`) |
+| Utilization, channels, keep-out, SLVT, gated flops | `make checks-targets` | as in the table above |
+| Power ratios | `make power` | estimate only, as above |
+
+The clock-path slew is not limited in the SDC, so no own slew check is needed; signoff holds the clock pins to
+60 ps at TT (tile: 52.6 ps).
 
 ## Layout of the repository
 
@@ -57,13 +85,14 @@ use, and a sequencer bit that is always 0.
 | `rtl/` | SystemVerilog, one module per file, and the project's own two-port model of `fakeregfile_128x64` |
 | `model/` | Bit-exact Python reference model, the vector generator and the bank and latency checks |
 | `tests/cases/` | Vectors written by `python3 model/make_cases.py` from `tests/cases/cases.toml` |
-| `tb/` | Self-checking top-level testbench (ten runs) |
+| `tb/` | Self-checking top-level testbench (ten runs), scan, reset and power simulation benches, cell models |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage (`common/`, `tile/`, `top/`) |
-| `scripts/` | Floorplan and scan target check of the placed top |
-| `signoff/` | Sign-off configuration of both levels and their locked limits |
-| `doc/` | Specification (`plan.rst`), ports and registers (`interface.rst`), design review (`design_review.rst`) |
-| `runs/` | Table of runs, one record for each run that decided something, and layout pictures |
+| `make/` | Make files of the own checks, simulations and power runs |
+| `scripts/` | Own checks: floorplan, targets, flat timing, scan chains, power ratios |
+| `signoff/` | Sign-off configuration of both levels, their locked limits and the pending list |
+| `doc/` | Specification (`plan.rst`), ports and registers (`interface.rst`), design review, own checks, power |
+| `runs/` | Table of runs, one record for each run that decided something, layout pictures, `signoff.csv` |
 
 ## Tools
 
@@ -77,10 +106,12 @@ off.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: model self-test, vectors against the model, bank mappings and latency bounds |
-| `signoff run signoff/nsq_top.toml --only lock,design,bench,mutants` | Testbench and mutants on the RTL |
+| `make signoff` | Every level from RTL to GDS and hand-off views, `signoff run` on the tile and then the top, and the own checks; takes hours |
+| `make tile-handoff` | The tile to GDS with its LEF, Liberty for each corner, netlist, SPEF and SDC under `build/tile/` |
 | `make tile-place`, `make top-place` | Each level through placement, one database a stage under `build/` |
 | `make tile-ci` | Tile synthesis and flow through global placement, then `signoff run --early` on it |
 | `make top-check` | Floorplan and scan targets of the placed top (`make top-check-bad` shows it failing) |
+| `make checks`, `make sims`, `make power` | The own checks on the final databases and netlists |
 | `.ci/run` | Everything that CI runs |
 
 `build/` is a scratch folder; every result can be rebuilt from the committed files.
