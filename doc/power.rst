@@ -118,6 +118,52 @@ Leakage is part of the three groups before it and leaves out the SRAMs. Both rat
 specification's limits, and one_pol has 3.5 points of margin. Flop internal power (1.418 mW) is
 most of the idle figure.
 
+The same runs with the routed tile (``build/tile/6_final.v`` of tile-route-1, its clock tree in, and
+its SPEF read for each of the eight copies) and the same synthesized top gave:
+
+.. list-table:: Power at TT in mW, routed tile
+   :header-rows: 1
+   :widths: 16 12 12 14 12 14 10 10
+
+   * - Run
+     - Clock
+     - Sequential
+     - Combinational
+     - Leakage
+     - Standard cells
+     - SRAMs
+     - Ratio
+   * - workload
+     - 25.852
+     - 37.647
+     - 56.621
+     - 0.388
+     - 120.113
+     - 64.863
+     - 100.0%
+   * - idle
+     - 4.467
+     - 1.491
+     - 0.458
+     - 0.555
+     - 6.414
+     - 1.547
+     - 5.3%
+   * - one_pol
+     - 18.167
+     - 21.273
+     - 31.562
+     - 0.464
+     - 70.997
+     - 65.054
+     - 59.1%
+
+The tiles' clock trees add 20 mW at full load, and the part above the slot and rail gates keeps
+running with one polarization off, so one_pol rises to 59.1% and keeps only 0.9 points of margin.
+The top's own tree and wires are still missing, and they will likely push it over 60%. The tree
+above the gates is then the place to save: a gate per rail nearer the root in the tile, or a lower
+clock buffer drive.
+
 Estimates
 =========
 

@@ -43,12 +43,13 @@ are estimates.
 | SLVT at most 35% of cells | tile 9.4%, top 15.7%, design 10.5% | checks-slvt on tile-route-1, top-route-2 | met |
 | At least 90% of flops behind clock gates | tile 98.1%, top 89.0%, design 95.3% | checks-gating on tile-route-1, top-route-2 | open at the top alone |
 | Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.24% VDD, 0.25% VSS | tile-signoff-1 | met (tile) |
-| Idle power at most 15%, one polarization off at most 60% | 2.4% and 56.5% | power-synth (estimate) | met by estimate, see below |
+| Idle power at most 15%, one polarization off at most 60% | 5.3% and 59.1% | power-synth with the routed tile (estimate) | met by estimate with 0.9 points of margin, see below |
 | DRC, LVS, routing, GDS | tile: 0 DRC markers, LVS clean, 0 router markers; top: not routed yet | tile-signoff-1 | met (tile), open (top) |
 
 Every open miss stands in `signoff/pending` with its figure. The power ratios come from the testbench's three
-runs on the synthesized top and the placed tile without parasitics or clock tree (`make power-synth`), so they are
-estimates until `make power` runs on the final netlists. The one-polarization ratio has 3.5 points of margin.
+runs on the routed tile with its SPEF and on the synthesized top without its clock tree or parasitics
+(`make power-synth`), so they are estimates until `make power` runs on the final netlists. The one-polarization
+ratio has only 0.9 points of margin, and the top's own tree will likely take it (`doc/power.rst`).
 
 The locked planned sizes in `signoff/*.limits.toml` are 46,000 cells for the tile and 34,000 for the top, twice
 the requirements' estimates of 23,000 and 17,000, so the size check there is looser than the specification.
