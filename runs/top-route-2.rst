@@ -51,13 +51,17 @@ hold delay at FF, which four HB4 cells give and which costs about 330 ps at SS.
 Detailed route
 --------------
 
-Detailed route started from this database and had not ended when this record was written: its first iteration
-took about 38 minutes and left about 9,000 markers. No routed figure, ECO, GDS or signoff run of the top belongs
-to this run yet.
+Detailed route started from this database and had not ended when this record was written. Its first iteration
+took about 38 minutes (8 threads on 7 cores), and the second started with 15,521 markers. The trial on the placed
+tile's views (top-cts-1) had left 17,379 after its first iteration, so the count comes with the top and not with
+the spine. The router's marker report is written only at the end, so their kinds and places were not read. No
+routed figure, ECO, GDS or signoff run of the top belongs to this run.
 
 Next
 ----
 
+* Write the router's markers after the first iteration (``-drc_report_iter_step 1``) and find where the 15,000
+  markers lie (SRAM pins on M4, the 512 input pins and their hold cells, or the spine) before the next route.
 * Finish detailed route, then run the ECO stage on the extracted database for the input-lane setup misses.
 * If they remain, hang the input lane gates no later than the register mean and give their enables the time
   instead, or clock the input lane registers a little early, so that the hold delay on the 512 data inputs can
