@@ -3,7 +3,7 @@ set_thread_count $::env(TOP_THREADS)
 set reports $::env(TOP_BUILD)/reports
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $reports/route_antennas.rpt
 
 # The router's own count of the markers that it left.
