@@ -21,6 +21,9 @@ its detailed route had not finished when this pass ended, so the top has no GDS 
 RTL freeze is declared at commit 3c8a83a (see *Wharfe-NSQ specification*, section RTL freeze). One change
 followed it, with the failing check named in its commit (2d917a8: the RTL's assertions are armed only after a
 reset has been seen, which gate-level simulation from random starts needed; the synthesized logic is unchanged).
+The tile's layout was built from its netlist before that change, and its whole signoff run passed again against
+the netlist synthesized after it (equivalence and RTL checks included). `make signoff` rebuilds every level from
+the current RTL.
 
 Figures are from the runs named; `runs/README.rst` has the table of runs and a record of each. Timing figures of
 the tile are signoff's own, with extracted parasitics at SS and FF. Figures that rest on the typical-only SRAM view
@@ -55,10 +58,10 @@ The locked planned sizes in `signoff/*.limits.toml` are 46,000 cells for the til
 the requirements' estimates of 23,000 and 17,000, so the size check there is looser than the specification.
 
 The mutants left eight survivors, all in the top's units (`nsq_out_stage`, `nsq_collect`, `nsq_feed`,
-`nsq_sequencer` and a clock gate's test pin). Earlier runs showed such survivors to change no value at the ports,
-by reasoning and long side-by-side simulation, not by proof: clock-gate enables stuck on whose extra loads nothing
-reads, a test enable stuck high while `scan_en` is 0, resets of flags that the next block rewrites before use, and
-a sequencer bit that is always 0.
+`nsq_sequencer` and a clock gate's test pin). The survivors of an earlier draw were shown to change no value at
+the ports, by reasoning and long side-by-side simulation, not by proof (clock-gate enables stuck on whose extra
+loads nothing reads, a test enable stuck high while `scan_en` is 0, resets of flags that the next block rewrites
+before use, and a sequencer bit that is always 0). The present eight were not analysed again.
 
 Known weaknesses, also listed in the specification: some tile inputs drive clock-gate enables through logic
 before any register, and 775 of the top's flops are on ungated clocks.
