@@ -29,8 +29,8 @@ Fixes
 -----
 
 * The 24 SRAM gates are sized to ``ICGx4``, taken off clk_core before the tree is built, and hung on a
-  buffer of their own per bank group. The tree net for that buffer is chosen by trial until the macro pins lead
-  the registers on the bank inputs by 60 ps at FF.
+  buffer of their own per bank group. The tree net for that buffer is chosen by trial until the macro pins are
+  clocked 60 ps ahead of the registers on the bank inputs at FF.
 * A gate whose enable still misses its check is hung later in the tree in the same way, so that its registers
   move past the register mean by up to 35 ps if they sit on a port path and up to 100 ps otherwise.
 * Hold repair may use the HB delay cells, which the platform's ``*xp*`` pattern bars elsewhere.
@@ -47,10 +47,10 @@ Results
    * - Figure
      - Stock tree
      - With branches
-   * - SRAM clock lead at FF, west / east banks (ps)
+   * - SRAM clock advance at FF, west / east banks (ps)
      - -17
      - 63 to 76 / 57 to 58
-   * - Same lead at SS (ps)
+   * - Same advance at SS (ps)
      - -
      - 121 to 136 / 110 to 111
    * - Register latency at SS (ps)

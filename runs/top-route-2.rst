@@ -27,7 +27,7 @@ Clock tree
      - 59.2 to 71.5 and 63.0 to 63.6 ps
 
 The tile views give 348 ps of insertion at SS and 222 ps at FF, so the tiles' flops sit about 60 ps ahead of the
-top's register mean at SS and at it at FF. The SRAM branches lead by 59 to 72 ps at FF, inside the 40 to 80 ps
+top's register mean at SS and at it at FF. The SRAM branches are 59 to 72 ps ahead at FF, inside the 40 to 80 ps
 that the specification plans. After the tree and its repair, setup was -16.2 ps (TNS -23.2 ps) and hold +4.4 ps.
 
 Global route

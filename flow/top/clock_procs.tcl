@@ -193,7 +193,7 @@ proc report_clock_branches {file gate_pins macro_pins driver_clocks} {
     foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
       set driver_mean [mean_arrival $drivers $property]
       lassign [arrival_range $pins $property] low high
-      lappend lines [format "%-6s %-3s input registers %7.1f  macro clock pins %7.1f..%7.1f  lead %6.1f..%6.1f ps" \
+      lappend lines [format "%-6s %-3s input registers %7.1f  macro clock pins %7.1f..%7.1f  ahead %6.1f..%6.1f ps" \
         $group $corner $driver_mean $low $high [expr {$driver_mean - $high}] [expr {$driver_mean - $low}]]
     }
   }

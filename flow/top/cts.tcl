@@ -48,12 +48,13 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $::env(TOP_CTS_ROOT_BUFFER) -buf_list $::env(TOP_CTS_BUFFERS)
 
 # SRAM BRANCHES
-# Each bank group gets a buffer beside its gates, hung on the tree net that makes its macro clock pins lead their
-# input registers by TOP_SRAM_LEAD_PS at FF. The lead removes the 50 ps hold that the SRAM view asks on every input.
+# Each bank group gets a buffer beside its gates, hung on the tree net that clocks its macro pins ahead of their
+# input registers by TOP_SRAM_ADVANCE_PS at FF. That advance covers the 50 ps of hold that the SRAM view asks on
+# every input.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach {group pattern} $groups {
-  set target [expr {[mean_arrival $driver_clocks($group) arrival_min_rise] - $::env(TOP_SRAM_LEAD_PS)}]
+  set target [expr {[mean_arrival $driver_clocks($group) arrival_min_rise] - $::env(TOP_SRAM_ADVANCE_PS)}]
   hang_branch clock_branch_sram_$group $gate_pins($group) $macro_pins($group) $target arrival_min_rise
 }
 odb::dbNet_destroy $branch_net
@@ -102,10 +103,10 @@ foreach entry $late_gates {
 
 # EARLY RESET
 # The core reset synchronizer's last flop drives the forced-on term of every gate enable, and the gates are clocked
-# about 150 ps ahead of their registers. That flop is hung TOP_RESET_LEAD_PS ahead of the register mean, which its
+# about 150 ps ahead of their registers. That flop is hung TOP_RESET_ADVANCE_PS ahead of the register mean, which its
 # single-gate input path can afford.
 set reset_clock [get_pins $::env(TOP_RESET_REGISTER)/CLK]
-set target [expr {$register_mean - $::env(TOP_RESET_LEAD_PS)}]
+set target [expr {$register_mean - $::env(TOP_RESET_ADVANCE_PS)}]
 hang_branch clock_branch_core_reset $reset_clock $reset_clock $target arrival_max_rise
 
 # PORT REGISTERS

@@ -51,7 +51,7 @@ export TOP_MAX_ROUTING_LAYER := M7
 export TOP_PLACE_DENSITY ?= 0.55
 
 # CLOCK TREE
-# Each SRAM bank group gets its own branch, which leads the registers on the bank inputs by TOP_SRAM_LEAD_PS at FF
+# Each SRAM bank group gets its own branch, which is ahead of the registers on the bank inputs by TOP_SRAM_ADVANCE_PS at FF
 # to cover the macro's 50 ps hold. Gates whose enables arrive late, and registers on port paths, are moved within
 # the skew limits below, and the core reset flop is clocked early.
 export TOP_CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
@@ -60,9 +60,9 @@ export TOP_SRAM_GATE_CELL ?= ICGx4_ASAP7_75t_L
 export TOP_BRANCH_BUFFER ?= BUFx8_ASAP7_75t_L
 export TOP_PORT_SKEW_PS ?= 35
 export TOP_INNER_SKEW_PS ?= 100
-export TOP_SRAM_LEAD_PS ?= 60
+export TOP_SRAM_ADVANCE_PS ?= 60
 export TOP_RESET_REGISTER ?= u_regs/core_reset_sync/rst_sync_n*
-export TOP_RESET_LEAD_PS ?= 100
+export TOP_RESET_ADVANCE_PS ?= 100
 export TOP_HOLD_MARGIN_PS ?= 5
 
 # ROUTING AND FILL
