@@ -162,6 +162,39 @@ not measured in that run.
      - 0
      - 2,855
      - tile-signoff-1.rst
+   * - top-cts-1
+     - top
+     - 1486072
+     - clock tree and global route on the placed tile's views
+     - -3.2
+     - -6.5
+     - -0.3
+     - 0
+     - -
+     - 47,215 (with SRAMs)
+     - top-cts-1.rst
+   * - top-grt-1
+     - top
+     - 71b9862
+     - global route on a 25 um spine with M4 and M6 opened, stopped
+     - -180.3
+     - -14,974
+     - -12.6
+     - 0
+     - -
+     - 47,397 (with SRAMs)
+     - top-grt-1.rst
+   * - tile-signoff-0
+     - tile
+     - 3c8a83a
+     - whole signoff run, failed gatesim (assertions from a random start)
+     - +11.3
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 2,855
+     - tile-signoff-1.rst
    * - top-route-1
      - top
      - 2d917a8

@@ -7,6 +7,11 @@ only bus wires (066cf30). The die is now 453.6 by 226.8 um. The run used 8 threa
 stopped on an empty ``min()`` when a clock branch was hung on a tree net that an earlier branch had emptied; such
 nets are now skipped, and the stage ran again.
 
+The placed top of this run, coloured by unit, with the 45 um spine between the tile rows:
+
+.. image:: nsq_top_route2_placed.png
+   :width: 100%
+
 Clock tree
 ----------
 

@@ -29,25 +29,27 @@ Figures are from the runs named; `runs/README.rst` has the table of runs and a r
 the tile are signoff's own, with extracted parasitics at SS and FF. Figures that rest on the typical-only SRAM view
 are estimates.
 
-| Target (specification) | Measured | Run | State |
+| Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload | met |
-| Testbench passes on the RTL and on netlists from random starts | 10 of 10 runs; gatesim of the tile passes | tile-signoff-1 | met |
-| Coverage 90% of lines and branches | 100% lines, 99.2% branches (top), in CI | .ci/run | met |
-| Mutants: 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | .ci/run | met, exactly at the first bar |
-| Setup at SS, hold at FF, both modes, extracted | tile +11.3 ps and +3.5 ps; top at global route -19.1 ps and +0.6 ps | tile-signoff-1, top-route-2 | met (tile), open (top) |
-| Uncertainty setup 27 ps, hold 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC, judged by signoff | tile-signoff-1 | met (tile) |
-| About 23,000 cells per tile, order 3 to 6 | 19,127 at order 6 (the largest allowed) | tile-signoff-1 | open: 17% under the estimate |
-| About 17,000 cells at the top | 27,275 synthesized | top-route-2 | open: 60% over the estimate |
-| Tile utilization 58% | 58.5% placed, 63.8% routed | checks-utilization | open: tree and hold buffers added 5 points |
-| Outline twice as wide as tall | 453.6 by 226.8 um | top-route-2 | met |
-| Channels between tiles at most 12 um | 10.37 um | checks-channels on top-route-2 | met |
-| Keep-out: no cells, no wiring below M8 | none found on the globally routed top | checks-keepout on top-route-2 | met so far, routing not final |
-| SLVT at most 35% of cells | tile 9.4%, top 15.7%, design 10.5% | checks-slvt on tile-route-1, top-route-2 | met |
-| At least 90% of flops behind clock gates | tile 98.1%, top 89.0%, design 95.3% | checks-gating on tile-route-1, top-route-2 | open at the top alone |
-| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.24% VDD, 0.25% VSS | tile-signoff-1 | met (tile) |
-| Idle power at most 15%, one polarization off at most 60% | 5.3% and 59.1% | power-synth with the routed tile (estimate) | met by estimate with 0.9 points of margin, see below |
-| DRC, LVS, routing, GDS | tile: 0 DRC markers, LVS clean, 0 router markers; top: not routed yet | tile-signoff-1 | met (tile), open (top) |
+| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload in tile-signoff-1, 2d917a8 | closed |
+| Testbench passes on the RTL and on netlists from random starts | 10 of 10 runs; tile gatesim passes (3 random starts and all ones) | tile-signoff-1, 2d917a8 | closed for the tile, open for the top |
+| Coverage 90% of lines and branches | 100% lines, 99.2% branches | clean-clone .ci/run, c3b8f84 | closed |
+| Mutants: 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | clean-clone .ci/run, c3b8f84 | closed, exactly at the first bar |
+| Setup at SS, hold at FF, both modes, extracted | tile +11.3 ps, +3.5 ps | tile-signoff-1, 2d917a8 (layout 4003360) | closed for the tile |
+| Same, top | -19.1 ps setup, +0.6 ps hold at global route, not extracted | top-route-2, 066cf30 | open |
+| Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; judged by signoff for the tile | tile-signoff-1, 2d917a8 | closed for the tile, open for the top |
+| About 23,000 cells per tile, order 3 to 6 | 19,127 at order 6 (the largest allowed) | tile-route-1, 4003360 | open: 17% under the estimate, no check fails on it |
+| About 17,000 cells at the top | 27,275 synthesized | top-route-2, 066cf30 | open: 60% over the estimate, no check fails on it |
+| Tile utilization 58% | 58.5% placed, 63.8% routed | checks-utilization on tile-route-1, 4003360 | open |
+| Outline twice as wide as tall | 453.6 by 226.8 um | top-route-2, 066cf30 | closed |
+| Channels between tiles at most 12 um | 10.37 um | checks-channels on top-route-2, 066cf30 | closed at placement |
+| Keep-out: no cells, no wiring below M8 | none found | checks-keepout on top-route-2 (global route), 066cf30 | open until the top is routed |
+| SLVT at most 35% of cells | tile 9.4%, top 15.7%, design 10.5% | checks-slvt on tile-route-1 and top-route-2, 066cf30 | closed |
+| At least 90% of flops behind clock gates | tile 98.1%, top 89.0%, design 95.3% | checks-gating on tile-route-1 and top-route-2, 066cf30 | open at the top alone |
+| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.24% VDD, 0.25% VSS | tile-signoff-1, 2d917a8 | closed for the tile, open for the top |
+| Idle power at most 15%, one polarization off at most 60% | 5.3% and 59.1% | power-synth with tile-route-1, c3b8f84 (estimate) | open: estimate, 0.9 points of margin |
+| DRC, LVS, routing, GDS | tile: 0 DRC markers, LVS clean, 0 router markers | tile-signoff-1, 2d917a8 | closed for the tile |
+| Same, top | detailed route unfinished, 15,521 markers after its first iteration | top-route-2, 066cf30 | open |
 
 Every open miss stands in `signoff/pending` with its figure. The power ratios come from the testbench's three
 runs on the routed tile with its SPEF and on the synthesized top without its clock tree or parasitics
