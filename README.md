@@ -38,8 +38,8 @@ are estimates.
 | Setup at SS, hold at FF, both modes, extracted | tile +11.3 ps, +3.5 ps | tile-signoff-1, 2d917a8 (layout 4003360) | closed for the tile |
 | Same, top | -19.1 ps setup, +0.6 ps hold at global route, not extracted | top-route-2, 066cf30 | open |
 | Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; judged by signoff for the tile | tile-signoff-1, 2d917a8 | closed for the tile, open for the top |
-| About 23,000 cells per tile, order 3 to 6 | 19,127 at order 6 (the largest allowed) | tile-route-1, 4003360 | open: 17% under the estimate, no check fails on it |
-| About 17,000 cells at the top | 27,275 synthesized | top-route-2, 066cf30 | open: 60% over the estimate, no check fails on it |
+| About 23,000 cells per tile, order 3 to 6 | 19,127 at order 6 (the largest allowed) | tile-route-1, 4003360 | open: 17% under the estimate; no check judges it, so no pending row |
+| About 17,000 cells at the top | 27,275 synthesized | top-route-2, 066cf30 | open: 60% over the estimate; no check judges it, so no pending row |
 | Tile utilization 58% | 58.5% placed, 63.8% routed | checks-utilization on tile-route-1, 4003360 | open |
 | Outline twice as wide as tall | 453.6 by 226.8 um | top-route-2, 066cf30 | closed |
 | Channels between tiles at most 12 um | 10.37 um | checks-channels on top-route-2, 066cf30 | closed at placement |
