@@ -8,6 +8,79 @@ set_dont_use $::env(DONT_USE_REPAIR)
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
 
+# PROCEDURES
+# The input pins that an instance's output reaches through buffers and delay cells.
+proc downstream_pins {db_inst} {
+  set found {}
+  set todo [list $db_inst]
+  while {[llength $todo]} {
+    set todo [lassign $todo inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set next [$load getInst]
+        if {[regexp {^(BUF|HB)} [[$next getMaster] getName]]} {
+          lappend todo $next
+        } else {
+          lappend found [get_pins [$next getName]/[[$load getMTerm] getName]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A hold delay cell on a path that misses setup is swapped for the next smaller one, from the start of the path on,
+# while every input behind it keeps the hold margin; the swaps stop at the path's first nonnegative setup slack. The
+# paths are listed before the first swap, since a swap invalidates them. Slacks read by get_property are in ps.
+proc shrink_hold_cells {margin_ps} {
+  set sizes {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
+  set failing {}
+  foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max 0] {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {[regexp {^(HB[1-4]xp67)_ASAP7_75t_(L|SL)$} [get_property $inst ref_name]]} {
+        set name [get_full_name $inst]
+        if {$name ni $cells} { lappend cells $name }
+      }
+    }
+    lappend failing [list [get_full_name [$path_end pin]] $cells]
+  }
+  set swaps 0
+  foreach entry $failing {
+    lassign $entry endpoint cells
+    set endpoint [get_pins $endpoint]
+    foreach name $cells {
+      if {[get_property $endpoint slack_max] >= 0} break
+      set db_inst [[ord::get_db_block] findInst $name]
+      set loads [downstream_pins $db_inst]
+      while {[get_property $endpoint slack_max] < 0} {
+        set before [[$db_inst getMaster] getName]
+        regexp {^(HB[1-4]xp67)(_ASAP7_75t_(?:L|SL))$} $before -> size flavour
+        set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+        if {$next eq ""} break
+        replace_cell $name $next$flavour
+        set hold_ok 1
+        foreach load $loads {
+          if {[get_property $load slack_min] < $margin_ps} { set hold_ok 0 }
+        }
+        if {!$hold_ok} {
+          replace_cell $name $before
+          break
+        }
+        incr swaps
+        puts "eco: $name $before -> $next$flavour, setup at [get_full_name $endpoint] [format %.1f [get_property $endpoint slack_max]] ps"
+      }
+    }
+  }
+  puts "eco: [llength $failing] endpoints missed setup; $swaps hold delay cells swapped for smaller ones"
+}
+
 # EXTRACTED PARASITICS
 set spef $::env(TOP_BUILD)/8_route.spef
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -31,16 +104,25 @@ if {$setup >= 0 && $hold >= 0} {
   exit
 }
 
-# REPAIR
-# Cells that exist now are locked, so that legalization moves only the cells that repair adds or resizes.
+# Each cell's master and place before the changes, which tell the nets to route again.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# HOLD CELLS ON INPUT PATHS
+# The input lane registers need hold delay cells at FF, which cost about three times their FF delay at SS. Smaller
+# cells where hold allows come first, before any new cell.
+global_route -start_incremental
+shrink_hold_cells $::env(TOP_HOLD_MARGIN_PS)
+
+# REPAIR
+# Cells that exist now are locked, so that legalization moves only the cells that repair adds or resizes.
+foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_passes 4
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 2 -max_buffer_percent 5
