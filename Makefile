@@ -8,7 +8,7 @@ export DONT_USE_REPAIR := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* 
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 TIMED = /usr/bin/time -f "%e s" -o $(basename $@).time
 
-.PHONY: synth-tile synth-top-count tile-floorplan tile-pdn tile-pins tile-global tile-place tile-cts tile-grt tile-route tile-final tile-views tile-gds tile-handoff tile-early tile-ci tile-image clean-tile
+.PHONY: synth-tile synth-top-count tile-floorplan tile-pdn tile-pins tile-global tile-place tile-cts tile-grt tile-route tile-final tile-views tile-gds tile-handoff tile-early tile-ci tile-image tile-routed-picture clean-tile
 
 # SYNTHESIS
 # NSQ_ORDER is a localparam of nsq_pkg, so another order is synthesized from a copy of the package in the build folder.
@@ -133,6 +133,10 @@ tile-handoff: tile-views $(TILE_DIR)/nsq_tile.gds
 
 tile-image: $(TILE_DIR)/5_placed.odb flow/tile/image.py
 	$(PYTHON_EXE) flow/tile/image.py $(TILE_DIR)/5_placed.def $(TILE_DIR)/nsq_tile_placed.png
+
+# The routed tile's metals, drawn from its GDS.
+tile-routed-picture: $(TILE_DIR)/6_final.gds flow/common/layout_picture.py
+	$(PYTHON_EXE) flow/common/layout_picture.py $< $(TILE_DIR)/nsq_tile_routed.png 500
 
 clean-tile:
 	rm -rf $(TILE_DIR)

@@ -4,11 +4,12 @@ patience = 3
 
 [vars]
 tile = "build/tile"
+top = "build/top"
 
 [files]
-synth = "build/top/1_synth.v"
-odb = "build/top/6_final.odb"
-gds = "build/top/6_final.gds"
+synth = "$top/1_synth.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -75,6 +76,19 @@ name = "nsq_tile"
 lef = "$tile/nsq_tile.lef"
 gds = "$tile/nsq_tile.gds"
 lib = { slow = "$tile/nsq_tile_slow.lib", fast = "$tile/nsq_tile_fast.lib", typical = "$tile/nsq_tile_typical.lib" }
+
+# Bits that the register map leaves unused (Wharfe-NSQ ports and registers, section Register port): DITHER holds
+# bits 5:0, 13:8, 21:16 and 29:24, COEF bits 7:0, and the ID reads 0 in bits 15, 23 and 31, so no register drives
+# or reads them.
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[15]", "cfg_rdata[23]", "cfg_rdata[31]"]
+reason = "no register of the register map has a one in these bits, which read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable field of the register map holds these bits"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -5,7 +5,6 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
-routed = len(sys.argv) > 3 and sys.argv[3] == "routed"
 
 # PLACED LAYOUT
 options = db.LoadLayoutOptions()
@@ -25,8 +24,7 @@ placed.read(def_file, options)
 top = placed.top_cell()
 
 # PICTURE LAYOUT
-# One box a cell, coloured by the unit that holds it, macros drawn as outlines and the keep-out hatched. The routed
-# picture shows the signal wiring by layer instead of the cells.
+# One box a cell, coloured by the unit that holds it, macros drawn as outlines and the keep-out hatched.
 picture = db.Layout()
 picture.dbu = placed.dbu
 canvas = picture.create_cell(top.name)
@@ -44,8 +42,6 @@ units = [
 layers = {label: picture.layer(1000 + index, 0) for index, (prefix, label, colour) in enumerate(units)}
 macro_layer = picture.layer(1100, 0)
 keepout_layer = picture.layer(1101, 0)
-wire_colours = {"M2": 0x1f77b4, "M3": 0x2ca02c, "M4": 0xff7f0e, "M5": 0x9467bd, "M6": 0x17becf, "M7": 0xd62728}
-wire_layers = {name: picture.layer(1200 + index, 0) for index, name in enumerate(wire_colours)}
 for instance in top.each_inst():
     master = instance.cell.name
     if master.startswith("VIA"):
@@ -53,18 +49,12 @@ for instance in top.each_inst():
     if master in ("nsq_tile", "fakeregfile_128x64"):
         canvas.shapes(macro_layer).insert(instance.bbox())
         continue
-    if routed:
-        continue
     name = instance.property("name") or ""
     label = next(label for prefix, label, colour in units if name.startswith(prefix))
     canvas.shapes(layers[label]).insert(instance.bbox())
 for info in placed.layer_infos():
     if info.name.endswith(".BLK") and info.name.startswith("M7"):
         canvas.shapes(keepout_layer).insert(db.Region(top.begin_shapes_rec(placed.layer(info))))
-if routed:
-    for info in placed.layer_infos():
-        if info.name in wire_colours and info.datatype == 0:
-            canvas.shapes(wire_layers[info.name]).insert(top.shapes(placed.layer(info)))
 outline = picture.layer(1102, 0)
 canvas.shapes(outline).insert(top.bbox())
 
@@ -77,7 +67,6 @@ view.clear_layers()
 styles = [(1100 + index, colour, dither) for index, colour, dither in
           [(0, 0x404040, 1), (1, 0xe377c2, 5), (2, 0x000000, 1)]]
 styles += [(1000 + index, colour, 0) for index, (prefix, label, colour) in enumerate(units)]
-styles += [(1200 + index, colour, 0) for index, colour in enumerate(wire_colours.values())]
 for number, colour, dither in styles:
     properties = lay.LayerPropertiesNode()
     properties.source = f"{number}/0"

@@ -64,6 +64,8 @@ export TOP_SRAM_ADVANCE_PS ?= 60
 export TOP_RESET_REGISTER ?= u_regs/core_reset_sync/rst_sync_n*
 export TOP_RESET_ADVANCE_PS ?= 100
 export TOP_HOLD_MARGIN_PS ?= 5
+# signoff's own extraction read the input lane paths of top-route-2 13.6 ps worse than the flow's.
+export TOP_ECO_SETUP_MARGIN_PS ?= 15
 
 # ROUTING AND FILL
 export TOP_LAYER_ADJUSTMENT ?= 0.25
@@ -122,7 +124,10 @@ $(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_cts.odb flow/top/grt.tcl $(TOP_SDC)
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/top/route.tcl
 	$(call TOP_OPENROAD,route)
 
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/top/eco.tcl $(TOP_SDC)
+$(TOP_BUILD)/8_route.spef: $(TOP_BUILD)/8_route.odb flow/top/extract.tcl
+	$(call TOP_OPENROAD,extract)
+
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route.spef flow/top/eco.tcl $(TOP_SDC)
 	$(call TOP_OPENROAD,eco)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/9_eco.odb flow/top/final.tcl $(TOP_SDC)
@@ -148,9 +153,9 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TO
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/gds.log 2>&1 || (tail -20 $(TOP_LOGS)/gds.log; rm -f $@; false)
 	tail -3 $(TOP_LOGS)/gds.log
 
-top-routed-picture: $(TOP_BUILD)/6_final.odb flow/top/picture.py
-	TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) $(PYTHON_EXE) flow/top/picture.py $(TOP_BUILD)/6_final.def \
-	  $(TOP_BUILD)/nsq_top_routed.png routed
+# The routed top's metals, drawn from its GDS with the tiles' wiring and the power grid.
+top-routed-picture: $(TOP_BUILD)/6_final.gds flow/common/layout_picture.py
+	$(PYTHON_EXE) flow/common/layout_picture.py $< $(TOP_BUILD)/nsq_top_routed.png 1600
 
 # Worst path of each stage of the data flow.
 top-paths: $(TOP_BUILD)/5_place.odb flow/top/paths.tcl
