@@ -217,3 +217,14 @@ not measured in that run.
      - -
      - 47,355 (with SRAMs)
      - top-route-2.rst
+   * - top-route-3
+     - top
+     - 7d0ccc0
+     - detailed route, GDS and whole signoff run (SIGNOFF FAIL: structure, slack, clocks, electrical, record)
+     - -26.7 (signoff), -13.1 (flow)
+     - -125.2 (signoff)
+     - -8.2
+     - 0
+     - 0
+     - 47,355 (with SRAMs)
+     - top-route-3.rst

@@ -127,11 +127,22 @@ def check_channels(args):
 
 
 # KEEP-OUT
-def layers_of(shape):
+def layers_of(shape, layer=None):
     if shape.isVia():
         via = shape.getTechVia() or (shape.getBlockVia() if hasattr(shape, "getBlockVia") else shape.getVia())
-        return [via.getBottomLayer(), via.getTopLayer()]
-    return [shape.getTechLayer()]
+        if via is not None:
+            return [via.getBottomLayer(), via.getTopLayer()]
+        # A routed wire's via that the shape does not name: its layers are the ones around the path's layer.
+        if layer is None:
+            raise RuntimeError("a via shape without a via or a layer")
+        if layer.getType() == "CUT":
+            return [layer.getLowerLayer(), layer.getUpperLayer()]
+        return [layer]
+    # A routed wire's segment carries its layer in the path, not in the shape.
+    found = shape.getTechLayer() or layer
+    if found is None:
+        raise RuntimeError("a wire shape without a layer")
+    return [found]
 
 
 def signal_shapes(net):
@@ -144,7 +155,7 @@ def signal_shapes(net):
     while paths.getNextPath(path):
         shape = odb.dbWirePathShape()
         while paths.getNextShape(shape):
-            yield shape.shape
+            yield shape.shape, shape.layer
 
 
 def check_keepout(args):
@@ -163,9 +174,9 @@ def check_keepout(args):
     found = {"signal": [], "clock": [], "supply": [], "via": [], "fill": []}
     for net in block.getNets():
         kind = {"POWER": "supply", "GROUND": "supply", "CLOCK": "clock"}.get(net.getSigType(), "signal")
-        shapes = [wire for swire in net.getSWires() for wire in swire.getWires()] + list(signal_shapes(net))
-        for shape in shapes:
-            low = [layer for layer in layers_of(shape) if layer.getRoutingLevel() < lowest]
+        shapes = [(wire, None) for swire in net.getSWires() for wire in swire.getWires()] + list(signal_shapes(net))
+        for shape, path_layer in shapes:
+            low = [layer for layer in layers_of(shape, path_layer) if layer.getRoutingLevel() < lowest]
             if low and overlaps(shape, region):
                 found["via" if shape.isVia() else kind].append(f"{net.getName()} {low[0].getName()}")
     for fill in block.getFills():
