@@ -36,7 +36,9 @@ test or run has been run.
      - reset_core passes (bench of 2d917a8). Gate-level runs from three random starts and from all
        ones pass on the tile's synthesized and routed netlists (tile-signoff-1). The four-state
        reset simulation passes on the RTL, on the RTL top with the routed tile, and on the
-       synthesized top with the routed tile. The top's own gate-level runs: see the README.
+       synthesized top with the routed tile. On the routed top (top-route-3), signoff's gate-level
+       runs from three random starts and from all ones pass on the top's synthesized and final
+       netlists, and the four-state reset simulation passes with the routed tile in both orders.
    * - DR-2
      - Rails YI and YQ are off and a commit turning them on lands after beat 56R+10. The input
        stage ungates from that beat, but block 16R+2 mixes frozen and live samples, and the
@@ -232,5 +234,9 @@ Checked and held
   At the RTL's depths K_min is 94, so K = 100 holds with 8 cycles of slack.
 * The sustained 15 GS/s per rail. The workload run measures 15.0 GS/s per rail (bench of
   a3f5195).
-* Port budgets, pin counts per edge, spine tracks against bus wires (about 66% use on M4 and M6),
-  the gated-flop share and the power ratios, all by estimate so far.
+* Port budgets, pin counts per edge and spine tracks against bus wires (about 66% use on M4 and
+  M6) were estimates at the plan. Since then signoff's sdc and clocks checks have judged the port
+  budgets at both levels (the top misses its port skew on two registers, top-route-3), the spine
+  routed with no overflow and no router marker (top-route-3), the gated-flop share is 89.0% at the
+  top and 95.3% for the design (top-route-2), and the power ratios on the routed netlists are
+  8.7% idle and 60.7% with one polarization off (top-route-3), over the limit.

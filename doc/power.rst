@@ -71,7 +71,7 @@ Windows
 Results
 =======
 
-The routed netlists and their SPEF did not exist when these figures were taken. We used the top
+The first two tables were taken before the routed netlists and their SPEF existed. We used the top
 synthesized from the current RTL (``build/power/synth/nsq_top.v``, 27,376 cells, with the same
 script and settings as the top flow) and the tile's netlist written from its placed database
 (``build/power/placed/nsq_tile.v``, 19,272 cells, before its clock tree). Neither has parasitics,
@@ -163,6 +163,56 @@ running with one polarization off, so one_pol rises to 59.1% and keeps only 0.9 
 The top's own tree and wires are still missing, and they will likely push it over 60%. The tree
 above the gates is then the place to save: a gate per rail nearer the root in the tile, or a lower
 clock buffer drive.
+
+Final netlists
+--------------
+
+``make power`` on the routed top of top-route-3 (``build/top/6_final.v`` and its SPEF, written by the
+top's final stage on the routed database without ECO) and the routed tile of tile-route-1 with its
+SPEF for each copy. All 731,669 pins were annotated from the trace. 1,792 drivers of the top, cells
+whose names carry a hierarchy (``u_feed/_15984_`` and the like), read no parasitics from the top's
+SPEF, so their wire loads are missing.
+
+.. list-table:: Power at TT in mW, routed top and tile
+   :header-rows: 1
+   :widths: 16 12 12 14 12 14 10 10
+
+   * - Run
+     - Clock
+     - Sequential
+     - Combinational
+     - Leakage
+     - Standard cells
+     - SRAMs
+     - Ratio
+   * - workload
+     - 41.064
+     - 41.024
+     - 65.517
+     - 0.419
+     - 147.603
+     - 64.863
+     - 100.0%
+   * - idle
+     - 9.853
+     - 1.540
+     - 1.495
+     - 0.598
+     - 12.887
+     - 1.547
+     - 8.7%
+   * - one_pol
+     - 29.004
+     - 23.131
+     - 37.520
+     - 0.501
+     - 89.653
+     - 65.054
+     - 60.7%
+
+The top's tree and wires add 15.2 mW of clock power at full load and 10.8 mW with one polarization
+off, so one_pol is now 0.7 points over the limit, as the estimate above feared; idle keeps 6.3 points
+of margin. The miss stands in ``signoff/pending``.
 
 Estimates
 =========

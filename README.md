@@ -14,47 +14,50 @@ supply straps across.
 ## Status
 
 The tile is **signed off**: a whole `signoff run` of the tile gave `SIGNOFF PASS` (run tile-signoff-1). The top
-level and so the design as a whole are **not signed off**: the top, rebuilt on the routed tile's views with a wider
-spine, reached global route with no overflow and missed setup by 19.1 ps on its input lanes (run top-route-2), and
-its detailed route had not finished when this pass ended, so the top has no GDS and no whole signoff run yet.
+level and so the design as a whole are **not signed off**. The top is routed with no router marker and streamed to
+GDS, and its first whole signoff run (top-route-3, on the routed top without ECO) gave `SIGNOFF FAIL` with 25
+checks passed, DRC, LVS, IR drop and power among them. It failed on setup (-26.7 ps on the input lanes), hold
+(-8.2 ps on scan shift paths), port skew (62.5 ps against 44.4 ps on two registers), slew on the scan enable's
+tree and long nets, and the missing record row; structure failed on unused register-map bits, which are now
+listed. An ECO stage for these misses was rewritten in this pass and had not been signed off when it ended.
 
 RTL freeze is declared at commit 3c8a83a (see *Wharfe-NSQ specification*, section RTL freeze). One change
 followed it, with the failing check named in its commit (2d917a8: the RTL's assertions are armed only after a
 reset has been seen, which gate-level simulation from random starts needed; the synthesized logic is unchanged).
 The tile's layout was built from its netlist before that change, and its whole signoff run passed again against
-the netlist synthesized after it (equivalence and RTL checks included). `make signoff` rebuilds every level from
-the current RTL.
+the netlist synthesized after it (equivalence and RTL checks included). The top was synthesized after it.
+`make signoff` rebuilds every level from the current RTL.
 
-Figures are from the runs named; `runs/README.rst` has the table of runs and a record of each. Timing figures of
-the tile are signoff's own, with extracted parasitics at SS and FF. Figures that rest on the typical-only SRAM view
-are estimates.
+Figures are from the runs named; `runs/README.rst` has the table of runs and a record of each. Timing figures are
+signoff's own, with extracted parasitics at SS and FF, unless a flow figure is named. Figures that rest on the
+typical-only SRAM view are estimates.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload in tile-signoff-1, 2d917a8 | closed |
-| Testbench passes on the RTL and on netlists from random starts | 10 of 10 runs; tile gatesim passes (3 random starts and all ones) | tile-signoff-1, 2d917a8 | closed for the tile, open for the top |
-| Coverage 90% of lines and branches | 100% lines, 99.2% branches | clean-clone .ci/run, c3b8f84 | closed |
-| Mutants: 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | clean-clone .ci/run, c3b8f84 | closed, exactly at the first bar |
-| Setup at SS, hold at FF, both modes, extracted | tile +11.3 ps, +3.5 ps | tile-signoff-1, 2d917a8 (layout 4003360) | closed for the tile |
-| Same, top | -19.1 ps setup, +0.6 ps hold at global route, not extracted | top-route-2, 066cf30 | open |
-| Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; judged by signoff for the tile | tile-signoff-1, 2d917a8 | closed for the tile, open for the top |
+| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload in tile-signoff-1 and top-route-3 | closed |
+| Testbench passes on the RTL and on netlists from random starts | 10 of 10 runs; gatesim passes at both levels (3 random starts and all ones) | tile-signoff-1, top-route-3 | closed |
+| Coverage 90% of lines and branches | 100% lines, 99.2% branches (CI); 98.9% and 97.8% in signoff's count | clean-clone .ci/run, c3b8f84; top-route-3 | closed |
+| Mutants: 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 (86.7%, 80.0%) | top-route-3 | closed, exactly at the first bar |
+| Setup at SS, hold at FF, both modes, extracted | tile +11.3 ps, +3.5 ps | tile-signoff-1 | closed for the tile |
+| Same, top | setup -26.7 ps, hold -8.2 ps | top-route-3, 7d0ccc0 | open |
+| Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; signoff's sdc check passes at both levels | tile-signoff-1, top-route-3 | closed |
 | About 23,000 cells per tile, order 3 to 6 | 19,127 at order 6 (the largest allowed) | tile-route-1, 4003360 | open: 17% under the estimate; no check judges it, so no pending row |
-| About 17,000 cells at the top | 27,275 synthesized | top-route-2, 066cf30 | open: 60% over the estimate; no check judges it, so no pending row |
+| About 17,000 cells at the top | 27,255 synthesized | top-route-3 | open: 60% over the estimate; no check judges it, so no pending row |
 | Tile utilization 58% | 58.5% placed, 63.8% routed | checks-utilization on tile-route-1, 4003360 | open |
-| Outline twice as wide as tall | 453.6 by 226.8 um | top-route-2, 066cf30 | closed |
-| Channels between tiles at most 12 um | 10.37 um | checks-channels on top-route-2, 066cf30 | closed at placement |
-| Keep-out: no cells, no wiring below M8 | none found | checks-keepout on top-route-2 (global route), 066cf30 | open until the top is routed |
+| Outline twice as wide as tall | 453.6 by 226.8 um | top-route-3 | closed |
+| Channels between tiles at most 12 um | 10.37 um | checks-channels on top-route-2, 066cf30 | closed |
+| Keep-out: no cells, no wiring below M8 | none found at global route; the routed picture shows no wire there | checks-keepout on top-route-2; top-route-3 picture | closed at global route; the check was not run again on the routed top |
 | SLVT at most 35% of cells | tile 9.4%, top 15.7%, design 10.5% | checks-slvt on tile-route-1 and top-route-2, 066cf30 | closed |
 | At least 90% of flops behind clock gates | tile 98.1%, top 89.0%, design 95.3% | checks-gating on tile-route-1 and top-route-2, 066cf30 | open at the top alone |
-| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.24% VDD, 0.25% VSS | tile-signoff-1, 2d917a8 | closed for the tile, open for the top |
-| Idle power at most 15%, one polarization off at most 60% | 5.3% and 59.1% | power-synth with tile-route-1, c3b8f84 (estimate) | open: estimate, 0.9 points of margin |
-| DRC, LVS, routing, GDS | tile: 0 DRC markers, LVS clean, 0 router markers | tile-signoff-1, 2d917a8 | closed for the tile |
-| Same, top | detailed route unfinished, 15,521 markers after its first iteration | top-route-2, 066cf30 | open |
+| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.24% VDD, 0.25% VSS; top 0.77% | tile-signoff-1, top-route-3 | closed |
+| Idle power at most 15%, one polarization off at most 60% | idle 8.7%, one polarization 60.7% | make power on top-route-3 with the routed tile, both with SPEF | open: one polarization 0.7 points over |
+| DRC, LVS, routing, GDS | tile and top: 0 DRC markers, LVS clean, 0 router markers | tile-signoff-1, top-route-3 | closed |
+| Clock port skew and clock slew | tile 34.4 ps, top 62.5 ps against 44.4 ps; slew 52.6 and 38.0 ps | tile-signoff-1, top-route-3 | open at the top |
 
 Every open miss stands in `signoff/pending` with its figure. The power ratios come from the testbench's three
-runs on the routed tile with its SPEF and on the synthesized top without its clock tree or parasitics
-(`make power-synth`), so they are estimates until `make power` runs on the final netlists. The one-polarization
-ratio has only 0.9 points of margin, and the top's own tree will likely take it (`doc/power.rst`).
+runs on the routed netlists of both levels with their SPEF (`make power`, `doc/power.rst`); 1,792 of the top's
+drivers, cells whose names carry a hierarchy, read no parasitics from the flow's SPEF, so their wire loads are
+missing from these figures.
 
 The locked planned sizes in `signoff/*.limits.toml` are 46,000 cells for the tile and 34,000 for the top, twice
 the requirements' estimates of 23,000 and 17,000, so the size check there is looser than the specification.
@@ -66,7 +69,8 @@ loads nothing reads, a test enable stuck high while `scan_en` is 0, resets of fl
 before use, and a sequencer bit that is always 0). The present eight were not analysed again.
 
 Known weaknesses, also listed in the specification: some tile inputs drive clock-gate enables through logic
-before any register, and 775 of the top's flops are on ungated clocks.
+before any register, and 775 of the top's flops are on ungated clocks. The flat timing check leaves the nets that
+cross a tile's edge partly without parasitics, so its hold misses at the tile boundary are not yet understood.
 
 ## Own checks
 
@@ -75,11 +79,11 @@ seen to fail on a bad input (`doc/checks.rst`, `doc/checks_sim.rst`, `doc/power.
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make sims-scan` | tile: 8 chains of 250 to 252 flops pass on the routed netlist; top: 68 chains pass on the globally routed top of top-route-2 with the routed tile (not on a routed top yet) |
-| Four-state reset simulation (Icarus) | `make sims-reset` | pass on the RTL, the RTL top with the routed tile, and the globally routed top of top-route-2 with the routed tile |
-| Flat timing across the hierarchy | `make checks-flat` | not run: the top has no routed netlist and SPEF yet (listed in `signoff/pending`) |
+| Scan shift through every chain | `make sims-scan` | tile: 8 chains pass on the routed netlist; top: 68 chains (2,547 shifts) pass on the routed top of top-route-3 with the routed tile |
+| Four-state reset simulation (Icarus) | `make sims-reset` | pass on the RTL, the RTL top with the routed tile, and the routed top of top-route-3 with the routed tile, both reset orders |
+| Flat timing across the hierarchy | `make checks-flat` | fail on top-route-3: setup passes, hold -77.0 ps at SS and -61.5 ps at FF in func at the tile boundary, -6.0 ps at FF in shift (see above) |
 | Utilization, channels, keep-out, SLVT, gated flops | `make checks-targets` | as in the table above |
-| Power ratios | `make power` | estimate only, as above |
+| Power ratios | `make power` | fail on top-route-3: idle 8.7%, one polarization 60.7% against 60% |
 
 The clock-path slew is not limited in the SDC, so no own slew check is needed; signoff holds the clock pins to
 60 ps at TT (tile: 52.6 ps).
