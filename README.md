@@ -6,10 +6,11 @@ codes at the same rate, through a sixth-order error-feedback loop with dither. I
 as one top level (`nsq_top`) holding eight copies of one hardened engine tile (`nsq_tile`, eight engines each) and
 12 two-port SRAMs, about 209,500 cells in all.
 
-![Routed tile](runs/nsq_tile_routed.png)
+![Routed top](runs/nsq_top_routed.png)
 
-The routed tile (run tile-route-1, routing metals M2 to M6 only): 54.9 by 86.4 um, pins on the south edge, M6
-supply straps across.
+The routed top (run top-route-3, drawn from its GDS, routing metals M2 to M7): 453.6 by 226.8 um, the eight routed tiles
+in two rows with the bus spine between them, the input SRAM banks on the west, the output banks on the east and
+the empty PLL keep-out in the south-east corner. The routed tile is in `runs/nsq_tile_routed.png`.
 
 ## Status
 
