@@ -69,7 +69,12 @@ One OpenSTA session per mode and corner reads the Liberty of both Vt flavours an
 that corner, the tile netlist and then the top netlist, and links ``nsq_top``. The top SPEF is
 read once, and the tile SPEF once for every copy, with ``read_spef -path u_tile[N]``. The
 mode's SDC (``constraints/nsq_top_func.sdc`` or ``nsq_top_shift.sdc``) follows with clocks
-propagated. Its ``set_load`` comes after the parasitics, so the top SPEF is read a second time.
+propagated. Its ``set_load`` comes after the parasitics, so all of them are read a second time,
+in the same order. A net that crosses a tile's edge takes its top part from the top's file and
+its tile part from the tile's, and a top file read last leaves the tile part without
+parasitics: the first run on the routed top read only the top's file again and found 1,567
+drivers partly annotated, every tile's clock root among them, and hold misses of up to 77 ps at
+the tile boundary that were not there once the order was mended.
 
 Note that the SDC picks its port reference register from the flat tree, tile flops included,
 so port slack can differ by a few ps from the top's own sign-off.
@@ -263,8 +268,40 @@ its clock tree (``build/top/6_cts.odb``).
 The tile grows by 5.3 points from placement to routing. The clock tree adds 1.4 points (307
 cells) and hold repair 2.9 points (1,785 buffers), while the core stays at 4,476.2 um2. The
 core is sized at 58% from the synthesized cells, so it will only meet the target at the final
-tile if it is sized for the cells that the tree and repair add. Flat timing has not been run
-on routed files yet, because neither level had written its final netlist and SPEF.
+tile if it is sized for the cells that the tree and repair add.
+
+Results on the routed top
+=========================
+
+The routed top of top-route-3 (``build/top/6_final.odb``, ``6_final.v`` and ``6_final.spef`` of the
+top's final stage, on the routed database without ECO) with the routed tile of tile-route-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Keep-out
+     - pass: no cell, and no signal, clock or supply wire, via or fill below M8
+   * - Channels
+     - pass: 10.37 um between neighbouring tiles
+   * - SLVT share
+     - pass: tile 9.4%, top 15.7%, design 10.5%
+   * - Flops behind gates
+     - fail at the top: tile 98.1%, top 89.0%, design 95.3%
+   * - Utilization
+     - fail: tile 63.8%
+   * - Flat timing, shift
+     - pass at SS, FF and TT (hold +19.7, +2.0 and +12.8 ps)
+   * - Flat timing, func
+     - setup passes (+17.9 ps at SS); hold fails: -33.4 ps at SS, -18.1 ps at FF, -20.5 ps at TT
+       on port paths into u_feed and the input lanes, and -1.6 ps at SS across the tile boundary
+
+The port paths are timed against the mean clock arrival of the flat design, the tiles' 16,112
+flops included, where signoff takes the top's registers alone; their slack therefore differs
+from signoff's by tens of ps. The keep-out check first stopped on the routed top, since the
+shapes of routed wire segments carry no layer; it now takes the layer from the wire's path, and
+its bad-input test still names all six faults.
 
 Run times
 =========

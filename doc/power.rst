@@ -169,9 +169,9 @@ Final netlists
 
 ``make power`` on the routed top of top-route-3 (``build/top/6_final.v`` and its SPEF, written by the
 top's final stage on the routed database without ECO) and the routed tile of tile-route-1 with its
-SPEF for each copy. All 731,669 pins were annotated from the trace. 1,792 drivers of the top, cells
-whose names carry a hierarchy (``u_feed/_15984_`` and the like), read no parasitics from the top's
-SPEF, so their wire loads are missing.
+SPEF for each copy. All 731,669 pins were annotated from the trace. The 1,792 drivers that read no
+parasitics drive no wire: 1,618 dummy loads of the clock trees, 132 tie cells, 36 buffers whose
+outputs nothing reads and 6 unread input ports.
 
 .. list-table:: Power at TT in mW, routed top and tile
    :header-rows: 1

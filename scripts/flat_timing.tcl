@@ -19,29 +19,31 @@ if {[llength $tiles] != 8} {
 }
 
 # PARASITICS
-# The tile's SPEF is read once for each copy, under that copy's instance name.
-proc read_top_spef {} {
+# The tile's SPEF is read once for each copy, under that copy's instance name. A net that crosses a tile's edge
+# gets its top part from the top's file and its tile part from the tile's, so the tiles' files always follow the
+# top's: read alone, the top's file leaves the tile part of those nets without parasitics.
+proc read_parasitics {} {
   if {$::env(FLAT_TOP_SPEF) ne ""} {
     read_spef $::env(FLAT_TOP_SPEF)
   }
-}
-read_top_spef
-if {$::env(FLAT_TILE_SPEF) ne ""} {
-  foreach tile $tiles {
-    read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+  if {$::env(FLAT_TILE_SPEF) ne ""} {
+    foreach tile $::tiles {
+      read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+    }
   }
 }
+read_parasitics
 
 # CONSTRAINTS
 # The SDC picks its port reference register from the propagated tree once clock_tree_built is set. Its set_load
-# comes after the parasitics, so the top SPEF is read again to time the output ports with that load.
+# comes after the parasitics, so the parasitics are read again to time the output ports with that load.
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(FLAT_SDC)
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
-  read_top_spef
+  read_parasitics
 }
 report_parasitic_annotation > $out/annotation.rpt
 

@@ -56,9 +56,7 @@ typical-only SRAM view are estimates.
 | Clock port skew and clock slew | tile 34.4 ps, top 62.5 ps against 44.4 ps; slew 52.6 and 38.0 ps | tile-signoff-1, top-route-3 | open at the top |
 
 Every open miss stands in `signoff/pending` with its figure. The power ratios come from the testbench's three
-runs on the routed netlists of both levels with their SPEF (`make power`, `doc/power.rst`); 1,792 of the top's
-drivers, cells whose names carry a hierarchy, read no parasitics from the flow's SPEF, so their wire loads are
-missing from these figures.
+runs on the routed netlists of both levels with their SPEF (`make power`, `doc/power.rst`).
 
 The locked planned sizes in `signoff/*.limits.toml` are 46,000 cells for the tile and 34,000 for the top, twice
 the requirements' estimates of 23,000 and 17,000, so the size check there is looser than the specification.
@@ -70,8 +68,9 @@ loads nothing reads, a test enable stuck high while `scan_en` is 0, resets of fl
 before use, and a sequencer bit that is always 0). The present eight were not analysed again.
 
 Known weaknesses, also listed in the specification: some tile inputs drive clock-gate enables through logic
-before any register, and 775 of the top's flops are on ungated clocks. The flat timing check leaves the nets that
-cross a tile's edge partly without parasitics, so its hold misses at the tile boundary are not yet understood.
+before any register, and 775 of the top's flops are on ungated clocks. The flat timing check takes the port
+budgets against the mean clock arrival of the flat design, tile flops included, while signoff takes the top's
+registers alone, so their port slacks differ by tens of ps (scan_in[1]: -33.4 ps flat at SS, no miss in signoff).
 
 ## Own checks
 
@@ -82,7 +81,7 @@ seen to fail on a bad input (`doc/checks.rst`, `doc/checks_sim.rst`, `doc/power.
 |---|---|---|
 | Scan shift through every chain | `make sims-scan` | tile: 8 chains pass on the routed netlist; top: 68 chains (2,547 shifts) pass on the routed top of top-route-3 with the routed tile |
 | Four-state reset simulation (Icarus) | `make sims-reset` | pass on the RTL, the RTL top with the routed tile, and the routed top of top-route-3 with the routed tile, both reset orders |
-| Flat timing across the hierarchy | `make checks-flat` | fail on top-route-3: setup passes, hold -77.0 ps at SS and -61.5 ps at FF in func at the tile boundary, -6.0 ps at FF in shift (see above) |
+| Flat timing across the hierarchy | `make checks-flat` | fail on top-route-3: shift passes; func hold -33.4 ps at SS, -18.1 ps at FF on port paths (against the flat mean clock arrival, tile flops included) and -1.6 ps at SS across the tile boundary; setup passes |
 | Utilization, channels, keep-out, SLVT, gated flops | `make checks-targets` | as in the table above |
 | Power ratios | `make power` | fail on top-route-3: idle 8.7%, one polarization 60.7% against 60% |
 
