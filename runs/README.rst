@@ -228,3 +228,58 @@ not measured in that run.
      - 0
      - 47,355 (with SRAMs)
      - top-route-3.rst
+   * - top-eco-1
+     - top
+     - 3182736
+     - ECO, stopped in detailed route (664,715 markers at 30% of the first iteration)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-route-3.rst
+   * - top-eco-2
+     - top
+     - 3182736 and the extraction stage of fdb45ac
+     - ECO, stopped by hand in detailed route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-route-3.rst
+   * - top-eco-3
+     - top
+     - fdb45ac
+     - ECO, failed in detailed route (DRT-1231, 1,626 markers)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-route-3.rst
+   * - top-eco-4
+     - top
+     - 6928ab3, TOP_ECO_NEIGHBOUR_UM=2
+     - ECO, stopped by hand before detailed route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-route-3.rst
+   * - top-eco-5
+     - top
+     - 6928ab3
+     - ECO, unfinished at the end of the pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-route-3.rst

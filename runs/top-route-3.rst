@@ -4,8 +4,7 @@ top-route-3: detailed route, GDS and the first whole signoff run of the top
 Detailed route started from the global-route database of top-route-2 (RTL of 2d917a8, 066cf30 for the flow),
 with the route and final scripts of 7d0ccc0 and 8 threads on 8 cores. The signoff configuration was that of
 fdb45ac without its ``[[allow]]`` entries. The final stage then ran straight on the routed database, with no ECO, so that the
-first whole signoff run of the top shows its real misses. The ECO stage of that time was stopped and rewritten
-(see below); its next run belongs to a later record.
+first whole signoff run of the top shows its real misses. The ECO runs on the same database are listed below.
 
 The routed top, drawn from its GDS (``make top-routed-picture``): the eight routed tiles in two rows, the spine
 between them, the input banks on the west and the output banks on the east, and the empty keep-out in the
@@ -222,19 +221,44 @@ Own checks on this top with the routed tile
   check, and signoff, on the tile's views, finds no hold miss on those paths. The cause is not resolved, so the
   miss stands in ``signoff/pending``.
 
-ECO stage
----------
+ECO runs
+--------
 
-The first ECO on this database extracted the routed top in its own session and then routed again: its detailed
-route met 664,715 markers 30% into the first iteration and was stopped. The final stage's note already said that
-extraction drops the router's patches, and the rewritten ECO takes its parasitics from an extraction stage of its
-own (``flow/top/extract.tcl``). It also keeps 15 ps of setup margin for the gap to signoff, repairs slew with the
-scan enable free, and keeps 5 ps of hold.
+Five ECO runs started from this routed database in this pass; none reached a routed result. Each is a row of
+the table of runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Outcome
+   * - top-eco-1
+     - ECO of 3182736 with the hold-cell swap (3 swaps, 23 hold buffers, 52 nets), extraction in the same
+       session
+     - stopped: its detailed route met 664,715 markers 30% into the first iteration. The final stage's note
+       already said that extraction drops the router's patches, so extraction moved to a stage of its own
+       (``flow/top/extract.tcl``)
+   * - top-eco-2
+     - the same ECO on the extraction stage's SPEF
+     - stopped by hand 30% into the first router iteration (709 markers), since it kept no setup margin for
+       signoff's 13.6 ps and left the slew misses, which the first whole run had just shown
+   * - top-eco-3
+     - 15 ps setup margin (23 swaps), slew repair with the scan enable free (9 cells resized), 5 ps hold
+       margin (108 hold buffers), 353 nets routed again
+     - failed: 2,875 markers after the first router iteration and 1,626 after the second; the third stopped
+       on a pin without access point (DRT-1231) on a scan net that the ECO had not touched
+   * - top-eco-4
+     - the nets of every cell within 2 um of a changed cell routed again too (7,735 cells, 11,036 nets)
+     - stopped by hand before routing: a third of the top's nets, too many for the time left
+   * - top-eco-5
+     - the same within 0.5 um (1,454 cells, 2,963 nets)
+     - running when this record was written; its result belongs to a later record
 
 Next
 ----
 
-* Finish the rewritten ECO and run signoff again on it.
+* Finish an ECO (top-eco-5 or a successor) and run signoff again on it.
 * Delay the two early port registers' clocks (port skew) and repair the scan enable's tree in the ECO.
 * Decide which mean clock arrival the flat check's port budgets take, and repair the flat hold misses at the
   input lanes with it.
