@@ -1,10 +1,11 @@
 top-route-3: detailed route, GDS and the first whole signoff run of the top
-==========================================================================
+===========================================================================
 
 Detailed route started from the global-route database of top-route-2 (RTL of 2d917a8, 066cf30 for the flow),
 with the route and final scripts of 7d0ccc0 and 8 threads on 8 cores. The signoff configuration was that of
-fdb45ac without its ``[[allow]]`` entries. The final stage then ran straight on the routed database, with no ECO, so that the
-first whole signoff run of the top shows its real misses. The ECO runs on the same database are listed below.
+fdb45ac without its ``[[allow]]`` entries. The final stage then ran straight on the routed database, with no
+ECO, so that the first whole signoff run of the top shows its real misses. The ECO runs on the same database,
+none of them finished, are listed at the end.
 
 The routed top, drawn from its GDS (``make top-routed-picture``): the eight routed tiles in two rows, the spine
 between them, the input banks on the west and the output banks on the east, and the empty keep-out in the
@@ -49,7 +50,7 @@ Timing in the flow
 
 The final stage extracts the routed top and times it on the tile's views: setup -13.1 ps (TNS -15.8 ps) at SS
 and hold -8.2 ps (TNS -43.0 ps) at FF. The worst setup path is the input lane path of top-route-2, now 6 ps
-better:
+better::
 
     445.0 1207.1 v input external delay
      78.6 1291.6 v hold10803/Y (HB4xp67_ASAP7_75t_SL)
@@ -114,112 +115,6 @@ Own checks on this top with the routed tile
 * ``make power``: idle 8.7% and one polarization off 60.7% of full-load standard-cell power (limit 60%).
 * ``make checks-targets``: keep-out clean on the routed top (no cell, wire, via or fill below M8), channels
   10.37 um, SLVT 15.7% at the top, gated flops 89.0% at the top (miss), tile utilization 63.8% (miss).
-
-ECO stage of that time was stopped and rewritten
-(see below); its next run belongs to a later record.
-
-The routed top, drawn from its GDS (``make top-routed-picture``): the eight routed tiles in two rows, the spine
-between them, the input banks on the west and the output banks on the east, and the empty keep-out in the
-south-east corner:
-
-.. image:: nsq_top_routed.png
-   :width: 100%
-
-Detailed route
---------------
-
-The router took 2 hours 6 minutes (7,566 s wall, 19.5 GB peak) and ended with 0 markers and 0 antenna
-violations. Markers after each iteration:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Iteration
-     - 0
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6
-   * - Markers
-     - 15,521
-     - 2,188
-     - 1,605
-     - 81
-     - 5
-     - 5
-     - 0
-
-The markers of the first iterations lay in the dense cell areas (the collection logic west of the output banks,
-the feed logic east of the input banks, and the input strip), mostly M2 end-of-line and spacing, with no sign of a
-blocked pin or macro edge. Wire length is 599,150 um with 421,320 vias: M2 143,644, M3 153,354, M4 170,541, M5
-42,864, M6 86,933 and M7 1,814 um.
-
-Timing in the flow
-------------------
-
-The final stage extracts the routed top and times it on the tile's views: setup -13.1 ps (TNS -15.8 ps) at SS
-and hold -8.2 ps (TNS -43.0 ps) at FF. The worst setup path is the input lane path of top-route-2, now 6 ps
-better:
-
-    445.0 1207.1 v input external delay
-     78.6 1291.6 v hold10803/Y (HB4xp67_ASAP7_75t_SL)
-     86.2 1377.8 v hold9609/Y (HB4xp67_ASAP7_75t_SL)
-     82.5 1460.4 v hold5784/Y (HB4xp67_ASAP7_75t_SL)
-     36.0 1496.4 v input4427/Y (BUFx2_ASAP7_75t_L)
-     67.0 1563.4 v hold5785/Y (HB4xp67_ASAP7_75t_SL)
-    -13.1   slack (VIOLATED)
-
-The hold misses are scan shift paths between u_feed's coefficient registers, which routing lengthened.
-Filler cells (1,328,679, LVT and SLVT) fill every row; utilization of the core is 47% with the macros.
-
-Whole signoff run
------------------
-
-``signoff run signoff/nsq_top.toml -D top=build/top3 -j 6`` (46 minutes): **SIGNOFF FAIL**, 25 checks passed,
-failed structure, slack, clocks, electrical and record; antenna, frozen, rebuilt and faults not applicable.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - drc, lvs, routing, grid, macros, placement
-     - pass; 0 DRC markers outside the platform's stock list, 0 router violations
-   * - ir
-     - pass, 0.77% (5.4 mV) against the top's 2.0%
-   * - power
-     - pass, 187.0 mW on the workload at TT, 152.4 mW of it in the SRAMs
-   * - bench, coverage, mutants, gatesim, equiv, rtl, crossings, size, design, levels, goals
-     - pass; coverage 98.9% lines and 97.8% branches; mutants 86.7% and 80.0%
-   * - structure
-     - fail: cfg_rdata[15], [23] and [31] constant, six cfg_wdata bits unread, all unused bits of the register
-       map; now listed under ``[[allow]]`` and passing (``--only structure`` on the same database)
-   * - slack
-     - fail: setup -26.7 ps at SS (18 input lane endpoints), hold -8.2 ps at FF (12 scan shift endpoints) and
-       -0.5 ps at SS (2 SRAM read data endpoints)
-   * - clocks
-     - fail: port skew 62.5 ps at SS against 44.4 ps, 2 of 791 port registers; clock slew 38.0 ps
-   * - electrical
-     - fail: slew over 320 ps on 130 pins at SS: three cloned clock gates' test enables (680 ps) on the scan
-       enable's tree, which the flow held at 0 and never repaired, and long routed nets in u_feed (up to 451 ps)
-   * - record
-     - error: runs/signoff.csv has no row for the top
-
-Signoff reads the input lane setup 13.6 ps worse than the flow. Each picks the reference register of the port
-budgets from its own extraction; the difference was not traced further.
-
-Own checks on this top with the routed tile
--------------------------------------------
-
-* ``make sims``: all 68 scan chains shift (2,547 shifts), both reset orders pass the four-state simulation; the
-  bad inputs fail as they should.
-* ``make checks-flat``: setup passes in both modes; hold fails in func by 77.0 ps at SS and 61.5 ps at FF on tile
-  code outputs into u_collect's receive registers, and by 6.0 ps at FF in shift. 1,567 drivers are only partly
-  annotated, every tile's clock root among them: the nets that cross a tile's edge get no wire delay in this
-  check, and signoff, on the tile's views, finds no hold miss on those paths. The cause is not resolved, so the
-  miss stands in ``signoff/pending``.
 
 ECO runs
 --------
