@@ -20,7 +20,9 @@ GDS, and its first whole signoff run (top-route-3, on the routed top without ECO
 checks passed, DRC, LVS, IR drop and power among them. It failed on setup (-26.7 ps on the input lanes), hold
 (-8.2 ps on scan shift paths), port skew (62.5 ps against 44.4 ps on two registers), slew on the scan enable's
 tree and long nets, and the missing record row; structure failed on unused register-map bits, which are now
-listed. An ECO stage for these misses was rewritten in this pass and had not been signed off when it ended.
+listed. Five ECO runs for these misses started in this pass and none finished (`runs/top-route-3.rst`). The top
+was built stage by stage from the committed scripts, not by one `make signoff` rebuild, which has not been run
+whole.
 
 RTL freeze is declared at commit 3c8a83a (see *Wharfe-NSQ specification*, section RTL freeze). One change
 followed it, with the failing check named in its commit (2d917a8: the RTL's assertions are armed only after a
@@ -46,10 +48,10 @@ typical-only SRAM view are estimates.
 | About 17,000 cells at the top | 27,255 synthesized | top-route-3 | open: 60% over the estimate; no check judges it, so no pending row |
 | Tile utilization 58% | 58.5% placed, 63.8% routed | checks-utilization on tile-route-1, 4003360 | open |
 | Outline twice as wide as tall | 453.6 by 226.8 um | top-route-3 | closed |
-| Channels between tiles at most 12 um | 10.37 um | checks-channels on top-route-2, 066cf30 | closed |
-| Keep-out: no cells, no wiring below M8 | none found at global route; the routed picture shows no wire there | checks-keepout on top-route-2; top-route-3 picture | closed at global route; the check was not run again on the routed top |
-| SLVT at most 35% of cells | tile 9.4%, top 15.7%, design 10.5% | checks-slvt on tile-route-1 and top-route-2, 066cf30 | closed |
-| At least 90% of flops behind clock gates | tile 98.1%, top 89.0%, design 95.3% | checks-gating on tile-route-1 and top-route-2, 066cf30 | open at the top alone |
+| Channels between tiles at most 12 um | 10.37 um | checks-channels on top-route-3 | closed |
+| Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | checks-keepout on top-route-3 | closed |
+| SLVT at most 35% of cells | tile 9.4%, top 15.7%, design 10.5% | checks-slvt on tile-route-1 and top-route-3 | closed |
+| At least 90% of flops behind clock gates | tile 98.1%, top 89.0%, design 95.3% | checks-gating on tile-route-1 and top-route-3 | open at the top alone |
 | Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.24% VDD, 0.25% VSS; top 0.77% | tile-signoff-1, top-route-3 | closed |
 | Idle power at most 15%, one polarization off at most 60% | idle 8.7%, one polarization 60.7% | make power on top-route-3 with the routed tile, both with SPEF | open: one polarization 0.7 points over |
 | DRC, LVS, routing, GDS | tile and top: 0 DRC markers, LVS clean, 0 router markers | tile-signoff-1, top-route-3 | closed |
