@@ -275,7 +275,7 @@ not measured in that run.
    * - top-eco-5
      - top
      - 6928ab3
-     - ECO, unfinished at the end of the pass
+     - ECO, stopped by hand in detailed route (8,855 markers after the first iteration)
      - -
      - -
      - -

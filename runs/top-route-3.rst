@@ -119,7 +119,8 @@ Own checks on this top with the routed tile
 ECO runs
 --------
 
-Five ECO runs started from this routed database in this pass; none reached a routed result. Each is a row of
+Five ECO runs started from this routed database in this pass, and none reached a routed result. A router
+iteration over the whole die takes about 30 minutes even for a small ECO. Each is a row of
 the table of runs.
 
 .. list-table::
@@ -148,12 +149,15 @@ the table of runs.
      - stopped by hand before routing: a third of the top's nets, too many for the time left
    * - top-eco-5
      - the same within 0.5 um (1,454 cells, 2,963 nets)
-     - running when this record was written; its result belongs to a later record
+     - stopped by hand: 8,855 markers after the first router iteration, three times those of top-eco-3 with
+       its narrower rip-up. The markers were not read, and the run would not have ended in time
 
 Next
 ----
 
-* Finish an ECO (top-eco-5 or a successor) and run signoff again on it.
+* Find an ECO that routes in few iterations: place the new hold and slew buffers away from the densest rows
+  (padding or a density screen), rip up only the nets of a pin without access point, and run signoff again on
+  it.
 * Delay the two early port registers' clocks (port skew) and repair the scan enable's tree in the ECO.
 * Decide which mean clock arrival the flat check's port budgets take, and repair the flat hold misses at the
   input lanes with it.
