@@ -220,7 +220,7 @@ not measured in that run.
    * - top-route-3
      - top
      - 7d0ccc0
-     - detailed route, GDS and whole signoff run (SIGNOFF FAIL: structure, slack, clocks, electrical, record)
+     - detailed route, GDS and two whole signoff runs (SIGNOFF FAIL, then SIGNOFF OPEN on slack, clocks, electrical, record)
      - -26.7 (signoff), -13.1 (flow)
      - -125.2 (signoff)
      - -8.2

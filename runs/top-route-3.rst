@@ -96,6 +96,11 @@ failed structure, slack, clocks, electrical and record; antenna, frozen, rebuilt
    * - record
      - error: runs/signoff.csv has no row for the top
 
+A second whole run on the same database, with the configuration of the commit that lists the unused
+register-map bits under ``[[allow]]`` and with the misses in ``signoff/pending`` (``-D top=build/top3``, 40
+minutes), gave **SIGNOFF OPEN**: 26 checks passed, structure among them, and slack, clocks, electrical and record
+open, each on its pending row with the same figures as above.
+
 Signoff reads the input lane setup 13.6 ps worse than the flow. Each picks the reference register of the port
 budgets from its own extraction; the difference was not traced further.
 

@@ -19,8 +19,9 @@ level and so the design as a whole are **not signed off**. The top is routed wit
 GDS, and its first whole signoff run (top-route-3, on the routed top without ECO) gave `SIGNOFF FAIL` with 25
 checks passed, DRC, LVS, IR drop and power among them. It failed on setup (-26.7 ps on the input lanes), hold
 (-8.2 ps on scan shift paths), port skew (62.5 ps against 44.4 ps on two registers), slew on the scan enable's
-tree and long nets, and the missing record row; structure failed on unused register-map bits, which are now
-listed. Five ECO runs for these misses started in this pass and none finished (`runs/top-route-3.rst`). The top
+tree and long nets, and the missing record row; structure failed on unused register-map bits. With those bits
+listed, a second whole run on the same layout gave `SIGNOFF OPEN`: 26 checks passed, and slack, clocks,
+electrical and record are open, each on its row in `signoff/pending`. Five ECO runs for these misses started in this pass and none finished (`runs/top-route-3.rst`). The top
 was built stage by stage from the committed scripts, not by one `make signoff` rebuild, which has not been run
 whole.
 
