@@ -283,3 +283,14 @@ not measured in that run.
      - -
      - -
      - top-route-3.rst
+   * - top-grt-2
+     - top
+     - 7b00079 with scan_en free in the global-route repair (not kept)
+     - global route, trial of the scan enable's slew repair
+     - -42.0
+     - -645.9
+     - +1.3
+     - 0
+     - -
+     - 47,355 (with SRAMs)
+     - top-route-3.rst

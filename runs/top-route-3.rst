@@ -124,7 +124,14 @@ Own checks on this top with the routed tile
 ECO runs
 --------
 
-Five ECO runs started from this routed database in this pass, and none reached a routed result. A router
+Five ECO runs started from this routed database in this pass, and none reached a routed result. The rip-up of
+neighbouring cells' nets of top-eco-4 and top-eco-5 made the router's work larger, not smaller, and was taken
+out of the ECO stage again.
+
+A trial of the scan enable's slew repair one stage earlier (top-grt-2: the global-route stage of top-route-2 run
+again from its tree database, with ``scan_en`` free during ``repair_design``) found 37 slew misses where the stock
+stage had found 35, and ended with setup at -42.0 ps (TNS -645.9 ps) against -19.1 ps, again on the input lanes,
+with hold at +1.3 ps. The change was not kept, and the ECO repairs that slew instead. A router
 iteration over the whole die takes about 30 minutes even for a small ECO. Each is a row of
 the table of runs.
 
@@ -163,6 +170,7 @@ Next
 * Find an ECO that routes in few iterations: place the new hold and slew buffers away from the densest rows
   (padding or a density screen), rip up only the nets of a pin without access point, and run signoff again on
   it.
-* Delay the two early port registers' clocks (port skew) and repair the scan enable's tree in the ECO.
+* Delay the two early port registers' clocks (port skew), and find why freeing the scan enable at global route
+  cost 23 ps of setup on the input lanes.
 * Decide which mean clock arrival the flat check's port budgets take, and repair the flat hold misses at the
   input lanes with it.

@@ -148,57 +148,19 @@ foreach inst [$block getInsts] {
 
 # REROUTE
 # The wires of every net that touches a new, resized or moved cell are removed, and those nets are routed again.
-# So are the nets of every cell within TOP_ECO_NEIGHBOUR_UM of such a cell: the first ECO on top-route-3 stopped in
-# its third router iteration on a pin without access point (DRT-1231) on a net that it had not touched.
-proc add_nets {inst nets_name} {
-  upvar $nets_name nets
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
 set changed {}
-set grid [ord::microns_to_dbu 10]
-set reach [ord::microns_to_dbu $::env(TOP_ECO_NEIGHBOUR_UM)]
-set near {}
-set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    add_nets $inst changed
-    incr touched
-    set box [$inst getBBox]
-    # A cell is looked up by its lower left corner, which may lie one grid square below or left of the area.
-    set x0 [expr {([$box xMin] - $reach) / $grid - 1}]
-    set x1 [expr {([$box xMax] + $reach) / $grid}]
-    set y0 [expr {([$box yMin] - $reach) / $grid - 1}]
-    set y1 [expr {([$box yMax] + $reach) / $grid}]
-    for {set x $x0} {$x <= $x1} {incr x} {
-      for {set y $y0} {$y <= $y1} {incr y} {
-        dict lappend near $x,$y [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
       }
     }
   }
 }
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set key [expr {[$box xMin] / $grid}],[expr {[$box yMin] / $grid}]
-  if {![dict exists $near $key]} continue
-  foreach area [dict get $near $key] {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      add_nets $inst changed
-      incr neighbours
-      break
-    }
-  }
-}
-puts "eco: $touched cells changed, $neighbours cells near them, [dict size $changed] nets to route again"
+puts "eco: [dict size $changed] nets to route again"
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

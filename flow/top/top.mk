@@ -66,7 +66,6 @@ export TOP_RESET_ADVANCE_PS ?= 100
 export TOP_HOLD_MARGIN_PS ?= 5
 # signoff's own extraction read the input lane paths of top-route-2 13.6 ps worse than the flow's.
 export TOP_ECO_SETUP_MARGIN_PS ?= 15
-export TOP_ECO_NEIGHBOUR_UM ?= 0.5
 
 # ROUTING AND FILL
 export TOP_LAYER_ADJUSTMENT ?= 0.25
