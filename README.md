@@ -38,25 +38,25 @@ typical-only SRAM view are estimates.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload in tile-signoff-1 and top-route-3 | closed |
-| Testbench passes on the RTL and on netlists from random starts | 10 of 10 runs; gatesim passes at both levels (3 random starts and all ones) | tile-signoff-1, top-route-3 | closed |
-| Coverage 90% of lines and branches | 100% lines, 99.2% branches (CI); 98.9% and 97.8% in signoff's count | clean-clone .ci/run, c3b8f84; top-route-3 | closed |
-| Mutants: 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 (86.7%, 80.0%) | top-route-3 | closed, exactly at the first bar |
-| Setup at SS, hold at FF, both modes, extracted | tile +11.3 ps, +3.5 ps | tile-signoff-1 | closed for the tile |
+| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload in tile-signoff-1, 2d917a8; top-route-3, 7d0ccc0 | closed |
+| Testbench passes on the RTL and on netlists from random starts | 10 of 10 runs; gatesim passes at both levels (3 random starts and all ones) | tile-signoff-1, 2d917a8; top-route-3, 7d0ccc0 | closed |
+| Coverage 90% of lines and branches | 100% lines, 99.2% branches (CI); 98.9% and 97.8% in signoff's count | clean-clone .ci/run, c3b8f84; top-route-3, 7d0ccc0 | closed |
+| Mutants: 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 (86.7%, 80.0%) | top-route-3, 7d0ccc0 | closed, exactly at the first bar |
+| Setup at SS, hold at FF, both modes, extracted | tile +11.3 ps, +3.5 ps | tile-signoff-1, 2d917a8 (layout 4003360) | closed for the tile |
 | Same, top | setup -26.7 ps, hold -8.2 ps | top-route-3, 7d0ccc0 | open |
-| Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; signoff's sdc check passes at both levels | tile-signoff-1, top-route-3 | closed |
+| Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; signoff's sdc check passes at both levels | tile-signoff-1, 2d917a8; top-route-3, 7d0ccc0 | closed |
 | About 23,000 cells per tile, order 3 to 6 | 19,127 at order 6 (the largest allowed) | tile-route-1, 4003360 | open: 17% under the estimate; no check judges it, so no pending row |
-| About 17,000 cells at the top | 27,255 synthesized | top-route-3 | open: 60% over the estimate; no check judges it, so no pending row |
+| About 17,000 cells at the top | 27,255 synthesized | top-route-3, 7d0ccc0 | open: 60% over the estimate; no check judges it, so no pending row |
 | Tile utilization 58% | 58.5% placed, 63.8% routed | checks-utilization on tile-route-1, 4003360 | open |
-| Outline twice as wide as tall | 453.6 by 226.8 um | top-route-3 | closed |
-| Channels between tiles at most 12 um | 10.37 um | checks-channels on top-route-3 | closed |
-| Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | checks-keepout on top-route-3 | closed |
-| SLVT at most 35% of cells | tile 9.4%, top 15.7%, design 10.5% | checks-slvt on tile-route-1 and top-route-3 | closed |
-| At least 90% of flops behind clock gates | tile 98.1%, top 89.0%, design 95.3% | checks-gating on tile-route-1 and top-route-3 | open at the top alone |
-| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.24% VDD, 0.25% VSS; top 0.77% | tile-signoff-1, top-route-3 | closed |
-| Idle power at most 15%, one polarization off at most 60% | idle 8.7%, one polarization 60.7% | make power on top-route-3 with the routed tile, both with SPEF | open: one polarization 0.7 points over |
-| DRC, LVS, routing, GDS | tile and top: 0 DRC markers, LVS clean, 0 router markers | tile-signoff-1, top-route-3 | closed |
-| Clock port skew and clock slew | tile 34.4 ps, top 62.5 ps against 44.4 ps; slew 52.6 and 38.0 ps | tile-signoff-1, top-route-3 | open at the top |
+| Outline twice as wide as tall | 453.6 by 226.8 um | top-route-3, 7d0ccc0 | closed |
+| Channels between tiles at most 12 um | 10.37 um | checks-channels on top-route-3, 7d0ccc0 | closed |
+| Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | checks-keepout on top-route-3, 7d0ccc0 | closed |
+| SLVT at most 35% of cells | tile 9.4%, top 15.7%, design 10.5% | checks-slvt on tile-route-1 and top-route-3, 7d0ccc0 | closed |
+| At least 90% of flops behind clock gates | tile 98.1%, top 89.0%, design 95.3% | checks-gating on tile-route-1 and top-route-3, 7d0ccc0 | open at the top alone |
+| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.24% VDD, 0.25% VSS; top 0.77% | tile-signoff-1, 2d917a8; top-route-3, 7d0ccc0 | closed |
+| Idle power at most 15%, one polarization off at most 60% | idle 8.7%, one polarization 60.7% | make power on top-route-3 with the routed tile, both with SPEF, 7d0ccc0 | open: one polarization 0.7 points over |
+| DRC, LVS, routing, GDS | tile and top: 0 DRC markers, LVS clean, 0 router markers | tile-signoff-1, 2d917a8; top-route-3, 7d0ccc0 | closed |
+| Clock port skew and clock slew | tile 34.4 ps, top 62.5 ps against 44.4 ps; slew 52.6 and 38.0 ps | tile-signoff-1, 2d917a8; top-route-3, 7d0ccc0 | open at the top |
 
 Every open miss stands in `signoff/pending` with its figure. The power ratios come from the testbench's three
 runs on the routed netlists of both levels with their SPEF (`make power`, `doc/power.rst`).
