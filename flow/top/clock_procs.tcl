@@ -185,6 +185,35 @@ proc gated_clock_pins {gate} {
   return $pins
 }
 
+# The clock gate in front of a register's clock pin, through the tree's buffers, or nothing.
+proc clock_gate_of {pin} {
+  set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [get_cells [$inst getName]]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+
 # Arrivals of the SRAM branches, the tiles and the registers at both corners.
 proc report_clock_branches {file gate_pins macro_pins driver_clocks} {
   set lines {}

@@ -111,9 +111,13 @@ hang_branch clock_branch_core_reset $reset_clock $reset_clock $target arrival_ma
 
 # PORT REGISTERS
 # An ungated register on a port path that the tree put more than TOP_PORT_SKEW_PS from the mean is hung at the
-# mean. A gated one can only move with its gate, and is counted.
+# mean. A gated one moves with its gate: a gate on the tree is hung so that its port registers centre on the mean,
+# as long as none of its registers then leaves the TOP_INNER_SKEW_PS window. Others are counted. On top-route-3 a
+# scan chain's first register, a port register in the functional mode, sat 63 ps ahead of the mean at SS behind a
+# coefficient gate.
 set register_mean [mean_arrival [core_register_clocks] arrival_max_rise]
 set gated_offsets {}
+set gates_to_move {}
 foreach pin [core_register_clocks] {
   set register [get_full_name [$pin instance]]
   if {![dict exists $port_registers $register]} {
@@ -125,9 +129,34 @@ foreach pin [core_register_clocks] {
   }
   if {[on_core_tree $pin]} {
     hang_branch clock_branch_[regsub -all {[^A-Za-z0-9]+} $register _] $pin $pin $register_mean arrival_max_rise
+    continue
+  }
+  set gate [clock_gate_of $pin]
+  if {$gate ne "" && [on_core_tree [get_pins [get_full_name $gate]/CLK]]} {
+    dict lappend gates_to_move [get_full_name $gate] $offset
   } else {
     lappend gated_offsets $offset
   }
+}
+dict for {gate_name offsets} $gates_to_move {
+  set gated [gated_clock_pins [get_cells $gate_name]]
+  set port_offsets {}
+  foreach pin $gated {
+    if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+      lappend port_offsets [expr {[get_property $pin arrival_max_rise] - $register_mean}]
+    }
+  }
+  set shift [expr {-([tcl::mathfunc::max {*}$port_offsets] + [tcl::mathfunc::min {*}$port_offsets]) / 2.0}]
+  lassign [arrival_range $gated arrival_max_rise] low high
+  if {$low + $shift < $register_mean - $::env(TOP_INNER_SKEW_PS) || \
+      $high + $shift > $register_mean + $::env(TOP_INNER_SKEW_PS)} {
+    lappend gated_offsets {*}$offsets
+    continue
+  }
+  set target [expr {[mean_arrival $gated arrival_max_rise] + $shift}]
+  puts [format "port registers: gate %s moves %+.1f ps" $gate_name $shift]
+  hang_branch clock_branch_[regsub -all {[^A-Za-z0-9]+} $gate_name _] [get_pins $gate_name/CLK] $gated $target \
+    arrival_max_rise
 }
 if {[llength $gated_offsets]} {
   set gated_offsets [lsort -real $gated_offsets]

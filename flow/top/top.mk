@@ -58,14 +58,28 @@ export TOP_CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
 export TOP_CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export TOP_SRAM_GATE_CELL ?= ICGx4_ASAP7_75t_L
 export TOP_BRANCH_BUFFER ?= BUFx8_ASAP7_75t_L
-export TOP_PORT_SKEW_PS ?= 35
+export TOP_PORT_SKEW_PS ?= 30
 export TOP_INNER_SKEW_PS ?= 100
 export TOP_SRAM_ADVANCE_PS ?= 60
 export TOP_RESET_REGISTER ?= u_regs/core_reset_sync/rst_sync_n*
 export TOP_RESET_ADVANCE_PS ?= 100
 export TOP_HOLD_MARGIN_PS ?= 5
-# signoff's own extraction read the input lane paths of top-route-2 13.6 ps worse than the flow's.
+
+# TIMING REPAIR AFTER GLOBAL ROUTE
+# Against signoff's parasitics on top-route-3, the flow's own read slew 40% low on long nets (451 ps against none
+# over 320), setup 13.6 ps high on the input lanes and hold 13 ps high on scan paths between clock gates. Hold is
+# repaired to TOP_GRT_HOLD_MARGIN_PS, and delay cells on input paths then shrink back until setup has
+# TOP_GRT_SETUP_MARGIN_PS, while hold keeps TOP_HOLD_MARGIN_PS.
+export TOP_SLEW_MARGIN ?= 40
+export TOP_CAP_MARGIN ?= 10
+export TOP_GRT_HOLD_MARGIN_PS ?= 15
+export TOP_GRT_SETUP_MARGIN_PS ?= 20
+
+# ECO ON THE ROUTED TOP
+# Threshold swaps only (see flow/top/eco.tcl). The SLVT cap stays under the 35% target.
 export TOP_ECO_SETUP_MARGIN_PS ?= 15
+export TOP_ECO_HOLD_TARGET_PS ?= 5
+export TOP_SLVT_CAP ?= 0.33
 
 # ROUTING AND FILL
 export TOP_LAYER_ADJUSTMENT ?= 0.25
@@ -118,7 +132,7 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/clock
 	rm -f $(TOP_BUILD)/reports/clock_cts.rpt
 	$(call TOP_OPENROAD,cts)
 
-$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_cts.odb flow/top/grt.tcl $(TOP_SDC)
+$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_cts.odb flow/top/grt.tcl flow/top/timing_procs.tcl $(TOP_SDC)
 	$(call TOP_OPENROAD,grt)
 
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/top/route.tcl
@@ -127,7 +141,8 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/top/route.tcl
 $(TOP_BUILD)/8_route.spef: $(TOP_BUILD)/8_route.odb flow/top/extract.tcl
 	$(call TOP_OPENROAD,extract)
 
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route.spef flow/top/eco.tcl $(TOP_SDC)
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route.spef flow/top/eco.tcl flow/top/timing_procs.tcl \
+  $(TOP_SDC)
 	$(call TOP_OPENROAD,eco)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/9_eco.odb flow/top/final.tcl $(TOP_SDC)
