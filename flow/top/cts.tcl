@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] clock_procs.tcl]
+source [file join [file dirname [info script]] timing_procs.tcl]
 read_db $::env(TOP_BUILD)/5_place.odb
 source $::env(FLOW_COMMON)/constraints.tcl
 source $::env(FLOW_COMMON)/rc.tcl
@@ -164,6 +165,9 @@ if {[llength $gated_offsets]} {
     [llength $gated_offsets] [lindex $gated_offsets 0] [lindex $gated_offsets end]]
 }
 report_clock_branches $reports/clock_cts.rpt [array get gate_pins] [array get macro_pins] [array get driver_clocks]
+
+# TEST ENABLES
+repair_test_enables BUFx4_ASAP7_75t_L
 
 # LEGALIZATION
 set_placement_padding -global -left 1 -right 1

@@ -40,21 +40,19 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_grt.rpt -verbose
 
 # TIMING REPAIR
-# Repair on global-route parasitics with the margins that signoff's extraction called for (flow/top/top.mk), then
-# put the moved and added cells back into legal sites and reroute their nets.
+# Repair on global-route parasitics, with the hold margin that signoff's extraction called for (flow/top/top.mk),
+# then put the moved and added cells back into legal sites and reroute their nets.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 set_placement_padding -global -left 1 -right 1
-repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
+repair_design
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN_PS) -max_buffer_percent 60
 shrink_hold_cells $::env(TOP_GRT_SETUP_MARGIN_PS) $::env(TOP_HOLD_MARGIN_PS)
 set_dont_use $::env(DONT_USE_REPAIR)
-# The resizer crashed in setup repair with these buffers in, since their nets have no global route yet.
-repair_test_enables BUFx4_ASAP7_75t_L
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_grt_repair.rpt

@@ -10,16 +10,11 @@ file mkdir $reports
 # ELECTRICAL REPAIR
 # The functional SDC holds scan_en at 0, and the resizer leaves a constant net alone, so the enable is freed while
 # the ports and nets are repaired, to give its 7,000 scan and gate pins a buffer tree. Timing is then repaired and
-# reported with it held again. The gated clock nets are left to the tree builder: repair split the three largest
-# by cloning their gates, and the clones' test enables then sat on the scan enable's tree unrepaired (680 ps of slew
-# in signoff on top-route-3).
+# reported with it held again.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 buffer_ports
-set gated_nets [get_nets -of_objects [get_pins -hierarchical */icg/GCLK]]
-set_dont_touch $gated_nets
 repair_design
-unset_dont_touch $gated_nets
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION

@@ -58,7 +58,7 @@ export TOP_CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
 export TOP_CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export TOP_SRAM_GATE_CELL ?= ICGx4_ASAP7_75t_L
 export TOP_BRANCH_BUFFER ?= BUFx8_ASAP7_75t_L
-export TOP_PORT_SKEW_PS ?= 30
+export TOP_PORT_SKEW_PS ?= 35
 export TOP_INNER_SKEW_PS ?= 100
 export TOP_SRAM_ADVANCE_PS ?= 60
 export TOP_RESET_REGISTER ?= u_regs/core_reset_sync/rst_sync_n*
@@ -66,12 +66,11 @@ export TOP_RESET_ADVANCE_PS ?= 100
 export TOP_HOLD_MARGIN_PS ?= 5
 
 # TIMING REPAIR AFTER GLOBAL ROUTE
-# Against signoff's parasitics on top-route-3, the flow's own read slew 40% low on long nets (451 ps against none
-# over 320), setup 13.6 ps high on the input lanes and hold 13 ps high on scan paths between clock gates. Hold is
-# repaired to TOP_GRT_HOLD_MARGIN_PS, and delay cells on input paths then shrink back until setup has
-# TOP_GRT_SETUP_MARGIN_PS, while hold keeps TOP_HOLD_MARGIN_PS.
-export TOP_SLEW_MARGIN ?= 40
-export TOP_CAP_MARGIN ?= 10
+# Against signoff's parasitics on top-route-3, the flow's own read hold 13 ps high on scan paths between clock
+# gates and setup 13.6 ps high on the input lanes. Hold is repaired to TOP_GRT_HOLD_MARGIN_PS, and delay cells on
+# input paths then shrink back until setup has TOP_GRT_SETUP_MARGIN_PS, while hold keeps TOP_HOLD_MARGIN_PS. A
+# 40% slew margin there (for long nets up to 451 ps in signoff against 320) added 1,143 buffers, took setup to
+# -56.8 ps before repair and left hold repair blocked, so it was not kept.
 export TOP_GRT_HOLD_MARGIN_PS ?= 15
 export TOP_GRT_SETUP_MARGIN_PS ?= 20
 
@@ -128,7 +127,8 @@ $(TOP_BUILD)/4_global.odb: $(TOP_BUILD)/3_pdn.odb flow/top/place_global.tcl flow
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_global.odb flow/top/place_repair.tcl $(TOP_SDC)
 	$(call TOP_OPENROAD,place_repair)
 
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/clock_procs.tcl $(TOP_SDC)
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/clock_procs.tcl flow/top/timing_procs.tcl \
+  $(TOP_SDC)
 	rm -f $(TOP_BUILD)/reports/clock_cts.rpt
 	$(call TOP_OPENROAD,cts)
 
