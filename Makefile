@@ -152,10 +152,12 @@ clean-tile:
 # ---------------------------------------------------------------------------------------------------------------
 # SIGN-OFF
 # Every level from its RTL to GDS and hand-off views, the signoff command on each level (the tile first, since the
-# top's levels check reads the tile's run), then the project's own checks and simulations. A failing step does not
-# stop the later ones, and the target fails at the end if any step failed. It takes hours.
+# top's levels check reads the tile's run), then the project's own checks and simulations. The top's signoff run
+# and the own checks only read the final databases, so they run side by side, each with its log in build/. A
+# failing step does not stop the later ones, and the target fails at the end if any step failed. It takes hours.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_STEPS := tile-handoff tile-signoff top-gds top-signoff checks sims power
+SIGNOFF_STEPS := tile-handoff tile-signoff top-gds
+SIGNOFF_FINAL_STEPS := top-signoff checks sims power
 
 .PHONY: signoff tile-signoff top-signoff
 tile-signoff:
@@ -169,6 +171,17 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== make $$step"; \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	mkdir -p $(BUILD)/signoff_steps; \
+	for step in $(SIGNOFF_FINAL_STEPS); do \
+	  echo "== make $$step, log in $(BUILD)/signoff_steps/$$step.log"; \
+	  ( $(MAKE) $$step > $(BUILD)/signoff_steps/$$step.log 2>&1; echo $$? > $(BUILD)/signoff_steps/$$step.status ) & \
+	done; \
+	wait; \
+	for step in $(SIGNOFF_FINAL_STEPS); do \
+	  echo "== $$step: exit `cat $(BUILD)/signoff_steps/$$step.status`"; \
+	  tail -5 $(BUILD)/signoff_steps/$$step.log; \
+	  test "`cat $(BUILD)/signoff_steps/$$step.status`" = 0 || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

@@ -8,13 +8,12 @@ set reports $::env(TILE_DIR)/reports
 file mkdir $reports
 
 # ELECTRICAL REPAIR
-estimate_parasitics -placement
-buffer_ports
-
 # The functional SDC holds scan_en at 0, and the resizer leaves a constant net alone, so the enable is freed while
-# the nets are repaired to give its 1,500 scan and gate pins a buffer tree. Timing is then repaired and reported
-# with it held again.
+# the ports and nets are repaired, to give it an input buffer and its 1,500 scan and gate pins a buffer tree.
+# Timing is then repaired and reported with it held again.
+estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
