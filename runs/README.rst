@@ -294,3 +294,69 @@ not measured in that run.
      - -
      - 47,355 (with SRAMs)
      - top-route-3.rst
+   * - top-eco-6
+     - top
+     - 5f9325a
+     - threshold-swap ECO on the routed database of top-route-3 (flow timing)
+     - -6.7
+     - -6.7
+     - -8.2
+     - -
+     - -
+     - -
+     - top-eco-6.rst
+   * - top-cts-2
+     - top
+     - 5f9325a with clock buffers downsized (not kept)
+     - clock tree on the placement of top-route-2
+     - -34.6
+     - -440.5
+     - -67.4
+     - -
+     - -
+     - -
+     - top-cts-2.rst
+   * - top-grt-3
+     - top
+     - 5f9325a, then ea8db39 for global route
+     - clock tree, then global route with a 40% slew margin; crashed in legalization
+     - -11.0 (tree)
+     - -14.7 (tree)
+     - -27.5 (tree)
+     - -
+     - -
+     - -
+     - top-cts-2.rst
+   * - tile-signoff-2
+     - tile
+     - ea8db39
+     - make signoff in a clean clone, stopped after the tile's signoff run (SIGNOFF FAIL, 25 passed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-cts-2.rst
+   * - rebuild-1 (tile)
+     - tile
+     - 567340c
+     - make signoff in a clean clone: GDS and views, SIGNOFF PASS (26 passed)
+     - +13.9
+     - 0
+     - +4.8
+     - -
+     - 0
+     - 2,806
+     - rebuild-1.rst
+   * - rebuild-1 (top)
+     - top
+     - 567340c
+     - make signoff: clock tree, then stopped at global route on a script error
+     - -102.5 (tree)
+     - -
+     - -105.3 (tree)
+     - -
+     - -
+     - -
+     - rebuild-1.rst

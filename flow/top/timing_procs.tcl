@@ -1,71 +1,70 @@
-# The input pins that an instance's output reaches through buffers and delay cells.
-proc downstream_pins {db_inst} {
-  set found {}
-  set todo [list $db_inst]
-  while {[llength $todo]} {
-    set todo [lassign $todo inst]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set next [$load getInst]
-        if {[regexp {^(BUF|HB)} [[$next getMaster] getName]]} {
-          lappend todo $next
-        } else {
-          lappend found [get_pins [$next getName]/[[$load getMTerm] getName]]
-        }
-      }
+# Instances and pins are handled as objects, not names: a name with brackets is a pattern to get_cells and
+# get_pins, and odb's findInst did not find some of them, which stopped a run.
+proc output_pins {inst} {
+  set pins {}
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin direction] eq "output"} {
+      lappend pins $pin
     }
   }
-  return $found
+  return $pins
+}
+
+# The worst slack through an instance's outputs, in ps.
+proc output_slack {inst property} {
+  set worst 1e9
+  foreach pin [output_pins $inst] {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The instances on a path's data part that match a master pattern: no port, clock gate, macro, clock tree cell or
+# the capturing register.
+proc path_cells {path_end pattern} {
+  set endpoint_cell [[$path_end pin] instance]
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port]} continue
+    set inst [$pin instance]
+    if {$inst eq $endpoint_cell || $inst in $cells} continue
+    set master [get_property $inst ref_name]
+    if {![regexp $pattern $master] || [regexp {^(ICG|nsq_tile|fakeregfile)} $master]} continue
+    if {[regexp {^(clkbuf|delaybuf|clock_branch|clkload)} [file tail [get_full_name $inst]]]} continue
+    lappend cells $inst
+  }
+  return $cells
 }
 
 # A hold delay cell on a path whose setup slack is under the setup margin is swapped for the next smaller one, from
-# the start of the path on, while every input behind it keeps the hold margin; the swaps stop once the path has the
-# setup margin. The paths are listed before the first swap, since a swap invalidates them. Slacks read by
-# get_property are in ps.
+# the start of the path on, while hold through it keeps the hold margin; the swaps stop once the path has the setup
+# margin. The paths are listed before the first swap, since a swap invalidates them. Slacks read by get_property
+# are in ps.
 proc shrink_hold_cells {setup_margin_ps hold_margin_ps} {
   set sizes {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
   set failing {}
   foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $setup_margin_ps] {
-    set cells {}
-    foreach pin [[$path_end path] pins] {
-      set inst [$pin instance]
-      if {[regexp {^(HB[1-4]xp67)_ASAP7_75t_(L|SL)$} [get_property $inst ref_name]]} {
-        set name [get_full_name $inst]
-        if {$name ni $cells} { lappend cells $name }
-      }
-    }
-    lappend failing [list [get_full_name [$path_end pin]] $cells]
+    lappend failing [list [$path_end pin] [path_cells $path_end {^HB[1-4]xp67_ASAP7_75t_(L|SL)$}]]
   }
   set swaps 0
   foreach entry $failing {
     lassign $entry endpoint cells
-    set endpoint [get_pins $endpoint]
-    foreach name $cells {
-      if {[get_property $endpoint slack_max] >= $setup_margin_ps} break
-      set db_inst [[ord::get_db_block] findInst $name]
-      set loads [downstream_pins $db_inst]
+    foreach inst $cells {
       while {[get_property $endpoint slack_max] < $setup_margin_ps} {
-        set before [[$db_inst getMaster] getName]
+        set before [get_property $inst ref_name]
         regexp {^(HB[1-4]xp67)(_ASAP7_75t_(?:L|SL))$} $before -> size flavour
         set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
         if {$next eq ""} break
-        replace_cell $name $next$flavour
-        set hold_ok 1
-        foreach load $loads {
-          if {[get_property $load slack_min] < $hold_margin_ps} { set hold_ok 0 }
-        }
-        if {!$hold_ok} {
-          replace_cell $name $before
+        replace_cell $inst $next$flavour
+        if {[output_slack $inst slack_min] < $hold_margin_ps} {
+          replace_cell $inst $before
           break
         }
         incr swaps
-        set setup [format %.1f [get_property $endpoint slack_max]]
-        puts "timing: $name $before -> $next$flavour, setup at [get_full_name $endpoint] $setup ps"
       }
     }
   }
@@ -86,63 +85,28 @@ proc vt_twin {master flavour} {
   return $twin
 }
 
-# The cells on a path's data part: no clock tree cell, clock gate, macro or the capturing register.
-proc data_cells {path_end} {
-  set endpoint_cell [get_full_name [[$path_end pin] instance]]
-  set cells {}
-  foreach pin [[$path_end path] pins] {
-    if {[$pin is_top_level_port]} continue
-    set inst [$pin instance]
-    set name [get_full_name $inst]
-    set master [get_property $inst ref_name]
-    if {$name eq $endpoint_cell || $name in $cells} continue
-    if {[regexp {^(ICG|nsq_tile|fakeregfile)} $master]} continue
-    if {[regexp {^(clkbuf|delaybuf|clock_branch|clkload)} [file tail $name]]} continue
-    lappend cells $name
-  }
-  return $cells
-}
-
-# The worst slack through an instance's output pins, in ps.
-proc output_slack {db_inst property} {
-  set worst ""
-  foreach iterm [$db_inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set slack [get_property [get_pins [$db_inst getName]/[[$iterm getMTerm] getName]] $property]
-    if {$slack eq "" || $slack eq "INF"} continue
-    if {$worst eq "" || $slack < $worst} { set worst $slack }
-  }
-  if {$worst eq ""} { return 1e9 }
-  return $worst
-}
-
 # Hold misses under the target: SLVT cells on their data paths go to LVT, which is slower at every corner, as long
 # as setup through the cell keeps its margin.
 proc vt_swap_hold {hold_target_ps setup_margin_ps} {
-  set block [ord::get_db_block]
   set swaps 0
-  set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_target_ps]
   set entries {}
-  foreach path_end $ends {
-    lappend entries [list [get_full_name [$path_end pin]] [data_cells $path_end]]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $hold_target_ps] {
+    lappend entries [list [$path_end pin] [path_cells $path_end {_ASAP7_75t_SL$}]]
   }
   foreach entry $entries {
     lassign $entry endpoint cells
-    set endpoint [get_pins $endpoint]
-    foreach name $cells {
+    foreach inst $cells {
       if {[get_property $endpoint slack_min] >= $hold_target_ps} break
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} continue
-      set master [[$inst getMaster] getName]
+      set master [get_property $inst ref_name]
       set twin [vt_twin $master L]
       if {$twin eq ""} continue
-      replace_cell $name $twin
+      replace_cell $inst $twin
       if {[output_slack $inst slack_max] < $setup_margin_ps} {
-        replace_cell $name $master
+        replace_cell $inst $master
         continue
       }
       incr swaps
-      puts "timing: $name $master -> $twin, hold at [get_full_name $endpoint] [format %.1f [get_property $endpoint slack_min]] ps"
     }
   }
   puts "timing: [llength $entries] endpoints under the hold target; $swaps cells swapped to LVT"
@@ -151,41 +115,36 @@ proc vt_swap_hold {hold_target_ps setup_margin_ps} {
 # Setup misses under the margin: LVT cells on their data paths go to SLVT as long as hold through the cell keeps its
 # margin and the SLVT share stays under the cap.
 proc vt_swap_setup {setup_margin_ps hold_margin_ps slvt_cap} {
-  set block [ord::get_db_block]
   set total 0
   set slvt 0
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match *_ASAP7_75t_* $master] && ![string match FILLER* $master] && ![string match TAPCELL* $master]} {
+    if {[string match *_ASAP7_75t_* $master] && ![regexp {^(FILLER|TAPCELL)} $master]} {
       incr total
       if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
     }
   }
   set swaps 0
-  set ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $setup_margin_ps]
   set entries {}
-  foreach path_end $ends {
-    lappend entries [list [get_full_name [$path_end pin]] [data_cells $path_end]]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $setup_margin_ps] {
+    lappend entries [list [$path_end pin] [path_cells $path_end {_ASAP7_75t_L$}]]
   }
   foreach entry $entries {
     lassign $entry endpoint cells
-    set endpoint [get_pins $endpoint]
-    foreach name $cells {
+    foreach inst $cells {
       if {[get_property $endpoint slack_max] >= $setup_margin_ps} break
       if {$slvt + 1 > $slvt_cap * $total} break
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} continue
-      set master [[$inst getMaster] getName]
+      set master [get_property $inst ref_name]
       set twin [vt_twin $master SL]
       if {$twin eq ""} continue
-      replace_cell $name $twin
+      replace_cell $inst $twin
       if {[output_slack $inst slack_min] < $hold_margin_ps} {
-        replace_cell $name $master
+        replace_cell $inst $master
         continue
       }
       incr swaps
       incr slvt
-      puts "timing: $name $master -> $twin, setup at [get_full_name $endpoint] [format %.1f [get_property $endpoint slack_max]] ps"
     }
   }
   puts "timing: [llength $entries] endpoints under the setup margin; $swaps cells swapped to SLVT ($slvt of $total cells SLVT)"
