@@ -167,7 +167,7 @@ if {[llength $gated_offsets]} {
 report_clock_branches $reports/clock_cts.rpt [array get gate_pins] [array get macro_pins] [array get driver_clocks]
 
 # TEST ENABLES
-repair_test_enables BUFx4_ASAP7_75t_L
+repair_test_enables
 
 # LEGALIZATION
 set_placement_padding -global -left 1 -right 1

@@ -151,33 +151,40 @@ proc vt_swap_setup {setup_margin_ps hold_margin_ps slvt_cap} {
 }
 
 # TEST ENABLES OF CLONED CLOCK GATES
-# The tree builder splits a clock gate with many registers into clones, whose test enables join the original's net
-# of the scan enable's tree, often far from it. The functional mode holds scan_en at 0, so repair never sees that
-# wire (491 to 594 ps of slew at global route on top-route-3). Each clone gets a buffer of its own beside the net's
-# driver, with its own wire to the clone.
-proc repair_test_enables {buffer_master} {
+# The tree builder splits a clock gate whose registers lie in two places into clones, and puts each clone by its
+# group, up to 250 um from the original. The clones' test enables stay on the original's net of the scan enable's
+# tree, and the functional mode holds scan_en at 0, so repair never sees that wire (465 to 680 ps of slew on
+# top-route-3 and rebuild-1). Each clone's test enable moves to the scan enable net of the nearest register.
+proc repair_test_enables {} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_master]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend registers $inst
+    }
+  }
   foreach inst [$block getInsts] {
     if {![string match clone* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
     set enable [$inst findITerm SE]
-    set net [$enable getNet]
-    if {$net eq "NULL"} continue
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    if {[$enable getNet] eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set best 1e18
+    foreach register $registers {
+      set net [[$register findITerm SE] getNet]
+      if {$net eq "NULL" || $net eq [$enable getNet]} continue
+      lassign [$register getLocation] register_x register_y
+      set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $register
+      }
     }
-    if {$driver eq ""} continue
-    set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-    set buffer [odb::dbInst_create $block $master test_enable_$name]
-    lassign [$driver getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block test_enable_$name]
-    [$buffer findITerm A] connect $net
+    if {$nearest eq ""} continue
+    set net [[$nearest findITerm SE] getNet]
     $enable disconnect
-    $enable connect $branch
-    [$buffer findITerm Y] connect $branch
-    puts "test enables: [$inst getName] gets its own buffer beside [$driver getName]"
+    $enable connect $net
+    puts [format "test enables: %s joins %s of %s, %.1f um away" [$inst getName] [$net getName] [$nearest getName] \
+      [expr {$best / 1000.0}]]
   }
 }
