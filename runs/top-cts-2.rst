@@ -65,3 +65,8 @@ Tile in a clean-clone rebuild (tile-signoff-2)
 The tile's placement repair buffered its ports while scan_en was held at 0, which ``buffer_ports`` skips, and
 tile-signoff-1 ran before this signoff version checked port buffers. Placement repair now frees scan_en before
 ``buffer_ports``. The rebuild was stopped there and started again on the fixed flow.
+
+The buffer beside the original driver did not serve: on rebuild-1's tree the clones sit up to 250 um east of
+their originals, and a BUFx4 there left 450 to 555 ps on the clones' test enables (465 ps at global route in
+top-grt-4). Each clone's test enable now joins the scan enable net of the nearest register instead, which read
+54 to 62 ps on the same tree (placement parasitics, scan_en free).
