@@ -360,3 +360,14 @@ not measured in that run.
      - -
      - -
      - rebuild-1.rst
+   * - top-grt-4
+     - top
+     - a007830 on the tree of rebuild-1
+     - global route, 8 threads, 893 s
+     - -27.1
+     - -48.5
+     - +12.2
+     - 0
+     - -
+     - 47,513 (with SRAMs)
+     - rebuild-1.rst

@@ -65,3 +65,13 @@ failed for lack of the top's databases, which says nothing of those checks.
 
 Not done: the rest of the rebuild. A rebuild from the tree on takes about 45 minutes to global route and about
 two hours of detailed route, which did not fit in the time left.
+
+Global route again (top-grt-4)
+------------------------------
+
+Global route of a007830 on rebuild-1's tree, in a scratch folder with rebuild-1's tile views, 8 threads, ran
+through in 893 s: 3,403 hold buffers to the 15 ps margin, then 21 input-path delay cells shrunk for 31 endpoints
+under the 20 ps setup margin. The flow read setup -27.1 ps (TNS -48.5 ps) and hold +12.2 ps. The worst setup
+paths are all from in_valid to clock-gate enables: -27.1 ps on the far clone of the active-set gate, and -4.8 to
+-5.9 ps on the four input lane gates. The one slew miss is the test enable of a clone (465 ps), which led to the
+nearest-register fix of the tree stage. Detailed route of this database was started on 14 threads as top-route-4.
