@@ -72,7 +72,9 @@ before use, and a sequencer bit that is always 0). The present eight were not an
 
 The tree builder clones clock gates whose registers lie in two places and puts the clone by the far group; the
 clone's enable then crosses the die. On the rebuilt tile's views the tree stage read -102.5 ps of setup on the
-clone of the active-set gate from in_valid (rebuild-1). Nothing in the flow stops that cloning yet.
+clone of the active-set gate from in_valid (rebuild-1), and -27.1 ps after global route's repair (top-grt-4).
+Nothing in the flow stops that cloning yet. The clones' test enables, which had the same long wire, now join the
+scan enable net of the nearest register at the tree stage.
 
 Known weaknesses, also listed in the specification: some tile inputs drive clock-gate enables through logic
 before any register, and 775 of the top's flops are on ungated clocks. The flat timing check takes the port
