@@ -371,3 +371,14 @@ not measured in that run.
      - -
      - 47,513 (with SRAMs)
      - rebuild-1.rst
+   * - top-route-4
+     - top
+     - a007830 on top-grt-4
+     - detailed route, 14 threads, stopped by hand unfinished at the end of the session (6,960 markers at 60% of the first iteration)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rebuild-1.rst

@@ -75,3 +75,7 @@ under the 20 ps setup margin. The flow read setup -27.1 ps (TNS -48.5 ps) and ho
 paths are all from in_valid to clock-gate enables: -27.1 ps on the far clone of the active-set gate, and -4.8 to
 -5.9 ps on the four input lane gates. The one slew miss is the test enable of a clone (465 ps), which led to the
 nearest-register fix of the tree stage. Detailed route of this database was started on 14 threads as top-route-4.
+
+Detailed route of top-grt-4 (top-route-4), 14 threads, reached 60% of its first iteration with 6,960 markers
+after 14 minutes (top-route-3 ended its first iteration at 15,521) and was stopped by hand, unfinished, when the session
+ended; it gave no routed database.
