@@ -28,8 +28,8 @@ report_checks -path_delay min -corner ff -group_path_count 10 -endpoint_path_cou
 # under its margin. Two rounds, since a setup swap can take hold on another path through the same cell.
 for {set round 1} {$round <= 2} {incr round} {
   puts "eco: round $round"
-  vt_swap_hold $::env(TOP_ECO_HOLD_TARGET_PS) $::env(TOP_ECO_SETUP_MARGIN_PS)
-  vt_swap_setup $::env(TOP_ECO_SETUP_MARGIN_PS) $::env(TOP_ECO_HOLD_TARGET_PS) $::env(TOP_SLVT_CAP)
+  vt_swap hold $::env(TOP_ECO_HOLD_TARGET_PS) $::env(TOP_ECO_SETUP_MARGIN_PS) $::env(TOP_SLVT_CAP)
+  vt_swap setup $::env(TOP_ECO_SETUP_MARGIN_PS) $::env(TOP_ECO_HOLD_TARGET_PS) $::env(TOP_SLVT_CAP)
 }
 check_placement -verbose
 write_db $::env(TOP_BUILD)/9_eco.odb

@@ -85,36 +85,15 @@ proc vt_twin {master flavour} {
   return $twin
 }
 
-# Hold misses under the target: SLVT cells on their data paths go to LVT, which is slower at every corner, as long
-# as setup through the cell keeps its margin.
-proc vt_swap_hold {hold_target_ps setup_margin_ps} {
-  set swaps 0
-  set entries {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-    -slack_max $hold_target_ps] {
-    lappend entries [list [$path_end pin] [path_cells $path_end {_ASAP7_75t_SL$}]]
+# Misses under the target go one way and their data-path cells are swapped, as long as the other check through the
+# cell keeps its margin: for hold, SLVT cells go to LVT, which is slower at every corner; for setup, LVT cells go to
+# SLVT while the SLVT share stays under the cap.
+proc vt_swap {check target_ps other_margin_ps slvt_cap} {
+  if {$check eq "hold"} {
+    lassign {min slack_min slack_max SL L} delay own other from to
+  } else {
+    lassign {max slack_max slack_min L SL} delay own other from to
   }
-  foreach entry $entries {
-    lassign $entry endpoint cells
-    foreach inst $cells {
-      if {[get_property $endpoint slack_min] >= $hold_target_ps} break
-      set master [get_property $inst ref_name]
-      set twin [vt_twin $master L]
-      if {$twin eq ""} continue
-      replace_cell $inst $twin
-      if {[output_slack $inst slack_max] < $setup_margin_ps} {
-        replace_cell $inst $master
-        continue
-      }
-      incr swaps
-    }
-  }
-  puts "timing: [llength $entries] endpoints under the hold target; $swaps cells swapped to LVT"
-}
-
-# Setup misses under the margin: LVT cells on their data paths go to SLVT as long as hold through the cell keeps its
-# margin and the SLVT share stays under the cap.
-proc vt_swap_setup {setup_margin_ps hold_margin_ps slvt_cap} {
   set total 0
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -124,30 +103,30 @@ proc vt_swap_setup {setup_margin_ps hold_margin_ps slvt_cap} {
       if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
     }
   }
-  set swaps 0
   set entries {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-    -slack_max $setup_margin_ps] {
-    lappend entries [list [$path_end pin] [path_cells $path_end {_ASAP7_75t_L$}]]
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $target_ps] {
+    lappend entries [list [$path_end pin] [path_cells $path_end "_ASAP7_75t_$from\$"]]
   }
+  set swaps 0
   foreach entry $entries {
     lassign $entry endpoint cells
     foreach inst $cells {
-      if {[get_property $endpoint slack_max] >= $setup_margin_ps} break
-      if {$slvt + 1 > $slvt_cap * $total} break
+      if {[get_property $endpoint $own] >= $target_ps} break
+      if {$to eq "SL" && $slvt + 1 > $slvt_cap * $total} break
       set master [get_property $inst ref_name]
-      set twin [vt_twin $master SL]
+      set twin [vt_twin $master $to]
       if {$twin eq ""} continue
       replace_cell $inst $twin
-      if {[output_slack $inst slack_min] < $hold_margin_ps} {
+      if {[output_slack $inst $other] < $other_margin_ps} {
         replace_cell $inst $master
         continue
       }
       incr swaps
-      incr slvt
+      incr slvt [expr {$to eq "SL" ? 1 : -1}]
     }
   }
-  puts "timing: [llength $entries] endpoints under the setup margin; $swaps cells swapped to SLVT ($slvt of $total cells SLVT)"
+  puts "timing: [llength $entries] endpoints under the $check target; $swaps cells swapped to $to ($slvt of $total cells SLVT)"
 }
 
 # TEST ENABLES OF CLONED CLOCK GATES
