@@ -37,8 +37,19 @@ gets (see top-cts-2) and in the thread count.
      - 0, 0
      - 0, 0
 
+The rebuilt tile, drawn from its GDS (routing metals M2 to M6):
+
+.. image:: nsq_tile_rebuild1_routed.png
+   :width: 40%
+
 Top
 ---
+
+The placed top of this run, drawn from its placement DEF (``flow/top/picture.py``), with the tiles as boxes, the
+SRAM banks west and east, and the keep-out hatched:
+
+.. image:: nsq_top_rebuild1_placed.png
+   :width: 100%
 
 Synthesis, floorplan, grid and placement ran as before. The tree stage read setup -102.5 ps and hold -105.3 ps
 after its repair, where top-route-2's tree stage had -16.2 and +4.4 ps. The setup miss is the enable of a clock

@@ -44,6 +44,7 @@ typical-only SRAM view are estimates.
 | Mutants: 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 (86.7%, 80.0%) | top-route-3, 7d0ccc0 | closed, exactly at the first bar |
 | Setup at SS, hold at FF, both modes, extracted | tile +11.3 ps, +3.5 ps; rebuilt tile +13.9 ps, +4.8 ps | tile-signoff-1, 2d917a8 (layout 4003360); rebuild-1, 567340c | closed for the tile |
 | Same, top | setup -26.7 ps, hold -8.2 ps | top-route-3, 7d0ccc0 | open |
+| `make signoff` rebuilds every level from a clean checkout to GDS and runs the command and the own scripts | tile to GDS and `SIGNOFF PASS`; the top stopped at global route on a script error (since fixed), so the top's signoff run and the own scripts had no database | rebuild-1, 567340c | open |
 | Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; signoff's sdc check passes at both levels | tile-signoff-1, 2d917a8; top-route-3, 7d0ccc0 | closed |
 | About 23,000 cells per tile, order 3 to 6 | 19,127 at order 6 (the largest allowed) | tile-route-1, 4003360 | open: 17% under the estimate; no check judges it, so no pending row |
 | About 17,000 cells at the top | 27,255 synthesized | top-route-3, 7d0ccc0 | open: 60% over the estimate; no check judges it, so no pending row |
