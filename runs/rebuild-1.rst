@@ -2,7 +2,8 @@ rebuild-1: make signoff in a clean clone, stopped at the top's global route
 ==============================================================================
 
 ``make signoff NUM_CORES=14 TOP_THREADS=14 TOP_CPUS=0-13 SIGNOFF_JOBS=12`` ran in a clean clone of 567340c
-from 10:16. It is the first run of the whole target. The tile went through and signed off; the top stopped at
+from 10:16. It is the first run of the whole target to get past the tile; one on 5f9325a was stopped by hand
+in the tile when the global-route trial crashed on the same scripts, and one on ea8db39 is tile-signoff-2. The tile went through and signed off; the top stopped at
 global route on a script error, so the top's signoff run and the own checks had no database to read.
 
 Tile

@@ -16,7 +16,9 @@ of 1,881 buffers (741 to BUFx8, 63 to BUFx4) and took the top's clock power at S
 that set the west SRAM branch moved 116 ps earlier (target 248.2 ps against 364.5 ps before), and hold at FF was
 -258.3 ps before repair and -67.4 ps (TNS -2,954 ps) after it, against +4.4 ps on top-route-2. The change was
 taken out. A downsizing that holds the arrival at every sink, not only at each buffer, is still open, and with it
-the one-polarization power ratio.
+the one-polarization power ratio. A probe on rebuild-1's tree that downsized leaf buffers alone (512 of 893),
+checking the arrival at each leaf's own registers, saved 1.1 mW at SS but moved other registers' arrivals by up
+to 77 ps through their parents' load; it did not go into the flow either.
 
 Port registers behind clock gates
 ---------------------------------
