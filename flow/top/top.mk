@@ -53,7 +53,9 @@ export TOP_PLACE_DENSITY ?= 0.55
 # CLOCK TREE
 # Each SRAM bank group gets its own branch, which is ahead of the registers on the bank inputs by TOP_SRAM_ADVANCE_PS at FF
 # to cover the macro's 50 ps hold. Gates whose enables arrive late, and registers on port paths, are moved within
-# the skew limits below, and the core reset flop is clocked early.
+# the skew limits below, and the core reset flop is clocked early. A gate with its enable from an input port draws
+# in its registers that lie over TOP_GATE_REACH_UM away.
+export TOP_GATE_REACH_UM ?= 40
 export TOP_CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
 export TOP_CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export TOP_SRAM_GATE_CELL ?= ICGx4_ASAP7_75t_L
