@@ -40,8 +40,8 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_grt.rpt -verbose
 
 # TIMING REPAIR
-# Repair on global-route parasitics, with the hold margin that signoff's extraction called for (flow/top/top.mk),
-# then put the moved and added cells back into legal sites and reroute their nets.
+# Setup and electrical repair on global-route parasitics, then the moved and added cells go back into legal sites
+# and their nets are rerouted.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -49,11 +49,19 @@ report_worst_slack -min -digits 1
 set_placement_padding -global -left 1 -right 1
 repair_design
 repair_timing -setup -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# HOLD REPAIR
+# Hold is repaired on the parasitics of the rerouted setup repair. Repaired on the estimates from before that
+# reroute, it read -22.1 ps at FF once the nets were rerouted (rebuild-2), and a second pass took it to +13.5 ps.
+estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells */HB*]
+global_route -start_incremental
 repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN_PS) -max_buffer_percent 60
 shrink_hold_cells $::env(TOP_GRT_SETUP_MARGIN_PS) $::env(TOP_HOLD_MARGIN_PS)
 set_dont_use $::env(DONT_USE_REPAIR)
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_grt_repair.rpt
 check_placement -verbose
