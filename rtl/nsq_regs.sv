@@ -59,6 +59,8 @@ module nsq_regs
   logic [NSQ_TAPS_WIDTH-1:0]       active_taps;
   logic                            active_clk;
   logic                            group_clk;
+  logic                            rail_en_clk;
+  logic                            dither_clk;
 
   // RESET SYNCHRONIZERS
   nsq_reset_sync cfg_reset_sync (
@@ -130,26 +132,58 @@ module nsq_regs
   end
 
   // SHADOW SET
-  always_ff @(posedge clk_cfg) begin
+  nsq_clock_gate rail_en_gate (
+    .clk        (clk_cfg),
+    .enable     ((access && cfg_we && cfg_addr == ADDRESS_RAIL_EN) || !cfg_reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (rail_en_clk)
+  );
+
+  always_ff @(posedge rail_en_clk) begin
     if (!cfg_reset_n) begin
       shadow_rail_en <= 4'hF;
+    end else begin
+      shadow_rail_en <= cfg_wdata[3:0];
+    end
+  end
+
+  nsq_clock_gate dither_gate (
+    .clk        (clk_cfg),
+    .enable     ((access && cfg_we && cfg_addr == ADDRESS_DITHER) || !cfg_reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (dither_clk)
+  );
+
+  always_ff @(posedge dither_clk) begin
+    if (!cfg_reset_n) begin
       shadow_dither <= '0;
-      shadow_taps <= DEFAULT_TAPS;
-    end else if (access && cfg_we) begin
-      if (cfg_addr == ADDRESS_RAIL_EN) begin
-        shadow_rail_en <= cfg_wdata[3:0];
-      end
-      if (cfg_addr == ADDRESS_DITHER) begin
-        for (int rail = 0; rail < NSQ_RAILS; rail++) begin
-          shadow_dither[NSQ_DITHER_WIDTH*rail +: NSQ_DITHER_WIDTH] <= cfg_wdata[8*rail +: NSQ_DITHER_WIDTH];
-        end
-      end
-      for (int k = 0; k < NSQ_ORDER; k++) begin
-        if (cfg_addr == ADDRESS_COEF + 8'(k)) begin
-          shadow_taps[8*k +: 8] <= cfg_wdata[7:0];
-        end
+    end else begin
+      for (int rail = 0; rail < NSQ_RAILS; rail++) begin
+        shadow_dither[NSQ_DITHER_WIDTH*rail +: NSQ_DITHER_WIDTH] <= cfg_wdata[8*rail +: NSQ_DITHER_WIDTH];
       end
     end
+  end
+
+  for (genvar k = 0; k < NSQ_ORDER; k++) begin : g_coefficient
+    logic       coefficient_clk;
+    logic [7:0] shadow_coefficient;
+
+    nsq_clock_gate coefficient_gate (
+      .clk        (clk_cfg),
+      .enable     ((access && cfg_we && cfg_addr == ADDRESS_COEF + 8'(k)) || !cfg_reset_n),
+      .test_enable(scan_en),
+      .gated_clk  (coefficient_clk)
+    );
+
+    always_ff @(posedge coefficient_clk) begin
+      if (!cfg_reset_n) begin
+        shadow_coefficient <= DEFAULT_TAPS[8*k +: 8];
+      end else begin
+        shadow_coefficient <= cfg_wdata[7:0];
+      end
+    end
+
+    assign shadow_taps[8*k +: 8] = shadow_coefficient;
   end
 
   // HELD SET AND REQUEST TOGGLE
