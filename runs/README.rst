@@ -382,3 +382,25 @@ not measured in that run.
      - -
      - -
      - rebuild-1.rst
+   * - rebuild-2 (tile)
+     - tile
+     - 106d9e6
+     - make signoff in a clean clone: GDS and views, SIGNOFF PASS (26 passed), the same figures as rebuild-1
+     - +13.9
+     - 0
+     - +4.8
+     - -
+     - 0
+     - -
+     - rebuild-2.rst
+   * - rebuild-2 (top)
+     - top
+     - 106d9e6, then e7c1219 from the tree stage and 5cd5f79 from global route
+     - make signoff: global route, then lost in detailed route when the machine was replaced (18,061 markers after the first iteration)
+     - -0.1 (flow, global route)
+     - -
+     - +1.2 (flow, global route)
+     - 0
+     - -
+     - -
+     - rebuild-2.rst
