@@ -42,40 +42,6 @@ foreach gate $sram_gates {
   $iterm connect $branch_net
 }
 
-# GATES ON PORT PATHS
-# A gate whose enable is decoded from an input port in the cycle it acts on gets its registers beside it, except
-# those that take a port themselves. The placer spreads the active settings registers along the spine, and the tree
-# builder then clones their gate by the far group, where the clone's enable from in_valid missed setup by 102.5 ps
-# at the tree stage of rebuild-1.
-set port_gates {}
-foreach pin [get_fanout -from [get_ports in_*] -endpoints_only -flat] {
-  if {[get_property $pin lib_pin_name] eq "ENA" && ![string match *_bank* [get_full_name $pin]]} {
-    dict set port_gates [get_full_name [get_cells -of_objects $pin]] 1
-  }
-}
-set port_registers {}
-foreach cell [get_cells -of_objects [get_fanout -from [get_ports {in_* cfg_* scan_in*}] -endpoints_only -flat]] {
-  dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
-}
-foreach gate_name [dict keys $port_gates] {
-  set gate [sta::sta_to_db_inst [get_cells $gate_name]]
-  lassign [$gate getLocation] gate_x gate_y
-  set moved 0
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {$inst eq $gate || [dict exists $port_registers [$inst getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if {abs($x - $gate_x) + abs($y - $gate_y) > 1000 * $::env(TOP_GATE_REACH_UM)} {
-      $inst setLocation $gate_x $gate_y
-      incr moved
-    }
-  }
-  puts "port gate $gate_name: $moved registers moved beside it"
-}
-detailed_placement
-
 # CLOCK TREE
 # clk_core runs from its north pin over the tiles, the top's gates and its registers. The tiles are sinks with the
 # insertion delay of their timing view. clk_cfg gets its own small tree.

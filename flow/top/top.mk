@@ -49,13 +49,14 @@ export DONT_USE_REPAIR ?= $(DONT_USE_CELLS)
 export TOP_MIN_ROUTING_LAYER := M2
 export TOP_MAX_ROUTING_LAYER := M7
 export TOP_PLACE_DENSITY ?= 0.55
+# After global placement, a gate with its enable from an input port draws in its registers that lie over
+# TOP_GATE_REACH_UM away.
+export TOP_GATE_REACH_UM ?= 40
 
 # CLOCK TREE
 # Each SRAM bank group gets its own branch, which is ahead of the registers on the bank inputs by TOP_SRAM_ADVANCE_PS at FF
 # to cover the macro's 50 ps hold. Gates whose enables arrive late, and registers on port paths, are moved within
-# the skew limits below, and the core reset flop is clocked early. A gate with its enable from an input port draws
-# in its registers that lie over TOP_GATE_REACH_UM away.
-export TOP_GATE_REACH_UM ?= 40
+# the skew limits below, and the core reset flop is clocked early.
 export TOP_CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
 export TOP_CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export TOP_SRAM_GATE_CELL ?= ICGx4_ASAP7_75t_L
