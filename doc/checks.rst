@@ -273,8 +273,8 @@ tile if it is sized for the cells that the tree and repair add.
 Results on the routed top
 =========================
 
-The routed top of top-route-3 (``build/top/6_final.odb``, ``6_final.v`` and ``6_final.spef`` of the
-top's final stage, on the routed database without ECO) with the routed tile of tile-route-1:
+The final top of rebuild-3 (``make signoff`` at 2739010: ``build/top/6_final.odb``, ``6_final.v`` and
+``6_final.spef`` after the ECO stage) with the final tile of the same run:
 
 .. list-table::
    :header-rows: 1
@@ -286,22 +286,26 @@ top's final stage, on the routed database without ECO) with the routed tile of t
    * - Channels
      - pass: 10.37 um between neighbouring tiles
    * - SLVT share
-     - pass: tile 9.4%, top 15.7%, design 10.5%
+     - pass: tile 9.5%, top 19.9%, design 11.5%
    * - Flops behind gates
-     - fail at the top: tile 98.1%, top 89.0%, design 95.3%
+     - pass: tile 98.1%, top 90.1%, design 95.7%
    * - Utilization
-     - fail: tile 63.8%
-   * - Flat timing, shift
-     - pass at SS, FF and TT (hold +19.7, +2.0 and +12.8 ps)
+     - fail: tile 62.7% (63.3% with taps)
    * - Flat timing, func
-     - setup passes (+17.9 ps at SS); hold fails: -33.4 ps at SS, -18.1 ps at FF, -20.5 ps at TT
-       on port paths into u_feed and the input lanes, and -1.6 ps at SS across the tile boundary
+     - setup passes (+14.8 ps at SS); hold fails on port paths: -24.5 ps at SS (scan_in[1] into
+       ``u_feed``), -18.9 ps at FF and -18.1 ps at TT (in_valid into ``u_sequencer``); across the tile
+       boundary hold passes with +12.0 ps at FF at the least
+   * - Flat timing, shift
+     - setup passes; hold fails on in_valid into ``u_sequencer`` by 0.7, 9.7 and 7.0 ps at SS, FF and TT
+
+The top's 700 ungated flops are in ``u_collect`` (253), ``u_regs`` (197), ``u_sequencer`` (140),
+``u_feed`` (55), ``u_out_stage`` (44) and ``u_in_stage`` (10), with one reset register.
 
 The port paths are timed against the mean clock arrival of the flat design, the tiles' 16,112
 flops included, where signoff takes the top's registers alone; their slack therefore differs
-from signoff's by tens of ps. The keep-out check first stopped on the routed top, since the
-shapes of routed wire segments carry no layer; it now takes the layer from the wire's path, and
-its bad-input test still names all six faults.
+from signoff's by tens of ps, and signoff reads no port miss on the same layout. On top-route-3
+the keep-out check first stopped, since the shapes of routed wire segments carry no layer; it now
+takes the layer from the wire's path, and its bad-input test still names all six faults.
 
 Run times
 =========

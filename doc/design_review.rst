@@ -80,8 +80,9 @@ test or run has been run.
      - The SRAM clock pins get their own branch, 40 to 80 ps early. The read is budgeted at
        327 ps and marked as an estimate.
      - top placement timing (hold at FF, read path in the setup report)
-     - open. top-place-3 misses hold at FF by 14.2 ps on SRAM inputs before the clock tree,
-       whose SRAM branch is not built yet.
+     - closed. In the whole signoff run of rebuild-3 the SRAM inputs meet hold at FF with
+       +4.2 ps at the least (``u_input_bank[0]`` wdata_in[0]), and the read path has +510.9 ps at
+       SS on the typical-only view, an estimate.
    * - DR-6
      - Tile flops ahead of the root gate and behind two gate levels differ by about 250 ps of
        insertion delay at SS, so either the gated inputs or the ungated outputs fail hold at FF.
@@ -90,8 +91,8 @@ test or run has been run.
        is balanced to that one insertion delay.
      - tile clock check on the port registers, flat timing across the hierarchy at FF
      - tile-signoff-1: the 354 port registers lie within 23.3 ps of their mean at SS (limit 44.4
-       ps), and the slow view gives one insertion delay of 348 ps. Flat timing at FF: see the
-       README.
+       ps), and the slow view gives one insertion delay of 348 ps. Flat timing of rebuild-3 at
+       FF: every path across the tile boundary meets hold (+12.0 ps at the least) and setup.
    * - DR-7
      - The platform's model of ``fakeregfile_128x64`` is single-port, ORs each write into the
        old word and drives X when idle, so beat 128 would be ORed onto beat 0.
@@ -137,8 +138,8 @@ test or run has been run.
      - The input register stage is gated straight from ``in_valid`` with about 300 ps for the
        enable path, and the idle run keeps ``in_data`` changing.
      - top placement timing (func setup of that path), gated-flop count, idle
-     - The flop count by checks-gating gives 98.1% of the tile's flops and 95.3% of the design's
-       behind gates, but 89.0% of the top's alone. idle passes (bench of 2d917a8).
+     - The flop count by checks-gating in rebuild-3 gives 98.1% of the tile's flops, 90.1% of
+       the top's and 95.7% of the design's behind gates. idle passes (bench of 2739010).
    * - DR-12
      - At order 6 each tile grows by about 12%, and the tiles then exceed the die height or reach
        the keep-out.

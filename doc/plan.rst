@@ -689,10 +689,8 @@ Known weaknesses of the frozen RTL:
   the settings gate's enable through three gates, and ``rst_core_n`` reaches the tap enable registers through logic, so
   these ports use up to 200 ps of the 455 ps input budget inside the tile. They meet timing, but
   they depart from the rule that every gate enable is a flop output.
-* The top layout of top-route-3 had 775 flops on ungated clocks (register file, collection,
-  sequencer), with 89.0% of the top's flops behind gates and 95.3% of the whole design's. The
-  shadow set has since moved behind one gate per register field, so we expect 76 fewer, 6,368 of
-  the top's 7,068 flops behind gates (90.1%), until a new top layout is measured.
+* The top layout of rebuild-3 has 700 flops on ungated clocks (collection, register file,
+  sequencer), with 90.1% of the top's flops behind gates and 95.7% of the whole design's.
 * The shadow set's gate enables are decoded from the register port's pins in the cycle of the
   write, not taken from a flop. The 2.5 ns budget on those pins leaves half of the ``clk_cfg``
   period for the decode.

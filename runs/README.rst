@@ -404,3 +404,47 @@ not measured in that run.
      - -
      - -
      - rebuild-2.rst
+   * - rebuild-3 (tile)
+     - tile
+     - 2739010
+     - make signoff in a clean clone: GDS and views, SIGNOFF PASS (26 passed), the same figures as rebuild-1
+     - +13.9
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 2,806
+     - rebuild-3.rst
+   * - rebuild-3 (top)
+     - top
+     - 2739010
+     - make signoff in a clean clone: GDS and a whole signoff run, SIGNOFF OPEN (25 passed; slack, clocks, electrical and record open); own checks and power fail
+     - +15.1
+     - 0
+     - -0.3
+     - 0
+     - 0
+     - 47,666 (with SRAMs)
+     - rebuild-3.rst
+   * - top-grt-5
+     - top
+     - 2739010 with the port-gate draw after global placement (kept)
+     - placement to global route, 8 threads, on rebuild-3's synthesized top and tile views
+     - -7.1
+     - -11.4
+     - +0.8
+     - 0
+     - -
+     - 47,631 (with SRAMs)
+     - top-grt-5.rst
+   * - top-cts-3
+     - top
+     - 2739010 with tree-stage trials (not kept)
+     - tree stage: clustering size and diameter, and a split of slow clock nets
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-grt-5.rst
