@@ -440,7 +440,7 @@ not measured in that run.
    * - top-cts-3
      - top
      - 2739010 with tree-stage trials (not kept)
-     - tree stage: clustering size and diameter, and a split of slow clock nets
+     - tree stage: clustering size and diameter, a split of slow clock nets, leaf buffers moved to their sinks
      - -
      - -
      - -

@@ -63,13 +63,48 @@ sinks (placement parasitics of rebuild-3's tree stage)::
     wire5371: 4 loads at x 97.0..133.3 um; driver at 203.6, 133.4
     clkbuf_3_2_0_clk_core_regs: 12 loads at x 28.7..73.4 um; driver at 92.7, 125.8
 
-Legalization moved cells by 19.6 um at the most, so the tree builder put those buffers there. Three trials on
-the tree stage, none kept:
+Legalization moved cells by 19.6 um at the most, so the tree builder put those buffers there. Trials on the tree
+stage, none kept (flow slew at SS on placement wires, where the five nets above read 70 to 122 ps):
 
-* ``-sink_clustering_max_diameter 25`` and ``-sink_clustering_size 10`` on rebuild-3's placement left the same
-  five nets over 70 ps at SS (input lane 0's leaves, ``coef_middle_clk`` and the repair buffer).
-* A second buffer on the same input net, driving the farther half of each slow net's sinks, left input lane 0's
-  leaves at 77.0 and 76.9 ps, because the leaf buffer was still far from both halves, and lengthened the parent
-  nets (up to 170.9 ps in its second round). It was taken out again.
+.. list-table::
+   :header-rows: 1
 
-Placing each leaf buffer among its sinks is the next trial.
+   * - Trial (placement)
+     - Clock pins over 50 ps at SS
+     - Tree stage setup, hold (ps)
+     - Port registers outside the 35 ps window
+   * - rebuild-3's tree (rebuild-3)
+     - 85
+     - +1.6, +2.4
+     - 31, up to +42.3 ps
+   * - ``-sink_clustering_max_diameter 25`` (rebuild-3)
+     - 35 over 70 ps, the same five nets
+     - +2.9, +4.1
+     - 29, up to +40.0 ps
+   * - ``-sink_clustering_size 10`` (rebuild-3)
+     - 35 over 70 ps, the same five nets
+     - +3.9, -6.4
+     - -
+   * - a parallel buffer for the farther half of each slow net's sinks (top-grt-5)
+     - input lane 0's leaves still at 77 ps; parent nets up to 171 ps
+     - stopped
+     - -
+   * - tree of top-grt-5, unchanged (top-grt-5)
+     - 86
+     - +13.6, +3.7
+     - 30, up to +46.0 ps
+   * - each leaf buffer moved to the centre of its sinks (top-grt-5)
+     - 17
+     - +13.3, +3.2
+     - 56, up to +45.9 ps
+   * - the same, and a leaf buffer beside each far register on a net of buffers (top-grt-5)
+     - 4 (52.6 ps at the most)
+     - +3.5, +3.2
+     - 90, up to +77.2 ps
+
+The clustering options change nothing on these nets. The parallel buffer left input lane 0's leaves at 77.0 and
+76.9 ps, because the leaf buffer was still far from both halves. Moving each leaf buffer to the centre of its
+sinks (18 of them) and giving each far register on a net of buffers its own leaf buffer (51 registers) takes the
+clock slew in hand, but the port register step of the tree stage then leaves 90 gated port registers up to
+77.2 ps from the mean, where signoff's port skew limit is 44.4 ps. Neither step goes into the flow until the
+port registers stay inside their window with it.
