@@ -4,7 +4,7 @@ Wharfe-NSQ is the four-rail noise-shaping quantizer that drives the four-bit DAC
 transmitter. It takes 8-bit samples of XI, XQ, YI and YQ at 15 GS/s per rail and returns 4-bit offset-binary DAC
 codes at the same rate, through a sixth-order error-feedback loop with dither. It is built in ASAP7 at 1.125 GHz
 as one top level (`nsq_top`) holding eight copies of one hardened engine tile (`nsq_tile`, eight engines each) and
-12 two-port SRAMs, about 209,500 cells in all.
+12 two-port SRAMs, 208,087 cells in all on the final layout of rebuild-3.
 
 ![Routed top](runs/nsq_top_rebuild3_routed.png)
 
@@ -33,7 +33,7 @@ with one polarization off (60.7%). The scan enable fix is in the flow (registers
 chains are stitched) but not yet in a routed run.
 
 RTL freeze is declared at commit 3c8a83a (see *Wharfe-NSQ specification*, section RTL freeze). Two changes
-followed it, each with its reason in its commit: 2d917a8 arms the RTL's assertions only after a reset has been
+followed it: 2d917a8 arms the RTL's assertions only after a reset has been
 seen, which gate-level simulation from random starts needed (the synthesized logic is unchanged), and 2739010
 puts the register file's shadow set behind one clock gate per field, since checks-gating on top-route-3 read
 89.0% of the top's flops behind gates against 90% (rebuild-3: 90.1%). `make signoff` rebuilds every level from
