@@ -4,7 +4,8 @@ rebuild-2: make signoff in a clean clone, restarted twice at the top, lost in de
 ``make signoff NUM_CORES=14 TOP_THREADS=14 TOP_CPUS=0-13 SIGNOFF_JOBS=12`` ran in a clean clone of 106d9e6. The
 top was stopped twice by hand when a fix for what the run had shown was committed, and make carried on from the
 stage whose script had changed. The run was lost in the top's detailed route when its machine was replaced, with
-its databases and logs, so the figures below are those written down while it ran.
+its databases and logs, so the figures below are those written down while it ran, and no layout picture of it
+exists. Its tile was the same as rebuild-1's (``nsq_tile_rebuild1_routed.png``).
 
 .. list-table::
    :header-rows: 1

@@ -48,6 +48,12 @@ threads, global route 1,266 s with 0 overflow:
      - 72
      - 6 (enables of four ``u_feed`` coefficient port gates, up to 529 ps)
 
+The placed top of top-grt-5, drawn from its placement DEF (``flow/top/picture.py``), with the tiles as boxes,
+the SRAM banks west and east, and the keep-out hatched:
+
+.. image:: nsq_top_grt5_placed.png
+   :width: 100%
+
 The scan enable misses are gone at every stage. Global route now repairs more hold (2,784 buffers against 71),
 and four coefficient port gates of ``u_feed`` keep enable slews up to 529 ps, which need a look before the next
 detailed route.
