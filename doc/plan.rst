@@ -661,6 +661,326 @@ between the banks and the tiles must run in the spine or along the die edges. Wi
 the top's global route on those views was still removing overflow after 31 extra iterations, so
 the spine was widened to 45 um. The die then became 453.6 by 226.8 um.
 
+The tile, north-east region and order 6 rows are the estimates at order 4. The sizes measured at order 6
+and the planned sizes that replace them are in section Cell counts.
+
+Cell counts
+===========
+
+The requirements estimate 23,000 cells per tile and 17,000 at the top, about 201,000 placed cells in all,
+for the planned order 4. The RTL is built at order 6, the largest order allowed. The tables below count the
+cells of run rebuild-3 (commit 2739010) per unit, once in the synthesized netlists (the ``stat`` of every
+module that ``flow/common/synth.tcl`` keeps) and once in the final databases, where the instance names keep
+the module paths. Cells that the layout flow adds are counted apart from the units: clock-tree cells, hold
+buffers, port buffers and repair buffers. Tie cells are counted apart too, because placement gives every
+tied pin its own tie. Areas are standard-cell areas from the cell views, and flops are counted in the
+synthesized netlist. ``make cell-table`` writes the tables into ``build/docs/cell_table.rst`` from the files
+named in their first line, copied from rebuild-3's build folder.
+
+.. Written by make cell-table (scripts/cell_table.py) from build/synth/nsq_tile/stat.txt,
+   build/synth/nsq_tile.v, build/tile/6_final.odb, build/top/reports/synth/stat.txt, build/top/1_synth.v and
+   build/top/6_final.odb.
+
+.. list-table:: Cells of ``nsq_tile``
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Unit
+     - Synthesized cells
+     - Flops
+     - Area (um2)
+     - Final cells
+     - Area (um2)
+   * - Engine loops (first tap)
+     - 2,024
+     - 48
+     - 236.4
+     - 1,976
+     - 236.5
+   * - Engine history taps
+     - 9,792
+     - 640
+     - 1,227.4
+     - 9,536
+     - 1,255.5
+   * - Dither
+     - 3,332
+     - 224
+     - 395.1
+     - 3,216
+     - 403.0
+   * - Engine sample and level registers
+     - 392
+     - 160
+     - 62.2
+     - 392
+     - 73.8
+   * - Tile feed
+     - 3,201
+     - 822
+     - 451.2
+     - 3,040
+     - 502.2
+   * - Tile code
+     - 372
+     - 115
+     - 55.1
+     - 361
+     - 62.7
+   * - Tile reset, index and root gate
+     - 21
+     - 5
+     - 2.7
+     - 13
+     - 2.5
+   * - Tie cells
+     - 17
+     - 0
+     - 0.7
+     - 16
+     - 0.7
+   * - Clock tree (buffers, loads, cloned gates)
+     -
+     -
+     -
+     - 459
+     - 100.7
+   * - Hold buffers
+     -
+     -
+     -
+     - 1,363
+     - 99.4
+   * - Port buffers
+     -
+     -
+     -
+     - 198
+     - 14.5
+   * - Repair buffers (slew, capacitance, setup)
+     -
+     -
+     -
+     - 480
+     - 54.6
+   * - Standard cells
+     - 19,151
+     - 2,014
+     - 2,430.8
+     - 21,050
+     - 2,806.1
+
+.. list-table:: Cells of ``nsq_top`` without the tiles
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Unit
+     - Synthesized cells
+     - Flops
+     - Area (um2)
+     - Final cells
+     - Area (um2)
+   * - Input stage (u_in_stage)
+     - 5,169
+     - 1,097
+     - 639.6
+     - 4,831
+     - 695.8
+   * - Sequencer (u_sequencer)
+     - 1,286
+     - 173
+     - 163.5
+     - 1,204
+     - 170.4
+   * - Tile feed (u_feed)
+     - 10,944
+     - 2,843
+     - 1,511.3
+     - 10,290
+     - 1,682.9
+   * - Collect (u_collect)
+     - 5,374
+     - 1,689
+     - 854.4
+     - 5,078
+     - 957.8
+   * - Output stage (u_out_stage)
+     - 3,063
+     - 840
+     - 444.5
+     - 2,859
+     - 491.9
+   * - Register file (u_regs)
+     - 1,199
+     - 425
+     - 190.3
+     - 1,125
+     - 218.3
+   * - SRAM wrappers, logic
+     - 24
+     - 0
+     - 6.3
+     - 24
+     - 7.3
+   * - Top module, own cells
+     - 8
+     - 1
+     - 0.8
+     - 4
+     - 0.6
+   * - Tie cells
+     - 21
+     - 0
+     - 0.9
+     - 840
+     - 36.7
+   * - Clock tree (buffers, loads, cloned gates)
+     -
+     -
+     -
+     - 2,315
+     - 491.3
+   * - Hold buffers
+     -
+     -
+     -
+     - 7,772
+     - 792.9
+   * - Port buffers
+     -
+     -
+     -
+     - 967
+     - 70.7
+   * - Repair buffers (slew, capacitance, setup)
+     -
+     -
+     -
+     - 2,378
+     - 402.0
+   * - Standard cells
+     - 27,088
+     - 7,068
+     - 3,811.6
+     - 39,687
+     - 6,018.7
+   * - Macros: 12 x ``fakeregfile_128x64``
+     -
+     -
+     -
+     - 12
+     - 3,370.8
+   * - Macros: 8 x ``nsq_tile``
+     -
+     -
+     -
+     - 8
+     - 37,922.0
+
+Physical-only cells, not counted above: tile 31,744 (1,670.1 um2), top 1,330,253 (38,602.0 um2). Whole design
+with 8 tiles: 180,296 synthesized and 208,087 final standard cells.
+
+Tile
+----
+
+The tile is 17% under the estimate at synthesis and 8% under it on the final layout, although the estimate
+is for order 4 and the tile is built at order 6. The estimate was high for the engine as written.
+
+* An engine has 1,943 cells at order 6: 253 in the loop, 235 in each history tap (284 in the first, which
+  also adds the dither row), 417 in the dither and 49 in its sample and level registers. A tap takes its
+  product C_k * E from the multiples that the feed registers (C, -C, 3C and -3C, see ``nsq_low_multiple``
+  and ``nsq_high_multiple`` in ``nsq_pkg``), so the product is a select of one 11-bit and one 10-bit row,
+  followed by one carry-save row and one 16-bit prefix adder. No array multiplier is built.
+* One step of the order adds a history tap to each of the eight engines (1,880 cells) and a tap setting to
+  each slot feed, about 2,300 cells in all. Run tile-synth-1 measured 14,452 cells at order 4 and 19,082 at
+  order 6 on earlier RTL, so the tile at order 4 would be about 14,500 cells synthesized.
+* The dither takes 17% of the tile, since every engine multiplies 8 LFSR bits by its 6-bit amplitude on
+  every sample (``rtl/nsq_dither.sv``).
+* The layout adds 2,500 cells, 12% of the final tile: 1,363 hold buffers (885 of them on scan shift paths
+  into ``SI`` pins and 414 on paths from the tile's input ports), 480 repair buffers, 459 tree cells and 198
+  port buffers. Placement removes 600 of the synthesized cells, mostly the netlist's buffers.
+
+Top
+---
+
+The top is 59% over the estimate at synthesis and 133% over it on the final layout. Four parts of the RTL
+make the excess at synthesis.
+
+* Registers and their inverters. The top holds 7,068 flops and 5,627 inverters. A flop of the kit has a QN
+  output only, so a register that feeds another register, a macro pin or a port needs an inverter, and a
+  64-bit transport stage costs about 128 cells. The input path has six ranks of 512 bits (the input and
+  write registers of ``u_in_stage``, and the capture, rotation, middle and port stages of ``u_feed``), 3,072
+  flops. The output path has 2,176: the receive, middle, arrival, low and odd-high stages and the write
+  registers of ``u_collect`` (1,408) and the capture, rotation and output registers of ``u_out_stage``
+  (768). The middle and port stages and the receive, middle and arrival stages each cross part of the die in
+  one cycle and give every tile the same depth.
+* Coefficient transport. A set is 76 bits at order 6 (4 enables, 24 bits of dither, 48 of taps), held in 14
+  copies: the shadow, held, pending, active and group sets of ``u_regs``, the middle stage of ``u_feed`` and
+  one port register per tile, 1,064 flops. At order 4 a set is 60 bits.
+* Rotation muxes. The read rotation of ``u_feed`` selects one of eight 64-bit bank words for each tile,
+  an 8:1 mux of 512 bits, and it makes nearly all of the unit's 4,900 logic cells. The write rotation of
+  ``u_in_stage`` (a 4:1 mux of 512 bits) takes about 2,600 cells, the rotation of ``u_out_stage`` with its
+  forced code 8 about 1,500, and the bank word select of ``u_collect`` about 1,900.
+* Netlist buffers. Synthesis writes 1,739 buffers where one wire drives several ports. Placement removes
+  most of them, so the units' final counts are about 6% under their synthesized ones.
+
+On the final layout 14,272 cells stand beside the units.
+
+* 7,772 hold buffers. Of these, 4,416 are on scan shift paths into ``SI`` pins, 1,587 on paths from the input
+  ports (whose minimum input delay is 0 ps from the mean clock arrival), 435 on SRAM read data (the banks'
+  clock branches run 57 to 79 ps ahead of the registers at FF in the tree stage's report, to meet the
+  macro's input hold), 83 on tile outputs and 1,248 on other functional paths.
+* 2,315 clock-tree cells, for 441 clock gates and the two SRAM branches.
+* 2,378 repair buffers for slew, capacitance and setup, and 967 port buffers.
+* 840 tie cells, 768 of them on the SRAMs' write masks. ``nsq_sram_2p`` ties ``wmask_in`` high, which
+  synthesis maps to one tie per wrapper and placement to one tie per pin.
+
+Scan replacement keeps the flop count and adds 0.073 um2 to every flop (SDFHx1 in place of DFFHQNx1),
+515 um2 at the top and 147 um2 in the tile. That is more than the units' net growth in area from synthesis
+to the final layout, since the removed netlist buffers give some of it back.
+
+Planned sizes
+-------------
+
+The sizes from here on are those of order 6, as built. Figures of the final layout include the cells that
+the layout flow adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 24 28
+
+   * - Item
+     - Estimate
+     - rebuild-3, order 6
+     - Planned
+   * - Tile, synthesized
+     - -
+     - 19,151 cells, 2,431 um2
+     - 19,200 cells
+   * - Tile, final
+     - 23,000 cells at 0.11 um2
+     - 21,050 cells, 2,806 um2
+     - 21,000 cells, 2,800 um2
+   * - Tile outline
+     - 4,360 um2, 52 by 83 um
+     - 54.864 by 86.4 um, 4,740 um2
+     - 54.9 by 86.4 um
+   * - Top without the tiles, synthesized
+     - -
+     - 27,088 cells, 3,812 um2
+     - 27,100 cells
+   * - Top without the tiles, final
+     - 17,000 cells
+     - 39,687 cells, 6,019 um2
+     - 40,000 cells, 6,000 um2, of which 7,800 hold buffers
+   * - Design, final
+     - 201,000 cells
+     - 208,087 cells
+     - 208,000 cells
+
+At order 4 the tile would be about 14,500 cells synthesized, and the top about 450 cells smaller, for the
+16 tap bits fewer in each of the 14 coefficient copies.
+
 Reference model and vectors
 ===========================
 

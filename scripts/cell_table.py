@@ -3,6 +3,7 @@
 import argparse
 import re
 import sys
+import textwrap
 
 import odb
 
@@ -288,14 +289,15 @@ def main():
     top_lines, top_sums = level_table("Cells of ``nsq_top`` without the tiles", TOP_UNITS, top_synth, top_final,
                                       top_macros)
     tiles = top_macros["nsq_tile"][0]
-    lines = [f".. Written by make cell-table (scripts/cell_table.py) from {args.tile_stat}, {args.tile_netlist},",
-             f"   {args.tile_db}, {args.top_stat}, {args.top_netlist} and {args.top_db}.", ""]
+    sources = (f"Written by make cell-table (scripts/cell_table.py) from {args.tile_stat}, {args.tile_netlist}, "
+               f"{args.tile_db}, {args.top_stat}, {args.top_netlist} and {args.top_db}.")
+    lines = textwrap.wrap(sources, 110, initial_indent=".. ", subsequent_indent="   ") + [""]
     lines += tile_lines + [""] + top_lines + [""]
-    lines.append(f"Physical-only cells, not counted above: tile {number(tile_physical[0])} "
-                 f"({square_microns(tile_physical[1])} um2), top {number(top_physical[0])} "
-                 f"({square_microns(top_physical[1])} um2). Whole design with {tiles} tiles: "
-                 f"{number(tile_sums[0] * tiles + top_sums[0])} synthesized and "
-                 f"{number(tile_sums[3] * tiles + top_sums[3])} final standard cells.")
+    lines += textwrap.wrap(f"Physical-only cells, not counted above: tile {number(tile_physical[0])} "
+                           f"({square_microns(tile_physical[1])} um2), top {number(top_physical[0])} "
+                           f"({square_microns(top_physical[1])} um2). Whole design with {tiles} tiles: "
+                           f"{number(tile_sums[0] * tiles + top_sums[0])} synthesized and "
+                           f"{number(tile_sums[3] * tiles + top_sums[3])} final standard cells.", 110)
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
