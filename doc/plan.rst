@@ -644,7 +644,7 @@ Sizes and margins
      - 298 um, 2 um from the keep-out at 300 um
    * - North-east region
      - 100 x 133 um above the keep-out
-     - 4 SRAMs of 8.36 x 33.6 um and about 17,000 top cells shared with the west
+     - 4 SRAMs of 8.36 x 33.6 um and about 17,000 top cells, split with the west
    * - Spine wires at its west end
      - 8 feeds of 67, coefficients, reset, and the 8 code buses of 34 back to the east
      - about 1,000 to 1,500
