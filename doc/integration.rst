@@ -71,11 +71,9 @@ PLL keep-out
 ============
 
 The south-east corner from x = 339.984 to 453.6 and from y = 0 to 75.6 (a quarter of the width by a third
-of the height) is kept for the DAC sampling-clock PLL. The block holds there:
-
-* a hard placement blockage and no standard-cell rows, which stop a halo of 2 um short of it,
-* an obstruction on each of M1 to M7 over the whole corner,
-* only its M8 and M9 supply straps, which continue across it.
+of the height) is kept for the DAC sampling-clock PLL. The block has a hard placement blockage and an
+obstruction on each of M1 to M7 over the whole corner, and its standard-cell rows stop 2 um short of it.
+Only the block's M8 and M9 supply straps cross the corner.
 
 ``make checks-targets`` found no cell, wire, via or fill below M8 in the keep-out of rebuild-3. The output
 SRAMs, the collect and output stages and the DAC pins sit directly above it, from y = 79.7 up.
@@ -306,8 +304,8 @@ Hand-off views
 
 ``make handoff`` builds the views of each level under ``build/handoff/nsq_tile`` and
 ``build/handoff/nsq_top``. rebuild-3 ran before that target, so its tile views are the ones that
-``make tile-handoff`` wrote under ``build/tile``, and the top's Liberty, SPEF and SDC views were not written
-in that run.
+``make tile-handoff`` wrote under ``build/tile``. For the top it wrote the GDS, the final netlist and one
+SPEF from a single extraction (``build/top/6_final.spef``), and no Liberty views or written SDC.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +335,7 @@ Known weaknesses and estimates
   derate, so every SRAM path and the SRAMs' power are estimates: the read path has +510.9 ps of setup
   slack at SS on a typical read of 218 ps, and the SRAM inputs meet hold at FF with +4.2 ps at the least. A
   memory view for each corner can move the block's SS and FF timing.
-* The top is not signed off in rebuild-3. These items stand in ``signoff/pending``:
+* The top is not signed off in rebuild-3. These misses stand in ``signoff/pending``:
 
   * hold -0.34 ps at FF on one port register of ``out_data`` (setup +15.1 ps),
   * clock slew 108.8 ps at TT against 60 ps on 44 register clock pins,
@@ -349,7 +347,8 @@ Known weaknesses and estimates
   * flat timing: hold fails on port paths only (-24.5 ps at SS in function mode), because the flat check
     takes the budgets from the mean arrival of the flat design, the tiles' flops included.
 
-* The flat timing item means that the boundary depends on which mean arrival the chip takes. The block was
-  closed against the mean of the top's own registers, which is what its Liberty views encode.
+* The flat timing item means that a budget read from a mean arrival depends on which registers the mean
+  is taken over. The block was closed against the mean of the top's own registers. Liberty views written
+  from the final layout do not depend on that choice, so the chip should time the block with them.
 * The top's Liberty views were not built in rebuild-3, so the insertion delays of the top given above are
   signoff's mean arrivals and not arcs of a view.
