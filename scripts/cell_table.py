@@ -34,7 +34,8 @@ TOP_UNITS = [
 ]
 
 # CELLS ADDED BY THE TOOLS
-# Placement and the tree stage name their cells; the names are matched on the whole name (tree) or its last part.
+# Placement and the tree stage name their cells, and the names are matched on the whole name (tree) or on its
+# last part.
 CLOCK_TREE = re.compile(r"^(clkbuf|clkload|delaybuf|clock_branch|clone_\d+_)")
 HOLD = re.compile(r"^hold\d+$")
 PORT_BUFFER = re.compile(r"^(input|output)\d+$")
