@@ -143,3 +143,22 @@ power-bad: $(POWER_RUN_DIR)/bypassed/idle.json $(POWER_RUN_DIR)/workload.json $(
 	  sta -no_init -no_splash -threads 1 -exit scripts/power_report.tcl > $(POWER_RUN_DIR)/bypassed/scope.log 2>&1
 	grep "have no activity from the trace" $(POWER_RUN_DIR)/bypassed/scope.log
 	test ! -e $(POWER_RUN_DIR)/bypassed/scope.json
+
+# BREAKDOWN
+# Standard-cell power of the three runs by unit, clock-tree level and polarization, on the netlists, parasitics and
+# traces of the ratios. One process reads all three traces, so the design is loaded once.
+.PHONY: power-breakdown
+
+POWER_BREAKDOWN_RUNS := workload one_pol idle
+
+power-breakdown: $(POWER_RUN_DIR)/breakdown.txt
+
+$(POWER_RUN_DIR)/breakdown.txt: $(foreach run,$(POWER_BREAKDOWN_RUNS),$(POWER_RUN_DIR)/$(run).vcd) \
+  $(POWER_RUN_DIR)/parasitics.md5 scripts/power_breakdown.tcl $(POWER_SDC)
+	POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) POWER_TILE_NETLIST=$(POWER_TILE_NETLIST) \
+	POWER_TOP_SPEF=$(POWER_TOP_SPEF) POWER_TILE_SPEF=$(POWER_TILE_SPEF) POWER_SDC=$(POWER_SDC) \
+	POWER_CLOCKS=$(POWER_CLOCKS) POWER_SCOPE=$(POWER_SCOPE) POWER_BREAKDOWN=$@.tmp \
+	POWER_BREAKDOWN_RUNS="$(foreach run,$(POWER_BREAKDOWN_RUNS),$(run)=$(POWER_RUN_DIR)/$(run).vcd)" \
+	$(call POWER_TIME,$(@D)/breakdown.time) sta -no_init -no_splash -threads 1 -exit scripts/power_breakdown.tcl \
+	  > $(@D)/breakdown.log 2>&1 || (grep -i "error\|FAIL" $(@D)/breakdown.log; exit 1)
+	mv $@.tmp $@
