@@ -178,7 +178,8 @@ foreach name [array names clock_role] {
 # The units are the RTL instances that hold registers or SRAMs. The tree builder names its buffers and gate clones
 # after the nets they drive, which can hold a slash, so a name alone does not place a cell in a unit. A cell that the
 # flow added (buffers, hold buffers, tie cells, gate clones) belongs to the unit of its loads when they all lie in one,
-# and otherwise to the top of its tile or of the design.
+# and otherwise to the top of its tile or of the design. A cell without loads (the tree's dummy loads) takes no part
+# in its driver's choice and is counted at the top.
 set owners $memories
 foreach name [array names clock_role] {
   if {$clock_role($name) eq "register"} {
@@ -248,7 +249,7 @@ proc cell_unit {name} {
     } else {
       set load_name [get_full_name [$load instance]]
       if {![info exists ::instance($load_name)]} {
-        set key $top_unit
+        set key [named_unit $scope [local_name $load_name]]
       } elseif {[scope_of $load_name] ne $scope} {
         set key [expr {$scope eq "top" ? "to tiles" : $top_unit}]
       } else {
@@ -259,13 +260,14 @@ proc cell_unit {name} {
       lappend keys $key
     }
   }
-  set ::unit($name) [expr {[llength $keys] == 1 ? [lindex $keys 0] : $top_unit}]
+  set ::unit($name) [expr {[llength $keys] == 0 ? "" : [llength $keys] == 1 ? [lindex $keys 0] : $top_unit}]
   return $::unit($name)
 }
 
 # POLARIZATION
 # A cell inside a generate block over the rails takes that rail. A register outside one takes the rail of its clock
-# gate, a clock-tree cell the rails of the cells it clocks, and any other cell the rails of its loads.
+# gate, a clock-tree cell the rails of the cells it clocks, and any other cell the rails of its loads. A cell without
+# loads counts as shared.
 proc name_rail {name} {
   if {[regexp {(?:^|[./])(?:rail_engine|rail_shift|rail_lane|rail_select|staging_lane|amplitude_lane|lane|engine|g_lane|g_input_lane|g_write_lane)\[([0-9]+)\]} [local_name $name] -> rail]} {
     return $rail
@@ -306,7 +308,7 @@ proc cell_polarization {name} {
       lappend keys $key
     }
   }
-  set ::polarization($name) [expr {[llength $keys] == 1 ? [lindex $keys 0] : "shared"}]
+  set ::polarization($name) [expr {[llength $keys] == 0 ? "" : [llength $keys] == 1 ? [lindex $keys 0] : "shared"}]
   return $::polarization($name)
 }
 
@@ -376,10 +378,16 @@ foreach name $cells {
   set scope [scope_of $name]
   set where [expr {$scope eq "top" ? "top" : "tiles"}]
   set unit_row [cell_unit $name]
+  if {$unit_row eq ""} {
+    set unit_row [expr {$scope eq "top" ? "top level" : "tile top"}]
+  }
   set row_scope($name) [expr {$scope eq "top" ? $unit_row : $scope}]
   set row_unit($name) [expr {$scope eq "top" ? "" : $unit_row}]
   set row_level($name) "$where: [clock_level $name]"
   set row_polarization($name) [cell_polarization $name]
+  if {$row_polarization($name) eq ""} {
+    set row_polarization($name) shared
+  }
 }
 puts "classes done"
 
@@ -439,7 +447,10 @@ foreach item $::env(POWER_BREAKDOWN_RUNS) {
     }
     add levels $row_level($name) $run $values
     add "levels by polarization" "$row_level($name)\t$row_polarization($name)" $run $values
-    add "units by polarization" "[expr {$row_unit($name) eq "" ? $row_scope($name) : $row_unit($name)}]\t$row_polarization($name)" $run $values
+    set unit_row [expr {$row_unit($name) eq "" ? $row_scope($name) : $row_unit($name)}]
+    add "units by polarization" "$unit_row\t$row_polarization($name)" $run $values
+    add "units and levels by polarization" "$unit_row, [regsub {^[a-z]+: } $row_level($name) ""]\t$row_polarization($name)" \
+      $run $values
   }
 }
 
@@ -566,9 +577,10 @@ foreach {table title} $titles {
 set titles {
   "units by polarization" "BY UNIT AND POLARIZATION, TOTAL POWER"
   "levels by polarization" "BY CLOCK-TREE LEVEL AND POLARIZATION, TOTAL POWER"
+  "units and levels by polarization" "BY UNIT, CLOCK-TREE LEVEL AND POLARIZATION, TOTAL POWER"
 }
 foreach {table title} $titles {
-  set width [expr {$table eq "levels by polarization" ? 44 : 22}]
+  set width [expr {$table eq "units by polarization" ? 22 : 48}]
   lappend report "" $title ""
   set labels {}
   foreach row [sorted_rows $table] {
