@@ -14,6 +14,7 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -balance_levels -repair_clock_nets
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+source $::env(FLOW_COMMON)/scan_reorder.tcl
 
 # PORT BUDGETS AFTER THE TREE
 # The budgets count from the mean arrival at the registers, so the SDC is read again once the tree is in.
