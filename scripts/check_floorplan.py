@@ -297,10 +297,17 @@ def check_top_layers(check, block, top_settings, tech):
 
 
 # TILE UTILIZATION
-def check_tile_utilization(check, path):
+# The floorplan is sized for the routed tile, whose tree, hold buffers and repair add the growth that the tile's
+# floorplan script names, so the floorplan's cells times that growth must sit at the target.
+def check_tile_utilization(check, path, script):
     if path is None or not os.path.exists(path):
         check.expect(False, "tile utilization", f"no tile floorplan database at {path}")
         return
+    found = re.search(r"^\s*set routed_growth ([0-9.]+)\s*$", open(script).read(), re.M)
+    if not found:
+        check.expect(False, "tile utilization", f"no routed growth in {script}")
+        return
+    growth = float(found.group(1))
     _, block = read_block(path)
     core = block.getCoreArea()
     area = 0
@@ -311,9 +318,10 @@ def check_tile_utilization(check, path):
         if master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         area += master.getWidth() * master.getHeight()
-    percent = 100.0 * area / (core.dx() * core.dy())
+    percent = 100.0 * area * growth / (core.dx() * core.dy())
     check.expect(abs(percent - TILE_UTILIZATION_PCT) <= TILE_UTILIZATION_TOLERANCE_PCT,
-                 f"tile utilization {percent:.1f}%", f"target {TILE_UTILIZATION_PCT}%")
+                 f"tile utilization {percent:.1f}% planned for the routed tile ({growth} times the floorplan's cells)",
+                 f"target {TILE_UTILIZATION_PCT}%")
 
 
 def main():
@@ -322,6 +330,7 @@ def main():
     parser.add_argument("--top-settings", required=True)
     parser.add_argument("--tile-limits", default="signoff/nsq_tile.limits.toml")
     parser.add_argument("--tile-floorplan")
+    parser.add_argument("--tile-floorplan-script", default="flow/tile/floorplan.tcl")
     args = parser.parse_args()
 
     database, block = read_block(args.odb)
@@ -340,7 +349,7 @@ def main():
     check_top_layers(check, block, top_settings, tech)
     if tiles:
         check_tile_abstract(check, tiles[0].getMaster(), tech, args.tile_limits)
-    check_tile_utilization(check, args.tile_floorplan)
+    check_tile_utilization(check, args.tile_floorplan, args.tile_floorplan_script)
     print(f"{check.passed} passed, {check.failed} failed")
     sys.exit(1 if check.failed else 0)
 

@@ -11,8 +11,10 @@ source $::env(FLOW_COMMON)/setup_check.tcl
 source $::env(FLOW_COMMON)/scan_replace.tcl
 
 # OUTLINE
-# The core holds the cells, scan flops included, at 58% and keeps the plan's 52 by 83 um aspect. The die is a
-# whole number of 0.432 um columns (sites and M5 tracks) and of row pairs.
+# The routed tile holds its cells at 58%, with the plan's 52 by 83 um aspect. The tree, hold buffers and repair add
+# to the cells read here: rebuild-3 routed 2,807 um2 from 2,578 um2, and reordering the chains after the tree then
+# took 52 um2 of hold buffers off at the tree stage (tile-cts-2), so the core is sized for 1.069 times this area.
+# The die is a whole number of 0.432 um columns (sites and M5 tracks) and of row pairs.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -21,8 +23,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 set utilization 0.58
+set routed_growth 1.069
 set aspect [expr {83.0 / 52.0}]
-set core_width [expr {sqrt($cell_area / $utilization / $aspect)}]
+set core_width [expr {sqrt($cell_area * $routed_growth / $utilization / $aspect)}]
 set margin_x 0.864
 set margin_y 1.08
 set die_width [expr {0.432 * ceil(($core_width + 2 * $margin_x) / 0.432)}]
