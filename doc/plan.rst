@@ -278,8 +278,9 @@ Every stage uses the set of the samples it works on.
 
 * The input stage switches to S_R at beat 56R-1. It writes the lanes of the rails enabled in S_R
   for beats 56R to 56R+54, and for beat 56R-1 the lanes enabled in S_(R-1) or S_R, because group B
-  of round R-1 and group A of round R both read that beat. The lanes of a disabled rail hold their
-  last value and are never used.
+  of round R-1 and group A of round R both read that beat. The lanes of a disabled rail load zero
+  on the first beat accepted after a core reset or after the rail is disabled, hold that value and
+  are never used.
 * The top loads S_R onto every tile's ``coef_*`` ports when group A of round R starts and holds it
   until group A of round R+1 starts. Each slot latches it with the first word of its block, so
   slot B of round R latches the same set. The dither summed ahead of a block's first sample
@@ -555,8 +556,11 @@ gates. Both ratios come from the testbench's own activity in the idle and one-po
 compared with the workload run.
 
 * Every datapath register is gated by valid and by its rail with an explicit ``nsq_clock_gate``
-  on an ASAP7 ICG cell. The top keeps each rail in its own field of a word, so a disabled rail's
-  lanes hold still and the rotation muxes see constant data.
+  on an ASAP7 ICG cell. The top keeps each rail in its own field of a word, and the input register
+  loads zero into a disabled rail's lanes once, so every word carries the same value in that field
+  and the rotation muxes and memories see constant data. Held lanes alone were not enough: their
+  16 samples differ, so the rotations still switched, and power-breakdown-1 put 1.84 mW of the
+  one-polarization run there.
 * Every gate enable is a flop output, decoded one cycle early from the registered valid
   pipeline, and the gate is placed beside that flop.
 * The input register stage is the exception. ``in_valid`` arrives with ``in_data``, 445 ps into

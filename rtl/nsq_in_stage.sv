@@ -24,6 +24,7 @@ module nsq_in_stage
   logic             accept_open;
   logic [3:0]       lane_mask;
   logic [3:0]       lane_enable;
+  logic [3:0]       lane_clear;      // lane of a disabled rail holds zero
   logic [511:0]     in_word;
   logic             beat_valid;
   logic [3:0]       beat_lanes;
@@ -48,12 +49,24 @@ module nsq_in_stage
   // INPUT REGISTER
   // The lane gates take in_valid straight from the pin because it arrives with the
   // data; both sets are open on the beat that switches rounds.
+  // A disabled rail's lane loads zero on the first beat after a reset or after the
+  // rail is disabled, and then holds. Every word then carries the same value in that
+  // rail's field, so the write rotation, the memories and the read rotation see no
+  // change while the rail is off.
   for (genvar rail = 0; rail < NSQ_RAILS; rail++) begin : g_input_lane
     logic         lane_clk;
     logic [127:0] lane;
 
     assign lane_mask[rail] = active_rail_en[rail] || (round_switch && pending_rail_en[rail]);
-    assign lane_enable[rail] = accept && lane_mask[rail];
+    assign lane_enable[rail] = accept && (lane_mask[rail] || !lane_clear[rail]);
+
+    always_ff @(posedge clk_core) begin
+      if (!core_reset_n) begin
+        lane_clear[rail] <= 1'b0;
+      end else if (accept) begin
+        lane_clear[rail] <= !lane_mask[rail];
+      end
+    end
 
     nsq_clock_gate lane_gate (
       .clk        (clk_core),
@@ -64,7 +77,7 @@ module nsq_in_stage
 
     always_ff @(posedge lane_clk) begin
       for (int sample = 0; sample < 16; sample++) begin
-        lane[8*sample +: 8] <= in_data[8*(4*sample+rail) +: 8];
+        lane[8*sample +: 8] <= lane_mask[rail] ? in_data[8*(4*sample+rail) +: 8] : 8'd0;
       end
     end
 
