@@ -24,12 +24,18 @@ checks-placed-views:
 
 # FLAT TIMING
 # Both final netlists, the top SPEF and the tile SPEF once per copy, one mode and corner a session. A signoff run's
-# files serve as well (FLAT_TOP_NETLIST=OUT/layout/final.v, FLAT_TOP_SPEF=OUT/parasitics/CORNER.spef).
+# files serve as well (FLAT_TOP_NETLIST=OUT/layout/final.v, FLAT_TOP_SPEF=OUT/parasitics/CORNER.spef). With the
+# tree built, each session first finds the top's port reference registers in the top's database, with the tile's
+# Liberty view at that corner.
 export FLAT_TOP_NETLIST ?= $(BUILD)/top/6_final.v
 export FLAT_TILE_NETLIST ?= $(BUILD)/tile/6_final.v
 export FLAT_TOP_SPEF ?= $(BUILD)/top/6_final.spef
 export FLAT_TILE_SPEF ?= $(BUILD)/tile/6_final.spef
 export FLAT_CLOCKS ?= propagated
+export FLAT_TOP_DB ?= $(BUILD)/top/6_final.odb
+export FLAT_TILE_LIB_SS ?= $(BUILD)/tile/nsq_tile_slow.lib
+export FLAT_TILE_LIB_FF ?= $(BUILD)/tile/nsq_tile_fast.lib
+export FLAT_TILE_LIB_TT ?= $(BUILD)/tile/nsq_tile_typical.lib
 FLAT_DIR ?= $(CHECKS_DIR)/flat
 FLAT_SESSIONS := func-SS func-FF func-TT shift-SS shift-FF shift-TT
 flat_word = $(word $(2),$(subst -, ,$(1)))
@@ -43,8 +49,11 @@ checks-flat:
 	@cat $(FLAT_SUMMARIES)
 	@test `cat $(FLAT_SUMMARIES) | grep -c "^flat timing .* PASS"` -eq $(words $(FLAT_SESSIONS))
 
+flat_need = $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF) \
+  $(if $(filter propagated,$(FLAT_CLOCKS)),$(FLAT_TOP_DB) $(FLAT_TILE_LIB_$(1)))
+
 $(addprefix checks-flat-,$(FLAT_SESSIONS)): checks-flat-%:
-	$(call checks_need,$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF))
+	$(call checks_need,$(call flat_need,$(call flat_word,$*,2)))
 	mkdir -p $(FLAT_DIR)/$*
 	rm -f $(FLAT_DIR)/$*/summary.txt
 	FLAT_MODE=$(call flat_word,$*,1) FLAT_CORNER=$(call flat_word,$*,2) FLAT_OUT=$(FLAT_DIR)/$* \
@@ -57,7 +66,7 @@ $(addprefix checks-flat-,$(FLAT_SESSIONS)): checks-flat-%:
 # The bad-input test loads one tile output net in the SPEF and expects the func SS session to fail on it.
 .PHONY: checks-flat-bad checks-flat-placed-bad
 checks-flat-bad:
-	$(call checks_need,$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF))
+	$(call checks_need,$(call flat_need,SS))
 	python3 tests/flat_timing_bad.py $(FLAT_TILE_SPEF) $(FLAT_DIR)/bad
 
 # Before routing, the netlists and estimated SPEF of checks-placed-views, with ideal clocks since no tree is built.

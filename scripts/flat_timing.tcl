@@ -2,6 +2,46 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set out $::env(FLAT_OUT)
 file mkdir $out
+set sdc_file [open $::env(FLAT_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set reference_clocks [lsort -unique [lmap {call clock} [regexp -all -inline {\[at_mean_arrival (\S+)\]} $sdc_text] {
+  set clock
+}]]
+
+# TOP REFERENCE
+# The port budgets count from the top's own registers, which the flow, signoff and the top's Liberty and SDC take
+# from the top's database with the tiles and SRAMs as macros. This session, in openroad, finds those reference
+# registers for the flat session below, which would otherwise take the mean over the tiles' flops too.
+if {[info exists ::env(FLAT_STEP)] && $::env(FLAT_STEP) eq "reference"} {
+  foreach lib [concat $::env(LIBS_LVT_$corner) $::env(LIBS_SLVT_$corner) $::env(MACRO_LIBS) $::env(FLAT_TILE_LIB_$corner)] {
+    read_liberty $lib
+  }
+  read_db $::env(FLAT_TOP_DB)
+  read_spef $::env(FLAT_TOP_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(FLAT_SDC)
+  set reference [open $out/reference.tcl w]
+  foreach clock $reference_clocks {
+    set words [at_mean_arrival $clock]
+    if {[llength $words] != 4} {
+      error "$clock has no reference register in the top alone"
+    }
+    puts $reference [list set reference_pin($clock) [get_full_name [lindex $words end]]]
+    puts $reference [list set reference_mean($clock) [format %.1f [mean_clock_arrival $clock]]]
+  }
+  close $reference
+  exit 0
+}
+
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  file delete $out/reference.tcl
+  set ::env(FLAT_STEP) reference
+  exec timeout 1200 openroad -no_init -no_splash -threads [sta::thread_count] -exit [info script] \
+    >& $out/reference.log
+  unset ::env(FLAT_STEP)
+  source $out/reference.tcl
+}
 
 # LIBRARIES
 # Only cells and SRAM. The tile is read as its netlist, so its own timing views stay out.
@@ -18,41 +58,69 @@ if {[llength $tiles] != 8} {
   error "found [llength $tiles] instances of nsq_tile, expected 8"
 }
 
+# CONSTRAINTS
+# With the tree built, each at_mean_arrival of the SDC is replaced by the top's reference register found above, and
+# the copy is read instead.
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+  set flat_sdc $out/[file tail $::env(FLAT_SDC)]
+  set flat_text $sdc_text
+  foreach clock $reference_clocks {
+    if {[llength [get_pins -quiet $reference_pin($clock)]] != 1} {
+      error "reference register pin $reference_pin($clock) of $clock is not in the flat design"
+    }
+    set words "\[list -clock $clock -reference_pin \[get_pins {$reference_pin($clock)}\]\]"
+    set flat_text [string map [list "\[at_mean_arrival $clock\]" $words] $flat_text]
+  }
+  if {[regexp {at_mean_arrival|mean_clock_arrival} $flat_text]} {
+    error "$::env(FLAT_SDC) takes a mean clock arrival that was left unreplaced"
+  }
+  set file [open $flat_sdc w]
+  puts -nonewline $file $flat_text
+  close $file
+  read_sdc $flat_sdc
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(FLAT_SDC)
+}
+
 # PARASITICS
 # The tile's SPEF is read once for each copy, under that copy's instance name. A net that crosses a tile's edge
 # gets its top part from the top's file and its tile part from the tile's, so the tiles' files always follow the
 # top's: read alone, the top's file leaves the tile part of those nets without parasitics.
-proc read_parasitics {} {
-  if {$::env(FLAT_TOP_SPEF) ne ""} {
-    read_spef $::env(FLAT_TOP_SPEF)
-  }
-  if {$::env(FLAT_TILE_SPEF) ne ""} {
-    foreach tile $::tiles {
-      read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
-    }
-  }
+# Everything is read once, after the SDC and its set_load. Read a second time with no timing update between, the
+# tiles' files gave the tiles' nets their wire capacitance twice (2.6 fF became 4.9 fF at u_tile[2]/code_bus/_268_/Y).
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  read_spef $::env(FLAT_TOP_SPEF)
 }
-read_parasitics
-
-# CONSTRAINTS
-# The SDC picks its port reference register from the propagated tree once clock_tree_built is set. Its set_load
-# comes after the parasitics, so the parasitics are read again to time the output ports with that load.
-if {$::env(FLAT_CLOCKS) eq "propagated"} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(FLAT_SDC)
-if {$::env(FLAT_CLOCKS) eq "propagated"} {
-  set_propagated_clock [all_clocks]
-  read_parasitics
+if {$::env(FLAT_TILE_SPEF) ne ""} {
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+  }
 }
 report_parasitic_annotation > $out/annotation.rpt
+set summary [open $out/summary.txt w]
+
+# REFERENCE REGISTERS
+# The mean of the top alone and the flat arrival at its register, both midway between early and late.
+foreach clock $reference_clocks {
+  if {$::env(FLAT_CLOCKS) eq "propagated"} {
+    set pin [get_pins $reference_pin($clock)]
+    set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    set line "reference  $mode $corner $clock $reference_pin($clock), mean of the top's registers\
+      $reference_mean($clock) ps, [format %.1f $arrival] ps here"
+  } else {
+    set line "reference  $mode $corner $clock ideal"
+  }
+  puts $line
+  puts $summary $line
+}
 
 # WHOLE DESIGN
 proc ps {seconds} {
   return [format %.1f [sta::time_sta_ui $seconds]]
 }
 set failed 0
-set summary [open $out/summary.txt w]
 foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack_cmd $side]
   set total [sta::total_negative_slack_cmd $side]
