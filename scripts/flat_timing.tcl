@@ -138,27 +138,42 @@ foreach {check side} {setup max hold min} {
   puts $summary $line
 }
 
+# Worst path of one group: a line for the summary, and a failure when it misses or no path is timed.
+proc judge {check where path} {
+  if {$path eq ""} {
+    incr ::failed
+    return "FAIL  $::mode $::corner $check $where: no path is timed"
+  }
+  set slack [format %.1f [get_property $path slack]]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  if {$slack < 0} {
+    incr ::failed
+    return "FAIL  $::mode $::corner $check $where $slack ps, $start to $end"
+  }
+  return "ok    $::mode $::corner $check $where $slack ps, $start to $end"
+}
+
 # ACROSS THE TILE BOUNDARY
 set boundary [get_pins -of_objects $tiles]
 foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -through $boundary -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 1 > $out/${check}_boundary.rpt
-  set path [lindex [find_timing_paths -path_delay $side -through $boundary] 0]
-  if {$path eq ""} {
-    set line "FAIL  $mode $corner $check across the tile boundary: no path is timed"
-    incr failed
-  } else {
-    set slack [format %.1f [get_property $path slack]]
-    set state [expr {$slack < 0 ? "FAIL" : "ok  "}]
-    set start [get_full_name [get_property $path startpoint]]
-    set end [get_full_name [get_property $path endpoint]]
-    set line "$state  $mode $corner $check across the tile boundary $slack ps, $start to $end"
-    if {$slack < 0} {
-      incr failed
-    }
-  }
+  set line [judge $check "across the tile boundary" [lindex [find_timing_paths -sort_by_slack -path_delay $side -through $boundary] 0]]
   puts $line
   puts $summary $line
+}
+
+# PORT PATHS
+set port_ends [list inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]]
+foreach {check side} {setup max hold min} {
+  foreach {ports ends} $port_ends {
+    report_checks -path_delay $side {*}$ends -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+      > $out/${check}_$ports.rpt
+    set line [judge $check "at the $ports" [lindex [find_timing_paths -sort_by_slack -path_delay $side {*}$ends] 0]]
+    puts $line
+    puts $summary $line
+  }
 }
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/hold.rpt
