@@ -144,14 +144,15 @@ proc judge {check where path} {
     incr ::failed
     return "FAIL  $::mode $::corner $check $where: no path is timed"
   }
-  set slack [format %.1f [get_property $path slack]]
+  set slack [get_property $path slack]
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
+  set figure "[format %.1f $slack] ps, $start to $end"
   if {$slack < 0} {
     incr ::failed
-    return "FAIL  $::mode $::corner $check $where $slack ps, $start to $end"
+    return "FAIL  $::mode $::corner $check $where $figure"
   }
-  return "ok    $::mode $::corner $check $where $slack ps, $start to $end"
+  return "ok    $::mode $::corner $check $where $figure"
 }
 
 # ACROSS THE TILE BOUNDARY
