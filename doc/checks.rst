@@ -66,21 +66,44 @@ Flat timing
 ===========
 
 One OpenSTA session per mode and corner reads the Liberty of both Vt flavours and the SRAM at
-that corner, the tile netlist and then the top netlist, and links ``nsq_top``. The top SPEF is
-read once, and the tile SPEF once for every copy, with ``read_spef -path u_tile[N]``. The
-mode's SDC (``constraints/nsq_top_func.sdc`` or ``nsq_top_shift.sdc``) follows with clocks
-propagated. Its ``set_load`` comes after the parasitics, so all of them are read a second time,
-in the same order. A net that crosses a tile's edge takes its top part from the top's file and
-its tile part from the tile's, and a top file read last leaves the tile part without
-parasitics: the first run on the routed top read only the top's file again and found 1,567
-drivers partly annotated, every tile's clock root among them, and hold misses of up to 77 ps at
-the tile boundary that were not there once the order was mended.
+that corner, the tile netlist and then the top netlist, and links ``nsq_top``. The mode's SDC
+(``constraints/nsq_top_func.sdc`` or ``nsq_top_shift.sdc``) follows with clocks propagated, and
+then the parasitics: the top SPEF once, and the tile SPEF once for every copy, with
+``read_spef -path u_tile[N]``. A net that crosses a tile's edge takes its top part from the
+top's file and its tile part from the tile's, and a top file read last leaves the tile part
+without parasitics: the first run on the routed top read only the top's file again and found
+1,567 drivers partly annotated, every tile's clock root among them, and hold misses of up to
+77 ps at the tile boundary that were not there once the order was mended. The files are read
+after the SDC, so its ``set_load`` is in place, and only once. A second read of the tile files
+with no timing update between gave the tile nets their wire capacitance twice (2.6 fF became
+4.9 fF on one net of ``u_tile[2]``, and that tile's worst boundary hold path moved by 44 ps).
 
-Note that the SDC picks its port reference register from the flat tree, tile flops included,
-so port slack can differ by a few ps from the top's own sign-off.
+Port budgets
+------------
 
-Each session reports setup and hold WNS and TNS, the 20 worst paths through any tile pin in
-each direction, and fails on any negative slack. The sessions are ``func`` and ``shift`` at SS,
+The top's port delays count from the clock arrival at one of the top's own registers, the one
+nearest the mean arrival of those registers at that corner (``at_mean_arrival`` in the SDC).
+The tiles' flops and the SRAMs are not among them. Every session that reads the SDC with the
+top's database holds the tiles and SRAMs as macros, and the helper that the SDC sources leaves
+macros out of the mean. These sessions are the flow's stages (``flow/common/constraints.tcl``),
+``signoff``'s timing, and the hand-off views, since the top's Liberty is written from its final
+database by ``write_timing_model`` with the func SDC. So the chip integrator gets budgets that
+count from the top's registers, and the flat check times exactly those.
+
+In a flat session, ``at_mean_arrival`` would take the mean over the tiles' 16,112 flops as
+well. On rebuild-3 at SS that reference register's early arrival was 608.5 ps, against 655.3 ps
+at the top's own, so every input hold path lost 46.8 ps. No view of the top presents that
+reference. Each session therefore first opens the top's database in ``openroad`` with the tile's Liberty view at
+that corner, reads the SDC there and records the reference register of each clock. The flat
+session then reads a copy of the SDC (``MODE-CORNER/nsq_top_MODE.sdc``) in which every
+``at_mean_arrival`` is replaced by ``-reference_pin`` on that register, and prints the
+register, the mean of the top alone and the flat arrival at the register. The session fails
+when a reference register is missing or an ``at_mean_arrival`` is left unreplaced. With ideal
+clocks the SDC is read as it is, since no reference pin is set before the tree.
+
+Each session reports setup and hold WNS and TNS, the 20 worst paths through any tile pin, from
+the inputs and to the outputs in each direction, with the worst of each group in its summary,
+and fails on any negative slack. The sessions are ``func`` and ``shift`` at SS,
 FF and TT. ``make -j2 checks-flat`` runs them all and then fails unless every session passed.
 The files come from make variables:
 
@@ -99,6 +122,10 @@ The files come from make variables:
      - ``build/tile/6_final.spef``
    * - ``FLAT_CLOCKS``
      - ``propagated`` (``ideal`` before the tree is built)
+   * - ``FLAT_TOP_DB``
+     - ``build/top/6_final.odb``, for the reference registers
+   * - ``FLAT_TILE_LIB_SS``, ``_FF``, ``_TT``
+     - ``build/tile/nsq_tile_slow.lib``, ``_fast.lib``, ``_typical.lib``, the same
 
 A ``signoff`` run's files serve as well: ``OUT/layout/final.v`` for each level and
 ``OUT/parasitics/CORNER.spef``. Reports go to ``build/checks/flat/MODE-CORNER/``.
@@ -141,6 +168,9 @@ only when the check fails and names each fault.
        copy's SPEF
      - func SS setup fails on the path from that port's register in a tile to ``u_collect``
 
+With the reference step, ``checks-flat-bad`` still fails the planted load on rebuild-3's files
+(setup across the tile boundary -3920.5 ps from ``u_tile[6]/code_bus/code_data[0]``), so the
+test passes.
 ``make checks-targets-bad`` runs the first five. ``make checks-flat-placed-bad`` runs the last
 one on the placed views.
 
@@ -291,19 +321,81 @@ The final top of rebuild-3 (``make signoff`` at 2739010: ``build/top/6_final.odb
      - pass: tile 98.1%, top 90.1%, design 95.7%
    * - Utilization
      - fail: tile 62.7% (63.3% with taps)
-   * - Flat timing, func
-     - setup passes (+14.8 ps at SS); hold fails on port paths: -24.5 ps at SS (scan_in[1] into
-       ``u_feed``), -18.9 ps at FF and -18.1 ps at TT (in_valid into ``u_sequencer``); across the tile
-       boundary hold passes with +12.0 ps at FF at the least
-   * - Flat timing, shift
-     - setup passes; hold fails on in_valid into ``u_sequencer`` by 0.7, 9.7 and 7.0 ps at SS, FF and TT
+   * - Flat timing
+     - see the table below
 
 The top's 700 ungated flops are in ``u_collect`` (253), ``u_regs`` (197), ``u_sequencer`` (140),
 ``u_feed`` (55), ``u_out_stage`` (44) and ``u_in_stage`` (10), with one reset register.
 
-The port paths are timed against the mean clock arrival of the flat design, the tiles' 16,112
-flops included, where signoff takes the top's registers alone; their slack therefore differs
-from signoff's by tens of ps, and signoff reads no port miss on the same layout. On top-route-3
+Flat timing on the same files with port budgets from the top's own reference registers, in ps
+(``make checks-flat`` with the script of cf565c5, two threads; the shift sessions ran with the
+next commit, which only labels a miss under 0.05 ps as a failure, so func FF's input line read
+``ok`` at -0.0 while its hold WNS failed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS
+     - Hold WNS
+     - Hold at the inputs
+     - Hold at the outputs
+     - Setup, hold across the boundary
+   * - func SS
+     - +14.8
+     - +10.7
+     - +22.3
+     - +73.2
+     - +15.1, +12.6
+   * - func FF
+     - +196.7
+     - -0.5
+     - -0.0
+     - +28.9
+     - +248.5, +12.0
+   * - func TT
+     - +141.5
+     - +6.9
+     - +8.8
+     - +44.7
+     - +176.2, +18.7
+   * - shift SS
+     - +511.3
+     - -0.0
+     - -0.0
+     - +135.3
+     - +6185.1, +140.6
+   * - shift FF
+     - +661.1
+     - -10.8
+     - -10.8
+     - +66.1
+     - +6348.1, +51.9
+   * - shift TT
+     - +605.0
+     - -7.3
+     - -7.3
+     - +92.8
+     - +6287.4, +88.4
+
+With the flat mean as reference the same files gave input hold misses of -24.5, -18.9 and
+-18.1 ps in func at SS, FF and TT. At FF two endpoints remain:
+
+* ``u_out_stage/out_data[219]``, from ``u_out_stage/g_rotate[3].g_lane[2].lane[7]``, -0.5 ps. It
+  is a path inside the top, the same miss that ``signoff`` reads (-0.34 ps). The capture clock
+  arrives at 443.8 ps and the launch clock at 389.5 ps, and the data takes 47.8 ps.
+* ``in_valid`` to ``u_sequencer/mark_b``, by less than 0.1 ps. The reference register launches at 398.0
+  ps, the data takes 65.5 ps through three gates, and ``mark_b`` is clocked at 449.8 ps. A port
+  path gets no common-path credit, so the 5% derates on both clock paths stand in full.
+
+In shift the only miss is the same ``in_valid`` path, by under 0.1, 10.8 and 7.3 ps at SS, FF and
+TT. Its shift reference is earlier than in func (387.2 ps against 398.0 ps at FF), because with
+``scan_en`` at 1 the clock gates pass no rising edge in OpenSTA, so the gated registers drop out
+of the mean. ``signoff`` times them and names the same reference register in both modes, so for
+shift the reference found here differs from ``signoff``'s. The same holds for the flow's shift
+sessions.
+
+On top-route-3
 the keep-out check first stopped, since the shapes of routed wire segments carry no layer; it now
 takes the layer from the wire's path, and its bad-input test still names all six faults.
 
@@ -311,4 +403,5 @@ Run times
 =========
 
 Each layout check takes about 2 s. A flat session took about 50 s at 4 threads on the placed
-views, about 180,000 cells, and ``make -j2 checks-flat-placed`` took 2.5 minutes.
+views, about 180,000 cells, and ``make -j2 checks-flat-placed`` took 2.5 minutes. On the routed
+design a session with its reference step took 2 to 3.5 minutes at 2 threads.
