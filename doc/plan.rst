@@ -575,23 +575,36 @@ compared with the workload run.
 Floorplan and clocking
 ======================
 
-The outline is re-derived from the first synthesis at the chosen order, and the figures below are
-those of order 4 with 23,000 cells per tile at about 0.11 um2 each.
+The outline follows from the tile, which is built at order 6, and from the spine that the top's
+buses need. The figures below are those of the flow as it stands (tile-route-2 and top-grt-6).
 
-* The die is about 400 by 200 um. The PLL keep-out is the south-east corner, 100 by 67 um (a
-  quarter of the width by a third of the height), with no cells, no rows and no wiring below M8.
-* West, about 60 um: the input registers next to the modulator pins and the 8 input SRAMs in two
+* The tile core holds the routed tile's cells at 58%. The floorplan reads the synthesized cells
+  with their scan flops (2,578 um2) and sizes the core for 1.069 times that area, the growth from
+  the floorplan to the routed tile that the tree, the hold buffers and repair bring. The core keeps
+  the plan's 52 by 83 um aspect, and the die is 56.592 by 89.640 um (5,073 um2).
+* The die is 466.56 by 233.28 um (108,838 um2). Its height holds two tile rows, the 45 um spine and
+  4 um at each edge, and its width is twice that. The PLL keep-out is the south-east corner, a
+  quarter of the width by a third of the height (116.6 by 77.8 um), with no cells, no rows and no
+  wiring below M8.
+* West, 60 um: the input registers next to the modulator pins and the 8 input SRAMs in two
   columns of four. The macro has all its pins on its west edge, so the banks are placed mirrored
   to face the logic. The write and read rotation sit between the columns and the tiles.
-* Middle: two rows of four tiles, each about 52 by 83 um, with plain channels of 10 um between
-  tiles in a row. The north row is placed R0 with its pins on its south edge and the south row MX,
-  so both face the spine. The spine between the rows is about 25 um and carries the feed, code
-  and coefficient buses and the transport registers.
+* Middle: two rows of four tiles on a 66.528 um pitch, which leaves plain channels of 9.9 um.
+  The tiles end 2 um short of the keep-out. The north row is placed R0 with its pins on its
+  south edge and the south row MX, so both face the spine, which carries the feed, code and
+  coefficient buses and the transport registers.
 * North-east, above the keep-out: the 4 output SRAMs, the collect and output stages, and the
   register file under the north pins. The DAC pins are on the east edge above the keep-out.
 * Tiles route M1 to M6. The top routes to M7 and crosses the tiles only on M7.
 * Power: the tile straps M5 and M6 with pins on M6. The top adds M7 straps and an M8 and M9 mesh
   fed at bump sites on M9. M5 straps cross the SRAMs, and the keep-out carries only M8 and M9.
+
+The spine is the tightest figure. The tile's abstract blocks M1 to M6 over the whole tile, so
+the top crosses a tile on M7 alone, which runs north-south, and every east-west wire between the
+banks and the tiles runs in the spine or along the die edges. With the planned 25 um spine the
+top's global route on the first order-6 views was still removing overflow after 31 extra
+iterations (top-route-1, and top-grt-1 with the bus layers opened), and at 45 um it routes
+without overflow.
 
 ``clk_core`` enters at the north and a trunk runs down to the middle of the spine and along it to
 the tiles, both SRAM groups and the top flops. The SRAM clock pins get their own branch, 40 to
@@ -634,39 +647,38 @@ Sizes and margins
    * - Latency
      - K_min from the depth table, K_max = 128
      - K = 100
-   * - Tile
-     - 23,000 x 0.11 um2 / 0.58
-     - 4,360 um2, about 52 x 83 um
+   * - Tile cells at the floorplan
+     - 19,151 cells synthesized at order 6, scan flops included
+     - 2,578 um2
+   * - Tile core
+     - 2,578 um2 x 1.069 / 0.58, aspect 83 / 52
+     - 4,800 um2
+   * - Tile die
+     - core and a 0.864 by 1.08 um margin, on the site and row-pair grid
+     - 56.592 x 89.640 um, 5,073 um2 (goal 5,250)
+   * - Routed tile utilization
+     - 2,753 um2 of cells in 4,800 um2 (tile-route-2)
+     - 57.4%, target 58% +- 1
    * - Tile row
-     - 4 x 52 + 3 x 10
-     - 238 um
-   * - Tile block height
-     - 2 x 83 + 25 spine
-     - 191 um of 200
-   * - East edge of the south row
-     - 60 + 238
-     - 298 um, 2 um from the keep-out at 300 um
-   * - North-east region
-     - 100 x 133 um above the keep-out
-     - 4 SRAMs of 8.36 x 33.6 um and about 17,000 top cells, split with the west
+     - 4 tiles on a 66.528 um pitch
+     - 256.4 um, channels 9.9 um
+   * - Die height
+     - 2 x 89.640 + 45 spine + 2 x 4, on the 1.08 um grid
+     - 233.28 um
+   * - Die width
+     - twice the height (the west region, the tile row and the keep-out need 424.5 um)
+     - 466.56 um, 108,838 um2 (goal 111,000)
+   * - Keep-out
+     - a quarter of the width by a third of the height
+     - 116.6 x 77.8 um
    * - Spine wires at its west end
      - 8 feeds of 67, coefficients, reset, and the 8 code buses of 34 back to the east
      - about 1,000 to 1,500
    * - Spine tracks
      - 45 um on M2, M4 and M6 at their derated pitches, about 44 tracks per um
      - about 2,000
-   * - Order 6
-     - tiles about 12% larger
-     - die about 430 by 215 um
 
-The spine is the tightest figure. The first routed tile's abstract blocks M1 to M6 over the whole
-tile, so the top crosses a tile on M7 alone, which runs north-south, and every east-west wire
-between the banks and the tiles must run in the spine or along the die edges. With a 25 um spine
-the top's global route on those views was still removing overflow after 31 extra iterations, so
-the spine was widened to 45 um. The die then became 453.6 by 226.8 um.
-
-The tile, north-east region and order 6 rows are the estimates at order 4. The sizes measured at order 6
-and the planned sizes that replace them are in section Cell counts.
+The cell counts of both levels and the planned sizes are in section Cell counts.
 
 Cell counts
 ===========
@@ -968,7 +980,7 @@ the layout flow adds.
    * - Tile outline
      - 4,360 um2, 52 by 83 um
      - 54.864 by 86.4 um, 4,740 um2
-     - 54.9 by 86.4 um
+     - 56.592 by 89.640 um, 5,073 um2, routed at 58%
    * - Top without the tiles, synthesized
      - -
      - 27,088 cells, 3,812 um2
