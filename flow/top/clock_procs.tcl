@@ -241,3 +241,105 @@ proc report_clock_branches {file gate_pins macro_pins driver_clocks} {
   puts $channel $text
   close $channel
 }
+
+# LEAF BUFFERS
+# The tree builder leaves some leaf buffers at their branch point, 50 to 100 um from their registers (input lane
+# 0's leaves along the west strip, coef_middle_clk's along the spine), and signoff read up to 109 ps of clock slew
+# at TT there in rebuild-3. A leaf buffer further than reach_um from the centre of its sinks is moved to that
+# centre, so that the long wire is on its parent net, which has few loads. Buffers that drive a tile, an SRAM,
+# another buffer or a port register stay, since a moved leaf shifts its registers' arrivals: in top-cts-5 the
+# moved leaves of input lane 0 put its port registers 70 ps late at TT, outside their window.
+proc place_leaf_buffers {reach_um port_registers} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [$master isBlock] || \
+          [dict exists $port_registers [[$iterm getInst] getName]]} {
+        set leaf 0
+        break
+      }
+      lappend sinks [[$iterm getInst] getLocation]
+    }
+    if {!$leaf || ![llength $sinks]} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach location $sinks {
+      incr x [lindex $location 0]
+      incr y [lindex $location 1]
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    lassign [$inst getLocation] buffer_x buffer_y
+    if {abs($buffer_x - $x) + abs($buffer_y - $y) > 1000 * $reach_um} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "leaf buffers: $moved moved to the centre of their sinks"
+}
+
+# A register that the tree builder hung on a net of buffers, further than reach_um from its driver, gets a buffer
+# of its own beside it (u_in_stage/wait_count[1] on a third-level net read 108.8 ps in rebuild-3). The new buffer is
+# a copy of that driver on the driver's own input net, so the register keeps its depth in the tree and about its
+# arrival, which the port registers' window needs.
+proc buffer_far_registers {reach_um} {
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        incr buffers
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend registers $iterm
+      }
+    }
+    if {$driver eq "" || !$buffers || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= 1000 * $reach_um} {
+        continue
+      }
+      set name clock_leaf_[incr buffered]
+      set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $parent
+      set leaf [odb::dbNet_create $block $name]
+      $leaf setSigType CLOCK
+      [$buffer findITerm Y] connect $leaf
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+  }
+  puts "leaf buffers: $buffered registers on buffer nets got a buffer of their own at their driver's depth"
+}

@@ -42,11 +42,24 @@ foreach gate $sram_gates {
   $iterm connect $branch_net
 }
 
+# PORT REGISTERS BY DATABASE NAME
+set port_register_insts {}
+foreach cell [concat \
+  [get_cells -of_objects [get_fanout -from [get_ports {in_* cfg_* scan_in*}] -endpoints_only -flat]] \
+  [get_fanin -to [get_ports {out_* cfg_* scan_out*}] -startpoints_only -only_cells -flat]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL"} {
+    dict set port_register_insts [$inst getName] 1
+  }
+}
+
 # CLOCK TREE
 # clk_core runs from its north pin over the tiles, the top's gates and its registers. The tiles are sinks with the
 # insertion delay of their timing view. clk_cfg gets its own small tree.
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $::env(TOP_CTS_ROOT_BUFFER) -buf_list $::env(TOP_CTS_BUFFERS)
+place_leaf_buffers $::env(TOP_LEAF_REACH_UM) $port_register_insts
+buffer_far_registers $::env(TOP_LEAF_REACH_UM)
 
 # SRAM BRANCHES
 # Each bank group gets a buffer beside its gates, hung on the tree net that clocks its macro pins ahead of their
@@ -136,6 +149,8 @@ foreach pin [core_register_clocks] {
   if {$gate ne "" && [on_core_tree [get_pins [get_full_name $gate]/CLK]]} {
     dict lappend gates_to_move [get_full_name $gate] $offset
   } else {
+    puts [format "port registers: %s stays %+.1f ps from the mean, behind %s off the core tree" $register $offset \
+      [expr {$gate eq "" ? "no gate" : [get_full_name $gate]}]]
     lappend gated_offsets $offset
   }
 }
@@ -151,6 +166,8 @@ dict for {gate_name offsets} $gates_to_move {
   lassign [arrival_range $gated arrival_max_rise] low high
   if {$low + $shift < $register_mean - $::env(TOP_INNER_SKEW_PS) || \
       $high + $shift > $register_mean + $::env(TOP_INNER_SKEW_PS)} {
+    puts [format "port registers: gate %s stays, its registers span %+.1f to %+.1f ps from the mean" \
+      $gate_name [expr {$low - $register_mean}] [expr {$high - $register_mean}]]
     lappend gated_offsets {*}$offsets
     continue
   }
@@ -172,6 +189,7 @@ repair_test_enables
 # LEGALIZATION
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+source $::env(FLOW_COMMON)/scan_reorder.tcl
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -31,11 +31,19 @@ foreach pin [get_fanout -from [get_ports in_*] -endpoints_only -flat] {
   }
 }
 set port_registers {}
+# Timing-driven placement can leave the timer an object without a database instance (cfg_ack after its buffering),
+# which is skipped.
 foreach cell [get_cells -of_objects [get_fanout -from [get_ports {in_* cfg_* scan_in*}] -endpoints_only -flat]] {
-  dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "" && $inst ne "NULL"} {
+    dict set port_registers [$inst getName] 1
+  }
 }
 foreach gate_name [dict keys $port_gates] {
-  set gate [sta::sta_to_db_inst [get_cells $gate_name]]
+  set gate [[ord::get_db_block] findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "port gate $gate_name has no instance in the database"
+  }
   lassign [$gate getLocation] gate_x gate_y
   set moved 0
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {

@@ -67,6 +67,8 @@ export TOP_SRAM_ADVANCE_PS ?= 60
 export TOP_RESET_REGISTER ?= u_regs/core_reset_sync/rst_sync_n*
 export TOP_RESET_ADVANCE_PS ?= 100
 export TOP_HOLD_MARGIN_PS ?= 5
+# A leaf clock buffer further than this from the centre of its sinks is moved there.
+export TOP_LEAF_REACH_UM ?= 20
 
 # TIMING REPAIR AFTER GLOBAL ROUTE
 # Against signoff's parasitics on top-route-3, the flow's own read hold 13 ps high on scan paths between clock
@@ -131,7 +133,7 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_global.odb flow/top/place_repair.tcl $(
 	$(call TOP_OPENROAD,place_repair)
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/clock_procs.tcl flow/top/timing_procs.tcl \
-  $(TOP_SDC)
+  flow/common/scan_reorder.tcl $(TOP_SDC)
 	rm -f $(TOP_BUILD)/reports/clock_cts.rpt
 	$(call TOP_OPENROAD,cts)
 
