@@ -8,7 +8,7 @@ export DONT_USE_REPAIR := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* 
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 TIMED = /usr/bin/time -f "%e s" -o $(basename $@).time
 
-.PHONY: synth-tile synth-top-count tile-floorplan tile-pdn tile-pins tile-global tile-place tile-cts tile-grt tile-route tile-final tile-views tile-gds tile-handoff tile-early tile-ci tile-image tile-routed-picture clean-tile
+.PHONY: synth-tile synth-top-count tile-floorplan tile-pdn tile-pins tile-global tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-views tile-gds tile-handoff tile-early tile-ci tile-image tile-routed-picture clean-tile
 
 # SYNTHESIS
 # NSQ_ORDER is a localparam of nsq_pkg, so another order is synthesized from a copy of the package in the build folder.
@@ -59,11 +59,19 @@ $(TILE_DIR)/5_placed.odb: $(TILE_DIR)/4_global.odb flow/tile/place_repair.tcl
 $(TILE_DIR)/5_1_cts.odb: $(TILE_DIR)/5_placed.odb flow/tile/cts.tcl
 $(TILE_DIR)/5_2_grt.odb: $(TILE_DIR)/5_1_cts.odb flow/tile/global_route.tcl
 $(TILE_DIR)/5_3_route.odb: $(TILE_DIR)/5_2_grt.odb flow/tile/detail_route.tcl
-$(TILE_DIR)/6_final.odb: $(TILE_DIR)/5_3_route.odb flow/tile/finish.tcl
+$(TILE_DIR)/5_4_eco.odb: $(TILE_DIR)/5_3_route.odb $(TILE_DIR)/5_3_route.spef flow/tile/eco.tcl
+$(TILE_DIR)/6_final.odb: $(TILE_DIR)/5_4_eco.odb flow/tile/finish.tcl
 
 $(TILE_DIR)/%.odb:
 	mkdir -p $(TILE_DIR)
 	$(TILE_ENV) $(TIMED) $(OPENROAD) -log $(TILE_DIR)/$*.log $(filter flow/tile/%.tcl,$^)
+
+# Extraction of the routed tile, in a session of its own, for the ECO stage's hold repair.
+$(TILE_DIR)/5_3_route.spef: $(TILE_DIR)/5_3_route.odb flow/tile/extract.tcl
+	$(TILE_ENV) $(OPENROAD) -log $(TILE_DIR)/5_3_extract.log flow/tile/extract.tcl
+
+# Hold margin of the ECO stage, on extracted wires.
+export TILE_ECO_HOLD_MARGIN_PS ?= 6
 
 tile-floorplan: $(TILE_DIR)/1_floorplan.odb
 tile-pdn: $(TILE_DIR)/2_pdn.odb
@@ -73,6 +81,7 @@ tile-place: $(TILE_DIR)/5_placed.odb
 tile-cts: $(TILE_DIR)/5_1_cts.odb
 tile-grt: $(TILE_DIR)/5_2_grt.odb
 tile-route: $(TILE_DIR)/5_3_route.odb
+tile-eco: $(TILE_DIR)/5_4_eco.odb
 tile-final: $(TILE_DIR)/6_final.odb
 
 # The early check runs on the placed database, or on TILE_EARLY_DB (CI gives the globally placed one).

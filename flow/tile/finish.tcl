@@ -1,5 +1,5 @@
 source $::env(FLOW_COMMON)/libraries.tcl
-read_db $::env(TILE_DIR)/5_3_route.odb
+read_db $::env(TILE_DIR)/5_4_eco.odb
 set reports $::env(TILE_DIR)/reports
 
 # FILLER
