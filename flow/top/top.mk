@@ -17,6 +17,7 @@ TOP_OPENROAD = FLOW_SDC=$(TOP_SDC) SCAN_EXCLUDE='$(TOP_SCAN_EXCLUDE)' $(call TOP
 export TOP_TILE_LEF ?= build/tile/nsq_tile.lef
 export TOP_TILE_LIB_SLOW ?= build/tile/nsq_tile_slow.lib
 export TOP_TILE_LIB_FAST ?= build/tile/nsq_tile_fast.lib
+TOP_TILE_LIB_TYPICAL ?= build/tile/nsq_tile_typical.lib
 
 # SYNTHESIS
 # The tile is a black box here, and the SRAM comes from its Liberty, so its simulation model stays out.
@@ -172,6 +173,37 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TO
 	  -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/gds.log 2>&1 || (tail -20 $(TOP_LOGS)/gds.log; rm -f $@; false)
 	tail -3 $(TOP_LOGS)/gds.log
+
+# VIEWS
+# Liberty at each corner from the final top and its hand-off SPEF, each in a session of its own and from an SDC
+# without a driving cell, which write_timing_model would add to every arc. The SS session also writes the abstract.
+TOP_VIEWS := $(TOP_BUILD)/nsq_top_slow.lib $(TOP_BUILD)/nsq_top_typical.lib $(TOP_BUILD)/nsq_top_fast.lib
+TOP_VIEW_SPEF ?= build/handoff/nsq_top/nsq_top_SS.spef
+TOP_VIEW_TILE_LIB_slow := $(TOP_TILE_LIB_SLOW)
+TOP_VIEW_TILE_LIB_typical := $(TOP_TILE_LIB_TYPICAL)
+TOP_VIEW_TILE_LIB_fast := $(TOP_TILE_LIB_FAST)
+TOP_VIEW_CORNER_slow := SS
+TOP_VIEW_CORNER_typical := TT
+TOP_VIEW_CORNER_fast := FF
+
+$(TOP_BUILD)/views.sdc: $(TOP_SDC)
+	grep -v "^set_driving_cell" $< > $@
+
+$(TOP_BUILD)/nsq_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_VIEW_SPEF) $(TOP_BUILD)/views.sdc $$(TOP_VIEW_TILE_LIB_$$*) \
+  flow/top/views.tcl scripts/handoff_names.tcl
+	mkdir -p $(TOP_LOGS)
+	FLOW_SDC=$(TOP_BUILD)/views.sdc VIEW_DB=$(TOP_BUILD)/6_final.odb VIEW_SPEF=$(TOP_VIEW_SPEF) \
+	VIEW_TILE_LIB=$(TOP_VIEW_TILE_LIB_$*) VIEW_CORNER=$(TOP_VIEW_CORNER_$*) VIEW_NAME=$* VIEW_DIR=$(TOP_BUILD) \
+	$(call TOP_RUN,views_$*) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(TOP_LOGS)/views_$*.log \
+	  flow/top/views.tcl
+
+$(TOP_BUILD)/nsq_top.raw.lef: $(TOP_BUILD)/nsq_top_slow.lib
+
+$(TOP_BUILD)/nsq_top.lef: $(TOP_BUILD)/nsq_top.raw.lef flow/top/view_abstract.py
+	python3 flow/top/view_abstract.py $< $@
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS) $(TOP_BUILD)/nsq_top.lef
 
 # The routed top's metals, drawn from its GDS with the tiles' wiring and the power grid.
 top-routed-picture: $(TOP_BUILD)/6_final.gds flow/common/layout_picture.py
