@@ -137,7 +137,8 @@ $(TILE_DIR)/nsq_tile.gds: $(TILE_DIR)/6_final.gds
 
 tile-views: $(TILE_VIEWS) $(TILE_DIR)/nsq_tile.lef
 
-# Every hand-off file of the tile: GDS, LEF, Liberty a corner, netlist, SPEF and SDC.
+# The tile's GDS and the views that the top is built against. make handoff gathers the hand-off files of both
+# levels under build/handoff (make/handoff.mk).
 tile-handoff: tile-views $(TILE_DIR)/nsq_tile.gds
 
 tile-image: $(TILE_DIR)/5_placed.odb flow/tile/image.py
@@ -165,7 +166,7 @@ clean-tile:
 # and the own checks only read the final databases, so they run side by side, each with its log in build/. A
 # failing step does not stop the later ones, and the target fails at the end if any step failed. It takes hours.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_STEPS := tile-handoff tile-signoff top-gds
+SIGNOFF_STEPS := tile-handoff tile-signoff top-gds handoff
 SIGNOFF_FINAL_STEPS := top-signoff checks sims power
 
 .PHONY: signoff tile-signoff top-signoff

@@ -190,7 +190,7 @@ $(TOP_BUILD)/views.sdc: $(TOP_SDC)
 	grep -v "^set_driving_cell" $< > $@
 
 $(TOP_BUILD)/nsq_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_VIEW_SPEF) $(TOP_BUILD)/views.sdc $$(TOP_VIEW_TILE_LIB_$$*) \
-  flow/top/views.tcl scripts/handoff_names.tcl
+  flow/top/views.tcl
 	mkdir -p $(TOP_LOGS)
 	FLOW_SDC=$(TOP_BUILD)/views.sdc VIEW_DB=$(TOP_BUILD)/6_final.odb VIEW_SPEF=$(TOP_VIEW_SPEF) \
 	VIEW_TILE_LIB=$(TOP_VIEW_TILE_LIB_$*) VIEW_CORNER=$(TOP_VIEW_CORNER_$*) VIEW_NAME=$* VIEW_DIR=$(TOP_BUILD) \

@@ -8,7 +8,21 @@ foreach lib [concat $::env(LIBS_LVT_$corner) $::env(LIBS_SLVT_$corner) $::env(MA
 }
 read_db $::env(VIEW_DB)
 set block [ord::get_db_block]
-source [file join [file dirname [info script]] ../../scripts/handoff_names.tcl]
+
+# NAMES
+# The database is hierarchical, yet many flat instances and nets carry a plain '/' in their names (u_collect/net3650,
+# and the tree's clone_1_u_regs/group_gate/icg). The SPEF reader escapes every '/' of a flat name, so they are
+# escaped here too, in memory only. Without it the clone gate's nets get no parasitics.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  set escaped [regsub -all {(^|[^\\])/} [regsub -all {(^|[^\\])/} $name {\1\\/}] {\1\\/}]
+  if {$escaped ne $name} {
+    $object rename $escaped
+    incr renamed
+  }
+}
+puts "names: $renamed escaped"
 
 # PARASITICS
 # The SPEF is read again after the SDC, whose port loads are otherwise timed wrongly.
