@@ -90,9 +90,9 @@ $(HANDOFF_DIR)/nsq_top/ESTIMATE.txt: $(HANDOFF_DIR)/nsq_top/nsq_top_slow.lib
 # the divider becomes '|' and every '/' stands for itself. The kit has one set of extraction rules, so the TT and
 # FF files are copies of the SS one.
 $(HANDOFF_DIR)/%_SS.spef: $$(HANDOFF_DB_$$(notdir $$*)) scripts/handoff_write.tcl
-	mkdir -p $(@D)
+	mkdir -p $(@D)/logs
 	HANDOFF_DB=$(HANDOFF_DB_$(notdir $*)) HANDOFF_DIR=$(@D) HANDOFF_THREADS=$(HANDOFF_THREADS) \
-	$(call HANDOFF_RUN,$(HANDOFF_DIR)/$*_write) $(HANDOFF_OPENROAD) -log $(HANDOFF_DIR)/$*_write.log scripts/handoff_write.tcl
+	$(call HANDOFF_RUN,$(@D)/logs/write) $(HANDOFF_OPENROAD) -log $(@D)/logs/write.log scripts/handoff_write.tcl
 	sed -i '1,20s/^\*DIVIDER \/$$/*DIVIDER |/' $@
 	grep -q '^\*DIVIDER |$$' $@
 
@@ -127,9 +127,8 @@ $(HANDOFF_DIR)/%.v.ok: $$(call handoff_view,$$*).v $$(HANDOFF_LEFS_$$(call hando
 	READ_LEFS="$(TECH_LEF) $(CELL_LEFS) $(HANDOFF_LEFS_$(call handoff_level,$*))" \
 	READ_LIBS="$(HANDOFF_LIBS_$(call handoff_level,$*)_SS)" READ_THREADS=$(HANDOFF_THREADS) \
 	READ_PHYSICAL=$(if $(filter %_logic,$*),0,1) $(if $(filter %_logic,$*),READ_PORTS=$(@D)/ports.txt) \
-	$(call HANDOFF_RUN,$(basename $@)) $(HANDOFF_OPENROAD) -log $(basename $@).log scripts/handoff_read_netlist.tcl \
-	  > /dev/null || { grep -E "^(ok|FAIL) |^read-back|ERROR" $(basename $@).log; exit 1; }
-	grep -E "^(ok|FAIL) |^read-back" $(basename $@).log
+	$(call HANDOFF_RUN,$(basename $@)) $(HANDOFF_OPENROAD) scripts/handoff_read_netlist.tcl > $(basename $@).log 2>&1; \
+	  status=$$?; grep -E "^(ok|FAIL) |^read-back|Error|ERROR" $(basename $@).log; exit $$status
 	touch $@
 
 $(HANDOFF_DIR)/%.lef.ok: $$(call handoff_view,$$*).lef $$(call handoff_ports,$$*) $$(HANDOFF_DB_$$(call handoff_level,$$*)) \
@@ -163,8 +162,8 @@ $(HANDOFF_DIR)/%.spef.ok: $$(call handoff_view,$$*).spef \
 	READ_LEFS="$(TECH_LEF) $(CELL_LEFS) $(HANDOFF_LEFS_$(call handoff_level,$*))" \
 	READ_LIBS="$(HANDOFF_LIBS_$(call handoff_level,$*)_$(call handoff_corner,$*))" \
 	READ_CLOCKS="$(HANDOFF_CLOCKS_$(call handoff_level,$*))" READ_THREADS=$(HANDOFF_THREADS) \
-	$(call HANDOFF_RUN,$(basename $@)) $(HANDOFF_OPENROAD) -log $(basename $@).log scripts/handoff_read_spef.tcl \
-	  > /dev/null; status=$$?; grep -E "^(ok|FAIL) |^read-back|^setup|Error" $(basename $@).log; exit $$status
+	$(call HANDOFF_RUN,$(basename $@)) $(HANDOFF_OPENROAD) scripts/handoff_read_spef.tcl > $(basename $@).log 2>&1; \
+	  status=$$?; grep -E "^(ok|FAIL) |^read-back|^setup|Error|ERROR" $(basename $@).log; exit $$status
 	touch $@
 
 $(HANDOFF_DIR)/%.gds.ok: $$(call handoff_view,$$*).gds scripts/handoff_read_gds.py

@@ -46,8 +46,14 @@ if {[llength $untimed]} {
 }
 
 # DATABASE
-# The full netlist holds every instance of the database, whose DEF gives the count.
+# The full netlist holds every instance of the database, whose DEF gives the count, and the supply ports.
 if {$::env(READ_PHYSICAL)} {
+  if {[$block findBTerm VDD] eq "NULL" || [$block findBTerm VSS] eq "NULL"} {
+    puts "FAIL  no supply ports VDD and VSS"
+    incr failed
+  } else {
+    puts "ok    supply ports VDD and VSS"
+  }
   set file [open $::env(READ_DEF)]
   set components ""
   while {[gets $file line] >= 0} {

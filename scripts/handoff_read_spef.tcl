@@ -14,8 +14,14 @@ set failed 0
 # Every name in the SPEF must be found, and every driver with a load must be annotated. Drivers without loads
 # (the tree's dummy loads, unused port bits) have no wire to annotate.
 sta::redirect_string_begin
-read_spef $::env(READ_SPEF)
+set status [catch {read_spef $::env(READ_SPEF)} error]
 set messages [sta::redirect_string_end]
+if {$status} {
+  puts "FAIL  $::env(READ_SPEF) cannot be read: $error"
+  puts [join [lrange [split $messages "\n"] 0 9] "\n"]
+  puts "read-back of $::env(READ_SPEF) FAIL"
+  exit 1
+}
 set lost [regexp -all -line {not found} $messages]
 if {$lost} {
   puts "FAIL  $::env(READ_SPEF): $lost names not found"
@@ -83,8 +89,13 @@ if {$unloaded + [llength $loaded] != $unannotated} {
 # The mode's own SDC, on the built tree, with the SPEF read again for the port loads that it sets.
 set ::clock_tree_built 1
 sta::redirect_string_begin
-read_sdc $::env(READ_SDC)
+set status [catch {read_sdc $::env(READ_SDC)} error]
 set messages [sta::redirect_string_end]
+if {$status} {
+  puts "FAIL  $::env(READ_SDC) cannot be read: $error"
+  puts "read-back of $::env(READ_SPEF) FAIL"
+  exit 1
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(READ_SPEF)
 if {[regexp -nocase -line {^.*(warning|error).*$} $messages line]} {

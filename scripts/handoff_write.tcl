@@ -4,7 +4,8 @@ set block [ord::get_db_block]
 set base $::env(HANDOFF_DIR)/[$block getName]
 
 # NETLISTS
-# Every cell for LVS, and the logic alone for timing and simulation, since taps, fill and decap have no Liberty.
+# Every cell with its supply pins for LVS, and the logic alone for timing and simulation, since taps, fill and
+# decap have no Liberty.
 set physical {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -12,7 +13,7 @@ foreach inst [$block getInsts] {
     lappend physical [$master getName]
   }
 }
-write_verilog $base.v
+write_verilog -include_pwr_gnd $base.v
 write_verilog -remove_cells [lsort -unique $physical] ${base}_logic.v
 puts "netlists: [llength [$block getInsts]] instances, [llength $physical] of them physical only"
 
