@@ -129,7 +129,7 @@ $(HANDOFF_DIR)/%.v.ok: $$(call handoff_view,$$*).v $$(HANDOFF_LEFS_$$(call hando
 	READ_PHYSICAL=$(if $(filter %_logic,$*),0,1) $(if $(filter %_logic,$*),READ_PORTS=$(@D)/ports.txt) \
 	$(call HANDOFF_RUN,$(basename $@)) $(HANDOFF_OPENROAD) scripts/handoff_read_netlist.tcl > $(basename $@).log 2>&1; \
 	  status=$$?; grep -E "^(ok|FAIL) |^read-back|Error|ERROR" $(basename $@).log; exit $$status
-	touch $@
+	touch $@ $(if $(filter %_logic,$*),$(@D)/ports.txt)
 
 $(HANDOFF_DIR)/%.lef.ok: $$(call handoff_view,$$*).lef $$(call handoff_ports,$$*) $$(HANDOFF_DB_$$(call handoff_level,$$*)) \
   scripts/handoff_read_lef.py

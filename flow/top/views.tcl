@@ -37,9 +37,13 @@ source $::env(FLOW_COMMON)/constraints.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
+# TIMING VIEW
+write_timing_model -library_name nsq_top_$::env(VIEW_NAME) $::env(VIEW_DIR)/nsq_top_$::env(VIEW_NAME).lib
+
 # ABSTRACT
-# Above M7 the top has only its supply mesh. Its M8 straps join the M9 pins of their nets, in memory only, so that
-# the abstract shows every supply shape there as a pin and view_abstract.py can keep its obstructions to M1 to M7.
+# Written after the timing view, so that make finds it newer. Above M7 the top has only its supply mesh. Its M8
+# straps join the M9 pins of their nets, in memory only, so that the abstract shows every supply shape there as a
+# pin and view_abstract.py can keep its obstructions to M1 to M7.
 if {$corner eq "SS"} {
   set m8 [[ord::get_db_tech] findLayer M8]
   foreach name {VDD VSS} {
@@ -56,6 +60,3 @@ if {$corner eq "SS"} {
   }
   write_abstract_lef $::env(VIEW_DIR)/nsq_top.raw.lef
 }
-
-# TIMING VIEW
-write_timing_model -library_name nsq_top_$::env(VIEW_NAME) $::env(VIEW_DIR)/nsq_top_$::env(VIEW_NAME).lib
