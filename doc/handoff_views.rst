@@ -77,8 +77,8 @@ Notes on each view
   of M1 falling to 30% of M7. An integrator that must not route across a level should block those layers whole.
 * The SPEF is extracted from the final database with the platform's ``rcx_patterns.rules``. The cut layers keep
   the platform's via resistances from the flow, and ``scripts/handoff_write.tcl`` stops if they are missing. The
-  kit has one set of extraction rules, so the TT and FF files equal the SS file. The database is flat, with a
-  plain ``/`` in many names, so the hierarchy divider is set to ``|``. Apart from the date line and name escapes,
+  kit has one set of extraction rules, so the TT and FF files equal the SS file. Many flat names in the database
+  hold a plain ``/``, so the hierarchy divider is set to ``|``. Apart from the date line and name escapes,
   the files of rebuild-3 equal the ``parasitics/SS.spef`` of that run's sign-off at both levels.
 * The SDC files are the ones the flows and sign-off read. Their port budgets count from the mean clock arrival of
   the registers, found when the SDC is read on a built tree. They source ``/opt/signoff/sdc.tcl`` and need
@@ -101,8 +101,8 @@ Each view is read in a session that did not write it, and the logs stay in ``rea
      - OpenROAD, ``scripts/handoff_read_netlist.tcl``
      - Linked against the kit's LEF and SS Liberty (the top also against the SRAM and the tile's hand-off LEF and
        Liberty). Every master has a Liberty cell except taps, fill and decap, which only ``LEVEL.v`` holds. Its
-       instance count equals the ``COMPONENTS`` count of the final DEF, and it has the ports ``VDD`` and ``VSS``. The session lists the ports for the LEF
-       and Liberty read-backs.
+       instance count equals the ``COMPONENTS`` count of the final DEF, and it has the ports ``VDD`` and
+       ``VSS``. The session lists the ports for the LEF and Liberty read-backs.
    * - LEF
      - OpenROAD Python, ``scripts/handoff_read_lef.py``
      - Read with the technology LEF alone: one macro of class BLOCK, named as the database and as large as its
@@ -164,11 +164,14 @@ Open points
 ===========
 
 * The read-back's FF hold in shift mode at the top, -10.8 ps from ``in_valid`` to ``u_sequencer/mark_b``, is not
-  what sign-off read for the same path in rebuild-3 (0.0 ps), from the same SDC and equal parasitics. We have not
-  found the cause, so the read-back's slack is no sign-off figure.
-* The flow's own final timing and views read the database by its stored names, and lose the parasitics of the
-  cloned register-file gate (``clone_1_u_regs/group_gate/icg``, 44 warnings in rebuild-3's ``final.log``). The
-  top's views escape those names in memory first. The flow scripts are unchanged.
+  what sign-off read for the same path in rebuild-3 (0.0 ps), from the same SDC and equal parasitics. The SDC
+  takes the mean clock arrival at ``u_collect/base_b[3]`` (387 ps at FF) in the read-back, and at
+  ``u_feed/feed_data[464]`` in sign-off. We have not found why the two means differ, so the read-back's slack is
+  no sign-off figure.
+* The top flow's final timing (``flow/top/final.tcl``) reads the database by its stored names, and loses the
+  parasitics of the cloned register-file gate (``clone_1_u_regs/group_gate/icg``, 44 warnings in rebuild-3's
+  ``final.log``). The top's views escape those names in memory first, and the flow scripts are unchanged. The
+  tile's database reads its SPEF without a lost name.
 * No read-back compares the Liberty's arcs with timing of the layout, and the GDS is not run through DRC or LVS
   here. Sign-off does the latter.
 * ``make handoff`` has not yet run inside a clean ``make signoff``.
