@@ -72,6 +72,24 @@ The simulation is built three ways: all RTL, the RTL top with the tile's netlist
 The bad input is a copy of ``rtl/nsq_regs.sv`` in which ``scripts/reset_drop.py`` removes the reset
 assignment of ``cfg_ack``. That run must fail with unknown ``cfg_ack``.
 
+Input lanes
+===========
+
+The input register loads zero into the lanes of a rail that a beat does not use and then holds them
+(*Wharfe-NSQ specification*, sections Settings and Power management). Nothing of this shows at the
+ports, so ``tb/nsq_lane_checks.sv`` is bound into ``nsq_in_stage`` and watches the lanes from the
+first core reset on. A beat uses the rails of the active set, beat 0 those of the pending set and
+beat 56R-1 both. After a beat that leaves a rail unused, the rail's 128 lane bits must be zero, and
+until a beat uses the rail again they must neither change nor see an edge of their gated clock.
+``tb/lane_checks.sh`` builds the testbench with the checker in Verilator and runs one_pol, which
+clears the Y rails after a commit in mid-traffic and at beat 0 after a core reset, and swap, which
+turns off two rails at a time. The checker is left out of the bench's file list in
+``designs/nsq_top.json``, because signoff's design check rejects a bench that reaches inside the
+design. Its mutants check simulates a flattened netlist without these names, so the checker cannot
+catch mutants there either. The bad inputs are copies of the input stage with the zero load
+removed, with the clear flag stuck at 0 and with that flag inverted. Each of them fails both runs
+while the scoreboard passes.
+
 Running them
 ============
 
