@@ -17,9 +17,22 @@ SIMS_TIMEOUT ?= 3600
 SIMS_TIME = /usr/bin/time -f "%e s" -o $(1).time timeout $(SIMS_TIMEOUT)
 
 .PHONY: sims sims-placed-netlists sims-scan sims-scan-tile sims-scan-top sims-reset sims-reset-rtl sims-reset-tile \
-  sims-reset-gates sims-bad sims-scan-bad sims-reset-bad
+  sims-reset-gates sims-bad sims-scan-bad sims-reset-bad sims-lanes sims-lanes-bad
 
-sims: sims-scan sims-reset sims-bad
+sims: sims-scan sims-reset sims-lanes sims-bad
+
+# INPUT LANES
+# The lane checker is bound into the RTL input stage by its own Verilator build, since the signoff command's
+# bench takes no bind. Its bad input is a copy of the stage without the zero load of a disabled rail.
+sims-lanes:
+	LANE_CHECKS_DIR=$(SIMS_DIR)/lanes THREADS=2 tb/lane_checks.sh
+
+sims-lanes-bad:
+	mkdir -p $(SIMS_DIR)/lanes_bad
+	sed "s/lane_mask\[rail\] ? \(in_data\[[^]]*\]\) : 8'd0/\1/" rtl/nsq_in_stage.sv > $(SIMS_DIR)/lanes_bad/nsq_in_stage.sv
+	! cmp -s rtl/nsq_in_stage.sv $(SIMS_DIR)/lanes_bad/nsq_in_stage.sv
+	! LANE_CHECKS_DIR=$(SIMS_DIR)/lanes_bad THREADS=2 LANE_CHECKS_RUNS=one_pol tb/lane_checks.sh \
+	  $(SIMS_DIR)/lanes_bad/nsq_in_stage.sv
 
 # PLACED NETLISTS
 # Written on request only, so that no rule here can start the placement flows.
@@ -153,4 +166,4 @@ sims-reset-bad: $(SIMS_DIR)/rtl/bad/reset_tb.vvp
 	grep -E '^cfg_ack: [0-9]+ failures' $(<D)/run.log
 	grep '^RESET FAIL' $(<D)/run.log
 
-sims-bad: sims-scan-bad sims-reset-bad
+sims-bad: sims-scan-bad sims-reset-bad sims-lanes-bad
