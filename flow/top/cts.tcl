@@ -45,7 +45,7 @@ foreach gate $sram_gates {
 # PORT REGISTERS BY DATABASE NAME
 set port_register_insts {}
 foreach cell [concat \
-  [get_cells -of_objects [get_fanout -from [get_ports {in_* cfg_* scan_in*}] -endpoints_only -flat]] \
+  [get_cells -of_objects [get_fanout -from [get_ports -filter "direction == input" {in_* cfg_* scan_in*}] -endpoints_only -flat]] \
   [get_fanin -to [get_ports {out_* cfg_* scan_out*}] -startpoints_only -only_cells -flat]] {
   set inst [sta::sta_to_db_inst $cell]
   if {$inst ne "NULL"} {
@@ -87,7 +87,7 @@ estimate_parasitics -placement
 # TOP_INNER_SKEW_PS.
 set register_mean [mean_arrival [core_register_clocks] arrival_max_rise]
 set port_registers {}
-foreach cell [get_cells -of_objects [get_fanout -from [get_ports {in_* cfg_* scan_in*}] -endpoints_only -flat]] {
+foreach cell [get_cells -of_objects [get_fanout -from [get_ports -filter "direction == input" {in_* cfg_* scan_in*}] -endpoints_only -flat]] {
   dict set port_registers [get_full_name $cell] 1
 }
 foreach cell [get_fanin -to [get_ports {out_* cfg_* scan_out*}] -startpoints_only -only_cells -flat] {

@@ -31,9 +31,8 @@ foreach pin [get_fanout -from [get_ports in_*] -endpoints_only -flat] {
   }
 }
 set port_registers {}
-# Timing-driven placement can leave the timer an object without a database instance (cfg_ack after its buffering),
-# which is skipped.
-foreach cell [get_cells -of_objects [get_fanout -from [get_ports {in_* cfg_* scan_in*}] -endpoints_only -flat]] {
+# Inputs only: timing-driven placement renames the net of cfg_ack, which get_fanout then cannot find.
+foreach cell [get_cells -of_objects [get_fanout -from [get_ports -filter "direction == input" {in_* cfg_* scan_in*}] -endpoints_only -flat]] {
   set inst [sta::sta_to_db_inst $cell]
   if {$inst ne "" && $inst ne "NULL"} {
     dict set port_registers [$inst getName] 1
