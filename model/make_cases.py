@@ -56,6 +56,21 @@ def stimulus_full_scale(rng, length, case):
     return rails
 
 
+# Full-scale runs, each followed by moderate samples, so that every loop saturates and clips its error at both
+# ends and then leaves the clip with the clipped error in its history.
+def stimulus_extremes(rng, length, case):
+    rails = []
+    for _ in range(model.RAILS):
+        samples = []
+        level = rng.choice((127, -128))
+        while len(samples) < length:
+            samples.extend([level] * rng.randint(8, 48))
+            samples.extend(rng.randint(-100, 100) for _ in range(rng.randint(4, 24)))
+            level = -128 if level == 127 else 127
+        rails.append(samples[:length])
+    return rails
+
+
 def stimulus_zero(rng, length, case):
     return [[0] * length for _ in range(model.RAILS)]
 
@@ -65,6 +80,7 @@ STIMULI = {
     "gauss": stimulus_gauss,
     "sine": stimulus_sine,
     "full_scale": stimulus_full_scale,
+    "extremes": stimulus_extremes,
     "zero": stimulus_zero,
 }
 
