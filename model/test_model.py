@@ -1,5 +1,7 @@
+import random
 import unittest
 
+import make_cases
 import nsq_model as model
 
 
@@ -136,6 +138,51 @@ class Port(unittest.TestCase):
         events = model.port_schedule(valid)
         self.assertEqual(events[-1], (125 + model.OUTPUT_LAG_CYCLES, None))
         self.assertEqual(events[-2], (124 + model.OUTPUT_LAG_CYCLES, 4))
+
+
+class ExtremesCase(unittest.TestCase):
+    """The extremes case of tests/cases/cases.toml must keep reaching the loop's edges in every engine group."""
+
+    def test_every_rail_and_slot_half_reaches_the_loop_edges(self):
+        case = next(entry for entry in make_cases.read_table(make_cases.TABLE) if entry["name"] == "extremes")
+        order = model.read_order()
+        sets = make_cases.case_sets(case, order)
+        rails = make_cases.STIMULI[case["stimulus"]](random.Random(case["seed"]),
+                                                      case["beats"] * model.SAMPLES_PER_BEAT, case)
+        seen = {}
+        engine = {}
+        quantize, run_block = model.quantize, model.Engine.run_block
+
+        def watched_block(self, *arguments):
+            engine["key"] = (self.slot // 8, self.rail)
+            return run_block(self, *arguments)
+
+        def watched_quantize(partial):
+            level, error = quantize(partial)
+            quotient = (partial - 1) >> 10
+            marks = seen.setdefault(engine["key"], set())
+            if quotient >= 16:
+                marks.add("far above, V' - 1 >= 16384")
+            if quotient <= -16:
+                marks.add("far below")
+            if quotient == 8:
+                marks.add("just above the top clip")
+            if quotient == -9 and not (partial - 1) >> 9 & 1:
+                marks.add("error +16 just below the low clip")
+            if 1024 * level - partial + 512 < -1024:
+                marks.add("error clipped to -16")
+            if 1024 * level - partial + 512 > 1024:
+                marks.add("error clipped to +16")
+            return level, error
+
+        model.quantize, model.Engine.run_block = watched_quantize, watched_block
+        try:
+            model.quantize_rails(rails, sets, order)
+        finally:
+            model.quantize, model.Engine.run_block = quantize, run_block
+        for half in range(2):
+            for rail in range(model.RAILS):
+                self.assertEqual(len(seen.get((half, rail), ())), 6, ((half, rail), seen.get((half, rail))))
 
 
 if __name__ == "__main__":
