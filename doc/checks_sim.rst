@@ -223,3 +223,186 @@ rebuilt from the chain lengths of the earlier tile run, because its log was over
      - pass, both orders
 
 The runs on a routed top are still to be made.
+
+Main testbench and the mutant check
+===================================
+
+No other document describes ``tb/nsq_tb.sv``, the self-checking bench of ``nsq_top`` that signoff
+runs for the bench, coverage, gatesim and mutant checks, so its directed checks for the mutant
+check are given here. The bench compares ``out_valid`` and ``out_data`` with the model's vectors on
+every ``clk_core`` edge, valid or not, and the register port on every ``clk_cfg`` edge.
+
+How the mutant check counts
+---------------------------
+
+``signoff help function`` draws 30 mutants over all modules and 20 in control logic, each one bit of
+one operator, condition, constant or register inverted or stuck, or a lost reset, in a flattened
+Yosys netlist of the RTL without its assertions. A mutant is caught when a run of the bench fails
+or hangs. Two rules shape what the bench can catch:
+
+* The bench may not reach inside the design: signoff's design check fails a bench file that names
+  ``dut.`` or holds a ``bind``, and the mutated netlist has no module hierarchy to bind to. Every
+  check that counts is therefore made at the ports of ``nsq_top``. An assertion on a clock-gate
+  enable, which the task asked for, cannot be placed in the bench, and none is in ``rtl/``.
+* The tile is tested through the top (``designs/nsq_tile.json``), and its bench is the workload
+  run alone, so a tile mutant counts only when that run fails.
+
+Directed part of the workload run
+---------------------------------
+
+After the workload, the run resets the core and plays the case ``extremes`` (660 beats,
+``tests/cases/cases.toml``). Its stimulus alternates full-scale runs of 8 to 48 samples with 4 to
+24 moderate samples, so every loop saturates, clips its error and leaves the clip with the clipped
+error in its history. Its five sets hold for two rounds each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 34 30
+
+   * - Rounds
+     - Rails
+     - Dither
+     - Taps
+     - Reaches
+   * - 0, 1
+     - all
+     - 0
+     - C_1 = 80
+     - error +16 with V' from -9215 to -8704, just below the low clip (quotient -9)
+   * - 2, 3
+     - all
+     - 8, 0, 0, 24
+     - every tap 127
+     - V' - 1 above 16,384 (quotient 16 to 21) and below -16,384
+   * - 4, 5
+     - XI, YI
+     - 63, 40, 63, 40
+     - -128, 127, -128, -100, -128, 127
+     - XQ and YQ off
+   * - 6, 7
+     - YI
+     - 40 each
+     - 96, -56, 24, -6, 3, -1
+     - XI also off, so XQ is off in four group A starts in a row
+   * - 8, 9
+     - all
+     - 20, 63, 1, 5
+     - 70, -30, 10, -2, 1, -1
+     - every rail back, with dither
+
+Before the first round r of each set the input pauses at beat 56r - 29, the last beat of group A
+of round r - 1, until the set is committed, and then runs at five beats in six from a phase-2
+edge. Groups A and B of round r then both start 64 cycles after those of round r - 1, so every
+tap changes while the last samples of the blocks before are in the engines. The bench checks
+these eight spacings and fails on any other (a fault of its own schedule). The model test
+``ExtremesCase`` (``model/test_model.py``) checks that the case reaches both clips, quotient 8,
+the +16 error below the low clip and both far ends in every rail of both slot halves.
+
+The run prints its figures (rate, power window, ``FIGURE cycles``) from the workload part alone,
+before the directed part, so they equal those of rebuild-3 (800 cycles, window 297.304 to
+700.818 ns), and the power runs dump only that window.
+
+Survivors of rebuild-3
+----------------------
+
+Each survivor was made by hand in a copy of the RTL under ``/tmp`` from its line in
+``mutants.csv``, and the bench was run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Mutant
+     - Change
+     - Now
+   * - tile 5
+     - test enable inverted at the SE pin of slot B's tap-4 gate, so tap 4 loads on every edge
+     - caught: the workload run fails at output beat 87 of extremes, where group B of round 2 starts
+       64 cycles after round 1 (cadence and reset_core, which the tile does not run, fail too)
+   * - tile 23
+     - quotient bit 4 stuck at 0 in the loop's ``above_eight`` (slot B, YI)
+     - caught: workload fails at output beat 145 of extremes (every tap 127)
+   * - tile 29
+     - ``!step[3]`` stuck at 0 in the loop's ``clip_positive`` (slot B, YI)
+     - caught: workload fails at output beat 30 of extremes (C_1 = 80)
+   * - tile 103
+     - slot A's XQ lane gate opens on every word while XQ is off, so its LFSR steps
+     - caught: workload fails at output beat 448 of extremes, when XQ returns with dither
+   * - tile 8, 101
+     - the root gate's enable stuck on
+     - survives, see below
+   * - tile 92, 107
+     - tap 6's gate enable stuck on (slot B) or inverted (slot A)
+     - survives, see below
+   * - tile 99
+     - slot B's valid stages 1 to 8 lose their reset
+     - survives, see below
+   * - top 8, 22, 27, 29, 95, 102, 104, 109
+     - see below
+     - survive, see below
+
+Survivors that no port shows
+----------------------------
+
+For each of these the change reaches no port of ``nsq_top`` under the inputs that the
+specification allows. Every run of the bench, the directed part included, passes with each of
+them, and so do the side-by-side runs listed at the end. That is simulation and argument, not
+proof. Signoff's proof step tried the tile's five at the tile's ports with unconstrained inputs
+from a start of zeros and found a difference within six cycles for each, so they are not
+equivalent at those ports for every input; its counterexamples were not kept, and inputs that
+break the tile's port rules (*Wharfe-NSQ ports and registers*, section Tile level), such as a
+core reset of a few cycles, show some of them. For the top's eight signoff tried no proof (the
+design is too large).
+
+* Tile 8 and 101, root gate always open. Every other gate of the tile is clocked by the root
+  clock or has an enable that is only high when the root enable is (the slot, rail and tap
+  enables come from ``feed_valid``, the word, valid and first flags and ``reset_next``), so their
+  clocks do not change. The extra edges reach only the registers on the root clock itself:
+  phase, valid, rail_valid, first_stage, the half flags and the engines' masks, which hold zero
+  whenever the tile is idle and load zero again, and the code count, which the first flag of
+  every block resets before any valid sample reaches the code stage. What changes is the
+  specified gating (section Power management) and so power, which the mutant check does not
+  measure.
+* Tile 92 and 107, tap 6's gate. Tap 6 loads the slot's settings register, which changes only on
+  the slot's first-word edge (and during a reset). Stuck on, the gate loads the old value on that
+  edge and the new one on the next, as the design does. Inverted, it loads on every edge but the
+  one after the first word, so the new C_6 arrives one edge late, on the edge where sample 0 of
+  the block passes tap 6's stage. That sample's C_6 term is masked (E[i-6] is zero for i < 6),
+  and the block before has left the stage. The directed part changes every tap at eight
+  64-cycle starts, and cadence at two more, with no difference.
+* Tile 99, valid stages without reset. The entry stage is still cleared, and the root gate runs
+  through every reset, so zeros fill the nine stages within nine edges. The tile's reset lasts at
+  least 32 edges (specification, Minimum reset lengths), and the half flags that read the stages
+  are cleared by the reset themselves. A shorter reset would show it, and the specification does
+  not allow one.
+* Top 8, ``carry_address[5]`` set to 1 on its hold path. The output stage reads carry_address
+  only in cycles after one in which ``emit_valid`` loaded it, and the bank address register also
+  loads it during a core reset, while the read enables are low: an idle RAM pin, which signoff
+  would set aside had its analysis run.
+* Top 29 and 104, a stage's gate forced open (tile 7 YQ's receive gate in the collector, tile 1
+  XI's rotation lane in the feed). The stage loads on every edge, but the stage after it loads
+  only on edges whose enable is the registered enable of the mutated stage, which the mutant
+  leaves alone, so it takes the value that the enabled edge loaded, as in the design.
+* Top 22, test enable stuck at 1 on tile 3 XQ's high-half gate in the collector. The high half
+  loads on every edge, but the odd-slot bank write reads it only on the edge after the enabled
+  load, before any extra edge can change it.
+* Top 95, tile 7 YI's receive enable stuck at 1. The lane's receive, middle and arrival stages
+  then load on every edge, and its low- and high-half registers after every low or high half that
+  passes the middle stage. The bank write takes both halves on the same edges as in the design,
+  and every half of a disabled rail carries code 8, so the written word is the same.
+* Top 27, tile 1 XQ's fresh flag inverted for slot A. With XQ off in every group in flight
+  (``collect_rails``), the receive lane loads on words 1 to 13 instead of word 0. It would hold
+  code 8 either way: collect_rails holds the rails of the last two starts of each group, so a
+  rail leaves it only after every block in flight has it off, and the lane's loads before that
+  already came from such blocks, which carry code 8; a core reset loads code 8 as well. The
+  directed part has XQ off in four group A starts in a row, and no beat differs. The argument
+  does not depend on the lane, so the fresh flags change no port for legal input.
+* Top 102, ``next_base_a[2]`` stuck at 0. The register starts at 0 and adds 56 modulo 128, so its
+  three low bits are always 0, and the mutant is equivalent.
+* Top 109, plan_step loaded on every edge. The feed reads plan_step only in cycles with
+  ``plan_valid``, the registered ``plan_now``, so only values loaded with plan_now high are read.
+
+The gate mutants (tile 8 and 101, tile 92 and 107, top 22, 29, 95 and 104) break the gating rule of
+the specification's power-management section, which the bench cannot observe at the ports and the
+mutant check does not measure. They stay survivors until signoff measures gating or lets a bench
+check internal enables.
