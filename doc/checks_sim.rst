@@ -305,8 +305,11 @@ before the directed part, so they equal those of rebuild-3 (800 cycles, window 2
 Survivors of rebuild-3
 ----------------------
 
-Each survivor was made by hand in a copy of the RTL under ``/tmp`` from its line in
-``mutants.csv``, and the bench was run on it.
+Each survivor is made by hand in a copy of the RTL from its line in ``mutants.csv``, restricted to
+the instance it names (``tb/mutants/make_mutants.py``), and ``tb/mutants/run.sh bench NAME TEST...``
+runs the bench on the copy. The scores are from ``signoff run --only bench,mutants`` at both
+levels with this bench: the tile 29 of 30 and 16 of 20 (rebuild-3: 26 and 15), the top 26 of 30 and
+16 of 20 as before.
 
 .. list-table::
    :header-rows: 1
@@ -346,8 +349,10 @@ Survivors that no port shows
 
 For each of these the change reaches no port of ``nsq_top`` under the inputs that the
 specification allows. Every run of the bench, the directed part included, passes with each of
-them, and so do the side-by-side runs listed at the end. That is simulation and argument, not
-proof. Signoff's proof step tried the tile's five at the tile's ports with unconstrained inputs
+them (signoff's own mutant runs), and so does a side-by-side run: ``tb/mutants/run.sh sbs NAME
+CYCLES SEED...`` builds ``tb/mutants/sbs_tb.sv``, which drives the RTL and the mutated copy with
+the same random legal traffic and compares every port on every edge. That is simulation and
+argument, not proof. Signoff's proof step tried the tile's five at the tile's ports with unconstrained inputs
 from a start of zeros and found a difference within six cycles for each, so they are not
 equivalent at those ports for every input; its counterexamples were not kept, and inputs that
 break the tile's port rules (*Wharfe-NSQ ports and registers*, section Tile level), such as a
@@ -401,6 +406,11 @@ design is too large).
   three low bits are always 0, and the mutant is equivalent.
 * Top 109, plan_step loaded on every edge. The feed reads plan_step only in cycles with
   ``plan_valid``, the registered ``plan_now``, so only values loaded with plan_now high are read.
+
+Each of the thirteen ran side by side for two runs of 200,000 core cycles (seeds 1 and 2: 263,048
+beats, 723 commits, 10 core resets and 14 cfg resets in all) with no difference at any port. The
+same runs find tile 5 and tile 103 within 17,400 and 8,600 cycles, so the comparison does see a
+change that reaches the ports.
 
 The gate mutants (tile 8 and 101, tile 92 and 107, top 22, 29, 95 and 104) break the gating rule of
 the specification's power-management section, which the bench cannot observe at the ports and the

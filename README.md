@@ -48,7 +48,7 @@ typical-only SRAM view are estimates.
 | 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload in rebuild-3, 2739010 (both levels) | closed |
 | Testbench passes on the RTL and on netlists from random starts | 10 of 10 runs; gatesim passes at both levels (3 random starts and all ones) | rebuild-3, 2739010 | closed |
 | Coverage 90% of lines and branches | 100% lines, 99.2% branches (CI); 98.9% and 97.8% in signoff's count | clean-clone .ci/run, c3b8f84; rebuild-3, 2739010 | closed |
-| Mutants: 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 (86.7%, 80.0%) | rebuild-3, 2739010 | closed, exactly at the first bar |
+| Mutants: 85% of 30, 70% of 20 in control | top 26 of 30, 16 of 20 (86.7%, 80.0%); tile 29 of 30, 16 of 20 (96.7%, 80.0%; rebuild-3: 26 and 15) | `signoff run --only bench,mutants` at both levels on the RTL of 2739010 with the bench of 33271bd | closed, the top exactly at the first bar |
 | Setup at SS, hold at FF, both modes, extracted | tile +13.9 ps, +4.8 ps | rebuild-3, 2739010 (the same in rebuild-1 and rebuild-2) | closed for the tile |
 | Same, top | setup +15.1 ps, hold -0.34 ps (one endpoint) | rebuild-3, 2739010 | open on hold |
 | `make signoff` rebuilds every level from a clean checkout to GDS and runs the command and the own scripts | both levels to GDS, the signoff command on both, own checks, simulations and power runs, in three hours | rebuild-3, 2739010 | closed as a rebuild; its misses are the rows below |
@@ -72,16 +72,19 @@ runs on the final netlists of both levels with their SPEF (`make power`, `doc/po
 The locked planned sizes in `signoff/*.limits.toml` are 46,000 cells for the tile and 34,000 for the top, twice
 the requirements' estimates of 23,000 and 17,000, so the size check there is looser than the specification.
 
-The top's mutants in rebuild-3 left eight survivors: four in `nsq_collect` (a lane's fresh flag inverted, a
-receive gate's enable and its reset term stuck, and a test enable stuck high at a gate's SE pin), two in
-`nsq_sequencer` (a base bit stuck at 0 and the plan condition stuck at 1), one in `nsq_feed` (a lane gate's
-enable stuck at 1) and one in `nsq_out_stage` (an address bit stuck at 1). The tile's run left nine: six on
-clock-gate enables and test enables, two in the engine loop's saturation and clip logic, and one in the feed's
-valid reset. Survivors of an earlier draw were shown to change no value at the
-ports, by reasoning and long side-by-side simulation, not by proof (clock-gate enables stuck on whose extra loads
-nothing reads, a test enable stuck high while `scan_en` is 0, resets of flags that the next block rewrites before
-use, and a sequencer bit that is always 0). The present survivors were not analysed again, and no test was added
-for them.
+The mutant check's survivors are in `doc/checks_sim.rst`, section Main testbench and the mutant check. The
+workload run now plays a directed case, `extremes`, after the workload and after its figures: loops saturated far
+past both ends, the error clip at both ends, every tap changed at group starts 64 cycles apart, rails turned off
+and back with dither. It catches four of the tile's nine survivors of rebuild-3 (the test enable of a slot B tap
+gate, the loop's above-eight and clip-positive terms, and a lane gate that stepped the LFSR of a disabled rail);
+the tile's bench is the workload run alone, and the top's runs already caught three of them. The other five of
+the tile and all eight of the top change no port under legal input: clock-gate and test enables stuck on whose
+extra loads nothing reads (the tile's root gate twice, tap 6's gate stuck on in slot B and inverted in slot A, four lanes of the collector and
+the feed), valid stages whose lost reset the 32-cycle minimum reset covers, a fresh flag that legal input makes
+redundant, a base bit that is always 0, and an address bit and a plan step that are read only after a fresh load.
+Each passes every bench run and side-by-side random runs against the RTL, which is simulation, not proof. The gate
+mutants break the specified gating, which the bench cannot check: signoff rejects a bench that reaches inside the
+design.
 
 The tree builder clones a clock gate whose registers lie in two places and puts the clone by the far group, and
 a clone of the active-set gate had its enable from in_valid cross the die (-102.5 ps at the tree stage of
