@@ -352,12 +352,12 @@ specification allows. Every run of the bench, the directed part included, passes
 them (signoff's own mutant runs), and so does a side-by-side run: ``tb/mutants/run.sh sbs NAME
 CYCLES SEED...`` builds ``tb/mutants/sbs_tb.sv``, which drives the RTL and the mutated copy with
 the same random legal traffic and compares every port on every edge. That is simulation and
-argument, not proof. Signoff's proof step tried the tile's five at the tile's ports with unconstrained inputs
-from a start of zeros and found a difference within six cycles for each, so they are not
-equivalent at those ports for every input; its counterexamples were not kept, and inputs that
-break the tile's port rules (*Wharfe-NSQ ports and registers*, section Tile level), such as a
-core reset of a few cycles, show some of them. For the top's eight signoff tried no proof (the
-design is too large).
+argument, not proof. Signoff's proof step tried the tile's five at the tile's ports with
+unconstrained inputs from a start of zeros and found a difference for each within six cycles, so
+they are not equivalent at those ports for every input. Its counterexamples were not kept. They
+need inputs that the top never gives the tile (*Wharfe-NSQ ports and registers*, section Tile
+level); tile 99, for one, shows after a tile reset shorter than nine cycles. For the top's eight
+signoff tried no proof (the design is too large).
 
 * Tile 8 and 101, root gate always open. Every other gate of the tile is clocked by the root
   clock or has an enable that is only high when the root enable is (the slot, rail and tap

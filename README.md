@@ -122,7 +122,7 @@ The clock-path slew is not limited in the SDC, so no own slew check is needed; s
 | `rtl/` | SystemVerilog, one module per file, and the project's own two-port model of `fakeregfile_128x64` |
 | `model/` | Bit-exact Python reference model, the vector generator and the bank and latency checks |
 | `tests/cases/` | Vectors written by `python3 model/make_cases.py` from `tests/cases/cases.toml` |
-| `tb/` | Self-checking top-level testbench (ten runs), scan, reset and power simulation benches, cell models |
+| `tb/` | Self-checking top-level testbench (ten runs), scan, reset and power simulation benches, cell models, hand-made mutant copies and a side-by-side bench for the mutant survivors (`tb/mutants/`) |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage (`common/`, `tile/`, `top/`) |
 | `make/` | Make files of the own checks, simulations and power runs |
