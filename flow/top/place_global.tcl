@@ -39,8 +39,8 @@ foreach cell [get_cells -of_objects [get_fanout -from [get_ports -filter "direct
   }
 }
 foreach gate_name [dict keys $port_gates] {
-  set gate [[ord::get_db_block] findInst $gate_name]
-  if {$gate eq "NULL"} {
+  set gate [sta::sta_to_db_inst [get_cells $gate_name]]
+  if {$gate eq "" || $gate eq "NULL"} {
     error "port gate $gate_name has no instance in the database"
   }
   lassign [$gate getLocation] gate_x gate_y
