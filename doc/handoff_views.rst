@@ -1,6 +1,6 @@
-===============
-Hand-off views
-===============
+==========================
+Wharfe-NSQ hand-off views
+==========================
 
 Both levels of Wharfe-NSQ go to chip integration as views written from the final databases of one build: the
 tile ``nsq_tile``, which the top holds eight times, and the top ``nsq_top``. ``make handoff`` gathers them under

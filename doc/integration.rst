@@ -328,6 +328,9 @@ SPEF from a single extraction (``build/top/6_final.spef``), and no Liberty views
    * - SDC
      - Constraints of the modes func and shift
 
+The paths, the commands that build each view and the read-back of each are in *Wharfe-NSQ hand-off
+views*.
+
 Known weaknesses and estimates
 ==============================
 

@@ -27,21 +27,17 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(TILE_ECO_HOLD_MARGIN_PS) -allow_setup_violations
 set_case_analysis 0 [get_ports scan_en]
 set added {}
-set changed_nets {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     lappend added $inst
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        dict set changed_nets [[$iterm getNet] getName] [$iterm getNet]
-      }
-    }
   }
 }
-puts "eco: [llength $added] cells added, [dict size $changed_nets] nets changed"
+puts "eco: [llength $added] cells added"
 
-# INCREMENTAL ROUTE
-# Only the new cells move in legalization. Every net with a new pin loses its wires and routes again.
+# ROUTE AGAIN
+# Only the new cells move in legalization. The router then starts from the global route with no wires: in
+# tile-eco-1 an incremental route that rerouted only the changed nets kept 154 spacing markers on M1 and M2 for
+# three iterations, where the new buffers sit under wires of other nets.
 if {[llength $added]} {
   set fixed {}
   foreach inst [$block getInsts] {
@@ -55,8 +51,8 @@ if {[llength $added]} {
   foreach inst $fixed {
     $inst setPlacementStatus PLACED
   }
-  dict for {name net} $changed_nets {
-    if {[$net getWire] ne "NULL"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
