@@ -279,8 +279,8 @@ Every stage uses the set of the samples it works on.
 * The input stage switches to S_R at beat 56R-1. It writes the lanes of the rails enabled in S_R
   for beats 56R to 56R+54, and for beat 56R-1 the lanes enabled in S_(R-1) or S_R, because group B
   of round R-1 and group A of round R both read that beat. The lanes of a disabled rail load zero
-  on the first beat accepted after a core reset or after the rail is disabled, hold that value and
-  are never used.
+  in the first cycle after a core reset or after the rail is disabled, hold that value and are
+  never used.
 * The top loads S_R onto every tile's ``coef_*`` ports when group A of round R starts and holds it
   until group A of round R+1 starts. Each slot latches it with the first word of its block, so
   slot B of round R latches the same set. The dither summed ahead of a block's first sample

@@ -24,7 +24,8 @@ module nsq_in_stage
   logic             accept_open;
   logic [3:0]       lane_mask;
   logic [3:0]       lane_enable;
-  logic [3:0]       lane_clear;      // lane of a disabled rail holds zero
+  logic [3:0]       lane_dirty;      // lane may hold data
+  logic [3:0]       lane_zero;
   logic [511:0]     in_word;
   logic             beat_valid;
   logic [3:0]       beat_lanes;
@@ -49,22 +50,24 @@ module nsq_in_stage
   // INPUT REGISTER
   // The lane gates take in_valid straight from the pin because it arrives with the
   // data; both sets are open on the beat that switches rounds.
-  // A disabled rail's lane loads zero on the first beat after a reset or after the
+  // A disabled rail's lane loads zero in the first cycle after a reset or after the
   // rail is disabled, and then holds. Every word then carries the same value in that
   // rail's field, so the write rotation, the memories and the read rotation see no
-  // change while the rail is off.
+  // change while the rail is off. The zero load is decoded from registers alone, so
+  // in_valid still passes a single AND-OR on its way to the gate.
   for (genvar rail = 0; rail < NSQ_RAILS; rail++) begin : g_input_lane
     logic         lane_clk;
     logic [127:0] lane;
 
     assign lane_mask[rail] = active_rail_en[rail] || (round_switch && pending_rail_en[rail]);
-    assign lane_enable[rail] = accept && (lane_mask[rail] || !lane_clear[rail]);
+    assign lane_zero[rail] = lane_dirty[rail] && !lane_mask[rail];
+    assign lane_enable[rail] = accept && lane_mask[rail] || lane_zero[rail];
 
     always_ff @(posedge clk_core) begin
       if (!core_reset_n) begin
-        lane_clear[rail] <= 1'b0;
-      end else if (accept) begin
-        lane_clear[rail] <= !lane_mask[rail];
+        lane_dirty[rail] <= 1'b1;
+      end else begin
+        lane_dirty[rail] <= lane_mask[rail];
       end
     end
 
