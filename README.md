@@ -126,9 +126,9 @@ The clock-path slew is not limited in the SDC, so no own slew check is needed; s
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage (`common/`, `tile/`, `top/`) |
 | `make/` | Make files of the own checks, simulations and power runs |
-| `scripts/` | Own checks: floorplan, targets, flat timing, scan chains, power ratios |
+| `scripts/` | Own checks (floorplan, targets, flat timing, scan chains, power ratios), hand-off writers and read-backs, reports |
 | `signoff/` | Sign-off configuration of both levels, their locked limits and the pending list |
-| `doc/` | Specification (`plan.rst`), ports and registers (`interface.rst`), design review, own checks, power |
+| `doc/` | Specification (`plan.rst`), ports and registers (`interface.rst`), integration notes, hand-off views, design review, own checks, power |
 | `runs/` | Table of runs, one record for each run that decided something, layout pictures, `signoff.csv` |
 
 ## Tools
@@ -144,11 +144,13 @@ off.
 |---|---|
 | `make test` | The test command: model self-test, vectors against the model, bank mappings and latency bounds |
 | `make signoff` | Every level from RTL to GDS and hand-off views, `signoff run` on the tile, then the top's signoff run and the own checks side by side; takes about three hours (rebuild-3 ran it with `NUM_CORES=14 TOP_THREADS=14 TOP_CPUS=0-13 SIGNOFF_JOBS=12 CHECKS_THREADS=4 SIMS_THREADS=4`) |
-| `make tile-handoff` | The tile to GDS with its LEF, Liberty for each corner, netlist, SPEF and SDC under `build/tile/` |
+| `make tile-handoff` | The tile to GDS with the LEF and the Liberty of each corner that the top is built against, under `build/tile/` |
+| `make handoff` | Hand-off views of both levels under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF a corner, SDC a mode), each read back once in a session of its own; `make handoff-bad` shows the read-back failing (`doc/handoff_views.rst`) |
 | `make tile-place`, `make top-place` | Each level through placement, one database a stage under `build/` |
 | `make tile-ci` | Tile synthesis and flow through global placement, then `signoff run --early` on it |
 | `make top-check` | Floorplan and scan targets of the placed top (`make top-check-bad` shows it failing) |
 | `make checks`, `make sims`, `make power` | The own checks on the final databases and netlists |
+| `make hold-classes`, `make cell-table`, `make power-breakdown` | Reports: hold buffers by what they feed, cells per unit of both levels, and standard-cell power by unit, tree level and polarization |
 | `.ci/run` | Everything that CI runs |
 
 `build/` is a scratch folder; every result can be rebuilt from the committed files.
