@@ -167,3 +167,128 @@ proc repair_test_enables {} {
       [expr {$best / 1000.0}]]
   }
 }
+
+# ECO ON THE ROUTED TOP
+# Each cell's footprint and place, so that a threshold swap, which keeps both, counts as no change.
+proc placement_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    regsub {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] {} footprint
+    dict set state [$inst getName] [list $footprint [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+# The signal nets of every cell that is new or has another footprint or place than in the state given.
+proc changed_nets {before} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    regsub {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] {} footprint
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list $footprint [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Each register input under the hold target gets a delay cell of its own, grown from HB1 until hold reaches the
+# target or setup would drop under its margin. repair_timing -hold leaves such endpoints now and then (RSZ-0064).
+proc insert_hold_cells {target_ps setup_margin_ps prefix} {
+  set sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $target_ps] {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} {
+      puts "hold cells: [get_full_name $pin] is a port, left as it is"
+      continue
+    }
+    lappend endpoints $pin
+  }
+  set inserted 0
+  foreach pin $endpoints {
+    set hold [get_property $pin slack_min]
+    if {$hold >= $target_ps} continue
+    set inst [insert_buffer -buffer_cell [lindex $sizes 0]_ASAP7_75t_L -load_pins [list $pin] -buffer_name $prefix \
+      -net_name ${prefix}_net]
+    foreach size [lrange $sizes 1 end] {
+      if {[get_property $pin slack_min] >= $target_ps} break
+      set master [get_property $inst ref_name]
+      replace_cell $inst ${size}_ASAP7_75t_L
+      if {[get_property $pin slack_max] < $setup_margin_ps} {
+        replace_cell $inst $master
+        break
+      }
+    }
+    incr inserted
+    puts [format "hold cells: %s %s before %s, hold %.1f to %.1f ps, setup %.1f ps" [get_full_name $inst] \
+      [get_property $inst ref_name] [get_full_name $pin] $hold [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+  puts "hold cells: [llength $endpoints] endpoints under the hold target; $inserted delay cells inserted"
+}
+
+# Every signal net that has wires becomes a special net for the router, with a special wire that copies its paths
+# and vias, and its own wire is detached until release_wires. Guides are dropped, since the router reads a special
+# net's guides as unconnected. The router's patches (RECT) are not copied, since the wire decoder does not give
+# them in Tcl.
+proc hold_wires {block} {
+  set held {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    set rule [$net getNonDefaultRule]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous ""
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+        set previous ""
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+          set width [[$rule getLayerRule $layer] getWidth]
+        }
+        if {$previous ne ""} {
+          lassign $previous x0 y0
+          set half [expr {$width / 2}]
+          odb::dbSBox_create $swire $layer [expr {min($x, $x0) - $half}] [expr {min($y, $y0) - $half}] \
+            [expr {max($x, $x0) + $half}] [expr {max($y, $y0) + $half}] NONE
+        }
+        set previous [list $x $y]
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        lassign $previous x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      }
+    }
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    lappend held [list $net $wire $swire]
+  }
+  puts "route: [llength $held] nets held"
+  return $held
+}
+
+proc release_wires {held} {
+  foreach entry $held {
+    lassign $entry net wire swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
