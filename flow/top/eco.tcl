@@ -5,12 +5,32 @@ set ::clock_tree_built 1
 source $::env(FLOW_COMMON)/constraints.tcl
 set_propagated_clock [all_clocks]
 source $::env(FLOW_COMMON)/rc.tcl
+set_dont_use $::env(DONT_USE_REPAIR)
+set_thread_count $::env(TOP_THREADS)
+set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
+set start [clock seconds]
+
+# LAYERS
+set layers $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
+set_routing_layers -signal $layers -clock $layers
+set_global_routing_layer_adjustment $layers $::env(TOP_LAYER_ADJUSTMENT)
+foreach layer $::env(TOP_BUS_LAYERS) {
+  set_global_routing_layer_adjustment $layer $::env(TOP_BUS_LAYER_ADJUSTMENT)
+}
+
+# ESTIMATES FOR CHANGED NETS
+# Nets that the ECO adds or rewires are estimated from their global routes, with each layer's resistance and
+# capacitance fitted to the extraction of the routed top. With the platform's values the estimate read M6 a
+# quarter low and M2 half again high, and repair saw 72 of the 204 slew misses.
+foreach {layer ohm_per_um ff_per_um} $::env(TOP_ECO_LAYER_RC) {
+  set_layer_rc -layer $layer -resistance [expr {$ohm_per_um / 1000.0}] -capacitance $ff_per_um
+}
+estimate_parasitics -global_routing
 
 # EXTRACTED PARASITICS
-# The extraction stage wrote them in a session of its own. Every change below swaps a cell for its twin in the
-# other threshold flavour, whose footprint, pins and wires are the same, so the routed nets and their parasitics stand
-# and no routing runs here. A router ECO on the whole die took over 30 minutes an iteration, as long as a new route.
+# The extraction stage wrote them in a session of its own, since extraction drops the router's patches from the
+# wires in memory. Unchanged nets keep them through the ECO.
 set spef $::env(TOP_BUILD)/8_route.spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
@@ -23,6 +43,28 @@ report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_cou
 report_checks -path_delay min -corner ff -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -digits 1 > $reports/eco_hold_before.rpt
 
+# The scan enable is held in both modes, and repair passes over a held net, but signoff reads its slew.
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses before"
+set_case_analysis 0 [get_ports scan_en]
+
+# Cells that exist now are locked, so that legalization moves only the cells that the ECO adds or resizes.
+set before [placement_state]
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# SLEW AND CAPACITANCE
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # THRESHOLD SWAPS
 # Hold first, to a target above zero, then setup to its margin, each swap undone if it takes the other check
 # under its margin. Two rounds, since a setup swap can take hold on another path through the same cell.
@@ -31,10 +73,62 @@ for {set round 1} {$round <= 2} {incr round} {
   vt_swap hold $::env(TOP_ECO_HOLD_TARGET_PS) $::env(TOP_ECO_SETUP_MARGIN_PS) $::env(TOP_SLVT_CAP)
   vt_swap setup $::env(TOP_ECO_SETUP_MARGIN_PS) $::env(TOP_ECO_HOLD_TARGET_PS) $::env(TOP_SLVT_CAP)
 }
+
+# HOLD DELAY CELLS
+# Once in the functional mode and once with the scan enable free, which adds the shift mode's paths.
+unset_dont_use [get_lib_cells */HB*]
+insert_hold_cells $::env(TOP_ECO_HOLD_TARGET_PS) $::env(TOP_ECO_SETUP_MARGIN_PS) eco_hold
+unset_case_analysis [get_ports scan_en]
+insert_hold_cells $::env(TOP_ECO_HOLD_TARGET_PS) $::env(TOP_ECO_SETUP_MARGIN_PS) eco_hold
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $::env(DONT_USE_REPAIR)
+
+# LEGALIZATION
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+
+# ROUTING
+# Every net on a new, resized or moved cell loses its wires and is routed again. Threshold swaps keep footprint
+# and pins, so their nets stay.
+set nets [changed_nets $before]
+puts "eco: [llength $nets] nets to route again"
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# The router walks the whole die in its first iteration and tears up every net that it may route, at the pace of a
+# new route (30% in 21 minutes on 4 threads, with 1,269 markers by then), even for nets without guides. Nets that
+# keep their wires are therefore held as special nets for the route, with their shapes as special wires.
+set held [hold_wires $block]
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set markers 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set channel [open $reports/eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts "eco: detailed route left $markers markers"
+release_wires $held
+check_antennas -report_file $reports/eco_antennas.rpt
+global_connect
+
+# The database goes out before extraction, which drops the router's patches.
 write_db $::env(TOP_BUILD)/9_eco.odb
+puts "eco: database written after [expr {[clock seconds] - $start}] s"
 
 # REPORTS
+set spef $::env(TOP_BUILD)/9_eco.spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef -corner ss $spef
+read_spef -corner ff $spef
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
@@ -43,3 +137,7 @@ report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_cou
   -fields {slew cap fanout} -digits 1 > $reports/eco_setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -digits 1 > $reports/eco_hold.rpt
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after"
+report_worst_slack -min -digits 1

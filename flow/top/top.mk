@@ -81,10 +81,13 @@ export TOP_GRT_HOLD_MARGIN_PS ?= 15
 export TOP_GRT_SETUP_MARGIN_PS ?= 20
 
 # ECO ON THE ROUTED TOP
-# Threshold swaps only (see flow/top/eco.tcl). The SLVT cap stays under the 35% target.
+# Slew repair, threshold swaps and hold delay cells on the extracted routed top, then an incremental route. The
+# SLVT cap stays under the 35% target. The layer values (ohm/um, fF/um) were fitted to signoff's extraction of
+# rebuild-3's routed top, and serve only the estimates of the nets that the ECO changes.
 export TOP_ECO_SETUP_MARGIN_PS ?= 15
 export TOP_ECO_HOLD_TARGET_PS ?= 5
 export TOP_SLVT_CAP ?= 0.33
+export TOP_ECO_LAYER_RC ?= M2 29.9 0.163 M3 31.6 0.157 M4 18.1 0.205 M5 19.0 0.131 M6 11.9 0.233 M7 12.6 0.160
 
 # ROUTING AND FILL
 export TOP_LAYER_ADJUSTMENT ?= 0.25
