@@ -105,9 +105,12 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 
 # The router walks the whole die in its first iteration and tears up every net that it may route, at the pace of a
 # new route (30% in 21 minutes on 4 threads, with 1,269 markers by then), even for nets without guides. Nets that
-# keep their wires are therefore held as special nets for the route, with their shapes as special wires.
+# keep their wires are therefore held as special nets for the route, with their shapes as special wires. Pin
+# access is computed before, while every net is regular, and the router reuses it: with its own pin access the
+# held nets' pins had no access points, and writing the route back crashed in dbITerm::setAccessPoint.
+pin_access
 set held [hold_wires $block]
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -no_pin_access
 set markers 0
 if {[file exists $reports/eco_drc.rpt]} {
   set channel [open $reports/eco_drc.rpt]
