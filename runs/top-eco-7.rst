@@ -1,7 +1,7 @@
 top-eco-7: a routed ECO on rebuild-3's top, and the wire RC fitted to signoff's extraction
 ==========================================================================================
 
-The ECO stage of 287d623 ran on rebuild-3's routed top (``8_route.odb`` and its extraction, copied into a build
+The ECO stage of 635f8d7 ran on rebuild-3's routed top (``8_route.odb`` and its extraction, copied into a build
 folder of its own with the tile views) on 4 threads pinned to 4 cores, while other runs shared the machine. It
 repairs slew on the extracted top, keeps the threshold swaps, puts a delay cell in front of each hold miss, and
 routes the changed nets again.
@@ -210,7 +210,7 @@ The crash came from the held nets: the router's own pin access skips a special n
 access points then fails on them. On the database before the route, the router's start and write-back (``-single_step_dr``
 and ``drt::step_end``) crash the same way with the nets held, and also when they are released before the
 write-back; they pass with no net held, and they pass with the nets held once ``pin_access`` has run before the
-hold and the router is given ``-no_pin_access``. That is the fix in 8f7a85f, checked on that start and write-back
+hold and the router is given ``-no_pin_access``. That is the fix in 3555aa6, checked on that start and write-back
 only, not on a whole route. The three markers that no iteration cleared were not read, since the report is written
 only at the end. Iterations 7 to 64 gained nothing and cost a third of the route.
 
@@ -237,7 +237,7 @@ exists yet: no extraction after the route, no final stage, GDS or signoff run.
 Not run or not checked
 ----------------------
 
-* The ECO with the fix of 8f7a85f was not run through; hold, setup and slew after the ECO are unknown.
+* The ECO with the fix of 3555aa6 was not run through; hold, setup and slew after the ECO are unknown.
 * No final stage, GDS or ``signoff run --only timing,electrical`` ran on an ECO database, so signoff did not
   judge the ECO.
 * Patches of held nets are missing from the router's view, which may leave spacing markers that signoff's DRC
