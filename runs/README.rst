@@ -448,3 +448,69 @@ not measured in that run.
      - -
      - -
      - top-grt-5.rst
+   * - power-breakdown-1
+     - both
+     - 2739010
+     - rebuild-3's power runs broken down by unit, tree level and polarization
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power-breakdown-1.rst
+   * - tile-cts-2
+     - tile
+     - 5f1a291
+     - tree stage with the chains reordered, on rebuild-3's placed tile, 4 threads
+     - +3.6
+     - 0
+     - +6.0
+     - -
+     - -
+     - 2,771
+     - tile-route-2.rst
+   * - tile-route-2
+     - tile
+     - 4b898d4
+     - make tile-handoff and signoff, 6 threads: 57.4% routed, SIGNOFF FAIL on one hold endpoint (and lock, record)
+     - +13.0
+     - 0
+     - -8.5
+     - 0
+     - 0
+     - 2,753
+     - tile-route-2.rst
+   * - top-cts-5
+     - top
+     - 7fbe93b's tree stage on top-grt-5's placement
+     - tree stage: leaves moved, far registers on a copy of their driver, chains reordered
+     - -13.6
+     - -
+     - +5.0
+     - -
+     - -
+     - 47,086 (with SRAMs)
+     - top-cts-5.rst
+   * - top-grt-6
+     - top
+     - 7fbe93b
+     - floorplan to global route on tile-route-2's views, 8 threads
+     - -17.1
+     - -37.6
+     - -2.1
+     - 0
+     - -
+     - 49,990 (with SRAMs)
+     - top-grt-6.rst
+   * - top-eco-7
+     - top
+     - 635f8d7, 3555aa6
+     - routed ECO on rebuild-3's routed top, 4 threads: router down to 3 markers, then a crash in its write-back
+     - -
+     - -
+     - -
+     - -
+     - 3
+     - -
+     - top-eco-7.rst
