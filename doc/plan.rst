@@ -997,6 +997,21 @@ the layout flow adds.
 At order 4 the tile would be about 14,500 cells synthesized, and the top about 450 cells smaller, for the
 16 tap bits fewer in each of the 14 coefficient copies.
 
+Registers that may serve no function
+------------------------------------
+
+A reading of the RTL against the cell table found these candidates. None is removed yet, because each
+removal needs a proof (an equivalence or an assertion in the bench) that the copies always hold the same
+value, and a rebuild of both levels.
+
+* ``nsq_tile_feed``: both slot feeds register the same ``coef_taps`` (48 flops each), about 96 cells a tile.
+* ``nsq_collect``: four enable stages keep eight copies per tile of values that the tiles' lockstep makes
+  equal, 112 flops where 16 would do.
+* ``nsq_regs`` and ``nsq_feed``: ``group_dither`` and ``group_taps`` (72 flops) only load ``coef_middle``
+  one cycle later, while the active set is stable.
+* ``nsq_in_stage`` holds 8 copies of ``beat_address`` and ``nsq_out_stage`` 4 of ``carry_address``. These
+  are probably kept on purpose beside each bank, for the SRAM hold plan.
+
 Reference model and vectors
 ===========================
 
