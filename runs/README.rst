@@ -514,3 +514,25 @@ not measured in that run.
      - 3
      - -
      - top-eco-7.rst
+   * - rebuild-4 (tile)
+     - tile
+     - ab2baf9 (tile files equal at b78e817)
+     - make signoff in a clean clone: GDS, ECO, SIGNOFF PASS after the record was renewed
+     - +7.6
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 2,753
+     - rebuild-4.rst
+   * - rebuild-4 (top)
+     - top
+     - b78e817
+     - make signoff: GDS, hand-off views, SIGNOFF FAIL (24 passed; slack, clocks, electrical, record open, levels failed on the tile's stale record)
+     - -72.9
+     - -
+     - -8.7
+     - 0
+     - 0
+     - 50,052 (with SRAMs)
+     - rebuild-4.rst

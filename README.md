@@ -4,40 +4,48 @@ Wharfe-NSQ is the four-rail noise-shaping quantizer that drives the four-bit DAC
 transmitter. It takes 8-bit samples of XI, XQ, YI and YQ at 15 GS/s per rail and returns 4-bit offset-binary DAC
 codes at the same rate, through a sixth-order error-feedback loop with dither. It is built in ASAP7 at 1.125 GHz
 as one top level (`nsq_top`) holding eight copies of one hardened engine tile (`nsq_tile`, eight engines each) and
-12 two-port SRAMs, 208,087 cells in all on the final layout of rebuild-3.
+12 two-port SRAMs, 199,863 cells in all on the final layout of rebuild-4.
 
-![Routed top](runs/nsq_top_rebuild3_routed.png)
+![Routed top](runs/nsq_top_rebuild4_routed.png)
 
-The routed top (run rebuild-3, drawn from its GDS, routing metals M2 to M7): 453.6 by 226.8 um, the eight routed
+The routed top (run rebuild-4, drawn from its GDS, routing metals M2 to M7): 466.56 by 233.28 um, the eight routed
 tiles in two rows with the bus spine between them, the input SRAM banks on the west, the output banks on the east
-and the empty PLL keep-out in the south-east corner. The routed tile is in `runs/nsq_tile_rebuild3_routed.png`.
+and the empty PLL keep-out in the south-east corner. The routed tile is in `runs/nsq_tile_rebuild4_routed.png`.
 
 ## Status
 
 The tile is **signed off**. The top level and so the design as a whole are **not signed off**.
 
-`make signoff` in a clean clone of 2739010 (run rebuild-3, `runs/rebuild-3.rst`) took both levels to GDS in
-three hours and ran the signoff command, the own checks, the simulations and the power runs on them. The tile
-gave `SIGNOFF PASS` (26 checks passed), as in every rebuild before it. The top gave `SIGNOFF OPEN`: 25 checks
-passed, DRC, LVS, IR drop, power, bench, coverage and mutants among them, with setup at +15.1 ps and port skew
-within its limit. Four checks are open, each on its row in `signoff/pending`:
+`make signoff` in a clean clone (run rebuild-4, `runs/rebuild-4.rst`) took both levels to GDS and hand-off
+views and ran the signoff command, the own checks, the simulations and the power runs. Its tile ran on ab2baf9
+and its top on b78e817; the tile's files are the same in both. The tile, now sized for 58% routed and with an
+ECO stage that repairs hold on the extracted wires, gave `SIGNOFF PASS` (26 checks) once its reference row was
+renewed. The top gave `SIGNOFF FAIL`: 24 checks passed, DRC, LVS, IR drop, power, bench, gate-level simulation,
+mutants and the clock slew (56.0 ps at TT, rebuild-3: 108.8 ps) among them. Open, each on its row in
+`signoff/pending`:
 
-- slack: hold -0.34 ps at FF on one endpoint, a port register of `out_data`
-- clocks: clock slew 108.8 ps at TT against 60 ps on 44 register clock pins, on five tree nets
-- electrical: slew over 320 ps on the scan enable pins of the 72 active-set registers, which the tree stage moved
-  after the chains were stitched, and on long routed nets in `u_feed` at SS (up to 445 ps)
-- record: no reference row for the top, since no whole run of it has passed
+- slack: setup -72.9 ps at SS on 273 input lane registers, hold -8.7 ps at FF on one scan path
+- clocks: port skew 73.8 ps at SS against 44.4 ps, on the same input lanes
+- electrical: slew over 320 ps on 133 pins at SS, long routed nets in `u_feed` up to 445.7 ps
+- record: no reference row for the top (levels failed only on the tile's stale row, since renewed)
 
-The own checks that fail are tile utilization (62.7%), flat timing (hold on port paths only) and the power ratio
-with one polarization off (60.7%). The scan enable fix is in the flow (registers drawn to their gate before the
-chains are stitched) but not yet in a routed run.
+The input lanes are the cause of the slack and port skew misses. The gates of lanes 1 and 3 miss their enable
+check from `in_valid`, so the tree stage hangs them on long delay branches. Their registers then sit at the mean
+at SS but 131 ps after it at FF, and hold repair puts delay cells on the input paths that setup at SS cannot
+afford. The own checks that fail are flat timing (the same input paths) and the power ratio with one
+polarization off (60.5%).
 
-RTL freeze is declared at commit 3c8a83a (see *Wharfe-NSQ specification*, section RTL freeze). Two changes
-followed it: 2d917a8 arms the RTL's assertions only after a reset has been
-seen, which gate-level simulation from random starts needed (the synthesized logic is unchanged), and 2739010
-puts the register file's shadow set behind one clock gate per field, since checks-gating on top-route-3 read
-89.0% of the top's flops behind gates against 90% (rebuild-3: 90.1%). `make signoff` rebuilds every level from
-the current RTL.
+This session's changes and what they gained are in the run records: the chains reordered by clock branch after
+the tree (top hold buffers 6,718 to 2,635, tile 1,317 to 563), the tile outline for 58% routed (57.4%), the tile
+ECO stage, leaf and far-register buffering in the top's tree (clock slew closed), the zero load of a disabled
+rail's input lanes (one-polarization run 2.0 mW lower), `make handoff` (all 20 views read back), the flat check
+against the top's own reference register, and a routed top ECO with delay cells and an incremental route
+(top-eco-7), which is in the flow but has not yet run through.
+
+RTL freeze is declared at commit 3c8a83a (see *Wharfe-NSQ specification*, section RTL freeze). Changes after it:
+2d917a8 arms the RTL's assertions only after a reset has been seen, 2739010 puts the register file's shadow set
+behind one clock gate per field, and 56982fd and b78e817 load zero into a disabled rail's input lanes, with
+power-breakdown-1 as the reason. `make signoff` rebuilds every level from the current RTL.
 
 Figures are from the runs named; `runs/README.rst` has the table of runs and a record of each. Timing figures are
 signoff's own, with extracted parasitics at SS and FF, unless a flow figure is named. Figures that rest on the
@@ -45,26 +53,26 @@ typical-only SRAM view are estimates.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload in rebuild-3, 2739010 (both levels) | closed |
-| Testbench passes on the RTL and on netlists from random starts | 10 of 10 runs; gatesim passes at both levels (3 random starts and all ones) | rebuild-3, 2739010 | closed |
+| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload in rebuild-4 (both levels) | closed |
+| Testbench passes on the RTL and on netlists from random starts | 10 of 10 runs; gatesim passes at both levels (20 items at the top) | rebuild-4 | closed |
 | Coverage 90% of lines and branches | 100% lines, 99.2% branches (CI); 98.9% and 97.8% in signoff's count | clean-clone .ci/run, c3b8f84; rebuild-3, 2739010 | closed |
 | Mutants: 85% of 30, 70% of 20 in control | top 26 of 30, 16 of 20 (86.7%, 80.0%); tile 29 of 30, 16 of 20 (96.7%, 80.0%; rebuild-3: 26 and 15) | `signoff run --only bench,mutants` at both levels on the RTL of 2739010 with the bench of 33271bd | closed, the top exactly at the first bar |
-| Setup at SS, hold at FF, both modes, extracted | tile +13.9 ps, +4.8 ps | rebuild-3, 2739010 (the same in rebuild-1 and rebuild-2) | closed for the tile |
-| Same, top | setup +15.1 ps, hold -0.34 ps (one endpoint) | rebuild-3, 2739010 | open on hold |
-| `make signoff` rebuilds every level from a clean checkout to GDS and runs the command and the own scripts | both levels to GDS, the signoff command on both, own checks, simulations and power runs, in three hours | rebuild-3, 2739010 | closed as a rebuild; its misses are the rows below |
-| Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; signoff's sdc check passes at both levels | rebuild-3, 2739010 | closed |
-| About 23,000 cells per tile, order 3 to 6 | 19,151 synthesized at order 6 (the largest allowed) | rebuild-3, 2739010 | open: 17% under the estimate; no check judges it, so no pending row |
-| About 17,000 cells at the top | 27,088 synthesized | rebuild-3, 2739010 | open: 59% over the estimate; no check judges it, so no pending row |
-| Tile utilization 58% | 62.7% routed, 63.3% with taps | checks-utilization in rebuild-3, 2739010 | open |
-| Outline twice as wide as tall | 453.6 by 226.8 um | rebuild-3, 2739010 | closed |
-| Channels between tiles at most 12 um | 10.37 um | checks-channels in rebuild-3, 2739010 | closed |
-| Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | checks-keepout in rebuild-3, 2739010 | closed |
-| SLVT at most 35% of cells | tile 9.5%, top 19.9%, design 11.5% | checks-slvt in rebuild-3, 2739010 | closed |
-| At least 90% of flops behind clock gates | tile 98.1%, top 90.1%, design 95.7% | checks-gating in rebuild-3, 2739010 | closed |
-| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.30% VDD, 0.33% VSS; top 0.82% VDD, 0.69% VSS | rebuild-3, 2739010 | closed |
-| Idle power at most 15%, one polarization off at most 60% | idle 8.6%, one polarization 60.7% | make power in rebuild-3 on the final netlists of both levels with their SPEF, 2739010 | open: one polarization 0.7 points over |
-| DRC, LVS, routing, GDS | tile and top: 0 DRC markers, LVS clean, 0 router markers | rebuild-3, 2739010 | closed |
-| Clock port skew and clock slew | port skew: tile 29.4 ps, top 42.9 ps (limit 44.4 ps); clock slew at TT: tile 28.4 ps, top 108.8 ps against 60 ps | rebuild-3, 2739010 | open for the top's clock slew |
+| Setup at SS, hold at FF, both modes, extracted | tile +7.6 ps, +6.0 ps | rebuild-4 | closed for the tile |
+| Same, top | setup -72.9 ps (273 input lane endpoints), hold -8.7 ps (one endpoint) | rebuild-4, b78e817 | open |
+| `make signoff` rebuilds every level from a clean checkout to GDS and runs the command and the own scripts | both levels to GDS and hand-off views, the signoff command on both, own checks, simulations and power runs, in about four hours on a shared machine | rebuild-4 | closed as a rebuild; its misses are the rows below |
+| Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; signoff's sdc check passes at both levels | rebuild-4 | closed |
+| About 23,000 cells per tile, order 3 to 6 | 19,151 synthesized at order 6 (the largest allowed); the planned sizes are in the specification, section Cell counts | rebuild-4 | open: 17% under the estimate; no check judges it, so no pending row |
+| About 17,000 cells at the top | 27,673 synthesized | rebuild-4, b78e817 | open: 63% over the estimate; no check judges it, so no pending row |
+| Tile utilization 58% | 57.4% routed | checks-utilization in rebuild-4 | closed |
+| Outline twice as wide as tall; die goals 5,250 and 111,000 um2 | top 466.56 by 233.28 um (108,838 um2), tile 56.592 by 89.640 um (5,073 um2) | rebuild-4 | closed |
+| Channels between tiles at most 12 um | 10.37 um | checks-channels in rebuild-4 | closed |
+| Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | checks-keepout in rebuild-4 | closed |
+| SLVT at most 35% of cells | tile 10.0%, top 15.1%, design 10.9% | checks-slvt in rebuild-4 | closed |
+| At least 90% of flops behind clock gates | tile 98.1%, top 90.0%, design 95.7% | checks-gating in rebuild-4 | closed |
+| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.26% VDD, 0.24% VSS (tile-route-2); top 0.74% VDD, 0.71% VSS | rebuild-4 | closed |
+| Idle power at most 15%, one polarization off at most 60% | idle 9.2%, one polarization 60.5% | make power in rebuild-4 on the final netlists of both levels with their SPEF | open: one polarization 0.5 points over |
+| DRC, LVS, routing, GDS | tile and top: 0 DRC markers, LVS clean, 0 router markers | rebuild-4 | closed |
+| Clock port skew and clock slew | port skew: tile 22.4 ps (tile-route-2), top 73.8 ps against 44.4 ps; clock slew at TT: tile 35.1 ps, top 56.0 ps against 60 ps | rebuild-4 | open for the top's port skew |
 
 Every open miss stands in `signoff/pending` with its figure. The power ratios come from the testbench's three
 runs on the final netlists of both levels with their SPEF (`make power`, `doc/power.rst`).
@@ -88,16 +96,15 @@ design.
 
 The tree builder clones a clock gate whose registers lie in two places and puts the clone by the far group, and
 a clone of the active-set gate had its enable from in_valid cross the die (-102.5 ps at the tree stage of
-rebuild-1). The flow now draws the registers of a gate whose enable comes from an input port to that gate, and in
-rebuild-3 the active-set gate was not cloned. The draw happened at the tree stage there, after the scan chains
-and the scan enable's buffers were laid out, which left the scan enable slew misses above; it now happens after
-global placement, ahead of both, which is not yet in a routed run.
+rebuild-1). The flow now draws the registers of a gate whose enable comes from an input port to that gate after
+global placement, ahead of scan stitching and the scan enable's buffering, and rebuild-4 has no scan enable slew
+miss.
 
 Known weaknesses, also listed in the specification: some tile inputs drive clock-gate enables through logic
-before any register, and 700 of the top's flops are on ungated clocks. The flat timing check takes the port
-budgets against the mean clock arrival of the flat design, tile flops included, while signoff takes the top's
-registers alone, so their port slacks differ by tens of ps (scan_in[1]: -24.5 ps flat at SS in rebuild-3, no
-miss in signoff).
+before any register, and 704 of the top's flops are on ungated clocks. The flat timing check now counts port
+budgets from the top's own reference register, as signoff and the top's Liberty do; on rebuild-3's files its
+session left 1,842 drivers without parasitics, which was not checked again in rebuild-4. The tree stage checks the port window of a late-hung gate at
+SS only, which let rebuild-4's input lanes leave it at the other corners.
 
 ## Own checks
 
@@ -106,14 +113,14 @@ seen to fail on a bad input (`doc/checks.rst`, `doc/checks_sim.rst`, `doc/power.
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make sims-scan` | pass in rebuild-3: tile 8 chains (508 shifts) on the final netlist; top 68 chains (2,547 shifts) on the final top with the final tile |
-| Four-state reset simulation (Icarus) | `make sims-reset` | pass in rebuild-3 on the RTL, the RTL top with the final tile, and the final top with the final tile, both reset orders |
-| Flat timing across the hierarchy | `make checks-flat` | fail in rebuild-3 on hold at port paths only (func -24.5 ps at SS, -18.9 ps at FF, -18.1 ps at TT; shift down to -9.7 ps at FF), against the flat mean clock arrival with tile flops included; setup and both checks across the tile boundary pass |
+| Scan shift through every chain | `make sims-scan` | pass in rebuild-4: tile 8 chains (508 shifts) on the final netlist; top 68 chains (2,548 shifts) on the final top with the final tile |
+| Four-state reset simulation (Icarus) | `make sims-reset` | pass in rebuild-4 on the RTL, the RTL top with the final tile, and the final top with the final tile, both reset orders |
+| Flat timing across the hierarchy | `make checks-flat` | fail in rebuild-4: setup -76.1 ps at SS on the input lane paths, hold -4.9 to -8.7 ps in both modes, one boundary path at -0.4 ps hold at FF; every other path across the tile boundary passes |
 | Utilization, channels, keep-out, SLVT, gated flops | `make checks-targets` | as in the table above |
-| Power ratios | `make power` | fail in rebuild-3: idle 8.6%, one polarization 60.7% against 60% |
+| Power ratios | `make power` | fail in rebuild-4: idle 9.2%, one polarization 60.5% against 60% |
 
 The clock-path slew is not limited in the SDC, so no own slew check is needed; signoff holds the clock pins to
-60 ps at TT (rebuild-3: tile 28.4 ps, top 108.8 ps).
+60 ps at TT (rebuild-4: tile 35.1 ps in tile-route-2, top 56.0 ps).
 
 ## Layout of the repository
 
@@ -143,7 +150,7 @@ off.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: model self-test, vectors against the model, bank mappings and latency bounds |
-| `make signoff` | Every level from RTL to GDS and hand-off views, `signoff run` on the tile, then the top's signoff run and the own checks side by side; takes about three hours (rebuild-3 ran it with `NUM_CORES=14 TOP_THREADS=14 TOP_CPUS=0-13 SIGNOFF_JOBS=12 CHECKS_THREADS=4 SIMS_THREADS=4`) |
+| `make signoff` | Every level from RTL to GDS and hand-off views, `signoff run` on the tile, then the top's signoff run and the own checks side by side; takes about four hours (rebuild-4 ran it with `NUM_CORES=14 TOP_THREADS=14 TOP_CPUS=0-13 SIGNOFF_JOBS=12 CHECKS_THREADS=4 SIMS_THREADS=4 HANDOFF_THREADS=4`) |
 | `make tile-handoff` | The tile to GDS with the LEF and the Liberty of each corner that the top is built against, under `build/tile/` |
 | `make handoff` | Hand-off views of both levels under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF a corner, SDC a mode), each read back once in a session of its own; `make handoff-bad` shows the read-back failing (`doc/handoff_views.rst`) |
 | `make tile-place`, `make top-place` | Each level through placement, one database a stage under `build/` |
