@@ -328,7 +328,7 @@ The top's 700 ungated flops are in ``u_collect`` (253), ``u_regs`` (197), ``u_se
 ``u_feed`` (55), ``u_out_stage`` (44) and ``u_in_stage`` (10), with one reset register.
 
 Flat timing on the same files with port budgets from the top's own reference registers, in ps
-(``make checks-flat`` with the script of cf565c5, two threads; the shift sessions ran with the
+(``make checks-flat`` with the script of 7c67b1c, two threads; the shift sessions ran with the
 next commit, which only labels a miss under 0.05 ps as a failure, so func FF's input line read
 ``ok`` at -0.0 while its hold WNS failed):
 

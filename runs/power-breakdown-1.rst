@@ -9,7 +9,7 @@ to find what still toggles for Y.
 What was run
 ------------
 
-``make power-breakdown`` (``scripts/power_breakdown.tcl`` at 5f892ce) read the final netlists and SPEF of both
+``make power-breakdown`` (``scripts/power_breakdown.tcl`` at 129a9e1) read the final netlists and SPEF of both
 levels and the workload, one_pol and idle traces that ``make power`` of rebuild-3 wrote. The files were copied from
 the rebuild-3 build folder into ours and checked against its checksum stamp. The simulations were not run again, so
 make was given ``-o`` for the three traces:

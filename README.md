@@ -56,7 +56,7 @@ typical-only SRAM view are estimates.
 | 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload in rebuild-4 (both levels) | closed |
 | Testbench passes on the RTL and on netlists from random starts | 10 of 10 runs; gatesim passes at both levels (20 items at the top) | rebuild-4 | closed |
 | Coverage 90% of lines and branches | 100% lines, 99.2% branches (CI); 98.9% and 97.8% in signoff's count | clean-clone .ci/run, c3b8f84; rebuild-3, 2739010 | closed |
-| Mutants: 85% of 30, 70% of 20 in control | top 26 of 30, 16 of 20 (86.7%, 80.0%); tile 29 of 30, 16 of 20 (96.7%, 80.0%; rebuild-3: 26 and 15) | `signoff run --only bench,mutants` at both levels on the RTL of 2739010 with the bench of 33271bd | closed, the top exactly at the first bar |
+| Mutants: 85% of 30, 70% of 20 in control | top 26 of 30, 16 of 20 (86.7%, 80.0%); tile 29 of 30, 16 of 20 (96.7%, 80.0%; rebuild-3: 26 and 15) | `signoff run --only bench,mutants` at both levels on the RTL of 2739010 with the bench of 0416cc8 | closed, the top exactly at the first bar |
 | Setup at SS, hold at FF, both modes, extracted | tile +7.6 ps, +6.0 ps | rebuild-4 | closed for the tile |
 | Same, top | setup -72.9 ps (273 input lane endpoints), hold -8.7 ps (one endpoint) | rebuild-4, b78e817 | open |
 | `make signoff` rebuilds every level from a clean checkout to GDS and runs the command and the own scripts | both levels to GDS and hand-off views, the signoff command on both, own checks, simulations and power runs, in about four hours on a shared machine | rebuild-4 | closed as a rebuild; its misses are the rows below |
