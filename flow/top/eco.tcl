@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] timing_procs.tcl]
+source [file join [file dirname [info script]] procs.tcl]
 read_db $::env(TOP_BUILD)/8_route.odb
 set ::clock_tree_built 1
 source $::env(FLOW_COMMON)/constraints.tcl
@@ -111,13 +112,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 pin_access
 set held [hold_wires $block]
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -no_pin_access
-set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set channel [open $reports/eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
-puts "eco: detailed route left $markers markers"
+puts "eco: detailed route left [route_markers $reports/eco_drc.rpt] markers"
 release_wires $held
 check_antennas -report_file $reports/eco_antennas.rpt
 global_connect

@@ -76,3 +76,14 @@ proc spread_pins {ports side low high} {
     set position [expr {$position + $pitch}]
   }
 }
+
+# Markers that the router left, from its own report.
+proc route_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $markers
+}

@@ -144,13 +144,13 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/clock
 $(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_cts.odb flow/top/grt.tcl flow/top/timing_procs.tcl $(TOP_SDC)
 	$(call TOP_OPENROAD,grt)
 
-$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/top/route.tcl
+$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/top/route.tcl flow/top/procs.tcl
 	$(call TOP_OPENROAD,route)
 
 $(TOP_BUILD)/8_route.spef: $(TOP_BUILD)/8_route.odb flow/top/extract.tcl
 	$(call TOP_OPENROAD,extract)
 
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route.spef flow/top/eco.tcl flow/top/timing_procs.tcl \
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route.spef flow/top/eco.tcl flow/top/timing_procs.tcl flow/top/procs.tcl \
   $(TOP_SDC)
 	$(call TOP_OPENROAD,eco)
 
