@@ -169,12 +169,16 @@ proc repair_test_enables {} {
 }
 
 # ECO ON THE ROUTED TOP
-# Each cell's footprint and place, so that a threshold swap, which keeps both, counts as no change.
+# A cell's footprint and place, so that a threshold swap, which keeps both, counts as no change.
+proc cell_state {inst} {
+  regsub {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] {} footprint
+  return [list $footprint [$inst getLocation] [$inst getOrient]]
+}
+
 proc placement_state {} {
   set state {}
   foreach inst [[ord::get_db_block] getInsts] {
-    regsub {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] {} footprint
-    dict set state [$inst getName] [list $footprint [$inst getLocation] [$inst getOrient]]
+    dict set state [$inst getName] [cell_state $inst]
   }
   return $state
 }
@@ -183,9 +187,8 @@ proc placement_state {} {
 proc changed_nets {before} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
-    regsub {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] {} footprint
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list $footprint [$inst getLocation] [$inst getOrient]]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
       continue
     }
     foreach iterm [$inst getITerms] {
