@@ -53,26 +53,26 @@ typical-only SRAM view are estimates.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload in rebuild-4 (both levels) | closed |
-| Testbench passes on the RTL and on netlists from random starts | 10 of 10 runs; gatesim passes at both levels (20 items at the top) | rebuild-4 | closed |
-| Coverage 90% of lines and branches | 100% lines, 99.2% branches (CI); 98.9% and 97.8% in signoff's count | clean-clone .ci/run, c3b8f84; rebuild-3, 2739010 | closed |
-| Mutants: 85% of 30, 70% of 20 in control | top 26 of 30, 16 of 20 (86.7%, 80.0%); tile 29 of 30, 16 of 20 (96.7%, 80.0%; rebuild-3: 26 and 15) | `signoff run --only bench,mutants` at both levels on the RTL of 2739010 with the bench of 0416cc8 | closed, the top exactly at the first bar |
-| Setup at SS, hold at FF, both modes, extracted | tile +7.6 ps, +6.0 ps | rebuild-4 | closed for the tile |
+| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload in rebuild-4 (tile ab2baf9, top b78e817) | closed |
+| Testbench passes on the RTL and on netlists from random starts | 10 of 10 runs; gatesim passes at both levels (20 items at the top) | rebuild-4, b78e817 (tile on ab2baf9) | closed |
+| Coverage 90% of lines and branches | top 98.9% lines, 97.8% branches; tile 98.5% and 97.4% (signoff's count) | rebuild-4, b78e817 and ab2baf9 | closed |
+| Mutants: 85% of 30, 70% of 20 in control | top 26 of 30, 16 of 20 (86.7%, 80.0%); tile 29 of 30, 16 of 20 (96.7%, 80.0%) | rebuild-4, b78e817 and ab2baf9 | closed, the top exactly at the first bar |
+| Setup at SS, hold at FF, both modes, extracted | tile +7.6 ps, +6.0 ps | rebuild-4, ab2baf9 | closed for the tile |
 | Same, top | setup -72.9 ps (273 input lane endpoints), hold -8.7 ps (one endpoint) | rebuild-4, b78e817 | open |
-| `make signoff` rebuilds every level from a clean checkout to GDS and runs the command and the own scripts | both levels to GDS and hand-off views, the signoff command on both, own checks, simulations and power runs, in about four hours on a shared machine | rebuild-4 | closed as a rebuild; its misses are the rows below |
-| Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; signoff's sdc check passes at both levels | rebuild-4 | closed |
-| About 23,000 cells per tile, order 3 to 6 | 19,151 synthesized at order 6 (the largest allowed); the planned sizes are in the specification, section Cell counts | rebuild-4 | open: 17% under the estimate; no check judges it, so no pending row |
+| `make signoff` rebuilds every level from a clean checkout to GDS and runs the command and the own scripts | both levels to GDS and hand-off views, the signoff command on both, own checks, simulations and power runs, in about four hours on a shared machine | rebuild-4, b78e817 (tile on ab2baf9) | closed as a rebuild; its misses are the rows below |
+| Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; signoff's sdc check passes at both levels | rebuild-4, b78e817 (tile on ab2baf9) | closed |
+| About 23,000 cells per tile, order 3 to 6 | 19,151 synthesized at order 6 (the largest allowed); the planned sizes are in the specification, section Cell counts | rebuild-4, b78e817 (tile on ab2baf9) | open: 17% under the estimate; no check judges it, so no pending row |
 | About 17,000 cells at the top | 27,673 synthesized | rebuild-4, b78e817 | open: 63% over the estimate; no check judges it, so no pending row |
-| Tile utilization 58% | 57.4% routed | checks-utilization in rebuild-4 | closed |
-| Outline twice as wide as tall; die goals 5,250 and 111,000 um2 | top 466.56 by 233.28 um (108,838 um2), tile 56.592 by 89.640 um (5,073 um2) | rebuild-4 | closed |
-| Channels between tiles at most 12 um | 10.37 um | checks-channels in rebuild-4 | closed |
-| Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | checks-keepout in rebuild-4 | closed |
-| SLVT at most 35% of cells | tile 10.0%, top 15.1%, design 10.9% | checks-slvt in rebuild-4 | closed |
-| At least 90% of flops behind clock gates | tile 98.1%, top 90.0%, design 95.7% | checks-gating in rebuild-4 | closed |
-| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.26% VDD, 0.24% VSS (tile-route-2); top 0.74% VDD, 0.71% VSS | rebuild-4 | closed |
-| Idle power at most 15%, one polarization off at most 60% | idle 9.2%, one polarization 60.5% | make power in rebuild-4 on the final netlists of both levels with their SPEF | open: one polarization 0.5 points over |
-| DRC, LVS, routing, GDS | tile and top: 0 DRC markers, LVS clean, 0 router markers | rebuild-4 | closed |
-| Clock port skew and clock slew | port skew: tile 22.4 ps (tile-route-2), top 73.8 ps against 44.4 ps; clock slew at TT: tile 35.1 ps, top 56.0 ps against 60 ps | rebuild-4 | open for the top's port skew |
+| Tile utilization 58% | 57.4% routed | checks-utilization in rebuild-4, ab2baf9 | closed |
+| Outline twice as wide as tall; die goals 5,250 and 111,000 um2 | top 466.56 by 233.28 um (108,838 um2), tile 56.592 by 89.640 um (5,073 um2) | rebuild-4, b78e817 (tile on ab2baf9) | closed |
+| Channels between tiles at most 12 um | 10.37 um | checks-channels in rebuild-4, b78e817 | closed |
+| Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | checks-keepout in rebuild-4, b78e817 | closed |
+| SLVT at most 35% of cells | tile 10.0%, top 15.1%, design 10.9% | checks-slvt in rebuild-4, b78e817 | closed |
+| At least 90% of flops behind clock gates | tile 98.1%, top 90.0%, design 95.7% | checks-gating in rebuild-4, b78e817 | closed |
+| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.25% VDD, 0.22% VSS; top 0.74% VDD, 0.71% VSS | rebuild-4, b78e817 (tile on ab2baf9) | closed |
+| Idle power at most 15%, one polarization off at most 60% | idle 9.2%, one polarization 60.5% | make power in rebuild-4 on the final netlists of both levels with their SPEF, b78e817 | open: one polarization 0.5 points over |
+| DRC, LVS, routing, GDS | tile and top: 0 DRC markers, LVS clean, 0 router markers | rebuild-4, b78e817 (tile on ab2baf9) | closed |
+| Clock port skew and clock slew | port skew: tile 22.4 ps, top 73.8 ps against 44.4 ps; clock slew at TT: tile 36.2 ps, top 56.0 ps against 60 ps | rebuild-4, b78e817 (tile on ab2baf9) | open for the top's port skew |
 
 Every open miss stands in `signoff/pending` with its figure. The power ratios come from the testbench's three
 runs on the final netlists of both levels with their SPEF (`make power`, `doc/power.rst`).
@@ -120,7 +120,7 @@ seen to fail on a bad input (`doc/checks.rst`, `doc/checks_sim.rst`, `doc/power.
 | Power ratios | `make power` | fail in rebuild-4: idle 9.2%, one polarization 60.5% against 60% |
 
 The clock-path slew is not limited in the SDC, so no own slew check is needed; signoff holds the clock pins to
-60 ps at TT (rebuild-4: tile 35.1 ps in tile-route-2, top 56.0 ps).
+60 ps at TT (rebuild-4: tile 36.2 ps, top 56.0 ps).
 
 ## Layout of the repository
 
