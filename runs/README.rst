@@ -481,6 +481,28 @@ not measured in that run.
      - 0
      - 2,753
      - tile-route-2.rst
+   * - tile-eco-1
+     - tile
+     - f40042d's ECO on tile-route-2
+     - ECO with an incremental route of the changed nets, 2 threads: stopped at 154 router markers after three iterations
+     - -
+     - -
+     - -
+     - -
+     - 154
+     - -
+     - tile-route-2.rst
+   * - top-cts-4
+     - top
+     - the tree stage of f9bcce1 on top-grt-5's placement
+     - tree stage, stopped at the scan reorder because its script file was edited while it ran
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-cts-5.rst
    * - top-cts-5
      - top
      - 7fbe93b's tree stage on top-grt-5's placement

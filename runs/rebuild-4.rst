@@ -84,6 +84,9 @@ and the tree stage listed 256 port registers of lanes 1 and 3 outside it (+43.4 
 Signoff on the top
 ------------------
 
+The routed layouts are in ``nsq_top_rebuild4_routed.png`` and ``nsq_tile_rebuild4_routed.png``.
+
+
 ``SIGNOFF FAIL``: 24 checks passed (DRC, LVS, IR drop, power, bench, gate-level simulation, mutants,
 equivalence, crossings among them). Open are slack, clocks (port skew), electrical and record, and levels
 failed because the tile's report still read FAIL on its stale record row.

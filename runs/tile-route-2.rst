@@ -118,3 +118,23 @@ At global route the same path had +11.9 ps at SS and +6.2 ps at FF. The routed i
 than the global route's estimate, and the path lost 20 ps at SS. The tile flow had no stage after the
 route that could repair it, so an ECO stage now repairs hold on the extracted wires and routes the
 changed nets again (tile-eco-1).
+
+tile-eco-1: the first tile ECO
+------------------------------
+
+The ECO stage ran on tile-route-2's routed tile (2 threads). Hold repair on the extracted wires found 13
+endpoints and inserted 9 buffers. Its first form then routed again only the nets whose pins had changed,
+and the router kept 154 spacing markers on M1 and M2 through three iterations, where the new buffers sit
+under wires of other nets:
+
+.. code-block:: none
+
+   [INFO DRT-0199]   Number of violations = 155.
+   Viol/Layer          M1     M2     M4
+   Metal Spacing       28    126      0
+   [INFO DRT-0199]   Number of violations = 154.
+
+It was stopped. The stage now routes the whole tile again from the global route (f40042d onwards), which
+rebuild-4 ran to 0 markers in 915 s and signed off.
+
+The routed tile of tile-route-2 is in ``nsq_tile_route2_routed.png``.

@@ -84,3 +84,5 @@ run through this stage alone.
 
 The clock pins over 60 ps at global route are mostly the leaves of input lane 1, whose leaf buffers the
 tree stage leaves in place because they clock port registers (78.6 ps at TT).
+
+The placed top is in ``nsq_top_grt6_placed.png``.
