@@ -62,3 +62,5 @@ their slew (about 75 ps at TT in rebuild-3), which is the open part of this item
 
 top-cts-4, the first try of these steps, stopped at the scan reorder: its script file was edited while it
 ran, and OpenSTA reads a script as it goes. Probes now run from a copy of the sources.
+
+No picture was drawn: the placement is top-grt-5's (``nsq_top_grt5_placed.png``), and the tree stage moves only clock buffers.

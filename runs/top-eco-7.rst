@@ -246,3 +246,5 @@ Not run or not checked
   modes did not read (a reference-pin input delay cannot be replaced).
 * The proposed layer values were checked on the routed top's slew count and on the sample above, not in a new run
   from placement.
+
+No picture was drawn, since the ECO wrote no database.
