@@ -1,4 +1,11 @@
 # WIRE PARASITICS
 # The platform's clock estimate is 51 ohm/um, but the tree runs on M5 at 19 ohm/um.
+# A level may give its own values per layer (WIRE_LAYER_RC: layer, ohm/um, fF/um), which the clock line then takes
+# for M5 too.
 source $::env(PLATFORM_RC)
+if {[info exists ::env(WIRE_LAYER_RC)] && $::env(WIRE_LAYER_RC) ne ""} {
+  foreach {layer ohm_per_um ff_per_um} $::env(WIRE_LAYER_RC) {
+    set_layer_rc -layer $layer -resistance [expr {$ohm_per_um / 1000.0}] -capacitance $ff_per_um
+  }
+}
 set_wire_rc -clock -layer M5

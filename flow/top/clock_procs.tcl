@@ -63,8 +63,10 @@ proc net_start_location {net} {
 
 # A buffer beside a set of clock gates, hung on the tree net that brings the given pins nearest the target arrival
 # (property arrival_min_rise for FF, arrival_max_rise for SS). The branch delay is first guessed from the nearest
-# net and then measured on each trial.
-proc hang_branch {name gate_pins target_pins target property} {
+# net and then measured on each trial. With a fast_target, the pins' mean at FF (arrival_min_rise) is held to it
+# too, and a trial's error is the larger of the two: a branch with a long tap wire slows less from SS to FF than
+# the rest of the tree, and in rebuild-4 put input lane 1's registers at the mean at SS but 131 ps after it at FF.
+proc hang_branch {name gate_pins target_pins target property {fast_target ""}} {
   set block [ord::get_db_block]
   set x 0
   set y 0
@@ -111,7 +113,8 @@ proc hang_branch {name gate_pins target_pins target property} {
   set branch_delay ""
   set tried {}
   set best ""
-  for {set trial 0} {$trial < 6} {incr trial} {
+  set trials [expr {$fast_target eq "" ? 6 : 10}]
+  for {set trial 0} {$trial < $trials} {incr trial} {
     set pick ""
     set pick_cost ""
     foreach candidate $candidates {
@@ -142,8 +145,14 @@ proc hang_branch {name gate_pins target_pins target property} {
     set arrival [mean_arrival $target_pins $property]
     set branch_delay [expr {$arrival - $start}]
     set error [expr {abs($arrival - $target)}]
-    puts [format "branch %s: tap %s at %.1f ps, %.0f um away, pins at %.1f ps, target %.1f ps" \
-      $name [$net getName] $start $distance $arrival $target]
+    set fast_text ""
+    if {$fast_target ne ""} {
+      set fast_arrival [mean_arrival $target_pins arrival_min_rise]
+      set error [expr {max($error, abs($fast_arrival - $fast_target))}]
+      set fast_text [format ", at FF %.1f ps, target %.1f ps" $fast_arrival $fast_target]
+    }
+    puts [format "branch %s: tap %s at %.1f ps, %.0f um away, pins at %.1f ps, target %.1f ps%s" \
+      $name [$net getName] $start $distance $arrival $target $fast_text]
     if {$best eq "" || $error < [lindex $best 1]} {
       set best [list $net $error]
     }
@@ -240,6 +249,32 @@ proc report_clock_branches {file gate_pins macro_pins driver_clocks} {
   set channel [open $file a]
   puts $channel $text
   close $channel
+}
+
+# Port registers outside +-window_ps of the register mean, at SS and at FF.
+proc report_port_window {port_registers window_ps} {
+  set pins [core_register_clocks]
+  foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
+    set mean [mean_arrival $pins $property]
+    set outside 0
+    set count 0
+    set worst 0.0
+    foreach pin $pins {
+      if {![dict exists $port_registers [get_full_name [$pin instance]]]} {
+        continue
+      }
+      incr count
+      set offset [expr {[get_property $pin $property] - $mean}]
+      if {abs($offset) > $window_ps} {
+        incr outside
+      }
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+    puts [format "port window %s: %d of %d port registers over %.1f ps from the mean, worst %+.1f ps" \
+      $corner $outside $count $window_ps $worst]
+  }
 }
 
 # LEAF BUFFERS

@@ -82,10 +82,13 @@ estimate_parasitics -placement
 
 # LATE GATES
 # The tree clocks each gate ahead of its registers by the gate and its own subtree, about 130 ps at SS, and the
-# in_valid enables arrive 445 ps into the cycle. A gate whose enable misses its check is hung later. Registers on
-# port paths may then move TOP_PORT_SKEW_PS past the mean, inside the port skew window, and others
-# TOP_INNER_SKEW_PS.
+# in_valid enables arrive 445 ps into the cycle. A gate whose enable misses its check is hung later, its registers
+# at most TOP_INNER_SKEW_PS past the mean. A gate with registers on port paths (the input lanes) moves them at
+# most TOP_PORT_LATE_PS past the mean, at SS and at FF, and timing repair sizes its enable path for the rest. In
+# rebuild-4 such gates were allowed to the edge of the port window at SS alone, and signoff read their registers
+# 74 ps past the mean at SS and 58 ps at FF, against 44.4 ps, with five delay cells on each input path for hold.
 set register_mean [mean_arrival [core_register_clocks] arrival_max_rise]
+set register_mean_ff [mean_arrival [core_register_clocks] arrival_min_rise]
 set port_registers {}
 foreach cell [get_cells -of_objects [get_fanout -from [get_ports -filter "direction == input" {in_* cfg_* scan_in*}] -endpoints_only -flat]] {
   dict set port_registers [get_full_name $cell] 1
@@ -103,16 +106,25 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
 foreach entry $late_gates {
   lassign $entry gate slack
   set gated [gated_clock_pins $gate]
-  set latest [expr {$register_mean + $::env(TOP_INNER_SKEW_PS)}]
+  set port_gate 0
   foreach pin $gated {
     if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
-      set latest [expr {$register_mean + $::env(TOP_PORT_SKEW_PS)}]
+      set port_gate 1
       break
     }
   }
-  set target [expr {min([mean_arrival $gated arrival_max_rise] - $slack + 10.0, $latest)}]
+  set needed [expr {[mean_arrival $gated arrival_max_rise] - $slack + 10.0}]
   set name clock_branch_[regsub -all {[^A-Za-z0-9]+} [get_full_name $gate] _]
-  hang_branch $name [get_pins [get_full_name $gate]/CLK] $gated $target arrival_max_rise
+  if {$port_gate} {
+    set target [expr {min($needed, $register_mean + $::env(TOP_PORT_LATE_PS))}]
+    set fast_target [expr {$register_mean_ff + $target - $register_mean}]
+    puts [format "late gates: %s needs its registers at %+.1f ps from the mean, gets %+.1f ps at SS and FF" \
+      [get_full_name $gate] [expr {$needed - $register_mean}] [expr {$target - $register_mean}]]
+    hang_branch $name [get_pins [get_full_name $gate]/CLK] $gated $target arrival_max_rise $fast_target
+  } else {
+    set target [expr {min($needed, $register_mean + $::env(TOP_INNER_SKEW_PS))}]
+    hang_branch $name [get_pins [get_full_name $gate]/CLK] $gated $target arrival_max_rise
+  }
 }
 
 # EARLY RESET
@@ -124,12 +136,13 @@ set target [expr {$register_mean - $::env(TOP_RESET_ADVANCE_PS)}]
 hang_branch clock_branch_core_reset $reset_clock $reset_clock $target arrival_max_rise
 
 # PORT REGISTERS
-# An ungated register on a port path that the tree put more than TOP_PORT_SKEW_PS from the mean is hung at the
-# mean. A gated one moves with its gate: a gate on the tree is hung so that its port registers centre on the mean,
-# as long as none of its registers then leaves the TOP_INNER_SKEW_PS window. Others are counted. On top-route-3 a
-# scan chain's first register, a port register in the functional mode, sat 63 ps ahead of the mean at SS behind a
-# coefficient gate.
+# An ungated register on a port path that the tree put more than TOP_PORT_SKEW_PS from the mean, at SS or at FF,
+# is hung at the mean of both corners. A gated one moves with its gate: a gate on the tree is hung so that its port
+# registers centre on the mean at both corners, as long as none of its registers then leaves the TOP_INNER_SKEW_PS
+# window at SS. Others are counted. On top-route-3 a scan chain's first register, a port register in the functional
+# mode, sat 63 ps ahead of the mean at SS behind a coefficient gate.
 set register_mean [mean_arrival [core_register_clocks] arrival_max_rise]
+set register_mean_ff [mean_arrival [core_register_clocks] arrival_min_rise]
 set gated_offsets {}
 set gates_to_move {}
 foreach pin [core_register_clocks] {
@@ -138,31 +151,36 @@ foreach pin [core_register_clocks] {
     continue
   }
   set offset [expr {[get_property $pin arrival_max_rise] - $register_mean}]
-  if {abs($offset) <= $::env(TOP_PORT_SKEW_PS)} {
+  set offset_ff [expr {[get_property $pin arrival_min_rise] - $register_mean_ff}]
+  if {abs($offset) <= $::env(TOP_PORT_SKEW_PS) && abs($offset_ff) <= $::env(TOP_PORT_SKEW_PS)} {
     continue
   }
   if {[on_core_tree $pin]} {
-    hang_branch clock_branch_[regsub -all {[^A-Za-z0-9]+} $register _] $pin $pin $register_mean arrival_max_rise
+    hang_branch clock_branch_[regsub -all {[^A-Za-z0-9]+} $register _] $pin $pin $register_mean arrival_max_rise \
+      $register_mean_ff
     continue
   }
   set gate [clock_gate_of $pin]
   if {$gate ne "" && [on_core_tree [get_pins [get_full_name $gate]/CLK]]} {
     dict lappend gates_to_move [get_full_name $gate] $offset
   } else {
-    puts [format "port registers: %s stays %+.1f ps from the mean, behind %s off the core tree" $register $offset \
-      [expr {$gate eq "" ? "no gate" : [get_full_name $gate]}]]
-    lappend gated_offsets $offset
+    puts [format "port registers: %s stays %+.1f ps (FF %+.1f ps) from the mean, behind %s off the core tree" \
+      $register $offset $offset_ff [expr {$gate eq "" ? "no gate" : [get_full_name $gate]}]]
+    lappend gated_offsets [expr {abs($offset) > abs($offset_ff) ? $offset : $offset_ff}]
   }
 }
 dict for {gate_name offsets} $gates_to_move {
   set gated [gated_clock_pins [get_cells $gate_name]]
   set port_offsets {}
+  set port_offsets_ff {}
   foreach pin $gated {
     if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
       lappend port_offsets [expr {[get_property $pin arrival_max_rise] - $register_mean}]
+      lappend port_offsets_ff [expr {[get_property $pin arrival_min_rise] - $register_mean_ff}]
     }
   }
   set shift [expr {-([tcl::mathfunc::max {*}$port_offsets] + [tcl::mathfunc::min {*}$port_offsets]) / 2.0}]
+  set shift_ff [expr {-([tcl::mathfunc::max {*}$port_offsets_ff] + [tcl::mathfunc::min {*}$port_offsets_ff]) / 2.0}]
   lassign [arrival_range $gated arrival_max_rise] low high
   if {$low + $shift < $register_mean - $::env(TOP_INNER_SKEW_PS) || \
       $high + $shift > $register_mean + $::env(TOP_INNER_SKEW_PS)} {
@@ -172,9 +190,10 @@ dict for {gate_name offsets} $gates_to_move {
     continue
   }
   set target [expr {[mean_arrival $gated arrival_max_rise] + $shift}]
-  puts [format "port registers: gate %s moves %+.1f ps" $gate_name $shift]
+  set fast_target [expr {[mean_arrival $gated arrival_min_rise] + $shift_ff}]
+  puts [format "port registers: gate %s moves %+.1f ps at SS, %+.1f ps at FF" $gate_name $shift $shift_ff]
   hang_branch clock_branch_[regsub -all {[^A-Za-z0-9]+} $gate_name _] [get_pins $gate_name/CLK] $gated $target \
-    arrival_max_rise
+    arrival_max_rise $fast_target
 }
 if {[llength $gated_offsets]} {
   set gated_offsets [lsort -real $gated_offsets]
@@ -210,6 +229,7 @@ source $::env(FLOW_COMMON)/supply_check.tcl
 # REPORTS
 estimate_parasitics -placement
 report_clock_branches $reports/clock_cts.rpt [array get gate_pins] [array get macro_pins] [array get driver_clocks]
+report_port_window $port_registers $::env(TOP_PORT_SKEW_PS)
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

@@ -21,12 +21,8 @@ foreach layer $::env(TOP_BUS_LAYERS) {
 }
 
 # ESTIMATES FOR CHANGED NETS
-# Nets that the ECO adds or rewires are estimated from their global routes, with each layer's resistance and
-# capacitance fitted to the extraction of the routed top. With the platform's values the estimate read M6 a
-# quarter low and M2 half again high, and repair saw 72 of the 204 slew misses.
-foreach {layer ohm_per_um ff_per_um} $::env(TOP_ECO_LAYER_RC) {
-  set_layer_rc -layer $layer -resistance [expr {$ohm_per_um / 1000.0}] -capacitance $ff_per_um
-}
+# Nets that the ECO adds or rewires are estimated from their global routes, with the top's layer values of rc.tcl
+# (TOP_LAYER_RC), which were fitted to the extraction of a routed top.
 estimate_parasitics -global_routing
 
 # EXTRACTED PARASITICS

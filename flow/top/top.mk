@@ -3,13 +3,17 @@ include flow/common/platform.mk
 endif
 
 # RUN
+# Wire resistance and capacitance per layer (ohm/um, fF/um) for every estimate of the top's flow, fitted to signoff's
+# extraction of rebuild-3's routed top over its 8,222 signal nets longer than 20 um (record top-eco-7). With the
+# platform's values, global route read 72 of the 204 slew misses that the extraction holds, and with these 212.
+TOP_LAYER_RC ?= M2 29.9 0.163 M3 31.6 0.157 M4 18.1 0.205 M5 19.0 0.131 M6 11.9 0.233 M7 12.6 0.160
 export FLOW_COMMON ?= $(CURDIR)/flow/common
 export TOP_BUILD := build/top
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_CPUS ?= 7-14
 export TOP_THREADS ?= 8
 TOP_RUN = taskset -c $(TOP_CPUS) /usr/bin/time -f '%e s wall, %M kB peak' -o $(TOP_LOGS)/$(1).time
-TOP_OPENROAD = FLOW_SDC=$(TOP_SDC) SCAN_EXCLUDE='$(TOP_SCAN_EXCLUDE)' $(call TOP_RUN,$(1)) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
+TOP_OPENROAD = FLOW_SDC=$(TOP_SDC) SCAN_EXCLUDE='$(TOP_SCAN_EXCLUDE)' WIRE_LAYER_RC='$(TOP_LAYER_RC)' $(call TOP_RUN,$(1)) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
   -log $(TOP_LOGS)/$(1).log flow/top/$(1).tcl
 
 # HARDENED TILE
@@ -63,6 +67,7 @@ export TOP_CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export TOP_SRAM_GATE_CELL ?= ICGx4_ASAP7_75t_L
 export TOP_BRANCH_BUFFER ?= BUFx8_ASAP7_75t_L
 export TOP_PORT_SKEW_PS ?= 35
+export TOP_PORT_LATE_PS ?= 5
 export TOP_INNER_SKEW_PS ?= 100
 export TOP_SRAM_ADVANCE_PS ?= 60
 export TOP_RESET_REGISTER ?= u_regs/core_reset_sync/rst_sync_n*
@@ -82,12 +87,10 @@ export TOP_GRT_SETUP_MARGIN_PS ?= 20
 
 # ECO ON THE ROUTED TOP
 # Slew repair, threshold swaps and hold delay cells on the extracted routed top, then an incremental route. The
-# SLVT cap stays under the 35% target. The layer values (ohm/um, fF/um) were fitted to signoff's extraction of
-# rebuild-3's routed top, and serve only the estimates of the nets that the ECO changes.
+# SLVT cap stays under the 35% target.
 export TOP_ECO_SETUP_MARGIN_PS ?= 15
 export TOP_ECO_HOLD_TARGET_PS ?= 5
 export TOP_SLVT_CAP ?= 0.33
-export TOP_ECO_LAYER_RC ?= M2 29.9 0.163 M3 31.6 0.157 M4 18.1 0.205 M5 19.0 0.131 M6 11.9 0.233 M7 12.6 0.160
 
 # ROUTING AND FILL
 export TOP_LAYER_ADJUSTMENT ?= 0.25
