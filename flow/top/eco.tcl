@@ -20,14 +20,11 @@ foreach layer $::env(TOP_BUS_LAYERS) {
   set_global_routing_layer_adjustment $layer $::env(TOP_BUS_LAYER_ADJUSTMENT)
 }
 
-# ESTIMATES FOR CHANGED NETS
-# Nets that the ECO adds or rewires are estimated from their global routes, with the top's layer values of rc.tcl
-# (TOP_LAYER_RC), which were fitted to the extraction of a routed top.
-estimate_parasitics -global_routing
-
 # EXTRACTED PARASITICS
 # The extraction stage wrote them in a session of its own, since extraction drops the router's patches from the
-# wires in memory. Unchanged nets keep them through the ECO.
+# wires in memory. Nets that the ECO adds or changes have no wire until they are routed. On rebuild-4's routed top
+# (top-eco-8), repair_design on these parasitics took the 133 slew misses to 14, counted before the new nets were
+# routed; the 14 are INVx2 drivers of long M6 feed nets in u_feed.
 set spef $::env(TOP_BUILD)/8_route.spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
@@ -88,29 +85,28 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTING
-# Every net on a new, resized or moved cell loses its wires and is routed again. Threshold swaps keep footprint
-# and pins, so their nets stay.
+# Threshold swaps keep footprint and pins, so a top with no other change keeps its wires. Otherwise every signal
+# wire goes, and the router starts again from the global route, which the incremental session has updated for the
+# changed nets. The router walks the whole die in its first iterations even for a few changed nets, at the pace of a
+# new route: an incremental route of 233 nets (top-eco-7) and of 86 nets with the other nets held as special wires
+# (top-eco-8) ran as long, and the second stopped on DRT-1231, pins of untouched nets without access points.
 set nets [changed_nets $before]
-puts "eco: [llength $nets] nets to route again"
-foreach net $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+puts "eco: [llength $nets] nets on new, resized or moved cells"
+if {[llength $nets]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-
-# The router walks the whole die in its first iteration and tears up every net that it may route, at the pace of a
-# new route (30% in 21 minutes on 4 threads, with 1,269 markers by then), even for nets without guides. Nets that
-# keep their wires are therefore held as special nets for the route, with their shapes as special wires. Pin
-# access is computed before, while every net is regular, and the router reuses it: with its own pin access the
-# held nets' pins had no access points, and writing the route back crashed in dbITerm::setAccessPoint.
-pin_access
-set held [hold_wires $block]
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -no_pin_access
-puts "eco: detailed route left [route_markers $reports/eco_drc.rpt] markers"
-release_wires $held
-check_antennas -report_file $reports/eco_antennas.rpt
+if {[llength $nets]} {
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  puts "eco: detailed route left [route_markers $reports/eco_drc.rpt] markers"
+  check_antennas -report_file $reports/eco_antennas.rpt
+} else {
+  puts "eco: no cell changed but for threshold swaps; the wires stay"
+}
 global_connect
 
 # The database goes out before extraction, which drops the router's patches.

@@ -86,8 +86,9 @@ export TOP_GRT_HOLD_MARGIN_PS ?= 15
 export TOP_GRT_SETUP_MARGIN_PS ?= 20
 
 # ECO ON THE ROUTED TOP
-# Slew repair, threshold swaps and hold delay cells on the extracted routed top, then an incremental route. The
-# SLVT cap stays under the 35% target.
+# Slew repair, threshold swaps and hold delay cells on the extracted routed top. Where a cell was added, resized or
+# moved, the top is routed again from the updated global route (about as long as the route stage). The SLVT cap
+# stays under the 35% target.
 export TOP_ECO_SETUP_MARGIN_PS ?= 15
 export TOP_ECO_HOLD_TARGET_PS ?= 5
 export TOP_SLVT_CAP ?= 0.33
