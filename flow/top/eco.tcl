@@ -57,6 +57,7 @@ foreach inst [$block getInsts] {
 # SLEW AND CAPACITANCE
 unset_case_analysis [get_ports scan_en]
 repair_design
+upsize_slew_drivers $::env(TOP_SLEW_MARGIN_PCT) $reports/eco_slew_drivers.rpt
 set_case_analysis 0 [get_ports scan_en]
 
 # THRESHOLD SWAPS
@@ -78,6 +79,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_dont_use $::env(DONT_USE_REPAIR)
 
 # LEGALIZATION
+# Resized cells keep the lock of their old size, so they are freed first.
+foreach inst $locked {
+  if {[cell_state $inst] ne [dict get $before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

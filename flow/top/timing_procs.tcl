@@ -237,3 +237,73 @@ proc insert_hold_cells {target_ps setup_margin_ps prefix} {
   puts "hold cells: [llength $endpoints] endpoints under the hold target; $inserted delay cells inserted"
 }
 
+
+# SLEW DRIVERS
+# repair_design buffers a long net only where it can place the buffers, and leaves the feed nets from u_feed to the
+# tiles, which run over the tiles on M6 (up to 364 ps behind an INVx2 at global route in top-cts-9). Each driver
+# of a pin over the slew limit less margin_pct is stepped up through the larger drives of its own function until
+# the limit holds at the driver and its loads, or no larger drive is left.
+proc drive_sizes {master} {
+  if {![regexp {^(.*?x)([0-9]+)(p[0-9]+)?([a-z]*)(_ASAP7_75t_[A-Z]+)$} $master -> stem whole fraction suffix library]} {
+    return {}
+  }
+  set own [expr {$whole + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]")}]
+  set sizes {}
+  foreach cell [get_lib_cells */${stem}*${library}] {
+    # Each corner's library holds the cell once.
+    set name [get_name $cell]
+    if {[get_property $cell dont_use] || \
+        ![regexp "^[string map {\[ \\\[ \] \\\]} $stem](\[0-9\]+)(p\[0-9\]+)?$suffix$library\$" $name -> w f]} {
+      continue
+    }
+    set drive [expr {$w + ($f eq "" ? 0 : "0.[string range $f 1 end]")}]
+    if {$drive > $own} {
+      dict set sizes $name $drive
+    }
+  }
+  return [lmap entry [lsort -real -index 1 [lmap {name drive} $sizes {list $name $drive}]] {lindex $entry 0}]
+}
+
+proc upsize_slew_drivers {margin_pct report} {
+  report_check_types -max_slew -violators > $report
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set drivers {}
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name limit]} {
+      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+        set key [list [get_full_name [$driver instance]] [get_full_name $driver]]
+        if {![dict exists $drivers $key] || $limit < [dict get $drivers $key]} {
+          dict set drivers $key $limit
+        }
+      }
+    }
+  }
+  set sized 0
+  set left 0
+  dict for {key limit} $drivers {
+    lassign $key inst_name driver_name
+    set inst [get_cells $inst_name]
+    set driver [get_pins $driver_name]
+    set pins [get_pins -of_objects [get_nets -of_objects $driver]]
+    set fits 0
+    foreach size [drive_sizes [get_property $inst ref_name]] {
+      replace_cell $inst $size
+      set fits 1
+      foreach pin $pins {
+        if {[get_property $pin slew_max] > $limit * (1.0 - $margin_pct / 100.0)} {
+          set fits 0
+          break
+        }
+      }
+      if {$fits} break
+    }
+    if {$fits} {
+      incr sized
+    } else {
+      incr left
+    }
+  }
+  puts "slew drivers: [dict size $drivers] drivers of pins over the slew limit, $sized sized to fit, $left left"
+}

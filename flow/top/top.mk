@@ -83,6 +83,9 @@ export TOP_LEAF_REACH_UM ?= 20
 # 40% slew margin there (for long nets up to 451 ps in signoff against 320) added 1,143 buffers, took setup to
 # -56.8 ps before repair and left hold repair blocked, so it was not kept.
 export TOP_GRT_HOLD_MARGIN_PS ?= 15
+# Drivers of pins over the slew limit less this share, which repair_design leaves, get a larger drive at global
+# route and in the ECO.
+export TOP_SLEW_MARGIN_PCT ?= 5
 export TOP_GRT_SETUP_MARGIN_PS ?= 20
 
 # ECO ON THE ROUTED TOP
