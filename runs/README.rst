@@ -536,6 +536,28 @@ not measured in that run.
      - 3
      - -
      - top-eco-7.rst
+   * - top-eco-8
+     - top
+     - 3555aa6, then 8e729c0's eco.tcl without its route
+     - routed ECO on rebuild-4's routed top, 6 threads: stopped on DRT-1231 in the incremental route; repairs alone took 133 slew misses to 14 before routing
+     - -55.7 (before)
+     - -
+     - -8.7 to +7.3
+     - -
+     - -
+     - -
+     - top-eco-8.rst
+   * - top-cts-9
+     - top
+     - 52134e3 on rebuild-4's placement
+     - tree stage and global route, 8 threads: input lanes within 35 ps of the mean at SS and FF, fitted wire RC
+     - +1.9
+     - 0
+     - +14.1
+     - 0
+     - -
+     - -
+     - top-cts-9.rst
    * - rebuild-4 (tile)
      - tile
      - ab2baf9 (tile files equal at b78e817)
