@@ -34,9 +34,9 @@ Timing repair then sized the enable paths: after the stage the four lane gates' 
    * - Figure (flow estimate)
      - rebuild-4
      - top-cts-9
-   * - Input lane registers from the mean after the tree, SS
-     - +43.4 to +67.4 ps (256 outside the flow's 35 ps)
-     - within 35 ps (5 port registers outside, none of them an input lane)
+   * - Port registers outside the flow's 35 ps window after the tree
+     - 256 at SS, input lanes 1 and 3 (+43.4 to +67.4 ps)
+     - 5 at SS (worst -38.8 ps, registers not listed by the step), none at FF; the lane gates hung for +5 ps
    * - Setup / hold after the tree's repair (ps)
      - -18.7 / +5.0
      - +7.2 / +5.0
