@@ -4,8 +4,8 @@ top-cts-9: input lanes held near the mean at both corners, and the fitted wire R
 ``make top-grt`` on the sources of 52134e3 (copied before the run, 8 threads pinned to 8 cores), from rebuild-4's
 placed top (``5_place.odb``, placed with the platform's wire RC) and rebuild-4's tile views. Two changes were
 judged: the late-gate step now holds a gate with port registers to 5 ps past the register mean at SS and at FF
-(``TOP_PORT_LATE_PS``), and the top's stages estimate wires with the per-layer RC fitted in top-eco-7
-(``TOP_LAYER_RC``).
+(``TOP_PORT_LATE_PS``), and the top's global-route estimates and its clock estimate at placement (M5) take the
+per-layer RC fitted in top-eco-7 (``TOP_LAYER_RC``); the signal estimate at placement keeps the platform's average.
 
 Tree stage
 ----------

@@ -3,9 +3,10 @@ include flow/common/platform.mk
 endif
 
 # RUN
-# Wire resistance and capacitance per layer (ohm/um, fF/um) for every estimate of the top's flow, fitted to signoff's
-# extraction of rebuild-3's routed top over its 8,222 signal nets longer than 20 um (record top-eco-7). With the
-# platform's values, global route read 72 of the 204 slew misses that the extraction holds, and with these 212.
+# Wire resistance and capacitance per layer (ohm/um, fF/um) for the top's global-route estimates and its clock
+# estimate at placement (rc.tcl), fitted to signoff's extraction of rebuild-3's routed top over its 8,222 signal
+# nets longer than 20 um (record top-eco-7). With the platform's values, global route read 72 of the 204 slew misses
+# that the extraction holds, and with these 212.
 TOP_LAYER_RC ?= M2 29.9 0.163 M3 31.6 0.157 M4 18.1 0.205 M5 19.0 0.131 M6 11.9 0.233 M7 12.6 0.160
 export FLOW_COMMON ?= $(CURDIR)/flow/common
 export TOP_BUILD := build/top
