@@ -536,6 +536,17 @@ not measured in that run.
      - 3
      - -
      - top-eco-7.rst
+   * - power-breakdown-2
+     - both
+     - 129a9e1's script on rebuild-4 (b78e817)
+     - power by unit, tree level and polarization on rebuild-4's final netlists and traces
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power-breakdown-2.rst
    * - top-eco-8
      - top
      - 3555aa6, then 8e729c0's eco.tcl without its route
