@@ -68,8 +68,169 @@ Windows
      - 982.568
      - 351
 
-Results
-=======
+The design as built
+===================
+
+The figures below come from rebuild-4, a ``make signoff`` in a clean clone (tile on ab2baf9, top on b78e817):
+``make power`` on the final netlists of both levels with their SPEF (the tile's SPEF read for each of the eight
+copies), the breakdown of power-breakdown-2 on the same files and traces, and ``make checks-gating`` and
+``make checks-slvt`` on the same final databases. All 712,731 pins were annotated from each trace. Power is in
+mW at TT (0.7 V, 25 C).
+
+.. list-table:: Power by run, rebuild-4
+   :header-rows: 1
+   :widths: 16 12 12 14 12 14 12 10
+
+   * - Run
+     - Clock
+     - Sequential
+     - Combinational
+     - Leakage
+     - Standard cells
+     - SRAMs (view)
+     - Ratio
+   * - workload
+     - 41.231
+     - 40.047
+     - 62.800
+     - 0.410
+     - 144.074
+     - 64.863
+     - 100.0%
+   * - idle
+     - 9.831
+     - 1.526
+     - 1.956
+     - 0.583
+     - 13.312
+     - 1.547
+     - 9.2%
+   * - one_pol
+     - 28.894
+     - 22.481
+     - 35.722
+     - 0.491
+     - 87.094
+     - 65.054
+     - 60.5%
+
+* **Ratios.** Idle is 9.2% of full load against at most 15%, and passes. One polarization off is 60.5% against at
+  most 60%, and fails by 0.5 points; the miss stands in ``signoff/pending`` as ``power_ratios``.
+* **Leakage** is given apart and is part of the three groups before it: 0.41 mW at full load, 0.58 mW idle, 0.49
+  mW one_pol, standard cells only. Leakage at SS is several times higher; no SS figure was run.
+* **SRAMs.** The simulated view (the kit's single typical SRAM model) gives 64.9 mW for the 12 macros at full
+  load, 5.4 mW a macro, and is an estimate. The power grid and its IR-drop check take the requirements' 3 mW a
+  macro (36 mW for the 12). SRAM power is in neither ratio.
+* **Gated flops.** Tile 1,976 of 2,014 flops behind clock gates (98.1%), top 6,368 of 7,072 (90.0%), the design
+  (top and eight tiles) 22,176 of 23,184 (95.7%), against at least 90% at each level.
+* **SLVT share.** Tile 2,021 of 20,303 cells (10.0%), top 5,672 of 37,439 (15.1%), the design 21,840 of 199,863
+  (10.9%).
+
+.. list-table:: Standard-cell power by unit, rebuild-4 (power-breakdown-2)
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - Unit
+     - workload
+     - one_pol
+     - idle
+     - one_pol / workload
+   * - eight tiles (each about 12.5)
+     - 99.707
+     - 57.516
+     - 5.203
+     - 57.7%
+   * - ``u_feed``
+     - 15.312
+     - 9.972
+     - 1.161
+     - 65.1%
+   * - ``u_collect``
+     - 10.012
+     - 6.358
+     - 1.460
+     - 63.5%
+   * - ``u_in_stage``
+     - 8.933
+     - 5.631
+     - 1.851
+     - 63.0%
+   * - ``u_out_stage``
+     - 4.262
+     - 2.566
+     - 0.304
+     - 60.2%
+   * - top level (tree trunk, reset and tile wiring)
+     - 4.049
+     - 3.264
+     - 2.593
+     - 80.6%
+   * - ``u_sequencer``, ``u_regs``, SRAM wrappers
+     - 1.802
+     - 1.790
+     - 0.741
+     - 99.3%
+
+.. list-table:: Standard-cell power by clock-tree level, rebuild-4 (power-breakdown-2)
+   :header-rows: 1
+   :widths: 40 14 14 14
+
+   * - Level
+     - workload
+     - one_pol
+     - idle
+   * - tiles: tree above the gates and to ungated registers
+     - 4.234
+     - 4.234
+     - 4.234
+   * - tiles: tree between the root gate and the slot and rail gates
+     - 1.613
+     - 1.613
+     - 0.001
+   * - tiles: gates and tree below them
+     - 18.205
+     - 10.941
+     - 0.070
+   * - tiles: registers
+     - 26.360
+     - 14.737
+     - 0.486
+   * - tiles: hold buffers
+     - 1.253
+     - 0.596
+     - 0.006
+   * - tiles: other logic
+     - 48.039
+     - 25.392
+     - 0.407
+   * - top: tree above the gates and to ungated registers
+     - 5.307
+     - 5.307
+     - 5.307
+   * - top: gates and tree below them
+     - 11.870
+     - 6.798
+     - 0.219
+   * - top: registers
+     - 13.686
+     - 7.742
+     - 1.041
+   * - top: hold buffers
+     - 1.705
+     - 1.227
+     - 0.848
+   * - top: other logic
+     - 11.802
+     - 8.508
+     - 0.694
+
+The tree above the first gates of both levels (9.5 mW) runs in every run, and alone puts 6.6 points into the
+one_pol ratio. The next causes of the one_pol miss, with their sizes, are in power-breakdown-2: ``u_feed``'s
+capture lanes of a disabled rail keep stale words that the rotation mux keeps switching (1.15 mW), and the tile's
+tree between its root gate and its slot and rail gates runs in every busy cycle (1.61 mW).
+
+Earlier figures
+===============
 
 The first two tables were taken before the routed netlists and their SPEF existed. We used the top
 synthesized from the current RTL (``build/power/synth/nsq_top.v``, 27,376 cells, with the same
@@ -217,13 +378,10 @@ of margin. The miss stands in ``signoff/pending``.
 Estimates
 =========
 
-* No wire capacitance is included, so switching power is low in all three runs. Switching is a third
-  of standard-cell power in both workload and one_pol, so wire load will leave the one_pol ratio
-  nearly where it is and lower the idle ratio.
-* Neither netlist has a clock tree. The part of the tree above the gates runs in every run, so a
-  built tree will raise both ratios. The top netlist is from before scan insertion, so its flops
-  are DFFHQN rather than SDFH.
-* The simulation has zero delay, so glitches are not counted.
+* Every figure rests on zero-delay simulation, so glitches are not counted, and on the TT corner.
+* The first two tables of the earlier figures have no wire capacitance, so their switching power is
+  low, and no clock tree, whose part above the gates runs in every run. Their top netlist is from
+  before scan insertion, so its flops are DFFHQN rather than SDFH.
 * SRAM power is left out of the ratios. Its figures come from the kit's single typical SRAM view
   and are estimates.
 
