@@ -281,6 +281,13 @@ Every stage uses the set of the samples it works on.
   of round R-1 and group A of round R both read that beat. The lanes of a disabled rail load zero
   in the first cycle after a core reset or after the rail is disabled, hold that value and are
   never used.
+* The feed captures a bank word on the edge that ends the cycle after its read, in one lane per
+  bank and rail, for the rails of the read's set. A rail is in use in cycle t when the set of the
+  latest group A start or the set of the latest group B start enables it (a start in cycle t
+  counts, and no rail is in use before the first start after a core reset). If a rail is not in
+  use in cycle t but was in cycle t-1, or t is the first cycle after a core reset, its capture
+  lanes load zero on the edge that ends cycle t+1, and they take no other edge until the rail is
+  in use again.
 * The top loads S_R onto every tile's ``coef_*`` ports when group A of round R starts and holds it
   until group A of round R+1 starts. Each slot latches it with the first word of its block, so
   slot B of round R latches the same set. The dither summed ahead of a block's first sample
@@ -561,6 +568,12 @@ compared with the workload run.
   and the rotation muxes and memories see constant data. Held lanes alone were not enough: their
   16 samples differ, so the rotations still switched, and power-breakdown-1 put 1.84 mW of the
   one-polarization run there.
+* The read capture lanes of the feed do the same for a rail that neither group reads (section
+  Settings). The input memory still holds old words in the columns of a disabled rail, and the
+  read rotation picks another bank on every read, so held capture lanes kept its output for that
+  rail switching (1.15 mW of the one-polarization run in power-breakdown-2). The set of group B is
+  kept apart from group A's, because group B of round R-1 can still be reading after group A of
+  round R has started.
 * Every gate enable is a flop output, decoded one cycle early from the registered valid
   pipeline, and the gate is placed beside that flop.
 * The input register stage is the exception. ``in_valid`` arrives with ``in_data``, 445 ps into

@@ -36,6 +36,11 @@ module nsq_feed
   logic [4:0]                        issue_step;
   logic                              issue_zero;
   logic [3:0]                        issue_lanes;
+  logic [3:0]                        group_b_lanes;   // rails of group B's latest read
+  logic [3:0]                        group_b_next;
+  logic [3:0]                        lane_mask;
+  logic [3:0]                        lane_dirty;      // capture lanes may hold data
+  logic [3:0]                        lane_zero;
   logic                              read_valid;
   logic                              read_group;
   logic [4:0]                        read_step;
@@ -85,6 +90,33 @@ module nsq_feed
     end
   end
 
+  // CAPTURE LANE CLEAR
+  // The capture lanes of a rail that no group reads load zero once and then hold, so the
+  // rotation mux finds the same field in every bank. Group B can still be reading the set
+  // of the round before after group A has taken the new one, so its set is kept here.
+  assign group_b_next = (issue_valid && issue_group) ? issue_lanes : group_b_lanes;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      group_b_lanes <= 4'h0;
+    end else begin
+      group_b_lanes <= group_b_next;
+    end
+  end
+
+  for (genvar rail = 0; rail < NSQ_RAILS; rail++) begin : g_lane_clear
+    assign lane_mask[rail] = issue_lanes[rail] || group_rail_en[rail] || group_b_next[rail];
+    assign lane_zero[rail] = lane_dirty[rail] && !lane_mask[rail];
+
+    always_ff @(posedge clk_core) begin
+      if (!core_reset_n) begin
+        lane_dirty[rail] <= 1'b1;
+      end else begin
+        lane_dirty[rail] <= lane_mask[rail];
+      end
+    end
+  end
+
   for (genvar bank = 0; bank < 8; bank++) begin : g_read
     logic       address_clk;
     logic [6:0] address;
@@ -111,7 +143,7 @@ module nsq_feed
       read_tile_lanes <= 4'h0;
     end else begin
       read_enable <= {8{plan_valid}};
-      read_lanes <= {8{issue_lanes}};
+      read_lanes <= {8{issue_lanes | lane_zero}};
       read_valid <= issue_valid;
       read_tile_lanes <= issue_lanes;
     end
@@ -139,7 +171,7 @@ module nsq_feed
       );
 
       always_ff @(posedge lane_clk) begin
-        lane <= {read_data[bank][8*(4+rail) +: 8], read_data[bank][8*rail +: 8]};
+        lane <= read_tile_lanes[rail] ? {read_data[bank][8*(4+rail) +: 8], read_data[bank][8*rail +: 8]} : 16'd0;
       end
 
       assign capture_word[bank][8*rail +: 8] = lane[7:0];
