@@ -17,9 +17,9 @@ SIMS_TIMEOUT ?= 3600
 SIMS_TIME = /usr/bin/time -f "%e s" -o $(1).time timeout $(SIMS_TIMEOUT)
 
 .PHONY: sims sims-placed-netlists sims-scan sims-scan-tile sims-scan-top sims-reset sims-reset-rtl sims-reset-tile \
-  sims-reset-gates sims-bad sims-scan-bad sims-reset-bad sims-lanes sims-lanes-bad
+  sims-reset-gates sims-bad sims-scan-bad sims-reset-bad sims-lanes sims-lanes-bad sims-capture sims-capture-bad
 
-sims: sims-scan sims-reset sims-lanes sims-bad
+sims: sims-scan sims-reset sims-lanes sims-capture sims-bad
 
 # INPUT LANES
 # The lane checker is bound into the RTL input stage by its own Verilator build, since the signoff command's
@@ -33,6 +33,32 @@ sims-lanes-bad:
 	! cmp -s rtl/nsq_in_stage.sv $(SIMS_DIR)/lanes_bad/nsq_in_stage.sv
 	! LANE_CHECKS_DIR=$(SIMS_DIR)/lanes_bad THREADS=2 LANE_CHECKS_RUNS=one_pol tb/lane_checks.sh \
 	  $(SIMS_DIR)/lanes_bad/nsq_in_stage.sv
+
+# FEED CAPTURE LANES
+# Built like the lane checker, with the capture checker bound into the feed. CAPTURE_FEED names the feed to
+# check. The bad inputs are two copies of it, one without the gate enable of the zero load and one that loads
+# the bank word instead of zero. The second runs one_pol alone, because it is seen only after a core reset in
+# mid-traffic: when a rail leaves use, group B reads a word that the input stage wrote with zero in that rail.
+CAPTURE_FEED ?= rtl/nsq_feed.sv
+CAPTURE_BAD := $(SIMS_DIR)/capture_bad
+
+sims-capture:
+	CAPTURE_CHECKS_DIR=$(SIMS_DIR)/capture THREADS=2 tb/capture_checks.sh $(CAPTURE_FEED)
+
+sims-capture-bad:
+	mkdir -p $(CAPTURE_BAD)/no_edge $(CAPTURE_BAD)/no_zero
+	rm -f $(CAPTURE_BAD)/*/run.*.log
+	sed "s/issue_lanes | lane_zero/issue_lanes/" $(CAPTURE_FEED) > $(CAPTURE_BAD)/no_edge/nsq_feed.sv
+	! cmp -s $(CAPTURE_FEED) $(CAPTURE_BAD)/no_edge/nsq_feed.sv
+	sed "s/read_tile_lanes\[rail\] ? \({read_data[^}]*}\) : 16'd0/\1/" $(CAPTURE_FEED) > $(CAPTURE_BAD)/no_zero/nsq_feed.sv
+	! cmp -s $(CAPTURE_FEED) $(CAPTURE_BAD)/no_zero/nsq_feed.sv
+	! CAPTURE_CHECKS_DIR=$(CAPTURE_BAD)/no_edge THREADS=2 CAPTURE_CHECKS_RUNS="one_pol swap" tb/capture_checks.sh \
+	  $(CAPTURE_BAD)/no_edge/nsq_feed.sv
+	grep -H "%Error.*capture lanes: " $(CAPTURE_BAD)/no_edge/run.one_pol.log
+	grep -H "%Error.*capture lanes: " $(CAPTURE_BAD)/no_edge/run.swap.log
+	! CAPTURE_CHECKS_DIR=$(CAPTURE_BAD)/no_zero THREADS=2 CAPTURE_CHECKS_RUNS=one_pol tb/capture_checks.sh \
+	  $(CAPTURE_BAD)/no_zero/nsq_feed.sv
+	grep -H "%Error.*capture lanes: " $(CAPTURE_BAD)/no_zero/run.one_pol.log
 
 # PLACED NETLISTS
 # Written on request only, so that no rule here can start the placement flows.
@@ -166,4 +192,4 @@ sims-reset-bad: $(SIMS_DIR)/rtl/bad/reset_tb.vvp
 	grep -E '^cfg_ack: [0-9]+ failures' $(<D)/run.log
 	grep '^RESET FAIL' $(<D)/run.log
 
-sims-bad: sims-scan-bad sims-reset-bad sims-lanes-bad
+sims-bad: sims-scan-bad sims-reset-bad sims-lanes-bad sims-capture-bad
