@@ -90,6 +90,106 @@ catch mutants there either. The bad inputs are copies of the input stage with th
 removed, with the clear flag stuck at 0 and with that flag inverted. Each of them fails both runs
 while the scoreboard passes.
 
+Feed capture lanes
+==================
+
+The feed captures every bank word in one 16-bit lane per bank and rail (``g_capture[bank].g_lane[rail]``
+of ``nsq_feed``, 32 lanes on their own gated clocks). A rail that neither group reads must have these
+lanes loaded with zero once and then held (*Wharfe-NSQ specification*, section Settings). This does
+not show at the ports either, so ``tb/nsq_capture_checks.sv`` is bound into ``nsq_feed`` and works
+from the feed's own inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Seen at the feed
+   * - Group A starts in cycle t
+     - ``group_load`` high in cycle t-1, together with the read plan of word 0 (``plan_valid``,
+       ``plan_group`` low, ``plan_step`` 0)
+   * - Group B starts in cycle t
+     - The read plan of word 0 with ``plan_group`` high in cycle t-1
+   * - Set of a start in cycle t
+     - ``group_rail_en`` in cycle t, for both groups
+
+Group B takes its set from ``group_rail_en`` too, because group B of round R starts after group A of
+round R has loaded S_R there and before group A of round R+1 replaces it. A rail is in use in a cycle
+when the set of the latest A start or of the latest B start enables it. From the first core reset on,
+the checker requires the following of every lane of a rail.
+
+* If the rail is out of use in cycle t and was in use in cycle t-1, or t is the first cycle after a
+  core reset, the lane takes exactly one edge at the end of cycle t+1 and holds zero after it.
+* While the rail stays out of use after that, the lane holds zero and takes no edge. The edge that
+  ends cycle t counts as out of use as well.
+* Edges in a cycle of core reset are not judged, because every gate is forced on then.
+
+The checker also tests its own reading of the ports. It fails when an A start falls on another phase
+than 0 or a B start on another phase than 1, counted from the first cycle after the core reset, when
+``group_load`` and the plan of word 0 of group A disagree, and when the ``plan_lanes`` of a read differ
+from the set of its group's start. A run that never saw a core reset or a zero load fails too.
+Its last lines count the zero loads and the cycles out of use of every rail.
+
+``tb/capture_checks.sh`` takes the feed file to check, so a feed from another tree can be checked
+against this bench. It runs one_pol and swap, the workload run (its extremes part turns rails off),
+reset_both (random sets before a reset of both domains) and reset_core (14 core resets in
+mid-traffic). The bad inputs are copies of the feed with the gate enable of the zero load removed and
+with the zero select removed, so that the lane loads the bank word. The second copy is seen only
+after a core reset in mid-traffic, because a rail leaves use at a group B start, and group B then
+reads a word that the input stage already wrote with zero in that rail. It therefore runs one_pol
+alone. Until ``rtl/nsq_feed.sv`` has the zero load, ``sims-capture`` fails and ``sims-capture-bad``
+stops at its first copy, which finds nothing to remove.
+
+.. list-table:: Capture checks, feed of commit 326d348 and the feed before it
+   :header-rows: 1
+   :widths: 34 14 14 14 14 14
+
+   * - Feed
+     - one_pol
+     - swap
+     - workload
+     - reset_both
+     - reset_core
+   * - Before 326d348, no zero load
+     - fail
+     - fail
+     - fail
+     - fail
+     - fail
+   * - 326d348
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+   * - 326d348 without the zero load's enable
+     - fail
+     - fail
+     -
+     -
+     -
+   * - 326d348 without the zero select
+     - fail
+     - pass
+     -
+     -
+     -
+
+Every failure of the feed before 326d348 and of the copy without the enable is the zero load after
+the first core reset::
+
+   capture lanes: bank 0 rail 0 took 0 edges instead of its zero load, cycle 1
+
+The copy without the zero select fails in one_pol after its second core reset::
+
+   capture lanes: bank 0 rail 0 holds ff06 out of use, cycle 1
+
+With 326d348 the one_pol run checks two zero loads after a core reset on every rail and one after
+leaving use on rails 2 and 3, which stay out of use for 797 cycles. The swap run takes every rail out
+of use once. We also tried two copies outside make. One loads zero only after a core reset and fails
+one_pol, swap and workload where a rail leaves use. One loads zero in every cycle out of use and fails
+all three on the edge at the end of cycle 2.
+
 Running them
 ============
 
@@ -110,6 +210,8 @@ reports are ``SIMS_TILE_SCAN_REPORT`` and ``SIMS_TOP_SCAN_REPORT``.
      - Four-state reset of the RTL, of the RTL top with the tile's netlist, and of both netlists
    * - ``sims-scan-bad``, ``sims-reset-bad``
      - The bad inputs, which pass only when the simulation fails as stated above
+   * - ``sims-capture``, ``sims-capture-bad``
+     - Capture lanes of the feed, with ``CAPTURE_FEED`` as the feed file (``rtl/nsq_feed.sv`` by default)
    * - ``sims-placed-netlists``
      - Writes the netlists of the placed databases into ``build/sims/placed``
 
