@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=${ROOT_CHECKS_DIR:-build/root_checks}
+runs=${ROOT_CHECKS_RUNS:-one_pol swap workload reset_core}
+mkdir -p "$out"
+
+# BUILD
+# Each file given replaces the design's file of the same name.
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('designs/nsq_top.json'))['files']))")
+for file in "$@"; do
+  [ -f "$file" ] || { echo "no file $file"; echo "ROOT CHECKS FAIL build"; exit 1; }
+  case " $rtl " in
+    *" rtl/$(basename "$file") "*) rtl=${rtl/rtl\/$(basename "$file")/$file} ;;
+    *) echo "$file replaces no file of the design"; echo "ROOT CHECKS FAIL build"; exit 1 ;;
+  esac
+done
+timeout 900 verilator --binary --timing --timescale 1ns/1ps -j "${THREADS:-2}" -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique --top-module nsq_tb -Mdir "$out/obj" -o ../bench \
+  tb/cells/asap7_icg.sv $rtl tb/nsq_tb.sv tb/nsq_root_checks.sv > "$out/build.log" 2>&1 \
+  || { tail -20 "$out/build.log"; echo "ROOT CHECKS FAIL build"; exit 1; }
+
+# RUNS
+status=0
+for run in $runs; do
+  log="$out/run.$run.log"
+  timeout 300 "$out/bench" +verilator+seed+1 +test="$run" +period_ns=0.8888 > "$log" 2>&1 || true
+  grep -h "NOTE root gates" "$log" || true
+  if grep -q "%Error\|BENCH FAIL" "$log" || [ "$(grep -v '^- \|^$\|^NOTE root gates' "$log" | tail -n 1)" != "BENCH PASS" ]; then
+    grep -m 1 "%Error\|BENCH FAIL" "$log" || tail -n 3 "$log"
+    echo "ROOT CHECKS FAIL $run"
+    status=1
+  else
+    echo "ROOT CHECKS PASS $run"
+  fi
+done
+exit $status
