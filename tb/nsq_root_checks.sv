@@ -101,17 +101,19 @@ module nsq_root_checks (
 
         if (expect_edge[polarization]) begin
           open_checks[polarization]++;
-          if (edges != 1)
-            fault(tile_reset ? 0 : 1, $sformatf("%s root took %0d edges, cycle %0d, %s", name, edges, cycle - 1,
-                                                tile_reset ? "tile in reset" : "after a word of its rails"));
+          if (edges != 1 && tile_reset)
+            fault(0, $sformatf("%s root took %0d edges, cycle %0d, tile in reset", name, edges, cycle - 1));
+          else if (edges != 1)
+            fault(1, $sformatf("%s root took %0d edges, cycle %0d, after a word of its rails", name, edges, cycle - 1));
         end
         if (forbid_edge[polarization]) begin
           closed_checks[polarization]++;
-          if (edges != 0)
-            fault(2, $sformatf("%s root took an edge, cycle %0d, %s", name, cycle - 1,
-                               used[polarization] ? $sformatf("last word of its rails in cycle %0d",
-                                                              last_word[polarization])
-                                                  : "no word of its rails since the reset"));
+          if (edges != 0 && used[polarization])
+            fault(2, $sformatf("%s root took an edge, cycle %0d, last word of its rails in cycle %0d", name, cycle - 1,
+                               last_word[polarization]));
+          else if (edges != 0)
+            fault(2, $sformatf("%s root took an edge, cycle %0d, no word of its rails since the reset", name,
+                               cycle - 1));
         end
       end
     end
