@@ -531,8 +531,10 @@ need inputs that the top never gives the tile (*Wharfe-NSQ ports and registers*,
 level); tile 99, for one, shows after a tile reset shorter than nine cycles. For the top's eight
 signoff tried no proof (the design is too large).
 
-* Tile 8 and 101, root gate always open. Every other gate of the tile is clocked by the root
-  clock or has an enable that is only high when the root enable is (the slot, rail and tap
+* Tile 8 and 101, root gate always open. This argument is for the tile of rebuild-4, which had one
+  root gate; since the polarization roots were added, the lane and engine gates, rail-valid flags
+  and masks hang on those, and the argument has not been made again. Every other gate of the tile
+  was clocked by the root clock or had an enable that is only high when the root enable is (the slot, rail and tap
   enables come from ``feed_valid``, the word, valid and first flags and ``reset_next``), so their
   clocks do not change. The extra edges reach only the registers on the root clock itself:
   phase, valid, rail_valid, first_stage, the half flags and the engines' masks, which hold zero
