@@ -190,74 +190,6 @@ of use once. We also tried two copies outside make. One loads zero only after a 
 one_pol, swap and workload where a rail leaves use. One loads zero in every cycle out of use and fails
 all three on the edge at the end of cycle 2.
 
-Tile root gates
-===============
-
-Each tile has a root gate per polarization (X for rails 0 and 1, Y for rails 2 and 3) beside the
-shared root (*Wharfe-NSQ specification*, section Power management). ``tb/nsq_root_checks.sv`` is
-bound into every ``nsq_tile`` and counts the edges of ``polarization_clk``. It works from the tile's
-ports: the tile's reset is active in the cycle after ``rst_core_n`` is low, because the tile registers
-it once, and a slot takes a word in a cycle with ``feed_valid``. The word's set is ``coef_rail_en``
-on a block's first word and the slot's latched copy of it on later words.
-
-* In every cycle of the tile's reset, both roots take an edge at its end.
-* After a cycle in which a slot takes a word with one of the polarization's rails, the root takes
-  an edge at the end of the next cycle.
-* Outside the reset, the root takes no edge while no such word has come since the reset, and none
-  from the end of cycle w+12 on, where w is the cycle of the last such word.
-
-The bound of 12 comes from L_f. The code of sample 0 is registered 10 edges after the read of
-word 0, a tile takes a word at least one edge after its read, and the second sample of a word is one
-cycle behind the first. The code of a word's last sample is therefore registered by the end of cycle
-w+10, and the root may be open for one cycle more. A run that never saw a tile reset or a closed
-cycle fails.
-
-``tb/root_checks.sh`` replaces each file it is given for the design's file of the same name and
-runs one_pol, swap, workload and reset_core. The bad inputs are copies of the tile whose roots open
-after every word, as the shared root does, and whose roots are not forced on in reset. Both run
-one_pol. On a tile without ``polarization_clk`` Verilator takes the name in the bind as an undriven
-implicit net, so every run fails on the first reset cycle. The rows of c5f6909 take its tile, slot
-feed, engine and feed through ``ROOT_RTL``.
-
-.. list-table:: Root checks, tile of commit c5f6909
-   :header-rows: 1
-   :widths: 40 15 15 15 15
-
-   * - Tile
-     - one_pol
-     - swap
-     - workload
-     - reset_core
-   * - Before c5f6909, one root
-     - fail
-     - fail
-     - fail
-     - fail
-   * - c5f6909
-     - pass
-     - pass
-     - pass
-     - pass
-   * - c5f6909, roots open after every word
-     - fail
-     -
-     -
-     -
-   * - c5f6909, roots not forced on in reset
-     - fail
-     -
-     -
-     -
-
-The tile before c5f6909 and the copy without the reset term fail at the first reset, and the copy
-that opens on every word fails in the rail_off part of one_pol, 12 cycles after the last Y word::
-
-   root gates of tile 7: X root took 0 edges, cycle 0, tile in reset
-   root gates of tile 7: Y root took an edge, cycle 383, last word of its rails in cycle 371
-
-With c5f6909, every tile of the one_pol run checks the Y root closed in 793 cycles and open in 280,
-the reset cycles and the cycles after a word with a Y rail.
-
 Running them
 ============
 
@@ -280,8 +212,6 @@ reports are ``SIMS_TILE_SCAN_REPORT`` and ``SIMS_TOP_SCAN_REPORT``.
      - The bad inputs, which pass only when the simulation fails as stated above
    * - ``sims-capture``, ``sims-capture-bad``
      - Capture lanes of the feed, with ``CAPTURE_FEED`` as the feed file (``rtl/nsq_feed.sv`` by default)
-   * - ``sims-roots``, ``sims-roots-bad``
-     - Root gates of the tiles, with the files in ``ROOT_RTL`` in place of the design's
    * - ``sims-placed-netlists``
      - Writes the netlists of the placed databases into ``build/sims/placed``
 
@@ -531,10 +461,8 @@ need inputs that the top never gives the tile (*Wharfe-NSQ ports and registers*,
 level); tile 99, for one, shows after a tile reset shorter than nine cycles. For the top's eight
 signoff tried no proof (the design is too large).
 
-* Tile 8 and 101, root gate always open. This argument is for the tile of rebuild-4, which had one
-  root gate; since the polarization roots were added, the lane and engine gates, rail-valid flags
-  and masks hang on those, and the argument has not been made again. Every other gate of the tile
-  was clocked by the root clock or had an enable that is only high when the root enable is (the slot, rail and tap
+* Tile 8 and 101, root gate always open. Every other gate of the tile is clocked by the root
+  clock or has an enable that is only high when the root enable is (the slot, rail and tap
   enables come from ``feed_valid``, the word, valid and first flags and ``reset_next``), so their
   clocks do not change. The extra edges reach only the registers on the root clock itself:
   phase, valid, rail_valid, first_stage, the half flags and the engines' masks, which hold zero

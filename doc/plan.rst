@@ -451,9 +451,8 @@ because no ASAP7 scan flop has an asynchronous one.
 * Release comes four edges after the first edge n that samples the raw reset high, so the domain
   is out of reset from edge n+4 on. Metastability on the first flop can move n by one edge.
 * While a domain's reset is active, every clock-gate enable of the domain is forced on, so that
-  gated flops see the reset. The tile's own reset register and its three root-gate enable
-  flops are on the ungated clock, and the tile gets ``rst_core_n`` as a synchronous input from a
-  top register.
+  gated flops see the reset. The tile's own reset register and its root-gate enable flop are on
+  the ungated clock, and the tile gets ``rst_core_n`` as a synchronous input from a top register.
 
 Commit crossing
 ---------------
@@ -528,7 +527,7 @@ register port sees the core's reset state. We count from the first edge after th
 
 * Deepest flop. The synchronous reset is active after 2 edges, the top flops clear on the 3rd,
   and the tile path adds the top reset register, T_r transport stages, the tile reset register,
-  a root-gate enable flop, the slot and rail enable flops and the gated flop itself. This is
+  the root-gate enable flop, the slot and rail enable flops and the gated flop itself. This is
   7 + T_r edges from the assertion, and because every stage passes the full pulse on, the pulse
   itself only needs to cover the two nested gate enables, 3 edges.
 * Register port. The overrun bit and the capture flag clear on the 3rd edge. Their
@@ -580,28 +579,8 @@ compared with the workload run.
 * The input register stage is the exception. ``in_valid`` arrives with ``in_data``, 445 ps into
   the cycle, so its 513 flops are gated straight from the pin, leaving about 300 ps for the
   enable path. The idle run keeps ``in_data`` changing so that this gating is measured.
-* Each tile has three root gates on ``clk_core``. The shared root clocks the slot feeds' pipeline
-  control (phase, valid and first flags, code count and halves) and the tap setting gates, and it
-  is open in the cycle after one in which the tile takes a word or is busy. The root of
-  polarization X clocks the lane and engine gates, the rail-valid flags and the engines' tap masks
-  of rails 0 and 1, and the root of polarization Y those of rails 2 and 3. Below them sits one
-  lane gate and one engine gate per slot and rail. The SRAM clocks are gated by their access
-  enables inside ``nsq_sram_2p``.
-* A polarization's root is open in cycle t+1 when, in cycle t, a slot takes a word with one of
-  the polarization's rails enabled (the ``coef_rail_en`` pins on a block's first word, the slot's
-  latched set on later words) or a sample of such a rail moves into one of the slot's pipeline
-  stages (its rail-valid flags) at the end of the cycle. Like every gate enable of the tile it is
-  also forced on in exactly the cycles in which the tile's reset is active, and it is closed in
-  every other cycle. With a polarization disabled in every set since a core reset, its root is
-  therefore open only during the tile's reset. The enable follows the slots and not the
-  ``coef_rail_en`` port, because the port carries the set of round R+1 while slot B still runs
-  round R. The tap masks load only while their root runs, which it does in the cycle before every
-  engine edge of their rails, so a mask holds the decode of the first flags whenever a tap uses
-  it.
-* With a single root, power-breakdown-2 put 1.61 mW of the one-polarization run in the tree
-  between the root and the slot and rail gates and 0.69 mW in the Y registers on the root clock.
-  The Y root stops those registers and the Y part of that tree, about half of it by the sink
-  counts. These are estimates until the next power run.
+* Each tile has a root gate and one gate per slot and rail for the engines. The SRAM clocks are
+  gated by their access enables inside ``nsq_sram_2p``.
 * No isolation gate sits in the engine loop. The multiplier operands are held by the clock gating
   of their registers. Leakage counts against the idle ratio, so SLVT is used only where the loop
   needs it.

@@ -17,10 +17,9 @@ SIMS_TIMEOUT ?= 3600
 SIMS_TIME = /usr/bin/time -f "%e s" -o $(1).time timeout $(SIMS_TIMEOUT)
 
 .PHONY: sims sims-placed-netlists sims-scan sims-scan-tile sims-scan-top sims-reset sims-reset-rtl sims-reset-tile \
-  sims-reset-gates sims-bad sims-scan-bad sims-reset-bad sims-lanes sims-lanes-bad sims-capture sims-capture-bad \
-  sims-roots sims-roots-bad
+  sims-reset-gates sims-bad sims-scan-bad sims-reset-bad sims-lanes sims-lanes-bad sims-capture sims-capture-bad
 
-sims: sims-scan sims-reset sims-lanes sims-capture sims-roots sims-bad
+sims: sims-scan sims-reset sims-lanes sims-capture sims-bad
 
 # INPUT LANES
 # The lane checker is bound into the RTL input stage by its own Verilator build, since the signoff command's
@@ -60,32 +59,6 @@ sims-capture-bad:
 	! CAPTURE_CHECKS_DIR=$(CAPTURE_BAD)/no_zero THREADS=2 CAPTURE_CHECKS_RUNS=one_pol tb/capture_checks.sh \
 	  $(CAPTURE_BAD)/no_zero/nsq_feed.sv
 	grep -H "%Error.*capture lanes: " $(CAPTURE_BAD)/no_zero/run.one_pol.log
-
-# TILE ROOT GATES
-# The root checker is bound into every tile. ROOT_RTL lists files that replace the design's files of the same
-# name. The bad inputs are copies of the tile whose polarization roots open on every word, as the shared root
-# does, and whose roots are not forced on in reset.
-ROOT_RTL ?=
-ROOT_TILE := $(or $(filter %/nsq_tile.sv,$(ROOT_RTL)),rtl/nsq_tile.sv)
-ROOT_BAD := $(SIMS_DIR)/roots_bad
-
-sims-roots:
-	ROOT_CHECKS_DIR=$(SIMS_DIR)/roots THREADS=2 tb/root_checks.sh $(ROOT_RTL)
-
-sims-roots-bad:
-	mkdir -p $(ROOT_BAD)/every_word $(ROOT_BAD)/no_reset
-	rm -f $(ROOT_BAD)/*/run.*.log
-	sed "s/\(polarization_enable\[polarization\] <= reset_next\) || |rails_busy\[[^]]*\];/\1 || feed_valid || |busy;/" \
-	  $(ROOT_TILE) > $(ROOT_BAD)/every_word/nsq_tile.sv
-	! cmp -s $(ROOT_TILE) $(ROOT_BAD)/every_word/nsq_tile.sv
-	sed "s/\(polarization_enable\[polarization\] <=\) reset_next ||/\1/" $(ROOT_TILE) > $(ROOT_BAD)/no_reset/nsq_tile.sv
-	! cmp -s $(ROOT_TILE) $(ROOT_BAD)/no_reset/nsq_tile.sv
-	! ROOT_CHECKS_DIR=$(ROOT_BAD)/every_word THREADS=2 ROOT_CHECKS_RUNS=one_pol tb/root_checks.sh \
-	  $(filter-out $(ROOT_TILE),$(ROOT_RTL)) $(ROOT_BAD)/every_word/nsq_tile.sv
-	grep -H "%Error.*root gates of tile " $(ROOT_BAD)/every_word/run.one_pol.log
-	! ROOT_CHECKS_DIR=$(ROOT_BAD)/no_reset THREADS=2 ROOT_CHECKS_RUNS=one_pol tb/root_checks.sh \
-	  $(filter-out $(ROOT_TILE),$(ROOT_RTL)) $(ROOT_BAD)/no_reset/nsq_tile.sv
-	grep -H "%Error.*root gates of tile " $(ROOT_BAD)/no_reset/run.one_pol.log
 
 # PLACED NETLISTS
 # Written on request only, so that no rule here can start the placement flows.
@@ -219,4 +192,4 @@ sims-reset-bad: $(SIMS_DIR)/rtl/bad/reset_tb.vvp
 	grep -E '^cfg_ack: [0-9]+ failures' $(<D)/run.log
 	grep '^RESET FAIL' $(<D)/run.log
 
-sims-bad: sims-scan-bad sims-reset-bad sims-lanes-bad sims-capture-bad sims-roots-bad
+sims-bad: sims-scan-bad sims-reset-bad sims-lanes-bad sims-capture-bad

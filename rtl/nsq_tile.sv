@@ -25,11 +25,7 @@ module nsq_tile
   logic [2:0]                tile_index;
   logic                      root_enable;
   logic                      root_clk;
-  logic [1:0]                polarization_enable;
-  logic [1:0]                polarization_clk;    // rails 0 and 1 (X), rails 2 and 3 (Y)
   logic [1:0]                busy;
-  logic [1:0][3:0]           rail_busy;
-  logic [3:0]                rails_busy;
   logic [1:0][3:0]           lane_clk;
   logic [1:0][3:0]           engine_clk;
   logic [1:0][3:0][7:0]      sample;
@@ -54,7 +50,7 @@ module nsq_tile
     tile_index <= tile_id;
   end
 
-  // ROOT GATES
+  // ROOT GATE
   // Every gate enable of the tile is on in exactly the cycles where reset is
   // active, so that the reset reaches every gated register and no register
   // takes an extra edge after it (the LFSRs would step).
@@ -69,26 +65,6 @@ module nsq_tile
     .gated_clk  (root_clk)
   );
 
-  assign rails_busy = rail_busy[0] | rail_busy[1];
-
-  // A polarization's root follows the rails that the slots use, not the
-  // coef_rail_en pins, because the pins take the next round's set while
-  // slot B still runs the round before.
-  always_ff @(posedge clk_core) begin
-    polarization_enable[0] <= reset_next || rails_busy[0] || rails_busy[1];
-    polarization_enable[1] <= reset_next || rails_busy[2] || rails_busy[3];
-  end
-
-  // An instance array is used instead of a generate loop, because elaboration
-  // leaves the tile's loop variables as parameters on the top's black-box
-  // instance, and synthesis removes only rail and slot.
-  nsq_clock_gate polarization_gate [1:0] (
-    .clk        (clk_core),
-    .enable     (polarization_enable),
-    .test_enable(scan_en),
-    .gated_clk  (polarization_clk)
-  );
-
   // SLOTS
   for (genvar slot = 0; slot < 2; slot++) begin : slot_feed
     nsq_tile_feed #(
@@ -96,7 +72,6 @@ module nsq_tile
     ) feed (
       .clk_core            (clk_core),
       .root_clk            (root_clk),
-      .polarization_clk    (polarization_clk),
       .test_enable         (scan_en),
       .reset               (reset),
       .reset_next          (reset_next),
@@ -121,8 +96,7 @@ module nsq_tile
       .half_high           (half_high[slot]),
       .half_next           (half_next[slot]),
       .code_rail           (code_rail[slot]),
-      .busy                (busy[slot]),
-      .rail_busy           (rail_busy[slot])
+      .busy                (busy[slot])
     );
 
     for (genvar rail = 0; rail < 4; rail++) begin : rail_engine
@@ -130,7 +104,7 @@ module nsq_tile
         .SLOT(slot),
         .RAIL(rail)
       ) engine (
-        .polarization_clk    (polarization_clk[rail/2]),
+        .root_clk            (root_clk),
         .lane_clk            (lane_clk[slot][rail]),
         .engine_clk          (engine_clk[slot][rail]),
         .reset               (reset),

@@ -6,7 +6,6 @@ module nsq_tile_feed
 ) (
   input  logic                          clk_core,
   input  logic                          root_clk,
-  input  logic [1:0]                    polarization_clk,  // rails 0 and 1, rails 2 and 3
   input  logic                          test_enable,
   input  logic                          reset,
   input  logic                          reset_next,  // reset in the next cycle
@@ -37,8 +36,7 @@ module nsq_tile_feed
   output logic                          half_high,
   output logic                          half_next,  // a half goes at the next edge
   output logic [3:0]                    code_rail,  // rails of the word being sent
-  output logic                          busy,
-  output logic [3:0]                    rail_busy   // rails that need their polarization clock next cycle
+  output logic                          busy
 );
 
   // Stage 0 holds the sample register, stage N the level register and the
@@ -144,7 +142,7 @@ module nsq_tile_feed
     end
 
     nsq_clock_gate lane_gate (
-      .clk        (polarization_clk[rail/2]),
+      .clk        (root_clk),
       .enable     (lane_enable[rail]),
       .test_enable(test_enable),
       .gated_clk  (lane_clk[rail])
@@ -170,18 +168,9 @@ module nsq_tile_feed
         valid[stage] <= !reset && valid[stage-1];
       end
     end
-  end
 
-  // Each rail's valid flags run on the root clock of its polarization.
-  for (genvar rail = 0; rail < 4; rail++) begin : rail_control
-    for (genvar stage = 0; stage < STAGES; stage++) begin : stage_flag
-      logic flag;
-
-      always_ff @(posedge polarization_clk[rail/2]) begin
-        flag <= !reset && rail_valid_next[stage][rail];
-      end
-
-      assign rail_valid[stage][rail] = flag;
+    always_ff @(posedge root_clk) begin
+      rail_valid[stage] <= reset ? 4'd0 : rail_valid_next[stage];
     end
   end
 
@@ -210,10 +199,8 @@ module nsq_tile_feed
       engine_enable[rail] <= reset_next || |loading;
     end
 
-    assign rail_busy[rail] = slot_word && rail_on[rail] || |loading;
-
     nsq_clock_gate engine_gate (
-      .clk        (polarization_clk[rail/2]),
+      .clk        (root_clk),
       .enable     (engine_enable[rail]),
       .test_enable(test_enable),
       .gated_clk  (engine_clk[rail])
