@@ -7,7 +7,9 @@ from the requirements and the plan alone. Each finding below came with a failing
 specification carries every fix. Cases R2-1 to R2-4 were found later, after the first round, and
 changed the reset, reload, output and overrun rules. They are held to the same standard. Case
 R3-1 came from the four-state reset simulation of the netlists, and its fix changed the commit
-crossing, so the change was reviewed in the same way. That review gave R3-2 and R3-3.
+crossing, so the change was reviewed in the same way. That review gave R3-2 and R3-3. Two power
+changes to the clocking were reviewed the same way: the zero load of the feed's capture lanes (no
+fault found) and a root gate per polarization in the tile, which gave R4-1.
 
 Testbench runs are named by their plusargs (workload, idle, one_pol, swap, cadence, overrun,
 regs, reset_core, reset_cfg, reset_both, reset_random). The last column says whether the covering
@@ -222,6 +224,23 @@ test or run has been run.
        is the defaults.
      - reset_both, reset_cfg (capture window of the defaults), the four-state reset simulation
      - reset_both and reset_cfg pass (bench of f345df7), and the four-state reset simulation passes.
+
+   * - R4-1
+     - Reviewed change, a root gate per polarization in the tile below which the lane and engine
+       gate enables are clocked. With a polarization off since the last reset, those enable flops
+       take no edge before the next tile reset, so they cannot be on in its first cycle. The plan
+       put the roots open in the reset cycles (Power management) and one cycle later (Minimum
+       reset lengths). Under either reading an enable stays on after the reset, and slot B's Y
+       LFSRs step from S_0 to S_1 on the first edge of the Y root, so every Y block of slot B
+       takes the wrong dither.
+     - serious
+     - The change was withdrawn from the plan and the RTL. To return, every root and lower gate
+       enable takes the tile's ``rst_core_n`` pin rather than the tile's reset register, with the
+       roots open in exactly the reset cycles and the lower enables one cycle later, and Minimum
+       reset lengths is counted again.
+     - A core reset with Y off in round 0 and on in round 1, checking slot B's Y codes against the
+       S_0 seeds (to be written), and the root-gate checker kept with the change
+     - Not run. The change was never in a layout or power run.
 
 Checked and held
 ================
