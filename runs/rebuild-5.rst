@@ -1,0 +1,107 @@
+rebuild-5: the top again, with its input lanes near the mean and the fitted wire RC
+===================================================================================
+
+The top from its RTL in a clean clone, with rebuild-4's tile build copied in, since the tile's files had not
+changed (the tile's signoff ran again in the clone and gave ``SIGNOFF PASS``, 27 checks). The clone started
+at 52134e3 and was pulled to b3727e6 before the tree stage; the commits between change the top's global-route
+and ECO stages only. Then ``make top-gds`` and the signoff command on the top, 13 to 14 threads.
+
+Two things went wrong with the run itself. The pull changed ``flow/top/top.mk`` under the running make, so
+its global-route stage lacked the new ``TOP_SLEW_MARGIN_PCT`` and stopped; the script then started the final
+steps, and two of them (``make handoff`` and ``make sims``) each rebuilt the top from the tree stage at once,
+with two global routes and two detailed routes side by side for 20 minutes. The second was stopped; the
+stages are deterministic, but the route took 118 minutes instead of about 63 and its log went to the
+hand-off step's log.
+
+The routed top before the ECO was also signed off on its own (``9_eco.odb`` taken as a copy of
+``8_route.odb`` in a folder of its own), so that its figures came in while the ECO routed the top again.
+
+Tree stage and global route
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow estimate)
+     - rebuild-4
+     - rebuild-5
+   * - Input lane gates, registers from the flow's mean after the tree
+     - +43.4 to +67.4 ps at SS
+     - hung for +5 ps at SS and FF
+   * - Port registers outside the flow's 35 ps window after the tree
+     - 256 at SS
+     - 5 at SS (worst -38.8 ps), none at FF
+   * - Setup / hold after the tree's repair (ps)
+     - -18.7 / +5.0
+     - +7.2 / +5.0
+   * - Hold buffers after the tree (scan-in, functional, both, port)
+     - 100, 1,032, 25, 714 (1,871)
+     - 91, 501, 28, 530 (1,150)
+   * - Global route: overflow, setup, hold (ps)
+     - 0, -43.8, -1.0
+     - 0, +1.7, +13.8
+   * - Hold buffers after global route
+     - not counted
+     - 273, 591, 94, 951 (1,909)
+   * - Slew drivers sized at global route
+     - -
+     - 32 of 33, one slew miss left in the estimate
+   * - Detailed route
+     - 3,808 s, 0 markers
+     - 0 markers (time not comparable, see above)
+
+ECO
+---
+
+On the extracted routed top the ECO read setup +2.4 ps, hold -4.8 ps on one scan path (into
+``u_in_stage/g_input_lane[3].lane[5]`` SI) and 114 slew misses. It added 20 buffers on 29 nets, sized 2 of the
+10 drivers that repair_design left (8 stayed over), swapped 8 cells to LVT for hold and 16 to SLVT for setup,
+and put two delay cells in front of the two hold endpoints under 5 ps (-4.8 to +6.9 ps and +2.9 to +15.9 ps).
+65 nets sat on changed cells, so every signal wire was removed and the top routed again from its global route.
+
+Signoff before the ECO
+----------------------
+
+``SIGNOFF OPEN``, 25 checks passed (DRC, LVS, IR drop, power, grid, bench, gate-level simulation, mutants,
+equivalence, crossings, levels and goals among them). Open:
+
+.. code-block:: none
+
+   slack | setup/func/SS: -0.015188 ns, in_data[143] to u_in_stage/g_input_lane[1].lane[39]$_SDFF_PN0_/D;
+           15 of 16747 endpoints miss
+   slack | hold/func/FF and hold/shift/FF: -0.004786 ns, u_in_stage/g_input_lane[1].lane[119]$_SDFF_PN0_/QN
+           to u_in_stage/g_input_lane[3].lane[5]$_SDFF_PN0_/SI; 1 endpoint
+   clocks | port_skew/func/SS/clk_core: 0.046503 ns (at most 0.04444), u_in_stage/g_input_lane[2].lane[94]
+            at 0.7607, mean 0.7142; 9 of 791 port registers over (TT 46.0 ps, 11; FF 46.4 ps, 14)
+   electrical | slew/func/SS: 65 pins over; worst wire1406/A 0.4269 ns (TT 43 pins, FF 87 pins)
+
+Against rebuild-4 the setup miss fell from -72.9 to -15.2 ps (273 to 15 endpoints), the port skew from 73.8 to
+46.5 ps (264 to 9 registers) and the slew misses at SS from 133 to 65.
+
+Causes of what is left
+----------------------
+
+* **Port skew, input lane 2.** The late-gate step hung lane 2's gate on a tap 125 um away
+  (``delaynet_103_clk_core``), where the placement estimate put its registers 2.2 ps from the target at SS
+  and 3.5 ps at FF. Signoff reads them 46.5 ps after its mean. The step weighs the tap's distance at only
+  0.05 ps a micron, so a long tap wire, whose estimate is least sure, wins on a few ps of estimated error.
+  The routed length of that wire was not measured. The next change is to keep the tap near the gate and to
+  aim the input lanes below the mean rather than 5 ps above it.
+* **Setup on the input lanes.** Each input path still carries four HB4 delay cells (``hold9803``,
+  ``hold6025``, ``hold6026``, ``hold6027`` on ``in_data[143]``, 285 ps at SS) that hold repair put in at FF.
+  ``in_data`` has a hold budget of 0 ps and a setup budget of 445 ps against the mean, so the lanes pay the
+  5% derates on two separate branches of the tree at both corners, and a delay cell is about three times
+  slower at SS than at FF. A register clocked earlier by x loses x of setup but needs about x less delay at
+  FF, which returns about 3x at SS, so the input lanes are better a little before the mean than after it.
+* **Slew.** 65 pins at SS before the ECO: the input of repair buffers on long nets (``wire1406/A``, 426.9
+  ps), scan inputs in ``u_collect``, loads of a high-fanout net in ``u_in_stage`` at FF, and the feed nets
+  whose drivers were sized. In the ECO, 8 of 10 drivers left by repair_design could not be sized to fit,
+  since their far loads stay over the limit on the wire's own resistance with the largest drive.
+
+Not run or not checked
+----------------------
+
+* ``make power``, ``make checks`` and ``make sims`` did not run on this top in this run (their first start
+  had no final top, and there was no time for a second); the power ratio therefore has no new figure.
+* The two processes that built the same stages for 20 minutes were deterministic copies, but their logs
+  overwrote each other; the global route's figures above were read from the surviving lines.

@@ -16,36 +16,33 @@ and the empty PLL keep-out in the south-east corner. The routed tile is in `runs
 
 The tile is **signed off**. The top level and so the design as a whole are **not signed off**.
 
-`make signoff` in a clean clone (run rebuild-4, `runs/rebuild-4.rst`) took both levels to GDS and hand-off
-views and ran the signoff command, the own checks, the simulations and the power runs. Its tile ran on ab2baf9
-and its top on b78e817; the tile's files are the same in both. The tile, now sized for 58% routed and with an
-ECO stage that repairs hold on the extracted wires, gave `SIGNOFF PASS` (26 checks) once its reference row was
-renewed. The top gave `SIGNOFF FAIL`: 24 checks passed, DRC, LVS, IR drop, power, bench, gate-level simulation,
-mutants and the clock slew (56.0 ps at TT, rebuild-3: 108.8 ps) among them. Open, each on its row in
-`signoff/pending`:
+The last whole run of the top is rebuild-5 (`runs/rebuild-5.rst`): the top from its RTL in a clean clone at
+b3727e6, on rebuild-4's tile build (the tile's files had not changed, and its signoff gave `SIGNOFF PASS` with
+27 checks in the clone). Its tree stage holds the input lanes near the mean at SS and FF, its global-route
+estimates use wire RC fitted to signoff's extraction, drivers of long nets are sized at global route, and the
+ECO repairs on the extracted wires and routes the top again. Signed off before its ECO, the top gave
+`SIGNOFF OPEN` with 25 checks passed (DRC, LVS, IR drop, power, bench, gate-level simulation, mutants, levels
+and goals among them). Open, each on its row in `signoff/pending`:
 
-- slack: setup -72.9 ps at SS on 273 input lane registers, hold -8.7 ps at FF on one scan path
-- clocks: port skew 73.8 ps at SS against 44.4 ps, on the same input lanes
-- electrical: slew over 320 ps on 133 pins at SS, long routed nets in `u_feed` up to 445.7 ps
-- record: no reference row for the top (levels failed only on the tile's stale row, since renewed)
+- slack: setup -15.2 ps at SS on 15 input lane endpoints (rebuild-4: -72.9 ps on 273), hold -4.8 ps at FF on
+  one scan path, which the ECO repairs in the flow
+- clocks: port skew 46.5 ps at SS against 44.4 ps, on 9 registers of input lane 2 (rebuild-4: 73.8 ps on 264)
+- electrical: slew over 320 ps on 65 pins at SS (rebuild-4: 133)
+- record: no reference row for the top
 
-The input lanes are the cause of the slack and port skew misses. The gates of lanes 1 and 3 miss their enable
-check from `in_valid`, so the tree stage hangs them on long delay branches. Their registers then sit at the mean
-at SS but 131 ps after it at FF, and hold repair puts delay cells on the input paths that setup at SS cannot
-afford. The own checks that fail are flat timing (the same input paths) and the power ratio with one
-polarization off (60.5%).
-
-This session's changes and what they gained are in the run records: the chains reordered by clock branch after
-the tree (top hold buffers 6,718 to 2,635, tile 1,317 to 563), the tile outline for 58% routed (57.4%), the tile
-ECO stage, leaf and far-register buffering in the top's tree (clock slew closed), the zero load of a disabled
-rail's input lanes (one-polarization run 2.0 mW lower), `make handoff` (all 20 views read back), the flat check
-against the top's own reference register, and a routed top ECO with delay cells and an incremental route
-(top-eco-7), which is in the flow but has not yet run through.
+The port skew comes from a lane gate hung on a tap 125 um away, the setup miss from four delay cells on each
+input path for hold at FF, and the slew from long nets whose far loads no driver size brings under the limit.
+The causes and the next changes are in the run record. The power ratio with one polarization off is 60.5%
+(rebuild-4); the fix of its largest cause, the feed's capture lanes of a disabled rail, is in the RTL since
+this run (below), and not yet in a layout.
 
 RTL freeze is declared at commit 3c8a83a (see *Wharfe-NSQ specification*, section RTL freeze). Changes after it:
 2d917a8 arms the RTL's assertions only after a reset has been seen, 2739010 puts the register file's shadow set
-behind one clock gate per field, and 56982fd and b78e817 load zero into a disabled rail's input lanes, with
-power-breakdown-1 as the reason. `make signoff` rebuilds every level from the current RTL.
+behind one clock gate per field, 56982fd and b78e817 load zero into a disabled rail's input lanes, with
+power-breakdown-1 as the reason, and 326d348 loads zero once into the feed's capture lanes of a rail that no
+group reads, with power-breakdown-2 as the reason (checked by `make sims-capture`; the signoff bench passes and
+the top's mutants score 26 of 30 on it). A root gate per polarization in the tile was withdrawn after review
+(*Wharfe-NSQ design review*, case R4-1). `make signoff` rebuilds every level from the current RTL.
 
 Figures are from the runs named; `runs/README.rst` has the table of runs and a record of each. Timing figures are
 signoff's own, with extracted parasitics at SS and FF, unless a flow figure is named. Figures that rest on the
@@ -58,7 +55,7 @@ typical-only SRAM view are estimates.
 | Coverage 90% of lines and branches | top 98.9% lines, 97.8% branches; tile 98.5% and 97.4% (signoff's count) | rebuild-4, b78e817 and ab2baf9 | closed |
 | Mutants: 85% of 30, 70% of 20 in control | top 26 of 30, 16 of 20 (86.7%, 80.0%); tile 29 of 30, 16 of 20 (96.7%, 80.0%) | rebuild-4, b78e817 and ab2baf9 | closed, the top exactly at the first bar |
 | Setup at SS, hold at FF, both modes, extracted | tile +7.6 ps, +6.0 ps | rebuild-4, ab2baf9 | closed for the tile |
-| Same, top | setup -72.9 ps (273 input lane endpoints), hold -8.7 ps (one endpoint) | rebuild-4, b78e817 | open |
+| Same, top | setup -15.2 ps (15 input lane endpoints), hold -4.8 ps (one scan path) before the ECO | rebuild-5, b3727e6 | open |
 | `make signoff` rebuilds every level from a clean checkout to GDS and runs the command and the own scripts | both levels to GDS and hand-off views, the signoff command on both, own checks, simulations and power runs, in about four hours on a shared machine | rebuild-4, b78e817 (tile on ab2baf9) | closed as a rebuild; its misses are the rows below |
 | Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; signoff's sdc check passes at both levels | rebuild-4, b78e817 (tile on ab2baf9) | closed |
 | About 23,000 cells per tile, order 3 to 6 | 19,151 synthesized at order 6 (the largest allowed); the planned sizes are in the specification, section Cell counts | rebuild-4, b78e817 (tile on ab2baf9) | open: 17% under the estimate; no check judges it, so no pending row |
@@ -69,10 +66,10 @@ typical-only SRAM view are estimates.
 | Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | checks-keepout in rebuild-4, b78e817 | closed |
 | SLVT at most 35% of cells | tile 10.0%, top 15.1%, design 10.9% | checks-slvt in rebuild-4, b78e817 | closed |
 | At least 90% of flops behind clock gates | tile 98.1%, top 90.0%, design 95.7% | checks-gating in rebuild-4, b78e817 | closed |
-| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.25% VDD, 0.22% VSS; top 0.74% VDD, 0.71% VSS | rebuild-4, b78e817 (tile on ab2baf9) | closed |
+| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.25% VDD, 0.22% VSS (rebuild-4); top 0.75% VDD, 0.70% VSS (rebuild-5 before its ECO) | rebuild-5, b3727e6 (tile rebuild-4, ab2baf9) | closed |
 | Idle power at most 15%, one polarization off at most 60% | idle 9.2%, one polarization 60.5% | make power in rebuild-4 on the final netlists of both levels with their SPEF, b78e817 | open: one polarization 0.5 points over |
-| DRC, LVS, routing, GDS | tile and top: 0 DRC markers, LVS clean, 0 router markers | rebuild-4, b78e817 (tile on ab2baf9) | closed |
-| Clock port skew and clock slew | port skew: tile 22.4 ps, top 73.8 ps against 44.4 ps; clock slew at TT: tile 36.2 ps, top 56.0 ps against 60 ps | rebuild-4, b78e817 (tile on ab2baf9) | open for the top's port skew |
+| DRC, LVS, routing, GDS | tile and top: 0 DRC markers, LVS clean, 0 router markers | top rebuild-5 before its ECO, b3727e6; tile rebuild-4, ab2baf9 | closed |
+| Clock port skew and clock slew | port skew: tile 22.4 ps (rebuild-4), top 46.5 ps against 44.4 ps (9 registers of input lane 2); clock slew at TT: tile 36.2 ps (rebuild-4), top 53.4 ps against 60 ps | rebuild-5, b3727e6 (tile rebuild-4, ab2baf9) | open for the top's port skew |
 
 Every open miss stands in `signoff/pending` with its figure. The power ratios come from the testbench's three
 runs on the final netlists of both levels with their SPEF (`make power`, `doc/power.rst`).
@@ -103,8 +100,9 @@ miss.
 Known weaknesses, also listed in the specification: some tile inputs drive clock-gate enables through logic
 before any register, and 704 of the top's flops are on ungated clocks. The flat timing check now counts port
 budgets from the top's own reference register, as signoff and the top's Liberty do; on rebuild-3's files its
-session left 1,842 drivers without parasitics, which was not checked again in rebuild-4. The tree stage checks the port window of a late-hung gate at
-SS only, which let rebuild-4's input lanes leave it at the other corners.
+session left 1,842 drivers without parasitics, which was not checked again in rebuild-4. The tree stage now holds a late-hung gate's registers near the
+mean at SS and FF, but picks its tap by the placement estimate, which let input lane 2 sit 46.5 ps after the mean
+in rebuild-5 behind a tap 125 um away.
 
 ## Own checks
 
