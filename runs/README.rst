@@ -547,6 +547,17 @@ not measured in that run.
      - -
      - -
      - power-breakdown-2.rst
+   * - rebuild-5 (top, before its ECO)
+     - top
+     - b3727e6
+     - the top from its RTL in a clean clone on rebuild-4's tile; signoff of the routed top without the ECO: SIGNOFF OPEN (25 passed; slack, clocks, electrical, record open)
+     - -15.2
+     - -
+     - -4.8
+     - 0
+     - 0
+     - 5,685 (cells)
+     - rebuild-5.rst
    * - top-eco-8
      - top
      - 3555aa6, then 8e729c0's eco.tcl without its route

@@ -98,10 +98,22 @@ Causes of what is left
   whose drivers were sized. In the ECO, 8 of 10 drivers left by repair_design could not be sized to fit,
   since their far loads stay over the limit on the wire's own resistance with the largest drive.
 
+Own checks before the ECO
+-------------------------
+
+``make checks`` and ``make sims`` ran in the same folder as the signoff of the top before its ECO.
+
+* Utilization (57.4%), channels, keep-out, SLVT (design 10.6%) and gated flops (design 95.7%) pass.
+* Flat timing fails on the same two paths as signoff: setup -17.3 ps at SS on the input lanes and hold -5.9
+  ps at FF in the functional mode. TT and the shift mode at SS pass. Every path across the tile boundary
+  passes in each mode and corner that ran (hold +7.5 ps at FF, rebuild-4: -0.4 ps).
+* Scan shift (tile 8 chains, top on the final netlists), the four-state reset simulations and the input
+  lane checks pass, and each of their bad inputs fails as it must.
+
 Not run or not checked
 ----------------------
 
-* ``make power``, ``make checks`` and ``make sims`` did not run on this top in this run (their first start
-  had no final top, and there was no time for a second); the power ratio therefore has no new figure.
+* ``make power`` did not run on this top, so the power ratio has no new figure, and ``make handoff`` did not
+  finish before the record was written.
 * The two processes that built the same stages for 20 minutes were deterministic copies, but their logs
   overwrote each other; the global route's figures above were read from the surviving lines.
