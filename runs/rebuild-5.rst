@@ -78,6 +78,8 @@ equivalence, crossings, levels and goals among them). Open:
 Against rebuild-4 the setup miss fell from -72.9 to -15.2 ps (273 to 15 endpoints), the port skew from 73.8 to
 46.5 ps (264 to 9 registers) and the slew misses at SS from 133 to 65.
 
+The routed top before the ECO is ``nsq_top_rebuild5_routed.png`` (``make top-routed-picture`` on its GDS).
+
 Causes of what is left
 ----------------------
 

@@ -6,9 +6,9 @@ codes at the same rate, through a sixth-order error-feedback loop with dither. I
 as one top level (`nsq_top`) holding eight copies of one hardened engine tile (`nsq_tile`, eight engines each) and
 12 two-port SRAMs, 199,863 cells in all on the final layout of rebuild-4.
 
-![Routed top](runs/nsq_top_rebuild4_routed.png)
+![Routed top](runs/nsq_top_rebuild5_routed.png)
 
-The routed top (run rebuild-4, drawn from its GDS, routing metals M2 to M7): 466.56 by 233.28 um, the eight routed
+The routed top (run rebuild-5 before its ECO, drawn from its GDS by `make top-routed-picture`, routing metals M2 to M7): 466.56 by 233.28 um, the eight routed
 tiles in two rows with the bus spine between them, the input SRAM banks on the west, the output banks on the east
 and the empty PLL keep-out in the south-east corner. The routed tile is in `runs/nsq_tile_rebuild4_routed.png`.
 
