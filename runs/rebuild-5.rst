@@ -58,6 +58,15 @@ On the extracted routed top the ECO read setup +2.4 ps, hold -4.8 ps on one scan
 10 drivers that repair_design left (8 stayed over), swapped 8 cells to LVT for hold and 16 to SLVT for setup,
 and put two delay cells in front of the two hold endpoints under 5 ps (-4.8 to +6.9 ps and +2.9 to +15.9 ps).
 65 nets sat on changed cells, so every signal wire was removed and the top routed again from its global route.
+The stage took 5,070 s to its database on 9 cores (the rest served the signoff run before the ECO), and the
+router left no marker. On its own extraction after the route the flow read:
+
+.. code-block:: none
+
+   worst slack max 16.2     (setup at SS, ps)
+   worst slack min 4.3      (hold at FF, ps)
+   eco: 4 slew and 0 capacitance misses after
+   u_feed/_08230_/Y    320.00  365.04  -45.04 (VIOLATED)
 
 Signoff before the ECO
 ----------------------
