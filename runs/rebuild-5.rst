@@ -87,6 +87,44 @@ equivalence, crossings, levels and goals among them). Open:
 Against rebuild-4 the setup miss fell from -72.9 to -15.2 ps (273 to 15 endpoints), the port skew from 73.8 to
 46.5 ps (264 to 9 registers) and the slew misses at SS from 133 to 65.
 
+Signoff after the ECO
+---------------------
+
+The signoff command on the final top of the make chain (after the ECO), 12 jobs:
+
+.. code-block:: none
+
+   slack | setup/func/SS: -0.001431 ns, in_data[360] to u_in_stage/g_input_lane[1].lane[88]$_SDFF_PN0_/D;
+           3 of 16747 endpoints miss, by 0.002749 ns in all; hold passes in both modes at both corners
+   electrical | slew/func/SS: 4 pins over; worst u_feed/_08230_/Y 0.365 ns, u_feed/_14840_/Y 0.3307 ns
+   electrical | slew/func/TT and FF: 1 pin over; output4861/A 0.323 ns at TT, 0.3207 ns at FF
+   clocks | port_skew/func/SS/clk_core: 0.044733 ns (at most 0.04444), u_in_stage/g_input_lane[2].lane[94]
+            at 0.759, mean 0.7142; 3 of 791 port registers over (TT 0.045052 ns, 3; FF 0.04505 ns, 5)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff)
+     - rebuild-4
+     - rebuild-5 before its ECO
+     - rebuild-5 after its ECO
+   * - Setup at SS
+     - -72.9 ps, 273 endpoints
+     - -15.2 ps, 15 endpoints
+     - -1.4 ps, 3 endpoints
+   * - Hold at FF
+     - -8.7 ps, 1 endpoint
+     - -4.8 ps, 1 endpoint
+     - passes
+   * - Slew pins over 320 ps at SS / TT / FF
+     - 133 / 83 / 86
+     - 65 / 43 / 87
+     - 4 / 1 / 1
+   * - Port skew at SS (limit 44.4 ps)
+     - 73.8 ps, 264 registers
+     - 46.5 ps, 9 registers
+     - 44.7 ps, 3 registers (TT 45.1 ps, FF 45.05 ps)
+
 The routed top before the ECO is ``nsq_top_rebuild5_routed.png`` (``make top-routed-picture`` on its GDS).
 
 Causes of what is left
@@ -124,7 +162,11 @@ Own checks before the ECO
 Not run or not checked
 ----------------------
 
-* ``make power`` did not run on this top, so the power ratio has no new figure, and ``make handoff`` did not
-  finish before the record was written.
+* ``make power`` ran on the final top after the ECO (with the RTL of b3727e6, before the feed's zero load):
+  workload 143.755 mW, idle 12.947 mW (9.0%), one polarization off 86.819 mW (60.4%, against 60%). No
+  breakdown was run on it.
+* ``make handoff`` wrote every view of both levels from the final top and read all of them back (40
+  read-backs passed).
+* The own checks and simulations ran on the top before its ECO, not after it.
 * The two processes that built the same stages for 20 minutes were deterministic copies, but their logs
   overwrote each other; the global route's figures above were read from the surviving lines.

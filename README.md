@@ -20,20 +20,20 @@ The last whole run of the top is rebuild-5 (`runs/rebuild-5.rst`): the top from 
 b3727e6, on rebuild-4's tile build (the tile's files had not changed, and its signoff gave `SIGNOFF PASS` with
 27 checks in the clone). Its tree stage holds the input lanes near the mean at SS and FF, its global-route
 estimates use wire RC fitted to signoff's extraction, drivers of long nets are sized at global route, and the
-ECO repairs on the extracted wires and routes the top again. Signed off before its ECO, the top gave
-`SIGNOFF OPEN` with 25 checks passed (DRC, LVS, IR drop, power, bench, gate-level simulation, mutants, levels
-and goals among them). Open, each on its row in `signoff/pending`:
+ECO repairs on the extracted wires and routes the top again. On the final top after the ECO, the signoff
+command gave TOP_VERDICT. Open, each on its row in `signoff/pending`:
 
-- slack: setup -15.2 ps at SS on 15 input lane endpoints (rebuild-4: -72.9 ps on 273), hold -4.8 ps at FF on
-  one scan path, which the ECO repairs in the flow
-- clocks: port skew 46.5 ps at SS against 44.4 ps, on 9 registers of input lane 2 (rebuild-4: 73.8 ps on 264)
-- electrical: slew over 320 ps on 65 pins at SS (rebuild-4: 133)
+- slack: setup -1.4 ps at SS on 3 input lane endpoints (rebuild-4: -72.9 ps on 273); hold passes
+- clocks: port skew 44.7 ps at SS against 44.4 ps, on 3 registers of input lane 2 (45.1 ps at TT, 45.05 ps at
+  FF; rebuild-4: 73.8 ps on 264)
+- electrical: slew over 320 ps on 4 pins at SS, up to 365 ps at a `u_feed` driver, and on 1 pin at TT and FF
+  (rebuild-4: 133 at SS)
 - record: no reference row for the top
 
 The port skew comes from a lane gate hung on a tap 125 um away, the setup miss from four delay cells on each
 input path for hold at FF, and the slew from long nets whose far loads no driver size brings under the limit.
-The causes and the next changes are in the run record. The power ratio with one polarization off is 60.5%
-(rebuild-4); the fix of its largest cause, the feed's capture lanes of a disabled rail, is in the RTL since
+The causes and the next changes are in the run record. The power ratio with one polarization off is 60.4%
+(rebuild-5); the fix of its largest cause, the feed's capture lanes of a disabled rail, is in the RTL since
 this run (below), and not yet in a layout.
 
 RTL freeze is declared at commit 3c8a83a (see *Wharfe-NSQ specification*, section RTL freeze). Changes after it:
@@ -55,7 +55,7 @@ typical-only SRAM view are estimates.
 | Coverage 90% of lines and branches | top 98.9% lines, 97.8% branches; tile 98.5% and 97.4% (signoff's count) | rebuild-4, b78e817 and ab2baf9 | closed |
 | Mutants: 85% of 30, 70% of 20 in control | top 26 of 30, 16 of 20 (86.7%, 80.0%); tile 29 of 30, 16 of 20 (96.7%, 80.0%) | rebuild-4, b78e817 and ab2baf9 | closed, the top exactly at the first bar |
 | Setup at SS, hold at FF, both modes, extracted | tile +7.6 ps, +6.0 ps | rebuild-4, ab2baf9 | closed for the tile |
-| Same, top | setup -15.2 ps (15 input lane endpoints), hold -4.8 ps (one scan path) before the ECO | rebuild-5, b3727e6 | open |
+| Same, top | setup -1.4 ps (3 input lane endpoints), hold passes | rebuild-5 after its ECO, b3727e6 | open |
 | `make signoff` rebuilds every level from a clean checkout to GDS and runs the command and the own scripts | both levels to GDS and hand-off views, the signoff command on both, own checks, simulations and power runs, in about four hours on a shared machine | rebuild-4, b78e817 (tile on ab2baf9) | closed as a rebuild; its misses are the rows below |
 | Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; signoff's sdc check passes at both levels | rebuild-4, b78e817 (tile on ab2baf9) | closed |
 | About 23,000 cells per tile, order 3 to 6 | 19,151 synthesized at order 6 (the largest allowed); the planned sizes are in the specification, section Cell counts | rebuild-4, b78e817 (tile on ab2baf9) | open: 17% under the estimate; no check judges it, so no pending row |
@@ -67,9 +67,9 @@ typical-only SRAM view are estimates.
 | SLVT at most 35% of cells | tile 10.0%, top 15.1%, design 10.9% | checks-slvt in rebuild-4, b78e817 | closed |
 | At least 90% of flops behind clock gates | tile 98.1%, top 90.0%, design 95.7% | checks-gating in rebuild-4, b78e817 | closed |
 | Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.25% VDD, 0.22% VSS (rebuild-4); top 0.75% VDD, 0.70% VSS (rebuild-5 before its ECO) | rebuild-5, b3727e6 (tile rebuild-4, ab2baf9) | closed |
-| Idle power at most 15%, one polarization off at most 60% | idle 9.2%, one polarization 60.5% | make power in rebuild-4 on the final netlists of both levels with their SPEF, b78e817 | open: one polarization 0.5 points over |
+| Idle power at most 15%, one polarization off at most 60% | idle 9.0%, one polarization 60.4% | make power in rebuild-5 (b3727e6) on the final netlists of both levels with their SPEF | open: one polarization 0.4 points over |
 | DRC, LVS, routing, GDS | tile and top: 0 DRC markers, LVS clean, 0 router markers | top rebuild-5 before its ECO, b3727e6; tile rebuild-4, ab2baf9 | closed |
-| Clock port skew and clock slew | port skew: tile 22.4 ps (rebuild-4), top 46.5 ps against 44.4 ps (9 registers of input lane 2); clock slew at TT: tile 36.2 ps (rebuild-4), top 53.4 ps against 60 ps | rebuild-5, b3727e6 (tile rebuild-4, ab2baf9) | open for the top's port skew |
+| Clock port skew and clock slew | port skew: tile 22.4 ps (rebuild-4), top 44.7 ps at SS, 45.1 ps at TT, 45.05 ps at FF against 44.4 ps (3 to 5 registers of input lane 2); clock slew at TT: tile 36.2 ps (rebuild-4), top 53.4 ps (before the ECO) against 60 ps | rebuild-5 after its ECO, b3727e6 (tile rebuild-4, ab2baf9) | open for the top's port skew |
 
 Every open miss stands in `signoff/pending` with its figure. The power ratios come from the testbench's three
 runs on the final netlists of both levels with their SPEF (`make power`, `doc/power.rst`).
@@ -111,11 +111,11 @@ seen to fail on a bad input (`doc/checks.rst`, `doc/checks_sim.rst`, `doc/power.
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make sims-scan` | pass in rebuild-4: tile 8 chains (508 shifts) on the final netlist; top 68 chains (2,548 shifts) on the final top with the final tile |
-| Four-state reset simulation (Icarus) | `make sims-reset` | pass in rebuild-4 on the RTL, the RTL top with the final tile, and the final top with the final tile, both reset orders |
-| Flat timing across the hierarchy | `make checks-flat` | fail in rebuild-4: setup -76.1 ps at SS on the input lane paths, hold -4.9 to -8.7 ps in both modes, one boundary path at -0.4 ps hold at FF; every other path across the tile boundary passes |
+| Scan shift through every chain | `make sims-scan` | pass in rebuild-5 (top before its ECO): tile 8 chains (508 shifts) on the final netlist; top 68 chains (2,548 shifts) on the final top with the final tile |
+| Four-state reset simulation (Icarus) | `make sims-reset` | pass in rebuild-5 (top before its ECO) on the RTL, the RTL top with the final tile, and the final top with the final tile, both reset orders |
+| Flat timing across the hierarchy | `make checks-flat` | FLAT_ROW |
 | Utilization, channels, keep-out, SLVT, gated flops | `make checks-targets` | as in the table above |
-| Power ratios | `make power` | fail in rebuild-4: idle 9.2%, one polarization 60.5% against 60% |
+| Power ratios | `make power` | fail in rebuild-5: idle 9.0%, one polarization 60.4% against 60% |
 
 The clock-path slew is not limited in the SDC, so no own slew check is needed; signoff holds the clock pins to
 60 ps at TT (rebuild-4: tile 36.2 ps, top 56.0 ps).
