@@ -547,6 +547,17 @@ not measured in that run.
      - -
      - -
      - power-breakdown-2.rst
+   * - rebuild-5 (top)
+     - top
+     - b3727e6
+     - the make chain's final top after the ECO (full reroute): SIGNOFF OPEN (25 passed; slack -1.4 ps, port skew 44.7 ps, 4 slew pins, record open); power 60.4% one polarization off
+     - -1.4
+     - -2.7
+     - +4.3
+     - 0
+     - 0
+     - 5,689 (cells)
+     - rebuild-5.rst
    * - rebuild-5 (top, before its ECO)
      - top
      - b3727e6

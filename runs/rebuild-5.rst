@@ -90,7 +90,8 @@ Against rebuild-4 the setup miss fell from -72.9 to -15.2 ps (273 to 15 endpoint
 Signoff after the ECO
 ---------------------
 
-The signoff command on the final top of the make chain (after the ECO), 12 jobs:
+The signoff command on the final top of the make chain (after the ECO), 12 jobs, 2,400 s: ``SIGNOFF OPEN``,
+25 checks passed; open are slack, clocks, electrical and record.
 
 .. code-block:: none
 
@@ -167,6 +168,10 @@ Not run or not checked
   breakdown was run on it.
 * ``make handoff`` wrote every view of both levels from the final top and read all of them back (40
   read-backs passed).
-* The own checks and simulations ran on the top before its ECO, not after it.
+* ``make checks`` ran again on the final top after the ECO: utilization, channels, keep-out, SLVT and gated
+  flops pass; flat timing fails on setup at SS alone (-3.3 ps on the input lane paths), and the functional
+  mode at FF and TT and the shift mode at SS and FF pass, with every path across the tile boundary (hold
+  +7.4 ps at FF). Its shift mode at TT had not finished when the record was written.
+* The simulations ran on the top before its ECO, not after it.
 * The two processes that built the same stages for 20 minutes were deterministic copies, but their logs
   overwrote each other; the global route's figures above were read from the surviving lines.

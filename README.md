@@ -21,7 +21,8 @@ b3727e6, on rebuild-4's tile build (the tile's files had not changed, and its si
 27 checks in the clone). Its tree stage holds the input lanes near the mean at SS and FF, its global-route
 estimates use wire RC fitted to signoff's extraction, drivers of long nets are sized at global route, and the
 ECO repairs on the extracted wires and routes the top again. On the final top after the ECO, the signoff
-command gave TOP_VERDICT. Open, each on its row in `signoff/pending`:
+command gave `SIGNOFF OPEN` with 25 checks passed (DRC, LVS, IR drop, power, grid, bench, gate-level simulation,
+mutants, equivalence, levels and goals among them). Open, each on its row in `signoff/pending`:
 
 - slack: setup -1.4 ps at SS on 3 input lane endpoints (rebuild-4: -72.9 ps on 273); hold passes
 - clocks: port skew 44.7 ps at SS against 44.4 ps, on 3 registers of input lane 2 (45.1 ps at TT, 45.05 ps at
@@ -113,8 +114,8 @@ seen to fail on a bad input (`doc/checks.rst`, `doc/checks_sim.rst`, `doc/power.
 |---|---|---|
 | Scan shift through every chain | `make sims-scan` | pass in rebuild-5 (top before its ECO): tile 8 chains (508 shifts) on the final netlist; top 68 chains (2,548 shifts) on the final top with the final tile |
 | Four-state reset simulation (Icarus) | `make sims-reset` | pass in rebuild-5 (top before its ECO) on the RTL, the RTL top with the final tile, and the final top with the final tile, both reset orders |
-| Flat timing across the hierarchy | `make checks-flat` | FLAT_ROW |
-| Utilization, channels, keep-out, SLVT, gated flops | `make checks-targets` | as in the table above |
+| Flat timing across the hierarchy | `make checks-flat` | fail in rebuild-5 after its ECO: setup -3.3 ps at SS on the input lane paths; the functional mode at FF and TT and the shift mode at SS and FF pass, and every path across the tile boundary passes (hold +7.4 ps at FF; rebuild-4: -0.4 ps) |
+| Utilization, channels, keep-out, SLVT, gated flops | `make checks-targets` | pass in rebuild-5 after its ECO; figures in the table above |
 | Power ratios | `make power` | fail in rebuild-5: idle 9.0%, one polarization 60.4% against 60% |
 
 The clock-path slew is not limited in the SDC, so no own slew check is needed; signoff holds the clock pins to
