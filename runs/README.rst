@@ -556,7 +556,7 @@ not measured in that run.
      - +4.3
      - 0
      - 0
-     - 5,689 (cells)
+     - 5,689 (top cell area, signoff)
      - rebuild-5.rst
    * - rebuild-5 (top, before its ECO)
      - top
@@ -567,7 +567,7 @@ not measured in that run.
      - -4.8
      - 0
      - 0
-     - 5,685 (cells)
+     - 5,685 (top cell area, signoff)
      - rebuild-5.rst
    * - top-eco-8
      - top

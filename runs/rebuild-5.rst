@@ -170,8 +170,8 @@ Not run or not checked
   read-backs passed).
 * ``make checks`` ran again on the final top after the ECO: utilization, channels, keep-out, SLVT and gated
   flops pass; flat timing fails on setup at SS alone (-3.3 ps on the input lane paths), and the functional
-  mode at FF and TT and the shift mode at SS and FF pass, with every path across the tile boundary (hold
-  +7.4 ps at FF). Its shift mode at TT had not finished when the record was written.
+  mode at FF and TT and the shift mode at SS, FF and TT pass, with every path across the tile boundary (hold
+  +7.4 ps at FF).
 * The simulations ran on the top before its ECO, not after it.
 * The two processes that built the same stages for 20 minutes were deterministic copies, but their logs
   overwrote each other; the global route's figures above were read from the surviving lines.

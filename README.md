@@ -114,7 +114,7 @@ seen to fail on a bad input (`doc/checks.rst`, `doc/checks_sim.rst`, `doc/power.
 |---|---|---|
 | Scan shift through every chain | `make sims-scan` | pass in rebuild-5 (top before its ECO): tile 8 chains (508 shifts) on the final netlist; top 68 chains (2,548 shifts) on the final top with the final tile |
 | Four-state reset simulation (Icarus) | `make sims-reset` | pass in rebuild-5 (top before its ECO) on the RTL, the RTL top with the final tile, and the final top with the final tile, both reset orders |
-| Flat timing across the hierarchy | `make checks-flat` | fail in rebuild-5 after its ECO: setup -3.3 ps at SS on the input lane paths; the functional mode at FF and TT and the shift mode at SS and FF pass, and every path across the tile boundary passes (hold +7.4 ps at FF; rebuild-4: -0.4 ps) |
+| Flat timing across the hierarchy | `make checks-flat` | fail in rebuild-5 after its ECO: setup -3.3 ps at SS on the input lane paths; the functional mode at FF and TT and the shift mode at SS, FF and TT pass, and every path across the tile boundary passes (hold +7.4 ps at FF; rebuild-4: -0.4 ps) |
 | Utilization, channels, keep-out, SLVT, gated flops | `make checks-targets` | pass in rebuild-5 after its ECO; figures in the table above |
 | Power ratios | `make power` | fail in rebuild-5: idle 9.0%, one polarization 60.4% against 60% |
 
