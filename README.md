@@ -67,10 +67,12 @@ typical-only SRAM view are estimates.
 | Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | checks-keepout in rebuild-4, b78e817 | closed |
 | SLVT at most 35% of cells | tile 10.0%, top 15.1%, design 10.9% | checks-slvt in rebuild-4, b78e817 | closed |
 | At least 90% of flops behind clock gates | tile 98.1%, top 90.0%, design 95.7% | checks-gating in rebuild-4, b78e817 | closed |
-| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.25% VDD, 0.22% VSS (rebuild-4); top 0.75% VDD, 0.70% VSS (rebuild-5 before its ECO) | rebuild-5, b3727e6 (tile rebuild-4, ab2baf9) | closed |
+| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.25% VDD, 0.22% VSS (rebuild-4); top 0.75% VDD, 0.70% VSS | top rebuild-5 after its ECO, b3727e6; tile rebuild-4, ab2baf9 | closed |
 | Idle power at most 15%, one polarization off at most 60% | idle 9.0%, one polarization 60.4% | make power in rebuild-5 (b3727e6) on the final netlists of both levels with their SPEF | open: one polarization 0.4 points over |
-| DRC, LVS, routing, GDS | tile and top: 0 DRC markers, LVS clean, 0 router markers | top rebuild-5 before its ECO, b3727e6; tile rebuild-4, ab2baf9 | closed |
-| Clock port skew and clock slew | port skew: tile 22.4 ps (rebuild-4), top 44.7 ps at SS, 45.1 ps at TT, 45.05 ps at FF against 44.4 ps (3 to 5 registers of input lane 2); clock slew at TT: tile 36.2 ps (rebuild-4), top 53.4 ps (before the ECO) against 60 ps | rebuild-5 after its ECO, b3727e6 (tile rebuild-4, ab2baf9) | open for the top's port skew |
+| DRC, LVS, routing, GDS | tile and top: 0 DRC markers, LVS clean, 0 router markers | top rebuild-5 after its ECO, b3727e6; tile rebuild-4, ab2baf9 | closed |
+| Slew, capacitance and fanout within the Liberty and SDC limits | tile passes; top: slew over 320 ps on 4 pins at SS (up to 365 ps at u_feed/_08230_/Y) and on 1 pin at TT and FF, capacitance and fanout pass | top rebuild-5 after its ECO, b3727e6; tile rebuild-4, ab2baf9 | open for the top |
+| Reference figures recorded (`signoff run --record`) | tile row in `runs/signoff.csv`; no row for the top | tile rebuild-4, ab2baf9 | open for the top, which must pass first |
+| Clock port skew and clock slew | port skew: tile 22.4 ps (rebuild-4), top 44.7 ps at SS, 45.1 ps at TT, 45.05 ps at FF against 44.4 ps (3 to 5 registers of input lane 2); clock slew at TT: tile 36.2 ps (rebuild-4), top 54.2 ps against 60 ps | rebuild-5 after its ECO, b3727e6 (tile rebuild-4, ab2baf9) | open for the top's port skew |
 
 Every open miss stands in `signoff/pending` with its figure. The power ratios come from the testbench's three
 runs on the final netlists of both levels with their SPEF (`make power`, `doc/power.rst`).
