@@ -66,7 +66,10 @@ proc net_start_location {net} {
 # net and then measured on each trial. With a fast_target, the pins' mean at FF (arrival_min_rise) is held to it
 # too, and a trial's error is the larger of the two: a branch with a long tap wire slows less from SS to FF than
 # the rest of the tree, and in rebuild-4 put input lane 1's registers at the mean at SS but 131 ps after it at FF.
-proc hang_branch {name gate_pins target_pins target property {fast_target ""}} {
+# With a reach, taps further than reach_um from the gates are tried only where no nearer tap exists: in rebuild-5
+# input lanes 1 and 2 took taps 125 um away, whose routed wire put their registers 32 ps later at FF and 45 ps at SS
+# than the placement estimate had.
+proc hang_branch {name gate_pins target_pins target property {fast_target ""} {reach_um ""}} {
   set block [ord::get_db_block]
   set x 0
   set y 0
@@ -92,6 +95,17 @@ proc hang_branch {name gate_pins target_pins target property {fast_target ""}} {
     lassign [net_start_location $net] net_x net_y
     set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}]
     lappend candidates [list $net $arrival $distance]
+  }
+  if {$reach_um ne ""} {
+    set near {}
+    foreach candidate $candidates {
+      if {[lindex $candidate 2] <= $reach_um} {
+        lappend near $candidate
+      }
+    }
+    if {[llength $near]} {
+      set candidates $near
+    }
   }
 
   set master [[ord::get_db] findMaster $::env(TOP_BRANCH_BUFFER)]

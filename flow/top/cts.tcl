@@ -87,6 +87,8 @@ estimate_parasitics -placement
 # most TOP_PORT_LATE_PS past the mean, at SS and at FF, and timing repair sizes its enable path for the rest. In
 # rebuild-4 such gates were allowed to the edge of the port window at SS alone, and signoff read their registers
 # 74 ps past the mean at SS and 58 ps at FF, against 44.4 ps, with five delay cells on each input path for hold.
+# Every ps that an input lane sits past the mean at FF costs about two ps of hold delay cells at SS, so the lanes
+# are held at the mean, on taps within TOP_TAP_REACH_UM.
 set register_mean [mean_arrival [core_register_clocks] arrival_max_rise]
 set register_mean_ff [mean_arrival [core_register_clocks] arrival_min_rise]
 set port_registers {}
@@ -120,7 +122,8 @@ foreach entry $late_gates {
     set fast_target [expr {$register_mean_ff + $target - $register_mean}]
     puts [format "late gates: %s needs its registers at %+.1f ps from the mean, gets %+.1f ps at SS and FF" \
       [get_full_name $gate] [expr {$needed - $register_mean}] [expr {$target - $register_mean}]]
-    hang_branch $name [get_pins [get_full_name $gate]/CLK] $gated $target arrival_max_rise $fast_target
+    hang_branch $name [get_pins [get_full_name $gate]/CLK] $gated $target arrival_max_rise $fast_target \
+      $::env(TOP_TAP_REACH_UM)
   } else {
     set target [expr {min($needed, $register_mean + $::env(TOP_INNER_SKEW_PS))}]
     hang_branch $name [get_pins [get_full_name $gate]/CLK] $gated $target arrival_max_rise
@@ -157,7 +160,7 @@ foreach pin [core_register_clocks] {
   }
   if {[on_core_tree $pin]} {
     hang_branch clock_branch_[regsub -all {[^A-Za-z0-9]+} $register _] $pin $pin $register_mean arrival_max_rise \
-      $register_mean_ff
+      $register_mean_ff $::env(TOP_TAP_REACH_UM)
     continue
   }
   set gate [clock_gate_of $pin]
@@ -193,7 +196,7 @@ dict for {gate_name offsets} $gates_to_move {
   set fast_target [expr {[mean_arrival $gated arrival_min_rise] + $shift_ff}]
   puts [format "port registers: gate %s moves %+.1f ps at SS, %+.1f ps at FF" $gate_name $shift $shift_ff]
   hang_branch clock_branch_[regsub -all {[^A-Za-z0-9]+} $gate_name _] [get_pins $gate_name/CLK] $gated $target \
-    arrival_max_rise $fast_target
+    arrival_max_rise $fast_target $::env(TOP_TAP_REACH_UM)
 }
 if {[llength $gated_offsets]} {
   set gated_offsets [lsort -real $gated_offsets]

@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
 # SLEW AND CAPACITANCE
 unset_case_analysis [get_ports scan_en]
 repair_design
-upsize_slew_drivers $::env(TOP_SLEW_MARGIN_PCT) $reports/eco_slew_drivers.rpt
+upsize_slew_drivers $::env(TOP_ECO_SLEW_MARGIN_PCT) $reports/eco_slew_drivers.rpt
 set_case_analysis 0 [get_ports scan_en]
 
 # THRESHOLD SWAPS

@@ -242,7 +242,7 @@ proc insert_hold_cells {target_ps setup_margin_ps prefix} {
 # repair_design buffers a long net only where it can place the buffers, and leaves the feed nets from u_feed to the
 # tiles, which run over the tiles on M6 (up to 364 ps behind an INVx2 at global route in top-cts-9). Each driver
 # of a pin over the slew limit less margin_pct is stepped up through the larger drives of its own function until
-# the limit holds at the driver and its loads, or no larger drive is left.
+# that holds at the driver and its loads. Where no drive does, the net gets a buffer halfway to its far loads.
 proc drive_sizes {master} {
   if {![regexp {^(.*?x)([0-9]+)(p[0-9]+)?([a-z]*)(_ASAP7_75t_[A-Z]+)$} $master -> stem whole fraction suffix library]} {
     return {}
@@ -264,8 +264,109 @@ proc drive_sizes {master} {
   return [lmap entry [lsort -real -index 1 [lmap {name drive} $sizes {list $name $drive}]] {lindex $entry 0}]
 }
 
+# The centre of an instance pin's shapes, in database units.
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A point off every macro: one that falls on a tile or an SRAM goes to the nearest of its edges, 1 um outside.
+proc off_macros {x y} {
+  set block [ord::get_db_block]
+  set step [expr {[$block getDbUnitsPerMicron]}]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set inside ""
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set inside $box
+        break
+      }
+    }
+    if {$inside eq ""} {
+      return [list $x $y]
+    }
+    set moves [list \
+      [list [expr {$x - [$inside xMin] + $step}] [expr {[$inside xMin] - $step}] $y] \
+      [list [expr {[$inside xMax] - $x + $step}] [expr {[$inside xMax] + $step}] $y] \
+      [list [expr {$y - [$inside yMin] + $step}] $x [expr {[$inside yMin] - $step}]] \
+      [list [expr {[$inside yMax] - $y + $step}] $x [expr {[$inside yMax] + $step}]]]
+    set core [$block getCoreArea]
+    set best ""
+    foreach move [lsort -real -index 0 $moves] {
+      lassign $move cost new_x new_y
+      if {$new_x >= [$core xMin] && $new_x <= [$core xMax] && $new_y >= [$core yMin] && $new_y <= [$core yMax]} {
+        set best $move
+        break
+      }
+    }
+    if {$best eq ""} {
+      return [list $x $y]
+    }
+    lassign $best cost x y
+  }
+  return [list $x $y]
+}
+
+# The loads of a net that lie over half its longest driver-to-load distance move behind a new buffer, placed
+# halfway from the driver to their centre and off the macros; legalization then puts it in a row.
+proc split_long_net {driver_name name} {
+  set block [ord::get_db_block]
+  set driver [sta::sta_to_db_pin [get_pins $driver_name]]
+  set net [$driver getNet]
+  if {[llength [$net getBTerms]]} {
+    return 0
+  }
+  lassign [iterm_centre $driver] driver_x driver_y
+  set loads {}
+  set longest 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [iterm_centre $iterm] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    lappend loads [list $iterm $x $y $distance]
+    set longest [expr {max($longest, $distance)}]
+  }
+  set far {}
+  foreach load $loads {
+    if {[lindex $load 3] > $longest / 2} {
+      lappend far $load
+    }
+  }
+  if {![llength $far]} {
+    return 0
+  }
+  set centre_x 0
+  set centre_y 0
+  foreach load $far {
+    set centre_x [expr {$centre_x + [lindex $load 1] / double([llength $far])}]
+    set centre_y [expr {$centre_y + [lindex $load 2] / double([llength $far])}]
+  }
+  lassign [off_macros [expr {int(($driver_x + $centre_x) / 2)}] [expr {int(($driver_y + $centre_y) / 2)}]] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_SPLIT_BUFFER)] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set far_net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  return 1
+}
+
 proc upsize_slew_drivers {margin_pct report} {
+  # The design limit is tightened for this report alone.
+  set_max_transition [expr {$::env(TOP_MAX_SLEW_PS) * (1.0 - $margin_pct / 100.0)}] [current_design]
   report_check_types -max_slew -violators > $report
+  set_max_transition $::env(TOP_MAX_SLEW_PS) [current_design]
   set channel [open $report]
   set lines [split [read $channel] \n]
   close $channel
@@ -281,6 +382,7 @@ proc upsize_slew_drivers {margin_pct report} {
     }
   }
   set sized 0
+  set split 0
   set left 0
   dict for {key limit} $drivers {
     lassign $key inst_name driver_name
@@ -292,7 +394,7 @@ proc upsize_slew_drivers {margin_pct report} {
       replace_cell $inst $size
       set fits 1
       foreach pin $pins {
-        if {[get_property $pin slew_max] > $limit * (1.0 - $margin_pct / 100.0)} {
+        if {[get_property $pin slew_max] > $limit} {
           set fits 0
           break
         }
@@ -301,9 +403,12 @@ proc upsize_slew_drivers {margin_pct report} {
     }
     if {$fits} {
       incr sized
+    } elseif {[split_long_net $driver_name slew_split_[incr ::slew_splits]]} {
+      incr split
     } else {
       incr left
     }
   }
-  puts "slew drivers: [dict size $drivers] drivers of pins over the slew limit, $sized sized to fit, $left left"
+  puts "slew drivers: [dict size $drivers] drivers of pins over the slew limit less $margin_pct%, $sized sized to fit,\
+    $split nets split, $left left"
 }

@@ -68,7 +68,8 @@ export TOP_CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export TOP_SRAM_GATE_CELL ?= ICGx4_ASAP7_75t_L
 export TOP_BRANCH_BUFFER ?= BUFx8_ASAP7_75t_L
 export TOP_PORT_SKEW_PS ?= 35
-export TOP_PORT_LATE_PS ?= 5
+export TOP_PORT_LATE_PS ?= 0
+export TOP_TAP_REACH_UM ?= 40
 export TOP_INNER_SKEW_PS ?= 100
 export TOP_SRAM_ADVANCE_PS ?= 60
 export TOP_RESET_REGISTER ?= u_regs/core_reset_sync/rst_sync_n*
@@ -85,8 +86,13 @@ export TOP_LEAF_REACH_UM ?= 20
 # -56.8 ps before repair and left hold repair blocked, so it was not kept.
 export TOP_GRT_HOLD_MARGIN_PS ?= 15
 # Drivers of pins over the slew limit less this share, which repair_design leaves, get a larger drive at global
-# route and in the ECO.
-export TOP_SLEW_MARGIN_PCT ?= 5
+# route, or a buffer on the net where none is enough. In rebuild-5 the feed nets read up to 365 ps in signoff's
+# extraction of the rerouted top where global route had held them under 304 ps (a 5% margin), so global route keeps
+# 20%. The ECO works on the extraction and keeps 5%. TOP_MAX_SLEW_PS is the Liberty's default limit.
+export TOP_MAX_SLEW_PS ?= 320
+export TOP_SLEW_MARGIN_PCT ?= 20
+export TOP_ECO_SLEW_MARGIN_PCT ?= 5
+export TOP_SPLIT_BUFFER ?= BUFx4_ASAP7_75t_L
 export TOP_GRT_SETUP_MARGIN_PS ?= 20
 
 # ECO ON THE ROUTED TOP
