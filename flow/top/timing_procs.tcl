@@ -362,17 +362,26 @@ proc split_long_net {driver_name name} {
   return 1
 }
 
+# Whether a pin is on a tile or an SRAM, whose views set their own slew limits.
+proc on_macro {pin} {
+  return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+}
+
 proc upsize_slew_drivers {margin_pct report} {
-  # The design limit is tightened for this report alone.
+  # The design limit is tightened for this report alone, and macro pins, which keep their own limits, are left out.
+  # A design limit stays once set, so it is then put far above every cell's, which gives back the cells' own.
   set_max_transition [expr {$::env(TOP_MAX_SLEW_PS) * (1.0 - $margin_pct / 100.0)}] [current_design]
   report_check_types -max_slew -violators > $report
-  set_max_transition $::env(TOP_MAX_SLEW_PS) [current_design]
+  set_max_transition 1e6 [current_design]
   set channel [open $report]
   set lines [split [read $channel] \n]
   close $channel
   set drivers {}
   foreach line $lines {
     if {[regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name limit]} {
+      if {[on_macro [get_pins $pin_name]]} {
+        continue
+      }
       foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
         set key [list [get_full_name [$driver instance]] [get_full_name $driver]]
         if {![dict exists $drivers $key] || $limit < [dict get $drivers $key]} {
@@ -394,7 +403,7 @@ proc upsize_slew_drivers {margin_pct report} {
       replace_cell $inst $size
       set fits 1
       foreach pin $pins {
-        if {[get_property $pin slew_max] > $limit} {
+        if {![on_macro $pin] && [get_property $pin slew_max] > $limit} {
           set fits 0
           break
         }
