@@ -66,9 +66,9 @@ proc net_start_location {net} {
 # net and then measured on each trial. With a fast_target, the pins' mean at FF (arrival_min_rise) is held to it
 # too, and a trial's error is the larger of the two: a branch with a long tap wire slows less from SS to FF than
 # the rest of the tree, and in rebuild-4 put input lane 1's registers at the mean at SS but 131 ps after it at FF.
-# With a reach, taps further than reach_um from the gates are tried only where no nearer tap exists: in rebuild-5
-# input lanes 1 and 2 took taps 125 um away, whose routed wire put their registers 32 ps later at FF and 45 ps at SS
-# than the placement estimate had.
+# With a reach, taps within reach_um of the gates are tried first, and further ones only when no near tap comes
+# within TOP_TAP_TOLERANCE_PS: in rebuild-5 input lanes 1 and 2 took taps 125 um away, whose routed wire put their
+# registers 32 ps later at FF and 45 ps at SS than the placement estimate had.
 proc hang_branch {name gate_pins target_pins target property {fast_target ""} {reach_um ""}} {
   set block [ord::get_db_block]
   set x 0
@@ -96,16 +96,17 @@ proc hang_branch {name gate_pins target_pins target property {fast_target ""} {r
     set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}]
     lappend candidates [list $net $arrival $distance]
   }
+  set far {}
   if {$reach_um ne ""} {
     set near {}
     foreach candidate $candidates {
       if {[lindex $candidate 2] <= $reach_um} {
         lappend near $candidate
+      } else {
+        lappend far $candidate
       }
     }
-    if {[llength $near]} {
-      set candidates $near
-    }
+    set candidates $near
   }
 
   set master [[ord::get_db] findMaster $::env(TOP_BRANCH_BUFFER)]
@@ -128,50 +129,55 @@ proc hang_branch {name gate_pins target_pins target property {fast_target ""} {r
   set tried {}
   set best ""
   set trials [expr {$fast_target eq "" ? 6 : 10}]
-  for {set trial 0} {$trial < $trials} {incr trial} {
-    set pick ""
-    set pick_cost ""
-    foreach candidate $candidates {
-      lassign $candidate net start distance
-      if {$net in $tried} {
-        continue
-      }
-      if {$branch_delay eq ""} {
-        set cost $distance
-      } else {
-        set cost [expr {abs($start + $branch_delay - $target) + 0.05 * $distance}]
-      }
-      if {$pick eq "" || $cost < $pick_cost} {
-        set pick $candidate
-        set pick_cost $cost
-      }
-    }
-    if {$pick eq ""} {
+  foreach phase [list $candidates $far] {
+    if {$best ne "" && [lindex $best 1] <= $::env(TOP_TAP_TOLERANCE_PS)} {
       break
     }
-    lassign $pick net start distance
-    lappend tried $net
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $net
-    estimate_parasitics -placement
-    set arrival [mean_arrival $target_pins $property]
-    set branch_delay [expr {$arrival - $start}]
-    set error [expr {abs($arrival - $target)}]
-    set fast_text ""
-    if {$fast_target ne ""} {
-      set fast_arrival [mean_arrival $target_pins arrival_min_rise]
-      set error [expr {max($error, abs($fast_arrival - $fast_target))}]
-      set fast_text [format ", at FF %.1f ps, target %.1f ps" $fast_arrival $fast_target]
-    }
-    puts [format "branch %s: tap %s at %.1f ps, %.0f um away, pins at %.1f ps, target %.1f ps%s" \
-      $name [$net getName] $start $distance $arrival $target $fast_text]
-    if {$best eq "" || $error < [lindex $best 1]} {
-      set best [list $net $error]
-    }
-    if {$error <= 8.0} {
-      break
+    for {set trial 0} {$trial < $trials} {incr trial} {
+      set pick ""
+      set pick_cost ""
+      foreach candidate $phase {
+        lassign $candidate net start distance
+        if {$net in $tried} {
+          continue
+        }
+        if {$branch_delay eq ""} {
+          set cost $distance
+        } else {
+          set cost [expr {abs($start + $branch_delay - $target) + 0.05 * $distance}]
+        }
+        if {$pick eq "" || $cost < $pick_cost} {
+          set pick $candidate
+          set pick_cost $cost
+        }
+      }
+      if {$pick eq ""} {
+        break
+      }
+      lassign $pick net start distance
+      lappend tried $net
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $net
+      estimate_parasitics -placement
+      set arrival [mean_arrival $target_pins $property]
+      set branch_delay [expr {$arrival - $start}]
+      set error [expr {abs($arrival - $target)}]
+      set fast_text ""
+      if {$fast_target ne ""} {
+        set fast_arrival [mean_arrival $target_pins arrival_min_rise]
+        set error [expr {max($error, abs($fast_arrival - $fast_target))}]
+        set fast_text [format ", at FF %.1f ps, target %.1f ps" $fast_arrival $fast_target]
+      }
+      puts [format "branch %s: tap %s at %.1f ps, %.0f um away, pins at %.1f ps, target %.1f ps%s" \
+        $name [$net getName] $start $distance $arrival $target $fast_text]
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list $net $error]
+      }
+      if {$error <= 8.0} {
+        break
+      }
     }
   }
   $input disconnect

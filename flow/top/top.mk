@@ -70,6 +70,7 @@ export TOP_BRANCH_BUFFER ?= BUFx8_ASAP7_75t_L
 export TOP_PORT_SKEW_PS ?= 35
 export TOP_PORT_LATE_PS ?= 0
 export TOP_TAP_REACH_UM ?= 40
+export TOP_TAP_TOLERANCE_PS ?= 20
 export TOP_INNER_SKEW_PS ?= 100
 export TOP_SRAM_ADVANCE_PS ?= 60
 export TOP_RESET_REGISTER ?= u_regs/core_reset_sync/rst_sync_n*
