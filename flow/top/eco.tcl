@@ -95,8 +95,10 @@ check_placement -verbose
 # ROUTING
 # Threshold swaps keep footprint and pins, so a top with no other change keeps its wires. Otherwise the changed
 # nets lose their wires and are routed again among the others, which stay as they are. A new route of every net
-# (rebuild-5, rebuild-6) moved other long nets over the slew limit, so it is kept for a failed incremental route:
-# one that stops (DRT-1231, pins of untouched nets without access points, on top-eco-8) or leaves markers.
+# (rebuild-5, rebuild-6) moved other long nets over the slew limit, so it is kept for a failed incremental route.
+# The incremental route stops on DRT-1231 where a pin of an untouched net next to a moved cell has no access
+# point (top-eco-8, and rebuild-5's routed top in a probe); that net then loses its wire too, and the route starts
+# again, up to TOP_ECO_ROUTE_TRIES times.
 set nets [changed_nets $before]
 puts "eco: [llength $nets] nets on new, resized or moved cells"
 foreach net $nets {
@@ -107,8 +109,33 @@ foreach net $nets {
 global_route -end_incremental -congestion_report_file $reports/congestion_${tag}.rpt
 if {[llength $nets]} {
   set drc $reports/${tag}_drc.rpt
-  if {[catch {detailed_route -output_drc $drc -verbose 1} message] || [route_markers $drc] > 0} {
-    puts "eco: the incremental route failed ([string range $message 0 200]); every signal net is routed again"
+  set log $::env(TOP_BUILD)/logs/${tag}.log
+  set routed 0
+  for {set try 1} {$try <= $::env(TOP_ECO_ROUTE_TRIES)} {incr try} {
+    if {![catch {detailed_route -output_drc $drc -verbose 1} message]} {
+      set routed [expr {[route_markers $drc] == 0}]
+      break
+    }
+    set channel [open $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    set freed 0
+    foreach {line pin_name} $pins {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr freed
+      }
+    }
+    puts "eco: incremental route $try stopped ([string range $message 0 100]); $freed more nets lose their wires"
+    if {!$freed} {
+      break
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+  }
+  if {!$routed} {
+    puts "eco: the incremental route failed; every signal net is routed again"
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
