@@ -48,7 +48,7 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 set_placement_padding -global -left 1 -right 1
 repair_design
-upsize_slew_drivers $::env(TOP_SLEW_MARGIN_PCT) $reports/grt_slew_drivers.rpt grt_slew
+upsize_slew_drivers $::env(TOP_SLEW_MARGIN_PCT) $reports/grt_slew_drivers.rpt
 repair_timing -setup -repair_tns 100
 global_route -start_incremental
 detailed_placement

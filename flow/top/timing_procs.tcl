@@ -367,7 +367,7 @@ proc on_macro {pin} {
   return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
 }
 
-proc upsize_slew_drivers {margin_pct report prefix} {
+proc upsize_slew_drivers {margin_pct report} {
   # The design limit is tightened for this report alone, and macro pins, which keep their own limits, are left out.
   # A design limit stays once set, so it is then put far above every cell's, which gives back the cells' own.
   set_max_transition [expr {$::env(TOP_MAX_SLEW_PS) * (1.0 - $margin_pct / 100.0)}] [current_design]
@@ -412,7 +412,7 @@ proc upsize_slew_drivers {margin_pct report prefix} {
     }
     if {$fits} {
       incr sized
-    } elseif {[split_long_net $driver_name ${prefix}_split_[expr {$split + 1}]]} {
+    } elseif {[split_long_net $driver_name slew_split_[incr ::slew_splits]]} {
       incr split
     } else {
       incr left

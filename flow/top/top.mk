@@ -15,7 +15,7 @@ TOP_CPUS ?= 7-14
 export TOP_THREADS ?= 8
 TOP_RUN = taskset -c $(TOP_CPUS) /usr/bin/time -f '%e s wall, %M kB peak' -o $(TOP_LOGS)/$(1).time
 TOP_OPENROAD = FLOW_SDC=$(TOP_SDC) SCAN_EXCLUDE='$(TOP_SCAN_EXCLUDE)' WIRE_LAYER_RC='$(TOP_LAYER_RC)' $(call TOP_RUN,$(1)) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
-  -log $(TOP_LOGS)/$(1).log flow/top/$(or $(2),$(1)).tcl
+  -log $(TOP_LOGS)/$(1).log flow/top/$(1).tcl
 
 # HARDENED TILE
 # The tile flow writes these views (make tile-views).
@@ -98,12 +98,11 @@ export TOP_GRT_SETUP_MARGIN_PS ?= 20
 
 # ECO ON THE ROUTED TOP
 # Slew repair, threshold swaps and hold delay cells on the extracted routed top. Where a cell was added, resized or
-# moved, its nets are routed again among the others, and only if that fails is the whole top routed again (about as
-# long as the route stage). The SLVT cap stays under the 35% target.
+# moved, the top is routed again from the updated global route (about as long as the route stage). The SLVT cap
+# stays under the 35% target.
 export TOP_ECO_SETUP_MARGIN_PS ?= 15
 export TOP_ECO_HOLD_TARGET_PS ?= 5
 export TOP_SLVT_CAP ?= 0.33
-export TOP_ECO_ROUTE_TRIES ?= 4
 
 # ROUTING AND FILL
 export TOP_LAYER_ADJUSTMENT ?= 0.25
@@ -128,7 +127,7 @@ top-place: $(TOP_BUILD)/5_place.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-grt: $(TOP_BUILD)/7_grt.odb
 top-route: $(TOP_BUILD)/8_route.odb
-top-eco: $(TOP_BUILD)/$(TOP_ECO_LAST).odb
+top-eco: $(TOP_BUILD)/9_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
@@ -166,19 +165,11 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/top/route.tcl flow/top/pro
 $(TOP_BUILD)/8_route.spef: $(TOP_BUILD)/8_route.odb flow/top/extract.tcl
 	$(call TOP_OPENROAD,extract)
 
-# Two ECO rounds, the second on the extraction of the first. A round with nothing to repair keeps the wires.
-TOP_ECO_SCRIPTS := flow/top/eco.tcl flow/top/timing_procs.tcl flow/top/procs.tcl $(TOP_SDC)
-export TOP_ECO_LAST := 9_eco2
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route.spef flow/top/eco.tcl flow/top/timing_procs.tcl flow/top/procs.tcl \
+  $(TOP_SDC)
+	$(call TOP_OPENROAD,eco)
 
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route.spef $(TOP_ECO_SCRIPTS)
-	ECO_INPUT=8_route ECO_OUTPUT=9_eco $(call TOP_OPENROAD,eco)
-
-$(TOP_BUILD)/9_eco.spef: $(TOP_BUILD)/9_eco.odb
-
-$(TOP_BUILD)/9_eco2.odb: $(TOP_BUILD)/9_eco.odb $(TOP_BUILD)/9_eco.spef $(TOP_ECO_SCRIPTS)
-	ECO_INPUT=9_eco ECO_OUTPUT=9_eco2 $(call TOP_OPENROAD,eco2,eco)
-
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_ECO_LAST).odb flow/top/final.tcl $(TOP_SDC)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/9_eco.odb flow/top/final.tcl $(TOP_SDC)
 	$(call TOP_OPENROAD,final)
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
