@@ -1,0 +1,89 @@
+rebuild-6: the top with near taps for its port branches and a slew margin at global route
+=======================================================================================
+
+The top from its RTL in a clean clone at 63978f1, with rebuild-5's tile build copied in (the tile's files have not
+changed since rebuild-4, whose tile signed off). This is the first layout with the feed's zero load of the capture
+lanes of an unread rail (326d348). ``make top-route`` on 13 threads, then ``make top-gds`` on 11.
+
+Two fixes went in before the global-route stage, each committed first and copied into the clone with the same
+content (the clone was then moved to the commit):
+
+* 7faaf2a. The slew-driver step tightened the design's slew limit for its report and then set it back to 320 ps,
+  which also put the tiles' input pins under 320 ps where their own view allows more. A probe on rebuild-5's
+  global-routed top saw 136 misses after the step instead of 3. Macro pins now keep their own limits.
+* 36f8468. The first tree stage (log kept as ``cts_first.log``) hung ``u_feed/g_coef[6].port_gate`` on one of the
+  two taps within 40 um, both near the root, which put its registers 472 ps ahead of the mean. Taps beyond the
+  reach are now tried when no near tap comes within 20 ps. The tree stage ran again from the placed top.
+
+Tree and global route
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow estimate)
+     - rebuild-5
+     - rebuild-6
+   * - Input lane gates
+     - hung for +5 ps at SS and FF; lanes 1 and 2 on taps 128 and 125 um away
+     - hung at the mean, every lane on ``clknet_leaf_10_clk_core`` 2 to 5 um away (0.0 to +8.4 ps at SS)
+   * - Port registers outside the flow's 35 ps window after the tree
+     - 5 at SS (worst -38.8 ps), none at FF
+     - none (worst -25.1 ps at SS, -14.3 ps at FF)
+   * - Setup / hold after the tree's repair (ps)
+     - +7.2 / +5.0
+     - +0.4 / +5.0
+   * - Hold buffers after the tree (scan-in, functional, both, port; ``scripts/hold_classes.py``)
+     - 1,150
+     - 96, 216, 31, 530 (873)
+   * - Global route: overflow, setup, hold (ps)
+     - 0, +1.7, +13.8
+     - 0, +2.7, +13.4
+   * - Hold buffers after global route
+     - 273, 591, 94, 951 (1,909)
+     - 282, 324, 85, 660 (1,351)
+   * - Slew drivers at global route
+     - 32 of 33 sized (5% margin)
+     - 113 of 113 sized (20% margin), no net split
+   * - Detailed route
+     - 0 markers
+     - 0 markers, 3,266 s on 13 threads
+
+Signoff before the ECO
+----------------------
+
+The routed top (``8_route.odb`` taken as the final database, without fill) went through ``signoff run --only
+slack,clocks,electrical`` in a folder of its own while the ECO ran. Slack and clocks passed: setup +6.4 ps at SS
+(``in_valid`` to the enable of input lane 3's gate), hold +0.8 ps at FF, port skew 27.4 ps at SS, 24.3 ps at TT
+and 24.5 ps at FF against 44.4 ps, clock slew 42.6 ps at TT. Electrical failed on slew:
+
+.. code-block:: none
+
+   fail slew/func/SS: 110 pins over; worst wire1443/A 0.4116 ns (at most 0.32), wire1436/A 0.4055 ns
+   fail slew/func/TT: 103 pins over; worst u_in_stage/_8670_/B 0.3682 ns
+   fail slew/func/FF: 123 pins over; worst u_in_stage/_8670_/B 0.3884 ns
+
+At SS, 60 of the pins are in ``u_feed``, 40 are the loads of one 80-pin net in ``u_in_stage`` (a BUFx10 at the
+west edge driving the AND gates of the input lanes along 63 um), and 9 are inputs of repair buffers on scan-in
+nets whose first buffer stands far from its port (``scan_in[38]`` to ``wire1443``).
+
+ECO
+---
+
+On its own extraction the ECO read setup -2.8 ps, hold +0.8 ps and 131 slew pins. repair_design found 14 nets
+over and buffered each, the slew-driver step sized one of the two drivers left over
+the limit less 5% and split the other net, 8 cells went to LVT for hold and 3 to SLVT for setup, and two delay
+cells went before two ``u_collect`` receive lanes under 5 ps of hold. 37 nets sat on changed cells, so the top
+was routed again from its global route: 0 markers, 3,851 s on 11 threads. On its extraction after the route:
+
+.. code-block:: none
+
+   worst slack max 13.2     (setup at SS, ps)
+   worst slack min 2.3      (hold at FF, ps)
+   eco: 0 slew and 0 capacitance misses after
+
+A second ECO round was written (an incremental route of the changed nets among the others, so that a new route
+of the whole top could not push other long nets over the limit) and tried on rebuild-5's final top in a probe on
+4 threads. Its detailed route stopped on DRT-1231 at the SE pin of ``u_collect/g_tile[5].g_lane[3].receive_lane[2]``,
+an untouched flop beside a resized cell, whose net had no wire left to free, and the round fell back to a new
+route of every net. Rebuild-6's single round left nothing to repair, so the second round was taken out again.
