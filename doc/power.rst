@@ -71,13 +71,13 @@ Windows
 The design as built
 ===================
 
-The figures below come from rebuild-4, a ``make signoff`` in a clean clone (tile on ab2baf9, top on b78e817):
-``make power`` on the final netlists of both levels with their SPEF (the tile's SPEF read for each of the eight
-copies), the breakdown of power-breakdown-2 on the same files and traces, and ``make checks-gating`` and
-``make checks-slvt`` on the same final databases. All 712,731 pins were annotated from each trace. Power is in
-mW at TT (0.7 V, 25 C).
+The figures below come from rebuild-6 (top from 36f8468 in a clean clone, on rebuild-4's tile build, whose files
+are those of ab2baf9): ``make power`` on the final netlists of both levels with their SPEF (the tile's SPEF read
+for each of the eight copies), ``make power-breakdown`` on the same files and traces, and ``make checks-gating``
+and ``make checks-slvt`` on the same final databases. All 711,320 pins were annotated from each trace. Power is
+in mW at TT (0.7 V, 25 C).
 
-.. list-table:: Power by run, rebuild-4
+.. list-table:: Power by run, rebuild-6
    :header-rows: 1
    :widths: 16 12 12 14 12 14 12 10
 
@@ -90,43 +90,45 @@ mW at TT (0.7 V, 25 C).
      - SRAMs (view)
      - Ratio
    * - workload
-     - 41.231
-     - 40.047
-     - 62.800
-     - 0.410
-     - 144.074
+     - 40.710
+     - 40.126
+     - 62.376
+     - 0.406
+     - 143.208
      - 64.863
      - 100.0%
    * - idle
-     - 9.831
-     - 1.526
-     - 1.956
-     - 0.583
-     - 13.312
+     - 9.717
+     - 1.543
+     - 1.472
+     - 0.579
+     - 12.731
      - 1.547
-     - 9.2%
+     - 8.9%
    * - one_pol
-     - 28.894
-     - 22.481
-     - 35.722
-     - 0.491
-     - 87.094
+     - 28.500
+     - 22.355
+     - 34.772
+     - 0.486
+     - 85.624
      - 65.054
-     - 60.5%
+     - 59.8%
 
-* **Ratios.** Idle is 9.2% of full load against at most 15%, and passes. One polarization off is 60.5% against at
-  most 60%, and fails by 0.5 points; the miss stands in ``signoff/pending`` as ``power_ratios``.
+* **Ratios.** Idle is 8.9% of full load against at most 15%. One polarization off is 59.8% against at most 60%,
+  so both pass, the second with 0.2 points to spare.
 * **Leakage** is given apart and is part of the three groups before it: 0.41 mW at full load, 0.58 mW idle, 0.49
   mW one_pol, standard cells only. Leakage at SS is several times higher; no SS figure was run.
 * **SRAMs.** The simulated view (the kit's single typical SRAM model) gives 64.9 mW for the 12 macros at full
   load, 5.4 mW a macro, and is an estimate. The power grid and its IR-drop check take the requirements' 3 mW a
   macro (36 mW for the 12). SRAM power is in neither ratio.
-* **Gated flops.** Tile 1,976 of 2,014 flops behind clock gates (98.1%), top 6,368 of 7,072 (90.0%), the design
-  (top and eight tiles) 22,176 of 23,184 (95.7%), against at least 90% at each level.
-* **SLVT share.** Tile 2,021 of 20,303 cells (10.0%), top 5,672 of 37,439 (15.1%), the design 21,840 of 199,863
-  (10.9%).
+* **Gated flops.** Tile 1,976 of 2,014 flops behind clock gates (98.1%), top 6,368 of 7,084 (89.9%), the design
+  (top and eight tiles) 22,176 of 23,196 (95.6%), against at least 90% at each level. The top misses by 0.1
+  points: the feed's zero load of unread capture lanes added flops on the ungated clock (7,072 flops in
+  rebuild-4). The miss stands in ``signoff/pending`` as ``gated_flops``.
+* **SLVT share.** Tile 2,021 of 20,303 cells (10.0%), top 3,960 of 36,452 (10.9%), the design 20,128 of 198,876
+  (10.1%).
 
-.. list-table:: Standard-cell power by unit, rebuild-4 (power-breakdown-2)
+.. list-table:: Standard-cell power by unit, rebuild-6
    :header-rows: 1
    :widths: 30 14 14 14 14
 
@@ -136,42 +138,42 @@ mW at TT (0.7 V, 25 C).
      - idle
      - one_pol / workload
    * - eight tiles (each about 12.5)
-     - 99.707
-     - 57.516
-     - 5.203
-     - 57.7%
+     - 99.727
+     - 57.160
+     - 5.206
+     - 57.3%
    * - ``u_feed``
-     - 15.312
-     - 9.972
-     - 1.161
-     - 65.1%
+     - 15.732
+     - 9.849
+     - 1.295
+     - 62.6%
    * - ``u_collect``
-     - 10.012
-     - 6.358
-     - 1.460
-     - 63.5%
+     - 9.928
+     - 6.266
+     - 1.377
+     - 63.1%
    * - ``u_in_stage``
-     - 8.933
-     - 5.631
-     - 1.851
-     - 63.0%
+     - 7.968
+     - 4.903
+     - 1.376
+     - 61.5%
    * - ``u_out_stage``
-     - 4.262
-     - 2.566
-     - 0.304
-     - 60.2%
+     - 4.244
+     - 2.561
+     - 0.294
+     - 60.3%
    * - top level (tree trunk, reset and tile wiring)
-     - 4.049
-     - 3.264
-     - 2.593
-     - 80.6%
+     - 3.838
+     - 3.125
+     - 2.441
+     - 81.4%
    * - ``u_sequencer``, ``u_regs``, SRAM wrappers
-     - 1.802
-     - 1.790
-     - 0.741
-     - 99.3%
+     - 1.774
+     - 1.764
+     - 0.742
+     - 99.4%
 
-.. list-table:: Standard-cell power by clock-tree level, rebuild-4 (power-breakdown-2)
+.. list-table:: Standard-cell power by clock-tree level, rebuild-6
    :header-rows: 1
    :widths: 40 14 14 14
 
@@ -180,9 +182,9 @@ mW at TT (0.7 V, 25 C).
      - one_pol
      - idle
    * - tiles: tree above the gates and to ungated registers
-     - 4.234
-     - 4.234
-     - 4.234
+     - 4.238
+     - 4.238
+     - 4.238
    * - tiles: tree between the root gate and the slot and rail gates
      - 1.613
      - 1.613
@@ -193,41 +195,45 @@ mW at TT (0.7 V, 25 C).
      - 0.070
    * - tiles: registers
      - 26.360
-     - 14.737
+     - 14.656
      - 0.486
    * - tiles: hold buffers
-     - 1.253
-     - 0.596
+     - 1.248
+     - 0.594
      - 0.006
    * - tiles: other logic
-     - 48.039
-     - 25.392
+     - 48.062
+     - 25.118
      - 0.407
    * - top: tree above the gates and to ungated registers
-     - 5.307
-     - 5.307
-     - 5.307
+     - 5.191
+     - 5.191
+     - 5.191
    * - top: gates and tree below them
-     - 11.870
-     - 6.798
+     - 11.464
+     - 6.518
      - 0.219
    * - top: registers
-     - 13.686
-     - 7.742
-     - 1.041
+     - 13.764
+     - 7.698
+     - 1.058
    * - top: hold buffers
-     - 1.705
-     - 1.227
-     - 0.848
+     - 1.188
+     - 0.841
+     - 0.442
    * - top: other logic
-     - 11.802
-     - 8.508
-     - 0.694
+     - 11.878
+     - 8.219
+     - 0.616
 
-The tree above the first gates of both levels (9.5 mW) runs in every run, and alone puts 6.6 points into the
-one_pol ratio. The next causes of the one_pol miss, with their sizes, are in power-breakdown-2: ``u_feed``'s
-capture lanes of a disabled rail keep stale words that the rotation mux keeps switching (1.15 mW), and the tile's
-tree between its root gate and its slot and rail gates runs in every busy cycle (1.61 mW).
+Against rebuild-4 (power-breakdown-2, 87.094 mW one_pol, 60.5%), one_pol fell by 1.5 mW: 0.73 mW in
+``u_in_stage``, 0.36 mW in the tiles and 0.12 mW in ``u_feed``. The input lanes now sit at the mean with fewer
+delay cells on their paths, which is the likely cause in ``u_in_stage``; it was not measured apart. The
+feed's capture lanes of a disabled rail now load zero once, but the feed's Y logic still draws 0.76 mW with Y off
+(its "other logic" row by polarization), so the zero load gave far less than the 1.15 mW that power-breakdown-2
+estimated for the stale lanes. The tree above the first gates of both levels (9.4 mW) runs in every run and puts
+6.6 points into the one_pol ratio; the tile's tree between its root gate and its slot and rail gates (1.61 mW) is
+the largest single cause left.
 
 Earlier figures
 ===============

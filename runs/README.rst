@@ -547,6 +547,28 @@ not measured in that run.
      - -
      - -
      - power-breakdown-2.rst
+   * - rebuild-6 (top)
+     - top
+     - 36f8468 (signoff at ed4636e)
+     - the top from its RTL in a clean clone on rebuild-5's tile build, to the final top after one ECO round (full reroute); signoff: 27 passed, levels failed on the tile's copied report; own checks fail on flat hold at FF and the top's gated flops (89.9%); power 59.8% one polarization off
+     - +22.9
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 5,627 (top cell area, signoff)
+     - rebuild-6.rst
+   * - rebuild-6 (top, before its ECO)
+     - top
+     - 36f8468
+     - the routed top without the ECO: signoff's slack and clocks pass, electrical fails on 110 slew pins at SS
+     - +6.4
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - -
+     - rebuild-6.rst
    * - rebuild-5 (top)
      - top
      - b3727e6

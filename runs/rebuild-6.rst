@@ -87,3 +87,80 @@ of the whole top could not push other long nets over the limit) and tried on reb
 4 threads. Its detailed route stopped on DRT-1231 at the SE pin of ``u_collect/g_tile[5].g_lane[3].receive_lane[2]``,
 an untouched flop beside a resized cell, whose net had no wire left to free, and the round fell back to a new
 route of every net. Rebuild-6's single round left nothing to repair, so the second round was taken out again.
+
+Signoff after the ECO
+---------------------
+
+A first run of the signoff command on the final top, with ``signoff/pending`` still holding rebuild-5's rows,
+stopped only on those rows: slack, clocks and electrical passed under them, and signoff asks for a row to go once
+nothing fails under it. The rows went (ed4636e), and the whole command ran with ``--record``, 10 jobs, 45 minutes:
+``SIGNOFF FAIL``, 27 checks passed, failed ``levels`` alone.
+
+.. code-block:: none
+
+   PASS  slack        setup/func/SS 0.022935 ns, in_valid to u_in_stage/g_input_lane[3].lane_gate/icg/ENA
+                      hold/func/FF 0.002347 ns, u_collect/arrive_half[197] to u_collect/g_tile[6].g_lane[1].low_lane[1]
+   PASS  clocks       port_skew/func/SS/clk_core 0.026411 ns (at most 0.04444); slew/func/TT 42.634 ps (at most 60)
+   PASS  electrical   slew/func/SS 0 pins over; worst wire1428/A 0.3152 ns (at most 0.32)
+   PASS  ir           VDD 0.77857 %, VSS 0.69843 % (at most 2)
+   FAIL  levels       nsq_tile: build/signoff/nsq_tile/report.json says PASS, but changed since: rtl/nsq_feed.sv
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+The tile's report had been copied in with its build from rebuild-5, whose RTL predates the feed change; the
+tile's bench runs through the top, so the change touches its inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff)
+     - rebuild-5 after its ECO
+     - rebuild-6 before its ECO
+     - rebuild-6 after its ECO
+   * - Setup at SS
+     - -1.4 ps, 3 endpoints
+     - +6.4 ps
+     - +22.9 ps
+   * - Hold at FF
+     - +4.3 ps
+     - +0.8 ps
+     - +2.3 ps
+   * - Slew pins over 320 ps at SS / TT / FF
+     - 4 / 1 / 1
+     - 110 / 103 / 123
+     - 0 / 0 / 0
+   * - Port skew at SS (limit 44.4 ps)
+     - 44.7 ps, 3 registers
+     - 27.4 ps
+     - 26.4 ps (TT 22.9 ps, FF 22.8 ps)
+   * - Clock slew at TT (limit 60 ps)
+     - 54.2 ps
+     - 42.6 ps
+     - 42.6 ps
+
+Own checks, simulations, power and hand-off
+-------------------------------------------
+
+``make checks``, ``make sims``, ``make power`` and ``make handoff`` ran on the final top beside the signoff run.
+
+* Utilization (tile 57.4%), channels (10.37 um), keep-out and SLVT (tile 10.0%, top 10.9%, design 10.1%) pass.
+  Gated flops fail at the top, 6,368 of 7,084 (89.9%) against 90%: rebuild-4's top had 6,368 of 7,072, and the
+  feed's zero load added flops on the ungated clock. The tile (98.1%) and the design (95.6%) pass.
+* Flat timing passes at SS and TT in both modes and fails at FF: hold -0.2 ps in the functional mode on
+  ``u_tile[2]/code_bus/code_data[17]`` into ``u_collect/g_tile[2].g_lane[0].receive_lane[5]``, a tile-boundary
+  path that signoff, through the tile's view, passes; and -6.5 ps in the shift mode on ``in_valid`` into
+  ``u_in_stage/beat_valid``. Setup passes in every mode and corner.
+* Scan shift (tile 8 chains, 508 shifts; top 68 chains, 2,552 shifts), the four-state reset simulations, the input
+  lane and capture lane checks pass, and each of their bad inputs fails as it must.
+* ``make power``: workload 143.208 mW, idle 12.731 mW (8.9%), one polarization off 85.624 mW (59.8%), both
+  within their limits (rebuild-5: 86.819 mW, 60.4%). ``make power-breakdown`` on the same traces puts the fall
+  against rebuild-4's breakdown mostly in ``u_in_stage`` (0.73 mW) and the tiles (0.36 mW); ``u_feed`` fell by
+  only 0.12 mW, and its Y logic still draws 0.76 mW with Y off, so the capture lanes' zero load gave far less
+  than the 1.15 mW that power-breakdown-2 had estimated (``doc/power.rst``, section The design as built).
+* ``make handoff`` wrote every view of both levels from the final top and read all 40 back.
+
+Not run or not checked
+----------------------
+
+* The tile was not rebuilt; its database, views and GDS are rebuild-4's, as in rebuild-5.
+* The flat timing misses were not repaired: each needs a delay cell, and any cell change makes the ECO route
+  the whole top again.

@@ -4,46 +4,46 @@ Wharfe-NSQ is the four-rail noise-shaping quantizer that drives the four-bit DAC
 transmitter. It takes 8-bit samples of XI, XQ, YI and YQ at 15 GS/s per rail and returns 4-bit offset-binary DAC
 codes at the same rate, through a sixth-order error-feedback loop with dither. It is built in ASAP7 at 1.125 GHz
 as one top level (`nsq_top`) holding eight copies of one hardened engine tile (`nsq_tile`, eight engines each) and
-12 two-port SRAMs, 199,863 cells in all on the final layout of rebuild-4.
+12 two-port SRAMs, 198,876 cells in all on the final layout of rebuild-6.
 
-![Routed top](runs/nsq_top_rebuild5_routed.png)
+![Routed top](runs/nsq_top_rebuild6_routed.png)
 
-The routed top (run rebuild-5 before its ECO, drawn from its GDS by `make top-routed-picture`, routing metals M2 to M7): 466.56 by 233.28 um, the eight routed
+The routed top (run rebuild-6 after its ECO, drawn from its GDS by `make top-routed-picture`, routing metals M2 to M7): 466.56 by 233.28 um, the eight routed
 tiles in two rows with the bus spine between them, the input SRAM banks on the west, the output banks on the east
 and the empty PLL keep-out in the south-east corner. The routed tile is in `runs/nsq_tile_rebuild4_routed.png`.
 
 ## Status
 
-The tile is **signed off**. The top level and so the design as a whole are **not signed off**.
+The tile is **signed off**. The signoff command passes every check of the top but one, and two of the project's
+own checks fail at the top, so the design as a whole is **not signed off**.
 
-The last whole run of the top is rebuild-5 (`runs/rebuild-5.rst`): the top from its RTL in a clean clone at
-b3727e6, on rebuild-4's tile build (the tile's files had not changed, and its signoff gave `SIGNOFF PASS` with
-27 checks in the clone). Its tree stage holds the input lanes near the mean at SS and FF, its global-route
-estimates use wire RC fitted to signoff's extraction, drivers of long nets are sized at global route, and the
-ECO repairs on the extracted wires and routes the top again. On the final top after the ECO, the signoff
-command gave `SIGNOFF OPEN` with 25 checks passed (DRC, LVS, IR drop, power, grid, bench, gate-level simulation,
-mutants, equivalence, levels and goals among them). Open, each on its row in `signoff/pending`:
+The last whole run of the top is rebuild-6 (`runs/rebuild-6.rst`): the top from its RTL in a clean clone at
+36f8468 (pulled to ed4636e, which changes only `signoff/pending`, before its signoff run), on rebuild-5's tile
+build (the tile's files have not changed since rebuild-4; the tile's signoff gave `SIGNOFF PASS` in rebuild-5).
+It is the first layout with the feed's zero load of unread capture lanes. Its tree hangs the input lanes and the
+moved port gates on taps within 40 um at the mean, global route sizes slew drivers to a 20% margin, and one ECO
+round repairs on the extraction and routes the top again.
 
-- slack: setup -1.4 ps at SS on 3 input lane endpoints (rebuild-4: -72.9 ps on 273); hold passes
-- clocks: port skew 44.7 ps at SS against 44.4 ps, on 3 registers of input lane 2 (45.1 ps at TT, 45.05 ps at
-  FF; rebuild-4: 73.8 ps on 264)
-- electrical: slew over 320 ps on 4 pins at SS, up to 365 ps at a `u_feed` driver, and on 1 pin at TT and FF
-  (rebuild-4: 133 at SS)
-- record: no reference row for the top
+On the final top, the signoff command passed 27 checks, among them slack (setup +22.9 ps at SS, hold +2.3 ps at
+FF), clocks (port skew 26.4 ps at SS against 44.4 ps, clock slew 42.6 ps at TT), electrical (no pin over its
+slew, capacitance or fanout limit), DRC, LVS, routing, IR drop, power, gate-level simulation, mutants and
+equivalence, and wrote the top's reference figures (`runs/signoff.csv`). It failed `levels` alone: the tile's
+signoff report copied in from rebuild-5 predates the feed change, which the tile's bench also runs, so the tile's
+run must be repeated on this RTL. RELEASE_STATUS
 
-The port skew comes from a lane gate hung on a tap 125 um away, the setup miss from four delay cells on each
-input path for hold at FF, and the slew from long nets whose far loads no driver size brings under the limit.
-The causes and the next changes are in the run record. The power ratio with one polarization off is 60.4%
-(rebuild-5); the fix of its largest cause, the feed's capture lanes of a disabled rail, is in the RTL since
-this run (below), and not yet in a layout.
+Open, each on its row in `signoff/pending`:
+
+- flat timing: hold -0.2 ps at FF in the functional mode on one path from a tile into `u_collect`, and -6.5 ps
+  at FF in the shift mode on `in_valid`; signoff's timing through the tile's view passes both
+- gated flops at the top: 89.9% against at least 90%, since the feed change added flops on the ungated clock
 
 RTL freeze is declared at commit 3c8a83a (see *Wharfe-NSQ specification*, section RTL freeze). Changes after it:
 2d917a8 arms the RTL's assertions only after a reset has been seen, 2739010 puts the register file's shadow set
 behind one clock gate per field, 56982fd and b78e817 load zero into a disabled rail's input lanes, with
 power-breakdown-1 as the reason, and 326d348 loads zero once into the feed's capture lanes of a rail that no
-group reads, with power-breakdown-2 as the reason (checked by `make sims-capture`; the signoff bench passes and
-the top's mutants score 26 of 30 on it). A root gate per polarization in the tile was withdrawn after review
-(*Wharfe-NSQ design review*, case R4-1). `make signoff` rebuilds every level from the current RTL.
+group reads, with power-breakdown-2 as the reason (checked by `make sims-capture`). A root gate per polarization
+in the tile was withdrawn after review (*Wharfe-NSQ design review*, case R4-1). `make signoff` rebuilds every
+level from the current RTL.
 
 Figures are from the runs named; `runs/README.rst` has the table of runs and a record of each. Timing figures are
 signoff's own, with extracted parasitics at SS and FF, unless a flow figure is named. Figures that rest on the
@@ -51,28 +51,27 @@ typical-only SRAM view are estimates.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload in rebuild-4 (tile ab2baf9, top b78e817) | closed |
-| Testbench passes on the RTL and on netlists from random starts | 10 of 10 runs; gatesim passes at both levels (20 items at the top) | rebuild-4, b78e817 (tile on ab2baf9) | closed |
-| Coverage 90% of lines and branches | top 98.9% lines, 97.8% branches; tile 98.5% and 97.4% (signoff's count) | rebuild-4, b78e817 and ab2baf9 | closed |
-| Mutants: 85% of 30, 70% of 20 in control | top 26 of 30, 16 of 20 (86.7%, 80.0%); tile 29 of 30, 16 of 20 (96.7%, 80.0%) | rebuild-4, b78e817 and ab2baf9 | closed, the top exactly at the first bar |
-| Setup at SS, hold at FF, both modes, extracted | tile +7.6 ps, +6.0 ps | rebuild-4, ab2baf9 | closed for the tile |
-| Same, top | setup -1.4 ps (3 input lane endpoints), hold passes | rebuild-5 after its ECO, b3727e6 | open |
-| `make signoff` rebuilds every level from a clean checkout to GDS and runs the command and the own scripts | both levels to GDS and hand-off views, the signoff command on both, own checks, simulations and power runs, in about four hours on a shared machine | rebuild-4, b78e817 (tile on ab2baf9) | closed as a rebuild; its misses are the rows below |
-| Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; signoff's sdc check passes at both levels | rebuild-4, b78e817 (tile on ab2baf9) | closed |
+| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload in rebuild-6, 36f8468 | closed |
+| Testbench passes on the RTL and on netlists from random starts | 10 of 10 runs; gatesim passes (20 items at the top) | rebuild-6, 36f8468 (tile rebuild-4, ab2baf9) | closed |
+| Coverage 90% of lines and branches | top 98.9% lines, 97.9% branches; tile 98.5% and 97.4% (signoff's count) | top rebuild-6, 36f8468; tile rebuild-4, ab2baf9 | closed |
+| Mutants: 85% of 30, 70% of 20 in control | top 26 of 30, 16 of 20 (86.7%, 80.0%); tile 29 of 30, 16 of 20 (96.7%, 80.0%) | top rebuild-6, 36f8468; tile rebuild-4, ab2baf9 | closed, the top exactly at the first bar |
+| Setup at SS, hold at FF, both modes, extracted | tile +7.6 ps, +6.0 ps; top +22.9 ps, +2.3 ps | tile rebuild-4, ab2baf9; top rebuild-6, 36f8468 | closed |
+| `make signoff` rebuilds every level from a clean checkout to GDS and runs the command and the own scripts | both levels to GDS and hand-off views, the signoff command on both, own checks, simulations and power runs, in about four hours on a shared machine | rebuild-4, b78e817 (tile on ab2baf9); rebuild-6 rebuilt the top alone | closed as a rebuild; its misses are the rows below |
+| Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; signoff's sdc check passes at both levels | rebuild-6, 36f8468 (tile rebuild-4, ab2baf9) | closed |
 | About 23,000 cells per tile, order 3 to 6 | 19,151 synthesized at order 6 (the largest allowed); the planned sizes are in the specification, section Cell counts | rebuild-4, b78e817 (tile on ab2baf9) | open: 17% under the estimate; no check judges it, so no pending row |
-| About 17,000 cells at the top | 27,673 synthesized | rebuild-4, b78e817 | open: 63% over the estimate; no check judges it, so no pending row |
-| Tile utilization 58% | 57.4% routed | checks-utilization in rebuild-4, ab2baf9 | closed |
-| Outline twice as wide as tall; die goals 5,250 and 111,000 um2 | top 466.56 by 233.28 um (108,838 um2), tile 56.592 by 89.640 um (5,073 um2) | rebuild-4, b78e817 (tile on ab2baf9) | closed |
-| Channels between tiles at most 12 um | 10.37 um | checks-channels in rebuild-4, b78e817 | closed |
-| Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | checks-keepout in rebuild-4, b78e817 | closed |
-| SLVT at most 35% of cells | tile 10.0%, top 15.1%, design 10.9% | checks-slvt in rebuild-4, b78e817 | closed |
-| At least 90% of flops behind clock gates | tile 98.1%, top 90.0%, design 95.7% | checks-gating in rebuild-4, b78e817 | closed |
-| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.25% VDD, 0.22% VSS (rebuild-4); top 0.75% VDD, 0.70% VSS | top rebuild-5 after its ECO, b3727e6; tile rebuild-4, ab2baf9 | closed |
-| Idle power at most 15%, one polarization off at most 60% | idle 9.0%, one polarization 60.4% | make power in rebuild-5 (b3727e6) on the final netlists of both levels with their SPEF | open: one polarization 0.4 points over |
-| DRC, LVS, routing, GDS | tile and top: 0 DRC markers, LVS clean, 0 router markers | top rebuild-5 after its ECO, b3727e6; tile rebuild-4, ab2baf9 | closed |
-| Slew, capacitance and fanout within the Liberty and SDC limits | tile passes; top: slew over 320 ps on 4 pins at SS (up to 365 ps at u_feed/_08230_/Y) and on 1 pin at TT and FF, capacitance and fanout pass | top rebuild-5 after its ECO, b3727e6; tile rebuild-4, ab2baf9 | open for the top |
-| Reference figures recorded (`signoff run --record`) | tile row in `runs/signoff.csv`; no row for the top | tile rebuild-4, ab2baf9 | open for the top, which must pass first |
-| Clock port skew and clock slew | port skew: tile 22.4 ps (rebuild-4), top 44.7 ps at SS, 45.1 ps at TT, 45.05 ps at FF against 44.4 ps (3 to 5 registers of input lane 2); clock slew at TT: tile 36.2 ps (rebuild-4), top 54.2 ps against 60 ps | rebuild-5 after its ECO, b3727e6 (tile rebuild-4, ab2baf9) | open for the top's port skew |
+| About 17,000 cells at the top | 28,248 synthesized | rebuild-6, 36f8468 | open: 66% over the estimate; no check judges it, so no pending row |
+| Tile utilization 58% | 57.4% routed | checks-utilization in rebuild-6 (tile of rebuild-4) | closed |
+| Outline twice as wide as tall; die goals 5,250 and 111,000 um2 | top 466.56 by 233.28 um (108,839 um2), tile 56.592 by 89.640 um (5,073 um2) | rebuild-6, 36f8468 (tile rebuild-4, ab2baf9) | closed |
+| Channels between tiles at most 12 um | 10.37 um | checks-channels in rebuild-6, 36f8468 | closed |
+| Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | checks-keepout in rebuild-6, 36f8468 | closed |
+| SLVT at most 35% of cells | tile 10.0%, top 10.9%, design 10.1% | checks-slvt in rebuild-6, 36f8468 | closed |
+| At least 90% of flops behind clock gates | tile 98.1%, top 89.9%, design 95.6% | checks-gating in rebuild-6, 36f8468 | open for the top, 0.1 points under |
+| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.25% VDD, 0.22% VSS (rebuild-4); top 0.78% VDD, 0.70% VSS | top rebuild-6, 36f8468; tile rebuild-4, ab2baf9 | closed |
+| Idle power at most 15%, one polarization off at most 60% | idle 8.9%, one polarization 59.8% | make power in rebuild-6 (36f8468) on the final netlists of both levels with their SPEF | closed, with 0.2 points to spare |
+| DRC, LVS, routing, GDS | tile and top: 0 DRC markers, LVS clean, 0 router markers | top rebuild-6, 36f8468; tile rebuild-4, ab2baf9 | closed |
+| Slew, capacitance and fanout within the Liberty and SDC limits | both levels pass; the top's worst slew 315.2 ps at SS against 320 ps | top rebuild-6, 36f8468; tile rebuild-4, ab2baf9 | closed |
+| Reference figures recorded (`signoff run --record`) | rows of both levels in `runs/signoff.csv` | tile rebuild-4, ab2baf9; top rebuild-6, 36f8468 | closed |
+| Clock port skew and clock slew | port skew: tile 22.4 ps (rebuild-4), top 26.4 ps at SS, 22.9 ps at TT, 22.8 ps at FF against 44.4 ps; clock slew at TT: tile 36.2 ps (rebuild-4), top 42.6 ps against 60 ps | rebuild-6, 36f8468 (tile rebuild-4, ab2baf9) | closed |
 
 Every open miss stands in `signoff/pending` with its figure. The power ratios come from the testbench's three
 runs on the final netlists of both levels with their SPEF (`make power`, `doc/power.rst`).
@@ -101,11 +100,13 @@ global placement, ahead of scan stitching and the scan enable's buffering, and r
 miss.
 
 Known weaknesses, also listed in the specification: some tile inputs drive clock-gate enables through logic
-before any register, and 704 of the top's flops are on ungated clocks. The flat timing check now counts port
-budgets from the top's own reference register, as signoff and the top's Liberty do; on rebuild-3's files its
-session left 1,842 drivers without parasitics, which was not checked again in rebuild-4. The tree stage now holds a late-hung gate's registers near the
-mean at SS and FF, but picks its tap by the placement estimate, which let input lane 2 sit 46.5 ps after the mean
-in rebuild-5 behind a tap 125 um away.
+before any register, and 716 of the top's flops are on ungated clocks. The flat timing check counts port budgets
+from the top's own reference register, as signoff and the top's Liberty do, and reads hold at FF a few ps below
+signoff's timing through the tile's view; the top keeps only 2.3 ps of hold at FF in signoff. The ECO routes the
+whole top again whenever a cell changes, which moved other long nets over the slew limit in rebuild-5; an
+incremental route of the changed nets stopped on DRT-1231 in a probe (`runs/rebuild-6.rst`). The ECO reads the
+flow's SPEF with 102 STA-1650 warnings on clone nets of the tree whose names it does not find, so those nets
+have no parasitics in the ECO's own repairs; signoff extracts its own.
 
 ## Own checks
 
@@ -114,14 +115,14 @@ seen to fail on a bad input (`doc/checks.rst`, `doc/checks_sim.rst`, `doc/power.
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make sims-scan` | pass in rebuild-5 (top before its ECO): tile 8 chains (508 shifts) on the final netlist; top 68 chains (2,548 shifts) on the final top with the final tile |
-| Four-state reset simulation (Icarus) | `make sims-reset` | pass in rebuild-5 (top before its ECO) on the RTL, the RTL top with the final tile, and the final top with the final tile, both reset orders |
-| Flat timing across the hierarchy | `make checks-flat` | fail in rebuild-5 after its ECO: setup -3.3 ps at SS on the input lane paths; the functional mode at FF and TT and the shift mode at SS, FF and TT pass, and every path across the tile boundary passes (hold +7.4 ps at FF; rebuild-4: -0.4 ps) |
-| Utilization, channels, keep-out, SLVT, gated flops | `make checks-targets` | pass in rebuild-5 after its ECO; figures in the table above |
-| Power ratios | `make power` | fail in rebuild-5: idle 9.0%, one polarization 60.4% against 60% |
+| Scan shift through every chain | `make sims-scan` | pass in rebuild-6: tile 8 chains (508 shifts) on the final netlist; top 68 chains (2,552 shifts) on the final top with the final tile |
+| Four-state reset simulation (Icarus) | `make sims-reset` | pass in rebuild-6 on the RTL, the RTL top with the final tile, and the final top with the final tile, both reset orders |
+| Flat timing across the hierarchy | `make checks-flat` | fail in rebuild-6: hold -0.2 ps at FF in the functional mode (a tile-boundary path into `u_collect`) and -6.5 ps at FF in the shift mode (`in_valid` into `u_in_stage/beat_valid`); setup passes everywhere, and SS and TT pass in both modes |
+| Utilization, channels, keep-out, SLVT, gated flops | `make checks-targets` | fail in rebuild-6 on the top's gated flops alone (89.9%); figures in the table above |
+| Power ratios | `make power` | pass in rebuild-6: idle 8.9%, one polarization 59.8% against 60% |
 
 The clock-path slew is not limited in the SDC, so no own slew check is needed; signoff holds the clock pins to
-60 ps at TT (rebuild-4: tile 36.2 ps, top 56.0 ps).
+60 ps at TT (rebuild-6: top 42.6 ps; rebuild-4: tile 36.2 ps).
 
 ## Layout of the repository
 
