@@ -8,16 +8,17 @@ Wharfe-NSQ integration notes
 Behaviour at the ports and the register map are in *Wharfe-NSQ ports and registers*, and the design itself
 in *Wharfe-NSQ specification*.
 
-Every figure below is from run rebuild-3 (commit 2739010), the last complete build of both levels, unless
-another run is named. Figures that rest on the typical-only SRAM view are marked as estimates. The tile is
-signed off in that run, and the top is not (see Known weaknesses).
+The top's figures below are from run rebuild-6 (the top from commit 36f8468 on rebuild-4's tile) and the
+tile's from rebuild-4 (ab2baf9), unless another run is named; the tile views of rebuild-3 that are quoted
+are named as such. Figures that rest on the typical-only SRAM view are marked
+as estimates. The tile is signed off, and the top is not (see Known weaknesses).
 
 Outline and pins
 ================
 
 The origin is the south-west corner. Signal pins are 24 nm wide, on M4 on the west and east edges and on M5
 on the north edge, spread in bit order. The south edge has no pins. Positions are pin centres, read from the
-final database of rebuild-3 (``build/top/6_final.odb``), and come from ``flow/top/floorplan.tcl``, which
+final database of rebuild-6 (``build/top/6_final.odb``), and come from ``flow/top/floorplan.tcl``, which
 places them by interface.
 
 .. list-table::
@@ -31,23 +32,23 @@ places them by interface.
    * - ``in_data[511:0]``, ``in_valid``
      - west
      - M4
-     - ``in_data[0]`` at y = 39.7 up to ``in_data[511]`` at y = 187.1, with ``in_valid`` at y = 113.4
+     - ``in_data[0]`` at y = 42.9 up to ``in_data[511]`` at y = 190.4, with ``in_valid`` at y = 116.7
        between bits 255 and 256. The span faces the input SRAM columns.
    * - ``out_data[255:0]``, ``out_valid``
      - east
      - M4
-     - ``out_data[0]`` at y = 83.6 up to ``out_data[255]`` at y = 218.8, with ``out_valid`` at y = 151.2
+     - ``out_data[0]`` at y = 81.8 up to ``out_data[255]`` at y = 229.3, with ``out_valid`` at y = 155.5
        between bits 127 and 128, all above the keep-out
    * - ``clk_core``, ``rst_core_n``
      - north
      - M5
-     - side by side at x = 214.3 and 214.2, above the middle of the tile columns
+     - side by side at x = 220.9 and 220.8, above the middle of the tile columns
    * - ``clk_cfg``, ``rst_cfg_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``,
        ``cfg_rdata``
      - north
      - M5
-     - in that order from x = 342.9 to 448.7, over the register file: ``cfg_addr`` 348.5 to 358.2,
-       ``cfg_wdata`` 359.6 to 402.8, ``cfg_ack`` 404.2, ``cfg_rdata`` 405.6 to 448.7
+     - in that order from x = 352.6 to 462.0, over the register file: ``cfg_addr`` 358.3 to 368.4,
+       ``cfg_wdata`` 369.9 to 414.5, ``cfg_ack`` 415.9, ``cfg_rdata`` 417.4 to 462.0
    * - ``scan_in[3:0]``, ``scan_en``, ``scan_out[3:0]``
      - north
      - M5
@@ -56,12 +57,12 @@ places them by interface.
    * - ``scan_in``, ``scan_out`` bits 4+8t to 11+8t
      - north
      - M5
-     - over tile t's column, in the western half for the north tiles 0 to 3 (from x = 90.5 for tile 0) and
-       in the eastern half for the south tiles 4 to 7 (up to x = 336.4 for tile 7)
+     - over tile t's column, in the western half for the north tiles 0 to 3 (from x = 93.2 for tile 0) and
+       in the eastern half for the south tiles 4 to 7 (up to x = 346.6 for tile 7)
    * - ``VDD``, ``VSS``
      - top face
      - M9
-     - 42 straps each, 1.6 um wide, over the full height, on a 10.8 um pitch (``VDD`` from x = 8.48,
+     - 43 straps each, 1.6 um wide, over the full height, on a 10.8 um pitch (``VDD`` from x = 8.48,
        ``VSS`` from x = 6.48)
 
 Signal routing of the block uses M1 to M7. M8 and M9 carry its supply mesh over the whole outline, so the
@@ -75,7 +76,7 @@ of the height) is kept for the DAC sampling-clock PLL. The block has a hard plac
 obstruction on each of M1 to M7 over the whole corner, and its standard-cell rows stop 2 um short of it.
 Only the block's M8 and M9 supply straps cross the corner.
 
-``make checks-targets`` found no cell, wire, via or fill below M8 in the keep-out of rebuild-3. The output
+``make checks-targets`` found no cell, wire, via or fill below M8 in the keep-out of rebuild-6. The output
 SRAMs, the collect and output stages and the DAC pins sit directly above it, from y = 79.7 up.
 
 Clocks and resets
@@ -112,17 +113,17 @@ edge at the pin and sees the block's insertion delay in its timing views.
      - TT
      - FF
    * - ``clk_core``, mean arrival at the top's registers (signoff, extracted)
-     - 700.9
-     - 524.5
-     - 425.3
+     - 718.2
+     - 538.9
+     - 438.1
    * - ``clk_cfg``, mean arrival at the top's registers (signoff, extracted)
-     - 184.9
-     - 137.7
-     - 111.2
+     - 192.8
+     - 144.5
+     - 117.7
    * - ``clk_core`` at the tiles' clock pins (tree stage report, estimated wires)
-     - 390.9 to 420.3
+     - 344.1 to 387.8
      -
-     - 209.4 to 230.6
+     - 182.2 to 207.9
    * - Tile, clock-tree arcs of ``nsq_tile_*.lib`` (min rise to max fall)
      - 267.8 to 360.2
      - 200.6 to 257.4
@@ -134,7 +135,8 @@ edge at the pin and sees the block's insertion delay in its timing views.
 
 The tree stage's report is ``build/top/reports/clock_cts.rpt``, and the tile views are
 ``build/tile/nsq_tile_slow.lib``, ``_typical.lib`` and ``_fast.lib``. The spread of the top's registers is
-180.6 ps, and the port registers sit within 42.9 ps of the mean (limit 44.4 ps).
+190.2 ps, and the port registers sit within 26.4 ps of the mean at SS (limit 44.4 ps). The top's figures
+are from rebuild-6 and the tile's from rebuild-4.
 
 Both resets are asynchronous and active low, and each is released inside the block through its own
 synchronizer, so the chip needs no synchronous release. The constraints bound each reset pin to its
@@ -231,7 +233,7 @@ pins down, and 1.0% for the tile's grid from its M6 pins (``signoff/nsq_top.limi
 highest layer, so the drop of the chip's grid and package up to the M9 straps is outside this budget and must
 be budgeted by the chip.
 
-.. list-table:: Static IR drop, rebuild-3
+.. list-table:: Static IR drop (top rebuild-6, tile rebuild-4)
    :header-rows: 1
 
    * - Level
@@ -240,15 +242,16 @@ be budgeted by the chip.
      - VSS
    * - ``nsq_top``
      - 2.0%
-     - 0.82%
-     - 0.69%
+     - 0.78%
+     - 0.70%
    * - ``nsq_tile``
      - 1.0%
-     - 0.30%
-     - 0.33%
+     - 0.25%
+     - 0.22%
 
-The top's analysis takes 3 mW for each SRAM. The block draws 186.3 mW at TT in signoff's power run of the
-workload, of which the 12 SRAM instances are 44.4 mW from their typical-only view (estimate).
+The top's analysis takes 3 mW for each SRAM. The block draws 167.9 mW at TT in signoff's power run of the
+workload on rebuild-6, with the tiles by their Liberty views and the SRAMs by their typical-only view, so the
+figure is an estimate. The power figures of the three testbench runs are in *Wharfe-NSQ power ratios*.
 
 Scan
 ====
@@ -288,8 +291,8 @@ The longest chain sets the load time: 2,291 shifts, 22.9 us at the 100 MHz shift
   constraints of both modes, so its own transitions are not timed, and a capture at the functional rate
   right after a shift is not covered. The chip must let ``scan_en`` settle before the capture edge.
 
-``make sims-scan`` shifted a sequence through every chain of rebuild-3's final netlists (tile 508 shifts,
-top 2,547 shifts) and passed. The bench and its rules are in *Scan and reset simulations*.
+``make sims-scan`` shifted a sequence through every chain of rebuild-6's final netlists (tile 508 shifts,
+top 2,552 shifts) and passed. The bench and its rules are in *Scan and reset simulations*.
 
 Registers
 =========
@@ -303,9 +306,8 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views of each level under ``build/handoff/nsq_tile`` and
-``build/handoff/nsq_top``. rebuild-3 ran before that target, so its tile views are the ones that
-``make tile-handoff`` wrote under ``build/tile``. For the top it wrote the GDS, the final netlist and one
-SPEF from a single extraction (``build/top/6_final.spef``), and no Liberty views or written SDC.
+``build/handoff/nsq_top``. In rebuild-6 it wrote every view of both levels from the final databases and read
+all 40 back.
 
 .. list-table::
    :header-rows: 1
@@ -335,23 +337,19 @@ Known weaknesses and estimates
 ==============================
 
 * The SRAM (``fakeregfile_128x64``) has a typical view only. Its timing at SS and FF is that view with 10%
-  derate, so every SRAM path and the SRAMs' power are estimates: the read path has +510.9 ps of setup
-  slack at SS on a typical read of 218 ps, and the SRAM inputs meet hold at FF with +4.2 ps at the least. A
-  memory view for each corner can move the block's SS and FF timing.
-* The top is not signed off in rebuild-3. These misses stand in ``signoff/pending``:
+  derate, so every SRAM path and the SRAMs' power are estimates: in rebuild-3 the read path had +510.9 ps
+  of setup slack at SS on a typical read of 218 ps, and the SRAM inputs met hold at FF with +4.2 ps at the
+  least. A memory view for each corner can move the block's SS and FF timing.
+* The design is not signed off in rebuild-6. The signoff command passes every check of the top but
+  ``levels``, which needs the tile's signoff run repeated on the current RTL, and two of the project's own
+  checks fail (both stand in ``signoff/pending``):
 
-  * hold -0.34 ps at FF on one port register of ``out_data`` (setup +15.1 ps),
-  * clock slew 108.8 ps at TT against 60 ps on 44 register clock pins,
-  * slew over 320 ps on the scan enable pins of 72 registers and on long nets of ``u_feed``,
-    ``u_collect`` and ``u_out_stage`` at SS (up to 445 ps),
-  * no reference record for the top, since no whole run of it has passed,
-  * one polarization off at 60.7% of full-load power against 60%,
-  * tile utilization 62.7% against 58%,
-  * flat timing: hold fails on port paths only (-24.5 ps at SS in function mode), because the flat check
-    takes the budgets from the mean arrival of the flat design, the tiles' flops included.
+  * flat timing: hold -0.2 ps at FF in the functional mode on one path from ``u_tile[2]`` into ``u_collect``,
+    and -6.5 ps at FF in the shift mode on ``in_valid``. Signoff, which times the tiles by their Liberty views,
+    passes both. The top keeps 2.3 ps of hold at FF in signoff, so the chip's own hold margin across the
+    block's pins is small.
+  * gated flops at the top: 89.9% against at least 90%.
 
-* The flat timing item means that a budget read from a mean arrival depends on which registers the mean
-  is taken over. The block was closed against the mean of the top's own registers. Liberty views written
-  from the final layout do not depend on that choice, so the chip should time the block with them.
-* The top's Liberty views were not built in rebuild-3, so the insertion delays of the top given above are
-  signoff's mean arrivals and not arcs of a view.
+* The flat timing item means that hold across the tile boundary reads a few ps worse flat than through the
+  tile's views. The chip should time the block with the hand-off Liberty views, which are written from the
+  final layout of each level.

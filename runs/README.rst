@@ -550,7 +550,7 @@ not measured in that run.
    * - rebuild-6 (top)
      - top
      - 36f8468 (signoff at ed4636e)
-     - the top from its RTL in a clean clone on rebuild-5's tile build, to the final top after one ECO round (full reroute); signoff: 27 passed, levels failed on the tile's copied report; own checks fail on flat hold at FF and the top's gated flops (89.9%); power 59.8% one polarization off
+     - the top from its RTL in a clean clone on rebuild-5's tile build, to the final top after one ECO round (full reroute); signoff: 27 passed, levels failed on the tile's copied report; release runs after the tile's run again: SIGNOFF PASS for the tile (27) and the top (29); own checks fail on flat hold at FF and the top's gated flops (89.9%); power 59.8% one polarization off
      - +22.9
      - 0
      - +2.3

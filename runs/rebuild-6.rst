@@ -1,5 +1,5 @@
 rebuild-6: the top with near taps for its port branches and a slew margin at global route
-=======================================================================================
+=========================================================================================
 
 The top from its RTL in a clean clone at 63978f1, with rebuild-5's tile build copied in (the tile's files have not
 changed since rebuild-4, whose tile signed off). This is the first layout with the feed's zero load of the capture
@@ -136,6 +136,20 @@ tile's bench runs through the top, so the change touches its inputs.
      - 54.2 ps
      - 42.6 ps
      - 42.6 ps
+
+Release runs
+------------
+
+The tile's signoff run was then repeated in the same clone, as ``signoff run --release`` (5 jobs): ``SIGNOFF
+PASS``, 27 checks passed, in 14 minutes. The top's ``signoff run --release`` (8 jobs, 51 minutes) followed on the
+same final top: ``SIGNOFF PASS``, 29 checks passed, ``levels`` on the tile's new report and ``record`` against the
+rows just written among them. Both ran at 903f6dd, which differs from 36f8468 in documents and
+``signoff/pending`` alone. ``lock`` was not applicable in the clone, which has no lock folder beside it.
+
+.. code-block:: none
+
+   SIGNOFF PASS nsq_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nsq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Own checks, simulations, power and hand-off
 -------------------------------------------

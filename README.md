@@ -14,8 +14,8 @@ and the empty PLL keep-out in the south-east corner. The routed tile is in `runs
 
 ## Status
 
-The tile is **signed off**. The signoff command passes every check of the top but one, and two of the project's
-own checks fail at the top, so the design as a whole is **not signed off**.
+The signoff command gives `SIGNOFF PASS` for both levels, the tile and the top, in their release runs on
+rebuild-6. Two of the project's own checks fail at the top, so the design as a whole is **not signed off**.
 
 The last whole run of the top is rebuild-6 (`runs/rebuild-6.rst`): the top from its RTL in a clean clone at
 36f8468 (pulled to ed4636e, which changes only `signoff/pending`, before its signoff run), on rebuild-5's tile
@@ -29,7 +29,9 @@ FF), clocks (port skew 26.4 ps at SS against 44.4 ps, clock slew 42.6 ps at TT),
 slew, capacitance or fanout limit), DRC, LVS, routing, IR drop, power, gate-level simulation, mutants and
 equivalence, and wrote the top's reference figures (`runs/signoff.csv`). It failed `levels` alone: the tile's
 signoff report copied in from rebuild-5 predates the feed change, which the tile's bench also runs, so the tile's
-run must be repeated on this RTL. RELEASE_STATUS
+run must be repeated on this RTL. The release runs did that: `signoff run --release` on the tile in the same
+clone gave `SIGNOFF PASS` (27 checks passed), and then on the top `SIGNOFF PASS` (29 checks passed, `levels` and
+`record` among them), both at 903f6dd.
 
 Open, each on its row in `signoff/pending`:
 
@@ -107,6 +109,20 @@ whole top again whenever a cell changes, which moved other long nets over the sl
 incremental route of the changed nets stopped on DRT-1231 in a probe (`runs/rebuild-6.rst`). The ECO reads the
 flow's SPEF with 102 STA-1650 warnings on clone nets of the tree whose names it does not find, so those nets
 have no parasitics in the ECO's own repairs; signoff extracts its own.
+
+## Release
+
+Release 1.0 is not declared, because the design is not signed off: the two own checks in the status above fail. The release
+bars were run on rebuild-6 in its clone at 903f6dd, whose flow and RTL are those of 36f8468:
+
+| Level | Command | Verdict |
+|---|---|---|
+| `nsq_tile` | `signoff run signoff/nsq_tile.toml --release` | `SIGNOFF PASS`, 27 passed; lock, frozen, macros, antenna, rebuilt, levels and faults not applicable |
+| `nsq_top` | `signoff run signoff/nsq_top.toml --release` | `SIGNOFF PASS`, 29 passed; lock, frozen, antenna, rebuilt and faults not applicable |
+
+The clone has no lock folder beside it, so `lock` was not applicable there; `signoff lock` in this checkout
+passes. The tile was not rebuilt in that clone (its build is rebuild-4's, whose files it has), so this is not yet
+the `make signoff` from a clean checkout that a release needs.
 
 ## Own checks
 
