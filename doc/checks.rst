@@ -303,6 +303,72 @@ tile if it is sized for the cells that the tree and repair add.
 Results on the routed top
 =========================
 
+rebuild-6
+---------
+
+The final top of rebuild-6 (the top from 36f8468, on rebuild-4's tile build) with the final tile, ``make
+checks`` at 4 threads: keep-out, channels (10.37 um), utilization (tile 57.4%) and SLVT share (tile 10.0%, top
+10.9%, design 10.1%) pass. The top's flops behind gates fail at 6,368 of 7,084 (89.9%); the tile (98.1%) and
+the design (95.6%) pass. Flat timing, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS
+     - Hold WNS
+     - Hold at the inputs
+     - Hold at the outputs
+     - Setup, hold across the boundary
+   * - func SS
+     - +7.6
+     - +9.0
+     - +12.0
+     - +86.7
+     - +33.4, +9.1
+   * - func FF
+     - +192.8
+     - -0.2
+     - +6.9
+     - +41.7
+     - +242.3, -0.2
+   * - func TT
+     - +134.9
+     - +5.6
+     - +13.8
+     - +58.0
+     - +179.2, +5.6
+   * - shift SS
+     - +525.9
+     - +11.5
+     - +11.5
+     - +142.4
+     - +6179.0, +149.0
+   * - shift FF
+     - +675.5
+     - -6.5
+     - -6.5
+     - +73.5
+     - +6339.7, +62.4
+   * - shift TT
+     - +620.0
+     - +1.2
+     - +1.2
+     - +100.0
+     - +6279.7, +98.0
+
+Two misses remain, both at FF:
+
+* ``u_tile[2]/code_bus/code_data[17]`` into ``u_collect/g_tile[2].g_lane[0].receive_lane[5]`` in func,
+  -0.2 ps. Signoff, which times the tile by its view, passes this path; hold across the tile boundary reads
+  a few ps worse flat than through the view at every corner (+9.1 ps at SS, +5.6 ps at TT).
+* ``in_valid`` into ``u_in_stage/beat_valid`` in shift, -6.5 ps, the same path that holds +6.9 ps in func at
+  FF. The shift reference is the earlier one described below for rebuild-3, since the gated registers drop
+  out of the mean with ``scan_en`` at 1, so this miss depends on the reference step as well as on the path.
+
+rebuild-3
+---------
+
 The final top of rebuild-3 (``make signoff`` at 2739010: ``build/top/6_final.odb``, ``6_final.v`` and
 ``6_final.spef`` after the ECO stage) with the final tile of the same run:
 
