@@ -569,6 +569,50 @@ not measured in that run.
      - 0
      - -
      - rebuild-6.rst
+   * - rebuild-6 (tile, release run)
+     - tile
+     - 903f6dd (tile files of ab2baf9)
+     - rebuild-4's final tile in rebuild-6's clone, signoff run --release after the feed change: SIGNOFF PASS, 27 passed
+     - +7.6
+     - 0
+     - +6.0
+     - -
+     - 0
+     - -
+     - rebuild-6.rst
+   * - rebuild-6 tree stage, first try
+     - top
+     - 7faaf2a
+     - tree stage with taps held within 40 um: a coefficient port gate got a root-level tap and its registers sat 472 ps ahead of the mean; stopped, and the far-tap rule (36f8468) followed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rebuild-6.rst
+   * - slew-step probe
+     - top
+     - 63978f1 and 7faaf2a on rebuild-5's global-routed top
+     - the slew-driver step on placement estimates, 2 threads: the first form left 136 slew misses after it (3 before) by putting the tiles' pins under 320 ps; the second left 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rebuild-6.rst
+   * - second ECO round probe
+     - top
+     - ecf153d on rebuild-5's final top
+     - an incremental route of the 39 changed nets, 4 threads: stopped on DRT-1231 at a pin whose net had no wire to free, fell back to a whole new route; the round was taken out (16aebd8)
+     - +16.2 (before)
+     - -
+     - +4.3 (before)
+     - -
+     - -
+     - -
+     - rebuild-6.rst
    * - rebuild-5 (top)
      - top
      - b3727e6

@@ -10,7 +10,8 @@ content (the clone was then moved to the commit):
 
 * 7faaf2a. The slew-driver step tightened the design's slew limit for its report and then set it back to 320 ps,
   which also put the tiles' input pins under 320 ps where their own view allows more. A probe on rebuild-5's
-  global-routed top saw 136 misses after the step instead of 3. Macro pins now keep their own limits.
+  global-routed top saw 136 misses after the step instead of 3. Macro pins now keep their own limits, and the
+  same probe then left none.
 * 36f8468. The first tree stage (log kept as ``cts_first.log``) hung ``u_feed/g_coef[6].port_gate`` on one of the
   two taps within 40 um, both near the root, which put its registers 472 ps ahead of the mean. Taps beyond the
   reach are now tried when no near tap comes within 20 ps. The tree stage ran again from the placed top.
@@ -150,6 +151,9 @@ rows just written among them. Both ran at 903f6dd, which differs from 36f8468 in
 
    SIGNOFF PASS nsq_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS nsq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The final top after its ECO is ``nsq_top_rebuild6_routed.png`` (``make top-routed-picture`` on its GDS), the
+picture at the head of the README.
 
 Own checks, simulations, power and hand-off
 -------------------------------------------
