@@ -62,7 +62,7 @@ typical-only SRAM view are estimates.
 | Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; signoff's sdc check passes at both levels | rebuild-6, 36f8468 (tile rebuild-4, ab2baf9) | closed |
 | About 23,000 cells per tile, order 3 to 6 | 19,151 synthesized at order 6 (the largest allowed); the planned sizes are in the specification, section Cell counts | rebuild-4, b78e817 (tile on ab2baf9) | open: 17% under the estimate; no check judges it, so no pending row |
 | About 17,000 cells at the top | 28,248 synthesized | rebuild-6, 36f8468 | open: 66% over the estimate; no check judges it, so no pending row |
-| Tile utilization 58% | 57.4% routed | checks-utilization in rebuild-6 (tile of rebuild-4) | closed |
+| Tile utilization 58% | 57.4% routed | checks-utilization in rebuild-6, 36f8468 (tile of rebuild-4, ab2baf9) | closed |
 | Outline twice as wide as tall; die goals 5,250 and 111,000 um2 | top 466.56 by 233.28 um (108,839 um2), tile 56.592 by 89.640 um (5,073 um2) | rebuild-6, 36f8468 (tile rebuild-4, ab2baf9) | closed |
 | Channels between tiles at most 12 um | 10.37 um | checks-channels in rebuild-6, 36f8468 | closed |
 | Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | checks-keepout in rebuild-6, 36f8468 | closed |
@@ -73,6 +73,7 @@ typical-only SRAM view are estimates.
 | DRC, LVS, routing, GDS | tile and top: 0 DRC markers, LVS clean, 0 router markers | top rebuild-6, 36f8468; tile rebuild-4, ab2baf9 | closed |
 | Slew, capacitance and fanout within the Liberty and SDC limits | both levels pass; the top's worst slew 315.2 ps at SS against 320 ps | top rebuild-6, 36f8468; tile rebuild-4, ab2baf9 | closed |
 | Reference figures recorded (`signoff run --record`) | rows of both levels in `runs/signoff.csv` | tile rebuild-4, ab2baf9; top rebuild-6, 36f8468 | closed |
+| Flat timing across the hierarchy, every mode and corner | setup passes everywhere; hold -0.2 ps at FF in the functional mode (one tile-boundary path) and -6.5 ps at FF in the shift mode (`in_valid`) | make checks-flat in rebuild-6, 36f8468 | open |
 | Clock port skew and clock slew | port skew: tile 22.4 ps (rebuild-4), top 26.4 ps at SS, 22.9 ps at TT, 22.8 ps at FF against 44.4 ps; clock slew at TT: tile 36.2 ps (rebuild-4), top 42.6 ps against 60 ps | rebuild-6, 36f8468 (tile rebuild-4, ab2baf9) | closed |
 
 Every open miss stands in `signoff/pending` with its figure. The power ratios come from the testbench's three
