@@ -581,6 +581,9 @@ compared with the workload run.
   enable path. The idle run keeps ``in_data`` changing so that this gating is measured.
 * Each tile has a root gate and one gate per slot and rail for the engines. The SRAM clocks are
   gated by their access enables inside ``nsq_sram_2p``.
+* The register file's held set (``clk_cfg``) and pending set (``clk_core``) load through gates of
+  their own, opened by a commit write and by its capture. Both sets change only on a commit, and
+  the 152 flops brought the top's gated share from 89.9% in rebuild-6 above the 90% target.
 * No isolation gate sits in the engine loop. The multiplier operands are held by the clock gating
   of their registers. Leakage counts against the idle ratio, so SLVT is used only where the loop
   needs it.
@@ -1053,8 +1056,12 @@ Known weaknesses of the frozen RTL:
   the settings gate's enable through three gates, and ``rst_core_n`` reaches the tap enable registers through logic, so
   these ports use up to 200 ps of the 455 ps input budget inside the tile. They meet timing, but
   they depart from the rule that every gate enable is a flop output.
-* The top layout of rebuild-3 has 700 flops on ungated clocks (collection, register file,
-  sequencer), with 90.1% of the top's flops behind gates and 95.7% of the whole design's.
+* About 560 of the top's flops stay on ungated clocks (collection, sequencer, feed and output
+  stage control, the register file's handshake and synchronizers). Most of them change in nearly
+  every cycle of traffic.
+* The pending set's gate enable is the compare of the synchronized toggle with the capture flag,
+  one gate after two flops, and the held set's is decoded from the register port's pins like the
+  shadow set's.
 * The shadow set's gate enables are decoded from the register port's pins in the cycle of the
   write, not taken from a flop. The 2.5 ns budget on those pins leaves half of the ``clk_cfg``
   period for the decode.

@@ -61,6 +61,8 @@ module nsq_regs
   logic                            group_clk;
   logic                            rail_en_clk;
   logic                            dither_clk;
+  logic                            held_clk;
+  logic                            pending_clk;
 
   // RESET SYNCHRONIZERS
   nsq_reset_sync cfg_reset_sync (
@@ -191,14 +193,19 @@ module nsq_regs
   // On every later edge of the reset the toggle is 1 and the held set is the
   // defaults, so the held set only ever changes together with a toggle flip, and
   // the crossing has a constant on both sides while both resets are active.
-  always_ff @(posedge clk_cfg) begin
+  nsq_clock_gate held_gate (
+    .clk        (clk_cfg),
+    .enable     ((access && commit_write) || (!cfg_reset_n && reset_seen)),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (!cfg_reset_n) begin
-      if (reset_seen) begin
-        held_rail_en <= 4'hF;
-        held_dither <= '0;
-        held_taps <= DEFAULT_TAPS;
-      end
-    end else if (access && commit_write) begin
+      held_rail_en <= 4'hF;
+      held_dither <= '0;
+      held_taps <= DEFAULT_TAPS;
+    end else begin
       held_rail_en <= shadow_rail_en;
       held_dither <= shadow_dither;
       held_taps <= shadow_taps;
@@ -244,12 +251,17 @@ module nsq_regs
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (capture) begin
-      pending_rail_en <= held_rail_en;
-      pending_dither <= held_dither;
-      pending_taps <= held_taps;
-    end
+  nsq_clock_gate pending_gate (
+    .clk        (clk_core),
+    .enable     (capture),
+    .test_enable(scan_en),
+    .gated_clk  (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_rail_en <= held_rail_en;
+    pending_dither <= held_dither;
+    pending_taps <= held_taps;
   end
 
   // ACTIVE SET OF THE INPUT STAGE
