@@ -9,6 +9,25 @@ set reference_clocks [lsort -unique [lmap {call clock} [regexp -all -inline {\[a
   set clock
 }]]
 
+# TEST ENABLES OF THE CLOCK GATES
+# OpenSTA passes no edge through an ICG whose SE is held at 1, so in shift mode every gated register would be left
+# unclocked, both in the mean that sets the reference and in the paths. Their SE pins are set to 0 instead. The
+# clock then passes with its enable unknown, as the gate passes it with SE at 1, and the tree is the same.
+proc open_test_gates {} {
+  if {$::mode ne "shift"} {
+    return
+  }
+  set pins {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend pins [get_pins [get_full_name $gate]/SE]
+  }
+  if {$pins eq {}} {
+    error "no clock gate found for the shift mode's test enables"
+  }
+  set_case_analysis 0 $pins
+  puts "shift mode: SE at 0 on [llength $pins] clock gates"
+}
+
 # TOP REFERENCE
 # The port budgets count from the top's own registers, which the flow, signoff and the top's Liberty and SDC take
 # from the top's database with the tiles and SRAMs as macros. This session, in openroad, finds those reference
@@ -21,6 +40,7 @@ if {[info exists ::env(FLAT_STEP)] && $::env(FLAT_STEP) eq "reference"} {
   read_spef $::env(FLAT_TOP_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(FLAT_SDC)
+  open_test_gates
   set reference [open $out/reference.tcl w]
   foreach clock $reference_clocks {
     set words [at_mean_arrival $clock]
@@ -83,6 +103,7 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
 } else {
   read_sdc $::env(FLAT_SDC)
 }
+open_test_gates
 
 # PARASITICS
 # The tile's SPEF is read once for each copy, under that copy's instance name. A net that crosses a tile's edge
