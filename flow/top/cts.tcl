@@ -78,6 +78,7 @@ odb::dbNet_destroy $branch_net
 set ::clock_tree_built 1
 source $::env(FLOW_COMMON)/constraints.tcl
 set_propagated_clock [all_clocks]
+derate_tiles_early
 estimate_parasitics -placement
 
 # LATE GATES

@@ -5,6 +5,7 @@ read_db $::env(TOP_BUILD)/8_route.odb
 set ::clock_tree_built 1
 source $::env(FLOW_COMMON)/constraints.tcl
 set_propagated_clock [all_clocks]
+derate_tiles_early
 source $::env(FLOW_COMMON)/rc.tcl
 set_dont_use $::env(DONT_USE_REPAIR)
 set_thread_count $::env(TOP_THREADS)

@@ -4,6 +4,7 @@ read_db $::env(TOP_BUILD)/6_cts.odb
 set ::clock_tree_built 1
 source $::env(FLOW_COMMON)/constraints.tcl
 set_propagated_clock [all_clocks]
+derate_tiles_early
 source $::env(FLOW_COMMON)/rc.tcl
 set_dont_use $::env(DONT_USE_REPAIR)
 set block [ord::get_db_block]

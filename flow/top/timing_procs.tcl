@@ -421,3 +421,14 @@ proc upsize_slew_drivers {margin_pct report} {
   puts "slew drivers: [dict size $drivers] drivers of pins over the slew limit less $margin_pct%, $sized sized to fit,\
     $split nets split, $left left"
 }
+
+# The flat check at FF read a tile's clock-to-output 4.3 ps shorter than the tile's fast view (rebuild-6, code_data[17]
+# of u_tile[2] into u_collect), so hold repair takes the tiles' early delays at TOP_TILE_EARLY_DERATE in place of
+# the SDC's 0.95. Signoff, the final reports and the hand-off views keep the SDC's derate.
+proc derate_tiles_early {} {
+  set tiles [get_cells -filter "ref_name == nsq_tile" *]
+  if {[llength $tiles] != 8} {
+    error "found [llength $tiles] tiles for the early derate"
+  }
+  set_timing_derate -early -cell_delay $::env(TOP_TILE_EARLY_DERATE) $tiles
+}

@@ -76,6 +76,8 @@ export TOP_SRAM_ADVANCE_PS ?= 60
 export TOP_RESET_REGISTER ?= u_regs/core_reset_sync/rst_sync_n*
 export TOP_RESET_ADVANCE_PS ?= 100
 export TOP_HOLD_MARGIN_PS ?= 5
+# The tiles' early delays in hold repair, 2 points under the SDC's 0.95 (derate_tiles_early in timing_procs.tcl).
+export TOP_TILE_EARLY_DERATE ?= 0.93
 # A leaf clock buffer further than this from the centre of its sinks is moved there.
 export TOP_LEAF_REACH_UM ?= 20
 
