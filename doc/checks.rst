@@ -101,6 +101,16 @@ register, the mean of the top alone and the flat arrival at the register. The se
 when a reference register is missing or an ``at_mean_arrival`` is left unreplaced. With ideal
 clocks the SDC is read as it is, since no reference pin is set before the tree.
 
+In the shift mode both sessions then set the SE pin of every clock gate to 0. OpenSTA passes no
+edge through an ICG whose SE is held at 1, so with the shift SDC alone every gated register was
+unclocked: the mean then covered the ungated registers only (422.5 ps at FF on rebuild-6, where
+the func mode's reference is at 438.0 ps and the tree is the same), which made ``in_valid`` read
+-6.5 ps of hold, and no path to or from a gated register was timed. With SE at 0 the clock
+passes with its enable unknown, as the gate passes it with SE at 1. On rebuild-6's files the
+shift session at FF then takes the func mode's reference register, reads ``in_valid`` at
++6.9 ps as the func session does, and finds the func session's tile-boundary miss (-0.2 ps) in
+the shift mode too (commit 4309b4d). signoff times the gated registers in the shift mode itself.
+
 Each session reports setup and hold WNS and TNS, the 20 worst paths through any tile pin, from
 the inputs and to the outputs in each direction, with the worst of each group in its summary,
 and fails on any negative slack. The sessions are ``func`` and ``shift`` at SS,

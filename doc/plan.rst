@@ -1057,8 +1057,8 @@ Known weaknesses of the frozen RTL:
   these ports use up to 200 ps of the 455 ps input budget inside the tile. They meet timing, but
   they depart from the rule that every gate enable is a flop output.
 * About 560 of the top's flops stay on ungated clocks (collection, sequencer, feed and output
-  stage control, the register file's handshake and synchronizers). Most of them change in nearly
-  every cycle of traffic.
+  stage control, the register file's handshake and synchronizers). Most of them are address,
+  lane and step registers of the traffic pipeline.
 * The pending set's gate enable is the compare of the synchronized toggle with the capture flag,
   one gate after two flops, and the held set's is decoded from the register port's pins like the
   shadow set's.
