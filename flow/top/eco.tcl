@@ -29,6 +29,7 @@ foreach layer $::env(TOP_BUS_LAYERS) {
 set spef $::env(TOP_BUILD)/8_route.spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
+read_constraints_again
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
@@ -127,6 +128,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
+read_constraints_again
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

@@ -29,11 +29,12 @@ write_spef $::env(TOP_BUILD)/6_final.spef
 
 # TIMING
 # Each corner reads the extracted file itself, so that hold at FF sees the same parasitics as setup at SS.
+# The SDC follows the parasitics, so that its mean clock arrival is taken on the extraction.
 set ::clock_tree_built 1
-source $::env(FLOW_COMMON)/constraints.tcl
-set_propagated_clock [all_clocks]
 read_spef -corner ss $::env(TOP_BUILD)/6_final.spef
 read_spef -corner ff $::env(TOP_BUILD)/6_final.spef
+source $::env(FLOW_COMMON)/constraints.tcl
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

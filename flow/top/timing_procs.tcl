@@ -314,17 +314,31 @@ proc off_macros {x y} {
 # The loads of a net that lie over half its longest driver-to-load distance move behind a new buffer, placed
 # halfway from the driver to their centre and off the macros; legalization then puts it in a row.
 proc split_long_net {driver_name name} {
-  set block [ord::get_db_block]
   set driver [sta::sta_to_db_pin [get_pins $driver_name]]
   set net [$driver getNet]
   if {[llength [$net getBTerms]]} {
     return 0
   }
   lassign [iterm_centre $driver] driver_x driver_y
+  return [split_net $net $driver_x $driver_y $name]
+}
+
+# An input port's net is split the same way, from the port's pin. The port's driver is outside the block, so a
+# split is the only repair for it.
+proc split_port_net {port_name name} {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  set box [$bterm getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [split_net [$bterm getNet] $driver_x $driver_y $name]
+}
+
+proc split_net {net driver_x driver_y name} {
+  set block [ord::get_db_block]
   set loads {}
   set longest 0
   foreach iterm [$net getITerms] {
-    if {$iterm eq $driver || ![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal]} {
       continue
     }
     lassign [iterm_centre $iterm] x y
@@ -377,22 +391,34 @@ proc upsize_slew_drivers {margin_pct report} {
   set lines [split [read $channel] \n]
   close $channel
   set drivers {}
+  set ports {}
   foreach line $lines {
     if {[regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name limit]} {
       if {[on_macro [get_pins $pin_name]]} {
         continue
       }
-      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+      set net [get_nets -of_objects [get_pins $pin_name]]
+      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
         set key [list [get_full_name [$driver instance]] [get_full_name $driver]]
         if {![dict exists $drivers $key] || $limit < [dict get $drivers $key]} {
           dict set drivers $key $limit
         }
+      }
+      foreach port [get_ports -quiet -of_objects $net -filter "direction == input"] {
+        dict set ports [get_full_name $port] 1
       }
     }
   }
   set sized 0
   set split 0
   set left 0
+  foreach port_name [dict keys $ports] {
+    if {[split_port_net $port_name slew_split_[incr ::slew_splits]]} {
+      incr split
+    } else {
+      incr left
+    }
+  }
   dict for {key limit} $drivers {
     lassign $key inst_name driver_name
     set inst [get_cells $inst_name]
@@ -418,8 +444,8 @@ proc upsize_slew_drivers {margin_pct report} {
       incr left
     }
   }
-  puts "slew drivers: [dict size $drivers] drivers of pins over the slew limit less $margin_pct%, $sized sized to fit,\
-    $split nets split, $left left"
+  puts "slew drivers: [dict size $drivers] drivers and [dict size $ports] input ports of pins over the slew limit\
+    less $margin_pct%, $sized sized to fit, $split nets split, $left left"
 }
 
 # The flat check at FF read a tile's clock-to-output 4.3 ps shorter than the tile's fast view (rebuild-6, code_data[17]
@@ -431,4 +457,13 @@ proc derate_tiles_early {} {
     error "found [llength $tiles] tiles for the early derate"
   }
   set_timing_derate -early -cell_delay $::env(TOP_TILE_EARLY_DERATE) $tiles
+}
+
+# The SDC's port budgets count from the register nearest the mean clock arrival, which read_sdc picks with the
+# parasitics of that moment. Read before its SPEF, the ECO of rebuild-7 took another register than signoff and read
+# in_valid's hold into u_in_stage at +8.5 ps, where signoff read -1.2 ps. Read again after the SPEF, it read -1.3 ps.
+proc read_constraints_again {} {
+  source $::env(FLOW_COMMON)/constraints.tcl
+  set_propagated_clock [all_clocks]
+  derate_tiles_early
 }
