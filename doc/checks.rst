@@ -313,6 +313,66 @@ tile if it is sized for the cells that the tree and repair add.
 Results on the routed top
 =========================
 
+rebuild-7
+---------
+
+The final top of rebuild-7 (the top from cdc5392, on rebuild-4's tile build) with the final tile, ``make
+checks`` at 3 threads: keep-out, channels (10.37 um), utilization (tile 57.4%) and SLVT share (tile 10.0%, top
+11.0%, design 10.1%) pass, and so do the flops behind gates: tile 98.1%, top 6,520 of 7,084 (92.0%), design
+96.3%. ``make checks-bad`` then failed every planted input as it must. Flat timing, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS
+     - Hold WNS
+     - Hold at the inputs
+     - Hold at the outputs
+     - Setup, hold across the boundary
+   * - func SS
+     - +7.6
+     - +7.3
+     - +8.5
+     - +59.4
+     - +37.1, +7.3
+   * - func FF
+     - +187.3
+     - +0.2
+     - +0.2
+     - +29.9
+     - +217.8, +5.8
+   * - func TT
+     - +133.3
+     - +4.1
+     - +4.1
+     - +41.8
+     - +153.1, +8.0
+   * - shift SS
+     - +532.4
+     - +7.3
+     - +8.5
+     - +59.4
+     - +6124.1, +7.3
+   * - shift FF
+     - +673.4
+     - +0.2
+     - +0.2
+     - +29.9
+     - +6297.6, +5.8
+   * - shift TT
+     - +620.8
+     - +4.1
+     - +4.1
+     - +41.8
+     - +6232.0, +8.0
+
+Every session passes. The worst hold is ``in_valid`` into ``u_in_stage/beat_lanes[3]`` at FF, +0.2 ps here and
+-1.2 ps in signoff's run on the same top, which is one of signoff's two misses (README, Status). The two differ in
+their parasitics and in the reference register, which each takes from its own extraction. The tile boundary,
+-0.2 ps at FF in rebuild-6, is at +5.8 ps after hold repair with the tiles' early derate. The shift sessions take
+the func mode's reference register, since the clock gates' SE pins are set to 0 there.
+
 rebuild-6
 ---------
 

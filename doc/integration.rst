@@ -8,7 +8,7 @@ Wharfe-NSQ integration notes
 Behaviour at the ports and the register map are in *Wharfe-NSQ ports and registers*, and the design itself
 in *Wharfe-NSQ specification*.
 
-The top's figures below are from run rebuild-6 (the top from commit 36f8468 on rebuild-4's tile) and the
+The top's figures below are from run rebuild-7 (the top from commit cdc5392 on rebuild-4's tile) and the
 tile's from rebuild-4 (ab2baf9), unless another run is named; the tile views of rebuild-3 that are quoted
 are named as such. Figures that rest on the typical-only SRAM view are marked
 as estimates. The tile is signed off, and the top is not (see Known weaknesses).
@@ -18,7 +18,7 @@ Outline and pins
 
 The origin is the south-west corner. Signal pins are 24 nm wide, on M4 on the west and east edges and on M5
 on the north edge, spread in bit order. The south edge has no pins. Positions are pin centres, read from the
-final database of rebuild-6 (``build/top/6_final.odb``), and come from ``flow/top/floorplan.tcl``, which
+final database of rebuild-7 (``build/top/6_final.odb``), and come from ``flow/top/floorplan.tcl``, which
 places them by interface.
 
 .. list-table::
@@ -76,7 +76,7 @@ of the height) is kept for the DAC sampling-clock PLL. The block has a hard plac
 obstruction on each of M1 to M7 over the whole corner, and its standard-cell rows stop 2 um short of it.
 Only the block's M8 and M9 supply straps cross the corner.
 
-``make checks-targets`` found no cell, wire, via or fill below M8 in the keep-out of rebuild-6. The output
+``make checks-targets`` found no cell, wire, via or fill below M8 in the keep-out of rebuild-7. The output
 SRAMs, the collect and output stages and the DAC pins sit directly above it, from y = 79.7 up.
 
 Clocks and resets
@@ -113,17 +113,17 @@ edge at the pin and sees the block's insertion delay in its timing views.
      - TT
      - FF
    * - ``clk_core``, mean arrival at the top's registers (signoff, extracted)
-     - 718.2
-     - 538.9
-     - 438.1
+     - 688.2
+     - 516.2
+     - 419.5
    * - ``clk_cfg``, mean arrival at the top's registers (signoff, extracted)
-     - 192.8
-     - 144.5
-     - 117.7
+     - 189.6
+     - 140.4
+     - 113.0
    * - ``clk_core`` at the tiles' clock pins (tree stage report, estimated wires)
-     - 344.1 to 387.8
+     - 334.4 to 392.7
      -
-     - 182.2 to 207.9
+     - 177.9 to 204.8
    * - Tile, clock-tree arcs of ``nsq_tile_*.lib`` (min rise to max fall)
      - 267.8 to 360.2
      - 200.6 to 257.4
@@ -134,9 +134,9 @@ edge at the pin and sees the block's insertion delay in its timing views.
      - 190.4
 
 The tree stage's report is ``build/top/reports/clock_cts.rpt``, and the tile views are
-``build/tile/nsq_tile_slow.lib``, ``_typical.lib`` and ``_fast.lib``. The spread of the top's registers is
-190.2 ps, and the port registers sit within 26.4 ps of the mean at SS (limit 44.4 ps). The top's figures
-are from rebuild-6 and the tile's from rebuild-4.
+``build/tile/nsq_tile_slow.lib``, ``_typical.lib`` and ``_fast.lib``. At the tree stage the top's registers
+spread from 640.1 to 835.3 ps at SS (estimated wires), and in signoff the port registers sit within 31.4 ps of
+the mean at SS (limit 44.4 ps). The top's figures are from rebuild-7 and the tile's from rebuild-4.
 
 Both resets are asynchronous and active low, and each is released inside the block through its own
 synchronizer, so the chip needs no synchronous release. The constraints bound each reset pin to its
@@ -233,7 +233,7 @@ pins down, and 1.0% for the tile's grid from its M6 pins (``signoff/nsq_top.limi
 highest layer, so the drop of the chip's grid and package up to the M9 straps is outside this budget and must
 be budgeted by the chip.
 
-.. list-table:: Static IR drop (top rebuild-6, tile rebuild-4)
+.. list-table:: Static IR drop (top rebuild-7, tile rebuild-4)
    :header-rows: 1
 
    * - Level
@@ -242,15 +242,15 @@ be budgeted by the chip.
      - VSS
    * - ``nsq_top``
      - 2.0%
-     - 0.78%
-     - 0.70%
+     - 0.82%
+     - 0.76%
    * - ``nsq_tile``
      - 1.0%
      - 0.25%
      - 0.22%
 
-The top's analysis takes 3 mW for each SRAM. The block draws 167.9 mW at TT in signoff's power run of the
-workload on rebuild-6, with the tiles by their Liberty views and the SRAMs by their typical-only view, so the
+The top's analysis takes 3 mW for each SRAM. The block draws 167.5 mW at TT in signoff's power run of the
+workload on rebuild-7, with the tiles by their Liberty views and the SRAMs by their typical-only view, so the
 figure is an estimate. The power figures of the three testbench runs are in *Wharfe-NSQ power ratios*.
 
 Scan
@@ -291,7 +291,7 @@ The longest chain sets the load time: 2,291 shifts, 22.9 us at the 100 MHz shift
   constraints of both modes, so its own transitions are not timed, and a capture at the functional rate
   right after a shift is not covered. The chip must let ``scan_en`` settle before the capture edge.
 
-``make sims-scan`` shifted a sequence through every chain of rebuild-6's final netlists (tile 508 shifts,
+``make sims-scan`` shifted a sequence through every chain of rebuild-7's final netlists (tile 508 shifts,
 top 2,552 shifts) and passed. The bench and its rules are in *Scan and reset simulations*.
 
 Registers
@@ -306,7 +306,7 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views of each level under ``build/handoff/nsq_tile`` and
-``build/handoff/nsq_top``. In rebuild-6 it wrote every view of both levels from the final databases and read
+``build/handoff/nsq_top``. In rebuild-7 it wrote every view of both levels from the final databases and read
 all 40 back.
 
 .. list-table::
@@ -340,16 +340,15 @@ Known weaknesses and estimates
   derate, so every SRAM path and the SRAMs' power are estimates: in rebuild-3 the read path had +510.9 ps
   of setup slack at SS on a typical read of 218 ps, and the SRAM inputs met hold at FF with +4.2 ps at the
   least. A memory view for each corner can move the block's SS and FF timing.
-* The design is not signed off in rebuild-6. The signoff command passes every check of the top but
-  ``levels``, which needs the tile's signoff run repeated on the current RTL, and two of the project's own
-  checks fail (both stand in ``signoff/pending``):
+* The design is not signed off in rebuild-7. Every own check passes, and the signoff command fails two of the
+  top's checks (both stand in ``signoff/pending``):
 
-  * flat timing: hold -0.2 ps at FF in the functional mode on one path from ``u_tile[2]`` into ``u_collect``,
-    and -6.5 ps at FF in the shift mode on ``in_valid``. Signoff, which times the tiles by their Liberty views,
-    passes both. The top keeps 2.3 ps of hold at FF in signoff, so the chip's own hold margin across the
-    block's pins is small.
-  * gated flops at the top: 89.9% against at least 90%.
+  * slack: hold -1.2 ps at FF on ``in_valid`` into two registers of ``u_in_stage``. The chip's hold margin on
+    ``in_valid`` is therefore below the 8 ps uncertainty by that much until the next layout.
+  * electrical: three pins over the 320 ps slew limit at SS, the worst 366.2 ps on the net from
+    ``u_tile[4]``'s scan output to the buffer of ``scan_out[42]``, and two ``scan_in`` nets at 352 ps. All three
+    are on scan paths, which shift at 100 MHz.
 
-* The flat timing item means that hold across the tile boundary reads a few ps worse flat than through the
-  tile's views. The chip should time the block with the hand-off Liberty views, which are written from the
+* Hold across the tile boundary reads a few ps worse flat than through the tile's views (4.3 ps on one path of
+  rebuild-6), so the top's hold repair leaves that margin on the tiles' outputs. The chip should time the block with the hand-off Liberty views, which are written from the
   final layout of each level.

@@ -583,7 +583,7 @@ compared with the workload run.
   gated by their access enables inside ``nsq_sram_2p``.
 * The register file's held set (``clk_cfg``) and pending set (``clk_core``) load through gates of
   their own, opened by a commit write and by its capture. Both sets change only on a commit, and
-  the 152 flops brought the top's gated share from 89.9% in rebuild-6 above the 90% target.
+  the 152 flops took the top's gated share from 89.9% in rebuild-6 to 92.0% in rebuild-7.
 * No isolation gate sits in the engine loop. The multiplier operands are held by the clock gating
   of their registers. Leakage counts against the idle ratio, so SLVT is used only where the loop
   needs it.
@@ -693,6 +693,10 @@ Sizes and margins
    * - Spine tracks
      - 45 um on M2, M4 and M6 at their derated pitches, about 44 tracks per um
      - about 2,000
+   * - Hold margin on the tiles' outputs
+     - flat timing read a tile output 4.3 ps earlier than the tile's fast view (rebuild-6)
+     - early derate 0.93 in the top's hold repair in place of 0.95, about 5 ps on a 250 ps
+       clock-to-output at FF
 
 The cell counts of both levels and the planned sizes are in section Cell counts.
 
@@ -1056,7 +1060,7 @@ Known weaknesses of the frozen RTL:
   the settings gate's enable through three gates, and ``rst_core_n`` reaches the tap enable registers through logic, so
   these ports use up to 200 ps of the 455 ps input budget inside the tile. They meet timing, but
   they depart from the rule that every gate enable is a flop output.
-* About 560 of the top's flops stay on ungated clocks (collection, sequencer, feed and output
+* 564 of the top's flops stay on ungated clocks in rebuild-7 (collection, sequencer, feed and output
   stage control, the register file's handshake and synchronizers). Most of them are address,
   lane and step registers of the traffic pipeline.
 * The pending set's gate enable is the compare of the synchronized toggle with the capture flag,

@@ -71,13 +71,12 @@ Windows
 The design as built
 ===================
 
-The figures below come from rebuild-6 (top from 36f8468 in a clean clone, on rebuild-4's tile build, whose files
+The figures below come from rebuild-7 (top from cdc5392 in a clean clone, on rebuild-4's tile build, whose files
 are those of ab2baf9): ``make power`` on the final netlists of both levels with their SPEF (the tile's SPEF read
 for each of the eight copies), ``make power-breakdown`` on the same files and traces, and ``make checks-gating``
-and ``make checks-slvt`` on the same final databases. All 711,320 pins were annotated from each trace. Power is
-in mW at TT (0.7 V, 25 C).
+and ``make checks-slvt`` on the same final databases. Each trace annotated 710,749 pin activities. Power is in mW at TT (0.7 V, 25 C).
 
-.. list-table:: Power by run, rebuild-6
+.. list-table:: Power by run, rebuild-7
    :header-rows: 1
    :widths: 16 12 12 14 12 14 12 10
 
@@ -90,45 +89,44 @@ in mW at TT (0.7 V, 25 C).
      - SRAMs (view)
      - Ratio
    * - workload
-     - 40.710
-     - 40.126
-     - 62.376
-     - 0.406
-     - 143.208
+     - 40.695
+     - 39.961
+     - 62.389
+     - 0.405
+     - 143.041
      - 64.863
      - 100.0%
    * - idle
-     - 9.717
-     - 1.543
-     - 1.472
+     - 9.769
+     - 1.416
+     - 1.386
      - 0.579
-     - 12.731
+     - 12.570
      - 1.547
-     - 8.9%
+     - 8.8%
    * - one_pol
-     - 28.500
-     - 22.355
-     - 34.772
+     - 28.561
+     - 22.210
+     - 34.761
      - 0.486
-     - 85.624
+     - 85.529
      - 65.054
      - 59.8%
 
-* **Ratios.** Idle is 8.9% of full load against at most 15%. One polarization off is 59.8% against at most 60%,
+* **Ratios.** Idle is 8.8% of full load against at most 15%. One polarization off is 59.8% against at most 60%,
   so both pass, the second with 0.2 points to spare.
 * **Leakage** is given apart and is part of the three groups before it: 0.41 mW at full load, 0.58 mW idle, 0.49
   mW one_pol, standard cells only. Leakage at SS is several times higher; no SS figure was run.
 * **SRAMs.** The simulated view (the kit's single typical SRAM model) gives 64.9 mW for the 12 macros at full
   load, 5.4 mW a macro, and is an estimate. The power grid and its IR-drop check take the requirements' 3 mW a
   macro (36 mW for the 12). SRAM power is in neither ratio.
-* **Gated flops.** Tile 1,976 of 2,014 flops behind clock gates (98.1%), top 6,368 of 7,084 (89.9%), the design
-  (top and eight tiles) 22,176 of 23,196 (95.6%), against at least 90% at each level. The top misses by 0.1
-  points: the feed's zero load of unread capture lanes added flops on the ungated clock (7,072 flops in
-  rebuild-4). The miss stands in ``signoff/pending`` as ``gated_flops``.
-* **SLVT share.** Tile 2,021 of 20,303 cells (10.0%), top 3,960 of 36,452 (10.9%), the design 20,128 of 198,876
+* **Gated flops.** Tile 1,976 of 2,014 flops behind clock gates (98.1%), top 6,520 of 7,084 (92.0%), the design
+  (top and eight tiles) 22,328 of 23,196 (96.3%), against at least 90% at each level. The register file's held
+  and pending sets, behind gates of their own since rebuild-7, brought the top from 89.9%.
+* **SLVT share.** Tile 2,021 of 20,303 cells (10.0%), top 3,994 of 36,398 (11.0%), the design 20,162 of 198,822
   (10.1%).
 
-.. list-table:: Standard-cell power by unit, rebuild-6
+.. list-table:: Standard-cell power by unit, rebuild-7
    :header-rows: 1
    :widths: 30 14 14 14 14
 
@@ -138,42 +136,42 @@ in mW at TT (0.7 V, 25 C).
      - idle
      - one_pol / workload
    * - eight tiles (each about 12.5)
-     - 99.727
-     - 57.160
-     - 5.206
+     - 99.723
+     - 57.142
+     - 5.205
      - 57.3%
    * - ``u_feed``
-     - 15.732
-     - 9.849
-     - 1.295
-     - 62.6%
+     - 15.840
+     - 10.006
+     - 1.416
+     - 63.2%
    * - ``u_collect``
-     - 9.928
-     - 6.266
-     - 1.377
-     - 63.1%
+     - 10.010
+     - 6.366
+     - 1.545
+     - 63.6%
    * - ``u_in_stage``
-     - 7.968
-     - 4.903
-     - 1.376
-     - 61.5%
+     - 8.088
+     - 5.016
+     - 1.375
+     - 62.0%
    * - ``u_out_stage``
-     - 4.244
-     - 2.561
-     - 0.294
-     - 60.3%
+     - 4.204
+     - 2.520
+     - 0.271
+     - 59.9%
    * - top level (tree trunk, reset and tile wiring)
-     - 3.838
-     - 3.125
-     - 2.441
-     - 81.4%
+     - 3.650
+     - 2.966
+     - 2.275
+     - 81.3%
    * - ``u_sequencer``, ``u_regs``, SRAM wrappers
-     - 1.774
-     - 1.764
-     - 0.742
-     - 99.4%
+     - 1.528
+     - 1.515
+     - 0.484
+     - 99.1%
 
-.. list-table:: Standard-cell power by clock-tree level, rebuild-6
+.. list-table:: Standard-cell power by clock-tree level, rebuild-7
    :header-rows: 1
    :widths: 40 14 14 14
 
@@ -182,9 +180,9 @@ in mW at TT (0.7 V, 25 C).
      - one_pol
      - idle
    * - tiles: tree above the gates and to ungated registers
-     - 4.238
-     - 4.238
-     - 4.238
+     - 4.236
+     - 4.236
+     - 4.236
    * - tiles: tree between the root gate and the slot and rail gates
      - 1.613
      - 1.613
@@ -199,41 +197,45 @@ in mW at TT (0.7 V, 25 C).
      - 0.486
    * - tiles: hold buffers
      - 1.248
-     - 0.594
+     - 0.595
      - 0.006
    * - tiles: other logic
-     - 48.062
-     - 25.118
+     - 48.059
+     - 25.098
      - 0.407
    * - top: tree above the gates and to ungated registers
-     - 5.191
-     - 5.191
-     - 5.191
+     - 5.244
+     - 5.244
+     - 5.244
    * - top: gates and tree below them
-     - 11.464
-     - 6.518
+     - 11.396
+     - 6.527
      - 0.219
    * - top: registers
-     - 13.764
-     - 7.698
-     - 1.058
+     - 13.600
+     - 7.553
+     - 0.931
    * - top: hold buffers
-     - 1.188
-     - 0.841
-     - 0.442
+     - 1.227
+     - 0.843
+     - 0.395
    * - top: other logic
-     - 11.878
-     - 8.219
-     - 0.616
+     - 11.855
+     - 8.223
+     - 0.578
 
-Against rebuild-4 (power-breakdown-2, 87.094 mW one_pol, 60.5%), one_pol fell by 1.5 mW: 0.73 mW in
-``u_in_stage``, 0.36 mW in the tiles and 0.12 mW in ``u_feed``. The input lanes now sit at the mean with fewer
-delay cells on their paths, which is the likely cause in ``u_in_stage``; it was not measured apart. The
-feed's capture lanes of a disabled rail now load zero once, but the feed's Y logic still draws 0.76 mW with Y off
-(its "other logic" row by polarization), so the zero load gave far less than the 1.15 mW that power-breakdown-2
-estimated for the stale lanes. The tree above the first gates of both levels (9.4 mW) runs in every run and puts
-6.6 points into the one_pol ratio; the tile's tree between its root gate and its slot and rail gates (1.61 mW) is
-the largest single cause left.
+Against rebuild-6 (85.624 mW one_pol, 59.8%), the gates of the register file's held and pending sets took
+``u_regs`` from 0.337 to 0.100 mW in every run, and the top's registers from 13.764 to 13.600 mW at full load; the
+totals moved by 0.1 to 0.2 mW, so the one_pol ratio stays at 59.8%. The tree above the first gates of both levels
+(9.5 mW) runs in every run and puts 6.6 points into the one_pol ratio. The tile's tree between its root gate and
+its slot and rail gates (1.61 mW) is the largest single cause left; a root gate per polarization in the tile would
+stop it for a disabled polarization, which is not in this layout.
+
+rebuild-6 (the top from 36f8468, on the same tile build) gave 143.208 mW at full load, 12.731 mW idle (8.9%) and
+85.624 mW one_pol (59.8%). Against rebuild-4 (power-breakdown-2, 87.094 mW one_pol, 60.5%) its one_pol had fallen
+by 1.5 mW: 0.73 mW in ``u_in_stage``, 0.36 mW in the tiles and 0.12 mW in ``u_feed``. The feed's capture lanes of
+a disabled rail load zero once there, but the feed's Y logic still drew 0.76 mW with Y off, so the zero load gave
+far less than the 1.15 mW that power-breakdown-2 estimated for the stale lanes.
 
 Earlier figures
 ===============

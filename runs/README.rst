@@ -547,6 +547,50 @@ not measured in that run.
      - -
      - -
      - power-breakdown-2.rst
+   * - rebuild-7 (top)
+     - top
+     - cdc5392
+     - the top from its RTL in a clean clone on rebuild-6's tile build, to the final top after one ECO round (full reroute); signoff: SIGNOFF FAIL, 26 passed, slack (hold -1.2 ps at FF on 2 in_valid endpoints) and electrical (3 slew pins, worst 366.2 ps) failed; every own check passes (gated flops 92.0%, flat timing in all six sessions); power 59.8% one polarization off
+     - +16.8
+     - 0
+     - -1.2
+     - 0
+     - 0
+     - 5,610 (top cell area, signoff)
+     - rebuild-7.rst
+   * - rebuild-7 (tile signoff)
+     - tile
+     - cdc5392 (tile files of ab2baf9)
+     - rebuild-4's final tile in rebuild-7's clone, signoff run on 2 jobs after the register file change: SIGNOFF PASS, 27 passed
+     - +7.6
+     - 0
+     - +6.0
+     - -
+     - 0
+     - -
+     - rebuild-7.rst
+   * - ECO probe of 8837923
+     - top
+     - 8837923's ECO stage on rebuild-7's routed top
+     - the SDC read again after the parasitics and input port nets split: setup +3.3 ps before repair (0.0 ps with the SDC read first), delay cells before beat_lanes[3] (-0.4 ps) and beat_lanes[1] (+1.3 ps), 5 nets split, one of them an input port's; run on to its route in a copy of the clone
+     - +3.3 (before)
+     - -
+     - -10.3 (before)
+     - -
+     - -
+     - -
+     - rebuild-7.rst
+   * - flat check probes
+     - top
+     - 4309b4d and 619fcdc on rebuild-6's final top
+     - the shift sessions with the clock gates' SE at 0: FF takes the func reference (438.0 ps), in_valid +6.9 ps, only the tile-boundary path at -0.2 ps fails, SS and TT pass; the tiles' early derate at 0.93 takes that path from +3.9 to -1.3 ps in the top's own timing
+     - -
+     - -
+     - -0.2
+     - -
+     - -
+     - -
+     - rebuild-7.rst
    * - rebuild-6 (top)
      - top
      - 36f8468 (signoff at ed4636e)

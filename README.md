@@ -4,48 +4,52 @@ Wharfe-NSQ is the four-rail noise-shaping quantizer that drives the four-bit DAC
 transmitter. It takes 8-bit samples of XI, XQ, YI and YQ at 15 GS/s per rail and returns 4-bit offset-binary DAC
 codes at the same rate, through a sixth-order error-feedback loop with dither. It is built in ASAP7 at 1.125 GHz
 as one top level (`nsq_top`) holding eight copies of one hardened engine tile (`nsq_tile`, eight engines each) and
-12 two-port SRAMs, 198,876 cells in all on the final layout of rebuild-6.
+12 two-port SRAMs, 198,822 cells in all on the final layout of rebuild-7.
 
-![Routed top](runs/nsq_top_rebuild6_routed.png)
+![Routed top](runs/nsq_top_rebuild7_routed.png)
 
-The routed top (run rebuild-6 after its ECO, drawn from its GDS by `make top-routed-picture`, routing metals M2 to M7): 466.56 by 233.28 um, the eight routed
+The routed top (run rebuild-7 after its ECO, drawn from its GDS by `make top-routed-picture`, routing metals M2 to M7): 466.56 by 233.28 um, the eight routed
 tiles in two rows with the bus spine between them, the input SRAM banks on the west, the output banks on the east
 and the empty PLL keep-out in the south-east corner. The routed tile is in `runs/nsq_tile_rebuild4_routed.png`.
 
 ## Status
 
-The signoff command gives `SIGNOFF PASS` for both levels, the tile and the top, in their release runs on
-rebuild-6. Two of the project's own checks fail at the top, so the design as a whole is **not signed off**.
+The design is **not signed off**. The last whole run of the top, rebuild-7 (`runs/rebuild-7.rst`), passes every
+one of the project's own checks, and the signoff command fails two of the top's checks on it by small margins.
 
-The last whole run of the top is rebuild-6 (`runs/rebuild-6.rst`): the top from its RTL in a clean clone at
-36f8468 (pulled to ed4636e, which changes only `signoff/pending`, before its signoff run), on rebuild-5's tile
-build (the tile's files have not changed since rebuild-4; the tile's signoff gave `SIGNOFF PASS` in rebuild-5).
-It is the first layout with the feed's zero load of unread capture lanes. Its tree hangs the input lanes and the
-moved port gates on taps within 40 um at the mean, global route sizes slew drivers to a 20% margin, and one ECO
-round repairs on the extraction and routes the top again.
+rebuild-7 is the top from its RTL in a clean clone at cdc5392, on rebuild-6's tile build (the tile's files have not
+changed since rebuild-4; the tile's signoff run, repeated in that clone, gave `SIGNOFF PASS` with 27 checks). It is
+the first layout with the register file's held and pending sets behind clock gates, and with hold repair taking
+the tiles' early delays 2 points under the SDC's derate.
 
-On the final top, the signoff command passed 27 checks, among them slack (setup +22.9 ps at SS, hold +2.3 ps at
-FF), clocks (port skew 26.4 ps at SS against 44.4 ps, clock slew 42.6 ps at TT), electrical (no pin over its
-slew, capacitance or fanout limit), DRC, LVS, routing, IR drop, power, gate-level simulation, mutants and
-equivalence, and wrote the top's reference figures (`runs/signoff.csv`). It failed `levels` alone: the tile's
-signoff report copied in from rebuild-5 predates the feed change, which the tile's bench also runs, so the tile's
-run must be repeated on this RTL. The release runs did that: `signoff run --release` on the tile in the same
-clone gave `SIGNOFF PASS` (27 checks passed), and then on the top `SIGNOFF PASS` (29 checks passed, `levels` and
-`record` among them), both at 903f6dd.
+On its final top the signoff command passed 26 checks, among them clocks (port skew 31.4 ps at SS against 44.4 ps,
+clock slew 45.5 ps at TT), DRC, LVS, routing, IR drop, power, crossings, gate-level simulation, mutants and
+equivalence, with setup at +16.8 ps at SS. It gave `SIGNOFF FAIL` on two, each now a row in `signoff/pending`:
 
-Open, each on its row in `signoff/pending`:
+- slack: hold -1.2 ps at FF, in both modes, on `in_valid` into `u_in_stage/beat_lanes[3]` and `beat_lanes[1]`
+  (2 of 16,694 endpoints). The flow's stages had read the SDC before their parasitics, so its mean clock arrival
+  picked another reference register than signoff's, and the ECO saw these endpoints above its 5 ps target.
+- electrical: slew at SS on 3 pins, worst 366.2 ps against 320 ps. The ECO's new route of the whole top lengthened
+  the net from `u_tile[4]`'s scan output to its output buffer (200 ps before), and two `scan_in` ports' nets to
+  their first buffers (352 ps), which the ECO could not split because a port drives them.
 
-- flat timing: hold -0.2 ps at FF in the functional mode on one path from a tile into `u_collect`, and -6.5 ps
-  at FF in the shift mode on `in_valid`; signoff's timing through the tile's view passes both
-- gated flops at the top: 89.9% against at least 90%, since the feed change added flops on the ungated clock
+The flow has changed since for two of these causes (8837923): the SDC is read again once a stage's parasitics are
+in, and the slew step splits an input port's net from its pin. A probe of that ECO stage on rebuild-7's routed top
+put delay cells before both endpoints and split one input port's net, but no whole run has used the changes yet.
+Nothing yet covers a net that the ECO's new route lengthens after the ECO has judged it, as it did for the tile's
+scan output.
+
+The run before, rebuild-6 (`runs/rebuild-6.rst`, 36f8468), gave `SIGNOFF PASS` for both levels in release runs and
+failed two own checks, flat hold at FF and the top's gated flops (89.9%), which rebuild-7 passes.
 
 RTL freeze is declared at commit 3c8a83a (see *Wharfe-NSQ specification*, section RTL freeze). Changes after it:
 2d917a8 arms the RTL's assertions only after a reset has been seen, 2739010 puts the register file's shadow set
 behind one clock gate per field, 56982fd and b78e817 load zero into a disabled rail's input lanes, with
 power-breakdown-1 as the reason, and 326d348 loads zero once into the feed's capture lanes of a rail that no
 group reads, with power-breakdown-2 as the reason (checked by `make sims-capture`). A root gate per polarization
-in the tile was withdrawn after review (*Wharfe-NSQ design review*, case R4-1). `make signoff` rebuilds every
-level from the current RTL.
+in the tile was withdrawn after review (*Wharfe-NSQ design review*, case R4-1). f91c8b4 puts the register
+file's held and pending sets behind clock gates of their own, with rebuild-6's gating check as the reason.
+`make signoff` rebuilds every level from the current RTL.
 
 Figures are from the runs named; `runs/README.rst` has the table of runs and a record of each. Timing figures are
 signoff's own, with extracted parasitics at SS and FF, unless a flow figure is named. Figures that rest on the
@@ -53,28 +57,28 @@ typical-only SRAM view are estimates.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload in rebuild-6, 36f8468 | closed |
-| Testbench passes on the RTL and on netlists from random starts | 10 of 10 runs; gatesim passes (20 items at the top) | rebuild-6, 36f8468 (tile rebuild-4, ab2baf9) | closed |
-| Coverage 90% of lines and branches | top 98.9% lines, 97.9% branches; tile 98.5% and 97.4% (signoff's count) | top rebuild-6, 36f8468; tile rebuild-4, ab2baf9 | closed |
-| Mutants: 85% of 30, 70% of 20 in control | top 26 of 30, 16 of 20 (86.7%, 80.0%); tile 29 of 30, 16 of 20 (96.7%, 80.0%) | top rebuild-6, 36f8468; tile rebuild-4, ab2baf9 | closed, the top exactly at the first bar |
-| Setup at SS, hold at FF, both modes, extracted | tile +7.6 ps, +6.0 ps; top +22.9 ps, +2.3 ps | tile rebuild-4, ab2baf9; top rebuild-6, 36f8468 | closed |
-| `make signoff` rebuilds every level from a clean checkout to GDS and runs the command and the own scripts | both levels to GDS and hand-off views, the signoff command on both, own checks, simulations and power runs, in about four hours on a shared machine | rebuild-4, b78e817 (tile on ab2baf9); rebuild-6 rebuilt the top alone | closed as a rebuild; its misses are the rows below |
-| Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; signoff's sdc check passes at both levels | rebuild-6, 36f8468 (tile rebuild-4, ab2baf9) | closed |
+| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload in rebuild-7, cdc5392 | closed |
+| Testbench passes on the RTL and on netlists from random starts | 10 of 10 runs; gatesim passes (20 items at the top) | rebuild-7, cdc5392 (tile rebuild-4, ab2baf9) | closed |
+| Coverage 90% of lines and branches | top 98.9% lines, 97.8% branches; tile 98.5% and 97.4% (signoff's count) | top rebuild-7, cdc5392; tile rebuild-4, ab2baf9 | closed |
+| Mutants: 85% of 30, 70% of 20 in control | top 26 of 30, 16 of 20 (86.7%, 80.0%); tile 29 of 30, 16 of 20 (96.7%, 80.0%) | top rebuild-7, cdc5392; tile rebuild-4, ab2baf9 | closed, the top exactly at the first bar |
+| Setup at SS, hold at FF, both modes, extracted | tile +7.6 ps, +6.0 ps; top +16.8 ps, -1.2 ps (2 endpoints on `in_valid`) | tile rebuild-4, ab2baf9; top rebuild-7, cdc5392 | open for the top's hold (`nsq_top:slack` in `signoff/pending`) |
+| `make signoff` rebuilds every level from a clean checkout to GDS and runs the command and the own scripts | both levels to GDS and hand-off views, the signoff command on both, own checks, simulations and power runs, in about four hours on a shared machine | rebuild-4, b78e817 (tile on ab2baf9); rebuild-6 and rebuild-7 rebuilt the top alone | closed as a rebuild; its misses are the rows below |
+| Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; signoff's sdc check passes at both levels | rebuild-7, cdc5392 (tile rebuild-4, ab2baf9) | closed |
 | About 23,000 cells per tile, order 3 to 6 | 19,151 synthesized at order 6 (the largest allowed); the planned sizes are in the specification, section Cell counts | rebuild-4, b78e817 (tile on ab2baf9) | open: 17% under the estimate; no check judges it, so no pending row |
-| About 17,000 cells at the top | 28,248 synthesized | rebuild-6, 36f8468 | open: 66% over the estimate; no check judges it, so no pending row |
-| Tile utilization 58% | 57.4% routed | checks-utilization in rebuild-6, 36f8468 (tile of rebuild-4, ab2baf9) | closed |
-| Outline twice as wide as tall; die goals 5,250 and 111,000 um2 | top 466.56 by 233.28 um (108,839 um2), tile 56.592 by 89.640 um (5,073 um2) | rebuild-6, 36f8468 (tile rebuild-4, ab2baf9) | closed |
-| Channels between tiles at most 12 um | 10.37 um | checks-channels in rebuild-6, 36f8468 | closed |
-| Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | checks-keepout in rebuild-6, 36f8468 | closed |
-| SLVT at most 35% of cells | tile 10.0%, top 10.9%, design 10.1% | checks-slvt in rebuild-6, 36f8468 | closed |
-| At least 90% of flops behind clock gates | tile 98.1%, top 89.9%, design 95.6% | checks-gating in rebuild-6, 36f8468 | open for the top, 0.1 points under |
-| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.25% VDD, 0.22% VSS (rebuild-4); top 0.78% VDD, 0.70% VSS | top rebuild-6, 36f8468; tile rebuild-4, ab2baf9 | closed |
-| Idle power at most 15%, one polarization off at most 60% | idle 8.9%, one polarization 59.8% | make power in rebuild-6 (36f8468) on the final netlists of both levels with their SPEF | closed, with 0.2 points to spare |
-| DRC, LVS, routing, GDS | tile and top: 0 DRC markers, LVS clean, 0 router markers | top rebuild-6, 36f8468; tile rebuild-4, ab2baf9 | closed |
-| Slew, capacitance and fanout within the Liberty and SDC limits | both levels pass; the top's worst slew 315.2 ps at SS against 320 ps | top rebuild-6, 36f8468; tile rebuild-4, ab2baf9 | closed |
-| Reference figures recorded (`signoff run --record`) | rows of both levels in `runs/signoff.csv` | tile rebuild-4, ab2baf9; top rebuild-6, 36f8468 | closed |
-| Flat timing across the hierarchy, every mode and corner | setup passes everywhere; hold -0.2 ps at FF in the functional mode (one tile-boundary path) and -6.5 ps at FF in the shift mode (`in_valid`) | make checks-flat in rebuild-6, 36f8468 | open |
-| Clock port skew and clock slew | port skew: tile 22.4 ps (rebuild-4), top 26.4 ps at SS, 22.9 ps at TT, 22.8 ps at FF against 44.4 ps; clock slew at TT: tile 36.2 ps (rebuild-4), top 42.6 ps against 60 ps | rebuild-6, 36f8468 (tile rebuild-4, ab2baf9) | closed |
+| About 17,000 cells at the top | 28,156 synthesized | rebuild-7, cdc5392 | open: 66% over the estimate; no check judges it, so no pending row |
+| Tile utilization 58% | 57.4% routed | checks-utilization in rebuild-7, cdc5392 (tile of rebuild-4, ab2baf9) | closed |
+| Outline twice as wide as tall; die goals 5,250 and 111,000 um2 | top 466.56 by 233.28 um (108,839 um2), tile 56.592 by 89.640 um (5,073 um2) | rebuild-7, cdc5392 (tile rebuild-4, ab2baf9) | closed |
+| Channels between tiles at most 12 um | 10.37 um | checks-channels in rebuild-7, cdc5392 | closed |
+| Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | checks-keepout in rebuild-7, cdc5392 | closed |
+| SLVT at most 35% of cells | tile 10.0%, top 11.0%, design 10.1% | checks-slvt in rebuild-7, cdc5392 | closed |
+| At least 90% of flops behind clock gates | tile 98.1%, top 92.0%, design 96.3% | checks-gating in rebuild-7, cdc5392 | closed |
+| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.25% VDD, 0.22% VSS (rebuild-4); top 0.82% VDD, 0.76% VSS | top rebuild-7, cdc5392; tile rebuild-4, ab2baf9 | closed |
+| Idle power at most 15%, one polarization off at most 60% | idle 8.8%, one polarization 59.8% | make power in rebuild-7 (cdc5392) on the final netlists of both levels with their SPEF | closed, with 0.2 points to spare |
+| DRC, LVS, routing, GDS | tile and top: signoff's DRC passes (no marker in a judged rule), LVS clean, 0 router markers | top rebuild-7, cdc5392; tile rebuild-4, ab2baf9 | closed |
+| Slew, capacitance and fanout within the Liberty and SDC limits | tile passes; the top has 3 pins over at SS, worst 366.2 ps against 320 ps | top rebuild-7, cdc5392; tile rebuild-4, ab2baf9 | open for the top (`nsq_top:electrical` in `signoff/pending`) |
+| Reference figures recorded (`signoff run --record`) | rows of both levels in `runs/signoff.csv`; rebuild-7's run wrote its rows in its clone, which were not taken over, since that run fails | tile rebuild-4, ab2baf9; top rebuild-6, 36f8468 | closed |
+| Flat timing across the hierarchy, every mode and corner | all six sessions pass; worst hold +0.2 ps at FF (`in_valid`), tile boundary +5.8 ps at FF | make checks-flat in rebuild-7, cdc5392 | closed |
+| Clock port skew and clock slew | port skew: tile 22.4 ps (rebuild-4), top 31.4 ps at SS, 25.3 ps at TT, 21.1 ps at FF against 44.4 ps; clock slew at TT: tile 36.2 ps (rebuild-4), top 45.5 ps against 60 ps | rebuild-7, cdc5392 (tile rebuild-4, ab2baf9) | closed |
 
 Every open miss stands in `signoff/pending` with its figure. The power ratios come from the testbench's three
 runs on the final netlists of both levels with their SPEF (`make power`, `doc/power.rst`).
@@ -103,27 +107,30 @@ global placement, ahead of scan stitching and the scan enable's buffering, and r
 miss.
 
 Known weaknesses, also listed in the specification: some tile inputs drive clock-gate enables through logic
-before any register, and 716 of the top's flops are on ungated clocks. The flat timing check counts port budgets
-from the top's own reference register, as signoff and the top's Liberty do, and reads hold at FF a few ps below
-signoff's timing through the tile's view; the top keeps only 2.3 ps of hold at FF in signoff. The ECO routes the
-whole top again whenever a cell changes, which moved other long nets over the slew limit in rebuild-5; an
+before any register, and 564 of the top's flops are on ungated clocks. The flat timing check counts port budgets
+from the top's own reference register, as signoff and the top's Liberty do. On rebuild-7 it read `in_valid`'s hold
+at FF at +0.2 ps where signoff read -1.2 ps, so it is not a stand-in for signoff's hold. The top's hold repair
+takes the tiles' early delays 2 points under the SDC's derate, because the flat check had read a tile's output
+4.3 ps earlier than the tile's fast view gives it (rebuild-6). The ECO routes the whole top again whenever a cell
+changes, which lengthened three port nets over the slew limit in rebuild-7 and other long nets in rebuild-5; an
 incremental route of the changed nets stopped on DRT-1231 in a probe (`runs/rebuild-6.rst`). The ECO reads the
-flow's SPEF with 102 STA-1650 warnings on clone nets of the tree whose names it does not find, so those nets
-have no parasitics in the ECO's own repairs; signoff extracts its own.
+flow's SPEF with STA-1650 warnings on clone nets of the tree whose names it does not find, so those nets have no
+parasitics in the ECO's own repairs; signoff extracts its own.
 
 ## Release
 
-Release 1.0 is not declared, because the design is not signed off: the two own checks in the status above fail. The release
-bars were run on rebuild-6 in its clone at 903f6dd, whose flow and RTL are those of 36f8468:
+Release 1.0 is not declared, because the design is not signed off. The last release runs were on rebuild-6 in its
+clone at 903f6dd, whose flow and RTL are those of 36f8468, before the register file's gates:
 
 | Level | Command | Verdict |
 |---|---|---|
 | `nsq_tile` | `signoff run signoff/nsq_tile.toml --release` | `SIGNOFF PASS`, 27 passed; lock, frozen, macros, antenna, rebuilt, levels and faults not applicable |
 | `nsq_top` | `signoff run signoff/nsq_top.toml --release` | `SIGNOFF PASS`, 29 passed; lock, frozen, antenna, rebuilt and faults not applicable |
 
-The clone has no lock folder beside it, so `lock` was not applicable there; `signoff lock` in this checkout
-passes. The tile was not rebuilt in that clone (its build is rebuild-4's, whose files it has), so this is not yet
-the `make signoff` from a clean checkout that a release needs.
+They were not repeated on rebuild-7, whose top fails slack and electrical. The clones have no lock folder beside
+them, so `lock` was not applicable there; `signoff lock` in this checkout passes. Neither rebuild rebuilt the tile
+(its build is rebuild-4's, whose files it has), so this is not yet the `make signoff` from a clean checkout that a
+release needs.
 
 ## Own checks
 
@@ -132,14 +139,14 @@ seen to fail on a bad input (`doc/checks.rst`, `doc/checks_sim.rst`, `doc/power.
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make sims-scan` | pass in rebuild-6: tile 8 chains (508 shifts) on the final netlist; top 68 chains (2,552 shifts) on the final top with the final tile |
-| Four-state reset simulation (Icarus) | `make sims-reset` | pass in rebuild-6 on the RTL, the RTL top with the final tile, and the final top with the final tile, both reset orders |
-| Flat timing across the hierarchy | `make checks-flat` | fail in rebuild-6: hold -0.2 ps at FF in the functional mode (a tile-boundary path into `u_collect`) and -6.5 ps at FF in the shift mode (`in_valid` into `u_in_stage/beat_valid`); setup passes everywhere, and SS and TT pass in both modes |
-| Utilization, channels, keep-out, SLVT, gated flops | `make checks-targets` | fail in rebuild-6 on the top's gated flops alone (89.9%); figures in the table above |
-| Power ratios | `make power` | pass in rebuild-6: idle 8.9%, one polarization 59.8% against 60% |
+| Scan shift through every chain | `make sims-scan` | pass in rebuild-7: tile 8 chains (508 shifts) on the final netlist; top 68 chains (2,552 shifts) on the final top with the final tile |
+| Four-state reset simulation (Icarus) | `make sims-reset` | pass in rebuild-7 on the RTL, the RTL top with the final tile, and the final top with the final tile, both reset orders |
+| Flat timing across the hierarchy | `make checks-flat` | pass in rebuild-7 in both modes at SS, FF and TT; worst hold +0.2 ps at FF on `in_valid` |
+| Utilization, channels, keep-out, SLVT, gated flops | `make checks-targets` | pass in rebuild-7; figures in the table above |
+| Power ratios | `make power` | pass in rebuild-7: idle 8.8%, one polarization 59.8% against 60% |
 
 The clock-path slew is not limited in the SDC, so no own slew check is needed; signoff holds the clock pins to
-60 ps at TT (rebuild-6: top 42.6 ps; rebuild-4: tile 36.2 ps).
+60 ps at TT (rebuild-7: top 45.5 ps; rebuild-4: tile 36.2 ps).
 
 ## Layout of the repository
 
