@@ -154,6 +154,15 @@ setup +3.3 ps instead of 0.0 ps before repair, found ``beat_lanes[3]`` at -0.4 p
 under its 5 ps target and put a delay cell before each, and split one input port's net among five nets. It does
 not address a net that the new route lengthens after the ECO has judged it, as ``output4905/A``'s was.
 
+The final stage of 8837923 (SDC read after the SPEF) was then run on rebuild-7's ECO database in the same copy. Its
+report now agrees with signoff on the same top, where rebuild-7's own final stage did not:
+
+.. code-block:: none
+
+   rebuild-7 final stage:   worst slack max 16.6   worst slack min 6.4    tns min 0.0
+   8837923 final stage:     worst slack max 16.8   worst slack min -1.3   tns min -1.5
+   signoff:                 setup +16.8 ps         hold -1.2 ps           2 endpoints, -1.23 ps in all
+
 Not run or not checked
 ----------------------
 
