@@ -98,6 +98,15 @@ of a ``u_collect`` gate), port skew 31.4 ps at SS, 25.3 ps at TT and 21.1 ps at 
 names. The rows that ``--record`` wrote into the clone's ``runs/signoff.csv`` were not taken over, since the run
 fails; the committed reference rows stay rebuild-6's.
 
+With the two misses written into ``signoff/pending`` (copied into the clone), a second run on the same top, 7 jobs,
+47 minutes, gave:
+
+.. code-block:: none
+
+   SIGNOFF OPEN nsq_top (not signed off): 27 passed; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Its ``record`` check compared the figures with the rows that the first run had just written in the clone.
+
 Signoff's slew figures are the flow's own to 0.1 ps. Its hold miss is not: the ECO had read every hold endpoint
 at +6.4 ps or more. A probe on the ECO's database with the flow's extraction read ``beat_lanes[3]`` at +8.5 ps with
 the SDC read before the parasitics, as every stage of the flow read it, and at -1.3 ps with the SDC read again

@@ -33,6 +33,10 @@ equivalence, with setup at +16.8 ps at SS. It gave `SIGNOFF FAIL` on two, each n
   the net from `u_tile[4]`'s scan output to its output buffer (200 ps before), and two `scan_in` ports' nets to
   their first buffers (352 ps), which the ECO could not split because a port drives them.
 
+With those two rows in `signoff/pending`, a second signoff run on the same final top gave `SIGNOFF OPEN`
+(27 passed, slack and electrical open; `record` passed against the rows that the first run had written in the
+clone, which are not committed).
+
 The flow has changed since for two of these causes (8837923): the SDC is read again once a stage's parasitics are
 in, and the slew step splits an input port's net from its pin. A probe of that ECO stage on rebuild-7's routed top
 put delay cells before both endpoints and split one input port's net, but no whole run has used the changes yet.
