@@ -550,7 +550,7 @@ not measured in that run.
    * - rebuild-7 (top)
      - top
      - cdc5392
-     - the top from its RTL in a clean clone on rebuild-6's tile build, to the final top after one ECO round (full reroute); signoff: SIGNOFF FAIL, 26 passed, slack (hold -1.2 ps at FF on 2 in_valid endpoints) and electrical (3 slew pins, worst 366.2 ps) failed; every own check passes (gated flops 92.0%, flat timing in all six sessions); power 59.8% one polarization off
+     - the top from its RTL in a clean clone on rebuild-6's tile build, to the final top after one ECO round (full reroute); signoff: SIGNOFF FAIL, 26 passed, slack (hold -1.2 ps at FF on 2 in_valid endpoints) and electrical (3 slew pins, worst 366.2 ps) failed, then SIGNOFF OPEN with both as pending rows; every own check passes (gated flops 92.0%, flat timing in all six sessions); power 59.8% one polarization off
      - +16.8
      - 0
      - -1.2
