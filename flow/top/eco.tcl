@@ -3,9 +3,6 @@ source [file join [file dirname [info script]] timing_procs.tcl]
 source [file join [file dirname [info script]] procs.tcl]
 read_db $::env(TOP_BUILD)/8_route.odb
 set ::clock_tree_built 1
-source $::env(FLOW_COMMON)/constraints.tcl
-set_propagated_clock [all_clocks]
-derate_tiles_early
 source $::env(FLOW_COMMON)/rc.tcl
 set_dont_use $::env(DONT_USE_REPAIR)
 set_thread_count $::env(TOP_THREADS)
@@ -29,7 +26,7 @@ foreach layer $::env(TOP_BUS_LAYERS) {
 set spef $::env(TOP_BUILD)/8_route.spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
-read_constraints_again
+constraints_on_parasitics
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
@@ -128,7 +125,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
-read_constraints_again
+constraints_on_parasitics
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

@@ -44,7 +44,7 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/congest
 # Setup and electrical repair on global-route parasitics, then the moved and added cells go back into legal sites
 # and their nets are rerouted.
 estimate_parasitics -global_routing
-read_constraints_again
+constraints_on_parasitics
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

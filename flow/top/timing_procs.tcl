@@ -462,7 +462,8 @@ proc derate_tiles_early {} {
 # The SDC's port budgets count from the register nearest the mean clock arrival, which read_sdc picks with the
 # parasitics of that moment. Read before its SPEF, the ECO of rebuild-7 took another register than signoff and read
 # in_valid's hold into u_in_stage at +8.5 ps, where signoff read -1.2 ps. Read again after the SPEF, it read -1.3 ps.
-proc read_constraints_again {} {
+# The ECO reads the SDC only after its SPEF; global route reads it again after its estimate.
+proc constraints_on_parasitics {} {
   source $::env(FLOW_COMMON)/constraints.tcl
   set_propagated_clock [all_clocks]
   derate_tiles_early
