@@ -66,7 +66,7 @@ typical-only SRAM view are estimates.
 | Coverage 90% of lines and branches | top 98.9% lines, 97.8% branches; tile 98.5% and 97.4% (signoff's count) | top rebuild-7, cdc5392; tile rebuild-4, ab2baf9 | closed |
 | Mutants: 85% of 30, 70% of 20 in control | top 26 of 30, 16 of 20 (86.7%, 80.0%); tile 29 of 30, 16 of 20 (96.7%, 80.0%) | top rebuild-7, cdc5392; tile rebuild-4, ab2baf9 | closed, the top exactly at the first bar |
 | Setup at SS, hold at FF, both modes, extracted | tile +7.6 ps, +6.0 ps; top +16.8 ps, -1.2 ps (2 endpoints on `in_valid`) | tile rebuild-4, ab2baf9; top rebuild-7, cdc5392 | open for the top's hold (`nsq_top:slack` in `signoff/pending`) |
-| `make signoff` rebuilds every level from a clean checkout to GDS and runs the command and the own scripts | both levels to GDS and hand-off views, the signoff command on both, own checks, simulations and power runs, in about four hours on a shared machine | rebuild-4, b78e817 (tile on ab2baf9); rebuild-6 and rebuild-7 rebuilt the top alone | closed as a rebuild; its misses are the rows below |
+| `make signoff` rebuilds every level from a clean checkout to GDS and runs the command and the own scripts | both levels to GDS and hand-off views, the signoff command on both, own checks, simulations and power runs, in about four hours on a shared machine | rebuild-4, b78e817 (tile on ab2baf9); rebuild-6 and rebuild-7 rebuilt the top alone on a copied tile build | open: not repeated from a clean checkout since the RTL changed (326d348, f91c8b4) |
 | Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; signoff's sdc check passes at both levels | rebuild-7, cdc5392 (tile rebuild-4, ab2baf9) | closed |
 | About 23,000 cells per tile, order 3 to 6 | 19,151 synthesized at order 6 (the largest allowed); the planned sizes are in the specification, section Cell counts | rebuild-4, b78e817 (tile on ab2baf9) | open: 17% under the estimate; no check judges it, so no pending row |
 | About 17,000 cells at the top | 28,156 synthesized | rebuild-7, cdc5392 | open: 66% over the estimate; no check judges it, so no pending row |
