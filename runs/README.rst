@@ -571,7 +571,7 @@ not measured in that run.
      - rebuild-7.rst
    * - ECO probe of 8837923
      - top
-     - 8837923's ECO stage on rebuild-7's routed top
+     - 8837923's ECO stage on rebuild-7's routed top, again at d920628
      - the SDC read again after the parasitics and input port nets split: setup +3.3 ps before repair (0.0 ps with the SDC read first), delay cells before beat_lanes[3] (-0.4 ps) and beat_lanes[1] (+1.3 ps), 5 nets split, one of them an input port's; in a copy of the clone, stopped 40 minutes into its new route of the top (6 threads), so no figure after the route
      - +3.3 (before)
      - -

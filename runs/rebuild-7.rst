@@ -161,7 +161,9 @@ step splits an input port's net from the port's pin. The ECO stage of that commi
 top in a copy of the clone (6 threads) and stopped 40 minutes into its new route, so it gave no figure after the
 route. With the SDC read after the parasitics it read setup +3.3 ps instead of 0.0 ps before repair, found
 ``beat_lanes[3]`` at -0.4 ps and ``beat_lanes[1]`` at +1.3 ps under its 5 ps target and put a delay cell before
-each, and split one input port's net among five nets. It does not address a net that the new route lengthens after the ECO has judged it, as ``output4905/A``'s was.
+each, and split one input port's net among five nets. After the ECO was changed to read the SDC only once, after
+the SPEF (d920628), the same probe, stopped at its route, gave the same figures and the same 60 changed nets. It
+does not address a net that the new route lengthens after the ECO has judged it, as ``output4905/A``'s was.
 
 The final stage of 8837923 (SDC read after the SPEF) was then run on rebuild-7's ECO database in the same copy. Its
 report now agrees with signoff on the same top, where rebuild-7's own final stage did not:
