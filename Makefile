@@ -162,36 +162,46 @@ clean-tile:
 # ---------------------------------------------------------------------------------------------------------------
 # SIGN-OFF
 # Every level from its RTL to GDS and hand-off views, the signoff command on each level (the tile first, since the
-# top's levels check reads the tile's run), then the project's own checks and simulations. The top's signoff run
-# and the own checks only read the final databases, so they run side by side, each with its log in build/. A
-# failing step does not stop the later ones, and the target fails at the end if any step failed. It takes hours.
+# top's levels check reads the tile's run), then the project's own checks and simulations. The tile's signoff run
+# reads only the tile's final files, so it runs beside the top's flow, on TILE_SIGNOFF_JOBS jobs; the top's signoff
+# run and the own checks only read the final databases, so they too run side by side. Each background step has its
+# log in build/signoff_steps. A failing step does not stop the later ones, and the target fails at the end if any
+# step failed. It takes hours.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_STEPS := tile-handoff tile-signoff top-gds handoff
+TILE_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 SIGNOFF_FINAL_STEPS := top-signoff checks sims power
 
 .PHONY: signoff tile-signoff top-signoff
 tile-signoff:
-	signoff run signoff/nsq_tile.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/nsq_tile.toml -j $(TILE_SIGNOFF_JOBS)
 
 top-signoff:
 	signoff run signoff/nsq_top.toml -j $(SIGNOFF_JOBS)
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== make $$step"; \
-	  $(MAKE) $$step || failed="$$failed $$step"; \
-	done; \
-	mkdir -p $(BUILD)/signoff_steps; \
+	@failed=""; steps=$(BUILD)/signoff_steps; \
+	echo "== make tile-handoff"; \
+	$(MAKE) tile-handoff || failed="$$failed tile-handoff"; \
+	mkdir -p $$steps; \
+	echo "== make tile-signoff, log in $$steps/tile-signoff.log"; \
+	( $(MAKE) tile-signoff > $$steps/tile-signoff.log 2>&1; echo $$? > $$steps/tile-signoff.status ) & \
+	echo "== make top-gds"; \
+	$(MAKE) top-gds || failed="$$failed top-gds"; \
+	wait; \
+	echo "== tile-signoff: exit `cat $$steps/tile-signoff.status`"; \
+	tail -5 $$steps/tile-signoff.log; \
+	test "`cat $$steps/tile-signoff.status`" = 0 || failed="$$failed tile-signoff"; \
+	echo "== make handoff"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
 	for step in $(SIGNOFF_FINAL_STEPS); do \
-	  echo "== make $$step, log in $(BUILD)/signoff_steps/$$step.log"; \
-	  ( $(MAKE) $$step > $(BUILD)/signoff_steps/$$step.log 2>&1; echo $$? > $(BUILD)/signoff_steps/$$step.status ) & \
+	  echo "== make $$step, log in $$steps/$$step.log"; \
+	  ( $(MAKE) $$step > $$steps/$$step.log 2>&1; echo $$? > $$steps/$$step.status ) & \
 	done; \
 	wait; \
 	for step in $(SIGNOFF_FINAL_STEPS); do \
-	  echo "== $$step: exit `cat $(BUILD)/signoff_steps/$$step.status`"; \
-	  tail -5 $(BUILD)/signoff_steps/$$step.log; \
-	  test "`cat $(BUILD)/signoff_steps/$$step.status`" = 0 || failed="$$failed $$step"; \
+	  echo "== $$step: exit `cat $$steps/$$step.status`"; \
+	  tail -5 $$steps/$$step.log; \
+	  test "`cat $$steps/$$step.status`" = 0 || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
