@@ -48,9 +48,17 @@ constraints_on_parasitics
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+# The slew step and the long-net splits add buffers by database edits, at unlegalized points. They are placed and
+# routed before setup repair, which otherwise updates its parasitics through them: a probe on rebuild-7's tree
+# database with the splits ahead of repair_timing stopped it with a segmentation fault in the router's pin access.
 set_placement_padding -global -left 1 -right 1
 repair_design
+global_route -start_incremental
 upsize_slew_drivers $::env(TOP_SLEW_MARGIN_PCT) $reports/grt_slew_drivers.rpt
+split_fixed_driver_nets $::env(TOP_FIXED_DRIVER_SPLIT_UM) $reports/grt_long_nets.rpt
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 global_route -start_incremental
 detailed_placement

@@ -448,6 +448,72 @@ proc upsize_slew_drivers {margin_pct report} {
     less $margin_pct%, $sized sized to fit, $split nets split, $left left"
 }
 
+# LONG NETS OF FIXED DRIVERS
+# A macro's output pin and an input port have a drive that the flow cannot size, and a long net behind one has
+# only its route between it and the slew limit. rebuild-7's ECO routed u_tile[4]'s scan_out[6] to its output
+# buffer (139.6 um from the pin) anew, and its slew at SS went from 200 ps to 366.2 ps against 320 ps, while the
+# same nets of the three tiles beside it stayed under. So every such net whose farthest load lies more than
+# limit_um from its driver is split once, whatever its slew reads before detailed routing; each part is then
+# about half as long. rebuild-7's routed top had 70 such nets over 100 um, the scan nets of the ports and the
+# tiles' scan outputs among them.
+proc split_fixed_driver_nets {limit_um report} {
+  set block [ord::get_db_block]
+  set limit [expr {$limit_um * [$block getDbUnitsPerMicron]}]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni $clock_ports} {
+        set box [$bterm getBBox]
+        set driver [list port [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+          [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set driver [list pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" {*}[iterm_centre $iterm]]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign $driver kind name driver_x driver_y
+    set longest 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [iterm_centre $iterm] x y
+        set longest [expr {max($longest, abs($x - $driver_x) + abs($y - $driver_y))}]
+      }
+    }
+    if {$longest > $limit} {
+      lappend nets [list $net $name $driver_x $driver_y $longest]
+    }
+  }
+  set channel [open $report w]
+  set split 0
+  foreach entry $nets {
+    lassign $entry net name driver_x driver_y longest
+    set done [split_net $net $driver_x $driver_y long_split_[incr ::long_splits]]
+    incr split $done
+    puts $channel [format "%-40s %8.1f um %s" $name [expr {$longest / double([$block getDbUnitsPerMicron])}] \
+      [expr {$done ? "split" : "not split"}]]
+  }
+  close $channel
+  puts "long nets: [llength $nets] nets of input ports and macro outputs reach over $limit_um um, $split split"
+  if {$split != [llength $nets]} {
+    error "long nets: [expr {[llength $nets] - $split}] of them could not be split"
+  }
+}
+
 # The flat check at FF read a tile's clock-to-output 4.3 ps shorter than the tile's fast view (rebuild-6, code_data[17]
 # of u_tile[2] into u_collect), so hold repair takes the tiles' early delays at TOP_TILE_EARLY_DERATE in place of
 # the SDC's 0.95. Signoff, the final reports and the hand-off views keep the SDC's derate.

@@ -96,6 +96,8 @@ export TOP_MAX_SLEW_PS ?= 320
 export TOP_SLEW_MARGIN_PCT ?= 20
 export TOP_ECO_SLEW_MARGIN_PCT ?= 5
 export TOP_SPLIT_BUFFER ?= BUFx4_ASAP7_75t_L
+# Nets of input ports and macro outputs longer than this are split at global route (split_fixed_driver_nets).
+export TOP_FIXED_DRIVER_SPLIT_UM ?= 100
 export TOP_GRT_SETUP_MARGIN_PS ?= 20
 
 # ECO ON THE ROUTED TOP

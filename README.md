@@ -180,7 +180,7 @@ off.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: model self-test, vectors against the model, bank mappings and latency bounds |
-| `make signoff` | Every level from RTL to GDS and hand-off views, `signoff run` on the tile, then the top's signoff run and the own checks side by side; takes about four hours (rebuild-4 ran it with `NUM_CORES=14 TOP_THREADS=14 TOP_CPUS=0-13 SIGNOFF_JOBS=12 CHECKS_THREADS=4 SIMS_THREADS=4 HANDOFF_THREADS=4`) |
+| `make signoff` | Every level from RTL to GDS and hand-off views: the tile's flow, then the tile's `signoff run` (on `TILE_SIGNOFF_JOBS` jobs) beside the top's flow, then the hand-off views, then the top's signoff run and the own checks side by side; takes about four hours (rebuild-4 ran it with `NUM_CORES=14 TOP_THREADS=14 TOP_CPUS=0-13 SIGNOFF_JOBS=12 CHECKS_THREADS=4 SIMS_THREADS=4 HANDOFF_THREADS=4`) |
 | `make tile-handoff` | The tile to GDS with the LEF and the Liberty of each corner that the top is built against, under `build/tile/` |
 | `make handoff` | Hand-off views of both levels under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF a corner, SDC a mode), each read back once in a session of its own; `make handoff-bad` shows the read-back failing (`doc/handoff_views.rst`) |
 | `make tile-place`, `make top-place` | Each level through placement, one database a stage under `build/` |
