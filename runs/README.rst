@@ -547,6 +547,17 @@ not measured in that run.
      - -
      - -
      - power-breakdown-2.rst
+   * - global-route probe of d1c1f1b
+     - top
+     - d1c1f1b's global-route stage on rebuild-7's tree database
+     - 72 nets of input ports and macro outputs over 100 um split, with the slew step's 8 port splits, placed and routed before setup repair (ahead of it, repair_timing stopped with signal 11 in the router's pin access); 2 threads, 1,000 s; 1,269 hold buffers, no slew, capacitance or fanout violator
+     - +8.4
+     - 0
+     - +14.4
+     - 0
+     - -
+     - 49,966 (design area at global route)
+     - rebuild-8.rst
    * - rebuild-7 (top)
      - top
      - cdc5392
