@@ -33,6 +33,6 @@ database-made buffers were not yet placed in rows. With the splits placed (``det
    worst slack min 14.4     (rebuild-7: 14.5)
 
 0 overflow, 1,269 hold buffers (rebuild-7: 1,191), no slew, capacitance or fanout violator in the stage's
-electrical report. The 72 nets are the scan nets of 30-odd ``scan_in`` ports and of the tiles' ``scan_out``
-pins, code outputs of ``u_tile[0]``, ``u_tile[2]`` and ``u_tile[6]`` into the collector and five read-data
-pins of ``u_output_bank[0]`` (``build/top/reports/grt_long_nets.rpt``).
+electrical report. The 72 nets are 17 ``scan_in`` ports, 32 of the tiles' ``scan_out`` pins, 18 code
+outputs of ``u_tile[0]``, ``u_tile[2]`` and ``u_tile[6]`` into the collector and 5 read-data pins of
+``u_output_bank[0]`` (``build/top/reports/grt_long_nets.rpt``).
