@@ -54,6 +54,15 @@ foreach inst [$block getInsts] {
 }
 
 # SLEW AND CAPACITANCE
+# The slew step names its split buffers slew_split_N, and global route has made some already, so the count goes on
+# from the highest of them: rebuild-8's ECO stopped when its first split took the name of one of global route's.
+set ::slew_splits 0
+foreach inst [$block getInsts] {
+  if {[regexp {^slew_split_([0-9]+)$} [$inst getName] -> number] && $number > $::slew_splits} {
+    set ::slew_splits $number
+  }
+}
+puts "eco: split buffers are numbered from [expr {$::slew_splits + 1}]"
 unset_case_analysis [get_ports scan_en]
 repair_design
 upsize_slew_drivers $::env(TOP_ECO_SLEW_MARGIN_PCT) $reports/eco_slew_drivers.rpt
