@@ -36,3 +36,37 @@ database-made buffers were not yet placed in rows. With the splits placed (``det
 electrical report. The 72 nets are 17 ``scan_in`` ports, 32 of the tiles' ``scan_out`` pins, 18 code
 outputs of ``u_tile[0]``, ``u_tile[2]`` and ``u_tile[6]`` into the collector and 5 read-data pins of
 ``u_output_bank[0]`` (``build/top/reports/grt_long_nets.rpt``).
+
+Tile
+----
+
+The tile's flow gave rebuild-4's figures again (its netlist is the same file, byte for byte, as rebuild-4's final
+netlist in rebuild-7's clone): setup +7.6 ps and hold +6.0 ps in signoff. ``make tile-signoff`` (2 jobs, beside
+the top's flow): ``SIGNOFF PASS``, 27 checks passed, record 18 of 18. ``signoff run signoff/nsq_tile.toml
+--release -j 2 --out build/signoff_release/nsq_tile`` in the same clone at d1c1f1b, beside the top's flow:
+
+.. code-block:: none
+
+   SIGNOFF PASS nsq_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The routed tile from its GDS is ``nsq_tile_rebuild8_routed.png``.
+
+Top: tree, global route and route
+---------------------------------
+
+Synthesis, placement and the tree gave rebuild-7's figures, as their files have not changed: port window clean
+(worst -31.6 ps at SS, -16.6 ps at FF against 35 ps), setup +0.5 ps and hold +4.5 ps after the tree's repair,
+438 s. Global route, 919 s on 13 threads, equal to the probe above: 0 overflow, 8 port nets and 72 long nets
+split, setup +8.4 ps, hold +14.4 ps, 1,269 hold buffers, design area 49,966 um2 (47%). Detailed route: 0 markers,
+3,818 s.
+
+First ECO attempt
+-----------------
+
+On the flow's extraction of the routed top the ECO read setup -0.8 ps, hold -8.9 ps and 23 slew pins, all on
+long feed nets in ``u_feed`` (worst 341.0 ps against 320 ps; rebuild-7 had 37). It then stopped in the slew step
+with ``invalid command name "NULL"``: the step numbers its split buffers from ``slew_split_1`` in each session, and
+global route had made ``slew_split_1`` to ``slew_split_8``. ``make signoff`` went on to its later steps, which
+failed for want of the final top. 0ad3412 numbers the ECO's splits on from the highest in the database. It changes
+only the ECO's script, so ``make signoff`` was started again in the same clone at 0ad3412 (same settings), and make
+rebuilt the ECO and the stages after it; the tile's signoff run was repeated beside it.
