@@ -70,3 +70,24 @@ global route had made ``slew_split_1`` to ``slew_split_8``. ``make signoff`` wen
 failed for want of the final top. 0ad3412 numbers the ECO's splits on from the highest in the database. It changes
 only the ECO's script, so ``make signoff`` was started again in the same clone at 0ad3412 (same settings), and make
 rebuilt the ECO and the stages after it; the tile's signoff run was repeated beside it.
+
+ECO and final top
+-----------------
+
+``make signoff`` at 0ad3412 rebuilt the ECO from the same routed top. It read the same figures before repair
+(setup -0.8 ps, hold -8.9 ps on ``u_collect/write_data[162]``'s scan input, 23 slew pins in ``u_feed``), numbered
+its splits from ``slew_split_9``, and then: repair_design 2 buffers on 4 nets; the slew step 3 drivers sized and
+1 net split; one cell to LVT for hold and three to SLVT for setup; five delay cells before scan inputs under its
+5 ps hold target (worst -8.9 ps to +9.2 ps). 22 nets sat on changed cells, so the top was routed again from its
+global route: 0 markers, 3,573 s on 13 threads in all. On its extraction after the route:
+
+.. code-block:: none
+
+   worst slack max 19.8     (setup at SS, ps)
+   worst slack min 6.1      (hold at FF, ps, with the tiles' early derate)
+   eco: 0 slew and 0 capacitance misses after
+
+The final stage (379 s), which reads the SDC after the SPEF and without the early derate, read the same +19.8 ps
+and +6.1 ps, with no slew, capacitance or fanout violator. The two rows of rebuild-7's misses were taken out of
+``signoff/pending`` on these figures (aaddd43), and the clone was moved to aaddd43 (which changes no built file)
+while ``make handoff`` ran, before the top's signoff run.
