@@ -91,3 +91,93 @@ The final stage (379 s), which reads the SDC after the SPEF and without the earl
 and +6.1 ps, with no slew, capacitance or fanout violator. The two rows of rebuild-7's misses were taken out of
 ``signoff/pending`` on these figures (aaddd43), and the clone was moved to aaddd43 (which changes no built file)
 while ``make handoff`` ran, before the top's signoff run.
+
+Signoff
+-------
+
+``make signoff``'s own top signoff run (12 jobs, beside the own checks), in the clone at aaddd43:
+
+.. code-block:: none
+
+   SIGNOFF PASS nsq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   make signoff: every step passed
+
+The release runs, each with its own output folder, in the same clone (clean, no lock folder beside it, so
+``lock`` is not applicable there; ``signoff lock`` in the main checkout passes):
+
+.. code-block:: none
+
+   signoff run signoff/nsq_top.toml --release -j 6 --out build/signoff_release/nsq_top          (aaddd43, 53 min)
+   SIGNOFF PASS nsq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   signoff run signoff/nsq_tile.toml --release -j 2 --out build/signoff_release/nsq_tile        (d1c1f1b)
+   SIGNOFF PASS nsq_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Figures of the top's release run (``report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rebuild-7
+     - rebuild-8
+   * - Setup at SS / hold at FF (ps)
+     - +16.8 / -1.2
+     - +19.8 / +6.1
+   * - Worst setup path
+     - ``u_regs/core_reset_sync/rst_sync_n`` to a ``u_collect`` gate
+     - ``u_regs/pending_rail_en[3]`` to the enable of ``u_in_stage``'s lane 3 gate
+   * - Worst hold path
+     - ``in_valid`` into ``u_in_stage/beat_lanes[3]``
+     - ``u_collect/write_address[25]`` into ``u_output_bank[3]``'s SRAM
+   * - Slew at SS, worst pin
+     - 3 pins over, 366.2 ps
+     - none over, 303.6 ps (``u_feed``), limit 320 ps
+   * - Port skew, clk_core, SS / TT / FF (ps, limit 44.4)
+     - 31.4 / 25.3 / 21.1
+     - 29.3 / 23.3 / 20.0
+   * - Clock slew at TT (ps, limit 60)
+     - 45.5
+     - 46.1
+   * - IR drop VDD / VSS (limit 2%)
+     - 0.82% / 0.76%
+     - 0.82% / 0.76%
+   * - Coverage, lines / branches
+     - 98.9% / 97.8%
+     - 98.9% / 97.8%
+   * - Mutants, all / control
+     - 26 of 30 / 16 of 20
+     - 26 of 30 / 16 of 20
+   * - Cell area (top's own cells), power (signoff's run)
+     - 5,610 um2, 167.5 mW
+     - 5,649.5 um2, 167.6 mW
+
+``record`` passed (19 of 19 figures within its bounds of the committed rows, which are rebuild-6's). The rows
+were not renewed with ``--record``. The worst paths of both levels' release runs are in
+``rebuild-8_paths.txt`` (``scripts/worst_paths.py``).
+
+Own checks, simulations, power and hand-off
+-------------------------------------------
+
+Run by ``make signoff`` on the final databases, all with exit 0:
+
+* ``make handoff``: every view of both levels written and all 40 read back.
+* ``make checks``: tile utilization 57.4%, channels 10.37 um, nothing in the keep-out below M8, SLVT tile 10.0%,
+  top 11.7%, design 10.3% (of 199,207 cells), flops behind clock gates tile 98.1%, top 92.0%, design 96.3%;
+  flat timing passes in all six sessions, worst hold 5.6 ps at FF (func and shift), across the tile boundary
+  5.9 ps at FF, ``in_valid`` at the inputs 10.1 ps at FF.
+* ``make sims``: scan shift through the tile's 8 chains (508 shifts) and the top's 68 chains (2,552 shifts), the
+  four-state reset simulations, the lane and capture checks pass, and their bad inputs fail as they must.
+* ``make power`` (mW at TT): workload 143.192, idle 12.717 (8.9%, limit 15%), one polarization off 85.676 (59.8%,
+  limit 60%).
+
+Not run or not checked
+----------------------
+
+* ``make signoff`` ran in two invocations in one clone: the tile's flow at 0b2c7f8, then ``make signoff`` at
+  d1c1f1b, which failed at the top's ECO, then again at 0ad3412, which rebuilt the ECO and what follows. The
+  clone moved to aaddd43 (pending rows only) before the top's signoff run. Each step's inputs were those of the
+  commit named, and no commit between them changes a file that an earlier step built from, but no single
+  uninterrupted ``make signoff`` from a clean checkout of aaddd43 has been run.
+* ``make checks-bad``, ``make power-breakdown``, ``make hold-classes`` and ``make cell-table`` were not run on
+  rebuild-8; the power document's breakdown tables stay rebuild-7's.
+* The reference rows in ``signoff.csv`` were not renewed (``record`` passes against rebuild-6's).
