@@ -2,7 +2,7 @@
 Wharfe-NSQ integration notes
 =============================
 
-``nsq_top`` is a hard block of 453.6 by 226.8 um in ASAP7 that holds eight copies of the engine tile
+``nsq_top`` is a hard block of 466.56 by 233.28 um in ASAP7 that holds eight copies of the engine tile
 ``nsq_tile`` and 12 two-port SRAMs. It takes the modulator's 512-bit beat stream on its west edge, returns
 256-bit beats of DAC codes on its east edge, and is set up through a 32-bit register port on its north edge.
 Behaviour at the ports and the register map are in *Wharfe-NSQ ports and registers*, and the design itself
@@ -71,13 +71,13 @@ chip should not route signals over the block.
 PLL keep-out
 ============
 
-The south-east corner from x = 339.984 to 453.6 and from y = 0 to 75.6 (a quarter of the width by a third
-of the height) is kept for the DAC sampling-clock PLL. The block has a hard placement blockage and an
+The south-east corner from x = 349.92 to 466.56 and from y = 0 to 77.76 (a quarter of the width by a third
+of the height; the obstructions of rebuild-8's final database) is kept for the DAC sampling-clock PLL. The block has a hard placement blockage and an
 obstruction on each of M1 to M7 over the whole corner, and its standard-cell rows stop 2 um short of it.
 Only the block's M8 and M9 supply straps cross the corner.
 
 ``make checks-targets`` found no cell, wire, via or fill below M8 in the keep-out of rebuild-7. The output
-SRAMs, the collect and output stages and the DAC pins sit directly above it, from y = 79.7 up.
+SRAMs, the collect and output stages and the DAC pins sit directly above it.
 
 Clocks and resets
 =================

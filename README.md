@@ -4,47 +4,38 @@ Wharfe-NSQ is the four-rail noise-shaping quantizer that drives the four-bit DAC
 transmitter. It takes 8-bit samples of XI, XQ, YI and YQ at 15 GS/s per rail and returns 4-bit offset-binary DAC
 codes at the same rate, through a sixth-order error-feedback loop with dither. It is built in ASAP7 at 1.125 GHz
 as one top level (`nsq_top`) holding eight copies of one hardened engine tile (`nsq_tile`, eight engines each) and
-12 two-port SRAMs, 198,822 cells in all on the final layout of rebuild-7.
+12 two-port SRAMs, 199,207 cells in all on the final layout of rebuild-8.
 
-![Routed top](runs/nsq_top_rebuild7_routed.png)
+![Routed top](runs/nsq_top_rebuild8_routed.png)
 
-The routed top (run rebuild-7 after its ECO, drawn from its GDS by `make top-routed-picture`, routing metals M2 to M7): 466.56 by 233.28 um, the eight routed
+The routed top (run rebuild-8 after its ECO, drawn from its GDS by `make top-routed-picture`, routing metals M2 to M7): 466.56 by 233.28 um, the eight routed
 tiles in two rows with the bus spine between them, the input SRAM banks on the west, the output banks on the east
-and the empty PLL keep-out in the south-east corner. The routed tile is in `runs/nsq_tile_rebuild4_routed.png`.
+and the empty PLL keep-out in the south-east corner. The routed tile is in `runs/nsq_tile_rebuild8_routed.png`.
 
 ## Status
 
-The design is **not signed off**. The last whole run of the top, rebuild-7 (`runs/rebuild-7.rst`), passes every
-one of the project's own checks, and the signoff command fails two of the top's checks on it by small margins.
+The design is **signed off**. In rebuild-8 (`runs/rebuild-8.rst`), both levels were built from their RTL in one
+clean clone, and the signoff command gave `SIGNOFF PASS` for both: `nsq_tile` with 27 checks passed and `nsq_top`
+with 29, in `make signoff`'s own runs and in release runs (`signoff run --release`, see Release below). Every one
+of the project's own checks, simulations and power ratios passes on the same final databases. The figures below
+come from rebuild-8 unless another run is named; its build is that of 0ad3412 (tile files of 0b2c7f8, which are
+the same), and its top signoff and release runs ran at aaddd43, which only empties `signoff/pending`.
 
-rebuild-7 is the top from its RTL in a clean clone at cdc5392, on rebuild-6's tile build (the tile's files have not
-changed since rebuild-4; the tile's signoff run, repeated in that clone, gave `SIGNOFF PASS` with 27 checks). It is
-the first layout with the register file's held and pending sets behind clock gates, and with hold repair taking
-the tiles' early delays 2 points under the SDC's derate.
+The top's signoff figures: setup +19.8 ps at SS, hold +6.1 ps at FF in both modes, no slew, capacitance or fanout
+pin over its limit (worst slew 303.6 ps at SS against 320 ps), port skew 29.3 ps at SS against 44.4 ps, clock
+slew 46.1 ps at TT against 60 ps, IR drop 0.82% VDD and 0.76% VSS against 2%, DRC, LVS, routing, crossings,
+gate-level simulation, equivalence, coverage (98.9% of lines, 97.8% of branches) and mutants (26 of 30, 16 of 20)
+passing. The tile's: setup +7.6 ps, hold +6.0 ps, the same as in rebuild-4, whose tile netlist it rebuilt byte
+for byte.
 
-On its final top the signoff command passed 26 checks, among them clocks (port skew 31.4 ps at SS against 44.4 ps,
-clock slew 45.5 ps at TT), DRC, LVS, routing, IR drop, power, crossings, gate-level simulation, mutants and
-equivalence, with setup at +16.8 ps at SS. It gave `SIGNOFF FAIL` on two, each now a row in `signoff/pending`:
+Two flow changes cured rebuild-7's two misses: every stage with parasitics reads the SDC after them (8837923,
+d920628), so the flow reads hold as signoff does (rebuild-8's final stage and signoff both +6.1 ps), and global route splits every net of an input port or a
+macro output whose farthest load lies over 100 um from it (d1c1f1b), so that the ECO's new route has less length to
+add to such a net. `signoff/pending` is empty.
 
-- slack: hold -1.2 ps at FF, in both modes, on `in_valid` into `u_in_stage/beat_lanes[3]` and `beat_lanes[1]`
-  (2 of 16,694 endpoints). The flow's stages had read the SDC before their parasitics, so its mean clock arrival
-  picked another reference register than signoff's, and the ECO saw these endpoints above its 5 ps target.
-- electrical: slew at SS on 3 pins, worst 366.2 ps against 320 ps. The ECO's new route of the whole top lengthened
-  the net from `u_tile[4]`'s scan output to its output buffer (200 ps before), and two `scan_in` ports' nets to
-  their first buffers (352 ps), which the ECO could not split because a port drives them.
-
-With those two rows in `signoff/pending`, a second signoff run on the same final top gave `SIGNOFF OPEN`
-(27 passed, slack and electrical open; `record` passed against the rows that the first run had written in the
-clone, which are not committed).
-
-The flow has changed since for two of these causes (8837923): the SDC is read again once a stage's parasitics are
-in, and the slew step splits an input port's net from its pin. A probe of that ECO stage on rebuild-7's routed top
-put delay cells before both endpoints and split one input port's net, but no whole run has used the changes yet.
-Nothing yet covers a net that the ECO's new route lengthens after the ECO has judged it, as it did for the tile's
-scan output.
-
-The run before, rebuild-6 (`runs/rebuild-6.rst`, 36f8468), gave `SIGNOFF PASS` for both levels in release runs and
-failed two own checks, flat hold at FF and the top's gated flops (89.9%), which rebuild-7 passes.
+`make signoff` did not run as one uninterrupted command: its first run (d1c1f1b) stopped in the top's ECO on a
+split buffer's name, and after the fix (0ad3412, ECO script only) it was run again in the same clone, where make
+rebuilt the ECO and everything after it (`runs/rebuild-8.rst`, Not run or not checked).
 
 RTL freeze is declared at commit 3c8a83a (see *Wharfe-NSQ specification*, section RTL freeze). Changes after it:
 2d917a8 arms the RTL's assertions only after a reset has been seen, 2739010 puts the register file's shadow set
@@ -61,30 +52,30 @@ typical-only SRAM view are estimates.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload in rebuild-7, cdc5392 | closed |
-| Testbench passes on the RTL and on netlists from random starts | 10 of 10 runs; gatesim passes (20 items at the top) | rebuild-7, cdc5392 (tile rebuild-4, ab2baf9) | closed |
-| Coverage 90% of lines and branches | top 98.9% lines, 97.8% branches; tile 98.5% and 97.4% (signoff's count) | top rebuild-7, cdc5392; tile rebuild-4, ab2baf9 | closed |
-| Mutants: 85% of 30, 70% of 20 in control | top 26 of 30, 16 of 20 (86.7%, 80.0%); tile 29 of 30, 16 of 20 (96.7%, 80.0%) | top rebuild-7, cdc5392; tile rebuild-4, ab2baf9 | closed, the top exactly at the first bar |
-| Setup at SS, hold at FF, both modes, extracted | tile +7.6 ps, +6.0 ps; top +16.8 ps, -1.2 ps (2 endpoints on `in_valid`) | tile rebuild-4, ab2baf9; top rebuild-7, cdc5392 | open for the top's hold (`nsq_top:slack` in `signoff/pending`) |
-| `make signoff` rebuilds every level from a clean checkout to GDS and runs the command and the own scripts | both levels to GDS and hand-off views, the signoff command on both, own checks, simulations and power runs, in about four hours on a shared machine | rebuild-4, b78e817 (tile on ab2baf9); rebuild-6 and rebuild-7 rebuilt the top alone on a copied tile build | open: not repeated from a clean checkout since the RTL changed (326d348, f91c8b4) |
-| Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; signoff's sdc check passes at both levels | rebuild-7, cdc5392 (tile rebuild-4, ab2baf9) | closed |
-| About 23,000 cells per tile, order 3 to 6 | 19,151 synthesized at order 6 (the largest allowed); the planned sizes are in the specification, section Cell counts | rebuild-4, b78e817 (tile on ab2baf9) | open: 17% under the estimate; no check judges it, so no pending row |
-| About 17,000 cells at the top | 28,156 synthesized | rebuild-7, cdc5392 | open: 66% over the estimate; no check judges it, so no pending row |
-| Tile utilization 58% | 57.4% routed | checks-utilization in rebuild-7, cdc5392 (tile of rebuild-4, ab2baf9) | closed |
-| Outline twice as wide as tall; die goals 5,250 and 111,000 um2 | top 466.56 by 233.28 um (108,839 um2), tile 56.592 by 89.640 um (5,073 um2) | rebuild-7, cdc5392 (tile rebuild-4, ab2baf9) | closed |
-| Channels between tiles at most 12 um | 10.37 um | checks-channels in rebuild-7, cdc5392 | closed |
-| Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | checks-keepout in rebuild-7, cdc5392 | closed |
-| SLVT at most 35% of cells | tile 10.0%, top 11.0%, design 10.1% | checks-slvt in rebuild-7, cdc5392 | closed |
-| At least 90% of flops behind clock gates | tile 98.1%, top 92.0%, design 96.3% | checks-gating in rebuild-7, cdc5392 | closed |
-| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.25% VDD, 0.22% VSS (rebuild-4); top 0.82% VDD, 0.76% VSS | top rebuild-7, cdc5392; tile rebuild-4, ab2baf9 | closed |
-| Idle power at most 15%, one polarization off at most 60% | idle 8.8%, one polarization 59.8% | make power in rebuild-7 (cdc5392) on the final netlists of both levels with their SPEF | closed, with 0.2 points to spare |
-| DRC, LVS, routing, GDS | tile and top: signoff's DRC passes (no marker in a judged rule), LVS clean, 0 router markers | top rebuild-7, cdc5392; tile rebuild-4, ab2baf9 | closed |
-| Slew, capacitance and fanout within the Liberty and SDC limits | tile passes; the top has 3 pins over at SS, worst 366.2 ps against 320 ps | top rebuild-7, cdc5392; tile rebuild-4, ab2baf9 | open for the top (`nsq_top:electrical` in `signoff/pending`) |
-| Reference figures recorded (`signoff run --record`) | rows of both levels in `runs/signoff.csv`; rebuild-7's run wrote its rows in its clone, which were not taken over, since that run fails | tile rebuild-4, ab2baf9; top rebuild-6, 36f8468 | closed |
-| Flat timing across the hierarchy, every mode and corner | all six sessions pass; worst hold +0.2 ps at FF (`in_valid`), tile boundary +5.8 ps at FF | make checks-flat in rebuild-7, cdc5392 | closed |
-| Clock port skew and clock slew | port skew: tile 22.4 ps (rebuild-4), top 31.4 ps at SS, 25.3 ps at TT, 21.1 ps at FF against 44.4 ps; clock slew at TT: tile 36.2 ps (rebuild-4), top 45.5 ps against 60 ps | rebuild-7, cdc5392 (tile rebuild-4, ab2baf9) | closed |
+| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps`) | bench workload in rebuild-8, 0ad3412 (signoff at aaddd43) | closed |
+| Testbench passes on the RTL and on netlists from random starts | signoff's bench: top 14 of 14 items, tile 4 of 4; gatesim passes (20 items at the top, 2 in the tile) | rebuild-8, 0ad3412 (signoff at aaddd43) | closed |
+| Coverage 90% of lines and branches | top 98.9% lines, 97.8% branches; tile 98.5% and 97.4% (signoff's count) | rebuild-8, 0ad3412 (signoff at aaddd43) | closed |
+| Mutants: 85% of 30, 70% of 20 in control | top 26 of 30, 16 of 20 (86.7%, 80.0%); tile 29 of 30, 16 of 20 (96.7%, 80.0%) | rebuild-8, 0ad3412 (signoff at aaddd43) | closed, the top exactly at the first bar |
+| Setup at SS, hold at FF, both modes, extracted | tile +7.6 ps, +6.0 ps; top +19.8 ps, +6.1 ps | rebuild-8, 0ad3412 (signoff at aaddd43) | closed |
+| `make signoff` rebuilds every level from a clean checkout to GDS and runs the command and the own scripts | both levels from their RTL in a clean clone to GDS and hand-off views, SIGNOFF PASS on both, every own check, simulation and power run passing; in two invocations, the second after an ECO fix (about 4 h 40 min with the failed ECO) | rebuild-8, 0ad3412 (signoff at aaddd43) | closed, with the two invocations written down in `runs/rebuild-8.rst` |
+| Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; signoff's sdc check passes at both levels | rebuild-8, 0ad3412 (signoff at aaddd43) | closed |
+| About 23,000 cells per tile, order 3 to 6 | 19,151 synthesized at order 6 (the largest allowed); the planned sizes are in the specification, section Cell counts | rebuild-8 (the same as rebuild-4) | open: 17% under the estimate; no check judges it, so no pending row |
+| About 17,000 cells at the top | 28,156 synthesized | rebuild-8 | open: 66% over the estimate; no check judges it, so no pending row |
+| Tile utilization 58% | 57.4% routed | checks-utilization in rebuild-8 | closed |
+| Outline twice as wide as tall; die goals 5,250 and 111,000 um2 | top 466.56 by 233.28 um (108,839 um2), tile 56.592 by 89.640 um (5,073 um2); signoff's goals pass | rebuild-8 | closed |
+| Channels between tiles at most 12 um | 10.37 um | checks-channels in rebuild-8 | closed |
+| Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | checks-keepout in rebuild-8 | closed |
+| SLVT at most 35% of cells | tile 10.0%, top 11.7%, design 10.3% | checks-slvt in rebuild-8 | closed |
+| At least 90% of flops behind clock gates | tile 98.1%, top 92.0%, design 96.3% | checks-gating in rebuild-8 | closed |
+| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.25% VDD, 0.22% VSS; top 0.82% VDD, 0.76% VSS | rebuild-8, 0ad3412 (signoff at aaddd43) | closed |
+| Idle power at most 15%, one polarization off at most 60% | idle 8.9%, one polarization 59.8% | make power in rebuild-8 on the final netlists of both levels with their SPEF | closed, with 0.2 points to spare |
+| DRC, LVS, routing, GDS | tile and top: signoff's DRC passes (no marker in a judged rule), LVS clean, 0 router markers | rebuild-8, 0ad3412 (signoff at aaddd43) | closed |
+| Slew, capacitance and fanout within the Liberty and SDC limits | both levels pass; the top's worst slew 303.6 ps at SS against 320 ps | rebuild-8, 0ad3412 (signoff at aaddd43) | closed |
+| Reference figures recorded (`signoff run --record`) | rows of both levels in `runs/signoff.csv`; rebuild-8's runs pass `record` against them (19 and 18 figures), and they were not renewed | tile rebuild-4, ab2baf9; top rebuild-6, 36f8468 | closed |
+| Flat timing across the hierarchy, every mode and corner | all six sessions pass; worst hold 5.6 ps at FF, tile boundary 5.9 ps at FF, `in_valid` 10.1 ps at FF | make checks-flat in rebuild-8 | closed |
+| Clock port skew and clock slew | port skew: tile 22.4 ps, top 29.3 ps at SS, 23.3 ps at TT, 20.0 ps at FF against 44.4 ps; clock slew at TT: tile 36.2 ps, top 46.1 ps against 60 ps | rebuild-8, 0ad3412 (signoff at aaddd43) | closed |
 
-Every open miss stands in `signoff/pending` with its figure. The power ratios come from the testbench's three
+`signoff/pending` is empty. The two cell-count rows left open are the requirements' estimates, which no check judges. The power ratios come from the testbench's three
 runs on the final netlists of both levels with their SPEF (`make power`, `doc/power.rst`).
 
 The locked planned sizes in `signoff/*.limits.toml` are 46,000 cells for the tile and 34,000 for the top, twice
@@ -113,28 +104,33 @@ miss.
 Known weaknesses, also listed in the specification: some tile inputs drive clock-gate enables through logic
 before any register, and 564 of the top's flops are on ungated clocks. The flat timing check counts port budgets
 from the top's own reference register, as signoff and the top's Liberty do. On rebuild-7 it read `in_valid`'s hold
-at FF at +0.2 ps where signoff read -1.2 ps, so it is not a stand-in for signoff's hold. The top's hold repair
+at FF at +0.2 ps where signoff read -1.2 ps, so it is not a stand-in for signoff's hold (rebuild-8: 10.1 ps flat,
+and signoff's worst hold is elsewhere, +6.1 ps). The top's hold repair
 takes the tiles' early delays 2 points under the SDC's derate, because the flat check had read a tile's output
 4.3 ps earlier than the tile's fast view gives it (rebuild-6). The ECO routes the whole top again whenever a cell
 changes, which lengthened three port nets over the slew limit in rebuild-7 and other long nets in rebuild-5; an
-incremental route of the changed nets stopped on DRT-1231 in a probe (`runs/rebuild-6.rst`). The ECO reads the
+incremental route of the changed nets stopped on DRT-1231 in a probe (`runs/rebuild-6.rst`). Since d1c1f1b the
+long nets of fixed drivers are split at global route, so the new route has less to lengthen, but the ECO still
+judges slew before its route and does not repair after it; rebuild-8's worst slew is 303.6 ps against 320 ps. The ECO reads the
 flow's SPEF with STA-1650 warnings on clone nets of the tree whose names it does not find, so those nets have no
 parasitics in the ECO's own repairs; signoff extracts its own.
 
 ## Release
 
-Release 1.0 is not declared, because the design is not signed off. The last release runs were on rebuild-6 in its
-clone at 903f6dd, whose flow and RTL are those of 36f8468, before the register file's gates:
+Release 1.0 is commit aaddd43. Its build is rebuild-8's (`runs/rebuild-8.rst`): `make signoff` in a clean clone,
+both levels from their RTL, with the files of 0ad3412 (aaddd43 adds only the emptied `signoff/pending`, and
+later commits only records and documents). The release runs, each with its own `--out`:
 
-| Level | Command | Verdict |
-|---|---|---|
-| `nsq_tile` | `signoff run signoff/nsq_tile.toml --release` | `SIGNOFF PASS`, 27 passed; lock, frozen, macros, antenna, rebuilt, levels and faults not applicable |
-| `nsq_top` | `signoff run signoff/nsq_top.toml --release` | `SIGNOFF PASS`, 29 passed; lock, frozen, antenna, rebuilt and faults not applicable |
+| Level | Command | Commit | Verdict |
+|---|---|---|---|
+| `nsq_tile` | `signoff run signoff/nsq_tile.toml --release` | d1c1f1b (tile files equal at aaddd43) | `SIGNOFF PASS`, 27 passed; lock, frozen, macros, antenna, rebuilt, levels and faults not applicable |
+| `nsq_top` | `signoff run signoff/nsq_top.toml --release` | aaddd43 | `SIGNOFF PASS`, 29 passed; lock, frozen, antenna, rebuilt and faults not applicable |
 
-They were not repeated on rebuild-7, whose top fails slack and electrical. The clones have no lock folder beside
-them, so `lock` was not applicable there; `signoff lock` in this checkout passes. Neither rebuild rebuilt the tile
-(its build is rebuild-4's, whose files it has), so this is not yet the `make signoff` from a clean checkout that a
-release needs.
+The clone has no lock folder beside it, so `lock` was not applicable there; `signoff lock` in this checkout
+passes. `make signoff`'s own signoff runs gave the same verdicts. The hand-off views of both levels were built
+and read back by that `make signoff` (`make handoff`, 40 read-backs). The routed pictures are
+`runs/nsq_top_rebuild8_routed.png` and `runs/nsq_tile_rebuild8_routed.png`, and the worst paths of each level are
+in `runs/rebuild-8_paths.txt`.
 
 ## Own checks
 
@@ -143,14 +139,14 @@ seen to fail on a bad input (`doc/checks.rst`, `doc/checks_sim.rst`, `doc/power.
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make sims-scan` | pass in rebuild-7: tile 8 chains (508 shifts) on the final netlist; top 68 chains (2,552 shifts) on the final top with the final tile |
-| Four-state reset simulation (Icarus) | `make sims-reset` | pass in rebuild-7 on the RTL, the RTL top with the final tile, and the final top with the final tile, both reset orders |
-| Flat timing across the hierarchy | `make checks-flat` | pass in rebuild-7 in both modes at SS, FF and TT; worst hold +0.2 ps at FF on `in_valid` |
-| Utilization, channels, keep-out, SLVT, gated flops | `make checks-targets` | pass in rebuild-7; figures in the table above |
-| Power ratios | `make power` | pass in rebuild-7: idle 8.8%, one polarization 59.8% against 60% |
+| Scan shift through every chain | `make sims-scan` | pass in rebuild-8: tile 8 chains (508 shifts) on the final netlist; top 68 chains (2,552 shifts) on the final top with the final tile |
+| Four-state reset simulation (Icarus) | `make sims-reset` | pass in rebuild-8 on the RTL, the RTL top with the final tile, and the final top with the final tile, both reset orders |
+| Flat timing across the hierarchy, every mode and corner | all six sessions pass; worst hold 5.6 ps at FF, tile boundary 5.9 ps at FF, `in_valid` 10.1 ps at FF | make checks-flat in rebuild-8 | closed |
+| Utilization, channels, keep-out, SLVT, gated flops | `make checks-targets` | pass in rebuild-8; figures in the table above |
+| Power ratios | `make power` | pass in rebuild-8: idle 8.9%, one polarization 59.8% against 60% |
 
 The clock-path slew is not limited in the SDC, so no own slew check is needed; signoff holds the clock pins to
-60 ps at TT (rebuild-7: top 45.5 ps; rebuild-4: tile 36.2 ps).
+60 ps at TT (rebuild-8: top 46.1 ps, tile 36.2 ps).
 
 ## Layout of the repository
 
