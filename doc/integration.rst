@@ -8,17 +8,18 @@ Wharfe-NSQ integration notes
 Behaviour at the ports and the register map are in *Wharfe-NSQ ports and registers*, and the design itself
 in *Wharfe-NSQ specification*.
 
-The top's figures below are from run rebuild-7 (the top from commit cdc5392 on rebuild-4's tile) and the
-tile's from rebuild-4 (ab2baf9), unless another run is named; the tile views of rebuild-3 that are quoted
+The figures below are from run rebuild-8 (both levels from their RTL in one clean clone, files of 0ad3412,
+signoff and release runs at aaddd43; the tile's build equals rebuild-4's, ab2baf9), unless another run is named; the tile views of rebuild-3 that are quoted
 are named as such. Figures that rest on the typical-only SRAM view are marked
-as estimates. The tile is signed off, and the top is not (see Known weaknesses).
+as estimates. Both levels are signed off (``SIGNOFF PASS`` in rebuild-8's release runs).
 
 Outline and pins
 ================
 
 The origin is the south-west corner. Signal pins are 24 nm wide, on M4 on the west and east edges and on M5
 on the north edge, spread in bit order. The south edge has no pins. Positions are pin centres, read from the
-final database of rebuild-7 (``build/top/6_final.odb``), and come from ``flow/top/floorplan.tcl``, which
+final database of rebuild-7 (``build/top/6_final.odb``; the pin section of rebuild-8's final DEF is the same
+file text), and come from ``flow/top/floorplan.tcl``, which
 places them by interface.
 
 .. list-table::
@@ -76,7 +77,7 @@ of the height; the obstructions of rebuild-8's final database) is kept for the D
 obstruction on each of M1 to M7 over the whole corner, and its standard-cell rows stop 2 um short of it.
 Only the block's M8 and M9 supply straps cross the corner.
 
-``make checks-targets`` found no cell, wire, via or fill below M8 in the keep-out of rebuild-7. The output
+``make checks-targets`` found no cell, wire, via or fill below M8 in the keep-out of rebuild-8. The output
 SRAMs, the collect and output stages and the DAC pins sit directly above it.
 
 Clocks and resets
@@ -113,13 +114,13 @@ edge at the pin and sees the block's insertion delay in its timing views.
      - TT
      - FF
    * - ``clk_core``, mean arrival at the top's registers (signoff, extracted)
-     - 688.2
-     - 516.2
+     - 688.3
+     - 516.3
      - 419.5
    * - ``clk_cfg``, mean arrival at the top's registers (signoff, extracted)
-     - 189.6
-     - 140.4
-     - 113.0
+     - 189.9
+     - 140.6
+     - 113.2
    * - ``clk_core`` at the tiles' clock pins (tree stage report, estimated wires)
      - 334.4 to 392.7
      -
@@ -135,8 +136,9 @@ edge at the pin and sees the block's insertion delay in its timing views.
 
 The tree stage's report is ``build/top/reports/clock_cts.rpt``, and the tile views are
 ``build/tile/nsq_tile_slow.lib``, ``_typical.lib`` and ``_fast.lib``. At the tree stage the top's registers
-spread from 640.1 to 835.3 ps at SS (estimated wires), and in signoff the port registers sit within 31.4 ps of
-the mean at SS (limit 44.4 ps). The top's figures are from rebuild-7 and the tile's from rebuild-4.
+spread from 640.1 to 835.3 ps at SS (estimated wires), and in signoff the port registers sit within 29.3 ps of
+the mean at SS (limit 44.4 ps). The top's figures are from rebuild-8 (its tree stage equals rebuild-7's), the
+tile's from rebuild-4, whose tile rebuild-8 rebuilt unchanged.
 
 Both resets are asynchronous and active low, and each is released inside the block through its own
 synchronizer, so the chip needs no synchronous release. The constraints bound each reset pin to its
@@ -233,7 +235,7 @@ pins down, and 1.0% for the tile's grid from its M6 pins (``signoff/nsq_top.limi
 highest layer, so the drop of the chip's grid and package up to the M9 straps is outside this budget and must
 be budgeted by the chip.
 
-.. list-table:: Static IR drop (top rebuild-7, tile rebuild-4)
+.. list-table:: Static IR drop (rebuild-8)
    :header-rows: 1
 
    * - Level
@@ -249,8 +251,8 @@ be budgeted by the chip.
      - 0.25%
      - 0.22%
 
-The top's analysis takes 3 mW for each SRAM. The block draws 167.5 mW at TT in signoff's power run of the
-workload on rebuild-7, with the tiles by their Liberty views and the SRAMs by their typical-only view, so the
+The top's analysis takes 3 mW for each SRAM. The block draws 167.6 mW at TT in signoff's power run of the
+workload on rebuild-8, with the tiles by their Liberty views and the SRAMs by their typical-only view, so the
 figure is an estimate. The power figures of the three testbench runs are in *Wharfe-NSQ power ratios*.
 
 Scan
@@ -291,7 +293,7 @@ The longest chain sets the load time: 2,291 shifts, 22.9 us at the 100 MHz shift
   constraints of both modes, so its own transitions are not timed, and a capture at the functional rate
   right after a shift is not covered. The chip must let ``scan_en`` settle before the capture edge.
 
-``make sims-scan`` shifted a sequence through every chain of rebuild-7's final netlists (tile 508 shifts,
+``make sims-scan`` shifted a sequence through every chain of rebuild-8's final netlists (tile 508 shifts,
 top 2,552 shifts) and passed. The bench and its rules are in *Scan and reset simulations*.
 
 Registers
@@ -306,8 +308,8 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views of each level under ``build/handoff/nsq_tile`` and
-``build/handoff/nsq_top``. In rebuild-7 it wrote every view of both levels from the final databases and read
-all 40 back.
+``build/handoff/nsq_top``. In rebuild-8's ``make signoff`` it wrote every view of both levels from the final
+databases and read all 40 back.
 
 .. list-table::
    :header-rows: 1
@@ -340,15 +342,12 @@ Known weaknesses and estimates
   derate, so every SRAM path and the SRAMs' power are estimates: in rebuild-3 the read path had +510.9 ps
   of setup slack at SS on a typical read of 218 ps, and the SRAM inputs met hold at FF with +4.2 ps at the
   least. A memory view for each corner can move the block's SS and FF timing.
-* The design is not signed off in rebuild-7. Every own check passes, and the signoff command fails two of the
-  top's checks (both stand in ``signoff/pending``):
-
-  * slack: hold -1.2 ps at FF on ``in_valid`` into two registers of ``u_in_stage``. The chip's hold margin on
-    ``in_valid`` is therefore below the 8 ps uncertainty by that much until the next layout.
-  * electrical: three pins over the 320 ps slew limit at SS, the worst 366.2 ps on the net from
-    ``u_tile[4]``'s scan output to the buffer of ``scan_out[42]``, and two ``scan_in`` nets at 352 ps. All three
-    are on scan paths, which shift at 100 MHz.
-
+* The ECO judges slew before its new route of the whole top and does not repair after it. In rebuild-7 that
+  route took three scan nets over the 320 ps limit; rebuild-8 splits the long nets of ports and macro outputs
+  at global route and reads 303.6 ps at the worst, 16.4 ps under the limit.
+* Release 1.0's ``make signoff`` ran in two invocations in one clone, the second after a fix of the ECO script
+  (run record *rebuild-8: both levels from a clean clone, with long nets of fixed drivers split at global
+  route*, section Not run or not checked).
 * Hold across the tile boundary reads a few ps worse flat than through the tile's views (4.3 ps on one path of
   rebuild-6), so the top's hold repair leaves that margin on the tiles' outputs. The chip should time the block with the hand-off Liberty views, which are written from the
   final layout of each level.

@@ -71,12 +71,14 @@ Windows
 The design as built
 ===================
 
-The figures below come from rebuild-7 (top from cdc5392 in a clean clone, on rebuild-4's tile build, whose files
-are those of ab2baf9): ``make power`` on the final netlists of both levels with their SPEF (the tile's SPEF read
+The table of power by run and the ratios come from rebuild-8 (release 1.0: both levels from their RTL in one
+clean clone, files of 0ad3412), ``make power`` in its ``make signoff``. The breakdowns by unit and by tree level
+further down come from rebuild-7 (top from cdc5392 on rebuild-4's tile build), whose power by run lies within
+0.15 mW of rebuild-8's in every group; ``make power-breakdown`` was not run on rebuild-8. rebuild-7 ran ``make power`` on the final netlists of both levels with their SPEF (the tile's SPEF read
 for each of the eight copies), ``make power-breakdown`` on the same files and traces, and ``make checks-gating``
 and ``make checks-slvt`` on the same final databases. Each trace annotated 710,749 pin activities. Power is in mW at TT (0.7 V, 25 C).
 
-.. list-table:: Power by run, rebuild-7
+.. list-table:: Power by run, rebuild-8
    :header-rows: 1
    :widths: 16 12 12 14 12 14 12 10
 
@@ -89,42 +91,42 @@ and ``make checks-slvt`` on the same final databases. Each trace annotated 710,7
      - SRAMs (view)
      - Ratio
    * - workload
-     - 40.695
-     - 39.961
-     - 62.389
-     - 0.405
-     - 143.041
+     - 40.694
+     - 39.965
+     - 62.536
+     - 0.406
+     - 143.192
      - 64.863
      - 100.0%
    * - idle
      - 9.769
      - 1.416
-     - 1.386
+     - 1.533
      - 0.579
-     - 12.570
+     - 12.717
      - 1.547
-     - 8.8%
+     - 8.9%
    * - one_pol
      - 28.561
-     - 22.210
-     - 34.761
-     - 0.486
-     - 85.529
+     - 22.212
+     - 34.907
+     - 0.487
+     - 85.676
      - 65.054
      - 59.8%
 
-* **Ratios.** Idle is 8.8% of full load against at most 15%. One polarization off is 59.8% against at most 60%,
+* **Ratios.** Idle is 8.9% of full load against at most 15%. One polarization off is 59.8% against at most 60%,
   so both pass, the second with 0.2 points to spare.
 * **Leakage** is given apart and is part of the three groups before it: 0.41 mW at full load, 0.58 mW idle, 0.49
-  mW one_pol, standard cells only. Leakage at SS is several times higher; no SS figure was run.
+  mW one_pol (rebuild-8), standard cells only. Leakage at SS is several times higher; no SS figure was run.
 * **SRAMs.** The simulated view (the kit's single typical SRAM model) gives 64.9 mW for the 12 macros at full
   load, 5.4 mW a macro, and is an estimate. The power grid and its IR-drop check take the requirements' 3 mW a
   macro (36 mW for the 12). SRAM power is in neither ratio.
-* **Gated flops.** Tile 1,976 of 2,014 flops behind clock gates (98.1%), top 6,520 of 7,084 (92.0%), the design
+* **Gated flops** (rebuild-8, the same as rebuild-7). Tile 1,976 of 2,014 flops behind clock gates (98.1%), top 6,520 of 7,084 (92.0%), the design
   (top and eight tiles) 22,328 of 23,196 (96.3%), against at least 90% at each level. The register file's held
   and pending sets, behind gates of their own since rebuild-7, brought the top from 89.9%.
-* **SLVT share.** Tile 2,021 of 20,303 cells (10.0%), top 3,994 of 36,398 (11.0%), the design 20,162 of 198,822
-  (10.1%).
+* **SLVT share** (rebuild-8). Tile 2,021 of 20,303 cells (10.0%), top 4,311 of 36,783 (11.7%), the design 20,479
+  of 199,207 (10.3%).
 
 .. list-table:: Standard-cell power by unit, rebuild-7
    :header-rows: 1

@@ -547,6 +547,28 @@ not measured in that run.
      - -
      - -
      - power-breakdown-2.rst
+   * - rebuild-8 (top)
+     - top
+     - 0ad3412 (d1c1f1b to the route; signoff and release at aaddd43)
+     - make signoff in a clean clone, both levels from their RTL, long nets of fixed drivers split at global route; the first ECO stopped on a split buffer's name, the second (0ad3412) routed clean; SIGNOFF PASS, 29 passed, in make signoff and in a release run; every own check, simulation and power ratio passes (59.8% one polarization off, 8.9% idle)
+     - +19.8
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 5,649.5 (top cell area, signoff)
+     - rebuild-8.rst
+   * - rebuild-8 (tile)
+     - tile
+     - 0b2c7f8 (tile files equal at aaddd43)
+     - the tile from its RTL in rebuild-8's clone (its netlist equals rebuild-4's); SIGNOFF PASS, 27 passed, in make signoff (twice) and in release runs at d1c1f1b and aaddd43
+     - +7.6
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 2,753
+     - rebuild-8.rst
    * - global-route probe of d1c1f1b
      - top
      - d1c1f1b's global-route stage on rebuild-7's tree database
