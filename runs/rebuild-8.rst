@@ -111,6 +111,8 @@ The release runs, each with its own output folder, in the same clone (clean, no 
    SIGNOFF PASS nsq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
    signoff run signoff/nsq_tile.toml --release -j 2 --out build/signoff_release/nsq_tile        (d1c1f1b)
    SIGNOFF PASS nsq_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   signoff run signoff/nsq_tile.toml --release -j 8 --out build/signoff_release_aaddd43/nsq_tile (aaddd43)
+   SIGNOFF PASS nsq_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
 
 Figures of the top's release run (``report.json``):
 

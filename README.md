@@ -123,7 +123,7 @@ later commits only records and documents). The release runs, each with its own `
 
 | Level | Command | Commit | Verdict |
 |---|---|---|---|
-| `nsq_tile` | `signoff run signoff/nsq_tile.toml --release` | d1c1f1b (tile files equal at aaddd43) | `SIGNOFF PASS`, 27 passed; lock, frozen, macros, antenna, rebuilt, levels and faults not applicable |
+| `nsq_tile` | `signoff run signoff/nsq_tile.toml --release` | aaddd43 (and d1c1f1b, with the same verdict) | `SIGNOFF PASS`, 27 passed; lock, frozen, macros, antenna, rebuilt, levels and faults not applicable |
 | `nsq_top` | `signoff run signoff/nsq_top.toml --release` | aaddd43 | `SIGNOFF PASS`, 29 passed; lock, frozen, antenna, rebuilt and faults not applicable |
 
 The clone has no lock folder beside it, so `lock` was not applicable there; `signoff lock` in this checkout
