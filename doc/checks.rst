@@ -313,6 +313,65 @@ tile if it is sized for the cells that the tree and repair add.
 Results on the routed top
 =========================
 
+rebuild-8
+---------
+
+The final top of rebuild-8 (release 1.0: both levels from their RTL in one clean clone, files of 0ad3412) with
+the final tile, ``make checks`` at 4 threads inside its ``make signoff``: keep-out, channels (10.37 um),
+utilization (tile 57.4%) and SLVT share (tile 10.0%, top 11.7%, design 10.3%) pass, and so do the flops behind
+gates: tile 98.1%, top 6,520 of 7,084 (92.0%), design 96.3%. ``make checks-bad`` was not run on rebuild-8.
+Flat timing passes in all six sessions, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS
+     - Hold WNS
+     - Hold at the inputs
+     - Hold at the outputs
+     - Setup, hold across the boundary
+   * - func SS
+     - +7.6
+     - +7.2
+     - +30.5
+     - +59.9
+     - +51.9, +7.2
+   * - func FF
+     - +195.4
+     - +5.6
+     - +10.1
+     - +31.1
+     - +225.8, +5.9
+   * - func TT
+     - +136.5
+     - +8.0
+     - +20.8
+     - +43.2
+     - +162.2, +8.0
+   * - shift SS
+     - +530.5
+     - +7.2
+     - +30.5
+     - +59.9
+     - +6133.9, +7.2
+   * - shift FF
+     - +671.5
+     - +5.6
+     - +10.1
+     - +31.1
+     - +6300.0, +5.9
+   * - shift TT
+     - +618.6
+     - +8.0
+     - +20.8
+     - +43.2
+     - +6236.4, +8.0
+
+Signoff's own hold on the same top is +6.1 ps at FF (``u_collect/write_address[25]`` into an output SRAM), and
+the flat check's 5.6 ps at FF is a path inside the top; ``in_valid``, which signoff missed by 1.2 ps in
+rebuild-7, reads 10.1 ps.
+
 rebuild-7
 ---------
 
