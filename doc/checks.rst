@@ -369,7 +369,8 @@ Flat timing passes in all six sessions, in ps:
      - +6236.4, +8.0
 
 Signoff's own hold on the same top is +6.1 ps at FF (``u_collect/write_address[25]`` into an output SRAM), and
-the flat check's 5.6 ps at FF is a path inside the top; ``in_valid``, which signoff missed by 1.2 ps in
+the flat check's 5.6 ps at FF is a path inside ``u_tile[6]`` (``slot_feed[0].feed/engine[1].loading[2]`` to
+``engine_enable[1]``), against the tile's own +6.0 ps; ``in_valid``, which signoff missed by 1.2 ps in
 rebuild-7, reads 10.1 ps.
 
 rebuild-7
