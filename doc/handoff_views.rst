@@ -174,4 +174,5 @@ Open points
   tile's database reads its SPEF without a lost name.
 * No read-back compares the Liberty's arcs with timing of the layout, and the GDS is not run through DRC or LVS
   here. Sign-off does the latter.
-* ``make handoff`` has not yet run inside a clean ``make signoff``.
+* ``make handoff`` ran inside rebuild-8's ``make signoff`` in a clean clone (release 1.0) and read all 40 views
+  back; that ``make signoff`` ran in two invocations, the second after a fix of the top's ECO script.
