@@ -153,8 +153,12 @@ Figures of the top's release run (``report.json``):
      - 5,610 um2, 167.5 mW
      - 5,649.5 um2, 167.6 mW
 
-``record`` passed (19 of 19 figures within its bounds of the committed rows, which are rebuild-6's). The rows
-were not renewed with ``--record``. The worst paths of both levels' release runs are in
+``record`` passed (19 of 19 figures within its bounds of the committed rows, which were rebuild-6's). Then
+``signoff run signoff/nsq_top.toml --record --only size,bench,placement,routing,power,slack -j 10`` (its own
+``--out``, 15 minutes) wrote rebuild-8's figures of those checks into ``signoff.csv``: cell area 5,649.47 um2,
+hold +6.061 ps, power 167.63 mW, setup +19.829 ps, synthesized cells 28,156, wire length 521,501 um. The other
+rows (areas of the outline, endpoint and exception counts) stay rebuild-6's and equal rebuild-8's but for
+34,260 timed endpoints against 34,264. The worst paths of both levels' release runs are in
 ``rebuild-8_paths.txt`` (``scripts/worst_paths.py``).
 
 Own checks, simulations, power and hand-off
@@ -182,4 +186,4 @@ Not run or not checked
   uninterrupted ``make signoff`` from a clean checkout of aaddd43 has been run.
 * ``make checks-bad``, ``make power-breakdown``, ``make hold-classes`` and ``make cell-table`` were not run on
   rebuild-8; the power document's breakdown tables stay rebuild-7's.
-* The reference rows in ``signoff.csv`` were not renewed (``record`` passes against rebuild-6's).
+* The reference rows outside the six checks above were not renewed; ``timed_endpoints`` stays rebuild-6's 34,260.

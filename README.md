@@ -71,7 +71,7 @@ typical-only SRAM view are estimates.
 | Idle power at most 15%, one polarization off at most 60% | idle 8.9%, one polarization 59.8% | make power in rebuild-8 on the final netlists of both levels with their SPEF | closed, with 0.2 points to spare |
 | DRC, LVS, routing, GDS | tile and top: signoff's DRC passes (no marker in a judged rule), LVS clean, 0 router markers | rebuild-8, 0ad3412 (signoff at aaddd43) | closed |
 | Slew, capacitance and fanout within the Liberty and SDC limits | both levels pass; the top's worst slew 303.6 ps at SS against 320 ps | rebuild-8, 0ad3412 (signoff at aaddd43) | closed |
-| Reference figures recorded (`signoff run --record`) | rows of both levels in `runs/signoff.csv`; rebuild-8's runs pass `record` against them (19 and 18 figures), and they were not renewed | tile rebuild-4, ab2baf9; top rebuild-6, 36f8468 | closed |
+| Reference figures recorded (`signoff run --record`) | rows of both levels in `runs/signoff.csv`; the top's rows of the figure checks (size, bench, placement, routing, power, slack) renewed by `signoff run --record --only` on rebuild-8, the rest (endpoint and exception counts, areas) rebuild-6's, which rebuild-8's runs match within the record's bounds | tile rebuild-4, ab2baf9 (rebuild-8 the same); top rebuild-8, aaddd43 | closed |
 | Flat timing across the hierarchy, every mode and corner | all six sessions pass; worst hold 5.6 ps at FF, tile boundary 5.9 ps at FF, `in_valid` 10.1 ps at FF | make checks-flat in rebuild-8 | closed |
 | Clock port skew and clock slew | port skew: tile 22.4 ps, top 29.3 ps at SS, 23.3 ps at TT, 20.0 ps at FF against 44.4 ps; clock slew at TT: tile 36.2 ps, top 46.1 ps against 60 ps | rebuild-8, 0ad3412 (signoff at aaddd43) | closed |
 
