@@ -3,9 +3,10 @@
 
     scripts/worst_paths.py RUN_NAME SIGNOFF_DIR [SIGNOFF_DIR ...] > runs/RUN_paths.txt
 
-For each SIGNOFF_DIR (build/signoff/LEVEL of a signoff run), the paths of least slack for setup at SS and hold at FF
-in every mode, over all path groups of the report: startpoint, endpoint, arrival, required and slack. It stops with an error on a missing report or one whose
-first path it cannot read, so that an excerpt never leaves a report out.
+For each SIGNOFF_DIR (build/signoff/LEVEL of a signoff run), the paths of least slack for setup at SS and hold
+at FF in every mode, over all path groups of the report: startpoint, endpoint, arrival, required and slack. It
+stops with an error on a missing report, a report without paths or a path it cannot read, so that an excerpt
+never leaves a report out.
 """
 import os
 import re
@@ -35,7 +36,8 @@ def main():
         sys.exit(__doc__)
     run = sys.argv[1]
     print(f"Worst paths of {run}, from signoff's timing reports.")
-    print("Written by scripts/worst_paths.py; times in ns, the paths of least slack in each report.")
+    print("Written by: scripts/worst_paths.py " + " ".join(sys.argv[1:]))
+    print("Times in ns, the paths of least slack in each report.")
     for folder in sys.argv[2:]:
         timing = os.path.join(folder, "timing")
         modes = sorted(name for name in os.listdir(timing) if os.path.isdir(os.path.join(timing, name)))
@@ -50,7 +52,8 @@ def main():
                     sys.exit(f"no path in {report}")
                 print()
                 print(f"{os.path.basename(folder.rstrip('/'))} {mode} {check} at {corner} ({report}):")
-                for start, end, arrival, required, slack in sorted(found, key=lambda path: path[4])[:PATHS_PER_REPORT]:
+                worst = sorted(found, key=lambda path: path[4])[:PATHS_PER_REPORT]
+                for start, end, arrival, required, slack in worst:
                     print(f"  slack {slack:+.4f}  arrival {arrival:.4f}  required {required:.4f}")
                     print(f"    from {start}")
                     print(f"    to   {end}")

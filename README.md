@@ -59,20 +59,20 @@ typical-only SRAM view are estimates.
 | Setup at SS, hold at FF, both modes, extracted | tile +7.6 ps, +6.0 ps; top +19.8 ps, +6.1 ps | rebuild-8, 0ad3412 (signoff at aaddd43) | closed |
 | `make signoff` rebuilds every level from a clean checkout to GDS and runs the command and the own scripts | both levels from their RTL in a clean clone to GDS and hand-off views, SIGNOFF PASS on both, every own check, simulation and power run passing; in two invocations, the second after an ECO fix (about 4 h 40 min with the failed ECO) | rebuild-8, 0ad3412 (signoff at aaddd43) | closed, with the two invocations written down in `runs/rebuild-8.rst` |
 | Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in both levels' SDC; signoff's sdc check passes at both levels | rebuild-8, 0ad3412 (signoff at aaddd43) | closed |
-| About 23,000 cells per tile, order 3 to 6 | 19,151 synthesized at order 6 (the largest allowed); the planned sizes are in the specification, section Cell counts | rebuild-8 (the same as rebuild-4) | open: 17% under the estimate; no check judges it, so no pending row |
-| About 17,000 cells at the top | 28,156 synthesized | rebuild-8 | open: 66% over the estimate; no check judges it, so no pending row |
-| Tile utilization 58% | 57.4% routed | checks-utilization in rebuild-8 | closed |
-| Outline twice as wide as tall; die goals 5,250 and 111,000 um2 | top 466.56 by 233.28 um (108,839 um2), tile 56.592 by 89.640 um (5,073 um2); signoff's goals pass | rebuild-8 | closed |
-| Channels between tiles at most 12 um | 10.37 um | checks-channels in rebuild-8 | closed |
-| Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | checks-keepout in rebuild-8 | closed |
-| SLVT at most 35% of cells | tile 10.0%, top 11.7%, design 10.3% | checks-slvt in rebuild-8 | closed |
-| At least 90% of flops behind clock gates | tile 98.1%, top 92.0%, design 96.3% | checks-gating in rebuild-8 | closed |
+| About 23,000 cells per tile, order 3 to 6 | 19,151 synthesized at order 6 (the largest allowed); the planned sizes are in the specification, section Cell counts | rebuild-8, 0ad3412 (the same as rebuild-4) | open: 17% under the estimate; no check judges it, so no pending row |
+| About 17,000 cells at the top | 28,156 synthesized | rebuild-8, 0ad3412 | open: 66% over the estimate; no check judges it, so no pending row |
+| Tile utilization 58% | 57.4% routed | checks-utilization in rebuild-8, 0ad3412 | closed |
+| Outline twice as wide as tall; die goals 5,250 and 111,000 um2 | top 466.56 by 233.28 um (108,839 um2), tile 56.592 by 89.640 um (5,073 um2); signoff's goals pass | rebuild-8, 0ad3412 (signoff at aaddd43) | closed |
+| Channels between tiles at most 12 um | 10.37 um | checks-channels in rebuild-8, 0ad3412 | closed |
+| Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | checks-keepout in rebuild-8, 0ad3412 | closed |
+| SLVT at most 35% of cells | tile 10.0%, top 11.7%, design 10.3% | checks-slvt in rebuild-8, 0ad3412 | closed |
+| At least 90% of flops behind clock gates | tile 98.1%, top 92.0%, design 96.3% | checks-gating in rebuild-8, 0ad3412 | closed |
 | Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.25% VDD, 0.22% VSS; top 0.82% VDD, 0.76% VSS | rebuild-8, 0ad3412 (signoff at aaddd43) | closed |
-| Idle power at most 15%, one polarization off at most 60% | idle 8.9%, one polarization 59.8% | make power in rebuild-8 on the final netlists of both levels with their SPEF | closed, with 0.2 points to spare |
+| Idle power at most 15%, one polarization off at most 60% | idle 8.9%, one polarization 59.8% | make power in rebuild-8 (0ad3412) on the final netlists of both levels with their SPEF | closed, with 0.2 points to spare |
 | DRC, LVS, routing, GDS | tile and top: signoff's DRC passes (no marker in a judged rule), LVS clean, 0 router markers | rebuild-8, 0ad3412 (signoff at aaddd43) | closed |
 | Slew, capacitance and fanout within the Liberty and SDC limits | both levels pass; the top's worst slew 303.6 ps at SS against 320 ps | rebuild-8, 0ad3412 (signoff at aaddd43) | closed |
 | Reference figures recorded (`signoff run --record`) | rows of both levels in `runs/signoff.csv`; the top's rows of the figure checks (size, bench, placement, routing, power, slack) renewed by `signoff run --record --only` on rebuild-8, the rest (endpoint and exception counts, areas) rebuild-6's, which rebuild-8's runs match within the record's bounds | tile rebuild-4, ab2baf9 (rebuild-8 the same); top rebuild-8, aaddd43 | closed |
-| Flat timing across the hierarchy, every mode and corner | all six sessions pass; worst hold 5.6 ps at FF, tile boundary 5.9 ps at FF, `in_valid` 10.1 ps at FF | make checks-flat in rebuild-8 | closed |
+| Flat timing across the hierarchy, every mode and corner | all six sessions pass; worst hold 5.6 ps at FF, tile boundary 5.9 ps at FF, `in_valid` 10.1 ps at FF | make checks-flat in rebuild-8, 0ad3412 | closed |
 | Clock port skew and clock slew | port skew: tile 22.4 ps, top 29.3 ps at SS, 23.3 ps at TT, 20.0 ps at FF against 44.4 ps; clock slew at TT: tile 36.2 ps, top 46.1 ps against 60 ps | rebuild-8, 0ad3412 (signoff at aaddd43) | closed |
 
 `signoff/pending` is empty. The two cell-count rows left open are the requirements' estimates, which no check judges. The power ratios come from the testbench's three
@@ -141,7 +141,7 @@ seen to fail on a bad input (`doc/checks.rst`, `doc/checks_sim.rst`, `doc/power.
 |---|---|---|
 | Scan shift through every chain | `make sims-scan` | pass in rebuild-8: tile 8 chains (508 shifts) on the final netlist; top 68 chains (2,552 shifts) on the final top with the final tile |
 | Four-state reset simulation (Icarus) | `make sims-reset` | pass in rebuild-8 on the RTL, the RTL top with the final tile, and the final top with the final tile, both reset orders |
-| Flat timing across the hierarchy, every mode and corner | all six sessions pass; worst hold 5.6 ps at FF, tile boundary 5.9 ps at FF, `in_valid` 10.1 ps at FF | make checks-flat in rebuild-8 | closed |
+| Flat timing across the hierarchy, every mode and corner | all six sessions pass; worst hold 5.6 ps at FF, tile boundary 5.9 ps at FF, `in_valid` 10.1 ps at FF | make checks-flat in rebuild-8, 0ad3412 | closed |
 | Utilization, channels, keep-out, SLVT, gated flops | `make checks-targets` | pass in rebuild-8; figures in the table above |
 | Power ratios | `make power` | pass in rebuild-8: idle 8.9%, one polarization 59.8% against 60% |
 
