@@ -38,8 +38,8 @@ outputs of ``u_tile[0]``, ``u_tile[2]`` and ``u_tile[6]`` into the collector and
 ``u_output_bank[0]`` (``build/top/reports/grt_long_nets.rpt``).
 
 The probe's layout after global route is ``nsq_top_grtprobe8_grt.png``, drawn by ``flow/top/picture.py`` (``make
-top-picture`` pointed at a DEF written from the stage's database), cells coloured by unit; the split buffers sit
-among the scan and code nets' loads, and no cell stands in the keep-out.
+top-picture`` pointed at a DEF written from the stage's database), cells coloured by unit; the hatched keep-out
+holds no cell. The picture does not single out the split buffers.
 
 Tile
 ----
