@@ -169,30 +169,44 @@ clean-tile:
 # step failed. It takes hours.
 SIGNOFF_JOBS ?= 8
 TILE_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
-SIGNOFF_FINAL_STEPS := top-signoff checks sims power
+# SIGNOFF_RELEASE=1 adds the release runs of both levels, each in its own folder under build/signoff_release: the
+# tile's after its signoff run, the top's beside the final steps.
+SIGNOFF_RELEASE ?=
+SIGNOFF_TILE_STEPS := tile-signoff $(if $(SIGNOFF_RELEASE),tile-release)
+SIGNOFF_FINAL_STEPS := top-signoff checks sims power $(if $(SIGNOFF_RELEASE),top-release)
 
-.PHONY: signoff tile-signoff top-signoff
+.PHONY: signoff tile-signoff top-signoff tile-release top-release
 tile-signoff:
 	signoff run signoff/nsq_tile.toml -j $(TILE_SIGNOFF_JOBS)
 
 top-signoff:
 	signoff run signoff/nsq_top.toml -j $(SIGNOFF_JOBS)
 
+tile-release:
+	signoff run signoff/nsq_tile.toml --release -j $(TILE_SIGNOFF_JOBS) --out $(BUILD)/signoff_release/nsq_tile
+
+top-release:
+	signoff run signoff/nsq_top.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_release/nsq_top
+
 signoff:
 	@failed=""; steps=$(BUILD)/signoff_steps; \
 	echo "== make tile-handoff"; \
 	$(MAKE) tile-handoff || failed="$$failed tile-handoff"; \
 	mkdir -p $$steps; \
-	echo "== make tile-signoff, log in $$steps/tile-signoff.log"; \
-	( $(MAKE) tile-signoff > $$steps/tile-signoff.log 2>&1; echo $$? > $$steps/tile-signoff.status ) & \
+	echo "== make $(SIGNOFF_TILE_STEPS), logs in $$steps"; \
+	( for step in $(SIGNOFF_TILE_STEPS); do \
+	    $(MAKE) $$step > $$steps/$$step.log 2>&1; echo $$? > $$steps/$$step.status; \
+	  done ) & \
 	echo "== make top-gds"; \
 	$(MAKE) top-gds || failed="$$failed top-gds"; \
 	wait; \
-	echo "== tile-signoff: exit `cat $$steps/tile-signoff.status`"; \
-	tail -5 $$steps/tile-signoff.log; \
-	test "`cat $$steps/tile-signoff.status`" = 0 || failed="$$failed tile-signoff"; \
+	for step in $(SIGNOFF_TILE_STEPS); do \
+	  echo "== $$step: exit `cat $$steps/$$step.status`"; \
+	  tail -5 $$steps/$$step.log; \
+	  test "`cat $$steps/$$step.status`" = 0 || failed="$$failed $$step"; \
+	done; \
 	echo "== make handoff"; \
-	$(MAKE) handoff || failed="$$failed handoff"; \
+	$(MAKE) -j $(HANDOFF_JOBS) handoff || failed="$$failed handoff"; \
 	for step in $(SIGNOFF_FINAL_STEPS); do \
 	  echo "== make $$step, log in $$steps/$$step.log"; \
 	  ( $(MAKE) $$step > $$steps/$$step.log 2>&1; echo $$? > $$steps/$$step.status ) & \

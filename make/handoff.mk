@@ -3,6 +3,7 @@
 # once in a session of its own. The flows' final files are prerequisites, so that make handoff follows top-gds.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_THREADS ?= $(NUM_CORES)
+HANDOFF_JOBS ?= 1
 HANDOFF_OPENROAD := openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_STA := sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_ODB_PYTHON := openroad -python -no_splash -exit
@@ -15,7 +16,7 @@ HANDOFF_LIB_NAMES := slow typical fast
 
 # LEVELS
 # Each level's final database, DEF and GDS, the LEFs and Liberty a corner that its netlist links against beside the
-# kit's cells (the top takes the tile's hand-off views), its clocks, and the mode whose SDC each corner reads back.
+# kit's cells (the top takes the tile's hand-off views), and its clocks.
 HANDOFF_DB_nsq_tile := $(TILE_DIR)/6_final.odb
 HANDOFF_DB_nsq_top := $(TOP_BUILD)/6_final.odb
 HANDOFF_DEF_nsq_tile := $(TILE_DIR)/6_final.def
@@ -32,9 +33,6 @@ HANDOFF_LIBS_nsq_top_TT := $(LIBS_LVT_TT) $(LIBS_SLVT_TT) $(MACRO_LIBS) $(HANDOF
 HANDOFF_LIBS_nsq_top_FF := $(LIBS_LVT_FF) $(LIBS_SLVT_FF) $(MACRO_LIBS) $(HANDOFF_DIR)/nsq_tile/nsq_tile_fast.lib
 HANDOFF_CLOCKS_nsq_tile := clk_core
 HANDOFF_CLOCKS_nsq_top := clk_cfg clk_core
-HANDOFF_SDC_AT_SS := func
-HANDOFF_SDC_AT_TT := func
-HANDOFF_SDC_AT_FF := shift
 HANDOFF_EMPTY_nsq_tile :=
 HANDOFF_EMPTY_nsq_top := fakeregfile_128x64
 
@@ -51,9 +49,12 @@ HANDOFF_KEEPOUT_nsq_tile :=
 HANDOFF_KEEPOUT_nsq_top := M1 M2 M3 M4 M5 M6 M7
 
 handoff_level = $(firstword $(subst /, ,$(1)))
+handoff_corner = $(lastword $(subst _, ,$(1)))
+handoff_mode = $(lastword $(filter $(HANDOFF_MODES),$(subst _, ,$(notdir $(1)))))
+handoff_scenarios = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%))
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _logic.v $(HANDOFF_LIB_NAMES:%=_%.lib) \
-  $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
-handoff_checks = $(foreach file,$(notdir $(call handoff_files,$(1))),$(if $(filter %.sdc,$(file)),,\
+  $(HANDOFF_CORNERS:%=_%.spef) $(patsubst %,_%.sdc,$(call handoff_scenarios)))
+handoff_checks = $(foreach file,$(notdir $(call handoff_files,$(1))),$(if $(filter %.spef,$(file)),,\
   $(HANDOFF_DIR)/$(1)/readback/$(file).ok))
 
 .PHONY: handoff handoff-views handoff-bad
@@ -106,11 +107,24 @@ $(HANDOFF_DIR)/%_FF.spef: $(HANDOFF_DIR)/%_SS.spef
 	cp $< $@
 
 # CONSTRAINTS
-# Each mode's SDC as the flows and sign-off read it. Its port budgets count from the mean clock arrival of the
-# session that reads it, at that session's corner, so it is not resolved here at one corner.
-$(HANDOFF_DIR)/%.sdc: constraints/$$(notdir $$*).sdc
-	mkdir -p $(@D)
-	cp $< $@
+# One SDC for each mode and corner, written from the final database with the project's SDC. Each budget's
+# reference register is the one that a session at that corner finds nearest the mean clock arrival, named in the
+# file, so that the SDC stands alone. The same session times the database, and its slack is the reference that
+# the read-back must repeat.
+$(foreach level,$(HANDOFF_LEVELS),$(foreach scenario,$(call handoff_scenarios),\
+  $(HANDOFF_DIR)/$(level)/$(level)_$(scenario).sdc)): $(HANDOFF_DIR)/%.sdc: $$(HANDOFF_DB_$$(call handoff_level,$$*)) \
+  $(HANDOFF_DIR)/$$(call handoff_level,$$*)/$$(call handoff_level,$$*)_SS.spef \
+  constraints/$$(call handoff_level,$$*)_$$(call handoff_mode,$$*).sdc \
+  $$(filter $(HANDOFF_DIR)/%,$$(HANDOFF_LIBS_$$(call handoff_level,$$*)_$$(call handoff_corner,$$*))) \
+  scripts/handoff_write_sdc.tcl
+	mkdir -p $(@D)/reference
+	SDC_DB=$(HANDOFF_DB_$(call handoff_level,$*)) SDC_SPEF=$(word 2,$^) SDC_SOURCE=$(word 3,$^) \
+	SDC_LIBS="$(HANDOFF_LIBS_$(call handoff_level,$*)_$(call handoff_corner,$*))" SDC_CORNER=$(call handoff_corner,$*) \
+	SDC_OUT=$@.tmp SDC_REFERENCE=$(@D)/reference/$(notdir $*).txt SDC_THREADS=$(HANDOFF_THREADS) \
+	$(call HANDOFF_RUN,$(@D)/reference/$(notdir $*)) $(HANDOFF_OPENROAD) -log $(@D)/reference/$(notdir $*).log \
+	  scripts/handoff_write_sdc.tcl > /dev/null
+	grep -E "^(scan_en|reference)" $(@D)/reference/$(notdir $*).log
+	mv $@.tmp $@
 
 # READ-BACK
 # Each view in a fresh session, with its log beside a stamp in LEVEL/readback. The logic netlist's session also
@@ -148,22 +162,25 @@ $(HANDOFF_DIR)/%.lib.ok: $$(call handoff_view,$$*).lib $$(call handoff_ports,$$*
 	  status=$$?; grep -E "^(ok|FAIL) |^read-back|Error" $(basename $@).log; exit $$status
 	touch $@
 
-# Each corner's SPEF on the logic netlist with that corner's Liberty, and one mode's SDC with it. The slack
-# printed there is for reference only.
-handoff_corner = $(lastword $(subst _, ,$(1)))
+# Each mode and corner on the logic netlist, with that corner's SPEF and Liberty and the mode's hand-off SDC. Every
+# endpoint must be constrained, and the worst setup and hold must equal the reference session's within
+# HANDOFF_TOLERANCE_PS.
+HANDOFF_TOLERANCE_PS ?= 0.5
 
-$(HANDOFF_DIR)/%.spef.ok: $$(call handoff_view,$$*).spef \
+$(HANDOFF_DIR)/%.sdc.ok: $$(call handoff_view,$$*).sdc \
   $$(HANDOFF_DIR)/$$(call handoff_level,$$*)/$$(call handoff_level,$$*)_logic.v \
-  $$(HANDOFF_DIR)/$$(call handoff_level,$$*)/$$(call handoff_level,$$*)_$$(HANDOFF_SDC_AT_$$(call handoff_corner,$$*)).sdc \
+  $$(HANDOFF_DIR)/$$(call handoff_level,$$*)/$$(call handoff_level,$$*)_$$(call handoff_corner,$$*).spef \
   $$(HANDOFF_LEFS_$$(call handoff_level,$$*)) \
   $$(filter $(HANDOFF_DIR)/%,$$(HANDOFF_LIBS_$$(call handoff_level,$$*)_$$(call handoff_corner,$$*))) \
   scripts/handoff_read_spef.tcl
-	READ_SPEF=$< READ_NETLIST=$(word 2,$^) READ_SDC=$(word 3,$^) READ_TOP=$(call handoff_level,$*) \
+	READ_SDC=$< READ_NETLIST=$(word 2,$^) READ_SPEF=$(word 3,$^) READ_TOP=$(call handoff_level,$*) \
+	READ_REFERENCE=$(HANDOFF_DIR)/$(call handoff_level,$*)/reference/$(notdir $*).txt \
+	READ_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
 	READ_LEFS="$(TECH_LEF) $(CELL_LEFS) $(HANDOFF_LEFS_$(call handoff_level,$*))" \
 	READ_LIBS="$(HANDOFF_LIBS_$(call handoff_level,$*)_$(call handoff_corner,$*))" \
 	READ_CLOCKS="$(HANDOFF_CLOCKS_$(call handoff_level,$*))" READ_THREADS=$(HANDOFF_THREADS) \
 	$(call HANDOFF_RUN,$(basename $@)) $(HANDOFF_OPENROAD) scripts/handoff_read_spef.tcl > $(basename $@).log 2>&1; \
-	  status=$$?; grep -E "^(ok|FAIL) |^read-back|^setup|Error|ERROR" $(basename $@).log; exit $$status
+	  status=$$?; grep -E "^(ok|FAIL) |^read-back|Error|ERROR" $(basename $@).log; exit $$status
 	touch $@
 
 $(HANDOFF_DIR)/%.gds.ok: $$(call handoff_view,$$*).gds scripts/handoff_read_gds.py
@@ -173,11 +190,16 @@ $(HANDOFF_DIR)/%.gds.ok: $$(call handoff_view,$$*).gds scripts/handoff_read_gds.
 	  > $(basename $@).log 2>&1; status=$$?; cat $(basename $@).log; exit $$status
 	touch $@
 
-# BAD VIEW
-# A copy of the tile's abstract without its clock pin must fail the LEF read-back, and name the pin.
+# BAD VIEWS
+# A copy of the tile's abstract without its clock pin must fail the LEF read-back, and name the pin. Release 1.0's
+# shift SDC, a copy of the project's that sources the signoff helper and holds scan_en at the port, must fail the
+# read-back at FF: it does not stand alone, it leaves the gated registers untimed, and its hold differs from the
+# final database's.
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
 
-handoff-bad: $(HANDOFF_DIR)/nsq_tile/nsq_tile.lef $(HANDOFF_DIR)/nsq_tile/readback/ports.txt $(HANDOFF_DB_nsq_tile)
+handoff-bad: $(HANDOFF_DIR)/nsq_tile/nsq_tile.lef $(HANDOFF_DIR)/nsq_tile/readback/ports.txt $(HANDOFF_DB_nsq_tile) \
+  $(HANDOFF_DIR)/nsq_top/nsq_top_logic.v $(HANDOFF_DIR)/nsq_top/nsq_top_FF.spef $(HANDOFF_DIR)/nsq_top/nsq_top_shift_FF.sdc \
+  $(filter $(HANDOFF_DIR)/%,$(HANDOFF_LIBS_nsq_top_FF))
 	mkdir -p $(HANDOFF_BAD)
 	awk '/^  PIN clk_core$$/ {skip = 1} !skip {print} /^  END clk_core$$/ {skip = 0}' $< > $(HANDOFF_BAD)/nsq_tile.lef
 	! grep -q "PIN clk_core" $(HANDOFF_BAD)/nsq_tile.lef
@@ -189,3 +211,15 @@ handoff-bad: $(HANDOFF_DIR)/nsq_tile/nsq_tile.lef $(HANDOFF_DIR)/nsq_tile/readba
 	grep -q "^FAIL  .*missing \['clk_core'\]" $(HANDOFF_BAD)/lef.log
 	grep -q "^read-back of .* FAIL" $(HANDOFF_BAD)/lef.log
 	@echo "handoff-bad: the LEF read-back fails on an abstract without clk_core"
+	cp constraints/nsq_top_shift.sdc $(HANDOFF_BAD)/nsq_top_shift_1.0.sdc
+	! READ_SDC=$(HANDOFF_BAD)/nsq_top_shift_1.0.sdc READ_NETLIST=$(HANDOFF_DIR)/nsq_top/nsq_top_logic.v \
+	  READ_SPEF=$(HANDOFF_DIR)/nsq_top/nsq_top_FF.spef READ_TOP=nsq_top READ_REFERENCE=$(HANDOFF_DIR)/nsq_top/reference/nsq_top_shift_FF.txt \
+	  READ_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) READ_LEFS="$(TECH_LEF) $(CELL_LEFS) $(HANDOFF_LEFS_nsq_top)" \
+	  READ_LIBS="$(HANDOFF_LIBS_nsq_top_FF)" READ_CLOCKS="$(HANDOFF_CLOCKS_nsq_top)" READ_THREADS=$(HANDOFF_THREADS) \
+	  $(HANDOFF_OPENROAD) scripts/handoff_read_spef.tcl > $(HANDOFF_BAD)/sdc.log 2>&1
+	grep -E "^(ok|FAIL) |^read-back" $(HANDOFF_BAD)/sdc.log
+	grep -q "^FAIL  .* does not stand alone: source " $(HANDOFF_BAD)/sdc.log
+	grep -q "^FAIL  [0-9]* unconstrained endpoints" $(HANDOFF_BAD)/sdc.log
+	grep -q "^FAIL  hold " $(HANDOFF_BAD)/sdc.log
+	grep -q "^read-back of .* FAIL" $(HANDOFF_BAD)/sdc.log
+	@echo "handoff-bad: the SDC read-back fails on release 1.0's shift SDC"

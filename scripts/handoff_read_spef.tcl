@@ -19,7 +19,7 @@ set messages [sta::redirect_string_end]
 if {$status} {
   puts "FAIL  $::env(READ_SPEF) cannot be read: $error"
   puts [join [lrange [split $messages "\n"] 0 9] "\n"]
-  puts "read-back of $::env(READ_SPEF) FAIL"
+  puts "read-back of $::env(READ_SDC) FAIL"
   exit 1
 }
 set lost [regexp -all -line {not found} $messages]
@@ -86,14 +86,25 @@ if {$unloaded + [llength $loaded] != $unannotated} {
 }
 
 # CONSTRAINTS
-# The mode's own SDC, on the built tree, with the SPEF read again for the port loads that it sets.
+# The mode's hand-off SDC must stand alone: no file sourced, every budget against a named reference.
+set channel [open $::env(READ_SDC)]
+set text [read $channel]
+close $channel
+if {[regexp -line {^\s*source\s.*$} $text line] || [regexp -line {^.*(at_mean_arrival|mean_clock_arrival).*$} $text line]} {
+  puts "FAIL  $::env(READ_SDC) does not stand alone: [string trim $line]"
+  incr failed
+} else {
+  puts "ok    $::env(READ_SDC) sources no file"
+}
+
+# On the built tree, with the SPEF read again for the port loads that the SDC sets.
 set ::clock_tree_built 1
 sta::redirect_string_begin
 set status [catch {read_sdc $::env(READ_SDC)} error]
 set messages [sta::redirect_string_end]
 if {$status} {
   puts "FAIL  $::env(READ_SDC) cannot be read: $error"
-  puts "read-back of $::env(READ_SPEF) FAIL"
+  puts "read-back of $::env(READ_SDC) FAIL"
   exit 1
 }
 set_propagated_clock [all_clocks]
@@ -115,10 +126,66 @@ if {$clocks ne [lsort $::env(READ_CLOCKS)]} {
 } else {
   puts "ok    clocks $clocks"
 }
-puts "setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+
+# UNCONSTRAINED ENDPOINTS
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set report [sta::redirect_string_end]
+set unconstrained 0
+if {[regexp {There are (\d+) unconstrained endpoints} $report -> unconstrained]} {
+  set names {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> name] && [llength $names] < 10} {
+      lappend names $name
+    }
+  }
+  puts "FAIL  $unconstrained unconstrained endpoints, such as $names"
+  incr failed
+} elseif {[regexp -nocase {unconstrained} $report]} {
+  puts "FAIL  check_setup gave an unparsed report: [string range $report 0 300]"
+  incr failed
+} else {
+  puts "ok    every endpoint is constrained"
+}
+
+# SLACK AGAINST THE FINAL DATABASE
+# The reference session timed the final database at this corner and mode with the project's SDC.
+set reference [dict create]
+set channel [open $::env(READ_REFERENCE)]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^(setup|hold|unconstrained) (\S+)$} $line -> key value]} {
+    dict set reference $key $value
+  }
+}
+close $channel
+foreach key {setup hold unconstrained} {
+  if {![dict exists $reference $key]} {
+    puts "FAIL  $::env(READ_REFERENCE) has no $key figure"
+    puts "read-back of $::env(READ_SDC) FAIL"
+    exit 1
+  }
+}
+if {[dict get $reference unconstrained] != 0} {
+  puts "FAIL  the reference session had [dict get $reference unconstrained] unconstrained endpoints"
+  incr failed
+}
+set tolerance $::env(READ_TOLERANCE_PS)
+foreach {check side} {setup max hold min} {
+  set slack [sta::format_time [sta::worst_slack_cmd $side] 2]
+  set expected [dict get $reference $check]
+  set difference [expr {abs($slack - $expected)}]
+  set line [format "%s %.2f ps, final database %.2f ps, %.2f ps apart (at most %.2f)" $check $slack $expected \
+    $difference $tolerance]
+  if {$difference > $tolerance} {
+    puts "FAIL  $line"
+    incr failed
+  } else {
+    puts "ok    $line"
+  }
+}
 
 if {$failed} {
-  puts "read-back of $::env(READ_SPEF) FAIL"
+  puts "read-back of $::env(READ_SDC) FAIL"
   exit 1
 }
-puts "read-back of $::env(READ_SPEF) PASS"
+puts "read-back of $::env(READ_SDC) PASS"
