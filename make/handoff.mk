@@ -193,8 +193,8 @@ $(HANDOFF_DIR)/%.gds.ok: $$(call handoff_view,$$*).gds scripts/handoff_read_gds.
 # BAD VIEWS
 # A copy of the tile's abstract without its clock pin must fail the LEF read-back, and name the pin. Release 1.0's
 # shift SDC, a copy of the project's that sources the signoff helper and holds scan_en at the port, must fail the
-# read-back at FF: it does not stand alone, it leaves the gated registers untimed, and its hold differs from the
-# final database's.
+# read-back at FF: it does not stand alone, its clocks stay ideal without the flow's clock_tree_built, it leaves
+# the gated registers untimed, and its hold differs from the final database's.
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
 
 handoff-bad: $(HANDOFF_DIR)/nsq_tile/nsq_tile.lef $(HANDOFF_DIR)/nsq_tile/readback/ports.txt $(HANDOFF_DB_nsq_tile) \
@@ -219,6 +219,7 @@ handoff-bad: $(HANDOFF_DIR)/nsq_tile/nsq_tile.lef $(HANDOFF_DIR)/nsq_tile/readba
 	  $(HANDOFF_OPENROAD) scripts/handoff_read_spef.tcl > $(HANDOFF_BAD)/sdc.log 2>&1
 	grep -E "^(ok|FAIL) |^read-back" $(HANDOFF_BAD)/sdc.log
 	grep -q "^FAIL  .* does not stand alone: source " $(HANDOFF_BAD)/sdc.log
+	grep -q "^FAIL  clocks not propagated" $(HANDOFF_BAD)/sdc.log
 	grep -q "^FAIL  [0-9]* unconstrained endpoints" $(HANDOFF_BAD)/sdc.log
 	grep -q "^FAIL  hold " $(HANDOFF_BAD)/sdc.log
 	grep -q "^read-back of .* FAIL" $(HANDOFF_BAD)/sdc.log

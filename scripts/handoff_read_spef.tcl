@@ -97,8 +97,7 @@ if {[regexp -line {^\s*source\s.*$} $text line] || [regexp -line {^.*(at_mean_ar
   puts "ok    $::env(READ_SDC) sources no file"
 }
 
-# On the built tree, with the SPEF read again for the port loads that the SDC sets.
-set ::clock_tree_built 1
+# As a chip team's session reads it, with the SPEF read again for the port loads that the SDC sets.
 sta::redirect_string_begin
 set status [catch {read_sdc $::env(READ_SDC)} error]
 set messages [sta::redirect_string_end]
@@ -107,7 +106,6 @@ if {$status} {
   puts "read-back of $::env(READ_SDC) FAIL"
   exit 1
 }
-set_propagated_clock [all_clocks]
 read_spef $::env(READ_SPEF)
 if {[regexp -nocase -line {^.*(warning|error).*$} $messages line]} {
   puts "FAIL  $::env(READ_SDC): $line"
@@ -120,11 +118,20 @@ foreach clock [all_clocks] {
   lappend clocks [get_full_name $clock]
 }
 set clocks [lsort $clocks]
+set ideal {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_propagated]} {
+    lappend ideal [get_full_name $clock]
+  }
+}
 if {$clocks ne [lsort $::env(READ_CLOCKS)]} {
   puts "FAIL  clocks {$clocks}, expected {$::env(READ_CLOCKS)}"
   incr failed
+} elseif {[llength $ideal]} {
+  puts "FAIL  clocks not propagated: $ideal"
+  incr failed
 } else {
-  puts "ok    clocks $clocks"
+  puts "ok    clocks $clocks, propagated"
 }
 
 # UNCONSTRAINED ENDPOINTS

@@ -127,18 +127,19 @@ close $channel
 puts "reference session: setup $setup ps, hold $hold ps, $unconstrained unconstrained endpoints"
 
 # HAND-OFF SDC
-# The same constraints with each reference register named and without the signoff helper.
+# The same constraints with each reference register named and the clocks propagated, which the signoff helper
+# does when it is sourced on a built tree.
 set handoff [list "# Written by make handoff (scripts/handoff_write_sdc.tcl) from [file tail $source_file] for the final\
   [$block getName] at $corner."]
 set sourced 0
 foreach line $reference {
   if {[regexp {^source \S+/sdc\.tcl$} $line]} {
+    lappend handoff "# The clock trees are built."
+    lappend handoff {set_propagated_clock [all_clocks]}
     incr sourced
     continue
   }
-  if {$line eq "" && [lindex $handoff end] eq ""} {
-    continue
-  }
+
   while {[regexp {\[at_mean_arrival (\S+)\]} $line -> clock]} {
     if {![dict exists $pins $clock]} {
       error "no reference register for $clock"
