@@ -40,19 +40,24 @@ LEVEL stands for ``nsq_tile`` or ``nsq_top``. Paths are under ``build/handoff/LE
    * - SPEF at SS, TT, FF
      - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - ``scripts/handoff_write.tcl`` (SS), copied to TT and FF
-   * - SDC of each mode
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - copied from ``constraints/``
+   * - SDC of each mode at each corner
+     - ``LEVEL_func_SS.sdc`` to ``LEVEL_shift_FF.sdc``
+     - ``scripts/handoff_write_sdc.tcl``, from ``constraints/`` and the final database, one session a file
    * - Estimate note (top only)
      - ``ESTIMATE.txt``
      - ``make/handoff.mk``
+   * - Reference timing
+     - ``reference/LEVEL_MODE_CORNER.txt``, with its SDC and log
+     - ``scripts/handoff_write_sdc.tcl``, in the session that writes that SDC
    * - Logs
      - ``logs/write.log``, ``readback/VIEW.log``
      - ``scripts/handoff_read_*.tcl`` and ``scripts/handoff_read_*.py``
 
 ``make handoff-views`` writes the views alone. ``make handoff`` also reads them back and fails if any view fails
-or cannot be read. ``make handoff-bad`` removes ``clk_core`` from a copy of the tile's abstract and passes only if
-the LEF read-back fails and names that pin.
+or cannot be read. ``make signoff`` runs it on ``HANDOFF_JOBS`` jobs of ``HANDOFF_THREADS`` threads each.
+``make handoff-bad`` passes only if two bad inputs fail their read-backs: a copy of the tile's abstract without
+``clk_core``, which must fail the LEF read-back and name that pin, and release 1.0's shift SDC of the top, which
+must fail the SDC read-back at FF on the sourced helper, on unconstrained endpoints and on its hold.
 
 Notes on each view
 ==================
@@ -80,10 +85,19 @@ Notes on each view
   kit has one set of extraction rules, so the TT and FF files equal the SS file. Many flat names in the database
   hold a plain ``/``, so the hierarchy divider is set to ``|``. Apart from the date line and name escapes,
   the files of rebuild-3 equal the ``parasitics/SS.spef`` of that run's sign-off at both levels.
-* The SDC files are the ones the flows and sign-off read. Their port budgets count from the mean clock arrival of
-  the registers, found when the SDC is read on a built tree. They source ``/opt/signoff/sdc.tcl`` and need
-  ``set ::clock_tree_built 1`` before ``read_sdc``. We tried writing each mode resolved at SS instead, with fixed
-  reference pins, but at FF that file read the top's shift hold from ``in_valid`` at -13.8 ps, so it was dropped.
+* Each SDC is the project's SDC of that mode, resolved for one corner on the final database. The project's
+  SDC counts every port budget from the clock pin of the register nearest the mean clock arrival, which a
+  helper of the signoff installation finds when the file is read. The hand-off SDC names that register for
+  its corner and sources nothing, so a chip team's session reads it alone. The register differs between
+  corners (at the top, ``u_collect/g_tile[2].g_lane[0].receive_lane[3]`` at SS and
+  ``u_regs/pending_dither[23]`` at TT for ``clk_core``), hence one file a corner.
+* The top's shift SDC holds ``scan_en`` at 1 on the scan flops' ``SE`` pins and on the tiles' ``scan_en``
+  pins, and at 0 on the clock gates' ``SE`` pins, where the project's SDC holds the port at 1. OpenSTA passes
+  no rising edge through an ``ICG`` cell whose ``SE`` is held at 1 (the cell's falling arc has a ``when``
+  condition), so the project's shift SDC leaves every register behind a clock gate untimed in a session on the
+  kit's Liberty: 12,458 of about 17,600 endpoints of the top. The gates are open in shift, and their rising
+  arc is the same either way. The writer follows ``scan_en`` through its buffers and stops if it reaches any
+  other pin. The tile's shift SDC leaves ``scan_en`` free with a budget, so it needs no such change.
 
 Read-back
 =========
@@ -113,12 +127,14 @@ Each view is read in a session that did not write it, and the logs stay in ``rea
      - OpenSTA, ``scripts/handoff_read_liberty.tcl``
      - One cell, whose ports equal the netlist's in name and direction, with exactly the level's clocks marked as
        clocks.
-   * - SPEF and SDC
+   * - SPEF and SDC, each mode at each corner
      - OpenROAD, ``scripts/handoff_read_spef.tcl``
      - On the logic netlist and that corner's Liberty, every name of the SPEF is found, and
-       ``report_parasitic_annotation`` leaves no driver with loads unannotated. The SDC of one mode (func at SS
-       and TT, shift at FF) reads without a warning and defines the level's clocks. The worst slack is printed
-       for reference only.
+       ``report_parasitic_annotation`` leaves no driver with loads unannotated. The SDC sources no file and
+       calls no helper, reads without a warning and defines the level's clocks. ``check_setup`` finds no
+       unconstrained endpoint. The worst setup and hold equal the reference session's within
+       ``HANDOFF_TOLERANCE_PS`` (0.5 ps). The reference session is the writer's: the final database with the
+       same SPEF and the project's SDC, with ``scan_en`` held at the pins in the top's shift mode.
    * - GDS
      - KLayout, ``scripts/handoff_read_gds.py``
      - One top cell, named as the level, whose bounding box equals the die of the final DEF. Fill cells are
@@ -127,8 +143,9 @@ Each view is read in a session that did not write it, and the logs stay in ``rea
 Results
 =======
 
-We ran ``make handoff`` on copies of the final databases of rebuild-3 (commit 2739010), with the flows' files
-held by ``make -o``, two jobs of one thread each. Every read-back passed.
+We ran ``make handoff`` with four and five jobs of three threads on rebuild-8's final databases (release 1.0's
+layout) at commits d1b8af4 and b05e287, with the flows' files older than their scripts so that make left them
+alone. Every read-back passed, with the same figures at both commits.
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +155,8 @@ held by ``make -o``, two jobs of one thread each. Every read-back passed.
      - nsq_tile
      - nsq_top
    * - Netlists
-     - 52,794 instances (31,744 physical only), 21,050 without them
-     - 1,369,960 instances (1,330,253 physical only), 39,707 without them
+     - 53,438 instances (33,135 physical only), 20,303 without them
+     - 1,469,145 instances (1,432,342 physical only), 36,803 without them
    * - LEF
      - 199 pins, south on M5; supply on M6
      - 986 pins: 513 west and 257 east on M4, 216 north on M5; supply on M8 and M9
@@ -147,32 +164,115 @@ held by ``make -o``, two jobs of one thread each. Every read-back passed.
      - 199 ports, clock ``clk_core``
      - 986 ports, clocks ``clk_cfg`` and ``clk_core``
    * - SPEF
-     - 166 drivers without parasitics, none with loads
-     - 514 drivers without parasitics (the tree's dummy loads, unused ``cfg_wdata`` bits), none with loads
-   * - Slack in the read-back, for reference (setup, hold)
-     - SS func 13.9, 7.7 ps; TT func 133.0, 10.0 ps; FF shift 5,209.6, 4.8 ps
-     - SS func 15.1, 10.7 ps; TT func 143.1, 8.6 ps; FF shift 661.1, -10.8 ps
+     - 165 drivers without parasitics, none with loads
+     - 485 drivers without parasitics, none with loads
+   * - SDC
+     - 6 files; no unconstrained endpoint in any
+     - 6 files; no unconstrained endpoint in any (the shift files list 7,078 ``scan_en`` pins and 445 clock
+       gates)
    * - GDS
-     - 54.864 by 86.4 um, 114 cells
-     - 453.6 by 226.8 um, 164 cells
+     - 56.592 by 89.64 um, 116 cells
+     - 466.56 by 233.28 um, 167 cells
 
-From an empty ``build/handoff`` the target took 258 s, and the last run, in which every step but the copies ran
-again, took 263 s. The top's three Liberty sessions took 63 to 77 s each, its extraction 36 s, and each of its SPEF
-read-backs about 40 s.
+The worst slack of each read-back equalled its reference session's to the hundredth of a ps. The table gives the
+read-back's figures beside signoff's of rebuild-8 at aaddd43 (the lower of setup and output setup, and of hold
+and output hold).
+
+.. list-table:: Worst setup and hold in the SDC read-back against signoff (ps)
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Level
+     - Scenario
+     - Read-back setup
+     - Signoff setup
+     - Read-back hold
+     - Signoff hold
+   * - ``nsq_tile``
+     - func SS
+     - 7.57
+     - 7.57
+     - 10.32
+     - 10.32
+   * - ``nsq_tile``
+     - func TT
+     - 154.64
+     - 154.64
+     - 10.57
+     - 10.57
+   * - ``nsq_tile``
+     - func FF
+     - 215.27
+     - 215.27
+     - 6.01
+     - 6.01
+   * - ``nsq_tile``
+     - shift SS, TT, FF
+     - 4,950.10; 5,133.23; 5,226.71
+     - 4,950.1; 5,133.2; 5,226.7
+     - 10.32; 10.57; 6.01
+     - 10.32; 10.57; 6.01
+   * - ``nsq_top``
+     - func SS
+     - 19.83
+     - 19.83
+     - 19.96
+     - 19.96
+   * - ``nsq_top``
+     - func TT
+     - 136.50
+     - 137.39
+     - 16.36
+     - 16.36
+   * - ``nsq_top``
+     - func FF
+     - 195.40
+     - 194.52
+     - 6.06
+     - 6.06
+   * - ``nsq_top``
+     - shift SS, TT, FF
+     - 530.53; 618.63; 671.48
+     - 530.53; 618.63; 671.48
+     - 19.96; 16.36; 6.06
+     - 19.96; 16.36; 6.06
+
+The top's functional setup at TT and FF is 0.9 ps off signoff's. Its worst path there runs from ``in_valid``,
+whose budget counts from the reference register, and signoff's own extraction picks another register near the
+same mean (``u_collect/g_tile[4].g_lane[0].middle_lane[3]`` at TT, ``u_regs/pending_taps[11]`` at FF). Signoff
+times shift with the ``ICG`` cells' conditions removed from its copy of the kit's Liberty and ``scan_en`` held at
+the port, and the hand-off SDC with the conditions kept and ``scan_en`` held at the pins. The two agree at every
+corner. The flow itself times the shift paths with ``scan_en`` free, in functional mode: the top's ECO stage read
++6.1 ps of hold that way at both corners, the same as the shift read-back at FF.
+
+Each writer session of the top took 62 to 68 s and each SDC read-back 38 to 41 s, and the whole target
+about 9 minutes on four jobs.
+
+The hand-off SDC sets the clocks propagated itself, and the read-back does not, so a session that reads the
+files as they stand gives these figures. A plain OpenSTA session (``sta``) on the top's logic netlist, FF SPEF
+and Liberty and ``nsq_top_shift_FF.sdc`` read 671.48 and 6.06 ps, and ``check_setup`` reported no
+unconstrained endpoint.
+
+Release 1.0's shift SDC, read back at FF by ``make handoff-bad`` (b05e287), fails in four ways. Without the
+flow's ``clock_tree_built`` its helper leaves the clocks ideal. With them propagated by hand the same file read
+-4.4 ps of hold from ``in_valid``.
+
+.. code-block:: text
+
+   FAIL  build/handoff/bad/nsq_top_shift_1.0.sdc does not stand alone: source /opt/signoff/sdc.tcl
+   FAIL  clocks not propagated: clk_core clk_cfg
+   FAIL  12458 unconstrained endpoints, such as {out_data[0]} {out_data[100]} ...
+   FAIL  setup 667.72 ps, final database 671.48 ps, 3.76 ps apart (at most 0.50)
+   FAIL  hold 15.29 ps, final database 6.06 ps, 9.23 ps apart (at most 0.50)
 
 Open points
 ===========
 
-* The read-back's FF hold in shift mode at the top, -10.8 ps from ``in_valid`` to ``u_sequencer/mark_b``, is not
-  what sign-off read for the same path in rebuild-3 (0.0 ps), from the same SDC and equal parasitics. The SDC
-  takes the mean clock arrival at ``u_collect/base_b[3]`` (387 ps at FF) in the read-back, and at
-  ``u_feed/feed_data[464]`` in sign-off. We have not found why the two means differ, so the read-back's slack is
-  no sign-off figure.
-* The top flow's final timing (``flow/top/final.tcl``) reads the database by its stored names, and loses the
-  parasitics of the cloned register-file gate (``clone_1_u_regs/group_gate/icg``, 44 warnings in rebuild-3's
-  ``final.log``). The top's views escape those names in memory first, and the flow scripts are unchanged. The
-  tile's database reads its SPEF without a lost name.
+* The top flow's final timing (``flow/top/final.tcl``) and its ECO read ``6_final.spef`` and ``9_eco.spef`` by
+  the database's stored names, and lose the parasitics of cloned clock-gate nets (64 STA-1650 warnings in
+  rebuild-8's ``final.log``, 124 in ``eco.log``). The hand-off SPEF sets the divider to ``|`` and reads with
+  every name found, and the writer's reference session reads that file.
 * No read-back compares the Liberty's arcs with timing of the layout, and the GDS is not run through DRC or LVS
   here. Sign-off does the latter.
-* ``make handoff`` ran inside rebuild-8's ``make signoff`` in a clean clone (release 1.0) and read all 40 views
-  back; that ``make signoff`` ran in two invocations, the second after a fix of the top's ECO script.
+* The hand-off SDC names about 7,500 pins in shift, so it must be written again after any change of the
+  layout.

@@ -1069,3 +1069,22 @@ Known weaknesses of the frozen RTL:
 * The shadow set's gate enables are decoded from the register port's pins in the cycle of the
   write, not taken from a flop. The 2.5 ns budget on those pins leaves half of the ``clk_cfg``
   period for the decode.
+
+Known weaknesses of the flow
+============================
+
+* The flat timing check counts port budgets from the top's own reference register, as signoff and the top's
+  Liberty do. On rebuild-7 it read ``in_valid``'s hold at FF at +0.2 ps where signoff read -1.2 ps, so it does
+  not stand in for signoff's hold.
+* The top's hold repair takes the tiles' early delays 2 points under the SDC's derate, because the flat check
+  had read a tile's output 4.3 ps earlier than the tile's fast view gives it (rebuild-6).
+* The ECO routes the whole top again whenever a cell changes. That lengthened three port nets over the slew
+  limit in rebuild-7, and an incremental route of the changed nets stopped on DRT-1231 in a probe (rebuild-6).
+  Global route now splits the long nets of input ports and macro outputs, but the ECO still judges slew before
+  its route and does not repair after it. Rebuild-8's worst slew is 303.6 ps against 320 ps.
+* The flow's own extraction keeps ``/`` as the SPEF divider, so the ECO and final stages lose the parasitics of
+  cloned clock-gate nets whose names hold a plain ``/`` (STA-1650 warnings). The hand-off SPEF and signoff's
+  extraction read with every name found.
+* The top's shift SDC holds ``scan_en`` at the port, which OpenSTA does not pass through an ``ICG`` cell's
+  test enable, so the hand-off writes the shift SDC with the enable held at the pins instead
+  (*Wharfe-NSQ hand-off views*, section Notes on each view).

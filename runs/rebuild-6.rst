@@ -174,7 +174,7 @@ Own checks, simulations, power and hand-off
   against rebuild-4's breakdown mostly in ``u_in_stage`` (0.73 mW) and the tiles (0.36 mW); ``u_feed`` fell by
   only 0.12 mW, and its Y logic still draws 0.76 mW with Y off, so the capture lanes' zero load gave far less
   than the 1.15 mW that power-breakdown-2 had estimated (``doc/power.rst``, section The design as built).
-* ``make handoff`` wrote every view of both levels from the final top and read all 40 back.
+* ``make handoff`` wrote every view of both levels from the final top and read all 20 back.
 
 Not run or not checked
 ----------------------

@@ -149,7 +149,7 @@ ran on the final top beside the signoff run, all with exit 0.
 
 Scan shift (tile 8 chains, 508 shifts; top 68 chains, 2,552 shifts), the four-state reset simulations, the lane and
 capture checks pass, and every bad input of the checks and simulations fails as it must. ``make handoff`` wrote
-every view of both levels and read all 40 back. Flat timing at FF now reads the same input path that signoff
+every view of both levels and read all 20 back. Flat timing at FF now reads the same input path that signoff
 misses, at +0.2 ps against signoff's -1.2 ps. The hold buffers on the final top are 276, 267, 89 and 559 by class
 (1,191), as after global route, and the ECO's five delay cells.
 

@@ -170,7 +170,7 @@ Own checks, simulations, power and hand-off
 
 Run by ``make signoff`` on the final databases, all with exit 0:
 
-* ``make handoff``: every view of both levels written and all 40 read back.
+* ``make handoff``: every view of both levels written and all 20 read back.
 * ``make checks``: tile utilization 57.4%, channels 10.37 um, nothing in the keep-out below M8, SLVT tile 10.0%,
   top 11.7%, design 10.3% (of 199,207 cells), flops behind clock gates tile 98.1%, top 92.0%, design 96.3%;
   flat timing passes in all six sessions, worst hold 5.6 ps at FF (func and shift), across the tile boundary
