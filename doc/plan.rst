@@ -1054,6 +1054,19 @@ constant in the commit crossing (design review case R3-1), and the review of its
 and R3-3. From here on an RTL change needs a reason from a report, a review or a failing test,
 named in its commit message.
 
+Changes after the freeze:
+
+* 2d917a8 arms the RTL's assertions only after a reset has been seen.
+* 2739010 puts the register file's shadow set behind one clock gate per field.
+* 56982fd and b78e817 load zero into a disabled rail's input lanes (run power-breakdown-1).
+* 326d348 loads zero once into the feed's capture lanes of a rail that no group reads (run
+  power-breakdown-2), checked by ``make sims-capture``.
+* f91c8b4 puts the register file's held and pending sets behind clock gates of their own (the gating
+  check of rebuild-6).
+
+A root gate per polarization in the tile was withdrawn after review (*Wharfe-NSQ design review*,
+case R4-1).
+
 Known weaknesses of the frozen RTL:
 
 * Some tile inputs reach logic and clock-gate enables before any register. ``feed_slot`` drives
