@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 # Run as: openroad -python -exit scripts/hold_classes.py --db LEVEL.odb [--db ...]
 import argparse
+import re
 import sys
 
 import odb
 
 HOLD_PREFIX = "hold"
+# Hold repair names a buffer after the module of the pin that it serves (u_feed/hold123), so the leaf is matched.
+HOLD_NAME = re.compile(r"(^|/)hold\d+$")
 
 
 def read_block(path):
@@ -16,7 +19,7 @@ def read_block(path):
 
 
 def is_hold(inst):
-    return inst.getName().startswith(HOLD_PREFIX)
+    return HOLD_NAME.search(inst.getName().replace("\\", "")) is not None
 
 
 def driver_of(net):
