@@ -313,6 +313,20 @@ tile if it is sized for the cells that the tree and repair add.
 Results on the routed top
 =========================
 
+rebuild-9
+---------
+
+The final top of rebuild-9 (release 1.0.1, one uninterrupted ``make signoff`` from a clean checkout of
+b05e287), whose layout equals rebuild-8's, with the final tile. ``make checks`` at 4 threads inside its ``make
+signoff`` gave rebuild-8's figures in every line: keep-out clean, channels 10.37 um, tile utilization 57.4%,
+SLVT tile 10.0%, top 11.7%, design 10.3% (20,479 of 199,207 cells), flops behind gates tile 98.1%, top 92.0%,
+design 96.3% (22,328 of 23,196), and flat timing passing in all six sessions with the figures of the table
+below (worst hold 5.6 ps at FF, 5.9 ps across the tile boundary, 10.1 ps at the inputs). ``make checks-bad``, run in the same clone beside the final steps
+of ``make signoff``, passed: every broken copy failed its check and was named (tile utilization 60.4%, a
+channel of 15.37 um, each of the six shapes in the keep-out, SLVT tile 55.0%, top 55.9%, design 55.1%, flops
+behind gates tile 81.7%, design 84.9%), and the planted load on ``code_data[0]`` failed func SS setup across
+the tile boundary at -2,634.4 ps.
+
 rebuild-8
 ---------
 

@@ -705,13 +705,13 @@ Cell counts
 
 The requirements estimate 23,000 cells per tile and 17,000 at the top, about 201,000 placed cells in all,
 for the planned order 4. The RTL is built at order 6, the largest order allowed. The tables below count the
-cells of run rebuild-3 (commit 2739010) per unit, once in the synthesized netlists (the ``stat`` of every
+cells of run rebuild-9 (release 1.0.1, commit b05e287) per unit, once in the synthesized netlists (the ``stat`` of every
 module that ``flow/common/synth.tcl`` keeps) and once in the final databases, where the instance names keep
 the module paths. Cells that the layout flow adds are counted apart from the units: clock-tree cells, hold
 buffers, port buffers and repair buffers. Tie cells are counted apart too, because placement gives every
 tied pin its own tie. Areas are standard-cell areas from the cell views, and flops are counted in the
 synthesized netlist. ``make cell-table`` writes the tables into ``build/docs/cell_table.rst`` from the files
-named in their first line, copied from rebuild-3's build folder.
+named in their first line, in rebuild-9's build folder.
 
 .. Written by make cell-table (scripts/cell_table.py) from build/synth/nsq_tile/stat.txt,
    build/synth/nsq_tile.v, build/tile/6_final.odb, build/top/reports/synth/stat.txt, build/top/1_synth.v and
@@ -738,7 +738,7 @@ named in their first line, copied from rebuild-3's build folder.
      - 640
      - 1,227.4
      - 9,536
-     - 1,255.5
+     - 1,255.7
    * - Dither
      - 3,332
      - 224
@@ -750,13 +750,13 @@ named in their first line, copied from rebuild-3's build folder.
      - 160
      - 62.2
      - 392
-     - 73.8
+     - 74.0
    * - Tile feed
      - 3,201
      - 822
      - 451.2
-     - 3,040
-     - 502.2
+     - 3,043
+     - 503.0
    * - Tile code
      - 372
      - 115
@@ -779,14 +779,14 @@ named in their first line, copied from rebuild-3's build folder.
      -
      -
      -
-     - 459
-     - 100.7
+     - 461
+     - 101.8
    * - Hold buffers
      -
      -
      -
-     - 1,363
-     - 99.4
+     - 596
+     - 43.4
    * - Port buffers
      -
      -
@@ -797,14 +797,14 @@ named in their first line, copied from rebuild-3's build folder.
      -
      -
      -
-     - 480
-     - 54.6
+     - 495
+     - 55.6
    * - Standard cells
      - 19,151
      - 2,014
      - 2,430.8
-     - 21,050
-     - 2,806.1
+     - 20,303
+     - 2,753.4
 
 .. list-table:: Cells of ``nsq_top`` without the tiles
    :header-rows: 1
@@ -817,41 +817,41 @@ named in their first line, copied from rebuild-3's build folder.
      - Final cells
      - Area (um2)
    * - Input stage (u_in_stage)
-     - 5,169
-     - 1,097
-     - 639.6
-     - 4,831
-     - 695.8
+     - 5,761
+     - 1,101
+     - 691.1
+     - 5,376
+     - 745.9
    * - Sequencer (u_sequencer)
-     - 1,286
+     - 1,281
      - 173
-     - 163.5
-     - 1,204
-     - 170.4
+     - 161.4
+     - 1,208
+     - 168.9
    * - Tile feed (u_feed)
-     - 10,944
-     - 2,843
-     - 1,511.3
-     - 10,290
-     - 1,682.9
+     - 11,541
+     - 2,855
+     - 1,566.2
+     - 10,841
+     - 1,740.1
    * - Collect (u_collect)
      - 5,374
      - 1,689
      - 854.4
-     - 5,078
-     - 957.8
+     - 5,086
+     - 960.0
    * - Output stage (u_out_stage)
      - 3,063
      - 840
      - 444.5
-     - 2,859
-     - 491.9
+     - 2,856
+     - 490.7
    * - Register file (u_regs)
-     - 1,199
+     - 1,083
      - 425
-     - 190.3
-     - 1,125
-     - 218.3
+     - 172.1
+     - 1,035
+     - 201.0
    * - SRAM wrappers, logic
      - 24
      - 0
@@ -862,8 +862,8 @@ named in their first line, copied from rebuild-3's build folder.
      - 8
      - 1
      - 0.8
-     - 4
-     - 0.6
+     - 111
+     - 13.6
    * - Tie cells
      - 21
      - 0
@@ -874,32 +874,32 @@ named in their first line, copied from rebuild-3's build folder.
      -
      -
      -
-     - 2,315
-     - 491.3
+     - 2,245
+     - 481.1
    * - Hold buffers
      -
      -
      -
-     - 7,772
-     - 792.9
+     - 4,204
+     - 429.2
    * - Port buffers
      -
      -
      -
-     - 967
-     - 70.7
+     - 951
+     - 69.5
    * - Repair buffers (slew, capacitance, setup)
      -
      -
      -
-     - 2,378
-     - 402.0
+     - 2,006
+     - 305.3
    * - Standard cells
-     - 27,088
-     - 7,068
-     - 3,811.6
-     - 39,687
-     - 6,018.7
+     - 28,156
+     - 7,084
+     - 3,897.6
+     - 36,783
+     - 5,649.5
    * - Macros: 12 x ``fakeregfile_128x64``
      -
      -
@@ -911,15 +911,15 @@ named in their first line, copied from rebuild-3's build folder.
      -
      -
      - 8
-     - 37,922.0
+     - 40,583.3
 
-Physical-only cells, not counted above: tile 31,744 (1,670.1 um2), top 1,330,253 (38,602.0 um2). Whole design
-with 8 tiles: 180,296 synthesized and 208,087 final standard cells.
+Physical-only cells, not counted above: tile 33,135 (2,046.1 um2), top 1,432,342 (41,584.7 um2). Whole design
+with 8 tiles: 181,364 synthesized and 199,207 final standard cells.
 
 Tile
 ----
 
-The tile is 17% under the estimate at synthesis and 8% under it on the final layout, although the estimate
+The tile is 17% under the estimate at synthesis and 12% under it on the final layout, although the estimate
 is for order 4 and the tile is built at order 6. The estimate was high for the engine as written.
 
 * An engine has 1,943 cells at order 6: 253 in the loop, 235 in each history tap (284 in the first, which
@@ -932,15 +932,15 @@ is for order 4 and the tile is built at order 6. The estimate was high for the e
   order 6 on earlier RTL, so the tile at order 4 would be about 14,500 cells synthesized.
 * The dither takes 17% of the tile, since every engine multiplies 8 LFSR bits by its 6-bit amplitude on
   every sample (``rtl/nsq_dither.sv``).
-* The layout adds 2,500 cells, 12% of the final tile: 1,363 hold buffers (885 of them on scan shift paths
-  into ``SI`` pins and 414 on paths from the tile's input ports), 480 repair buffers, 459 tree cells and 198
-  port buffers. Placement removes 600 of the synthesized cells, mostly the netlist's buffers.
+* The layout adds 1,750 cells, 9% of the final tile: 596 hold buffers (354 of them on paths from the tile's
+  input ports, 71 on scan shift paths into ``SI`` pins), 495 repair buffers, 461 tree cells and 198 port
+  buffers. Placement removes about 600 of the synthesized cells, mostly the netlist's buffers.
 
 Top
 ---
 
-The top is 59% over the estimate at synthesis and 133% over it on the final layout. Four parts of the RTL
-make the excess at synthesis.
+The top is 66% over the estimate at synthesis and 116% over it on the final layout. Four parts of the RTL
+make the excess at synthesis. The counts of flops and inverters in the first item are rebuild-3's.
 
 * Registers and their inverters. The top holds 7,068 flops and 5,627 inverters. A flop of the kit has a QN
   output only, so a register that feeds another register, a macro pin or a port needs an inverter, and a
@@ -960,14 +960,14 @@ make the excess at synthesis.
 * Netlist buffers. Synthesis writes 1,739 buffers where one wire drives several ports. Placement removes
   most of them, so the units' final counts are about 6% under their synthesized ones.
 
-On the final layout 14,272 cells stand beside the units.
+On the final layout 10,246 cells stand beside the units.
 
-* 7,772 hold buffers. Of these, 4,416 are on scan shift paths into ``SI`` pins, 1,587 on paths from the input
-  ports (whose minimum input delay is 0 ps from the mean clock arrival), 435 on SRAM read data (the banks'
-  clock branches run 57 to 79 ps ahead of the registers at FF in the tree stage's report, to meet the
-  macro's input hold), 83 on tile outputs and 1,248 on other functional paths.
-* 2,315 clock-tree cells, for 441 clock gates and the two SRAM branches.
-* 2,378 repair buffers for slew, capacitance and setup, and 967 port buffers.
+* 4,204 hold buffers (``make hold-classes``): 881 on paths from the input ports, whose minimum input delay is
+  0 ps from the mean clock arrival, 276 on scan shift paths into ``SI`` pins only, 89 on both kinds and 2,958
+  on functional paths only. 2,093 of them are in place after the tree stage. The SRAMs' clock branches run
+  ahead of the registers to meet the macro's input hold.
+* 2,245 clock-tree cells, for 445 clock gates and the two SRAM branches.
+* 2,006 repair buffers for slew, capacitance and setup, and 951 port buffers.
 * 840 tie cells, 768 of them on the SRAMs' write masks. ``nsq_sram_2p`` ties ``wmask_in`` high, which
   synthesis maps to one tie per wrapper and placement to one tie per pin.
 
@@ -987,7 +987,7 @@ the layout flow adds.
 
    * - Item
      - Estimate
-     - rebuild-3, order 6
+     - rebuild-9, order 6
      - Planned
    * - Tile, synthesized
      - -
@@ -995,24 +995,28 @@ the layout flow adds.
      - 19,200 cells
    * - Tile, final
      - 23,000 cells at 0.11 um2
-     - 21,050 cells, 2,806 um2
-     - 21,000 cells, 2,800 um2
+     - 20,303 cells, 2,753 um2
+     - 20,300 cells, 2,750 um2
    * - Tile outline
      - 4,360 um2, 52 by 83 um
-     - 54.864 by 86.4 um, 4,740 um2
+     - 56.592 by 89.640 um, 5,073 um2, routed at 57.4%
      - 56.592 by 89.640 um, 5,073 um2, routed at 58%
    * - Top without the tiles, synthesized
      - -
-     - 27,088 cells, 3,812 um2
-     - 27,100 cells
+     - 28,156 cells, 3,898 um2
+     - 28,200 cells
    * - Top without the tiles, final
      - 17,000 cells
-     - 39,687 cells, 6,019 um2
-     - 40,000 cells, 6,000 um2, of which 7,800 hold buffers
+     - 36,783 cells, 5,649 um2
+     - 36,800 cells, 5,650 um2, of which 4,200 hold buffers
    * - Design, final
      - 201,000 cells
-     - 208,087 cells
-     - 208,000 cells
+     - 199,207 cells
+     - 199,200 cells
+
+Rebuild-3 (commit 2739010), which these tables counted before, had a tile of 21,050 final cells in a 54.864
+by 86.4 um outline and a top of 27,088 synthesized and 39,687 final cells, 7,772 of them hold buffers. The run
+records from rebuild-4 on give the changes in between.
 
 At order 4 the tile would be about 14,500 cells synthesized, and the top about 450 cells smaller, for the
 16 tap bits fewer in each of the 14 coefficient copies.

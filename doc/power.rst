@@ -71,14 +71,14 @@ Windows
 The design as built
 ===================
 
-The table of power by run and the ratios come from rebuild-8 (release 1.0: both levels from their RTL in one
-clean clone, files of 0ad3412), ``make power`` in its ``make signoff``. The breakdowns by unit and by tree level
-further down come from rebuild-7 (top from cdc5392 on rebuild-4's tile build), whose power by run lies within
-0.15 mW of rebuild-8's in every group; ``make power-breakdown`` was not run on rebuild-8. rebuild-7 ran ``make power`` on the final netlists of both levels with their SPEF (the tile's SPEF read
-for each of the eight copies), ``make power-breakdown`` on the same files and traces, and ``make checks-gating``
-and ``make checks-slvt`` on the same final databases. Each trace annotated 710,749 pin activities. Power is in mW at TT (0.7 V, 25 C).
+Every figure below comes from rebuild-9 (release 1.0.1: both levels from their RTL in one uninterrupted ``make
+signoff`` from a clean checkout of b05e287, whose layout equals rebuild-8's). ``make power`` in that ``make
+signoff`` ran on the final netlists of both levels with their SPEF (the tile's SPEF read for each of the eight
+copies), and ``make power-breakdown`` afterwards in the same clone, which simulated the three runs again, on the
+same files. ``make checks-gating`` and ``make checks-slvt`` ran on the same final databases. Power by run equals
+rebuild-8's to the microwatt. Power is in mW at TT (0.7 V, 25 C).
 
-.. list-table:: Power by run, rebuild-8
+.. list-table:: Power by run, rebuild-9
    :header-rows: 1
    :widths: 16 12 12 14 12 14 12 10
 
@@ -118,17 +118,17 @@ and ``make checks-slvt`` on the same final databases. Each trace annotated 710,7
 * **Ratios.** Idle is 8.9% of full load against at most 15%. One polarization off is 59.8% against at most 60%,
   so both pass, the second with 0.2 points to spare.
 * **Leakage** is given apart and is part of the three groups before it: 0.41 mW at full load, 0.58 mW idle, 0.49
-  mW one_pol (rebuild-8), standard cells only. Leakage at SS is several times higher; no SS figure was run.
+  mW one_pol, standard cells only. Leakage at SS is several times higher; no SS figure was run.
 * **SRAMs.** The simulated view (the kit's single typical SRAM model) gives 64.9 mW for the 12 macros at full
   load, 5.4 mW a macro, and is an estimate. The power grid and its IR-drop check take the requirements' 3 mW a
   macro (36 mW for the 12). SRAM power is in neither ratio.
-* **Gated flops** (rebuild-8, the same as rebuild-7). Tile 1,976 of 2,014 flops behind clock gates (98.1%), top 6,520 of 7,084 (92.0%), the design
+* **Gated flops**. Tile 1,976 of 2,014 flops behind clock gates (98.1%), top 6,520 of 7,084 (92.0%), the design
   (top and eight tiles) 22,328 of 23,196 (96.3%), against at least 90% at each level. The register file's held
   and pending sets, behind gates of their own since rebuild-7, brought the top from 89.9%.
-* **SLVT share** (rebuild-8). Tile 2,021 of 20,303 cells (10.0%), top 4,311 of 36,783 (11.7%), the design 20,479
+* **SLVT share**. Tile 2,021 of 20,303 cells (10.0%), top 4,311 of 36,783 (11.7%), the design 20,479
   of 199,207 (10.3%).
 
-.. list-table:: Standard-cell power by unit, rebuild-7
+.. list-table:: Standard-cell power by unit, rebuild-9
    :header-rows: 1
    :widths: 30 14 14 14 14
 
@@ -138,42 +138,42 @@ and ``make checks-slvt`` on the same final databases. Each trace annotated 710,7
      - idle
      - one_pol / workload
    * - eight tiles (each about 12.5)
-     - 99.723
-     - 57.142
+     - 99.688
+     - 57.124
      - 5.205
      - 57.3%
    * - ``u_feed``
-     - 15.840
+     - 15.837
      - 10.006
-     - 1.416
+     - 1.417
      - 63.2%
    * - ``u_collect``
-     - 10.010
-     - 6.366
-     - 1.545
+     - 10.021
+     - 6.374
+     - 1.543
      - 63.6%
    * - ``u_in_stage``
-     - 8.088
-     - 5.016
-     - 1.375
-     - 62.0%
+     - 8.252
+     - 5.172
+     - 1.522
+     - 62.7%
    * - ``u_out_stage``
      - 4.204
      - 2.520
-     - 0.271
+     - 0.272
      - 59.9%
    * - top level (tree trunk, reset and tile wiring)
-     - 3.650
-     - 2.966
-     - 2.275
-     - 81.3%
+     - 3.667
+     - 2.967
+     - 2.274
+     - 80.9%
    * - ``u_sequencer``, ``u_regs``, SRAM wrappers
      - 1.528
-     - 1.515
-     - 0.484
-     - 99.1%
+     - 1.517
+     - 0.485
+     - 99.3%
 
-.. list-table:: Standard-cell power by clock-tree level, rebuild-7
+.. list-table:: Standard-cell power by clock-tree level, rebuild-9
    :header-rows: 1
    :widths: 40 14 14 14
 
@@ -198,33 +198,33 @@ and ``make checks-slvt`` on the same final databases. Each trace annotated 710,7
      - 14.656
      - 0.486
    * - tiles: hold buffers
-     - 1.248
+     - 1.247
      - 0.595
      - 0.006
    * - tiles: other logic
-     - 48.059
-     - 25.098
+     - 48.024
+     - 25.082
      - 0.407
    * - top: tree above the gates and to ungated registers
-     - 5.244
-     - 5.244
-     - 5.244
+     - 5.243
+     - 5.243
+     - 5.243
    * - top: gates and tree below them
      - 11.396
      - 6.527
      - 0.219
    * - top: registers
-     - 13.600
-     - 7.553
+     - 13.604
+     - 7.555
      - 0.931
    * - top: hold buffers
-     - 1.227
-     - 0.843
-     - 0.395
+     - 1.352
+     - 0.969
+     - 0.530
    * - top: other logic
-     - 11.855
-     - 8.223
-     - 0.578
+     - 11.912
+     - 8.260
+     - 0.590
 
 Against rebuild-6 (85.624 mW one_pol, 59.8%), the gates of the register file's held and pending sets took
 ``u_regs`` from 0.337 to 0.100 mW in every run, and the top's registers from 13.764 to 13.600 mW at full load; the
