@@ -143,9 +143,11 @@ Each view is read in a session that did not write it, and the logs stay in ``rea
 Results
 =======
 
-We ran ``make handoff`` with four and five jobs of three threads on rebuild-8's final databases (release 1.0's
-layout) at commits d1b8af4 and b05e287, with the flows' files older than their scripts so that make left them
-alone. Every read-back passed, with the same figures at both commits.
+The figures are from rebuild-9, the build of release 1.0.1, whose ``make signoff`` at b05e287 ran ``make
+handoff`` on four jobs of three threads. All 26 read-backs passed. Before that build, ``make handoff`` had run on
+rebuild-8's final databases (release 1.0's layout, which rebuild-9 repeats) at d1b8af4 and b05e287, with the
+flows' files older than their scripts so that make left them alone. Its SDC files equal rebuild-9's byte for
+byte, and its figures are the same.
 
 .. list-table::
    :header-rows: 1
@@ -175,8 +177,8 @@ alone. Every read-back passed, with the same figures at both commits.
      - 466.56 by 233.28 um, 167 cells
 
 The worst slack of each read-back equalled its reference session's to the hundredth of a ps. The table gives the
-read-back's figures beside signoff's of rebuild-8 at aaddd43 (the lower of setup and output setup, and of hold
-and output hold).
+read-back's figures beside signoff's (the lower of setup and output setup, and of hold and output hold), which
+are the same in rebuild-8 at aaddd43 and in rebuild-9.
 
 .. list-table:: Worst setup and hold in the SDC read-back against signoff (ps)
    :header-rows: 1
@@ -245,8 +247,8 @@ the port, and the hand-off SDC with the conditions kept and ``scan_en`` held at 
 corner. The flow itself times the shift paths with ``scan_en`` free, in functional mode: the top's ECO stage read
 +6.1 ps of hold that way at both corners, the same as the shift read-back at FF.
 
-Each writer session of the top took 62 to 68 s and each SDC read-back 38 to 41 s, and the whole target
-about 9 minutes on four jobs.
+Each writer session of the top took 62 to 67 s and each SDC read-back 38 to 41 s. In rebuild-9 the whole
+target took 6 minutes on four jobs, from the first copy to the last read-back.
 
 The hand-off SDC sets the clocks propagated itself, and the read-back does not, so a session that reads the
 files as they stand gives these figures. A plain OpenSTA session (``sta``) on the top's logic netlist, FF SPEF

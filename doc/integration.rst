@@ -8,10 +8,11 @@ Wharfe-NSQ integration notes
 Behaviour at the ports and the register map are in *Wharfe-NSQ ports and registers*, and the design itself
 in *Wharfe-NSQ specification*.
 
-The figures below are from run rebuild-8 (both levels from their RTL in one clean clone, files of 0ad3412,
-signoff and release runs at aaddd43; the tile's build equals rebuild-4's, ab2baf9), unless another run is named; the tile views of rebuild-3 that are quoted
-are named as such. Figures that rest on the typical-only SRAM view are marked
-as estimates. Both levels are signed off (``SIGNOFF PASS`` in rebuild-8's release runs).
+The figures below are from run rebuild-9, the build of release 1.0.1 (both levels from their RTL in one
+uninterrupted ``make signoff`` from a clean checkout of b05e287), unless another run is named. Its layout equals
+that of rebuild-8 (release 1.0), and the tile views of rebuild-3 that are quoted are named as such. Figures that
+rest on the typical-only SRAM view are marked as estimates. Both levels are signed off (``SIGNOFF PASS`` in
+rebuild-9's signoff and release runs).
 
 Outline and pins
 ================
@@ -77,7 +78,7 @@ of the height; the obstructions of rebuild-8's final database) is kept for the D
 obstruction on each of M1 to M7 over the whole corner, and its standard-cell rows stop 2 um short of it.
 Only the block's M8 and M9 supply straps cross the corner.
 
-``make checks-targets`` found no cell, wire, via or fill below M8 in the keep-out of rebuild-8. The output
+``make checks-targets`` found no cell, wire, via or fill below M8 in the keep-out of rebuild-9. The output
 SRAMs, the collect and output stages and the DAC pins sit directly above it.
 
 Clocks and resets
@@ -172,7 +173,9 @@ Port budgets
 The block is constrained by ``constraints/nsq_top_func.sdc`` and ``constraints/nsq_top_shift.sdc``. Every
 budget counts from the mean arrival of the port's clock at the block's registers, not from the pin. The
 minimum delays are 0 ps throughout. Each input is driven by a ``BUFx2_ASAP7_75t_L`` and each output
-loaded with 5 fF.
+loaded with 5 fF. The hand-off SDC of each mode and corner (``build/handoff/nsq_top/nsq_top_MODE_CORNER.sdc``)
+names the register whose clock pin sits nearest that mean at its corner, so it reads without the signoff
+installation's helper, and the chip can take its budgets as they stand.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +238,7 @@ pins down, and 1.0% for the tile's grid from its M6 pins (``signoff/nsq_top.limi
 highest layer, so the drop of the chip's grid and package up to the M9 straps is outside this budget and must
 be budgeted by the chip.
 
-.. list-table:: Static IR drop (rebuild-8)
+.. list-table:: Static IR drop (rebuild-9)
    :header-rows: 1
 
    * - Level
@@ -252,7 +255,7 @@ be budgeted by the chip.
      - 0.22%
 
 The top's analysis takes 3 mW for each SRAM. The block draws 167.6 mW at TT in signoff's power run of the
-workload on rebuild-8, with the tiles by their Liberty views and the SRAMs by their typical-only view, so the
+workload on rebuild-9, with the tiles by their Liberty views and the SRAMs by their typical-only view, so the
 figure is an estimate. The power figures of the three testbench runs are in *Wharfe-NSQ power ratios*.
 
 Scan
@@ -286,14 +289,17 @@ synchronizer flops are left out.
 The longest chain sets the load time: 2,291 shifts, 22.9 us at the 100 MHz shift rate.
 
 * Shift: ``scan_en`` is held at 1, and both clocks run at 10 ns. ``scan_en`` is also the test enable of every
-  clock gate, so every gated flop shifts. Function in shift mode is not specified.
+  clock gate, so every gated flop shifts. Function in shift mode is not specified. The hand-off shift SDC holds
+  the enable at the scan flops' and tiles' pins and at 0 on the clock gates' test enables, because OpenSTA
+  passes no rising edge through an ``ICG`` cell whose test enable is held at 1 (*Wharfe-NSQ hand-off views*,
+  section Notes on each view).
 * Function: ``scan_en`` must be 0. The function-mode constraints hold it at 0, so no path with it at 1 is
   timed at 1.125 GHz.
 * Capture: with ``scan_en`` at 0, a capture pulse is a functional edge. ``scan_en`` is a constant in the
   constraints of both modes, so its own transitions are not timed, and a capture at the functional rate
   right after a shift is not covered. The chip must let ``scan_en`` settle before the capture edge.
 
-``make sims-scan`` shifted a sequence through every chain of rebuild-8's final netlists (tile 508 shifts,
+``make sims-scan`` shifted a sequence through every chain of rebuild-9's final netlists (tile 508 shifts,
 top 2,552 shifts) and passed. The bench and its rules are in *Scan and reset simulations*.
 
 Registers
@@ -308,8 +314,8 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views of each level under ``build/handoff/nsq_tile`` and
-``build/handoff/nsq_top``. In rebuild-8's ``make signoff`` it wrote every view of both levels from the final
-databases and read all 40 back.
+``build/handoff/nsq_top``. In rebuild-9's ``make signoff`` it wrote every view of both levels from the final
+databases and read all 26 back.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +336,9 @@ databases and read all 40 back.
    * - SPEF
      - Extracted parasitics, one file per corner
    * - SDC
-     - Constraints of the modes func and shift
+     - Constraints of the modes func and shift, one file for each mode and corner, with no file sourced.
+       A plain OpenSTA or OpenROAD session on the logic netlist, the SPEF and the Liberty finds no
+       unconstrained endpoint and the final database's worst slack
 
 The paths, the commands that build each view and the read-back of each are in *Wharfe-NSQ hand-off
 views*.
@@ -345,9 +353,6 @@ Known weaknesses and estimates
 * The ECO judges slew before its new route of the whole top and does not repair after it. In rebuild-7 that
   route took three scan nets over the 320 ps limit; rebuild-8 splits the long nets of ports and macro outputs
   at global route and reads 303.6 ps at the worst, 16.4 ps under the limit.
-* Release 1.0's ``make signoff`` ran in two invocations in one clone, the second after a fix of the ECO script
-  (run record *rebuild-8: both levels from a clean clone, with long nets of fixed drivers split at global
-  route*, section Not run or not checked).
 * Hold across the tile boundary reads a few ps worse flat than through the tile's views (4.3 ps on one path of
   rebuild-6), so the top's hold repair leaves that margin on the tiles' outputs. The chip should time the block with the hand-off Liberty views, which are written from the
   final layout of each level.

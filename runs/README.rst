@@ -547,6 +547,28 @@ not measured in that run.
      - -
      - -
      - power-breakdown-2.rst
+   * - rebuild-9 (top)
+     - top
+     - b05e287
+     - release 1.0.1: one uninterrupted make signoff from a clean checkout, both levels from their RTL, layout equal to rebuild-8's (netlists and DEF byte for byte); hand-off SDC a mode and corner, 26 read-backs pass; SIGNOFF PASS in make signoff and in its release run; every own check, simulation and power ratio passes
+     - +19.8
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 5,649.5 (top cell area, signoff)
+     - rebuild-9.rst
+   * - rebuild-9 (tile)
+     - tile
+     - b05e287
+     - the tile from its RTL in rebuild-9's clone, equal to rebuild-8's; SIGNOFF PASS, 28 passed (lock included), in make signoff and in its release run
+     - +7.6
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 2,753
+     - rebuild-9.rst
    * - rebuild-8 (top)
      - top
      - 0ad3412 (d1c1f1b to the route; signoff and release at aaddd43)
