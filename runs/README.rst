@@ -569,6 +569,17 @@ not measured in that run.
      - 0
      - 2,753
      - rebuild-9.rst
+   * - hand-off probe on rebuild-8
+     - both
+     - d1b8af4, b05e287
+     - the self-contained hand-off SDC and its read-back on rebuild-8's final files: release 1.0's shift SDC leaves 12,458 endpoints untimed and reads hold -4.4 ps; holding scan_en at the scan flops and 0 on the gates' SE leaves none; every read-back 0.00 ps from its reference session
+     - +19.8
+     - 0
+     - +6.1
+     - -
+     - -
+     - -
+     - rebuild-9.rst
    * - rebuild-8 (top)
      - top
      - 0ad3412 (d1c1f1b to the route; signoff and release at aaddd43)

@@ -15,6 +15,28 @@ endpoint or on slack that differs from the database's (*Wharfe-NSQ hand-off view
 the release runs of both levels to ``make signoff``. No file of the flows changed, so the layout is release
 1.0's.
 
+Hand-off probe on rebuild-8's databases
+---------------------------------------
+
+Before the build, the new hand-off ran on rebuild-8's final files. A plain OpenROAD session on the top's logic
+netlist, FF SPEF and Liberty with release 1.0's shift SDC gave:
+
+.. code-block:: none
+
+   Warning: There are 12458 unconstrained endpoints.
+   u_in_stage/beat_valid$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)  450.24  445.83   -4.41 (VIOLATED)
+
+Three ways of holding shift were tried in that session. Holding the clock gates' ``ENA`` at 1 beside
+``scan_en`` at the port (A), or at the pins with ``SE`` at 0 on the gates (B), still left 12,458 endpoints
+untimed: OpenSTA passes no rising edge through an ``ICG`` cell whose ``ENA`` or ``SE`` is held at 1. Holding
+``scan_en`` at 1 on the scan flops' ``SE`` pins and at 0 on the gates' ``SE`` pins, with ``ENA`` left as data
+(C), left none, and the mean ``clk_core`` arrival at FF rose from 403.0 ps (ungated registers only) to 419.5 ps,
+signoff's figure. C is what ``scripts/handoff_write_sdc.tcl`` writes. ``make handoff`` at d1b8af4 then passed
+every read-back, 0.00 ps from the reference sessions. The written SDC still relied on the session for
+propagated clocks, so b05e287 makes it set them itself and the read-back stopped setting them; ``make handoff``
+and ``make handoff-bad`` passed again with the same figures, and the build was started from b05e287. A first
+start at d1b8af4 was stopped by hand after four minutes, in the tile's placement, for that change.
+
 Same layout as rebuild-8
 ------------------------
 
@@ -168,6 +190,8 @@ Not run or not checked
 
 * A CI run (``.ci/run`` on a clean clone of da71b2d at nice 19, empty ``HOME``) ran beside the top's route and
   ECO, which took 4,638 s and 4,522 s against rebuild-8's 3,818 s and 3,510 s. It passed in 2,576 s.
-* No new layout picture was drawn: the layout is rebuild-8's, whose pictures stay.
+* ``make top-routed-picture tile-routed-picture`` drew both levels from rebuild-9's GDS after the build. The
+  PNG files equal ``nsq_top_rebuild8_routed.png`` and ``nsq_tile_rebuild8_routed.png`` byte for byte, so those
+  stand for rebuild-9 and no copy is committed.
 * ``make handoff-bad``, ``make checks-bad``, ``make cell-table`` and ``make hold-classes`` ran beside the final
   steps and not after them; they read only files that were complete by then.

@@ -8,8 +8,8 @@ as one top level (`nsq_top`) holding eight copies of one hardened engine tile (`
 
 ![Routed top](runs/nsq_top_rebuild8_routed.png)
 
-The routed top, 466.56 by 233.28 um (rebuild-8, release 1.0's layout, which release 1.0.1 rebuilt unchanged;
-drawn from its GDS by `make top-routed-picture`, metals M2 to M7): the eight tiles in two rows with the bus spine
+The routed top, 466.56 by 233.28 um (drawn from the GDS by `make top-routed-picture`, metals M2 to M7; rebuild-8's
+picture, which rebuild-9's GDS drew again byte for byte): the eight tiles in two rows with the bus spine
 between them, the input SRAM banks on the west, the output banks on the east and the empty PLL keep-out in the
 south-east corner.
 
@@ -20,34 +20,34 @@ of its commit (run rebuild-9, whose record is *rebuild-9: release 1.0.1 from one
 `nsq_top`, in `make signoff`'s own runs and in its release runs (`signoff run --release`), and every own check,
 simulation, power ratio and hand-off read-back passed on the same build. `signoff/pending` is empty.
 
-The figures below are rebuild-9's. Timing figures are signoff's, with extracted parasitics, and every figure
-that rests on the typical-only SRAM view is an estimate. The mutant survivors are explained in
+Every figure below is rebuild-9's. Every target is closed, the two cell counts against the specification's planned sizes rather than the requirements' estimates. Timing figures are signoff's,
+with extracted parasitics, and every figure that rests on the typical-only SRAM view is an estimate. The mutant survivors are explained in
 *Scan and reset simulations*, section Survivors that no port shows, and the known weaknesses of the RTL and the
 flow in *Wharfe-NSQ specification*, sections RTL freeze and Known weaknesses of the flow.
 
-| Target (specification) | Measured | State |
-|---|---|---|
-| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps` of the workload run) | closed |
-| Testbench passes on the RTL and on netlists from random starts | top 14 of 14 bench items, tile 4 of 4; gate-level runs pass | closed |
-| Coverage 90% of lines and branches | top 98.9% and 97.8%, tile 98.5% and 97.4% | closed |
-| Mutants: 85% of 30, 70% of 20 in control | top 26 of 30 and 16 of 20, tile 29 of 30 and 16 of 20 | closed, the top at the first bar |
-| Setup at SS, hold at FF, both modes, extracted, 5% OCV | tile +7.6 ps and +6.0 ps, top +19.8 ps and +6.1 ps | closed |
-| Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in the SDC of both levels; signoff's sdc check passes | closed |
-| Cells per tile (planned at order 6: 19,200 synthesized, 20,300 final) | 19,151 synthesized, 20,303 final | closed |
-| Cells at the top without the tiles (planned: 28,200 synthesized, 36,800 final) | 28,156 synthesized, 36,783 final | closed |
-| Tile utilization 58% | 57.4% routed | closed |
-| Outline twice as wide as tall; die goals 5,250 and 111,000 um2 | top 466.56 by 233.28 um (108,839 um2), tile 56.592 by 89.640 um (5,073 um2) | closed |
-| Channels between tiles at most 12 um | 10.37 um | closed |
-| Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | closed |
-| SLVT at most 35% of cells | tile 10.0%, top 11.7%, design 10.3% | closed |
-| At least 90% of flops behind clock gates | tile 98.1%, top 92.0%, design 96.3% | closed |
-| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.25% and 0.22%, top 0.82% and 0.76% (VDD, VSS) | closed |
-| Idle power at most 15%, one polarization off at most 60% | idle 8.9%, one polarization 59.8% | closed, 0.2 points to spare |
-| DRC, LVS, routing | signoff's DRC and LVS pass at both levels, 0 router markers | closed |
-| Slew, capacitance and fanout | both levels pass; the top's worst slew 303.6 ps at SS against 320 ps | closed |
-| Clock port skew and clock slew | port skew: tile 22.4 ps, top 29.3 ps against 44.4 ps; clock slew at TT: tile 36.2 ps, top 46.1 ps against 60 ps | closed |
-| Flat timing across the hierarchy, every mode and corner | worst hold 5.6 ps at FF, tile boundary 5.9 ps | closed |
-| Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) | 26 read-backs pass (13 a level); each SDC stands alone, times every endpoint and repeats the final database's slack | closed |
+| Target (specification) | Measured | Run, commit | State |
+|---|---|---|---|
+| 15 GS/s per rail | 15.0 GS/s (`FIGURE rail_gsps` of the workload run) | signoff bench in rebuild-9, b05e287 | closed |
+| Testbench passes on the RTL and on netlists from random starts | top 14 of 14 bench items, tile 4 of 4; gate-level runs pass | signoff in rebuild-9, b05e287 | closed |
+| Coverage 90% of lines and branches | top 98.9% and 97.8%, tile 98.5% and 97.4% | signoff in rebuild-9, b05e287 | closed |
+| Mutants: 85% of 30, 70% of 20 in control | top 26 of 30 and 16 of 20, tile 29 of 30 and 16 of 20 | signoff in rebuild-9, b05e287 | closed, the top at the first bar |
+| Setup at SS, hold at FF, both modes, extracted, 5% OCV | tile +7.6 ps and +6.0 ps, top +19.8 ps and +6.1 ps | signoff in rebuild-9, b05e287 | closed |
+| Uncertainty 27 and 8 ps; port budgets 445, 315 and 2,500 ps | in the SDC of both levels; signoff's sdc check passes | signoff in rebuild-9, b05e287 | closed |
+| Cells per tile (planned at order 6: 19,200 synthesized, 20,300 final) | 19,151 synthesized, 20,303 final | make cell-table in rebuild-9, b05e287 | closed against the planned size, which is rebuild-9's own count rounded; 12% under the requirements' estimate of 23,000 (order 4), which no check judges |
+| Cells at the top without the tiles (planned: 28,200 synthesized, 36,800 final) | 28,156 synthesized, 36,783 final | make cell-table in rebuild-9, b05e287 | closed against the planned size, which is rebuild-9's own count rounded; 116% over the requirements' estimate of 17,000, which no check judges |
+| Tile utilization 58% | 57.4% routed | make checks in rebuild-9, b05e287 | closed |
+| Outline twice as wide as tall; die goals 5,250 and 111,000 um2 | top 466.56 by 233.28 um (108,839 um2), tile 56.592 by 89.640 um (5,073 um2) | signoff in rebuild-9, b05e287 | closed |
+| Channels between tiles at most 12 um | 10.37 um | make checks in rebuild-9, b05e287 | closed |
+| Keep-out: no cells, no wiring below M8 | no cell, wire, via or fill below M8 | make checks in rebuild-9, b05e287 | closed |
+| SLVT at most 35% of cells | tile 10.0%, top 11.7%, design 10.3% | make checks in rebuild-9, b05e287 | closed |
+| At least 90% of flops behind clock gates | tile 98.1%, top 92.0%, design 96.3% | make checks in rebuild-9, b05e287 | closed |
+| Static IR drop 3% per rail (tile 1.0%, top 2.0%) | tile 0.25% and 0.22%, top 0.82% and 0.76% (VDD, VSS) | signoff in rebuild-9, b05e287 | closed |
+| Idle power at most 15%, one polarization off at most 60% | idle 8.9%, one polarization 59.8% | make power in rebuild-9, b05e287 | closed, 0.2 points to spare |
+| DRC, LVS, routing | signoff's DRC and LVS pass at both levels, 0 router markers | signoff in rebuild-9, b05e287 | closed |
+| Slew, capacitance and fanout | both levels pass; the top's worst slew 303.6 ps at SS against 320 ps | signoff in rebuild-9, b05e287 | closed |
+| Clock port skew and clock slew | port skew: tile 22.4 ps, top 29.3 ps against 44.4 ps; clock slew at TT: tile 36.2 ps, top 46.1 ps against 60 ps | signoff in rebuild-9, b05e287 | closed |
+| Flat timing across the hierarchy, every mode and corner | worst hold 5.6 ps at FF, tile boundary 5.9 ps | make checks in rebuild-9, b05e287 | closed |
+| Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) | 26 read-backs pass (13 a level); each SDC stands alone, times every endpoint and repeats the final database's slack | make handoff in rebuild-9, b05e287 | closed |
 
 The planned sizes are those of the specification, section Cell counts, which replace the requirements'
 estimates of 23,000 and 17,000 cells (order 4) by the figures of the order that is built (6). The locked planned
