@@ -185,5 +185,36 @@ class ExtremesCase(unittest.TestCase):
                 self.assertEqual(len(seen.get((half, rail), ())), 6, ((half, rail), seen.get((half, rail))))
 
 
+class PolReturnCase(unittest.TestCase):
+    """Every Y block of slot B in round 1 of pol_return must change when those engines start from S_1."""
+
+    def test_early_lfsr_step_changes_every_slot_b_y_block(self):
+        case = next(entry for entry in make_cases.read_table(make_cases.TABLE) if entry["name"] == "pol_return")
+        order = model.read_order()
+        sets = make_cases.case_sets(case, order)
+        rails = make_cases.STIMULI[case["stimulus"]](random.Random(case["seed"]),
+                                                      case["beats"] * model.SAMPLES_PER_BEAT, case)
+        good = model.quantize_rails(rails, sets, order)
+        start = model.Engine.__init__
+
+        def stepped_start(self, slot, rail):
+            start(self, slot, rail)
+            if slot >= 8 and rail >= 2:
+                self.state = model.lfsr_next(self.state)
+
+        model.Engine.__init__ = stepped_start
+        try:
+            bad = model.quantize_rails(rails, sets, order)
+        finally:
+            model.Engine.__init__ = start
+        for slot in range(8, model.SLOTS):
+            first = model.USEFUL_SAMPLES * (model.SLOTS + slot)
+            useful = slice(first, first + model.USEFUL_SAMPLES)
+            for rail in range(2, model.RAILS):
+                self.assertNotEqual(good[rail][useful], bad[rail][useful], (slot, model.RAIL_NAMES[rail]))
+            for rail in range(2):
+                self.assertEqual(good[rail][useful], bad[rail][useful], (slot, model.RAIL_NAMES[rail]))
+
+
 if __name__ == "__main__":
     unittest.main()
