@@ -17,9 +17,10 @@ SIMS_TIMEOUT ?= 3600
 SIMS_TIME = /usr/bin/time -f "%e s" -o $(1).time timeout $(SIMS_TIMEOUT)
 
 .PHONY: sims sims-placed-netlists sims-scan sims-scan-tile sims-scan-top sims-reset sims-reset-rtl sims-reset-tile \
-  sims-reset-gates sims-bad sims-scan-bad sims-reset-bad sims-lanes sims-lanes-bad sims-capture sims-capture-bad
+  sims-reset-gates sims-bad sims-scan-bad sims-reset-bad sims-lanes sims-lanes-bad sims-capture sims-capture-bad \
+  sims-pol-return sims-pol-return-bad
 
-sims: sims-scan sims-reset sims-lanes sims-capture sims-bad
+sims: sims-scan sims-reset sims-lanes sims-capture sims-pol-return sims-bad
 
 # INPUT LANES
 # The lane checker is bound into the RTL input stage by its own Verilator build, since the signoff command's
@@ -59,6 +60,29 @@ sims-capture-bad:
 	! CAPTURE_CHECKS_DIR=$(CAPTURE_BAD)/no_zero THREADS=2 CAPTURE_CHECKS_RUNS=one_pol tb/capture_checks.sh \
 	  $(CAPTURE_BAD)/no_zero/nsq_feed.sv
 	grep -H "%Error.*capture lanes: " $(CAPTURE_BAD)/no_zero/run.one_pol.log
+
+# POLARIZATION RETURN AFTER A CORE RESET
+# The pol_return bench alone, with POL_RETURN_FEED as the tile feed, at the minimum core reset and at twice it.
+# Its bad input clocks the lane enable flops of slot B's Y rails from the root clock and loads them from the tile's
+# reset register, so they stay on after a reset until the root's next edge and the LFSRs leave S_0 one edge early.
+POL_RETURN_FEED ?= rtl/nsq_tile_feed.sv
+POL_RETURN_BAD := $(SIMS_DIR)/pol_return_bad
+
+sims-pol-return:
+	POL_RETURN_DIR=$(SIMS_DIR)/pol_return THREADS=2 tb/pol_return.sh $(POL_RETURN_FEED)
+
+sims-pol-return-bad:
+	mkdir -p $(POL_RETURN_BAD)
+	rm -f $(POL_RETURN_BAD)/run.*.log
+	sed -e '/begin : lane$$/a\    wire enable_clk = SLOT == 1 \&\& rail >= 2 ? root_clk : clk_core;' \
+	  -e '/begin : lane$$/,/lane_gate/s/posedge clk_core/posedge enable_clk/' \
+	  -e 's/lane_enable\[rail\] <= reset_next ||/lane_enable[rail] <= (SLOT == 1 \&\& rail >= 2 ? reset : reset_next) ||/' \
+	  $(POL_RETURN_FEED) > $(POL_RETURN_BAD)/nsq_tile_feed.sv
+	grep -q "posedge enable_clk" $(POL_RETURN_BAD)/nsq_tile_feed.sv
+	grep -q "? reset : reset_next) ||" $(POL_RETURN_BAD)/nsq_tile_feed.sv
+	! POL_RETURN_DIR=$(POL_RETURN_BAD) THREADS=2 tb/pol_return.sh $(POL_RETURN_BAD)/nsq_tile_feed.sv
+	grep -H "BENCH FAIL output beat 84 .* rail Y[IQ] (round 1, slot 8)" $(POL_RETURN_BAD)/run.32.log
+	grep -H "BENCH FAIL output beat 84 .* rail Y[IQ] (round 1, slot 8)" $(POL_RETURN_BAD)/run.64.log
 
 # PLACED NETLISTS
 # Written on request only, so that no rule here can start the placement flows.
@@ -192,4 +216,4 @@ sims-reset-bad: $(SIMS_DIR)/rtl/bad/reset_tb.vvp
 	grep -E '^cfg_ack: [0-9]+ failures' $(<D)/run.log
 	grep '^RESET FAIL' $(<D)/run.log
 
-sims-bad: sims-scan-bad sims-reset-bad sims-lanes-bad sims-capture-bad
+sims-bad: sims-scan-bad sims-reset-bad sims-lanes-bad sims-capture-bad sims-pol-return-bad

@@ -11,6 +11,13 @@ synth = "$top/1_synth.v"
 odb = "$top/6_final.odb"
 gds = "$top/6_final.gds"
 
+# Core reset with polarization Y off since the reset before, and Y back from round 1, at the minimum reset length
+# and at twice it
+[[extra_bench]]
+top = "nsq_pol_return_tb"
+files = ["tb/nsq_pol_return_tb.sv"]
+plusargs = ["+reset_cycles=32", "+reset_cycles=64"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nsq_top_func.sdc"]
