@@ -190,6 +190,94 @@ of use once. We also tried two copies outside make. One loads zero only after a 
 one_pol, swap and workload where a rail leaves use. One loads zero in every cycle out of use and fails
 all three on the edge at the end of cycle 2.
 
+Polarization return after a core reset
+======================================
+
+A root gate per polarization in the tile would clock the lane and engine gate enables of Y from the Y root
+(*Wharfe-NSQ design review*, case R4-1). With Y off since the last reset, such an enable can stay on after the
+next core reset, and the LFSRs of slot B's Y engines then step from S_0 to S_1 before their first sample.
+``tb/nsq_pol_return_tb.sv`` plays that sequence at the ports of ``nsq_top``. It is written from the
+specification alone, so it runs unchanged on a tile with either root structure.
+
+The run has three parts, on ``clk_core`` at 888.8 ps and ``clk_cfg`` at 5 ns.
+
+* Both resets at power-on, ``rst_cfg_n`` low across 8 ``clk_cfg`` edges and ``rst_core_n`` across 32
+  ``clk_core`` edges. The bench then writes the first set of the case ``pol_return`` (RAIL_EN 0x3, dither 24,
+  40, 24, 40) through the register port and commits it.
+* The first 156 beats of the case with Y off, on five cycles in six. Output beats 0 to 55 (round 0) are checked.
+* A core reset in mid-traffic across ``+reset_cycles`` edges, 32 (the minimum) or 64. Junk beats go on during
+  the reset and up to edge 9 after the rise, and edge 10 is left idle. RAIL_EN 0xF is written to the shadow
+  during the reset and read back. The whole case follows from beat 0, 168 beats and 100 zero beats to flush it,
+  so every line of its ``out.hex`` is checked. Once commit done has returned from the reload, the COMMIT is
+  written after beat 24, so RAIL_EN 0xF takes effect at round 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Rule
+   * - ``out_valid``
+     - At every ``clk_core`` edge from the third edge of the first reset, high exactly after the edge e+6 of every
+       edge e that accepts beat b+100
+   * - ``out_data``
+     - Line b of ``out.hex`` with ``out_valid``, otherwise the last value. All code 8 from the third edge of a
+       reset until the first output beat.
+   * - Round 1 set
+     - Captured on the third or fourth core edge after the COMMIT edge. Both must be at or after the edge that
+       accepts beat 0 and before the one that accepts beat 55, or the bench fails on its own schedule.
+   * - Register port
+     - Every access acknowledged within 16 ``clk_cfg`` cycles, the COMMIT of round 1 performed on the first edge
+       that samples it, STATUS never showing overrun
+   * - Counts
+     - 56 output beats checked before the second reset and 168 after it
+
+The first mismatch ends the run with ``BENCH FAIL``, the output beat, the lane and the round and block slot of
+the sample. A watchdog fails the run at 20 us. The case is 168 random beats (seed 14) with RAIL_EN 0x3 in round 0
+and 0xF from round 1, and the same dither and taps in both sets. The model test ``PolReturnCase``
+(``model/test_model.py``) checks that starting slot B's Y engines from S_1 changes every Y block of slot B in
+round 1 and no X block. The first beat that changes is output beat 84, the start of slot 8 in round 1. The test
+fails when the Y dither of the case is set to 0.
+
+The bad input of ``make sims-pol-return-bad`` is a copy of ``rtl/nsq_tile_feed.sv`` in which the lane enable
+flops of slot B's Y rails are clocked from the tile's root clock and load the tile's reset register in place of
+``reset_next``. They are on at the last edge of the reset and hold until the root opens at the group A start of
+round 0, which gives the Y lane clocks of slot B exactly one extra edge. This is the hazard of R4-1 on a tile
+with one root. In an Icarus waveform of tile 0 the LFSR of slot B YI steps from 0x1AB5 (S_0 of engine 6) to
+0x356B at 471.952 ns, while the unchanged RTL holds 0x1AB5 until its first sample at 561.722 ns. Both runs fail
+at the first Y sample of slot B in round 1::
+
+   BENCH FAIL output beat 84 of pol_return in part 2 (with input beat 184, edge 713): sample 0 rail YI (round 1, slot 8) code 5, expected 4 (core reset of 32 cycles)
+
+The run with the 64-cycle reset gives the same line at edge 745. We first tried the enable loaded from the reset
+register on the core clock. That enable is on only in the cycle after the reset, when the root gate is closed,
+so the lane clock took no extra edge and the bench passed on that copy.
+
+.. list-table:: Polarization return runs
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Run
+     - ``+reset_cycles=32``
+     - ``+reset_cycles=64``
+     - Time
+   * - Verilator, RTL of release 1.0.1
+     - pass
+     - pass
+     - build 33 s on 2 threads, run 0.05 s
+   * - Icarus, RTL of release 1.0.1
+     - pass
+     - pass
+     - build 1 s, run 9.3 and 9.8 s
+   * - Verilator, bad copy of the feed
+     - fails at output beat 84
+     - fails at output beat 84
+     -
+
+The bench is an ``[[extra_bench]]`` of ``signoff/nsq_top.toml`` with the same two runs. Signoff's bench check runs
+only the bench of ``designs/nsq_top.json``, and the extra bench counts in its coverage and mutant checks.
+``POL_RETURN_FEED`` gives ``make sims-pol-return`` another feed file.
+
 Running them
 ============
 
@@ -212,6 +300,9 @@ reports are ``SIMS_TILE_SCAN_REPORT`` and ``SIMS_TOP_SCAN_REPORT``.
      - The bad inputs, which pass only when the simulation fails as stated above
    * - ``sims-capture``, ``sims-capture-bad``
      - Capture lanes of the feed, with ``CAPTURE_FEED`` as the feed file (``rtl/nsq_feed.sv`` by default)
+   * - ``sims-pol-return``, ``sims-pol-return-bad``
+     - Core reset with Y off and Y back in round 1, with ``POL_RETURN_FEED`` as the tile feed
+       (``rtl/nsq_tile_feed.sv`` by default)
    * - ``sims-placed-netlists``
      - Writes the netlists of the placed databases into ``build/sims/placed``
 

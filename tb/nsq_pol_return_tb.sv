@@ -9,11 +9,13 @@ module nsq_pol_return_tb;
   localparam int OUTPUT_LAG = 6;
   localparam int CORE_RESET_MIN = 32;
   localparam int CFG_RESET_MIN = 8;
-  localparam int IGNORED_EDGES = 9;          // edges 1 to 9 after the rise; edge 10 may go either way
+  localparam int IGNORED_EDGES = 9;          // edges 1 to 9 after the rise, and edge 10 may go either way
   localparam int COMMIT_CAPTURE_LAST = 4;    // capture on the 3rd or 4th core edge after the COMMIT edge
   localparam longint CFG_PERIOD_PS = 5000;
   localparam longint CFG_OFFSET_PS = 1371;   // odd, while core edges fall on even picoseconds
   localparam logic [255:0] ALL_MID = {64{4'h8}};
+  localparam logic [511:0] INPUT_SENTINEL = {8{64'h0123456789abcdef}};
+  localparam logic [255:0] OUTPUT_SENTINEL = {4{64'hfedcba9876543210}};
 
   localparam logic [7:0] ADDR_RAIL_EN = 8'h01;
   localparam logic [7:0] ADDR_COMMIT = 8'h03;
@@ -139,14 +141,14 @@ module nsq_pol_return_tb;
   logic [7:0][31:0] set_after;
 
   task automatic load_case();
-    case_input[CASE_BEATS - 1] = 'x;
-    case_output[CASE_BEATS - 1] = 'x;
+    case_input[CASE_BEATS - 1] = INPUT_SENTINEL;
+    case_output[CASE_BEATS - 1] = OUTPUT_SENTINEL;
     for (int i = 0; i < 19; i++)
-      case_words[i] = 'x;
+      case_words[i] = 32'hA5A5A5A5;
     $readmemh("tests/cases/pol_return/in.hex", case_input);
     $readmemh("tests/cases/pol_return/out.hex", case_output);
     $readmemh("tests/cases/pol_return/sets.hex", case_words);
-    if ($isunknown(case_input[CASE_BEATS - 1]) || $isunknown(case_output[CASE_BEATS - 1]))
+    if (case_input[CASE_BEATS - 1] === INPUT_SENTINEL || case_output[CASE_BEATS - 1] === OUTPUT_SENTINEL)
       fail($sformatf("tests/cases/pol_return holds fewer than %0d beats", CASE_BEATS));
     if (case_words[0] !== 32'd0 || case_words[1] !== 32'h3 || case_words[9] !== 32'd1 || case_words[10] !== 32'hF
         || case_words[18] !== 32'hFFFFFFFF)
