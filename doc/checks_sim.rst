@@ -218,8 +218,8 @@ The run has three parts, on ``clk_core`` at 888.8 ps and ``clk_cfg`` at 5 ns.
    * - Check
      - Rule
    * - ``out_valid``
-     - At every ``clk_core`` edge from the third edge of the first reset, high exactly after the edge e+6 of every
-       edge e that accepts beat b+100
+     - At every ``clk_core`` edge from the third edge of the first reset. High after edge e+6 when edge e accepted
+       beat b+100 (b from 0), low after every other edge.
    * - ``out_data``
      - Line b of ``out.hex`` with ``out_valid``, otherwise the last value. All code 8 from the third edge of a
        reset until the first output beat.
@@ -268,15 +268,19 @@ so the lane clock took no extra edge and the bench passed on that copy.
    * - Icarus, RTL of release 1.0.1
      - pass
      - pass
-     - build 1 s, run 9.3 and 9.8 s
-   * - Verilator, bad copy of the feed
+     - build 1 s, run 8.8 and 9.7 s
+   * - Verilator and Icarus, bad copy of the feed
      - fails at output beat 84
      - fails at output beat 84
      -
 
 The bench is an ``[[extra_bench]]`` of ``signoff/nsq_top.toml`` with the same two runs. Signoff's bench check runs
-only the bench of ``designs/nsq_top.json``, and the extra bench counts in its coverage and mutant checks.
-``POL_RETURN_FEED`` gives ``make sims-pol-return`` another feed file.
+only the bench of ``designs/nsq_top.json``, and the extra bench counts in its coverage and mutant checks. We ran
+``signoff run signoff/nsq_top.toml`` with ``--only design,bench``, ``--only coverage`` and ``--only mutants`` on
+the RTL of release 1.0.1. All three pass, and both runs of the extra bench pass in the coverage and mutant
+builds. Coverage stays at 98.9% of lines and 97.8% of branches, and the mutant scores stay at 26 of 30 and 16 of
+20. The main bench already reaches the same lines, and none of the eight mutants that survive it is caught by
+this bench either.
 
 Running them
 ============
