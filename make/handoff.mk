@@ -123,7 +123,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach scenario,$(call handoff_scenarios),\
 	SDC_OUT=$@.tmp SDC_REFERENCE=$(@D)/reference/$(notdir $*).txt SDC_THREADS=$(HANDOFF_THREADS) \
 	$(call HANDOFF_RUN,$(@D)/reference/$(notdir $*)) $(HANDOFF_OPENROAD) -log $(@D)/reference/$(notdir $*).log \
 	  scripts/handoff_write_sdc.tcl > /dev/null
-	grep -E "^(scan_en|reference)" $(@D)/reference/$(notdir $*).log
+	grep -E "^(parasitics|scan_en|reference)" $(@D)/reference/$(notdir $*).log
 	mv $@.tmp $@
 
 # READ-BACK

@@ -4,8 +4,43 @@ foreach lib $::env(SDC_LIBS) {
   read_liberty $lib
 }
 read_db $::env(SDC_DB)
-read_spef $::env(SDC_SPEF)
 set block [ord::get_db_block]
+
+# PARASITICS
+# Cloned clock gates keep the plain '/' of the gate that they copy (clone_1_u_regs/group_gate/icg, with its net
+# clonenet_1_u_regs/group_clk), though no module instance leads to them, and read_spef finds none of those names on
+# the final database. At the top that left 144 registers about 1 ps early and moved the mean clock arrival, so such
+# names are escaped while the SPEF is read. A name still not found stops the session.
+proc read_parasitics {block spef} {
+  set modules {}
+  foreach module [$block getModInsts] {
+    dict set modules [$module getName] 1
+  }
+  set plain {}
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[regexp {^([^\\/]+)/} $name -> head] && ![dict exists $modules $head]} {
+      lappend plain $object $name
+      $object rename [string map {/ \\/} $name]
+    }
+  }
+  sta::redirect_string_begin
+  set status [catch {read_spef $spef} error]
+  set messages [sta::redirect_string_end]
+  foreach {object name} $plain {
+    $object rename $name
+  }
+  if {$status} {
+    error "$spef cannot be read: $error"
+  }
+  set lost [regexp -all -line {^.*not found.*$} $messages]
+  if {$lost} {
+    error "$spef: $lost warnings of names not found on the final database, such as [lindex [regexp -all -inline -line {^.*not found.*$} $messages] 0]"
+  }
+  puts "parasitics: $spef read, every name found ([expr {[llength $plain] / 2}] escaped while reading)"
+}
+
+read_parasitics $block $::env(SDC_SPEF)
 set corner $::env(SDC_CORNER)
 set source_file $::env(SDC_SOURCE)
 set channel [open $source_file]
@@ -89,7 +124,7 @@ close $channel
 set ::clock_tree_built 1
 read_sdc $reference_sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(SDC_SPEF)
+read_parasitics $block $::env(SDC_SPEF)
 
 set written [file rootname $::env(SDC_REFERENCE)].effective.sdc
 write_sdc -no_timestamp $written
