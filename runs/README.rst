@@ -569,6 +569,17 @@ not measured in that run.
      - 0
      - 2,753
      - rebuild-9.rst
+   * - handoff-1
+     - both
+     - ae59d74, 9baa21a
+     - make handoff on copies of rebuild-9's final files: 26 read-backs pass; the writer lost the cloned clock gates' wires and named other clk_core reference registers than signoff (func setup 136.50 and 195.40 ps against 137.39 and 194.52 at TT and FF); with the names escaped while the SPEF is read, every register and figure equals signoff's
+     - +19.8
+     - -
+     - +6.1
+     - -
+     - -
+     - -
+     - handoff-1.rst
    * - hand-off probe on rebuild-8
      - both
      - d1b8af4, b05e287
