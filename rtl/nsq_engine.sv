@@ -5,9 +5,9 @@ module nsq_engine
   parameter int SLOT = 0,
   parameter int RAIL = 0
 ) (
-  input  logic                    root_clk,      // clock of the feed's control stages
-  input  logic                    lane_clk,      // one edge per sample
-  input  logic                    engine_clk,    // runs while the pipeline holds samples
+  input  logic                    polarization_clk,  // root clock of the rail's polarization
+  input  logic                    lane_clk,          // one edge per sample
+  input  logic                    engine_clk,        // runs while the pipeline holds samples
   input  logic                    reset,
   input  logic [2:0]              tile_id,
   input  logic [7:0]              sample,
@@ -65,10 +65,11 @@ module nsq_engine
   assign partial[NSQ_ORDER+1] = sample_row;
 
   // HISTORY TAPS
-  // Each mask register drives a single tap. It runs on the clock of the
-  // feed's first-flag stages, so it matches a decode of those flags exactly.
-  // The first stage also takes the dither row.
-  always_ff @(posedge root_clk) begin
+  // Each mask register drives a single tap. It runs on the polarization's
+  // root, which always passes the edge before an engine edge, so the mask
+  // holds the decode of the feed's first flags whenever a tap loads. The first
+  // stage also takes the dither row.
+  always_ff @(posedge polarization_clk) begin
     mask <= mask_next;
   end
 

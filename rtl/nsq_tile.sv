@@ -25,7 +25,11 @@ module nsq_tile
   logic [2:0]                tile_index;
   logic                      root_enable;
   logic                      root_clk;
+  logic [1:0]                polarization_enable;
+  logic [1:0]                polarization_clk;    // X (rails 0, 1), Y (rails 2, 3)
   logic [1:0]                busy;
+  logic [1:0][3:0]           slot_need;
+  logic [3:0]                rail_need;
   logic [1:0][3:0]           lane_clk;
   logic [1:0][3:0]           engine_clk;
   logic [1:0][3:0][7:0]      sample;
@@ -50,12 +54,15 @@ module nsq_tile
     tile_index <= tile_id;
   end
 
-  // ROOT GATE
+  // ROOT GATES
   // Every gate enable of the tile is on in exactly the cycles where reset is
   // active, so that the reset reaches every gated register and no register
-  // takes an extra edge after it (the LFSRs would step).
+  // takes an extra edge after it (the LFSRs would step). The enables load
+  // reset_next from the pin, and every enable flop runs on clk_core, so none
+  // of them can miss an edge below a closed root. A word in the last reset
+  // cycle is ignored and opens no gate.
   always_ff @(posedge clk_core) begin
-    root_enable <= reset_next || feed_valid || |busy;
+    root_enable <= reset_next || !reset && feed_valid || |busy;
   end
 
   nsq_clock_gate root_gate (
@@ -65,6 +72,31 @@ module nsq_tile
     .gated_clk  (root_clk)
   );
 
+  // Each polarization root opens exactly when one of its lane or engine gates
+  // will, from the same next-cycle decodes. Plain instances are used here,
+  // because a loop variable of this module would be left as a parameter on
+  // the black-box instance in the top's synthesis.
+  assign rail_need = slot_need[0] | slot_need[1];
+
+  always_ff @(posedge clk_core) begin
+    polarization_enable[0] <= reset_next || |rail_need[1:0];
+    polarization_enable[1] <= reset_next || |rail_need[3:2];
+  end
+
+  nsq_clock_gate x_root_gate (
+    .clk        (clk_core),
+    .enable     (polarization_enable[0]),
+    .test_enable(scan_en),
+    .gated_clk  (polarization_clk[0])
+  );
+
+  nsq_clock_gate y_root_gate (
+    .clk        (clk_core),
+    .enable     (polarization_enable[1]),
+    .test_enable(scan_en),
+    .gated_clk  (polarization_clk[1])
+  );
+
   // SLOTS
   for (genvar slot = 0; slot < 2; slot++) begin : slot_feed
     nsq_tile_feed #(
@@ -72,6 +104,7 @@ module nsq_tile
     ) feed (
       .clk_core            (clk_core),
       .root_clk            (root_clk),
+      .polarization_clk    (polarization_clk),
       .test_enable         (scan_en),
       .reset               (reset),
       .reset_next          (reset_next),
@@ -96,7 +129,8 @@ module nsq_tile
       .half_high           (half_high[slot]),
       .half_next           (half_next[slot]),
       .code_rail           (code_rail[slot]),
-      .busy                (busy[slot])
+      .busy                (busy[slot]),
+      .rail_need           (slot_need[slot])
     );
 
     for (genvar rail = 0; rail < 4; rail++) begin : rail_engine
@@ -104,7 +138,7 @@ module nsq_tile
         .SLOT(slot),
         .RAIL(rail)
       ) engine (
-        .root_clk            (root_clk),
+        .polarization_clk    (polarization_clk[rail/2]),
         .lane_clk            (lane_clk[slot][rail]),
         .engine_clk          (engine_clk[slot][rail]),
         .reset               (reset),

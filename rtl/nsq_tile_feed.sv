@@ -6,6 +6,7 @@ module nsq_tile_feed
 ) (
   input  logic                          clk_core,
   input  logic                          root_clk,
+  input  logic [1:0]                    polarization_clk,  // X (rails 0, 1), Y (rails 2, 3)
   input  logic                          test_enable,
   input  logic                          reset,
   input  logic                          reset_next,  // reset in the next cycle
@@ -36,7 +37,8 @@ module nsq_tile_feed
   output logic                          half_high,
   output logic                          half_next,  // a half goes at the next edge
   output logic [3:0]                    code_rail,  // rails of the word being sent
-  output logic                          busy
+  output logic                          busy,
+  output logic [3:0]                    rail_need   // lane or engine gate of the rail opens next cycle
 );
 
   // Stage 0 holds the sample register, stage N the level register and the
@@ -60,6 +62,7 @@ module nsq_tile_feed
   logic [NSQ_TAPS_WIDTH-1:0]    taps;
   logic [23:0]                  amplitudes;
   logic [3:0]                   rail_enable;
+  logic [3:0]                   lane_need;
   logic [3:0]                   lane_enable;
   logic [STAGES-1:0]            valid;
   logic [STAGES-1:0][3:0]       rail_valid;
@@ -135,14 +138,18 @@ module nsq_tile_feed
 
   // SAMPLE LANES
   // Sample 2w of word w is taken in the cycle after the word arrives and
-  // sample 2w+1 in the next one, so the lane clocks run once per sample.
+  // sample 2w+1 in the next one, so the lane clocks run once per sample. A
+  // word in the last reset cycle is ignored, and its lane edge would step the
+  // LFSR off its seed.
   for (genvar rail = 0; rail < 4; rail++) begin : lane
+    assign lane_need[rail] = !reset && slot_word && rail_on[rail] || word && rail_enable[rail];
+
     always_ff @(posedge clk_core) begin
-      lane_enable[rail] <= reset_next || slot_word && rail_on[rail] || word && rail_enable[rail];
+      lane_enable[rail] <= reset_next || lane_need[rail];
     end
 
     nsq_clock_gate lane_gate (
-      .clk        (root_clk),
+      .clk        (polarization_clk[rail/2]),
       .enable     (lane_enable[rail]),
       .test_enable(test_enable),
       .gated_clk  (lane_clk[rail])
@@ -168,9 +175,20 @@ module nsq_tile_feed
         valid[stage] <= !reset && valid[stage-1];
       end
     end
+  end
 
-    always_ff @(posedge root_clk) begin
-      rail_valid[stage] <= reset ? 4'd0 : rail_valid_next[stage];
+  // Each rail's valid flags run on its polarization's root. This is exact,
+  // because a flag changes only at an edge where the rail's lane or engine
+  // gate, and so its root, is open.
+  for (genvar rail = 0; rail < 4; rail++) begin : rail_control
+    for (genvar stage = 0; stage < STAGES; stage++) begin : stage_flag
+      logic flag;
+
+      always_ff @(posedge polarization_clk[rail/2]) begin
+        flag <= !reset && rail_valid_next[stage][rail];
+      end
+
+      assign rail_valid[stage][rail] = flag;
     end
   end
 
@@ -199,8 +217,10 @@ module nsq_tile_feed
       engine_enable[rail] <= reset_next || |loading;
     end
 
+    assign rail_need[rail] = lane_need[rail] || |loading;
+
     nsq_clock_gate engine_gate (
-      .clk        (root_clk),
+      .clk        (polarization_clk[rail/2]),
       .enable     (engine_enable[rail]),
       .test_enable(test_enable),
       .gated_clk  (engine_clk[rail])
