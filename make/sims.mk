@@ -17,9 +17,10 @@ SIMS_TIMEOUT ?= 3600
 SIMS_TIME = /usr/bin/time -f "%e s" -o $(1).time timeout $(SIMS_TIMEOUT)
 
 .PHONY: sims sims-placed-netlists sims-scan sims-scan-tile sims-scan-top sims-reset sims-reset-rtl sims-reset-tile \
-  sims-reset-gates sims-bad sims-scan-bad sims-reset-bad sims-lanes sims-lanes-bad sims-capture sims-capture-bad
+  sims-reset-gates sims-bad sims-scan-bad sims-reset-bad sims-lanes sims-lanes-bad sims-capture sims-capture-bad \
+  sims-roots sims-roots-bad
 
-sims: sims-scan sims-reset sims-lanes sims-capture sims-bad
+sims: sims-scan sims-reset sims-lanes sims-capture sims-roots sims-bad
 
 # INPUT LANES
 # The lane checker is bound into the RTL input stage by its own Verilator build, since the signoff command's
@@ -59,6 +60,36 @@ sims-capture-bad:
 	! CAPTURE_CHECKS_DIR=$(CAPTURE_BAD)/no_zero THREADS=2 CAPTURE_CHECKS_RUNS=one_pol tb/capture_checks.sh \
 	  $(CAPTURE_BAD)/no_zero/nsq_feed.sv
 	grep -H "%Error.*capture lanes: " $(CAPTURE_BAD)/no_zero/run.one_pol.log
+
+# TILE ROOT GATES
+# The root-gate checker is bound into every tile, once in the main bench and once in a bench of one tile, which
+# also puts words into the reset cycles. The bad inputs are three copies of the tile RTL: the Y root enable taken
+# from the reset register, a lane enable that a word in the last reset cycle opens, and root enables without the
+# engine term. Each runs the tile bench alone.
+ROOTS_BAD := $(SIMS_DIR)/roots_bad
+
+sims-roots:
+	ROOT_CHECKS_DIR=$(SIMS_DIR)/roots THREADS=2 tb/root_checks.sh
+
+sims-roots-bad:
+	mkdir -p $(ROOTS_BAD)/pin $(ROOTS_BAD)/word $(ROOTS_BAD)/term
+	sed "s/polarization_enable\[1\] <= reset_next ||/polarization_enable[1] <= reset ||/" rtl/nsq_tile.sv \
+	  > $(ROOTS_BAD)/pin/nsq_tile.sv
+	! cmp -s rtl/nsq_tile.sv $(ROOTS_BAD)/pin/nsq_tile.sv
+	sed "s/lane_need\[rail\] = !reset && slot_word/lane_need[rail] = slot_word/" rtl/nsq_tile_feed.sv \
+	  > $(ROOTS_BAD)/word/nsq_tile_feed.sv
+	! cmp -s rtl/nsq_tile_feed.sv $(ROOTS_BAD)/word/nsq_tile_feed.sv
+	sed "s/rail_need\[rail\] = lane_need\[rail\] || |loading;/rail_need[rail] = lane_need[rail];/" rtl/nsq_tile_feed.sv \
+	  > $(ROOTS_BAD)/term/nsq_tile_feed.sv
+	! cmp -s rtl/nsq_tile_feed.sv $(ROOTS_BAD)/term/nsq_tile_feed.sv
+	! ROOT_CHECKS_DIR=$(ROOTS_BAD)/pin THREADS=2 ROOT_CHECKS_RUNS=tile tb/root_checks.sh $(ROOTS_BAD)/pin/nsq_tile.sv
+	grep -H "%Error.*root gates of tile 5: Y root took 0 edges at edge [0-9]*, expected 1, tile in reset" \
+	  $(ROOTS_BAD)/pin/run.tile.log
+	! ROOT_CHECKS_DIR=$(ROOTS_BAD)/word THREADS=2 ROOT_CHECKS_RUNS=tile tb/root_checks.sh $(ROOTS_BAD)/word/nsq_tile_feed.sv
+	grep -H "%Error.*root gates of tile 5: .* lane gate took 1 edges .*first cycle after a reset" \
+	  $(ROOTS_BAD)/word/run.tile.log
+	! ROOT_CHECKS_DIR=$(ROOTS_BAD)/term THREADS=2 ROOT_CHECKS_RUNS=tile tb/root_checks.sh $(ROOTS_BAD)/term/nsq_tile_feed.sv
+	grep -H "%Error.*root gates of tile 5: .* root took 0 edges at edge [0-9]*, expected 1" $(ROOTS_BAD)/term/run.tile.log
 
 # PLACED NETLISTS
 # Written on request only, so that no rule here can start the placement flows.
@@ -192,4 +223,4 @@ sims-reset-bad: $(SIMS_DIR)/rtl/bad/reset_tb.vvp
 	grep -E '^cfg_ack: [0-9]+ failures' $(<D)/run.log
 	grep '^RESET FAIL' $(<D)/run.log
 
-sims-bad: sims-scan-bad sims-reset-bad sims-lanes-bad sims-capture-bad
+sims-bad: sims-scan-bad sims-reset-bad sims-lanes-bad sims-capture-bad sims-roots-bad
