@@ -190,6 +190,63 @@ of use once. We also tried two copies outside make. One loads zero only after a 
 one_pol, swap and workload where a rail leaves use. One loads zero in every cycle out of use and fails
 all three on the edge at the end of cycle 2.
 
+Tile root gates
+===============
+
+Each tile has a shared root and one root per polarization, and the lane and engine gates of a rail
+sit under its polarization's root (*Wharfe-NSQ specification*, section Power management). Gate
+edges do not show at the ports, so ``tb/nsq_root_checks.sv`` is bound into ``nsq_tile`` and counts
+the edges of both polarization roots and of every lane and engine clock. It predicts them from the
+feed port alone. The tile's reset register is set in the cycle after ``rst_core_n`` is low, a word
+in such a cycle is ignored, and the rails of a word are ``coef_rail_en`` at ``feed_first`` and the
+latched set after it (loaded in every reset cycle too). From the first tile reset on, at every
+``clk_core`` edge:
+
+* every gate passes the edge if the tile's reset register is set,
+* otherwise a lane gate passes it exactly when its rail had a word of its slot one or two cycles
+  before, and an engine gate exactly when it had one 2 to N+4 cycles before (N+5 for slot B),
+* a polarization root passes it exactly when one of its lane or engine gates should, and never
+  while a gate of its rails passes an edge without it,
+* in the first cycle after a reset no gate passes an edge,
+* the LFSR of an engine holds S_m before the lane edge of its m-th sample after the reset, counted
+  from S_0.
+
+A run that saw no reset end, no closed gate, no lower edge or no sample fails.
+
+``tb/root_checks.sh`` builds two benches in Verilator. One is the main testbench with the checker in
+all eight tiles, run on workload, idle, one_pol, swap, cadence, reset_core and reset_both. The other,
+``tb/nsq_root_tb.sv``, drives one tile (tile 5) for 40,000 cycles. Its blocks follow *Wharfe-NSQ
+ports and registers*, section Feed bus, with slot B 33 cycles after slot A and round starts 64 to
+304 cycles apart. Each round gets a random rail set, and 20 core resets fall in mid-traffic with
+random words in their cycles. Every second reset ends with a word in the tile's last reset cycle. Round 0 after a
+reset runs with Y off or on at random and round 1 with every rail on, which is the case of design
+review R4-1. The bad inputs are three copies of the tile RTL, each run on the tile bench alone.
+
+.. list-table:: Root-gate checks, RTL of dccac1a
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - RTL
+     - Result
+     - First failure
+   * - dccac1a
+     - pass
+     - none in the tile bench and the seven main-bench runs
+   * - Y root enable from the reset register
+     - fail
+     - ``Y root took 0 edges at edge 2, expected 1, tile in reset``
+   * - Lane opened by a word in the last reset cycle
+     - fail
+     - ``slot A rail 1 lane gate took 1 edges at edge 1537, expected 0, first cycle after a reset``,
+       then ``LFSR holds 4d6b before its sample at edge 1570, expected a6b5`` (S_1 for S_0)
+   * - Root enables without the engine term
+     - fail
+     - ``X root took 0 edges at edge 208, expected 1``
+
+On the real RTL the tile bench judged 21 reset ends and 87,691 samples against the seeds, with the
+X root closed at 18,277 edges and the Y root at 23,775. The one_pol run of the main bench closes the
+Y root at 793 of 1,138 judged edges in each tile.
+
 Running them
 ============
 
@@ -212,6 +269,8 @@ reports are ``SIMS_TILE_SCAN_REPORT`` and ``SIMS_TOP_SCAN_REPORT``.
      - The bad inputs, which pass only when the simulation fails as stated above
    * - ``sims-capture``, ``sims-capture-bad``
      - Capture lanes of the feed, with ``CAPTURE_FEED`` as the feed file (``rtl/nsq_feed.sv`` by default)
+   * - ``sims-roots``, ``sims-roots-bad``
+     - Root gates of the tile, in the main testbench and in the one-tile bench
    * - ``sims-placed-netlists``
      - Writes the netlists of the placed databases into ``build/sims/placed``
 

@@ -451,8 +451,11 @@ because no ASAP7 scan flop has an asynchronous one.
 * Release comes four edges after the first edge n that samples the raw reset high, so the domain
   is out of reset from edge n+4 on. Metastability on the first flop can move n by one edge.
 * While a domain's reset is active, every clock-gate enable of the domain is forced on, so that
-  gated flops see the reset. The tile's own reset register and its root-gate enable flop are on
-  the ungated clock, and the tile gets ``rst_core_n`` as a synchronous input from a top register.
+  gated flops see the reset. The tile gets ``rst_core_n`` as a synchronous input from a top
+  register. Its own reset register and every gate enable flop of the tile are on the ungated
+  clock, and the enable flops load the pin itself (``reset_next``), not the reset register. Every
+  gate of the tile therefore passes an edge in exactly the cycles where the tile's reset register
+  is set, whatever its depth in the tree, and no enable flop can miss an edge below a closed root.
 
 Commit crossing
 ---------------
@@ -526,10 +529,15 @@ The core reset must reach its deepest flop and hold it, and it must last long en
 register port sees the core's reset state. We count from the first edge after the assertion.
 
 * Deepest flop. The synchronous reset is active after 2 edges, the top flops clear on the 3rd,
-  and the tile path adds the top reset register, T_r transport stages, the tile reset register,
-  the root-gate enable flop, the slot and rail enable flops and the gated flop itself. This is
-  7 + T_r edges from the assertion, and because every stage passes the full pulse on, the pulse
-  itself only needs to cover the two nested gate enables, 3 edges.
+  and the tile path adds the top reset register, T_r transport stages (none in the RTL) and two
+  edges inside the tile. On the first the tile reset register and every gate enable flop sample
+  the pin together, the shared root, the two polarization roots and the lane, engine and tap gates
+  below them included. On the second the deepest gated flop, behind a root and a lower gate,
+  takes the reset. This is 5 + T_r edges from the assertion. Every stage passes the full pulse
+  on, and every gate is open in exactly the cycles of the pulse, so every tile flop with a reset
+  sees it on every edge of the pulse.
+* A word in the tile's last reset cycle (the pin already high, the reset register still set) is
+  ignored, and no lane or root opens for it, so every LFSR still holds S_0 at its first sample.
 * Register port. The overrun bit and the capture flag clear on the 3rd edge. Their
   synchronizers into ``clk_cfg`` need up to 3 ``clk_cfg`` edges, and a read registers the status
   on one more. Four ``clk_cfg`` periods are 20 ns, 22.5 ``clk_core`` cycles, so a status read
@@ -537,7 +545,7 @@ register port sees the core's reset state. We count from the first edge after th
   3 + 23 = 26 ``clk_core`` cycles.
 
 We set the minimum low time of ``rst_core_n`` to **32 clk_core cycles**, which covers both with
-a margin of 6 cycles and leaves room for T_r up to 24.
+a margin of 6 cycles and leaves room for T_r up to 27.
 
 The cfg reset must let a commit that was in flight at the assertion return, and then commit the
 defaults while it is still active. Its flops see the reset from the 3rd edge after the assertion,
@@ -579,8 +587,19 @@ compared with the workload run.
 * The input register stage is the exception. ``in_valid`` arrives with ``in_data``, 445 ps into
   the cycle, so its 513 flops are gated straight from the pin, leaving about 300 ps for the
   enable path. The idle run keeps ``in_data`` changing so that this gating is measured.
-* Each tile has a root gate and one gate per slot and rail for the engines. The SRAM clocks are
-  gated by their access enables inside ``nsq_sram_2p``.
+* Each tile has three root gates on ``clk_core``. The shared root clocks the feed's slot-level
+  pipeline control (phase, valid, first flags, code count and halves) and the tap gates. The X
+  root (rails 0 and 1) and the Y root (rails 2 and 3) clock the lane and engine gates of their
+  rails, the rails' valid flags and the engines' tap mask registers, so a disabled polarization
+  stops its whole branch. In rebuild-9 that branch ran as at full load with Y off: 1.613 mW in the
+  tiles' tree between the root and the slot and rail gates, and 3.967 mW in the shared tree below
+  the gates, most of it the root-clocked control flops.
+* A root's enable flop is decoded one cycle early as ``reset_next`` or the decodes that its lower
+  gates load in the same cycle, so a root passes an edge exactly when one of its gates does. The
+  valid flags stay exact on their root, because a flag changes only at an edge where its rail's
+  lane or engine gate is open. A mask register can go stale while its polarization is off, but
+  the root always passes the edge before an engine edge, so a tap never reads a stale mask.
+* The SRAM clocks are gated by their access enables inside ``nsq_sram_2p``.
 * The register file's held set (``clk_cfg``) and pending set (``clk_core``) load through gates of
   their own, opened by a commit write and by its capture. Both sets change only on a commit, and
   the 152 flops took the top's gated share from 89.9% in rebuild-6 to 92.0% in rebuild-7.
@@ -628,6 +647,12 @@ the tiles, both SRAM groups and the top flops. The SRAM clock pins get their own
 input and a flop beside the bank switches in about 31 ps at FF. Every tile port register sits
 behind the same gates at one tree depth, so each tile has one insertion delay, and the top tree
 is balanced to it. ``clk_cfg`` is a small tree under the north pins.
+
+Inside the tile, ``clk_core`` feeds the ungated enable flops, the gates of the port registers
+(staging, settings and code) and three roots: the shared root and one per polarization. The tap
+gates below the shared root and the lane and engine gates below the X and Y roots form the second
+gate level. The staging and code port registers stay behind their single gates, so the tile keeps
+one insertion delay at its ports.
 
 Sizes and margins
 =================
@@ -1068,8 +1093,12 @@ Changes after the freeze:
 * f91c8b4 puts the register file's held and pending sets behind clock gates of their own (the gating
   check of rebuild-6).
 
-A root gate per polarization in the tile was withdrawn after review (*Wharfe-NSQ design review*,
-case R4-1).
+* dccac1a adds a root gate per polarization in the tile, under which sit the lane and engine gates,
+  the rails' valid flags and the engines' tap masks. The reason is rebuild-9's power breakdown
+  with Y off: 1.613 mW in the tiles' tree between the root and the slot and rail gates, and
+  3.967 mW in the shared tree below the gates, both running as at full load. An earlier form was
+  withdrawn after review (*Wharfe-NSQ design review*, case R4-1). This one keeps every enable flop
+  on the ungated clock and loads the pin, as R4-1 asks, and ``make sims-roots`` checks it.
 
 Known weaknesses of the frozen RTL:
 
