@@ -21,8 +21,8 @@ M["t5"] = [("nsq_tile_feed.sv", """    nsq_clock_gate tap_gate (
       .clk        (root_clk),
       .enable     (tap_enable[tap]),
       .test_enable((SLOT == 1 && tap == 4) ? !test_enable : test_enable),""")]
-M["t8"] = [("nsq_tile.sv", "root_enable <= reset_next || feed_valid || |busy;", "root_enable <= 1'b1 || |busy;")]
-M["t101"] = [("nsq_tile.sv", "root_enable <= reset_next || feed_valid || |busy;", "root_enable <= reset_next || feed_valid || 1'b1;")]
+M["t8"] = [("nsq_tile.sv", "root_enable <= reset_next || !reset && feed_valid || |busy;", "root_enable <= 1'b1 || |busy;")]
+M["t101"] = [("nsq_tile.sv", "root_enable <= reset_next || !reset && feed_valid || |busy;", "root_enable <= reset_next || !reset && feed_valid || 1'b1;")]
 M["t23"] = [("nsq_engine_loop.sv", "module nsq_engine_loop (", "module nsq_engine_loop #(parameter bit MUT = 0) ("),
             ("nsq_engine_loop.sv", "assign above_eight = $signed(quotient) > 6'sd8;",
              "assign above_eight = MUT ? $signed({quotient[5], 1'b0, quotient[3:0]}) > 6'sd8 : $signed(quotient) > 6'sd8;"),
@@ -34,8 +34,8 @@ M["t29"] = [("nsq_engine_loop.sv", "module nsq_engine_loop (", "module nsq_engin
 M["t92"] = [("nsq_tile_feed.sv", "      .enable     (tap_enable[tap]),", "      .enable     ((SLOT == 1 && tap == 6) ? 1'b1 : tap_enable[tap]),")]
 M["t107"] = [("nsq_tile_feed.sv", "      .enable     (tap_enable[tap]),", "      .enable     ((SLOT == 0 && tap == 6) ? !tap_enable[tap] : tap_enable[tap]),")]
 M["t99"] = [("nsq_tile_feed.sv", "        valid[stage] <= !reset && valid[stage-1];", "        valid[stage] <= (SLOT == 1 ? 1'b1 : !reset) && valid[stage-1];")]
-M["t103"] = [("nsq_tile_feed.sv", "lane_enable[rail] <= reset_next || slot_word && rail_on[rail] || word && rail_enable[rail];",
-              "lane_enable[rail] <= reset_next || slot_word && ((SLOT == 0 && rail == 1) ? 1'b1 : rail_on[rail]) || word && rail_enable[rail];")]
+M["t103"] = [("nsq_tile_feed.sv", "lane_need[rail] = !reset && slot_word && rail_on[rail] || word && rail_enable[rail];",
+              "lane_need[rail] = !reset && slot_word && ((SLOT == 0 && rail == 1) ? 1'b1 : rail_on[rail]) || word && rail_enable[rail];")]
 # TOP
 M["p8"] = [("nsq_out_stage.sv", """    if (emit_valid) begin
       carry_address <= emit_address;
