@@ -63,16 +63,17 @@ sims-capture-bad:
 
 # TILE ROOT GATES
 # The root-gate checker is bound into every tile, once in the main bench and once in a bench of one tile, which
-# also puts words into the reset cycles. The bad inputs are three copies of the tile RTL: the Y root enable taken
-# from the reset register, a lane enable that a word in the last reset cycle opens, and root enables without the
-# engine term. Each runs the tile bench alone.
+# also puts words into the reset cycles. The bad inputs are four copies of the tile RTL: the Y root enable taken
+# from the reset register, a lane enable that a word in the last reset cycle opens, root enables without the
+# engine term, and the Y root held open by slot A's YI (mutant 12 of the tile's signoff draw, which no port shows).
+# Each runs the tile bench alone.
 ROOTS_BAD := $(SIMS_DIR)/roots_bad
 
 sims-roots:
 	ROOT_CHECKS_DIR=$(SIMS_DIR)/roots THREADS=2 tb/root_checks.sh
 
 sims-roots-bad:
-	mkdir -p $(ROOTS_BAD)/pin $(ROOTS_BAD)/word $(ROOTS_BAD)/term
+	mkdir -p $(ROOTS_BAD)/pin $(ROOTS_BAD)/word $(ROOTS_BAD)/term $(ROOTS_BAD)/open
 	sed "s/polarization_enable\[1\] <= reset_next ||/polarization_enable[1] <= reset ||/" rtl/nsq_tile.sv \
 	  > $(ROOTS_BAD)/pin/nsq_tile.sv
 	! cmp -s rtl/nsq_tile.sv $(ROOTS_BAD)/pin/nsq_tile.sv
@@ -90,6 +91,10 @@ sims-roots-bad:
 	  $(ROOTS_BAD)/word/run.tile.log
 	! ROOT_CHECKS_DIR=$(ROOTS_BAD)/term THREADS=2 ROOT_CHECKS_RUNS=tile tb/root_checks.sh $(ROOTS_BAD)/term/nsq_tile_feed.sv
 	grep -H "%Error.*root gates of tile 5: .* root took 0 edges at edge [0-9]*, expected 1" $(ROOTS_BAD)/term/run.tile.log
+	python3 tb/mutants/make_mutants.py $(ROOTS_BAD)/open/rtl t12
+	! ROOT_CHECKS_DIR=$(ROOTS_BAD)/open THREADS=2 ROOT_CHECKS_RUNS=tile tb/root_checks.sh \
+	  $(ROOTS_BAD)/open/rtl/t12/nsq_tile_feed.sv
+	grep -H "%Error.*root gates of tile 5: Y root took 1 edges at edge [0-9]*, expected 0" $(ROOTS_BAD)/open/run.tile.log
 
 # PLACED NETLISTS
 # Written on request only, so that no rule here can start the placement flows.

@@ -36,6 +36,8 @@ M["t107"] = [("nsq_tile_feed.sv", "      .enable     (tap_enable[tap]),", "     
 M["t99"] = [("nsq_tile_feed.sv", "        valid[stage] <= !reset && valid[stage-1];", "        valid[stage] <= (SLOT == 1 ? 1'b1 : !reset) && valid[stage-1];")]
 M["t103"] = [("nsq_tile_feed.sv", "lane_need[rail] = !reset && slot_word && rail_on[rail] || word && rail_enable[rail];",
               "lane_need[rail] = !reset && slot_word && ((SLOT == 0 && rail == 1) ? 1'b1 : rail_on[rail]) || word && rail_enable[rail];")]
+M["t12"] = [("nsq_tile_feed.sv", "assign rail_need[rail] = lane_need[rail] || |loading;",
+             "assign rail_need[rail] = lane_need[rail] || ((SLOT == 0 && rail == 2) ? 1'b1 : |loading);")]
 # TOP
 M["p8"] = [("nsq_out_stage.sv", """    if (emit_valid) begin
       carry_address <= emit_address;
