@@ -247,6 +247,11 @@ On the real RTL the tile bench judged 21 reset ends and 87,691 samples against t
 X root closed at 18,277 edges and the Y root at 23,775. The one_pol run of the main bench closes the
 Y root at 793 of 1,138 judged edges in each tile.
 
+The change is meant to show at no port. We built the side-by-side bench of Survivors that no port
+shows with the RTL of release 1.0.1 (commit 90d8c58), renamed, in place of the mutated copy, and ran
+it against dccac1a outside make: seeds 1 and 2 for 300,000 cycles and seeds 3 and 4 for 2,000,000,
+with 159 core resets, 171 cfg resets and 8,731 commits in all and no difference at any port.
+
 Running them
 ============
 
@@ -577,3 +582,38 @@ The gate mutants (tile 8 and 101, tile 92 and 107, top 22, 29, 95 and 104) break
 the specification's power-management section, which the bench cannot observe at the ports and the
 mutant check does not measure. They stay survivors until signoff measures gating or lets a bench
 check internal enables.
+
+Survivors with the polarization roots
+-------------------------------------
+
+``signoff run signoff/nsq_tile.toml --only coverage,mutants`` on the RTL of dccac1a draws its mutants
+again, so the numbers differ from rebuild-3's. It scores 29 of 30 and 16 of 20, as rebuild-9 did,
+with 98.5% of lines and 97.3% of branches covered (the one branch missed is the assertion arming's
+count outside reset, as before).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Mutant
+     - Change
+     - Same as
+   * - tile 12
+     - ``|loading`` stuck at 1 in slot A's ``rail_need``, so a polarization root is always open
+     - new, of the class of tile 8 and 101
+   * - tile 92, 108
+     - tap 6's gate enable stuck on (slot B) or inverted (slot A)
+     - tile 92 and 107
+   * - tile 100
+     - slot B's valid stages lose their reset
+     - tile 99
+   * - tile 102
+     - ``|busy`` stuck at 1 in the shared root's enable
+     - tile 101
+
+Tile 12 changes no port for the reason given for tile 8: every gate below the root keeps its own
+enable, and the flops on the polarization root (valid flags and masks) hold zero whenever the rail
+is idle and load zero again. The root-gate checker sees it, since a root edge without a need
+is a failure there, so ``make sims-roots-bad`` runs a copy of it (``make_mutants.py t12``, slot A's
+YI) on the tile bench, which fails at edge 42 with ``Y root took 1 edges at edge 42, expected 0``.
+The checker stays outside signoff's mutant runs for the reason given in Input lanes.
