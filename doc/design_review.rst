@@ -238,9 +238,13 @@ test or run has been run.
        enable takes the tile's ``rst_core_n`` pin rather than the tile's reset register, with the
        roots open in exactly the reset cycles and the lower enables one cycle later, and Minimum
        reset lengths is counted again.
-     - A core reset with Y off in round 0 and on in round 1, checking slot B's Y codes against the
-       S_0 seeds (to be written), and the root-gate checker kept with the change
-     - Not run. The change was never in a layout or power run.
+     - The root-gate checker (``make sims-roots``), whose one-tile bench runs round 0 after each core
+       reset with Y off or on and round 1 with every rail on, and checks every LFSR against S_m
+       before each sample, and its bad inputs (``make sims-roots-bad``)
+     - The change returned in dccac1a with every enable flop on ``clk_core`` loading the pin, so the
+       lower gates open in the reset cycles themselves. sims-roots passes, and sims-roots-bad fails
+       on all four copies, the one opened by a word in the last reset cycle with S_1 for S_0.
+       Tile-roots (the tile to its final database, with release 1.0.1's top) gives one_pol 58.1%.
 
 Checked and held
 ================

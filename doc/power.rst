@@ -239,6 +239,93 @@ by 1.5 mW: 0.73 mW in ``u_in_stage``, 0.36 mW in the tiles and 0.12 mW in ``u_fe
 a disabled rail load zero once there, but the feed's Y logic still drew 0.76 mW with Y off, so the zero load gave
 far less than the 1.15 mW that power-breakdown-2 estimated for the stale lanes.
 
+Polarization roots in the tile
+==============================
+
+With a root gate per polarization in the tile (dccac1a, *Wharfe-NSQ specification*, section Power
+management), we built the tile again to its final database (``make tile-final tile-views``) and ran
+``make power`` and ``make power-breakdown`` with its netlist and SPEF in the eight copies and release
+1.0.1's top (rebuild-9's ``build/top/6_final.v`` and ``.spef``). The tile's ports are unchanged, so the
+top's layout still fits it. The run is named tile-roots. The RTL windows are rebuild-9's to the
+nanosecond, and all 712,143 pins were annotated from the traces in all three runs.
+
+.. list-table:: Standard-cell power at TT in mW, rebuild-9 and tile-roots
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14
+
+   * - Run
+     - rebuild-9
+     - tile-roots
+     - Change
+     - Ratio, rebuild-9
+     - Ratio, tile-roots
+   * - workload
+     - 143.192
+     - 143.358
+     - +0.12%
+     - 100.0%
+     - 100.0%
+   * - idle
+     - 12.717
+     - 12.519
+     - -1.6%
+     - 8.9%
+     - 8.7%
+   * - one_pol
+     - 85.676
+     - 83.311
+     - -2.8%
+     - 59.8%
+     - 58.1%
+
+The one_pol run loses 2.37 mW. These breakdown rows moved, eight tiles together, one_pol run:
+
+.. list-table:: Breakdown rows of the one_pol run in mW
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Row
+     - rebuild-9
+     - tile-roots
+   * - tiles: tree between gates (shared, X and Y)
+     - 1.613
+     - 1.083
+   * - tiles: tree below the gates, shared
+     - 3.967
+     - 3.057
+   * - tiles: registers, gated, Y
+     - 0.604
+     - 0.024
+   * - tiles: other logic, Y
+     - 0.589
+     - 0.255
+   * - tiles: gates, first level
+     - 0.147
+     - 0.189
+   * - tiles: tree above the gates and to ungated registers
+     - 4.236
+     - 4.009
+   * - one tile (``u_tile[0]``)
+     - 7.122
+     - 6.823
+
+* The tree between gates is now 0.605 mW shared and 0.477 mW on the X root, and nothing on the Y
+  root, which is closed. The Y share of the shared tree below the gates, the rails' valid flags
+  and the tap masks, left with it.
+* The tree above the gates and to the ungated registers lost 0.23 mW in every run. That comes from
+  the new layout's tree, not from the change.
+* The first-level gates, where the two new roots sit, rose by 0.04 mW in one_pol and by 0.08 mW at
+  full load.
+* The specification's limit of 60% holds with 1.9 points to spare. The next release's aim of at
+  most 57.0% is not reached: at this full load it needs one_pol at 81.71 mW, 1.60 mW less. The
+  largest rows left that run in one_pol as at full load are the tree above the first gates of both
+  levels (2.44 mW in the tiles and 3.96 mW at the top), the shared tree below the tile's gates
+  (3.06 mW) and the X and shared tree between the tile's gates (1.08 mW).
+
+The figures rest on the top of rebuild-9 with a tile that it was not built against, so the top's
+hold repair and its tree balance belong to the old tile. No top flow, flat timing or signoff run
+of the top was made with this tile.
+
 Earlier figures
 ===============
 

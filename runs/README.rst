@@ -569,6 +569,17 @@ not measured in that run.
      - 0
      - 2,753
      - rebuild-9.rst
+   * - tile-roots
+     - tile
+     - dccac1a
+     - a clock root per polarization in the tile, to the final database and views; make power with rebuild-9's top: one_pol 58.1% (rebuild-9 59.8%), idle 8.7%, full load 143.358 mW
+     - +10.7
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 2,787 (design area, flow)
+     - tile-roots.rst
    * - hand-off probe on rebuild-8
      - both
      - d1b8af4, b05e287
