@@ -282,6 +282,68 @@ builds. Coverage stays at 98.9% of lines and 97.8% of branches, and the mutant s
 20. The main bench already reaches the same lines, and none of the eight mutants that survive it is caught by
 this bench either.
 
+Tile root gates
+===============
+
+Each tile has a shared root and one root per polarization, and the lane and engine gates of a rail
+sit under its polarization's root (*Wharfe-NSQ specification*, section Power management). Gate
+edges do not show at the ports, so ``tb/nsq_root_checks.sv`` is bound into ``nsq_tile`` and counts
+the edges of both polarization roots and of every lane and engine clock. It predicts them from the
+feed port alone. The tile's reset register is set in the cycle after ``rst_core_n`` is low, a word
+in such a cycle is ignored, and the rails of a word are ``coef_rail_en`` at ``feed_first`` and the
+latched set after it (loaded in every reset cycle too). From the first tile reset on, at every
+``clk_core`` edge:
+
+* every gate passes the edge if the tile's reset register is set,
+* otherwise a lane gate passes it exactly when its rail had a word of its slot one or two cycles
+  before, and an engine gate exactly when it had one 2 to N+4 cycles before (N+5 for slot B),
+* a polarization root passes it exactly when one of its lane or engine gates should, and never
+  while a gate of its rails passes an edge without it,
+* in the first cycle after a reset no gate passes an edge,
+* the LFSR of an engine holds S_m before the lane edge of its m-th sample after the reset, counted
+  from S_0.
+
+A run that saw no reset end, no closed gate, no lower edge or no sample fails.
+
+``tb/root_checks.sh`` builds two benches in Verilator. One is the main testbench with the checker in
+all eight tiles, run on workload, idle, one_pol, swap, cadence, reset_core and reset_both. The other,
+``tb/nsq_root_tb.sv``, drives one tile (tile 5) for 40,000 cycles. Its blocks follow *Wharfe-NSQ
+ports and registers*, section Feed bus, with slot B 33 cycles after slot A and round starts 64 to
+304 cycles apart. Each round gets a random rail set, and 20 core resets fall in mid-traffic with
+random words in their cycles. Every second reset ends with a word in the tile's last reset cycle. Round 0 after a
+reset runs with Y off or on at random and round 1 with every rail on, which is the case of design
+review R4-1. The bad inputs are three copies of the tile RTL, each run on the tile bench alone.
+
+.. list-table:: Root-gate checks, RTL of dccac1a
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - RTL
+     - Result
+     - First failure
+   * - dccac1a
+     - pass
+     - none in the tile bench and the seven main-bench runs
+   * - Y root enable from the reset register
+     - fail
+     - ``Y root took 0 edges at edge 2, expected 1, tile in reset``
+   * - Lane opened by a word in the last reset cycle
+     - fail
+     - ``slot A rail 1 lane gate took 1 edges at edge 1537, expected 0, first cycle after a reset``,
+       then ``LFSR holds 4d6b before its sample at edge 1570, expected a6b5`` (S_1 for S_0)
+   * - Root enables without the engine term
+     - fail
+     - ``X root took 0 edges at edge 208, expected 1``
+
+On the real RTL the tile bench judged 21 reset ends and 87,691 samples against the seeds, with the
+X root closed at 18,277 edges and the Y root at 23,775. The one_pol run of the main bench closes the
+Y root at 793 of 1,138 judged edges in each tile.
+
+The change is meant to show at no port. We built the side-by-side bench of Survivors that no port
+shows with the RTL of release 1.0.1 (commit 90d8c58), renamed, in place of the mutated copy, and ran
+it against dccac1a outside make: seeds 1 and 2 for 300,000 cycles and seeds 3 and 4 for 2,000,000,
+with 159 core resets, 171 cfg resets and 8,731 commits in all and no difference at any port.
+
 Running them
 ============
 
@@ -307,6 +369,8 @@ reports are ``SIMS_TILE_SCAN_REPORT`` and ``SIMS_TOP_SCAN_REPORT``.
    * - ``sims-pol-return``, ``sims-pol-return-bad``
      - Core reset with Y off and Y back in round 1, with ``POL_RETURN_FEED`` as the tile feed
        (``rtl/nsq_tile_feed.sv`` by default)
+   * - ``sims-roots``, ``sims-roots-bad``
+     - Root gates of the tile, in the main testbench and in the one-tile bench
    * - ``sims-placed-netlists``
      - Writes the netlists of the placed databases into ``build/sims/placed``
 
@@ -613,3 +677,38 @@ The gate mutants (tile 8 and 101, tile 92 and 107, top 22, 29, 95 and 104) break
 the specification's power-management section, which the bench cannot observe at the ports and the
 mutant check does not measure. They stay survivors until signoff measures gating or lets a bench
 check internal enables.
+
+Survivors with the polarization roots
+-------------------------------------
+
+``signoff run signoff/nsq_tile.toml --only coverage,mutants`` on the RTL of dccac1a draws its mutants
+again, so the numbers differ from rebuild-3's. It scores 29 of 30 and 16 of 20, as rebuild-9 did,
+with 98.5% of lines and 97.3% of branches covered (the one branch missed is the assertion arming's
+count outside reset, as before).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Mutant
+     - Change
+     - Same as
+   * - tile 12
+     - ``|loading`` stuck at 1 in slot A's ``rail_need``, so a polarization root is always open
+     - new, of the class of tile 8 and 101
+   * - tile 92, 108
+     - tap 6's gate enable stuck on (slot B) or inverted (slot A)
+     - tile 92 and 107
+   * - tile 100
+     - slot B's valid stages lose their reset
+     - tile 99
+   * - tile 102
+     - ``|busy`` stuck at 1 in the shared root's enable
+     - tile 101
+
+Tile 12 changes no port for the reason given for tile 8: every gate below the root keeps its own
+enable, and the flops on the polarization root (valid flags and masks) hold zero whenever the rail
+is idle and load zero again. The root-gate checker sees it, since a root edge without a need
+is a failure there, so ``make sims-roots-bad`` runs a copy of it (``make_mutants.py t12``, slot A's
+YI) on the tile bench, which fails at edge 42 with ``Y root took 1 edges at edge 42, expected 0``.
+The checker stays outside signoff's mutant runs for the reason given in Input lanes.

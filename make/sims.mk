@@ -18,9 +18,9 @@ SIMS_TIME = /usr/bin/time -f "%e s" -o $(1).time timeout $(SIMS_TIMEOUT)
 
 .PHONY: sims sims-placed-netlists sims-scan sims-scan-tile sims-scan-top sims-reset sims-reset-rtl sims-reset-tile \
   sims-reset-gates sims-bad sims-scan-bad sims-reset-bad sims-lanes sims-lanes-bad sims-capture sims-capture-bad \
-  sims-pol-return sims-pol-return-bad
+  sims-pol-return sims-pol-return-bad sims-roots sims-roots-bad
 
-sims: sims-scan sims-reset sims-lanes sims-capture sims-pol-return sims-bad
+sims: sims-scan sims-reset sims-lanes sims-capture sims-pol-return sims-roots sims-bad
 
 # INPUT LANES
 # The lane checker is bound into the RTL input stage by its own Verilator build, since the signoff command's
@@ -83,6 +83,41 @@ sims-pol-return-bad:
 	! POL_RETURN_DIR=$(POL_RETURN_BAD) THREADS=2 tb/pol_return.sh $(POL_RETURN_BAD)/nsq_tile_feed.sv
 	grep -H "BENCH FAIL output beat 84 .* rail Y[IQ] (round 1, slot 8)" $(POL_RETURN_BAD)/run.32.log
 	grep -H "BENCH FAIL output beat 84 .* rail Y[IQ] (round 1, slot 8)" $(POL_RETURN_BAD)/run.64.log
+
+# TILE ROOT GATES
+# The root-gate checker is bound into every tile, once in the main bench and once in a bench of one tile, which
+# also puts words into the reset cycles. The bad inputs are four copies of the tile RTL: the Y root enable taken
+# from the reset register, a lane enable that a word in the last reset cycle opens, root enables without the
+# engine term, and the Y root held open by slot A's YI (mutant 12 of the tile's signoff draw, which no port shows).
+# Each runs the tile bench alone.
+ROOTS_BAD := $(SIMS_DIR)/roots_bad
+
+sims-roots:
+	ROOT_CHECKS_DIR=$(SIMS_DIR)/roots THREADS=2 tb/root_checks.sh
+
+sims-roots-bad:
+	mkdir -p $(ROOTS_BAD)/pin $(ROOTS_BAD)/word $(ROOTS_BAD)/term $(ROOTS_BAD)/open
+	sed "s/polarization_enable\[1\] <= reset_next ||/polarization_enable[1] <= reset ||/" rtl/nsq_tile.sv \
+	  > $(ROOTS_BAD)/pin/nsq_tile.sv
+	! cmp -s rtl/nsq_tile.sv $(ROOTS_BAD)/pin/nsq_tile.sv
+	sed "s/lane_need\[rail\] = !reset && slot_word/lane_need[rail] = slot_word/" rtl/nsq_tile_feed.sv \
+	  > $(ROOTS_BAD)/word/nsq_tile_feed.sv
+	! cmp -s rtl/nsq_tile_feed.sv $(ROOTS_BAD)/word/nsq_tile_feed.sv
+	sed "s/rail_need\[rail\] = lane_need\[rail\] || |loading;/rail_need[rail] = lane_need[rail];/" rtl/nsq_tile_feed.sv \
+	  > $(ROOTS_BAD)/term/nsq_tile_feed.sv
+	! cmp -s rtl/nsq_tile_feed.sv $(ROOTS_BAD)/term/nsq_tile_feed.sv
+	! ROOT_CHECKS_DIR=$(ROOTS_BAD)/pin THREADS=2 ROOT_CHECKS_RUNS=tile tb/root_checks.sh $(ROOTS_BAD)/pin/nsq_tile.sv
+	grep -H "%Error.*root gates of tile 5: Y root took 0 edges at edge [0-9]*, expected 1, tile in reset" \
+	  $(ROOTS_BAD)/pin/run.tile.log
+	! ROOT_CHECKS_DIR=$(ROOTS_BAD)/word THREADS=2 ROOT_CHECKS_RUNS=tile tb/root_checks.sh $(ROOTS_BAD)/word/nsq_tile_feed.sv
+	grep -H "%Error.*root gates of tile 5: .* lane gate took 1 edges .*first cycle after a reset" \
+	  $(ROOTS_BAD)/word/run.tile.log
+	! ROOT_CHECKS_DIR=$(ROOTS_BAD)/term THREADS=2 ROOT_CHECKS_RUNS=tile tb/root_checks.sh $(ROOTS_BAD)/term/nsq_tile_feed.sv
+	grep -H "%Error.*root gates of tile 5: .* root took 0 edges at edge [0-9]*, expected 1" $(ROOTS_BAD)/term/run.tile.log
+	python3 tb/mutants/make_mutants.py $(ROOTS_BAD)/open/rtl t12
+	! ROOT_CHECKS_DIR=$(ROOTS_BAD)/open THREADS=2 ROOT_CHECKS_RUNS=tile tb/root_checks.sh \
+	  $(ROOTS_BAD)/open/rtl/t12/nsq_tile_feed.sv
+	grep -H "%Error.*root gates of tile 5: Y root took 1 edges at edge [0-9]*, expected 0" $(ROOTS_BAD)/open/run.tile.log
 
 # PLACED NETLISTS
 # Written on request only, so that no rule here can start the placement flows.
@@ -216,4 +251,4 @@ sims-reset-bad: $(SIMS_DIR)/rtl/bad/reset_tb.vvp
 	grep -E '^cfg_ack: [0-9]+ failures' $(<D)/run.log
 	grep '^RESET FAIL' $(<D)/run.log
 
-sims-bad: sims-scan-bad sims-reset-bad sims-lanes-bad sims-capture-bad sims-pol-return-bad
+sims-bad: sims-scan-bad sims-reset-bad sims-lanes-bad sims-capture-bad sims-pol-return-bad sims-roots-bad
