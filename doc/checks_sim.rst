@@ -240,18 +240,19 @@ round 1 and no X block. The first beat that changes is output beat 84, the start
 fails when the Y dither of the case is set to 0.
 
 The bad input of ``make sims-pol-return-bad`` is a copy of ``rtl/nsq_tile_feed.sv`` in which the lane enable
-flops of slot B's Y rails are clocked from the tile's root clock and load the tile's reset register in place of
-``reset_next``. They are on at the last edge of the reset and hold until the root opens at the group A start of
-round 0, which gives the Y lane clocks of slot B exactly one extra edge. This is the hazard of R4-1 on a tile
-with one root. In an Icarus waveform of tile 0 the LFSR of slot B YI steps from 0x1AB5 (S_0 of engine 6) to
-0x356B at 471.952 ns, while the unchanged RTL holds 0x1AB5 until its first sample at 561.722 ns. Both runs fail
-at the first Y sample of slot B in round 1::
+flops of slot B's Y rails are clocked from the tile's Y root and load the tile's reset register in place of
+``reset_next``, which is the form that R4-1 found. They are on at the last edge of the reset, and with Y off in
+round 0 the Y root passes no edge that would clear them. When slot A's first Y word of round 1 opens the Y root,
+slot B's Y lane clocks take one extra edge, and the LFSRs of slot B's Y engines leave S_0 before their first
+sample. Both runs fail at the first Y sample of slot B in round 1::
 
    BENCH FAIL output beat 84 of pol_return in part 2 (with input beat 184, edge 713): sample 0 rail YI (round 1, slot 8) code 5, expected 4 (core reset of 32 cycles)
 
-The run with the 64-cycle reset gives the same line at edge 745. We first tried the enable loaded from the reset
-register on the core clock. That enable is on only in the cycle after the reset, when the root gate is closed,
-so the lane clock took no extra edge and the bench passed on that copy.
+The run with the 64-cycle reset gives the same line at edge 745. On release 1.0.1's RTL, with one root in the
+tile, the same copy on the shared root clock failed in the same way. There an Icarus waveform of tile 0 showed
+the LFSR of slot B YI step from 0x1AB5 (S_0 of engine 6) to 0x356B at 471.952 ns, while the unchanged RTL held
+0x1AB5 until its first sample at 561.722 ns. An enable loaded from the reset register on the core clock gives no
+extra edge on either RTL, because it is on only in the cycle after the reset, when the roots are closed.
 
 .. list-table:: Polarization return runs
    :header-rows: 1
@@ -269,7 +270,15 @@ so the lane clock took no extra edge and the bench passed on that copy.
      - pass
      - pass
      - build 1 s, run 8.8 and 9.7 s
-   * - Verilator and Icarus, bad copy of the feed
+   * - Verilator and Icarus, bad copy of the feed on the shared root, RTL of release 1.0.1
+     - fails at output beat 84
+     - fails at output beat 84
+     -
+   * - Verilator, RTL with the polarization roots (merged main)
+     - pass
+     - pass
+     - run 0.05 s
+   * - Verilator, bad copy of the feed on the Y root, RTL with the polarization roots
      - fails at output beat 84
      - fails at output beat 84
      -

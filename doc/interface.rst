@@ -362,7 +362,7 @@ In this table n is the first ``clk_core`` edge at which the core reset synchroni
      - Performed normally, because the register file is not reset. A ``COMMIT`` is performed at
        once if commit done still reads 1, and otherwise waits for the reload after the reset.
    * - STATUS read during a core reset
-     - Overrun and commit done read 0 once the reset has reached the port, at most 26
+     - Overrun and commit done read 0 once the reset has reached the port, at most 27
        ``clk_core`` cycles after the assertion
    * - STATUS read on the first ``clk_cfg`` edge after ``rst_core_n`` rises
      - Overrun 0, commit done 0 (the reload at n+4 is not yet acknowledged)
@@ -380,7 +380,8 @@ In this table n is the first ``clk_core`` edge at which the core reset synchroni
        the rise as edge 1, ``in_valid`` is ignored up to edge 9, either at edge 10, and accepted
        from edge 11.
    * - Register access during a cfg reset
-     - Not served, ``cfg_ack`` is low from the third ``clk_cfg`` edge after the assertion
+     - Not served, ``cfg_ack`` is low from the third ``clk_cfg`` edge after the assertion, or the
+       fourth when the reset synchronizer resolves late
    * - ``cfg_req`` high through the end of a cfg reset
      - Served at edge n_c+4. An access whose ``cfg_ack`` was high when the reset came is served
        again if ``cfg_req`` is still high then.

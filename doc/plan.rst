@@ -444,8 +444,9 @@ Resets
 fourth flop drives the domain's synchronous reset. Every other flop has a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one.
 
-* Assertion reaches the domain within two edges and is synchronous to its clock, so every
-  synchronous-reset flop sees one clean level. Without the two plain flops the asynchronous clear
+* Assertion reaches the domain on the second edge after the pin falls, or on the third when the
+  fall lands in the setup window of the first plain flop, which then resolves late. It is
+  synchronous to the domain's clock, so every synchronous-reset flop sees one clean level. Without the two plain flops the asynchronous clear
   could reach some flops of a register just before an edge and others just after it, and the
   held set could be half cleared.
 * Release comes four edges after the first edge n that samples the raw reset high, so the domain
@@ -528,30 +529,33 @@ Minimum reset lengths
 The core reset must reach its deepest flop and hold it, and it must last long enough that the
 register port sees the core's reset state. We count from the first edge after the assertion.
 
-* Deepest flop. The synchronous reset is active after 2 edges, the top flops clear on the 3rd,
+* Deepest flop. The synchronous reset is active after 2 edges (3 when the synchronizer resolves
+  late, which every count below includes), the top flops clear on the 3rd (4th),
   and the tile path adds the top reset register, T_r transport stages (none in the RTL) and two
   edges inside the tile. On the first the tile reset register and every gate enable flop sample
   the pin together, the shared root, the two polarization roots and the lane, engine and tap gates
   below them included. On the second the deepest gated flop, behind a root and a lower gate,
-  takes the reset. This is 5 + T_r edges from the assertion. Every stage passes the full pulse
+  takes the reset. This is 5 + T_r edges from the assertion, or 6 + T_r. Every stage passes the full pulse
   on, and every gate is open in exactly the cycles of the pulse, so every tile flop with a reset
   sees it on every edge of the pulse.
 * A word in the tile's last reset cycle (the pin already high, the reset register still set) is
-  ignored, and no lane or root opens for it, so every LFSR still holds S_0 at its first sample.
-* Register port. The overrun bit and the capture flag clear on the 3rd edge. Their
+  ignored. Every decode of a word at the pins is masked by the reset register, so no lane or root
+  opens for it and every LFSR still holds S_0 at its first sample.
+* Register port. The overrun bit and the capture flag clear on the 3rd edge (4th). Their
   synchronizers into ``clk_cfg`` need up to 3 ``clk_cfg`` edges, and a read registers the status
   on one more. Four ``clk_cfg`` periods are 20 ns, 22.5 ``clk_core`` cycles, so a status read
   that starts after the reset ends shows overrun 0 and commit done 0 if the reset lasted at least
-  3 + 23 = 26 ``clk_core`` cycles.
+  4 + 23 = 27 ``clk_core`` cycles.
 
 We set the minimum low time of ``rst_core_n`` to **32 clk_core cycles**, which covers both with
-a margin of 6 cycles and leaves room for T_r up to 27.
+a margin of 5 cycles and leaves room for T_r up to 26.
 
 The cfg reset must let a commit that was in flight at the assertion return, and then commit the
-defaults while it is still active. Its flops see the reset from the 3rd edge after the assertion,
-so a ``COMMIT`` can still be performed on the 2nd. The core captures it within four core cycles,
-before the 3rd edge. The toggle clears on the 3rd edge, with the held set unchanged, and flips to 1
-with the defaults on the 4th, so each flip carries a stable held set and the two flips are a full
+defaults while it is still active. Its flops see the reset from the 3rd edge after the assertion
+(the 4th when the synchronizer resolves late), so a ``COMMIT`` can still be performed on the 2nd
+(3rd). The core captures it within four core cycles, before the next ``clk_cfg`` edge. The toggle
+clears on the first edge of the reset, with the held set unchanged, and flips to 1 with the
+defaults on the next, so each flip carries a stable held set and the two flips are a full
 ``clk_cfg`` period apart, longer than the four core cycles that a capture takes. The domain stays in reset until 3 edges after the
 edge that samples the raw reset high, and metastability can cost one more, so a low time of 4
 ``clk_cfg`` cycles covers this chain.
@@ -591,14 +595,21 @@ compared with the workload run.
   pipeline control (phase, valid, first flags, code count and halves) and the tap gates. The X
   root (rails 0 and 1) and the Y root (rails 2 and 3) clock the lane and engine gates of their
   rails, the rails' valid flags and the engines' tap mask registers, so a disabled polarization
-  stops its whole branch. In rebuild-9 that branch ran as at full load with Y off: 1.613 mW in the
-  tiles' tree between the root and the slot and rail gates, and 3.967 mW in the shared tree below
-  the gates, most of it the root-clocked control flops.
-* A root's enable flop is decoded one cycle early as ``reset_next`` or the decodes that its lower
-  gates load in the same cycle, so a root passes an edge exactly when one of its gates does. The
-  valid flags stay exact on their root, because a flag changes only at an edge where its rail's
-  lane or engine gate is open. A mask register can go stale while its polarization is off, but
+  stops that branch. The shared root, the tap gates and every enable flop keep running while the
+  other polarization is on. In rebuild-9 the tiles' tree between the root and the slot and rail
+  gates drew 1.613 mW and the shared tree below the gates 3.967 mW with Y off, as at full load.
+  With the polarization roots and release 1.0.1's top (tile-roots) they draw 1.083 and 3.057 mW,
+  and one_pol falls from 85.676 to 83.311 mW.
+* A polarization root's enable flop is decoded one cycle early as ``reset_next`` or the decodes
+  that its lane and engine gates load in the same cycle, so it passes an edge exactly when one of
+  its gates does. Each valid flag's next value is a term of its rail's engine enable and so of its
+  root's enable, so the root passes the edge at which a flag falls as well as the one at which it
+  rises, and the flags stay exact. A mask register can go stale while its polarization is off, but
   the root always passes the edge before an engine edge, so a tap never reads a stale mask.
+* The shared root clocks flops of its own as well as the tap gates, so its enable also takes a
+  word at the pins outside reset and the slot's busy term (a word or its second sample in the
+  lane, any valid flag, a code half). It passes every edge until one after the last code half of
+  the slot's block.
 * The SRAM clocks are gated by their access enables inside ``nsq_sram_2p``.
 * The register file's held set (``clk_cfg``) and pending set (``clk_core``) load through gates of
   their own, opened by a commit write and by its capture. Both sets change only on a commit, and
@@ -651,8 +662,11 @@ is balanced to it. ``clk_cfg`` is a small tree under the north pins.
 Inside the tile, ``clk_core`` feeds the ungated enable flops, the gates of the port registers
 (staging, settings and code) and three roots: the shared root and one per polarization. The tap
 gates below the shared root and the lane and engine gates below the X and Y roots form the second
-gate level. The staging and code port registers stay behind their single gates, so the tile keeps
-one insertion delay at its ports.
+gate level. The staging and code port registers stay behind their single gates. The tile's reset
+register and the enable flops that decode ``rst_core_n`` and the feed pins are port registers on
+the ungated clock, and the tree builder balances them to the gated port registers' latency
+(``-balance_levels``), so the tile keeps one insertion delay at its ports. Signoff's port-skew
+check judges every one of them.
 
 Sizes and margins
 =================

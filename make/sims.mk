@@ -63,7 +63,7 @@ sims-capture-bad:
 
 # POLARIZATION RETURN AFTER A CORE RESET
 # The pol_return bench alone, with POL_RETURN_FEED as the tile feed, at the minimum core reset and at twice it.
-# Its bad input clocks the lane enable flops of slot B's Y rails from the root clock and loads them from the tile's
+# Its bad input clocks the lane enable flops of slot B's Y rails from the Y root and loads them from the tile's
 # reset register, so they stay on after a reset until the root's next edge and the LFSRs leave S_0 one edge early.
 POL_RETURN_FEED ?= rtl/nsq_tile_feed.sv
 POL_RETURN_BAD := $(SIMS_DIR)/pol_return_bad
@@ -74,7 +74,7 @@ sims-pol-return:
 sims-pol-return-bad:
 	mkdir -p $(POL_RETURN_BAD)
 	rm -f $(POL_RETURN_BAD)/run.*.log
-	sed -e '/begin : lane$$/a\    wire enable_clk = SLOT == 1 \&\& rail >= 2 ? root_clk : clk_core;' \
+	sed -e '/begin : lane$$/a\    wire enable_clk = SLOT == 1 \&\& rail >= 2 ? polarization_clk[1] : clk_core;' \
 	  -e '/begin : lane$$/,/lane_gate/s/posedge clk_core/posedge enable_clk/' \
 	  -e 's/lane_enable\[rail\] <= reset_next ||/lane_enable[rail] <= (SLOT == 1 \&\& rail >= 2 ? reset : reset_next) ||/' \
 	  $(POL_RETURN_FEED) > $(POL_RETURN_BAD)/nsq_tile_feed.sv
