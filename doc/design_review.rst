@@ -9,7 +9,11 @@ changed the reset, reload, output and overrun rules. They are held to the same s
 R3-1 came from the four-state reset simulation of the netlists, and its fix changed the commit
 crossing, so the change was reviewed in the same way. That review gave R3-2 and R3-3. Two power
 changes to the clocking were reviewed the same way: the zero load of the feed's capture lanes (no
-fault found) and a root gate per polarization in the tile, which gave R4-1.
+fault found) and a root gate per polarization in the tile, which gave R4-1. The root gates came back in
+the form that R4-1 asks for, and that form was reviewed again from the requirements and the changed plan,
+one reviewer on resets and mode changes and one on ordinary operation, clocking and budgets. That round
+gave R5-1 to R5-7. Every one was a fault of the plan's text, and the RTL already behaved as the fixed text
+says.
 
 Testbench runs are named by their plusargs (workload, idle, one_pol, swap, cadence, overrun,
 regs, reset_core, reset_cfg, reset_both, reset_random). The last column says whether the covering
@@ -245,6 +249,85 @@ test or run has been run.
        lower gates open in the reset cycles themselves. sims-roots passes, and sims-roots-bad fails
        on all four copies, the one opened by a word in the last reset cycle with S_1 for S_0.
        Tile-roots (the tile to its final database, with release 1.0.1's top) gives one_pol 58.1%.
+       The top-level pol_return bench (``make sims-pol-return``, and an extra bench of signoff's
+       coverage and mutant runs) checks slot B's Y codes against the S_0 seeds at reset lengths of
+       32 and 64 cycles. It passes on the RTL with the polarization roots and fails at output beat 84
+       on a copy whose slot B Y lane enables sit under the Y root and load the reset register.
+   * - R5-1
+     - Reviewed change, polarization roots. The plan gave one enable rule for every root: a root
+       passes an edge exactly when one of its lower gates does. The shared root's lower gates are
+       now only the tap gates, so after the last tap edge of a block its own flops (code count and
+       halves) take no edge, and word 13 of slot B's block leaves late or not at all when the input
+       pauses after a round.
+     - serious (as written)
+     - The plan states the shared root's own enable: a word at the pins outside reset or the slot's
+       busy term, until one edge after the last code half. The RTL has had that busy term since the
+       first tile RTL.
+     - every run of the testbench (pauses in cadence and idle), sims-roots
+     - Plan fixed (a58186c). The bench passes on the RTL with the polarization roots (signoff
+       design,bench at both levels, tile-roots).
+   * - R5-2
+     - The reset synchronizer's first plain flop can resolve late when the pin falls in its setup
+       window, so assertion reaches the domain on the third edge, not within two. A STATUS read 26.2
+       cycles after a core reset asserts can still show overrun 1, against the interface's 26, and a
+       request sampled on the third ``clk_cfg`` edge of a cfg reset can be served.
+     - moderate
+     - Every reset count takes two or three edges. The register port needs 27 cycles, the deepest
+       tile flop 6 + T_r edges, and 32 cycles keep a margin of 5 with room for T_r up to 26. The
+       interface gives 27 cycles and the third or fourth ``clk_cfg`` edge. The minimum lengths
+       (32 and 8 cycles) stand.
+     - the reset arithmetic in the specification, section Minimum reset lengths. No simulation
+       models metastability.
+     - Plan and interface fixed (a58186c). This was so before the change.
+   * - R5-3
+     - The plan said that a word in the tile's last reset cycle opens no lane or root, but its rule
+       for an enable flop (the pin or the decode) leaves the decode open in that cycle, since the pin
+       is already high.
+     - minor
+     - The plan states that every decode of a word at the pins is masked by the tile's reset
+       register, as the RTL does.
+     - sims-roots (the one-tile bench puts words into the last reset cycle) and its bad copy
+       ``word``, which fails with an LFSR at S_1 where S_0 is due
+     - Plan fixed (a58186c). sims-roots passes and sims-roots-bad fails as stated (tile-roots).
+   * - R5-4
+     - The plan kept one insertion delay at the tile's ports by the staging and code registers
+       alone, but the reset register and the ungated enable flops also capture tile inputs
+       (``rst_core_n``, ``feed_valid``, ``feed_slot``, ``feed_first``, ``coef_rail_en``), one gate
+       stage earlier unless the tree is balanced.
+     - minor
+     - The plan names them as port registers on the ungated clock, balanced by the tree builder to
+       the gated port registers' latency, with signoff's port-skew check on all of them.
+     - signoff's clocks check at the tile (port skew over every port register)
+     - Plan fixed (a58186c). Tile-roots: port skew 29.0 ps over 358 registers against 44.4 ps.
+   * - R5-5
+     - The plan said a valid flag changes only at an edge where its rail's lane or engine gate is
+       open. That covers a flag's rise. If the root did not pass the edge after its last gate edge,
+       slot B's last Y flag would stay set with Y off, and the code stage would show a frozen code in
+       place of 8.
+     - minor (as written)
+     - The plan states that each flag's next value is a term of its rail's engine enable and of its
+       root's enable, so the root also passes the edge at which the flag falls, as the RTL does.
+     - one_pol, swap and rail_off (code 8 in a disabled rail's lanes, beat by beat), sims-roots
+     - Plan fixed (a58186c). The bench passes on the RTL with the polarization roots.
+   * - R5-6
+     - The plan does not say which copy of the settings the last samples of a block read once the
+       next block's first word has loaded the slot's settings register. With one copy, samples 62
+       and 63 of every block would take the next set whenever a commit changes it.
+     - minor (no fault of the change)
+     - None in the RTL. The specification already has each stage use the set of the sample it works
+       on (Settings and the round rule), which the RTL carries stage by stage.
+     - workload (its extremes part changes the set at rounds whose groups start 64 cycles after the
+       ones before, every beat against the model), swap
+     - workload and swap pass on the RTL with the polarization roots (signoff bench, tile-roots).
+   * - R5-7
+     - The plan gave the whole of the 1.613 mW tree between the gates and the 3.967 mW shared tree
+       below them as the reason for the change, but with Y off only the Y roots' branches stop. The
+       shared root, the tap gates and every enable flop keep running.
+     - minor
+     - The plan quotes the measured saving: with the polarization roots and release 1.0.1's top the
+       two rows fall to 1.083 and 3.057 mW, and one_pol from 85.676 to 83.311 mW.
+     - make power and make power-breakdown on tile-roots
+     - Plan fixed (a58186c). The ratio is 58.1% on tile-roots, against 57.0% aimed for.
 
 Checked and held
 ================
