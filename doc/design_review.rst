@@ -314,8 +314,9 @@ test or run has been run.
        next block's first word has loaded the slot's settings register. With one copy, samples 62
        and 63 of every block would take the next set whenever a commit changes it.
      - minor (no fault of the change)
-     - None in the RTL. The specification already has each stage use the set of the sample it works
-       on (Settings and the round rule), which the RTL carries stage by stage.
+     - None in the RTL. The specification already has every stage use the set of the samples it
+       works on (section Settings), and the RTL loads each tap's coefficients as the block's first
+       sample reaches that tap's stage.
      - workload (its extremes part changes the set at rounds whose groups start 64 cycles after the
        ones before, every beat against the model), swap
      - workload and swap pass on the RTL with the polarization roots (signoff bench, tile-roots).
