@@ -185,6 +185,46 @@ proc hang_branch {name gate_pins target_pins target property {fast_target ""} {r
   estimate_parasitics -placement
 }
 
+# SRAM gates that share a row (the same bank height, within 10 um) get a buffer at their centre, on the given net.
+# The buffers' input pins are returned for hang_branch.
+proc sram_row_buffers {name gate_pins net} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach pin $gate_pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    dict lappend rows [expr {[lindex [$inst getLocation] 1] / 10000}] $inst
+  }
+  set master [[ord::get_db] findMaster $::env(TOP_SRAM_ROW_BUFFER)]
+  set inputs {}
+  set index 0
+  foreach row [lsort -integer [dict keys $rows]] {
+    set gates [dict get $rows $row]
+    set x 0
+    set y 0
+    foreach gate $gates {
+      lassign [$gate getLocation] gate_x gate_y
+      set x [expr {$x + $gate_x / [llength $gates]}]
+      set y [expr {$y + $gate_y / [llength $gates]}]
+    }
+    set row_name ${name}_row[incr index]
+    set buffer [odb::dbInst_create $block $master ${row_name}_buffer]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set row_net [odb::dbNet_create $block $row_name]
+    $row_net setSigType CLOCK
+    [$buffer findITerm Y] connect $row_net
+    foreach gate $gates {
+      set iterm [$gate findITerm CLK]
+      $iterm disconnect
+      $iterm connect $row_net
+    }
+    [$buffer findITerm A] connect $net
+    lappend inputs [get_pins ${row_name}_buffer/A]
+  }
+  puts "$name: [llength [concat {*}[dict values $rows]]] gates in $index rows"
+  return $inputs
+}
+
 # Whether a clock pin hangs on the ungated clk_core tree.
 proc on_core_tree {pin} {
   set net [[[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]] getNet]
@@ -397,4 +437,45 @@ proc buffer_far_registers {reach_um} {
     }
   }
   puts "leaf buffers: $buffered registers on buffer nets got a buffer of their own at their driver's depth"
+}
+
+# A tile whose clock pin lies further than reach_um from the leaf buffer that drives it gets a copy of that buffer
+# on the buffer's own input net, halfway to the pin, which keeps its depth in the tree. The tree builder put
+# u_tile[6]'s pin about 130 um from its leaf in rebuild-9, at 137 ps of slew at TT.
+proc buffer_far_tiles {reach_um} {
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "nsq_tile"} {
+      continue
+    }
+    set iterm [$inst findITerm clk_core]
+    set net [$iterm getNet]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [iterm_centre $iterm] pin_x pin_y
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= 1000 * $reach_um} {
+      continue
+    }
+    set name clock_tile_[incr buffered]
+    set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+    $buffer setLocation [expr {($pin_x + $driver_x) / 2}] [expr {($pin_y + $driver_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    set leaf [odb::dbNet_create $block $name]
+    $leaf setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf
+    $iterm disconnect
+    $iterm connect $leaf
+    puts [format "leaf buffers: %s gets its own copy of %s, %.0f um from its pin" [$inst getName] [$driver getName] \
+      [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / 1000.0}]]
+  }
 }

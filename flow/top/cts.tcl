@@ -56,20 +56,40 @@ foreach cell [concat \
 # CLOCK TREE
 # clk_core runs from its north pin over the tiles, the top's gates and its registers. The tiles are sinks with the
 # insertion delay of their timing view. clk_cfg gets its own small tree.
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+# The tree builder inserts its delay buffers with the root buffer's cell. Dummy loads are left out, because the
+# 106 of them above the gates drew 0.45 mW in every run of rebuild-9 and the tree balances as well without them.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -root_buf $::env(TOP_CTS_ROOT_BUFFER) -buf_list $::env(TOP_CTS_BUFFERS)
 place_leaf_buffers $::env(TOP_LEAF_REACH_UM) $port_register_insts
 buffer_far_registers $::env(TOP_LEAF_REACH_UM)
+buffer_far_tiles $::env(TOP_LEAF_REACH_UM)
+
+# CLOCK PORTS
+# The tree's root sits at the centre of its sinks, 140 um from the north pin, and the port's driving cell left
+# 113 ps of slew at the root's input at TT on rebuild-9's tree. A buffer beside each clock pin drives that wire, and
+# every sink of the clock moves by the same delay.
+foreach clock_port {clk_core clk_cfg} {
+  set box [[$block findBTerm $clock_port] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[$box yMin] - 3 * [$block getDbUnitsPerMicron]}]
+  set buffer [insert_buffer -buffer_cell $::env(TOP_CLOCK_PORT_BUFFER) -net [get_nets $clock_port] \
+    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+    -buffer_name ${clock_port}_port_buffer -net_name ${clock_port}_port]
+  [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+}
 
 # SRAM BRANCHES
 # Each bank group gets a buffer beside its gates, hung on the tree net that clocks its macro pins ahead of their
 # input registers by TOP_SRAM_ADVANCE_PS at FF. That advance covers the 50 ps of hold that the SRAM view asks on
 # every input.
+# The gates of one bank row get a buffer of their own, and the branch drives those: the west branch buffer drove
+# 16 gates over 107 um and left 124 to 166 ps on their clock pins at TT in rebuild-9.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach {group pattern} $groups {
+  set row_pins [sram_row_buffers clock_branch_sram_$group $gate_pins($group) $branch_net]
   set target [expr {[mean_arrival $driver_clocks($group) arrival_min_rise] - $::env(TOP_SRAM_ADVANCE_PS)}]
-  hang_branch clock_branch_sram_$group $gate_pins($group) $macro_pins($group) $target arrival_min_rise
+  hang_branch clock_branch_sram_$group $row_pins $macro_pins($group) $target arrival_min_rise
 }
 odb::dbNet_destroy $branch_net
 
@@ -223,7 +243,10 @@ repair_timing -setup -repair_tns 100
 # The platform bars the HB delay cells with its *xp* pattern. Hold repair gets them back, because one of them
 # replaces two or three buffers on the scan paths between registers of different arrival.
 unset_dont_use [get_lib_cells */HB*]
+set input_nets [input_nets_ahead_of_mask]
+set_dont_touch $input_nets
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 60
+unset_dont_touch $input_nets
 set_dont_use $::env(DONT_USE_REPAIR)
 detailed_placement
 check_placement -verbose

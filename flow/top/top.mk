@@ -63,10 +63,16 @@ export TOP_GATE_REACH_UM ?= 40
 # Each SRAM bank group gets its own branch, which is ahead of the registers on the bank inputs by TOP_SRAM_ADVANCE_PS at FF
 # to cover the macro's 50 ps hold. Gates whose enables arrive late, and registers on port paths, are moved within
 # the skew limits below, and the core reset flop is clocked early.
-export TOP_CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
+# The root buffer's cell is also the one that the tree builder inserts for delay and puts at the root of each
+# gate's tree. Of the 243 delay buffers of rebuild-9, all BUFx12, 193 drove one load, but the rest branch to up to
+# eight: with BUFx4 those stages came out slow and the registers spread from 680 to 927 ps at SS, against 671 to
+# 813 ps with BUFx12 and 656 to 823 ps with BUFx8 (the tree builder alone, placement estimate).
+export TOP_CTS_ROOT_BUFFER ?= BUFx8_ASAP7_75t_L
 export TOP_CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export TOP_CLOCK_PORT_BUFFER ?= BUFx12_ASAP7_75t_L
 export TOP_SRAM_GATE_CELL ?= ICGx4_ASAP7_75t_L
 export TOP_BRANCH_BUFFER ?= BUFx8_ASAP7_75t_L
+export TOP_SRAM_ROW_BUFFER ?= BUFx4_ASAP7_75t_L
 export TOP_PORT_SKEW_PS ?= 35
 export TOP_PORT_LATE_PS ?= 0
 export TOP_TAP_REACH_UM ?= 40
