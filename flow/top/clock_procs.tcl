@@ -440,8 +440,10 @@ proc buffer_far_registers {reach_um} {
 }
 
 # A tile whose clock pin lies further than reach_um from the leaf buffer that drives it gets a copy of that buffer
-# on the buffer's own input net, halfway to the pin, which keeps its depth in the tree. The tree builder put
-# u_tile[6]'s pin about 130 um from its leaf in rebuild-9, at 137 ps of slew at TT.
+# on the buffer's own input net, which keeps its depth in the tree. The tree builder put u_tile[6]'s pin 103 um
+# from its leaf in rebuild-9, at 137 ps of slew at TT. The copy goes three quarters of the way to the pin, because
+# the tile's pin is the heavier load: halfway, the pin read 62 ps at TT on placement parasitics and the copy's
+# input 25 ps.
 proc buffer_far_tiles {reach_um} {
   set block [ord::get_db_block]
   set buffered 0
@@ -467,7 +469,7 @@ proc buffer_far_tiles {reach_um} {
     }
     set name clock_tile_[incr buffered]
     set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
-    $buffer setLocation [expr {($pin_x + $driver_x) / 2}] [expr {($pin_y + $driver_y) / 2}]
+    $buffer setLocation [expr {($pin_x * 3 + $driver_x) / 4}] [expr {($pin_y * 3 + $driver_y) / 4}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     set leaf [odb::dbNet_create $block $name]

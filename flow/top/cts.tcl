@@ -243,10 +243,7 @@ repair_timing -setup -repair_tns 100
 # The platform bars the HB delay cells with its *xp* pattern. Hold repair gets them back, because one of them
 # replaces two or three buffers on the scan paths between registers of different arrival.
 unset_dont_use [get_lib_cells */HB*]
-set input_nets [input_nets_ahead_of_mask]
-set_dont_touch $input_nets
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 60
-unset_dont_touch $input_nets
 set_dont_use $::env(DONT_USE_REPAIR)
 detailed_placement
 check_placement -verbose

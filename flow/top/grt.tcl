@@ -70,10 +70,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells */HB*]
 global_route -start_incremental
-set input_nets [input_nets_ahead_of_mask]
-set_dont_touch $input_nets
 repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN_PS) -max_buffer_percent 60
-unset_dont_touch $input_nets
 shrink_hold_cells $::env(TOP_GRT_SETUP_MARGIN_PS) $::env(TOP_HOLD_MARGIN_PS)
 set_dont_use $::env(DONT_USE_REPAIR)
 detailed_placement

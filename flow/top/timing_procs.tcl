@@ -71,39 +71,6 @@ proc shrink_hold_cells {setup_margin_ps hold_margin_ps} {
   puts "timing: [llength $failing] endpoints under the setup margin; $swaps hold delay cells swapped for smaller ones"
 }
 
-# HOLD DELAY BEHIND THE RAIL MASK
-# Each in_data pin runs through its port buffer to the AND with its rail's lane mask, and then to the lane
-# register. Hold repair put its delay cells ahead of the AND, where they switched with the pin while the rail was
-# off (0.26 mW with polarization Y off in rebuild-9). These nets are held during hold repair, so the delay goes
-# between the AND and the register.
-proc input_nets_ahead_of_mask {} {
-  set queue {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match {in_data\[*} [$bterm getName]]} {
-      lappend queue [$bterm getNet]
-    }
-  }
-  # sta::find_net takes a name as it stands, where get_nets would read the brackets of a bus bit as a pattern.
-  set nets {}
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set found [sta::find_net [$net getName]]
-    if {$found eq "NULL" || $found eq ""} {
-      error "hold repair: net [$net getName] is not in the timing network"
-    }
-    lappend nets $found
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  puts "hold repair: [llength $nets] nets between the in_data pins and their lane masks held"
-  return $nets
-}
-
 # THRESHOLD SWAPS
 # The LVT and SLVT libraries draw every cell alike but for the implant, so a swap between them keeps the cell's
 # footprint, pins and wires, and needs no routing. The twin of a master in the other flavour, or nothing.
