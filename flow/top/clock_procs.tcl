@@ -443,7 +443,7 @@ proc buffer_far_registers {reach_um} {
 # on the buffer's own input net, which keeps its depth in the tree. The tree builder put u_tile[6]'s pin 103 um
 # from its leaf in rebuild-9, at 137 ps of slew at TT. The copy goes three quarters of the way to the pin, because
 # the tile's pin is the heavier load: halfway, the pin read 62 ps at TT on placement parasitics and the copy's
-# input 25 ps.
+# input 25 ps. Tiles within reach_um keep their leaf.
 proc buffer_far_tiles {reach_um} {
   set block [ord::get_db_block]
   set buffered 0
@@ -480,4 +480,98 @@ proc buffer_far_tiles {reach_um} {
     puts [format "leaf buffers: %s gets its own copy of %s, %.0f um from its pin" [$inst getName] [$driver getName] \
       [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / 1000.0}]]
   }
+}
+
+# CLOCK NET SLEW
+# The tree builder's level-3 nets each reach eight to ten leaf buffers over up to 110 um, and in rebuild-9 their
+# far loads read up to 149 ps of slew at TT once routed (clknet_3_1_0_clk_core_regs), against 68 ps on placement
+# parasitics. A buffer-driven clock net whose slowest load reads over limit_ps at SS is split: the loads over half
+# the driver's longest reach move to a copy of the driver, placed at their centre and off the macros, on the
+# driver's own input net, which keeps their depth in the tree. A driver fed from a port is left, since its copy
+# would load the port.
+proc split_slow_clock_nets {limit_ps} {
+  set block [ord::get_db_block]
+  set split 0
+  set nets {}
+  # The slews are read before the first split, which leaves the split nets without parasitics.
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+    }
+    if {$worst > $limit_ps} {
+      lappend nets [list $net $worst]
+    }
+  }
+  foreach entry $nets {
+    lassign $entry net worst
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    if {[llength [$parent getBTerms]]} {
+      continue
+    }
+    set loads {}
+    set longest 0
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [iterm_centre $iterm] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      lappend loads [list $iterm $x $y $distance]
+      set longest [expr {max($longest, $distance)}]
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set far {}
+    set centre_x 0.0
+    set centre_y 0.0
+    foreach load $loads {
+      if {[lindex $load 3] > $longest / 2} {
+        lappend far $load
+      }
+    }
+    if {![llength $far] || [llength $far] == [llength $loads]} {
+      continue
+    }
+    foreach load $far {
+      set centre_x [expr {$centre_x + [lindex $load 1] / double([llength $far])}]
+      set centre_y [expr {$centre_y + [lindex $load 2] / double([llength $far])}]
+    }
+    lassign [off_macros [expr {int($centre_x)}] [expr {int($centre_y)}]] x y
+    set name clock_split_[incr split]
+    set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    set far_net [odb::dbNet_create $block $name]
+    $far_net setSigType CLOCK
+    [$buffer findITerm Y] connect $far_net
+    foreach load $far {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    puts [format "clock slew: %s at %.1f ps, %d of %d loads move to a copy of %s" [$net getName] $worst \
+      [llength $far] [llength $loads] [$driver getName]]
+  }
+  puts "clock slew: $split clock nets over $limit_ps ps at SS split"
 }

@@ -62,7 +62,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
   -root_buf $::env(TOP_CTS_ROOT_BUFFER) -buf_list $::env(TOP_CTS_BUFFERS)
 place_leaf_buffers $::env(TOP_LEAF_REACH_UM) $port_register_insts
 buffer_far_registers $::env(TOP_LEAF_REACH_UM)
-buffer_far_tiles $::env(TOP_LEAF_REACH_UM)
+buffer_far_tiles $::env(TOP_TILE_REACH_UM)
 
 # CLOCK PORTS
 # The tree's root sits at the centre of its sinks, 140 um from the north pin, and the port's driving cell left
@@ -77,6 +77,11 @@ foreach clock_port {clk_core clk_cfg} {
     -buffer_name ${clock_port}_port_buffer -net_name ${clock_port}_port]
   [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
 }
+
+# CLOCK NET SLEW
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+split_slow_clock_nets $::env(TOP_CLOCK_SPLIT_SLEW_PS)
 
 # SRAM BRANCHES
 # Each bank group gets a buffer beside its gates, hung on the tree net that clocks its macro pins ahead of their

@@ -86,6 +86,11 @@ export TOP_HOLD_MARGIN_PS ?= 5
 export TOP_TILE_EARLY_DERATE ?= 0.93
 # A leaf clock buffer further than this from the centre of its sinks is moved there.
 export TOP_LEAF_REACH_UM ?= 20
+# A tile's clock pin further than this from its leaf buffer gets a buffer of its own.
+export TOP_TILE_REACH_UM ?= 60
+# Clock nets whose slowest load reads over this at SS on placement parasitics are split after the tree is built.
+# Wire-bound clock nets read about 6% less at TT, and 1.4 times as much once routed (rebuild-9's level-3 nets).
+export TOP_CLOCK_SPLIT_SLEW_PS ?= 45
 
 # TIMING REPAIR AFTER GLOBAL ROUTE
 # Against signoff's parasitics on top-route-3, the flow's own read hold 13 ps high on scan paths between clock
