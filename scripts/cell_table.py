@@ -34,9 +34,9 @@ TOP_UNITS = [
 ]
 
 # CELLS ADDED BY THE TOOLS
-# Placement and the tree stage name their cells, and the names are matched on the whole name (tree) or on its
-# last part.
-CLOCK_TREE = re.compile(r"^(clkbuf|clkload|delaybuf|clock_branch|clone_\d+_)")
+# Placement and the tree stage name their cells, and the names are matched on their last part. Tree cells match
+# on the whole name too, since a gate's tree takes the gate's net name, slashes included.
+CLOCK_TREE = re.compile(r"^(clkbuf|clkload|delaybuf|clock_(branch|leaf|tile|split)|clk_[a-z]+_port_buffer|clone_\d+_)")
 HOLD = re.compile(r"^hold\d+$")
 PORT_BUFFER = re.compile(r"^(input|output)\d+$")
 REPAIR = re.compile(r"^(place|wire|load_slew|rebuffer|split|max_length|max_cap|clone|fanout)\d+$")
@@ -198,7 +198,7 @@ def final_counts(block, units, db_path):
             continue
         name = inst.getName().replace("\\", "")
         leaf = name.rsplit("/", 1)[-1]
-        if CLOCK_TREE.match(name):
+        if CLOCK_TREE.match(name) or CLOCK_TREE.match(leaf):
             key = "tree"
         elif HOLD.match(leaf):
             key = "hold"
