@@ -580,6 +580,39 @@ not measured in that run.
      - -
      - -
      - rebuild-9.rst
+   * - top-cts-10
+     - top
+     - f6a544e
+     - tree stage and global route on release 1.0.1's placement, 4 threads: BUFx8 root and delay buffers, no dummy loads, SRAM gates by bank row, clock port and far tile buffers, hold delay behind the in_data rail mask (taken out)
+     - -4.3
+     - -5.7
+     - -12.2
+     - 0
+     - -
+     - 49,731 (design area at global route)
+     - top-cts-10.rst
+   * - top-cts-11
+     - top
+     - ed0e1e7
+     - as top-cts-10 without the rail-mask hold step, tile copies three quarters of the way to the pin; power at the tree stage 59.5% one polarization off
+     - +14.8
+     - 0
+     - +14.0
+     - 0
+     - -
+     - 49,729 (design area at global route)
+     - top-cts-10.rst
+   * - top-cts-12
+     - top
+     - 7d717bb
+     - as top-cts-11 with slow clock nets split after the tree and the tile reach at 60 um; tree stage in a scratch folder from the same sources
+     - +12.9
+     - 0
+     - +11.7
+     - 0
+     - -
+     - 49,734 (design area at global route)
+     - top-cts-10.rst
    * - rebuild-8 (top)
      - top
      - 0ad3412 (d1c1f1b to the route; signoff and release at aaddd43)
