@@ -110,9 +110,9 @@ Runs
   nets between the ``in_data`` pins and their lane masks held during hold repair, so that the hold delay lands
   between the mask's AND and the lane register.
 * top-cts-11 (ed0e1e7): as top-cts-10 without holding those nets, and the tile copy three quarters of the way.
-* top-cts-12 (7d717bb): as top-cts-11 with the tile reach at 60 um and the clock net split at 45 ps. Its tree stage ran in a
-  scratch build folder from a copy of the same sources (2 threads), and its database was copied into the build
-  folder for global route.
+* top-cts-12 (7d717bb): as top-cts-11 with the tile reach at 60 um and the clock net split at 45 ps. Its tree
+  stage ran in a scratch build folder from a copy of the same sources (2 threads), and its database was copied
+  into the build folder for global route.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +195,34 @@ tree. The split moved the long wire of ``clknet_3_5_0_clk_core_regs`` up to its 
      - 63.8 to 64.2
    * - ``clock_split_8_buffer/A`` on ``clknet_3_3_0_clk_core_regs``
      - 63.5
+
+Global route's parasitics come closer to the routed nets. We routed both global-route databases again in a
+session of their own and read the same pins at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins at TT, global-route parasitics
+     - rebuild-9
+     - top-cts-12
+   * - Pins over 60 ps
+     - 63 of 12,274
+     - 18 of 11,842
+   * - West SRAM gates (worst)
+     - 158.7
+     - 29.7 (row buffers' inputs 33.7)
+   * - ``u_tile[6]/clk_core``
+     - 114.6
+     - 29.0
+   * - ``clkbuf_0_clk_core/A``
+     - 173.3
+     - 121.1
+   * - Worst level-2 or level-3 net load
+     - 123.0 (``clknet_3_5_0_clk_core_regs``)
+     - 118.6 (``clknet_2_2_0_clk_core_regs``)
+   * - ``u_regs/shadow_dither[9]/CLK``, the worst register clock pin
+     - 57.2 (46.1 in signoff)
+     - 61.7
 
 Hold delay behind the rail mask
 -------------------------------
