@@ -29,6 +29,8 @@ module nsq_collect
   logic [6:0]                  port_base;
   logic                        fresh_a;           // word 0 of a block next
   logic                        fresh_b;
+  logic                        port_fresh;
+  logic [3:0]                  rail_dirty;        // lanes may hold a code other than 8
 
   logic                        receive_valid;
   logic                        receive_high;
@@ -67,6 +69,7 @@ module nsq_collect
   assign port_high = code_slot[0] ? high_b : high_a;
   assign port_word = code_slot[0] ? word_b : word_a;
   assign port_base = code_slot[0] ? base_b : base_a;
+  assign port_fresh = code_slot[0] ? fresh_b : fresh_a;
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
@@ -129,9 +132,24 @@ module nsq_collect
     (code_valid == '0 || code_valid == '1) && (code_valid == '0 || code_slot == '0 || code_slot == '1))
     else $error("tiles out of lockstep: valid %b slot %b", code_valid, code_slot);
 
+  // DISABLED RAIL RELOAD
+  // The tiles send code 8 in every lane of a rail that no group in flight enables. Such a
+  // rail's lanes load one first word of a block after a reset or after the rail leaves use,
+  // which leaves code 8 in every stage, and then hold. The flag clears on the high half.
+  for (genvar rail = 0; rail < NSQ_RAILS; rail++) begin : g_rail_dirty
+    always_ff @(posedge clk_core) begin
+      if (!core_reset_n) begin
+        rail_dirty[rail] <= 1'b1;
+      end else if (collect_rails[rail]) begin
+        rail_dirty[rail] <= 1'b1;
+      end else if (code_valid[0] && port_fresh && port_high) begin
+        rail_dirty[rail] <= 1'b0;
+      end
+    end
+  end
+
   // RECEIVE, MIDDLE AND ARRIVAL STAGES
-  // Lanes of rails that no group in flight enables hold still, and every lane loads on
-  // the first word of a block so that a disabled rail holds code 8.
+  // Lanes of rails that no group in flight enables hold still.
   for (genvar tile = 0; tile < NSQ_TILES; tile++) begin : g_tile
     for (genvar rail = 0; rail < NSQ_RAILS; rail++) begin : g_lane
       logic       fresh;
@@ -146,7 +164,7 @@ module nsq_collect
       logic [7:0] low_lane;
 
       assign fresh = code_slot[tile] ? fresh_b : fresh_a;
-      assign receive_enable = code_valid[tile] && (collect_rails[rail] || fresh);
+      assign receive_enable = code_valid[tile] && (collect_rails[rail] || fresh && rail_dirty[rail]);
       assign receive_enables[tile][rail] = receive_enable;
 
       nsq_clock_gate receive_gate (
