@@ -17,9 +17,10 @@ SIMS_TIMEOUT ?= 3600
 SIMS_TIME = /usr/bin/time -f "%e s" -o $(1).time timeout $(SIMS_TIMEOUT)
 
 .PHONY: sims sims-placed-netlists sims-scan sims-scan-tile sims-scan-top sims-reset sims-reset-rtl sims-reset-tile \
-  sims-reset-gates sims-bad sims-scan-bad sims-reset-bad sims-lanes sims-lanes-bad sims-capture sims-capture-bad
+  sims-reset-gates sims-bad sims-scan-bad sims-reset-bad sims-lanes sims-lanes-bad sims-capture sims-capture-bad \
+  sims-gates sims-gates-bad
 
-sims: sims-scan sims-reset sims-lanes sims-capture sims-bad
+sims: sims-scan sims-reset sims-lanes sims-capture sims-gates sims-bad
 
 # INPUT LANES
 # The lane checker is bound into the RTL input stage by its own Verilator build, since the signoff command's
@@ -59,6 +60,29 @@ sims-capture-bad:
 	! CAPTURE_CHECKS_DIR=$(CAPTURE_BAD)/no_zero THREADS=2 CAPTURE_CHECKS_RUNS=one_pol tb/capture_checks.sh \
 	  $(CAPTURE_BAD)/no_zero/nsq_feed.sv
 	grep -H "%Error.*capture lanes: " $(CAPTURE_BAD)/no_zero/run.one_pol.log
+
+# POLARIZATION GATES
+# Built like the lane checker, with the nesting checker bound into the input stage, feed, collect and output stage.
+# The bad inputs are a feed whose gate enable leaves out the zero load of the capture lanes, and a collect whose
+# enable leaves out the dirty rails. Both must fail on the checker's own message.
+GATE_BAD := $(SIMS_DIR)/gates_bad
+
+sims-gates:
+	GATE_CHECKS_DIR=$(SIMS_DIR)/gates THREADS=2 tb/gate_checks.sh
+
+sims-gates-bad:
+	mkdir -p $(GATE_BAD)/feed $(GATE_BAD)/collect
+	rm -f $(GATE_BAD)/*/run.*.log
+	sed "s/issue_lanes | lane_zero | read_tile_lanes/issue_lanes | read_tile_lanes/" rtl/nsq_feed.sv > $(GATE_BAD)/feed/nsq_feed.sv
+	! cmp -s rtl/nsq_feed.sv $(GATE_BAD)/feed/nsq_feed.sv
+	sed "s/collect_rails | dirty_next | even_lanes/collect_rails | even_lanes/" rtl/nsq_collect.sv \
+	  > $(GATE_BAD)/collect/nsq_collect.sv
+	! cmp -s rtl/nsq_collect.sv $(GATE_BAD)/collect/nsq_collect.sv
+	! GATE_CHECKS_DIR=$(GATE_BAD)/feed THREADS=2 GATE_CHECKS_RUNS=one_pol tb/gate_checks.sh $(GATE_BAD)/feed/nsq_feed.sv
+	grep -H "%Error.*polarization gates of u_feed: " $(GATE_BAD)/feed/run.one_pol.log
+	! GATE_CHECKS_DIR=$(GATE_BAD)/collect THREADS=2 GATE_CHECKS_RUNS=one_pol tb/gate_checks.sh \
+	  $(GATE_BAD)/collect/nsq_collect.sv
+	grep -H "%Error.*polarization gates of u_collect: " $(GATE_BAD)/collect/run.one_pol.log
 
 # PLACED NETLISTS
 # Written on request only, so that no rule here can start the placement flows.
@@ -192,4 +216,4 @@ sims-reset-bad: $(SIMS_DIR)/rtl/bad/reset_tb.vvp
 	grep -E '^cfg_ack: [0-9]+ failures' $(<D)/run.log
 	grep '^RESET FAIL' $(<D)/run.log
 
-sims-bad: sims-scan-bad sims-reset-bad sims-lanes-bad sims-capture-bad
+sims-bad: sims-scan-bad sims-reset-bad sims-lanes-bad sims-capture-bad sims-gates-bad

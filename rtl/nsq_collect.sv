@@ -30,7 +30,12 @@ module nsq_collect
   logic                        fresh_a;           // word 0 of a block next
   logic                        fresh_b;
   logic                        port_fresh;
+  logic [3:0]                  receive_rails;     // collect_rails one edge later
   logic [3:0]                  rail_dirty;        // lanes may hold a code other than 8
+  logic [3:0]                  dirty_next;
+  logic [3:0]                  lanes_due;         // rails whose lanes load on the next edge
+  logic [1:0]                  polarization_enable;
+  logic [1:0]                  polarization_clk;
 
   logic                        receive_valid;
   logic                        receive_high;
@@ -136,16 +141,45 @@ module nsq_collect
   // The tiles send code 8 in every lane of a rail that no group in flight enables. Such a
   // rail's lanes load one first word of a block after a reset or after the rail leaves use,
   // which leaves code 8 in every stage, and then hold. The flag clears on the high half.
-  for (genvar rail = 0; rail < NSQ_RAILS; rail++) begin : g_rail_dirty
+  assign dirty_next = receive_rails | (rail_dirty & ~{4{code_valid[0] && port_fresh && port_high}});
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      receive_rails <= 4'h0;
+      rail_dirty <= 4'hF;
+    end else begin
+      receive_rails <= collect_rails;
+      rail_dirty <= dirty_next;
+    end
+  end
+
+  // POLARIZATION GATES
+  // One gate above every lane gate of each polarization. The receive gates take code_valid
+  // straight from the tiles, so the enable covers every rail in use or dirty, and the later
+  // stages by the lane enables of the next edge. The enables reset to 1 because a dirty rail
+  // can load in the first cycle after a reset.
+  always_comb begin
+    lanes_due = collect_rails | dirty_next | even_lanes;
+    for (int tile = 0; tile < NSQ_TILES; tile++) begin
+      lanes_due = lanes_due | receive_enables[tile] | receive_lanes[tile] | middle_lanes[tile];
+    end
+  end
+
+  for (genvar polarization = 0; polarization < 2; polarization++) begin : g_polarization
     always_ff @(posedge clk_core) begin
       if (!core_reset_n) begin
-        rail_dirty[rail] <= 1'b1;
-      end else if (collect_rails[rail]) begin
-        rail_dirty[rail] <= 1'b1;
-      end else if (code_valid[0] && port_fresh && port_high) begin
-        rail_dirty[rail] <= 1'b0;
+        polarization_enable[polarization] <= 1'b1;
+      end else begin
+        polarization_enable[polarization] <= |lanes_due[2*polarization +: 2];
       end
     end
+
+    nsq_clock_gate polarization_gate (
+      .clk        (clk_core),
+      .enable     (polarization_enable[polarization] || !core_reset_n),
+      .test_enable(scan_en),
+      .gated_clk  (polarization_clk[polarization])
+    );
   end
 
   // RECEIVE, MIDDLE AND ARRIVAL STAGES
@@ -164,11 +198,11 @@ module nsq_collect
       logic [7:0] low_lane;
 
       assign fresh = code_slot[tile] ? fresh_b : fresh_a;
-      assign receive_enable = code_valid[tile] && (collect_rails[rail] || fresh && rail_dirty[rail]);
+      assign receive_enable = code_valid[tile] && (receive_rails[rail] || fresh && rail_dirty[rail]);
       assign receive_enables[tile][rail] = receive_enable;
 
       nsq_clock_gate receive_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (receive_enable || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (receive_clk)
@@ -179,7 +213,7 @@ module nsq_collect
       end
 
       nsq_clock_gate middle_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (receive_lanes[tile][rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (middle_clk)
@@ -190,7 +224,7 @@ module nsq_collect
       end
 
       nsq_clock_gate arrive_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (middle_lanes[tile][rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (arrive_clk)
@@ -201,7 +235,7 @@ module nsq_collect
       end
 
       nsq_clock_gate low_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (arrive_low_lanes[tile][rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (low_clk)
@@ -222,7 +256,7 @@ module nsq_collect
         logic [7:0] high_lane;
 
         nsq_clock_gate high_gate (
-          .clk        (clk_core),
+          .clk        (polarization_clk[rail/2]),
           .enable     (arrive_high_lanes[tile/2][rail] || !core_reset_n),
           .test_enable(scan_en),
           .gated_clk  (high_clk)
@@ -386,7 +420,7 @@ module nsq_collect
       logic [15:0] lane;
 
       nsq_clock_gate lane_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (write_lanes[bank][rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (lane_clk)

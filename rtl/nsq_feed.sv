@@ -63,6 +63,9 @@ module nsq_feed
   logic                              middle_first;
   logic [7:0][3:0]                   middle_lanes;
   logic [7:0][63:0]                  middle_word;
+  logic [3:0]                        lanes_due;       // rails whose lanes load on the next edge
+  logic [1:0]                        polarization_enable;
+  logic [1:0]                        polarization_clk;
 
   logic                              coef_middle_load;
   logic [NSQ_TILES-1:0]              coef_port_load;
@@ -157,6 +160,29 @@ module nsq_feed
     end
   end
 
+  // POLARIZATION GATES
+  // Each gate sits above every lane gate of one polarization (X on rails 0 and 1, Y on rails 2
+  // and 3). Its enable registers the lane enables of the next edge, so it is open whenever a
+  // lane gate below it is.
+  assign lanes_due = issue_lanes | lane_zero | read_tile_lanes | capture_lanes[0] | rotate_lanes[0];
+
+  for (genvar polarization = 0; polarization < 2; polarization++) begin : g_polarization
+    always_ff @(posedge clk_core) begin
+      if (!core_reset_n) begin
+        polarization_enable[polarization] <= 1'b0;
+      end else begin
+        polarization_enable[polarization] <= |lanes_due[2*polarization +: 2];
+      end
+    end
+
+    nsq_clock_gate polarization_gate (
+      .clk        (clk_core),
+      .enable     (polarization_enable[polarization] || !core_reset_n),
+      .test_enable(scan_en),
+      .gated_clk  (polarization_clk[polarization])
+    );
+  end
+
   // READ CAPTURE
   for (genvar bank = 0; bank < 8; bank++) begin : g_capture
     for (genvar rail = 0; rail < NSQ_RAILS; rail++) begin : g_lane
@@ -164,7 +190,7 @@ module nsq_feed
       logic [15:0] lane;
 
       nsq_clock_gate lane_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (read_lanes[bank][rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (lane_clk)
@@ -219,7 +245,7 @@ module nsq_feed
       logic [15:0] lane;
 
       nsq_clock_gate lane_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (capture_lanes[tile][rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (lane_clk)
@@ -262,7 +288,7 @@ module nsq_feed
       logic [15:0] port_lane;
 
       nsq_clock_gate middle_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (rotate_lanes[tile][rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (middle_clk)
@@ -276,7 +302,7 @@ module nsq_feed
       assign middle_word[tile][8*(4+rail) +: 8] = middle_lane[15:8];
 
       nsq_clock_gate port_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (middle_lanes[tile][rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (port_clk)

@@ -31,6 +31,8 @@ module nsq_in_stage
   logic [3:0]       beat_lanes;
   logic [6:0]       beat_address;
   logic             beat_clk;
+  logic [1:0]       polarization_enable;
+  logic [1:0]       polarization_clk;
 
   // ACCEPT WINDOW
   // in_valid is ignored for five edges after reset, so the reload of the committed
@@ -113,6 +115,26 @@ module nsq_in_stage
     beat_address <= beat_number;
   end
 
+  // POLARIZATION GATES
+  // One gate above the write lane gates of each polarization. Its enable leaves in_valid out, so
+  // it opens for every rail in use or about to load zero, whether or not a beat arrives.
+  for (genvar polarization = 0; polarization < 2; polarization++) begin : g_polarization
+    always_ff @(posedge clk_core) begin
+      if (!core_reset_n) begin
+        polarization_enable[polarization] <= 1'b0;
+      end else begin
+        polarization_enable[polarization] <= |(lane_mask[2*polarization +: 2] | lane_dirty[2*polarization +: 2]);
+      end
+    end
+
+    nsq_clock_gate polarization_gate (
+      .clk        (clk_core),
+      .enable     (polarization_enable[polarization] || !core_reset_n),
+      .test_enable(scan_en),
+      .gated_clk  (polarization_clk[polarization])
+    );
+  end
+
   // WRITE ROTATION AND WRITE REGISTERS
   // Word p of beat b goes to bank (p + b mod 4) mod 8.
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
@@ -148,7 +170,7 @@ module nsq_in_stage
       logic [15:0] lane;
 
       nsq_clock_gate data_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (beat_lanes[rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (data_clk)

@@ -40,6 +40,9 @@ module nsq_out_stage
   logic                rotate_force;
   logic [3:0][3:0]     rotate_lanes;
   logic [3:0][63:0]    rotate_word;
+  logic [3:0]          lanes_due;          // rails whose lanes load on the next edge
+  logic [1:0]          polarization_enable;
+  logic [1:0]          polarization_clk;
 
   // TRANSPORT TO THE OUTPUT BANKS
   always_ff @(posedge clk_core) begin
@@ -114,6 +117,28 @@ module nsq_out_stage
     end
   end
 
+  // POLARIZATION GATES
+  // One gate above the capture, rotation and output lane gates of each polarization, opened by
+  // the lane enables of the next edge.
+  assign lanes_due = request_lanes | sram_lanes[0] | capture_lanes[0];
+
+  for (genvar polarization = 0; polarization < 2; polarization++) begin : g_polarization
+    always_ff @(posedge clk_core) begin
+      if (!core_reset_n) begin
+        polarization_enable[polarization] <= 1'b0;
+      end else begin
+        polarization_enable[polarization] <= |lanes_due[2*polarization +: 2];
+      end
+    end
+
+    nsq_clock_gate polarization_gate (
+      .clk        (clk_core),
+      .enable     (polarization_enable[polarization] || !core_reset_n),
+      .test_enable(scan_en),
+      .gated_clk  (polarization_clk[polarization])
+    );
+  end
+
   // READ CAPTURE
   for (genvar bank = 0; bank < 4; bank++) begin : g_capture
     for (genvar rail = 0; rail < NSQ_RAILS; rail++) begin : g_lane
@@ -121,7 +146,7 @@ module nsq_out_stage
       logic [15:0] lane;
 
       nsq_clock_gate lane_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (sram_lanes[bank][rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (lane_clk)
@@ -176,7 +201,7 @@ module nsq_out_stage
       logic [15:0] lane;
 
       nsq_clock_gate lane_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (capture_lanes[position][rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (lane_clk)
@@ -217,7 +242,7 @@ module nsq_out_stage
       logic [15:0] lane;
 
       nsq_clock_gate lane_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (rotate_lanes[position][rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (lane_clk)
