@@ -49,8 +49,9 @@ module nsq_feed
   logic [3:0]                        read_tile_lanes;
   logic                              capture_valid;
   logic                              capture_group;
-  logic [4:0]                        capture_step;
-  logic                              capture_zero;
+  logic                              capture_first;
+  logic [1:0][4:0]                   rotation_step;   // capture step of each polarization
+  logic [1:0]                        rotation_zero;
   logic [7:0][3:0]                   capture_lanes;
   logic [7:0][63:0]                  capture_word;
   logic                              rotate_valid;
@@ -218,26 +219,33 @@ module nsq_feed
   always_ff @(posedge clk_core) begin
     if (read_valid) begin
       capture_group <= read_group;
-      capture_step <= read_step;
-      capture_zero <= read_zero;
+      capture_first <= read_step == 5'd0;
+    end
+  end
+
+  // Each polarization keeps its own copy of the rotation select, loaded only with its capture
+  // lanes, so the mux of a polarization that nobody reads does not follow the read step.
+  for (genvar polarization = 0; polarization < 2; polarization++) begin : g_rotation_select
+    always_ff @(posedge polarization_clk[polarization]) begin
+      if (read_tile_lanes[2*polarization] || read_tile_lanes[2*polarization+1]) begin
+        rotation_step[polarization] <= read_step;
+        rotation_zero[polarization] <= read_zero;
+      end
     end
   end
 
   // ROTATION
   // Tile m takes the bank of slot m, which depends on the read step alone.
   for (genvar tile = 0; tile < NSQ_TILES; tile++) begin : g_rotate
-    logic [4:0]  word_offset;
-    logic [2:0]  bank;
-    logic [63:0] word;
+    logic [1:0][63:0] word;
 
-    assign word_offset = 5'(28 * tile - 4) + capture_step;
-    assign bank = word_offset[2:0] + {1'b0, word_offset[4:3]};
+    for (genvar polarization = 0; polarization < 2; polarization++) begin : g_select
+      logic [4:0] word_offset;
+      logic [2:0] bank;
 
-    always_comb begin
-      word = capture_word[bank];
-      if (tile == 0 && capture_zero) begin
-        word = 64'd0;
-      end
+      assign word_offset = 5'(28 * tile - 4) + rotation_step[polarization];
+      assign bank = word_offset[2:0] + {1'b0, word_offset[4:3]};
+      assign word[polarization] = (tile == 0 && rotation_zero[polarization]) ? 64'd0 : capture_word[bank];
     end
 
     for (genvar rail = 0; rail < NSQ_RAILS; rail++) begin : g_lane
@@ -252,7 +260,7 @@ module nsq_feed
       );
 
       always_ff @(posedge lane_clk) begin
-        lane <= {word[8*(4+rail) +: 8], word[8*rail +: 8]};
+        lane <= {word[rail/2][8*(4+rail) +: 8], word[rail/2][8*rail +: 8]};
       end
 
       assign rotate_word[tile][8*rail +: 8] = lane[7:0];
@@ -273,7 +281,7 @@ module nsq_feed
   always_ff @(posedge clk_core) begin
     if (capture_valid) begin
       rotate_group <= capture_group;
-      rotate_first <= capture_step == 5'd0;
+      rotate_first <= capture_first;
     end
   end
 
