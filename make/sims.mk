@@ -75,7 +75,7 @@ sims-gates-bad:
 	rm -f $(GATE_BAD)/*/run.*.log
 	sed "s/issue_lanes | lane_zero | read_tile_lanes/issue_lanes | read_tile_lanes/" rtl/nsq_feed.sv > $(GATE_BAD)/feed/nsq_feed.sv
 	! cmp -s rtl/nsq_feed.sv $(GATE_BAD)/feed/nsq_feed.sv
-	sed "s/collect_rails | dirty_next | even_lanes/collect_rails | even_lanes/" rtl/nsq_collect.sv \
+	sed "s/receive_rails | rail_dirty | even_lanes/receive_rails | even_lanes/" rtl/nsq_collect.sv \
 	  > $(GATE_BAD)/collect/nsq_collect.sv
 	! cmp -s rtl/nsq_collect.sv $(GATE_BAD)/collect/nsq_collect.sv
 	! GATE_CHECKS_DIR=$(GATE_BAD)/feed THREADS=2 GATE_CHECKS_RUNS=one_pol tb/gate_checks.sh $(GATE_BAD)/feed/nsq_feed.sv

@@ -32,7 +32,6 @@ module nsq_collect
   logic                        port_fresh;
   logic [3:0]                  receive_rails;     // collect_rails one edge later
   logic [3:0]                  rail_dirty;        // lanes may hold a code other than 8
-  logic [3:0]                  dirty_next;
   logic [3:0]                  lanes_due;         // rails whose lanes load on the next edge
   logic [1:0]                  polarization_enable;
   logic [1:0]                  polarization_clk;
@@ -141,27 +140,26 @@ module nsq_collect
   // The tiles send code 8 in every lane of a rail that no group in flight enables. Such a
   // rail's lanes load one first word of a block after a reset or after the rail leaves use,
   // which leaves code 8 in every stage, and then hold. The flag clears on the high half.
-  assign dirty_next = receive_rails | (rail_dirty & ~{4{code_valid[0] && port_fresh && port_high}});
-
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       receive_rails <= 4'h0;
       rail_dirty <= 4'hF;
     end else begin
       receive_rails <= collect_rails;
-      rail_dirty <= dirty_next;
+      rail_dirty <= receive_rails | (rail_dirty & ~{4{code_valid[0] && port_fresh && port_high}});
     end
   end
 
   // POLARIZATION GATES
   // One gate above every lane gate of each polarization. The receive gates take code_valid
-  // straight from the tiles, so the enable covers every rail in use or dirty, and the later
-  // stages by the lane enables of the next edge. The enables reset to 1 because a dirty rail
-  // can load in the first cycle after a reset.
+  // straight from the tiles, so the enable covers every rail in use or dirty in this cycle and
+  // the next, and the later stages by their lane enables of the next edge. No tile port enters
+  // the enable. The enables reset to 1 because a dirty rail can load in the first cycle after
+  // a reset.
   always_comb begin
-    lanes_due = collect_rails | dirty_next | even_lanes;
+    lanes_due = collect_rails | receive_rails | rail_dirty | even_lanes;
     for (int tile = 0; tile < NSQ_TILES; tile++) begin
-      lanes_due = lanes_due | receive_enables[tile] | receive_lanes[tile] | middle_lanes[tile];
+      lanes_due = lanes_due | receive_lanes[tile] | middle_lanes[tile];
     end
   end
 
