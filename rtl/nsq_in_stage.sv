@@ -30,6 +30,7 @@ module nsq_in_stage
   logic             beat_valid;
   logic [3:0]       beat_lanes;
   logic [6:0]       beat_address;
+  logic [1:0][1:0]  beat_rotation;   // beat_address[1:0] of each polarization
   logic             beat_clk;
   logic [1:0]       polarization_enable;
   logic [1:0]       polarization_clk;
@@ -115,6 +116,17 @@ module nsq_in_stage
     beat_address <= beat_number;
   end
 
+  // Each polarization keeps its own copy of the write rotation, loaded only with a beat that
+  // writes its lanes. A zero load without a beat needs none, because the zero field is the
+  // same in every word.
+  for (genvar polarization = 0; polarization < 2; polarization++) begin : g_rotation_select
+    always_ff @(posedge beat_clk) begin
+      if (lane_mask[2*polarization] || lane_mask[2*polarization+1]) begin
+        beat_rotation[polarization] <= beat_number[1:0];
+      end
+    end
+  end
+
   // POLARIZATION GATES
   // One gate above the write lane gates of each polarization. Its enable leaves in_valid out, so
   // it opens for every rail in use or about to load zero, whether or not a beat arrives.
@@ -140,16 +152,22 @@ module nsq_in_stage
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     logic        address_clk;
     logic [6:0]  address;
-    logic [63:0] word;
+    logic [1:0][63:0] word;
 
-    always_comb begin
-      word = in_word[64*bank +: 64];
-      case (beat_address[1:0])
-        2'd1: word = in_word[64*((bank+7)%8) +: 64];
-        2'd2: word = in_word[64*((bank+6)%8) +: 64];
-        2'd3: word = in_word[64*((bank+5)%8) +: 64];
-        default: word = in_word[64*bank +: 64];
-      endcase
+    for (genvar polarization = 0; polarization < 2; polarization++) begin : g_select
+      logic [63:0] rotated;
+
+      always_comb begin
+        rotated = in_word[64*bank +: 64];
+        case (beat_rotation[polarization])
+          2'd1: rotated = in_word[64*((bank+7)%8) +: 64];
+          2'd2: rotated = in_word[64*((bank+6)%8) +: 64];
+          2'd3: rotated = in_word[64*((bank+5)%8) +: 64];
+          default: rotated = in_word[64*bank +: 64];
+        endcase
+      end
+
+      assign word[polarization] = rotated;
     end
 
     nsq_clock_gate address_gate (
@@ -177,7 +195,7 @@ module nsq_in_stage
       );
 
       always_ff @(posedge data_clk) begin
-        lane <= {word[8*(4+rail) +: 8], word[8*rail +: 8]};
+        lane <= {word[rail/2][8*(4+rail) +: 8], word[rail/2][8*rail +: 8]};
       end
 
       assign write_data[bank][8*rail +: 8] = lane[7:0];
