@@ -59,8 +59,11 @@ module nsq_collect
   logic [3:0][3:0]             odd_slots;
   logic [3:0][6:0]             even_address;
   logic [3:0][6:0]             odd_address;
-  logic [3:0][3:0]             even_select;
-  logic [3:0][3:0]             odd_select;
+  logic [1:0]                  select_load;       // the selects of a polarization load on the next edge
+  logic [1:0]                  select_clk;
+  logic [1:0]                  write_even;        // even_event for the lanes of a polarization
+  logic [1:0][3:0][3:0]        even_select;
+  logic [1:0][3:0][3:0]        odd_select;
   logic [3:0][6:0]             even_plan_address;
   logic [3:0][6:0]             odd_plan_address;
   logic                        even_event;
@@ -345,10 +348,37 @@ module nsq_collect
 
   always_ff @(posedge clk_core) begin
     if (middle_valid && middle_high) begin
-      even_select <= even_slots;
-      odd_select <= odd_slots;
       even_plan_address <= even_address;
       odd_plan_address <= odd_address;
+    end
+  end
+
+  // WRITE SELECTS
+  // Each polarization keeps its own copy of the word selects and of even_event, loaded only for
+  // a word that its write lanes take, so the write mux of a disabled polarization holds still.
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      select_load <= 2'b00;
+      write_even <= 2'b00;
+    end else begin
+      for (int polarization = 0; polarization < 2; polarization++) begin
+        select_load[polarization] <= receive_valid && receive_high && |receive_lanes[0][2*polarization +: 2];
+      end
+      write_even <= select_load;
+    end
+  end
+
+  for (genvar polarization = 0; polarization < 2; polarization++) begin : g_select
+    nsq_clock_gate select_gate (
+      .clk        (polarization_clk[polarization]),
+      .enable     (select_load[polarization] || !core_reset_n),
+      .test_enable(scan_en),
+      .gated_clk  (select_clk[polarization])
+    );
+
+    always_ff @(posedge select_clk[polarization]) begin
+      even_select[polarization] <= even_slots;
+      odd_select[polarization] <= odd_slots;
     end
   end
 
@@ -379,25 +409,29 @@ module nsq_collect
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    logic        address_clk;
-    logic [63:0] word;
-    logic [6:0]  address;
-    logic [6:0]  address_q;
+    logic             address_clk;
+    logic [1:0][63:0] word;
+    logic [6:0]       address;
+    logic [6:0]       address_q;
 
-    always_comb begin
-      word = 64'd0;
-      address = odd_plan_address[bank];
-      if (even_event) begin
-        address = even_plan_address[bank];
-      end
-      for (int pair = 0; pair < 4; pair++) begin
-        if (even_event && even_select[bank][pair]) begin
-          word = word | {arrive_half[2*pair], low_half[2*pair]};
+    assign address = even_event ? even_plan_address[bank] : odd_plan_address[bank];
+
+    for (genvar polarization = 0; polarization < 2; polarization++) begin : g_select
+      logic [63:0] selected;
+
+      always_comb begin
+        selected = 64'd0;
+        for (int pair = 0; pair < 4; pair++) begin
+          if (write_even[polarization] && even_select[polarization][bank][pair]) begin
+            selected = selected | {arrive_half[2*pair], low_half[2*pair]};
+          end
+          if (!write_even[polarization] && odd_select[polarization][bank][pair]) begin
+            selected = selected | {odd_high_half[pair], low_half[2*pair+1]};
+          end
         end
-        if (!even_event && odd_select[bank][pair]) begin
-          word = word | {odd_high_half[pair], low_half[2*pair+1]};
-        end
       end
+
+      assign word[polarization] = selected;
     end
 
     nsq_clock_gate address_gate (
@@ -425,7 +459,8 @@ module nsq_collect
       );
 
       always_ff @(posedge lane_clk) begin
-        lane <= {word[48+4*rail +: 4], word[32+4*rail +: 4], word[16+4*rail +: 4], word[4*rail +: 4]};
+        lane <= {word[rail/2][48+4*rail +: 4], word[rail/2][32+4*rail +: 4], word[rail/2][16+4*rail +: 4],
+                 word[rail/2][4*rail +: 4]};
       end
 
       assign write_data[bank][4*rail +: 4] = lane[3:0];

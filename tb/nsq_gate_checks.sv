@@ -65,11 +65,12 @@ bind nsq_feed nsq_gate_checks #(.UNIT("u_feed"), .GATES(32)) u_gate_checks (
   .polarization_enable(polarization_enable)
 );
 
-bind nsq_collect nsq_gate_checks #(.UNIT("u_collect"), .GATES(40)) u_gate_checks (
+// The select gates of the collect take one enable per polarization, given here for both of its rails.
+bind nsq_collect nsq_gate_checks #(.UNIT("u_collect"), .GATES(41)) u_gate_checks (
   .clk_core           (clk_core),
   .core_reset_n       (core_reset_n),
   .lane_enable        ({receive_enables, receive_lanes, middle_lanes, arrive_low_lanes, arrive_high_lanes,
-                        write_lanes}),
+                        write_lanes, {2{select_load[1]}}, {2{select_load[0]}}}),
   .polarization_enable(polarization_enable)
 );
 
