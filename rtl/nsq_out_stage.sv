@@ -32,7 +32,7 @@ module nsq_out_stage
   logic                sram_force;
   logic [3:0][3:0]     sram_lanes;
   logic                capture_valid;
-  logic [1:0]          capture_rotation;
+  logic [1:0][1:0]     capture_rotation;   // sram_rotation of each polarization
   logic                capture_force;
   logic [3:0][3:0]     capture_lanes;
   logic [3:0][63:0]    capture_word;
@@ -176,24 +176,39 @@ module nsq_out_stage
 
   always_ff @(posedge clk_core) begin
     if (sram_valid) begin
-      capture_rotation <= sram_rotation;
       capture_force <= sram_force;
+    end
+  end
+
+  // Each polarization keeps its own copy of the rotation, loaded only with its capture lanes,
+  // so the rotation mux of a disabled polarization holds still.
+  for (genvar polarization = 0; polarization < 2; polarization++) begin : g_rotation_select
+    always_ff @(posedge polarization_clk[polarization]) begin
+      if (sram_lanes[0][2*polarization] || sram_lanes[0][2*polarization+1]) begin
+        capture_rotation[polarization] <= sram_rotation;
+      end
     end
   end
 
   // ROTATION BACK TO BEAT ORDER
   // Word p of output beat b sits in bank (p + b) mod 4.
   for (genvar position = 0; position < 4; position++) begin : g_rotate
-    logic [63:0] word;
+    logic [1:0][63:0] word;
 
-    always_comb begin
-      word = capture_word[position];
-      case (capture_rotation)
-        2'd1: word = capture_word[(position+1)%4];
-        2'd2: word = capture_word[(position+2)%4];
-        2'd3: word = capture_word[(position+3)%4];
-        default: word = capture_word[position];
-      endcase
+    for (genvar polarization = 0; polarization < 2; polarization++) begin : g_select
+      logic [63:0] rotated;
+
+      always_comb begin
+        rotated = capture_word[position];
+        case (capture_rotation[polarization])
+          2'd1: rotated = capture_word[(position+1)%4];
+          2'd2: rotated = capture_word[(position+2)%4];
+          2'd3: rotated = capture_word[(position+3)%4];
+          default: rotated = capture_word[position];
+        endcase
+      end
+
+      assign word[polarization] = rotated;
     end
 
     for (genvar rail = 0; rail < NSQ_RAILS; rail++) begin : g_lane
@@ -208,7 +223,8 @@ module nsq_out_stage
       );
 
       always_ff @(posedge lane_clk) begin
-        lane <= {word[48+4*rail +: 4], word[32+4*rail +: 4], word[16+4*rail +: 4], word[4*rail +: 4]};
+        lane <= {word[rail/2][48+4*rail +: 4], word[rail/2][32+4*rail +: 4], word[rail/2][16+4*rail +: 4],
+                 word[rail/2][4*rail +: 4]};
       end
 
       assign rotate_word[position][4*rail +: 4] = lane[3:0];
