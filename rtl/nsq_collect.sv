@@ -59,6 +59,8 @@ module nsq_collect
   logic [3:0][3:0]             odd_slots;
   logic [3:0][6:0]             even_address;
   logic [3:0][6:0]             odd_address;
+  logic                        plan_load;         // middle_valid && middle_high
+  logic                        plan_clk;
   logic [1:0]                  select_load;       // the selects of a polarization load on the next edge
   logic [1:0]                  select_clk;
   logic [1:0]                  write_even;        // even_event for the lanes of a polarization
@@ -347,10 +349,23 @@ module nsq_collect
   end
 
   always_ff @(posedge clk_core) begin
-    if (middle_valid && middle_high) begin
-      even_plan_address <= even_address;
-      odd_plan_address <= odd_address;
+    if (!core_reset_n) begin
+      plan_load <= 1'b0;
+    end else begin
+      plan_load <= receive_valid && receive_high;
     end
+  end
+
+  nsq_clock_gate plan_gate (
+    .clk        (clk_core),
+    .enable     (plan_load || !core_reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk) begin
+    even_plan_address <= even_address;
+    odd_plan_address <= odd_address;
   end
 
   // WRITE SELECTS

@@ -55,6 +55,7 @@ module nsq_sequencer
   logic            round_zero_a;
   logic [3:0]      rail_a;
   logic [3:0]      rail_a_previous;
+  logic            start_a_clk;
 
   logic            ready_b;
   logic            decide_b;
@@ -65,6 +66,7 @@ module nsq_sequencer
   logic [6:0]      run_base_b;
   logic [3:0]      rail_b;
   logic [3:0]      rail_b_previous;
+  logic            start_b_clk;
 
   logic            plan_now;
   logic [4:0]      step;
@@ -146,8 +148,8 @@ module nsq_sequencer
   // GROUP STARTS
   // A decision two edges ahead of the first read lets the read plan and the bank
   // registers each take a full cycle, so group A decides at phase 2 and B at phase 3.
-  assign decide_a = phase == 2'd2 && (ready_a || mark_a);
-  assign decide_b = phase == 2'd3 && (ready_b || mark_b);
+  // The decisions are registered from the cycle before, so that they can open the start
+  // gates. A group never decides in the cycle before its phase, so ready needs no clear there.
   assign plan_a = decide_a || (running_a && !phase[0]);
   assign plan_b = decide_b || (running_b && phase[0]);
 
@@ -155,37 +157,61 @@ module nsq_sequencer
     if (!core_reset_n) begin
       ready_a <= 1'b0;
       ready_b <= 1'b0;
+      decide_a <= 1'b0;
+      decide_b <= 1'b0;
       group_load <= 1'b0;
     end else begin
       ready_a <= (ready_a || mark_a) && !decide_a;
       ready_b <= (ready_b || mark_b) && !decide_b;
+      decide_a <= phase == 2'd1 && (ready_a || mark_a || accept && beat_in_round == 6'(LAST_BEAT_A));
+      decide_b <= phase == 2'd2 && (ready_b || mark_b || accept && beat_in_round == 6'(LAST_BEAT_B));
       group_load <= decide_a;
     end
   end
+
+  nsq_clock_gate start_a_gate (
+    .clk        (clk_core),
+    .enable     (decide_a || !core_reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (start_a_clk)
+  );
+
+  nsq_clock_gate start_b_gate (
+    .clk        (clk_core),
+    .enable     (decide_b || !core_reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (start_b_clk)
+  );
 
   // GROUP A
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       running_a <= 1'b0;
       step_a <= 5'd0;
+    end else if (decide_a) begin
+      running_a <= 1'b1;
+      step_a <= 5'd1;
+    end else if (plan_a) begin
+      step_a <= step_a + 5'd1;
+      running_a <= step_a != 5'd31;
+    end
+  end
+
+  always_ff @(posedge start_a_clk) begin
+    if (!core_reset_n) begin
       next_base_a <= 7'd0;
       run_base_a <= 7'd0;
       started_a <= 1'b0;
       round_zero_a <= 1'b0;
       rail_a <= 4'h0;
       rail_a_previous <= 4'h0;
-    end else if (decide_a) begin
-      running_a <= 1'b1;
-      step_a <= 5'd1;
+    end else begin
       next_base_a <= next_base_a + 7'(NSQ_ROUND_BEATS);
       run_base_a <= next_base_a;
       started_a <= 1'b1;
       round_zero_a <= !started_a;
       rail_a <= active_rail_en;
       rail_a_previous <= rail_a;
-    end else if (plan_a) begin
-      step_a <= step_a + 5'd1;
-      running_a <= step_a != 5'd31;
     end
   end
 
@@ -194,20 +220,26 @@ module nsq_sequencer
     if (!core_reset_n) begin
       running_b <= 1'b0;
       step_b <= 5'd0;
+    end else if (decide_b) begin
+      running_b <= 1'b1;
+      step_b <= 5'd1;
+    end else if (plan_b) begin
+      step_b <= step_b + 5'd1;
+      running_b <= step_b != 5'd31;
+    end
+  end
+
+  always_ff @(posedge start_b_clk) begin
+    if (!core_reset_n) begin
       next_base_b <= 7'(NSQ_ROUND_BEATS / 2);
       run_base_b <= 7'd0;
       rail_b <= 4'h0;
       rail_b_previous <= 4'h0;
-    end else if (decide_b) begin
-      running_b <= 1'b1;
-      step_b <= 5'd1;
+    end else begin
       next_base_b <= next_base_b + 7'(NSQ_ROUND_BEATS);
       run_base_b <= next_base_b;
       rail_b <= group_rail_en;
       rail_b_previous <= rail_b;
-    end else if (plan_b) begin
-      step_b <= step_b + 5'd1;
-      running_b <= step_b != 5'd31;
     end
   end
 
