@@ -108,6 +108,12 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
 }
 foreach entry $late_gates {
   lassign $entry gate slack
+  # A lane gate below a polarization gate cannot get a branch of its own without bypassing that gate. It moves
+  # with the gate above it, and timing repair takes what is left.
+  if {![on_core_tree [get_pins [get_full_name $gate]/CLK]]} {
+    puts [format "late gates: %s misses by %.1f ps behind another gate and stays" [get_full_name $gate] [expr {-$slack}]]
+    continue
+  }
   set gated [gated_clock_pins $gate]
   set port_gate 0
   foreach pin $gated {
