@@ -190,6 +190,62 @@ of use once. We also tried two copies outside make. One loads zero only after a 
 one_pol, swap and workload where a rail leaves use. One loads zero in every cycle out of use and fails
 all three on the edge at the end of cycle 2.
 
+Polarization gates
+==================
+
+The feed, the collect, the output stage and the input stage's write lanes each have one clock gate per
+polarization above all their lane gates (*Wharfe-NSQ specification*, section Power management). A lane
+gate that opens under a closed polarization gate loses its edge. For a rail out of use that often shows at
+no port, because its lanes hold a constant anyway, so ``tb/nsq_gate_checks.sv`` is bound into the four
+units like the checkers above. Out of core reset, on every edge, every lane gate enable of a rail must find
+the enable of its polarization's gate high. The collect's two select gates count for both rails of their
+polarization. A run that never left a core reset fails, and the checker's last lines count the cycles with
+each polarization gate closed and the lane gate openings of each polarization.
+
+``tb/gate_checks.sh`` runs one_pol, swap, workload, idle, reset_core and reset_both, and any file given
+to it replaces the design's file of the same name. The bad inputs are a feed whose polarization enable
+leaves out the zero load of the capture lanes and a collect whose enable leaves out the flagged rails.
+Each must fail one_pol with the checker's own message, and both do::
+
+   polarization gates of u_feed: lane gate 24 of rail 0 is open under a closed gate, cycle 2
+   polarization gates of u_collect: lane gate 32 of rail 2 is open under a closed gate, cycle 463
+
+The feed's copy misses the zero load after the core reset, the collect's the reload of a flagged Y rail
+on the first word of a block. Every run passes on the RTL of e86847a. The cycles with the Y gate closed
+show where the gates save power.
+
+.. list-table:: Cycles with the Y gate closed, out of the cycles judged
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Run
+     - Cycles
+     - ``u_in_stage``
+     - ``u_feed``
+     - ``u_collect``
+     - ``u_out_stage``
+   * - one_pol
+     - 1,068
+     - 629
+     - 797
+     - 428
+     - 893
+   * - workload
+     - 1,846
+     - 2
+     - 408
+     - 0
+     - 710
+   * - idle
+     - 1,141
+     - 1
+     - 751
+     - 0
+     - 875
+
+The input stage and the collect leave the pin-fed valids out of their enables, so their gates stay open
+while a rail is in use, idle or not. The collect's X gate is never closed in these runs.
+
 Running them
 ============
 
@@ -212,6 +268,8 @@ reports are ``SIMS_TILE_SCAN_REPORT`` and ``SIMS_TOP_SCAN_REPORT``.
      - The bad inputs, which pass only when the simulation fails as stated above
    * - ``sims-capture``, ``sims-capture-bad``
      - Capture lanes of the feed, with ``CAPTURE_FEED`` as the feed file (``rtl/nsq_feed.sv`` by default)
+   * - ``sims-gates``, ``sims-gates-bad``
+     - Nesting of the lane gates below the polarization gates, and its two bad inputs
    * - ``sims-placed-netlists``
      - Writes the netlists of the placed databases into ``build/sims/placed``
 
@@ -513,6 +571,26 @@ Each of the thirteen ran side by side for two runs of 200,000 core cycles (seeds
 beats, 723 commits, 10 core resets and 14 cfg resets in all) with no difference at any port. The
 same runs find tile 5 and tile 103 within 17,400 and 8,600 cycles, so the comparison does see a
 change that reaches the ports.
+
+Survivors of e86847a
+--------------------
+
+``signoff run --only coverage,mutants`` on the RTL of e86847a gives 99.0% of lines (810 of 818) and 98.0%
+of branches (294 of 300), and catches 26 of 30 mutants over all modules and 18 of 20 in control logic. The
+draw moves with the text of every expression, so it differs from rebuild-3's. The survivors are top 8, 22
+and 27 as above, top 106 (the same change as top 104 above), and two that the polarization changes
+brought.
+
+* Top 9, ``rail_a_previous[3]`` stuck at 0. ``collect_rails`` ORs the rail sets of the last two starts of
+  each group, and group B of a round takes the set that group A of the same round started with. After
+  group A of round R starts, rail_a_previous holds S_(R-1), which rail_b holds too, and after group B of
+  round R starts, rail_b_previous holds it. The register never adds a rail that the others lack, so no
+  port can show the mutant.
+* Top 101, the fresh term of tile 1 XQ's receive enable stuck at 1. The lane then loads every word of a
+  rail out of use, which carries code 8 like the word it would have kept, as for top 95 above.
+
+Both ran side by side (``tb/mutants/run.sh sbs p9`` and ``p101``, 200,000 core cycles for each of seeds 1
+and 2: 263,048 beats, 723 commits, 10 core resets and 14 cfg resets) with no difference at any port.
 
 The gate mutants (tile 8 and 101, tile 92 and 107, top 22, 29, 95 and 104) break the gating rule of
 the specification's power-management section, which the bench cannot observe at the ports and the

@@ -529,7 +529,9 @@ register port sees the core's reset state. We count from the first edge after th
   and the tile path adds the top reset register, T_r transport stages, the tile reset register,
   the root-gate enable flop, the slot and rail enable flops and the gated flop itself. This is
   7 + T_r edges from the assertion, and because every stage passes the full pulse on, the pulse
-  itself only needs to cover the two nested gate enables, 3 edges.
+  itself only needs to cover the two nested gate enables, 3 edges. At the top, a polarization
+  gate and the lane gates below it take the forced-on term of the reset from the same flop, so
+  that nesting adds no edge.
 * Register port. The overrun bit and the capture flag clear on the 3rd edge. Their
   synchronizers into ``clk_cfg`` need up to 3 ``clk_cfg`` edges, and a read registers the status
   on one more. Four ``clk_cfg`` periods are 20 ns, 22.5 ``clk_core`` cycles, so a status read
@@ -574,6 +576,28 @@ compared with the workload run.
   rail switching (1.15 mW of the one-polarization run in power-breakdown-2). The set of group B is
   kept apart from group A's, because group B of round R-1 can still be reading after group A of
   round R has started.
+* The collect's lanes of a rail that no group in flight enables (``collect_rails``) load one first
+  word of a block after a core reset or after the rail leaves use, and then hold. The tiles send
+  code 8 in those lanes, so that word leaves code 8 in every stage up to the write registers. A
+  flag per rail records whether the lanes may hold another code. It is set while the rail is in
+  use and cleared by the high half of a first word. In release 1.0.1 the lanes reloaded on every
+  block, 44 edges per Y lane flop in the one-polarization window.
+* The feed, the collect, the output stage and the input stage's write lanes each have one gate per
+  polarization (X for rails 0 and 1, Y for rails 2 and 3) above all their lane gates, so the tree
+  above the lane gates of a disabled polarization stops. Its enable flop is loaded with the OR of
+  every enable that a lane gate of that polarization will take on the next edge, so it is open
+  whenever one of them is. The input stage leaves ``in_valid`` out of it and the collect
+  ``code_valid``, so these two open for every rail in use, busy or not. The lane enable flops stay
+  on the ungated clock, so that they see every edge (*Wharfe-NSQ design review*, case R4-1), and
+  the collect's enables reset to 1 because a flagged rail can load in the first cycle after a
+  reset. ``make sims-gates`` checks in six runs that no lane gate opens under a closed one.
+* Every mux select that both polarizations share is kept once per polarization and loaded only
+  with that polarization's lanes: the feed's read step and warm-up flag, the input stage's write
+  rotation, the collect's word selects and ``even_event``, and the output stage's rotation. Held
+  lanes keep a mux output still, but not its inner nodes, which follow the select. With Y off in
+  release 1.0.1 the feed's Y rotation drew 0.757 mW with its lanes held. The input stage loads its
+  copy with a beat alone, because a zero load without a beat leaves the same zero field in every
+  word and so needs no rotation.
 * Every gate enable is a flop output, decoded one cycle early from the registered valid
   pipeline, and the gate is placed beside that flop.
 * The input register stage is the exception. ``in_valid`` arrives with ``in_data``, 445 ps into
@@ -584,6 +608,10 @@ compared with the workload run.
 * The register file's held set (``clk_cfg``) and pending set (``clk_core``) load through gates of
   their own, opened by a commit write and by its capture. Both sets change only on a commit, and
   the 152 flops took the top's gated share from 89.9% in rebuild-6 to 92.0% in rebuild-7.
+* The sequencer's start registers of each group (bases, rail sets, started and round-zero flags)
+  load through a gate opened by ``decide_a`` or ``decide_b``, which are registered from the cycle
+  before for it. The collect's write plan addresses load through a gate opened by a registered
+  copy of ``middle_valid && middle_high``.
 * No isolation gate sits in the engine loop. The multiplier operands are held by the clock gating
   of their registers. Leakage counts against the idle ratio, so SLVT is used only where the loop
   needs it.
@@ -627,7 +655,9 @@ the tiles, both SRAM groups and the top flops. The SRAM clock pins get their own
 80 ps ahead of the registers that drive them, because the macro view asks 50 ps of hold on every
 input and a flop beside the bank switches in about 31 ps at FF. Every tile port register sits
 behind the same gates at one tree depth, so each tile has one insertion delay, and the top tree
-is balanced to it. ``clk_cfg`` is a small tree under the north pins.
+is balanced to it. The lane gates of the feed, the collect, the output stage and the input write
+lanes hang below their unit's polarization gates, so each of these units has an X and a Y subtree.
+``clk_cfg`` is a small tree under the north pins.
 
 Sizes and margins
 =================
@@ -1068,6 +1098,22 @@ Changes after the freeze:
 * f91c8b4 puts the register file's held and pending sets behind clock gates of their own (the gating
   check of rebuild-6).
 
+The next changes come from a power analysis of release 1.0.1's final netlists in the
+one-polarization run (85.676 mW against 143.192 mW at full load, 59.8%), which ranked what still
+switches with Y off. Each figure is that analysis' estimate or measurement on release 1.0.1.
+
+* 7646194 lets a disabled rail's collect lanes reload code 8 only until one first word has passed,
+  where they had reloaded on every block (44 edges per Y lane flop in the one-polarization window).
+* 8968a8f and 8a65acf put one gate per polarization above the lane gates of the feed, the collect,
+  the output stage and the input write lanes. The tree branches above the Y lane gates drew
+  0.521 mW, and branches shared by X and Y lane gates 1.595 mW.
+* 346ac51, 3665e57, d4dacff and af4e997 copy the rotation and write selects of the feed, the input
+  stage, the collect and the output stage per polarization. The Y cones and the Y share of their
+  select buffers drew 0.99, 0.26, 0.14 and 0.16 mW with the Y lanes held.
+* e86847a gates the sequencer's start registers (35 flops) and the collect's write plan addresses
+  (56). With the collect's selects, which d4dacff puts behind gates, these registers had drawn
+  0.21 mW of flop power on the free clock at full load.
+
 A root gate per polarization in the tile was withdrawn after review (*Wharfe-NSQ design review*,
 case R4-1).
 
@@ -1077,9 +1123,19 @@ Known weaknesses of the frozen RTL:
   the settings gate's enable through three gates, and ``rst_core_n`` reaches the tap enable registers through logic, so
   these ports use up to 200 ps of the 455 ps input budget inside the tile. They meet timing, but
   they depart from the rule that every gate enable is a flop output.
-* 564 of the top's flops stay on ungated clocks in rebuild-7 (collection, sequencer, feed and output
-  stage control, the register file's handshake and synchronizers). Most of them are address,
-  lane and step registers of the traffic pipeline.
+* 564 of the top's flops stay on ungated clocks in rebuild-7, and 452 of 7,147 in the tree-stage
+  database of e86847a (collection, sequencer, feed and output stage control, the register file's
+  handshake and synchronizers), which leaves 93.7% behind gates. Most of them are address, lane and
+  step registers of the traffic pipeline, and the collect's lane enable stages.
+* The polarization gates of the input stage and the collect leave ``in_valid`` and ``code_valid``
+  out of their enables, so they stay open while a rail of their polarization is in use, busy or
+  not. Only a polarization out of use gains from them.
+* A polarization gate drives the lane gates of its unit across the die, so its clock arrives well
+  ahead of its registers. On the first tree built with these gates the collect's Y gate missed its
+  enable setup by 80 ps at SS and 18 of its lane gates by up to 33 ps. The Y gate cannot be hung
+  later, because a scan chain's first register sits below it. The late-gate step now leaves a gate
+  below another gate in place (a branch of its own would bypass the gate above), and timing repair
+  closed what was left, to +1.3 ps of setup after the tree stage.
 * The pending set's gate enable is the compare of the synchronized toggle with the capture flag,
   one gate after two flops, and the held set's is decoded from the register port's pins like the
   shadow set's.

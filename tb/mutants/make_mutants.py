@@ -53,16 +53,19 @@ M["p27"] = [("nsq_collect.sv", "assign fresh = code_slot[tile] ? fresh_b : fresh
              "assign fresh = code_slot[tile] ? fresh_b : ((tile == 1 && rail == 1) ? !fresh_a : fresh_a);")]
 M["p29"] = [("nsq_collect.sv", "        .enable     (receive_enable || !core_reset_n),",
              "        .enable     (receive_enable || ((tile == 7 && rail == 3) ? 1'b1 : !core_reset_n)),")]
-M["p95"] = [("nsq_collect.sv", "assign receive_enable = code_valid[tile] && (collect_rails[rail] || fresh);",
-             "assign receive_enable = (tile == 7 && rail == 2) ? 1'b1 : code_valid[tile] && (collect_rails[rail] || fresh);")]
+M["p95"] = [("nsq_collect.sv", "assign receive_enable = code_valid[tile] && (receive_rails[rail] || fresh && rail_dirty[rail]);",
+             "assign receive_enable = (tile == 7 && rail == 2) ? 1'b1 : code_valid[tile] && (receive_rails[rail] || fresh && rail_dirty[rail]);")]
 M["p102"] = [("nsq_sequencer.sv", "      next_base_a <= next_base_a + 7'(NSQ_ROUND_BEATS);\n      run_base_a <= next_base_a;",
               "      next_base_a <= (next_base_a & 7'b1111011) + 7'(NSQ_ROUND_BEATS);\n      run_base_a <= next_base_a & 7'b1111011;"),
              ("nsq_sequencer.sv", "base = decide_a ? next_base_a : run_base_a;", "base = decide_a ? (next_base_a & 7'b1111011) : run_base_a;")]
 M["p104"] = [("nsq_feed.sv", """      nsq_clock_gate lane_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (capture_lanes[tile][rail] || !core_reset_n),""", """      nsq_clock_gate lane_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (((tile == 1 && rail == 0) ? 1'b1 : capture_lanes[tile][rail]) || !core_reset_n),""")]
+M["p9"] = [("nsq_sequencer.sv", "      rail_a_previous <= rail_a;\n", "      rail_a_previous <= rail_a & 4'b0111;\n")]
+M["p101"] = [("nsq_collect.sv", "assign receive_enable = code_valid[tile] && (receive_rails[rail] || fresh && rail_dirty[rail]);",
+              "assign receive_enable = code_valid[tile] && (receive_rails[rail] || ((tile == 1 && rail == 1) ? 1'b1 : fresh && rail_dirty[rail]));")]
 M["p109"] = [("nsq_sequencer.sv", "    if (plan_now) begin\n      plan_group <= plan_b;\n      plan_step <= step;",
               "    plan_step <= step;\n    if (plan_now) begin\n      plan_group <= plan_b;")]
 
