@@ -547,6 +547,17 @@ not measured in that run.
      - -
      - -
      - power-breakdown-2.rst
+   * - top-cts-10
+     - top
+     - 7ffb7b7 (RTL of e86847a)
+     - tree stage, 4 threads, rebuild-9's tile views: polarization gates and selects, power 57.6% with one polarization off
+     - +1.3
+     - 0
+     - +4.7
+     - -
+     - -
+     - -
+     - top-cts-10.rst
    * - rebuild-9 (top)
      - top
      - b05e287
