@@ -29,6 +29,12 @@ module nsq_collect
   logic [6:0]                  port_base;
   logic                        fresh_a;           // word 0 of a block next
   logic                        fresh_b;
+  logic                        port_fresh;
+  logic [3:0]                  receive_rails;     // collect_rails one edge later
+  logic [3:0]                  rail_dirty;        // lanes may hold a code other than 8
+  logic [3:0]                  lanes_due;         // rails whose lanes load on the next edge
+  logic [1:0]                  polarization_enable;
+  logic [1:0]                  polarization_clk;
 
   logic                        receive_valid;
   logic                        receive_high;
@@ -53,8 +59,13 @@ module nsq_collect
   logic [3:0][3:0]             odd_slots;
   logic [3:0][6:0]             even_address;
   logic [3:0][6:0]             odd_address;
-  logic [3:0][3:0]             even_select;
-  logic [3:0][3:0]             odd_select;
+  logic                        plan_load;         // middle_valid && middle_high
+  logic                        plan_clk;
+  logic [1:0]                  select_load;       // the selects of a polarization load on the next edge
+  logic [1:0]                  select_clk;
+  logic [1:0]                  write_even;        // even_event for the lanes of a polarization
+  logic [1:0][3:0][3:0]        even_select;
+  logic [1:0][3:0][3:0]        odd_select;
   logic [3:0][6:0]             even_plan_address;
   logic [3:0][6:0]             odd_plan_address;
   logic                        even_event;
@@ -67,6 +78,7 @@ module nsq_collect
   assign port_high = code_slot[0] ? high_b : high_a;
   assign port_word = code_slot[0] ? word_b : word_a;
   assign port_base = code_slot[0] ? base_b : base_a;
+  assign port_fresh = code_slot[0] ? fresh_b : fresh_a;
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
@@ -129,9 +141,52 @@ module nsq_collect
     (code_valid == '0 || code_valid == '1) && (code_valid == '0 || code_slot == '0 || code_slot == '1))
     else $error("tiles out of lockstep: valid %b slot %b", code_valid, code_slot);
 
+  // DISABLED RAIL RELOAD
+  // The tiles send code 8 in every lane of a rail that no group in flight enables. Such a
+  // rail's lanes load one first word of a block after a reset or after the rail leaves use,
+  // which leaves code 8 in every stage, and then hold. The flag clears on the high half.
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      receive_rails <= 4'h0;
+      rail_dirty <= 4'hF;
+    end else begin
+      receive_rails <= collect_rails;
+      rail_dirty <= receive_rails | (rail_dirty & ~{4{code_valid[0] && port_fresh && port_high}});
+    end
+  end
+
+  // POLARIZATION GATES
+  // One gate above every lane gate of each polarization. The receive gates take code_valid
+  // straight from the tiles, so the enable covers every rail in use or dirty in this cycle and
+  // the next, and the later stages by their lane enables of the next edge. No tile port enters
+  // the enable. The enables reset to 1 because a dirty rail can load in the first cycle after
+  // a reset.
+  always_comb begin
+    lanes_due = collect_rails | receive_rails | rail_dirty | even_lanes;
+    for (int tile = 0; tile < NSQ_TILES; tile++) begin
+      lanes_due = lanes_due | receive_lanes[tile] | middle_lanes[tile];
+    end
+  end
+
+  for (genvar polarization = 0; polarization < 2; polarization++) begin : g_polarization
+    always_ff @(posedge clk_core) begin
+      if (!core_reset_n) begin
+        polarization_enable[polarization] <= 1'b1;
+      end else begin
+        polarization_enable[polarization] <= |lanes_due[2*polarization +: 2];
+      end
+    end
+
+    nsq_clock_gate polarization_gate (
+      .clk        (clk_core),
+      .enable     (polarization_enable[polarization] || !core_reset_n),
+      .test_enable(scan_en),
+      .gated_clk  (polarization_clk[polarization])
+    );
+  end
+
   // RECEIVE, MIDDLE AND ARRIVAL STAGES
-  // Lanes of rails that no group in flight enables hold still, and every lane loads on
-  // the first word of a block so that a disabled rail holds code 8.
+  // Lanes of rails that no group in flight enables hold still.
   for (genvar tile = 0; tile < NSQ_TILES; tile++) begin : g_tile
     for (genvar rail = 0; rail < NSQ_RAILS; rail++) begin : g_lane
       logic       fresh;
@@ -146,11 +201,11 @@ module nsq_collect
       logic [7:0] low_lane;
 
       assign fresh = code_slot[tile] ? fresh_b : fresh_a;
-      assign receive_enable = code_valid[tile] && (collect_rails[rail] || fresh);
+      assign receive_enable = code_valid[tile] && (receive_rails[rail] || fresh && rail_dirty[rail]);
       assign receive_enables[tile][rail] = receive_enable;
 
       nsq_clock_gate receive_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (receive_enable || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (receive_clk)
@@ -161,7 +216,7 @@ module nsq_collect
       end
 
       nsq_clock_gate middle_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (receive_lanes[tile][rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (middle_clk)
@@ -172,7 +227,7 @@ module nsq_collect
       end
 
       nsq_clock_gate arrive_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (middle_lanes[tile][rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (arrive_clk)
@@ -183,7 +238,7 @@ module nsq_collect
       end
 
       nsq_clock_gate low_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (arrive_low_lanes[tile][rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (low_clk)
@@ -204,7 +259,7 @@ module nsq_collect
         logic [7:0] high_lane;
 
         nsq_clock_gate high_gate (
-          .clk        (clk_core),
+          .clk        (polarization_clk[rail/2]),
           .enable     (arrive_high_lanes[tile/2][rail] || !core_reset_n),
           .test_enable(scan_en),
           .gated_clk  (high_clk)
@@ -294,11 +349,51 @@ module nsq_collect
   end
 
   always_ff @(posedge clk_core) begin
-    if (middle_valid && middle_high) begin
-      even_select <= even_slots;
-      odd_select <= odd_slots;
-      even_plan_address <= even_address;
-      odd_plan_address <= odd_address;
+    if (!core_reset_n) begin
+      plan_load <= 1'b0;
+    end else begin
+      plan_load <= receive_valid && receive_high;
+    end
+  end
+
+  nsq_clock_gate plan_gate (
+    .clk        (clk_core),
+    .enable     (plan_load || !core_reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk) begin
+    even_plan_address <= even_address;
+    odd_plan_address <= odd_address;
+  end
+
+  // WRITE SELECTS
+  // Each polarization keeps its own copy of the word selects and of even_event, loaded only for
+  // a word that its write lanes take, so the write mux of a disabled polarization holds still.
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      select_load <= 2'b00;
+      write_even <= 2'b00;
+    end else begin
+      for (int polarization = 0; polarization < 2; polarization++) begin
+        select_load[polarization] <= receive_valid && receive_high && |receive_lanes[0][2*polarization +: 2];
+      end
+      write_even <= select_load;
+    end
+  end
+
+  for (genvar polarization = 0; polarization < 2; polarization++) begin : g_select
+    nsq_clock_gate select_gate (
+      .clk        (polarization_clk[polarization]),
+      .enable     (select_load[polarization] || !core_reset_n),
+      .test_enable(scan_en),
+      .gated_clk  (select_clk[polarization])
+    );
+
+    always_ff @(posedge select_clk[polarization]) begin
+      even_select[polarization] <= even_slots;
+      odd_select[polarization] <= odd_slots;
     end
   end
 
@@ -329,25 +424,29 @@ module nsq_collect
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    logic        address_clk;
-    logic [63:0] word;
-    logic [6:0]  address;
-    logic [6:0]  address_q;
+    logic             address_clk;
+    logic [1:0][63:0] word;
+    logic [6:0]       address;
+    logic [6:0]       address_q;
 
-    always_comb begin
-      word = 64'd0;
-      address = odd_plan_address[bank];
-      if (even_event) begin
-        address = even_plan_address[bank];
-      end
-      for (int pair = 0; pair < 4; pair++) begin
-        if (even_event && even_select[bank][pair]) begin
-          word = word | {arrive_half[2*pair], low_half[2*pair]};
+    assign address = even_event ? even_plan_address[bank] : odd_plan_address[bank];
+
+    for (genvar polarization = 0; polarization < 2; polarization++) begin : g_select
+      logic [63:0] selected;
+
+      always_comb begin
+        selected = 64'd0;
+        for (int pair = 0; pair < 4; pair++) begin
+          if (write_even[polarization] && even_select[polarization][bank][pair]) begin
+            selected = selected | {arrive_half[2*pair], low_half[2*pair]};
+          end
+          if (!write_even[polarization] && odd_select[polarization][bank][pair]) begin
+            selected = selected | {odd_high_half[pair], low_half[2*pair+1]};
+          end
         end
-        if (!even_event && odd_select[bank][pair]) begin
-          word = word | {odd_high_half[pair], low_half[2*pair+1]};
-        end
       end
+
+      assign word[polarization] = selected;
     end
 
     nsq_clock_gate address_gate (
@@ -368,14 +467,15 @@ module nsq_collect
       logic [15:0] lane;
 
       nsq_clock_gate lane_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (write_lanes[bank][rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (lane_clk)
       );
 
       always_ff @(posedge lane_clk) begin
-        lane <= {word[48+4*rail +: 4], word[32+4*rail +: 4], word[16+4*rail +: 4], word[4*rail +: 4]};
+        lane <= {word[rail/2][48+4*rail +: 4], word[rail/2][32+4*rail +: 4], word[rail/2][16+4*rail +: 4],
+                 word[rail/2][4*rail +: 4]};
       end
 
       assign write_data[bank][4*rail +: 4] = lane[3:0];

@@ -49,8 +49,9 @@ module nsq_feed
   logic [3:0]                        read_tile_lanes;
   logic                              capture_valid;
   logic                              capture_group;
-  logic [4:0]                        capture_step;
-  logic                              capture_zero;
+  logic                              capture_first;
+  logic [1:0][4:0]                   rotation_step;   // capture step of each polarization
+  logic [1:0]                        rotation_zero;
   logic [7:0][3:0]                   capture_lanes;
   logic [7:0][63:0]                  capture_word;
   logic                              rotate_valid;
@@ -63,6 +64,9 @@ module nsq_feed
   logic                              middle_first;
   logic [7:0][3:0]                   middle_lanes;
   logic [7:0][63:0]                  middle_word;
+  logic [3:0]                        lanes_due;       // rails whose lanes load on the next edge
+  logic [1:0]                        polarization_enable;
+  logic [1:0]                        polarization_clk;
 
   logic                              coef_middle_load;
   logic [NSQ_TILES-1:0]              coef_port_load;
@@ -157,6 +161,29 @@ module nsq_feed
     end
   end
 
+  // POLARIZATION GATES
+  // Each gate sits above every lane gate of one polarization (X on rails 0 and 1, Y on rails 2
+  // and 3). Its enable registers the lane enables of the next edge, so it is open whenever a
+  // lane gate below it is.
+  assign lanes_due = issue_lanes | lane_zero | read_tile_lanes | capture_lanes[0] | rotate_lanes[0];
+
+  for (genvar polarization = 0; polarization < 2; polarization++) begin : g_polarization
+    always_ff @(posedge clk_core) begin
+      if (!core_reset_n) begin
+        polarization_enable[polarization] <= 1'b0;
+      end else begin
+        polarization_enable[polarization] <= |lanes_due[2*polarization +: 2];
+      end
+    end
+
+    nsq_clock_gate polarization_gate (
+      .clk        (clk_core),
+      .enable     (polarization_enable[polarization] || !core_reset_n),
+      .test_enable(scan_en),
+      .gated_clk  (polarization_clk[polarization])
+    );
+  end
+
   // READ CAPTURE
   for (genvar bank = 0; bank < 8; bank++) begin : g_capture
     for (genvar rail = 0; rail < NSQ_RAILS; rail++) begin : g_lane
@@ -164,7 +191,7 @@ module nsq_feed
       logic [15:0] lane;
 
       nsq_clock_gate lane_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (read_lanes[bank][rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (lane_clk)
@@ -192,26 +219,33 @@ module nsq_feed
   always_ff @(posedge clk_core) begin
     if (read_valid) begin
       capture_group <= read_group;
-      capture_step <= read_step;
-      capture_zero <= read_zero;
+      capture_first <= read_step == 5'd0;
+    end
+  end
+
+  // Each polarization keeps its own copy of the rotation select, loaded only with its capture
+  // lanes, so the mux of a polarization that nobody reads does not follow the read step.
+  for (genvar polarization = 0; polarization < 2; polarization++) begin : g_rotation_select
+    always_ff @(posedge polarization_clk[polarization]) begin
+      if (read_tile_lanes[2*polarization] || read_tile_lanes[2*polarization+1]) begin
+        rotation_step[polarization] <= read_step;
+        rotation_zero[polarization] <= read_zero;
+      end
     end
   end
 
   // ROTATION
   // Tile m takes the bank of slot m, which depends on the read step alone.
   for (genvar tile = 0; tile < NSQ_TILES; tile++) begin : g_rotate
-    logic [4:0]  word_offset;
-    logic [2:0]  bank;
-    logic [63:0] word;
+    logic [1:0][63:0] word;
 
-    assign word_offset = 5'(28 * tile - 4) + capture_step;
-    assign bank = word_offset[2:0] + {1'b0, word_offset[4:3]};
+    for (genvar polarization = 0; polarization < 2; polarization++) begin : g_select
+      logic [4:0] word_offset;
+      logic [2:0] bank;
 
-    always_comb begin
-      word = capture_word[bank];
-      if (tile == 0 && capture_zero) begin
-        word = 64'd0;
-      end
+      assign word_offset = 5'(28 * tile - 4) + rotation_step[polarization];
+      assign bank = word_offset[2:0] + {1'b0, word_offset[4:3]};
+      assign word[polarization] = (tile == 0 && rotation_zero[polarization]) ? 64'd0 : capture_word[bank];
     end
 
     for (genvar rail = 0; rail < NSQ_RAILS; rail++) begin : g_lane
@@ -219,14 +253,14 @@ module nsq_feed
       logic [15:0] lane;
 
       nsq_clock_gate lane_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (capture_lanes[tile][rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (lane_clk)
       );
 
       always_ff @(posedge lane_clk) begin
-        lane <= {word[8*(4+rail) +: 8], word[8*rail +: 8]};
+        lane <= {word[rail/2][8*(4+rail) +: 8], word[rail/2][8*rail +: 8]};
       end
 
       assign rotate_word[tile][8*rail +: 8] = lane[7:0];
@@ -247,7 +281,7 @@ module nsq_feed
   always_ff @(posedge clk_core) begin
     if (capture_valid) begin
       rotate_group <= capture_group;
-      rotate_first <= capture_step == 5'd0;
+      rotate_first <= capture_first;
     end
   end
 
@@ -262,7 +296,7 @@ module nsq_feed
       logic [15:0] port_lane;
 
       nsq_clock_gate middle_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (rotate_lanes[tile][rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (middle_clk)
@@ -276,7 +310,7 @@ module nsq_feed
       assign middle_word[tile][8*(4+rail) +: 8] = middle_lane[15:8];
 
       nsq_clock_gate port_gate (
-        .clk        (clk_core),
+        .clk        (polarization_clk[rail/2]),
         .enable     (middle_lanes[tile][rail] || !core_reset_n),
         .test_enable(scan_en),
         .gated_clk  (port_clk)
