@@ -789,3 +789,14 @@ not measured in that run.
      - 0
      - 50,052 (with SRAMs)
      - rebuild-4.rst
+   * - tile-cts-3
+     - tile
+     - 91d08ed
+     - final database and views from synthesis, 4 threads: trunk and delay chains resized after the builder; signoff timing passes; utilization 56.998%, under the 57% floor
+     - +9.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 2,764
+     - tile-cts-3.rst
