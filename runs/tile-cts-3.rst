@@ -29,9 +29,9 @@ Trials on the placed tile of this run, in scratch sessions:
   too (92 of 155 tree buffers), and 96 clock-net pins read over 60 ps at TT.
 * Without dummy loads (``-dont_use_dummy_load``) the tree stage came to 56.7% utilization. The dummy loads sit
   on gated leaf nets (0.004 mW of a tile in idle) and stay.
-* Chains resized to BUFx3 in place moved the branches behind the root gates 7 to 23 ps earlier at TT and the
-  port registers 4 ps later, and the tree stage needed 599 to 646 hold buffers, against 589 with the tree as it
-  was on this RTL.
+* Chains resized to BUFx3, with or without matching each chain's own delay, moved the branches behind the root
+  gates up to 23 ps earlier at TT and the port registers about 4 ps later. The tree stage then needed 599 and
+  646 hold buffers, against 589 with the tree as it was on this RTL.
 
 Fix
 ---
