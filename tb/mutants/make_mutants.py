@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-made copies of the RTL, one for each survivor of the mutant check in rebuild-3, each with the change that
+"""Hand-made copies of the RTL, one for each survivor of the mutant check since rebuild-3, each with the change that
 signoff's mutants.csv gives for it, restricted to the instance it names. Usage: make_mutants.py OUT [NAME ...];
 copy NAME goes to OUT/NAME. Names: t for the tile's draw and p for the top's, with signoff's mutant number."""
 import shutil
@@ -68,6 +68,16 @@ M["p104"] = [("nsq_feed.sv", """      nsq_clock_gate lane_gate (
 M["p9"] = [("nsq_sequencer.sv", "      rail_a_previous <= rail_a;\n", "      rail_a_previous <= rail_a & 4'b0111;\n")]
 M["p101"] = [("nsq_collect.sv", "assign receive_enable = code_valid[tile] && (receive_rails[rail] || fresh && rail_dirty[rail]);",
               "assign receive_enable = code_valid[tile] && (receive_rails[rail] || ((tile == 1 && rail == 1) ? 1'b1 : fresh && rail_dirty[rail]));")]
+M["p15"] = [("nsq_tile.sv", "root_enable <= reset_next || !reset && feed_valid || |busy;",
+             "root_enable <= reset_next || (tile_id == 3'd2 ? 1'b1 : !reset) && feed_valid || |busy;")]
+M["p24"] = [("nsq_tile_feed.sv", "  input  logic                          reset_next,  // reset in the next cycle\n",
+             "  input  logic                          reset_next,  // reset in the next cycle\n  input  logic [2:0]                    tile_id,\n"),
+            ("nsq_tile.sv", "      .reset_next          (reset_next),\n", "      .reset_next          (reset_next),\n      .tile_id             (tile_id),\n"),
+            ("nsq_tile_feed.sv", "lane_need[rail] = !reset && slot_word && rail_on[rail] || word && rail_enable[rail];",
+             "lane_need[rail] = ((SLOT == 1 && tile_id == 3'd4) ? 1'b1 : !reset) && slot_word && rail_on[rail] || word && rail_enable[rail];")]
+M["p28"] = M["p27"]
+M["p103"] = M["p101"]
+M["p108"] = M["p104"]
 M["p109"] = [("nsq_sequencer.sv", "    if (plan_now) begin\n      plan_group <= plan_b;\n      plan_step <= step;",
               "    plan_step <= step;\n    if (plan_now) begin\n      plan_group <= plan_b;")]
 

@@ -1,6 +1,8 @@
 // Side-by-side run of nsq_top and a mutated copy of it (m_nsq_top, made by tb/mutants/run.sh) on the same random
 // legal traffic: cadences up to five beats in six, long pauses, full-scale stretches, random sets and commits, STATUS
 // reads and both resets. Every port is compared on every edge. Not a signoff bench: it names two designs.
+// Core resets come about once in +reset_every cycles and last +reset_shortest to +reset_longest cycles. A reset
+// below 32 cycles is outside the specification and serves only to show that a mutant has an effect at all.
 module sbs_tb;
   timeunit 1ps;
   timeprecision 1ps;
@@ -26,7 +28,7 @@ module sbs_tb;
                     .cfg_rdata(cfg_rdata_b), .scan_en, .scan_in, .scan_out(scan_out_b));
 
   longint cycles, limit, diffs, resets_core, resets_cfg, commits, beats;
-  int run, seed;
+  int run, seed, reset_every, reset_shortest, reset_longest;
   bit busy_reset;
 
   always #444 clk_core = !clk_core;
@@ -68,6 +70,9 @@ module sbs_tb;
   initial begin
     if (!$value$plusargs("cycles=%d", limit)) limit = 200000;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("reset_every=%d", reset_every)) reset_every = 30000;
+    if (!$value$plusargs("reset_shortest=%d", reset_shortest)) reset_shortest = 32;
+    if (!$value$plusargs("reset_longest=%d", reset_longest)) reset_longest = 60;
     void'($urandom(seed));
     rst_core_n = 0;
     repeat (40) @(negedge clk_core);
@@ -85,11 +90,11 @@ module sbs_tb;
         position = 0;
       end
       pattern_left--;
-      if ($urandom_range(0, 30000) == 0) begin
+      if ($urandom_range(0, reset_every) == 0) begin
         in_valid = $urandom_range(0, 1);
         rst_core_n = 0;
         resets_core++;
-        repeat ($urandom_range(32, 60)) begin
+        repeat ($urandom_range(reset_shortest, reset_longest)) begin
           @(negedge clk_core);
           #1 in_valid = $urandom_range(0, 1);
         end
