@@ -765,6 +765,112 @@ the specification's power-management section, which the bench cannot observe at 
 mutant check does not measure. They stay survivors until signoff measures gating or lets a bench
 check internal enables.
 
+Survivors of 73273e8
+--------------------
+
+``signoff run signoff/nsq_top.toml --only mutants`` on the RTL of 73273e8, which adds the polarization gates,
+the per-polarization selects, the reload flag and the start and plan gates, catches 24 of 30 mutants over all
+modules against a bar of 26, and 18 of 20 in control logic against a bar of 14. Signoff did not look for
+differences that no output uses, because the design is too large. None of the eight survivors changes a port
+under the inputs that *Wharfe-NSQ ports and registers* allows, so no bench at the ports can catch them, and the
+draw over all modules stays below its bar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - top 8
+     - ``carry_address[5]`` set to 1 on its hold path
+     - as top 8 above, only the output banks' read address while their read enable is low
+   * - top 9
+     - ``rail_a_previous[3]`` stuck at 0
+     - as top 9 of e86847a, see below
+   * - top 15
+     - ``!reset`` stuck at 1 in tile 2's shared root enable
+     - needs a word in the tile's last reset cycle, see below
+   * - top 22
+     - test enable stuck at 1 on tile 3 XQ's high-half gate in the collect
+     - as top 22 above
+   * - top 24
+     - ``!reset`` stuck at 1 in the lane enables of tile 4's slot B
+     - needs a word in the tile's last reset cycle
+   * - top 28
+     - tile 1 XQ's ``fresh_a`` inverted, top 27's change
+     - see below
+   * - top 103 (control)
+     - ``fresh && rail_dirty[rail]`` stuck at 1 in tile 1 XQ's receive enable, top 101's change
+     - the lane loads every word of the rail out of use, all of them code 8
+   * - top 108 (control)
+     - tile 1 XI's rotation lane gate in the feed forced open, top 104's change
+     - as top 104 above
+
+Top 15 and 24 differ from the design only when a word is on a tile's feed pins in its last reset cycle (the pin
+already high, the reset register still set). The top never sends one. The tile's reset register sits two flops
+behind ``core_reset_n`` (``tile_reset_n`` at the top and ``reset`` in the tile), so in the tile's last reset
+cycle n, ``core_reset_n`` was low in cycle n-2. The feed clears ``middle_valid`` at the end of that cycle, and at
+the end of cycle n-1 ``feed_valid`` either loads it or is cleared itself. ``feed_valid`` is therefore low in
+cycle n, whatever the length of the reset. A tile on its own can get such a word (*Wharfe-NSQ ports and
+registers*, section Feed bus), and the tile bench of Root gates drives one at the end of every second reset. Its
+bad input ``word`` (``make sims-roots-bad``) is top 24's change in every slot, and on 73273e8 it still fails with
+the lane edge and the LFSR one step past its seed::
+
+   root gates of tile 5: slot A rail 1 lane gate took 1 edges at edge 1537, expected 0, first cycle after a reset
+   root gates of tile 5: slot A rail 1 LFSR holds 4d6b before its sample at edge 1570, expected a6b5
+
+Top 9 stays unobservable with the start gates. ``group_rail_en`` loads ``active_rail_en`` one edge after
+``rail_a`` does, and the active set cannot switch in between. It switches only when beat 56R-1 or beat 0 is
+accepted, and group A decides within four cycles of accepting beat 56R+27. Group B of round R then takes the
+set that group A of round R took, so ``rail_a_previous`` always equals ``rail_b`` or ``rail_b_previous``.
+
+Top 28 is top 27's change on the RTL with the reload flag. It differs from the design only while XQ is out of
+``receive_rails`` and its flag is set. Tile 1's receive lane then loads words 1 to 13 of slot A, where the
+design loads word 0, until the high half of a first word clears the flag. Every one of these words carries code 8
+in XQ, and every stage of the lane holds code 8 already in both cases where the flag is set with the rail out of
+use:
+
+* After the rail leaves use. It leaves ``collect_rails`` when group B of round R+2 starts, R being its last round
+  in use. Group B of round R+1 has the rail off. On slot B its first word follows the last word of round R, and
+  round R's group A block ended before that. That word passes every stage of the lane long before group B of
+  round R+2 starts, at least 56 beats (67 cycles) later.
+* After a core reset. The collect's lane gates are open on every edge of the reset, and the tiles' code ports
+  carry code 8 in every lane from the fourth edge of the reset on. The low and high halves take it four edges
+  later, so they hold code 8 once ``core_reset_n`` has been low for 8 cycles, and the reset lasts at least 32
+  (*Wharfe-NSQ specification*, section Minimum reset lengths).
+
+A shorter core reset leaves a code of the traffic before it in the lane, and then top 28 shows. That is outside
+the specification, so no bench may use it, but it shows that the comparison below can see this mutant.
+
+We ran the eight side by side in two forms: the hand-made copies (``tb/mutants/make_mutants.py`` p8, p9, p15,
+p22, p24, p28, p103 and p108, with ``tb/mutants/run.sh sbs``) on seeds 1 and 2, and, outside make, signoff's own
+mutated netlist (``mutants/mutated.v`` of the run, with ``nsq_top`` renamed and the mutant chosen by
+``+signoff_mutant``) on all four rows below. ``SBS_PLUSARGS`` passes the reset options of ``tb/mutants/sbs_tb.sv``
+(``+reset_every``, ``+reset_shortest`` and ``+reset_longest``, in cycles).
+
+.. list-table:: Side-by-side runs of the survivors of 73273e8
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Run
+     - Traffic
+     - Result
+   * - Seeds 1 and 2, 200,000 cycles each
+     - 263,048 beats, 723 commits, 10 core resets, 14 cfg resets
+     - no difference, all eight
+   * - Seed 3, 400,000 cycles, ``+reset_every=400``
+     - 235,481 beats, 785 commits, 882 core resets of 32 to 60 cycles
+     - no difference, all eight
+   * - Seed 4, 400,000 cycles, ``+reset_every=400``, resets of 2 to 5 cycles
+     - 261,566 beats, 793 commits, 932 core resets
+     - top 28 differs from cycle 83,914, the other seven do not
+
+The copy p28 shows no difference on seeds 1 to 3 with legal resets every 400 cycles, and differs on the same
+seeds with the short resets. On the netlist the comparison
+finds mutants 0 and 1 of the same draw, which the bench catches, at cycles 232 and 2,911, and with no mutant
+chosen it finds no difference.
+
 Survivors with the polarization roots
 -------------------------------------
 
