@@ -1206,3 +1206,10 @@ Known weaknesses of the flow
 * The top's shift SDC holds ``scan_en`` at the port, which OpenSTA does not pass through an ``ICG`` cell's
   test enable, so the hand-off writes the shift SDC with the enable held at the pins instead
   (*Wharfe-NSQ hand-off views*, section Notes on each view).
+* Signoff's clock-slew figure reads register clock pins only. On rebuild-9's final top with its SPEF, 56 other
+  clock-tree pins were over 60 ps at TT: the 16 clock gates of the west SRAM branch (124 to 166 ps), the clock
+  pin of ``u_tile[6]`` (137 ps), the tree root's input (103 ps) and leaf buffer inputs on level-3 nets (up to
+  149 ps). The top's tree stage now gives each SRAM bank row and each far tile a buffer of its own and each clock
+  port a buffer beside its pin (top-cts-12). On global-route parasitics that left 18 such pins, the tree root's
+  input at 121 ps the worst. In the tile's tree of tile-cts-3 one buffer input reads 60.9 ps at TT. No own check
+  reads these pins, since the SDC sets no slew limit on clock paths.
