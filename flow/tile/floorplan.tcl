@@ -13,7 +13,8 @@ source $::env(FLOW_COMMON)/scan_replace.tcl
 # OUTLINE
 # The routed tile holds its cells at 58%, with the plan's 52 by 83 um aspect. The tree, hold buffers and repair add
 # to the cells read here: rebuild-3 routed 2,807 um2 from 2,578 um2, and reordering the chains after the tree then
-# took 52 um2 of hold buffers off at the tree stage (tile-cts-2), so the core is sized for 1.069 times this area.
+# took 52 um2 of hold buffers off at the tree stage (tile-cts-2). The smaller delay chains of tile-cts-3 then routed
+# 2,735.6 um2 from 2,578.9 um2 and left the tile at 57.0%, so the core is sized for 1.061 times this area.
 # The die is a whole number of 0.432 um columns (sites and M5 tracks) and of row pairs.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,7 +24,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 set utilization 0.58
-set routed_growth 1.069
+set routed_growth 1.061
 set aspect [expr {83.0 / 52.0}]
 set core_width [expr {sqrt($cell_area * $routed_growth / $utilization / $aspect)}]
 set margin_x 0.864
