@@ -326,6 +326,99 @@ The figures rest on the top of rebuild-9 with a tile that it was not built again
 hold repair and its tree balance belong to the old tile. No top flow, flat timing or signoff run
 of the top was made with this tile.
 
+Toward release 1.1
+==================
+
+Release 1.1 aims at one polarization off at most 57.0% of full load, so that the specification's 60% holds with 3
+points to spare, with full-load and idle power at or below release 1.0.1's (143.192 and 12.717 mW). The changes were
+estimated one by one before any of them was routed, on the same traces and with the same scripts as above. A tile
+change is measured on the tile's final netlist and SPEF with rebuild-9's final top, since the tile's ports do not
+change. A top change is measured on the top's tree-stage database (``make top-cts``), written with
+``scripts/placed_views.tcl`` as a netlist and an SPEF estimated from placement, so it is compared with rebuild-9's
+own tree stage estimated in the same way (r9cts). r9cts reads 0.8 mW under rebuild-9's final figures at full load
+and 0.6 mW under them with Y off, and gives the same ratio.
+
+.. list-table:: Standard-cell power at TT in mW, estimates toward release 1.1
+   :header-rows: 1
+   :widths: 14 40 11 11 11 9
+
+   * - Run
+     - Tile and top
+     - workload
+     - idle
+     - one_pol
+     - ratio
+   * - rebuild-9
+     - release 1.0.1, both final
+     - 143.192
+     - 12.717
+     - 85.676
+     - 59.8%
+   * - r9cts
+     - rebuild-9's final tile, rebuild-9's top at its tree stage
+     - 142.361
+     - 12.601
+     - 85.117
+     - 59.8%
+   * - tile-roots
+     - tile with the polarization roots (final), rebuild-9's final top
+     - 143.358
+     - 12.519
+     - 83.311
+     - 58.1%
+   * - tile-cts-3
+     - tile-roots' RTL with the resized tile tree (final), rebuild-9's final top
+     - 139.862
+     - 10.171
+     - 80.249
+     - 57.4%
+   * - top-cts-12
+     - rebuild-9's final tile, rebuild-9's top RTL with the new top tree, tree stage
+     - 137.526
+     - 11.299
+     - 81.786
+     - 59.5%
+   * - top-cts-13
+     - rebuild-9's final tile, the top's per-polarization RTL, tree stage
+     - 141.658
+     - 10.912
+     - 81.546
+     - 57.6%
+   * - int-1
+     - every change of main: tile final (tile-cts-3's), top at its tree stage
+     - 133.724
+     - 7.558
+     - 73.451
+     - 54.9%
+
+int-1 was built in a clean clone of main at 73273e8 with the tile tree of 91d08ed: the tile to its final database
+and views (setup +9.1 ps, hold +6.3 ps in the flow's final reports), then the top through its tree stage against
+those views (setup +2.6 ps, hold +3.0 ps after the tree's repair) and through global route (no overflow, setup
++3.2 ps, hold +12.9 ps). Against r9cts, full load falls by 8.6 mW, idle by 5.0 mW and one_pol by 11.7 mW, so the
+ratio falls from 59.8% to 54.9%. These are estimates: the top is not routed, its parasitics come from placement,
+and the tile's core was sized again afterwards (last item below). The release build must measure them on final
+netlists with extracted parasitics.
+
+* **Tile, polarization roots** (tile-roots). The Y root stops the tree between the root and the Y lane and engine
+  gates, the rails' valid flags and the tap masks with Y off: one_pol falls by 2.4 mW, full load rises by 0.2 mW.
+* **Tile, tree** (tile-cts-3). The tree builder makes every delay buffer of the root buffer's cell, BUFx12f. The
+  flow now rebuilds each delay chain of BUFx3 with a BUFx6f tail and sizes the ungated trunk for 45 ps at SS. The
+  tiles' tree above the gates and to the ungated registers falls from 4.236 to 1.672 mW in every run.
+* **Top, tree** (top-cts-12). Delay buffers of BUFx8 in place of BUFx12 and no dummy loads take 4.8 mW off full
+  load and 3.3 mW off one_pol, mostly in every run, so the ratio moves only to 59.5%.
+* **Top, RTL** (top-cts-13). The gates per polarization above the lane gates and the select copies stop what a
+  disabled polarization still switched: the Y cells of the whole design fall from 3.362 to 1.839 mW with Y off, and
+  u_feed loses 1.80 mW, u_collect 1.06 mW, the top level 0.50 mW and u_in_stage 0.27 mW.
+
+The tiles' gates and the tree below them drew 60.1% of full load with Y off in rebuild-9, and their registers
+55.6%, where half the rails were off. The cause is the part of both that serves no single rail. The tree below the
+tile's gates was 6.574 mW for X, 6.514 mW for Y and 4.534 mW shared at full load, and 6.580, 0.004 and 3.967 mW with
+Y off, so its shared part alone (the shared root's control flops and the trees of the code, settings and tap
+gates) held it at (6.580 + 3.967) / 17.622 = 59.9%. The gated registers had 1.370 mW shared and 0.604 mW of Y
+registers still clocked with Y off (the rails' valid flags and the tap masks, on the shared root). The polarization
+roots moved the latter under the Y root (0.024 mW in tile-roots) and took the shared tree below the gates to
+3.057 mW.
+
 Earlier figures
 ===============
 

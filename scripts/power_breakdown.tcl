@@ -456,7 +456,8 @@ foreach item $::env(POWER_BREAKDOWN_RUNS) {
 
 # CHECKS
 # The cells of every table must add up to the standard-cell power of report_power. Its own sums differ from these by
-# up to 0.7 uW of leakage in 12.6 mW, so they are held to 0.01% of the run's standard-cell power.
+# up to 0.7 uW of leakage in 12.6 mW (rebuild-9) and 0.9 uW in 7.6 mW (int-1's idle run), so they are held to 0.01%
+# of the run's standard-cell power or 2 uW, whichever is larger.
 set failures {}
 foreach table {units levels "levels by polarization"} {
   foreach run $runs {
@@ -466,7 +467,7 @@ foreach table {units levels "levels by polarization"} {
         set sum [expr {$sum + $power($table\t$row\t$run\t$column)}]
       }
       set expected $cell_total($run,$column)
-      if {abs($sum - $expected) > 1e-4 * $cell_total($run,total)} {
+      if {abs($sum - $expected) > max(1e-4 * $cell_total($run,total), 2e-6)} {
         lappend failures "$table, $run, $column: rows add up to $sum W, report_power gives $expected W"
       }
     }

@@ -15,15 +15,18 @@ south-east corner.
 
 ## Status
 
-The design is **signed off**. Release 1.0.1 was built by one uninterrupted `make signoff` from a clean checkout
-of its commit (run rebuild-9, whose record is *rebuild-9: release 1.0.1 from one uninterrupted make signoff* in `runs/`). The signoff command gave `SIGNOFF PASS` for `nsq_tile` and
-`nsq_top`, in `make signoff`'s own runs and in its release runs (`signoff run --release`), and every own check,
-simulation, power ratio and hand-off read-back passed on the same build. `signoff/pending` is empty.
+The signed-off design is **release 1.0.1, commit b05e287**. It was built by one uninterrupted `make signoff` from a
+clean checkout of that commit (run rebuild-9, whose record is *rebuild-9: release 1.0.1 from one uninterrupted make
+signoff* in `runs/`). The signoff command gave `SIGNOFF PASS` for `nsq_tile` and `nsq_top`, in `make signoff`'s own
+runs and in its release runs (`signoff run --release`), and every own check, simulation, power ratio and hand-off
+read-back passed on the same build. Release 1.0.1 stays buildable from its commit.
 
-Every figure below is rebuild-9's. Every target is closed, the two cell counts against the specification's planned sizes rather than the requirements' estimates. Timing figures are signoff's,
-with extracted parasitics, and every figure that rests on the typical-only SRAM view is an estimate. The mutant survivors are explained in
-*Scan and reset simulations*, section Survivors that no port shows, and the known weaknesses of the RTL and the
-flow in *Wharfe-NSQ specification*, sections RTL freeze and Known weaknesses of the flow.
+Every figure in the table below is rebuild-9's, so it describes release 1.0.1. Every target is closed there, the two
+cell counts against the specification's planned sizes rather than the requirements' estimates. Timing figures are
+signoff's, with extracted parasitics, and every figure that rests on the typical-only SRAM view is an estimate.
+The mutant survivors are explained in *Scan and reset simulations*, section Survivors that no port shows, and the
+known weaknesses of the RTL and the flow in *Wharfe-NSQ specification*, sections RTL freeze and Known weaknesses of
+the flow.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
@@ -52,6 +55,35 @@ flow in *Wharfe-NSQ specification*, sections RTL freeze and Known weaknesses of 
 The planned sizes are those of the specification, section Cell counts, which replace the requirements'
 estimates of 23,000 and 17,000 cells (order 4) by the figures of the order that is built (6). The locked planned
 sizes in `signoff/*.limits.toml` are 46,000 and 34,000 cells.
+
+### What main holds beyond release 1.0.1
+
+main carries the power work of the next release, 1.1, which aims at one polarization off at most 57.0% of full load
+with neither full-load nor idle power above release 1.0.1's. No `make signoff` has built it yet, so none of it is
+signed off, and `signoff/pending` lists what main's build has not shown.
+
+* RTL: a clock root per polarization in the tile, and at the top a clock gate per polarization above the lane gates
+  of the feed, collect, output stage and input write lanes, rotation and write selects copied per polarization,
+  the collect's reload flag and gates on the sequencer's start and the collect's plan registers (*Wharfe-NSQ
+  specification*, sections Power management and RTL freeze). The change was reviewed again (*Wharfe-NSQ design
+  review*, cases R5-1 to R5-7).
+* Flow: smaller delay buffers and a resized trunk in both trees, no dummy loads at the top, buffers for the SRAM bank
+  rows, far tiles and clock ports, and a tile core sized for the smaller tree.
+* Checks: the pol_return bench (a core reset with Y off and Y back in the next round), the tile's root-gate checker
+  and the top's gate checker, each with its bad inputs; the hand-off SDC writer now names signoff's reference
+  registers.
+
+Power on main, estimated before any layout of it was routed (*Power ratios*, section Toward release 1.1):
+
+| Figure | Release 1.0.1 (rebuild-9, final) | main (int-1: tile final, top at its tree stage) | Aim of release 1.1 |
+|---|---|---|---|
+| Full load, standard cells | 143.192 mW | 133.724 mW | at most 143.19 mW |
+| Idle | 12.717 mW, 8.9% | 7.558 mW, 5.7% | at most 12.72 mW and 15% |
+| One polarization off | 85.676 mW, 59.8% | 73.451 mW, 54.9% | at most 57.0% |
+
+The same estimate on rebuild-9's own tree stage reads 142.361, 12.601 and 85.117 mW (59.8%). The top's mutant score on
+main's RTL is 24 of 30 against 26, and its six survivors change no port under legal input (*Scan and reset
+simulations*, section Survivors of 73273e8).
 
 ## Own checks
 
