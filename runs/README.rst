@@ -591,6 +591,28 @@ not measured in that run.
      - -
      - -
      - handoff-1.rst
+   * - r9cts
+     - top
+     - ae59d74
+     - rebuild-9's top at its tree stage, netlist and placement SPEF written from 6_cts.odb, with rebuild-9's final tile: power 142.361, 12.601 and 85.117 mW (59.8%), the baseline of every tree-stage estimate
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - int-1.rst
+   * - int-1
+     - both
+     - 73273e8 with 91d08ed's tile tree
+     - every change toward release 1.1: tile to final, top through global route; power at the tree stage 133.724, 7.558 and 73.451 mW (54.9%); one port register 97 ps from the mean at SS
+     - +3.2
+     - 0
+     - +12.9
+     - 0
+     - -
+     - 49,692 (design area at global route)
+     - int-1.rst
    * - tile-roots
      - tile
      - dccac1a
