@@ -99,6 +99,12 @@ Each is a short script of the project, seen to fail on a bad input (*Layout targ
 | Power ratios | `make power` | pass |
 | Hand-off views read back | `make handoff` | pass, 26 of 26 |
 
+On main's RTL, which no final build has yet, these checks of the RTL pass: `make sims-pol-return` (a core reset with
+Y off, Y back in the next round, both reset lengths), `make sims-roots` (the tile's root gates, in the main testbench
+and a one-tile bench), `make sims-gates` (no lane gate opens under a closed polarization gate at the top),
+`make sims-lanes`, `make sims-capture` and `make sims-reset-rtl`, and each `-bad` target fails its bad inputs as
+stated in *Scan and reset simulations*.
+
 ## Releases
 
 | Release | Commit | Build | Verdicts |
