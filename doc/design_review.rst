@@ -13,7 +13,10 @@ fault found) and a root gate per polarization in the tile, which gave R4-1. The 
 the form that R4-1 asks for, and that form was reviewed again from the requirements and the changed plan,
 one reviewer on resets and mode changes and one on ordinary operation, clocking and budgets. That round
 gave R5-1 to R5-7. Every one was a fault of the plan's text, and the RTL already behaved as the fixed text
-says.
+says. The top's gates per polarization, select copies, collect reload flag and new register gates were reviewed in
+the same way, which gave R6-1 to R6-4. A side-by-side run of main's RTL against release 1.0.1's at the ports
+(``tb/mutants/sbs_tb.sv``, seeds 1 to 4, 200,000 cycles each, 1,478 commits of random sets with rail enables
+changing in mid-traffic, 23 core and 32 cfg resets) showed no difference, so these too are faults of the text.
 
 Testbench runs are named by their plusargs (workload, idle, one_pol, swap, cadence, overrun,
 regs, reset_core, reset_cfg, reset_both, reset_random). The last column says whether the covering
@@ -329,6 +332,45 @@ test or run has been run.
        two rows fall to 1.083 and 3.057 mW, and one_pol from 85.676 to 83.311 mW.
      - make power and make power-breakdown on tile-roots
      - Plan fixed (a58186c). The ratio is 58.1% on tile-roots, against 57.0% aimed for.
+
+   * - R6-1
+     - Reviewed change, the collect's reload flag. The plan said a rail's collect lanes load one first word after
+       it leaves use and then hold. At full rate with Y turned off at round R, words 5 to 7 of group A of round R
+       are written after group B of round R-1's last Y word and before the next first word, so the Y field of 24
+       stored words holds round R-1's codes where code 8 is due.
+     - serious (as written)
+     - The plan states that such words can be stored with the older code and that the output stage never shows
+       them, because it loads a rail's output lanes only in rounds that enable the rail and on each round's
+       first beat (R6-2).
+     - swap (the rail_off case, rails off and on at round boundaries), the side-by-side run above
+     - Plan fixed. Both runs show no difference at the ports.
+   * - R6-2
+     - The plan said the output stage applies no settings, yet gives it a gate per polarization and a rotation
+       copy. Under that reading its Y gate opens on every beat and the claimed saving is not there, and under a
+       reading with a held Y lane and no load rule ``out_data`` keeps stale Y codes after Y turns off.
+     - serious (as written)
+     - The plan states the output stage's lane rule as built: the sequencer's emission lanes, from the set of the
+       output round, plus every round's first beat and every beat after an overrun.
+     - swap, overrun, the side-by-side run above
+     - Plan fixed. The rule has been in the RTL since release 1.0.1 (out stage ``carry_lanes``).
+   * - R6-3
+     - The plan does not name the flop that gives the top's polarization and lane gates their forced-on term in
+       reset, and the collect's polarization enable flops have no stated reset value while its lane enables reset
+       to 1, so under one reading lane gates are enabled under a closed polarization gate in the first cycle
+       after a reset.
+     - minor
+     - Open: the specification is to name the flop and the reset values as built. ``make sims-gates`` checks in
+       six runs, reset_core and reset_both among them, that no lane gate opens under a closed one.
+     - sims-gates
+     - sims-gates passes on main's RTL.
+   * - R6-4
+     - The plan does not say on which edge each per-polarization select copy loads. A copy loaded with the lanes
+       it steers, rather than one stage earlier, would be one load late whenever its polarization returns.
+     - minor
+     - Open: the specification is to give each copy's load edge. The output stage's copy loads with its SRAM
+       stage's lanes, one stage ahead of the capture lanes it steers. The other copies were judged by runs only.
+     - workload, swap and the side-by-side run above (a late copy fails at full load)
+     - The bench and the side-by-side run pass on main's RTL.
 
 Checked and held
 ================

@@ -293,9 +293,12 @@ Every stage uses the set of the samples it works on.
   slot B of round R latches the same set. The dither summed ahead of a block's first sample
   already uses that block's amplitude.
 * The tiles put code 8 into every lane of a rail that is disabled in S_R, in every useful word of
-  round R, and still send all 14 words of every block (all lanes 8 when every rail is off). The
-  output memory therefore holds 8 for those lanes, and output beats 56R to 56R+55 carry round R's
-  enables. The output stage applies no settings.
+  round R, and still send all 14 words of every block (all lanes 8 when every rail is off), and
+  output beats 56R to 56R+55 carry round R's enables. The output stage takes no set of its own. It loads a rail's output lanes on every beat of an output
+  round whose rails (the sequencer's emission lanes, from the set of that round) enable it, on the first beat of
+  every output round, and on every beat after an overrun, and it holds them otherwise. A disabled rail's lanes
+  therefore show the code 8 of the round's first beat for the whole round, and memory words that the collect
+  stored with an older code in that rail's field never reach ``out_data``.
 
 After a core reset ``out_data`` is all code 8 until the first output beat, and a rail disabled
 in round 0 carries code 8 from output beat 0.
@@ -588,8 +591,9 @@ compared with the workload run.
   rail switching (1.15 mW of the one-polarization run in power-breakdown-2). The set of group B is
   kept apart from group A's, because group B of round R-1 can still be reading after group A of
   round R has started.
-* The collect's lanes of a rail that no group in flight enables (``collect_rails``) load one first
-  word of a block after a core reset or after the rail leaves use, and then hold. The tiles send
+* The collect's lanes of a rail that no group in flight enables (``collect_rails``) load the first words of blocks after a core reset or after the rail
+  leaves use, until one has passed, and then hold. Words of a later group that are not first words can then
+  be stored with the older code in that rail's field. The output stage never shows it (section Settings). The tiles send
   code 8 in those lanes, so that word leaves code 8 in every stage up to the write registers. A
   flag per rail records whether the lanes may hold another code. It is set while the rail is in
   use and cleared by the high half of a first word. In release 1.0.1 the lanes reloaded on every

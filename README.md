@@ -65,8 +65,8 @@ signed off, and `signoff/pending` lists what main's build has not shown.
 * RTL: a clock root per polarization in the tile, and at the top a clock gate per polarization above the lane gates
   of the feed, collect, output stage and input write lanes, rotation and write selects copied per polarization,
   the collect's reload flag and gates on the sequencer's start and the collect's plan registers (*Wharfe-NSQ
-  specification*, sections Power management and RTL freeze). The change was reviewed again (*Wharfe-NSQ design
-  review*, cases R5-1 to R5-7).
+  specification*, sections Power management and RTL freeze). Both levels' changes were reviewed again (*Wharfe-NSQ
+  design review*, cases R5-1 to R5-7 and R6-1 to R6-4; R6-3 and R6-4 are open in the specification's text).
 * Flow: smaller delay buffers and a resized trunk in both trees, no dummy loads at the top, buffers for the SRAM bank
   rows, far tiles and clock ports, and a tile core sized for the smaller tree.
 * Checks: the pol_return bench (a core reset with Y off and Y back in the next round), the tile's root-gate checker
