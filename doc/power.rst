@@ -409,6 +409,11 @@ netlists with extracted parasitics.
 * **Top, RTL** (top-cts-13). The gates per polarization above the lane gates and the select copies stop what a
   disabled polarization still switched: the Y cells of the whole design fall from 3.362 to 1.839 mW with Y off, and
   u_feed loses 1.80 mW, u_collect 1.06 mW, the top level 0.50 mW and u_in_stage 0.27 mW.
+* **Tile core.** tile-cts-3's smaller tree left the routed tile at 57.0% against 58 +- 1%, so the core is now
+  sized for 1.061 times the scan netlist's cell area (1.069 before), the growth that tile-cts-3 routed. The tile of
+  that floorplan (int-2, the same RTL and flow otherwise) is 56.160 by 89.100 um and routes at 57.8% (checks
+  utilization passes), with setup +11.2 ps and hold +5.2 ps in the flow's final reports and empty route and ECO
+  DRC reports. Signoff's slack, clocks and electrical checks pass on it (port skew 37.9 ps at SS). Its power was not run, and int-1's top was built against the larger tile.
 
 The tiles' gates and the tree below them drew 60.1% of full load with Y off in rebuild-9, and their registers
 55.6%, where half the rails were off. The cause is the part of both that serves no single rail. The tree below the

@@ -613,6 +613,17 @@ not measured in that run.
      - -
      - 49,692 (design area at global route)
      - int-1.rst
+   * - int-2
+     - tile
+     - 6729e61 (core sized for 1.061 times the scan netlist)
+     - tile to final and views on 3 threads: die 56.160 by 89.100 um, 57.8% routed (checks utilization passes), empty route and ECO DRC reports
+     - +11.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 2,765 (design area, flow)
+     - int-1.rst
    * - tile-roots
      - tile
      - dccac1a

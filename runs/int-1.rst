@@ -96,6 +96,20 @@ larger, and passed on the same files.
 Not run
 -------
 
-Detailed routing, the ECO, extraction, signoff, the own checks on a final database and the hand-off. The tile's core
-was sized again after this run (1.061 times the scan netlist's area in place of 1.069, since the tile routed at
-57.0% against 58 +- 1%), so the release build's tile is 0.43 um narrower and 0.54 um lower than int-1's.
+Detailed routing of the top, its ECO, extraction, signoff, the own checks on a final database and the hand-off. The
+tile's core was sized again after this run (1.061 times the scan netlist's area in place of 1.069, since the tile
+routed at 57.0% against 58 +- 1%), so the release build's tile is 0.432 um narrower and 0.54 um lower than int-1's.
+
+int-2: that tile
+----------------
+
+A clean clone of main at 6729e61 built the tile alone (``make tile-final tile-views NUM_CORES=3``). The die is
+56.160 by 89.100 um, and ``scripts/check_targets.py utilization`` on its final database reads::
+
+   ok    tile utilization 57.8%
+   utilization PASS
+
+The flow's final report gives setup +11.2 ps and hold +5.2 ps, and the route and ECO DRC reports are empty.
+``signoff run signoff/nsq_tile.toml --only slack,clocks,electrical`` on it passes its 53 items: setup +11.2 ps, hold
++5.2 ps, functional port skew 37.9 ps at SS against 44.4 ps, clock slew 41.3 ps at TT against 60 ps.
+No power run and no top were built on it.
