@@ -615,7 +615,7 @@ not measured in that run.
      - int-1.rst
    * - int-2
      - tile
-     - 6729e61 (core sized for 1.061 times the scan netlist)
+     - 8da1c77 (core sized for 1.061 times the scan netlist)
      - tile to final and views on 3 threads: die 56.160 by 89.100 um, 57.8% routed (checks utilization passes), empty route and ECO DRC reports
      - +11.2
      - 0

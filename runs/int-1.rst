@@ -103,7 +103,7 @@ routed at 57.0% against 58 +- 1%), so the release build's tile is 0.432 um narro
 int-2: that tile
 ----------------
 
-A clean clone of main at 6729e61 built the tile alone (``make tile-final tile-views NUM_CORES=3``). The die is
+A clean clone of main at 8da1c77 built the tile alone (``make tile-final tile-views NUM_CORES=3``). The die is
 56.160 by 89.100 um, and ``scripts/check_targets.py utilization`` on its final database reads::
 
    ok    tile utilization 57.8%
