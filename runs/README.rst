@@ -591,6 +591,17 @@ not measured in that run.
      - -
      - -
      - handoff-1.rst
+   * - ci-7
+     - both
+     - 73273e8, 993f858
+     - CI on main's RTL: the top's mutants 24 of 30 against 26 stopped it; with the miss in signoff/pending CI passed in 1,411 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-7.rst
    * - r9cts
      - top
      - ae59d74

@@ -43,6 +43,11 @@ The register outside the port window is ``u_collect/write_data[11]``, behind the
 the tree stage reports off the core tree and leaves where it is. Signoff's port-skew limit is 44.4 ps, so this
 register must be brought back before the release build is signed off.
 
+The placed top (``make top-picture``), with the tiles' abstracts, the SRAM banks and the keep-out:
+
+.. image:: nsq_top_int1_placed.png
+   :width: 100%
+
 Power
 -----
 
@@ -112,4 +117,7 @@ A clean clone of main at 8da1c77 built the tile alone (``make tile-final tile-vi
 The flow's final report gives setup +11.2 ps and hold +5.2 ps, and the route and ECO DRC reports are empty.
 ``signoff run signoff/nsq_tile.toml --only slack,clocks,electrical`` on it passes its 53 items: setup +11.2 ps, hold
 +5.2 ps, functional port skew 37.9 ps at SS against 44.4 ps, clock slew 41.3 ps at TT against 60 ps.
-No power run and no top were built on it.
+No power run and no top were built on it. Its metals, drawn from its GDS (``make tile-gds tile-routed-picture``):
+
+.. image:: nsq_tile_int2_routed.png
+   :width: 40%

@@ -185,3 +185,8 @@ Not met or not checked
   pin of a clock net. Signoff's own clock slew reads 39.3 ps.
 * The one-polarization ratio stays above 57.0%.
 * The top was not built against the new views.
+
+The routed tile's metals, drawn from its GDS afterwards (``make tile-gds tile-routed-picture`` in the same clone):
+
+.. image:: nsq_tile_cts3_routed.png
+   :width: 40%

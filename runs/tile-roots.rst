@@ -91,3 +91,8 @@ Not run or not checked
 * The tile's signoff ran only design, bench, coverage, mutants, slack, clocks and electrical. Equivalence,
   gate-level simulation, DRC, LVS, IR drop and the scan and four-state netlist simulations were not run
   on this layout.
+
+The routed tile's metals, drawn from its GDS afterwards (``make tile-gds tile-routed-picture`` in the same clone):
+
+.. image:: nsq_tile_roots_routed.png
+   :width: 40%

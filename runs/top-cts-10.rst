@@ -252,3 +252,6 @@ Not run or not checked
 * The trunk buffers (levels 0 to 5) stay BUFx12. With the split, the level-2 net ``clknet_2_2_0_clk_core_regs``
   reads 79.4 ps at TT on placement parasitics, and a BUFx4 trunk (``-tree_buf``) moved the tiles' clock pins
   40 ps later in the tree builder alone.
+
+These runs start from copies of rebuild-9's placed top, so their placement is rebuild-9's (its picture is
+``nsq_top_rebuild8_routed.png`` for the routed layout that rebuild-9 repeated). No picture of the tree stage was drawn.

@@ -89,3 +89,8 @@ select trees and the tree below their gates, and the whole design still falls by
 
 Not checked: the two trees come from different runs of the tree builder, so part of the change in the tree rows
 may be the builder's own variation. No global route, routing or signoff timing was run, and only TT power.
+
+The placed top of this run (``make top-picture`` in the same clone, with release 1.0.1's tile abstract):
+
+.. image:: nsq_top_cts13_placed.png
+   :width: 100%

@@ -75,15 +75,17 @@ signed off, and `signoff/pending` lists what main's build has not shown.
 
 Power on main, estimated before any layout of it was routed (*Power ratios*, section Toward release 1.1):
 
-| Figure | Release 1.0.1 (rebuild-9, final) | main (int-1: tile final, top at its tree stage) | Aim of release 1.1 |
-|---|---|---|---|
-| Full load, standard cells | 143.192 mW | 133.724 mW | at most 143.19 mW |
-| Idle | 12.717 mW, 8.9% | 7.558 mW, 5.7% | at most 12.72 mW and 15% |
-| One polarization off | 85.676 mW, 59.8% | 73.451 mW, 54.9% | at most 57.0% |
+| Figure | Release 1.0.1 (rebuild-9, b05e287, final) | main (int-1, 73273e8: tile final, top at its tree stage) | Aim of release 1.1 | State on main |
+|---|---|---|---|---|
+| Full load, standard cells | 143.192 mW | 133.724 mW | at most 143.19 mW | open: estimate only |
+| Idle | 12.717 mW, 8.9% | 7.558 mW, 5.7% | at most 12.72 mW and 15% | open: estimate only |
+| One polarization off | 85.676 mW, 59.8% | 73.451 mW, 54.9% | at most 57.0% | open: estimate only |
+| Top mutants, all draw | 26 of 30 | 24 of 30 (ci-7) | at least 26 of 30 | open, in `signoff/pending` |
+| Tile utilization | 57.4% | 57.8% (int-2, 8da1c77) | 58 +- 1% | passes on int-2, no release build |
 
-The same estimate on rebuild-9's own tree stage reads 142.361, 12.601 and 85.117 mW (59.8%). The top's mutant score on
-main's RTL is 24 of 30 against 26, and its six survivors change no port under legal input (*Scan and reset
-simulations*, section Survivors of 73273e8).
+The same estimate on rebuild-9's own tree stage reads 142.361, 12.601 and 85.117 mW (59.8%). The top's six mutant
+survivors on main's RTL change no port under legal input (*Scan and reset simulations*, section Survivors of
+73273e8). Every other target of main is open until its release build, which no run has made yet.
 
 ## Own checks
 
