@@ -439,6 +439,37 @@ proc buffer_far_registers {reach_um} {
   puts "leaf buffers: $buffered registers on buffer nets got a buffer of their own at their driver's depth"
 }
 
+# The buffer that drives a net, or "" when its driver is no buffer.
+proc buffer_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        return $driver
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+# A copy of a clock buffer on its own input net, placed at x y, that takes over the given load pins on a net named
+# after it.
+proc copy_driver {driver name x y loads} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 # A tile whose clock pin lies further than reach_um from the leaf buffer that drives it gets a copy of that buffer
 # on the buffer's own input net, which keeps its depth in the tree. The tree builder put u_tile[6]'s pin 103 um
 # from its leaf in rebuild-9, at 137 ps of slew at TT. The copy goes three quarters of the way to the pin, because
@@ -452,14 +483,8 @@ proc buffer_far_tiles {reach_um} {
       continue
     }
     set iterm [$inst findITerm clk_core]
-    set net [$iterm getNet]
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    set driver [buffer_driver [$iterm getNet]]
+    if {$driver eq ""} {
       continue
     }
     lassign [iterm_centre $iterm] pin_x pin_y
@@ -467,16 +492,8 @@ proc buffer_far_tiles {reach_um} {
     if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= 1000 * $reach_um} {
       continue
     }
-    set name clock_tile_[incr buffered]
-    set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
-    $buffer setLocation [expr {($pin_x * 3 + $driver_x) / 4}] [expr {($pin_y * 3 + $driver_y) / 4}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    set leaf [odb::dbNet_create $block $name]
-    $leaf setSigType CLOCK
-    [$buffer findITerm Y] connect $leaf
-    $iterm disconnect
-    $iterm connect $leaf
+    copy_driver $driver clock_tile_[incr buffered] [expr {($pin_x * 3 + $driver_x) / 4}] \
+      [expr {($pin_y * 3 + $driver_y) / 4}] [list $iterm]
     puts [format "leaf buffers: %s gets its own copy of %s, %.0f um from its pin" [$inst getName] [$driver getName] \
       [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / 1000.0}]]
   }
@@ -513,13 +530,8 @@ proc split_slow_clock_nets {limit_ps} {
   }
   foreach entry $nets {
     lassign $entry net worst
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    set driver [buffer_driver $net]
+    if {$driver eq ""} {
       continue
     }
     set parent [[$driver findITerm A] getNet]
@@ -557,19 +569,7 @@ proc split_slow_clock_nets {limit_ps} {
       set centre_y [expr {$centre_y + [lindex $load 2] / double([llength $far])}]
     }
     lassign [off_macros [expr {int($centre_x)}] [expr {int($centre_y)}]] x y
-    set name clock_split_[incr split]
-    set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
-    set far_net [odb::dbNet_create $block $name]
-    $far_net setSigType CLOCK
-    [$buffer findITerm Y] connect $far_net
-    foreach load $far {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $far_net
-    }
+    copy_driver $driver clock_split_[incr split] $x $y [lmap load $far {lindex $load 0}]
     puts [format "clock slew: %s at %.1f ps, %d of %d loads move to a copy of %s" [$net getName] $worst \
       [llength $far] [llength $loads] [$driver getName]]
   }
