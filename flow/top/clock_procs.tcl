@@ -12,9 +12,10 @@ proc arrival_range {pins property} {
   return [list [lindex $times 0] [lindex $times end]]
 }
 
-# Nets of the clk_core tree, from the port down through its buffers.
-proc clock_tree_nets {} {
-  set queue [list [[ord::get_db_block] findNet clk_core]]
+# Nets of the clk_core tree, from the port down through its buffers, or of the subtree below one gate's output
+# net when root names that net.
+proc clock_tree_nets {{root clk_core}} {
+  set queue [list [[ord::get_db_block] findNet $root]]
   set nets {}
   while {[llength $queue]} {
     set net [lindex $queue 0]
@@ -69,7 +70,9 @@ proc net_start_location {net} {
 # With a reach, taps within reach_um of the gates are tried first, and further ones only when no near tap comes
 # within TOP_TAP_TOLERANCE_PS: in rebuild-5 input lanes 1 and 2 took taps 125 um away, whose routed wire put their
 # registers 32 ps later at FF and 45 ps at SS than the placement estimate had.
-proc hang_branch {name gate_pins target_pins target property {fast_target ""} {reach_um ""}} {
+# With a tree_root, the taps are the buffered nets below that gate output net instead of the clk_core tree: a gate
+# below another gate moves within the upper gate's subtree and stays behind it.
+proc hang_branch {name gate_pins target_pins target property {fast_target ""} {reach_um ""} {tree_root clk_core}} {
   set block [ord::get_db_block]
   set x 0
   set y 0
@@ -78,7 +81,7 @@ proc hang_branch {name gate_pins target_pins target property {fast_target ""} {r
     set x [expr {$x + $gate_x / [llength $gate_pins]}]
     set y [expr {$y + $gate_y / [llength $gate_pins]}]
   }
-  set tree [clock_tree_nets]
+  set tree [clock_tree_nets $tree_root]
   foreach pin $gate_pins {
     set net [[[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]] getNet]
     if {$net ne "NULL" && $net ni $tree && ![string match *_detached [$net getName]]} {

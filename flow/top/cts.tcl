@@ -171,15 +171,18 @@ set target [expr {$register_mean - $::env(TOP_RESET_ADVANCE_PS)}]
 hang_branch clock_branch_core_reset $reset_clock $reset_clock $target arrival_max_rise
 
 # PORT REGISTERS
-# An ungated register on a port path that the tree put more than TOP_PORT_SKEW_PS from the mean, at SS or at FF,
-# is hung at the mean of both corners. A gated one moves with its gate: a gate on the tree is hung so that its port
+# An ungated register on a port path that the tree put more than TOP_PORT_SKEW_PS from the mean, at SS or at FF, is
+# hung at the mean of both corners. A gated one moves with its gate: a gate on the tree is hung so that its port
 # registers centre on the mean at both corners, as long as none of its registers then leaves the TOP_INNER_SKEW_PS
-# window at SS. Others are counted. On top-route-3 a scan chain's first register, a port register in the functional
-# mode, sat 63 ps ahead of the mean at SS behind a coefficient gate.
+# window at SS. A gate below another gate (a lane gate below a polarization gate) is hung the same way on a tap of the
+# upper gate's subtree: in int-1 a scan chain's last register, behind collect bank 0's lane 2 gate below the Y
+# polarization gate, sat 97 ps after the mean at SS. Others are counted. On top-route-3 a scan chain's first register,
+# a port register in the functional mode, sat 63 ps ahead of the mean at SS behind a coefficient gate.
 set register_mean [mean_arrival [core_register_clocks] arrival_max_rise]
 set register_mean_ff [mean_arrival [core_register_clocks] arrival_min_rise]
 set gated_offsets {}
 set gates_to_move {}
+set gate_roots {}
 foreach pin [core_register_clocks] {
   set register [get_full_name [$pin instance]]
   if {![dict exists $port_registers $register]} {
@@ -196,8 +199,12 @@ foreach pin [core_register_clocks] {
     continue
   }
   set gate [clock_gate_of $pin]
+  set parent [expr {$gate eq "" ? "" : [clock_gate_of [get_pins [get_full_name $gate]/CLK]]}]
   if {$gate ne "" && [on_core_tree [get_pins [get_full_name $gate]/CLK]]} {
     dict lappend gates_to_move [get_full_name $gate] $offset
+  } elseif {$parent ne "" && [on_core_tree [get_pins [get_full_name $parent]/CLK]]} {
+    dict lappend gates_to_move [get_full_name $gate] $offset
+    dict set gate_roots [get_full_name $gate] [[[[sta::sta_to_db_inst $parent] findITerm GCLK] getNet] getName]
   } else {
     puts [format "port registers: %s stays %+.1f ps (FF %+.1f ps) from the mean, behind %s off the core tree" \
       $register $offset $offset_ff [expr {$gate eq "" ? "no gate" : [get_full_name $gate]}]]
@@ -226,9 +233,15 @@ dict for {gate_name offsets} $gates_to_move {
   }
   set target [expr {[mean_arrival $gated arrival_max_rise] + $shift}]
   set fast_target [expr {[mean_arrival $gated arrival_min_rise] + $shift_ff}]
-  puts [format "port registers: gate %s moves %+.1f ps at SS, %+.1f ps at FF" $gate_name $shift $shift_ff]
+  set root clk_core
+  set within ""
+  if {[dict exists $gate_roots $gate_name]} {
+    set root [dict get $gate_roots $gate_name]
+    set within ", within $root"
+  }
+  puts [format "port registers: gate %s moves %+.1f ps at SS, %+.1f ps at FF%s" $gate_name $shift $shift_ff $within]
   hang_branch clock_branch_[regsub -all {[^A-Za-z0-9]+} $gate_name _] [get_pins $gate_name/CLK] $gated $target \
-    arrival_max_rise $fast_target $::env(TOP_TAP_REACH_UM)
+    arrival_max_rise $fast_target $::env(TOP_TAP_REACH_UM) $root
 }
 if {[llength $gated_offsets]} {
   set gated_offsets [lsort -real $gated_offsets]
