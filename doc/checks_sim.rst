@@ -871,6 +871,36 @@ seeds with the short resets. On the netlist the comparison
 finds mutants 0 and 1 of the same draw, which the bench catches, at cycles 232 and 2,911, and with no mutant
 chosen it finds no difference.
 
+Side-by-side check of the top's survivors
+-----------------------------------------
+
+Signoff replaces a mutant that a proof shows to change no output, and sets aside one that changes only an idle
+RAM pin or shows only through a clock gate's test pin. On the top it tries neither ("survivors were not tried
+for differences that no output uses: the design is too large"), and a signoff bench may not look inside the
+design, so no bench can catch a mutant that changes no port. ``signoff/pending`` therefore lists the top's
+mutant score as a limit of the tool, and this own check stands in for the missing step. It is a simulation,
+not a proof.
+
+``make survivors`` (``tb/mutants/survivors.sh``) builds the hand-made copy of each survivor of the top's draw
+on the current RTL (p8, p9, p15, p22, p24 and p28), runs it beside the RTL on the random legal traffic of the
+side-by-side bench (200,000 core cycles for each of seeds 1 and 2) and fails unless every run ends ``SBS SAME``.
+A copy that does not build, or a run that prints no verdict, fails too. ``make survivors-bad`` runs top 28's copy
+under core resets of 2 to 5 cycles, shorter than the specification allows, and must see the check fail; on
+a8cf55a it did::
+
+   FAIL  p28 seed 4: DIFF core cycle 83914: valid 1 1 data 9080808070809080808070819080808080808080608080809080...
+   survivors: FAIL
+   survivors-bad: the side-by-side run fails on top 28 under resets shorter than the specification's
+
+``make survivors`` on a8cf55a (2 Verilator threads, 7 min 36 s) ended ``SBS SAME`` in all twelve runs, each of
+200,000 cycles with 129,772 or 133,276 beats, 356 or 367 commits and 4 to 6 core and 6 to 8 cfg resets, and
+printed::
+
+   survivors: every run of p8 p9 p15 p22 p24 p28 ended as expected (SAME)
+
+The runs use only the bench's default reset rate; the longer runs with a core reset every 400 cycles are those
+of section Survivors of 73273e8, which were not repeated by this target.
+
 Survivors with the polarization roots
 -------------------------------------
 

@@ -100,6 +100,7 @@ Each is a short script of the project, seen to fail on a bad input (*Layout targ
 | Utilization, channels, keep-out, SLVT, gated flops | `make checks-targets` | pass |
 | Power ratios | `make power` | pass |
 | Hand-off views read back | `make handoff` | pass, 26 of 26 |
+| The top's mutant survivors beside the RTL (stands in for signoff's no-output proof, which it does not try on the top) | `make survivors` | not run on release 1.0.1's RTL; on main (a8cf55a) all six survivors show no difference in 12 runs, and `make survivors-bad` fails as it must |
 
 On main's RTL, which no final build has yet, these checks of the RTL pass: `make sims-pol-return` (a core reset with
 Y off, Y back in the next round, both reset lengths), `make sims-roots` (the tile's root gates, in the main testbench
