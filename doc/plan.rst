@@ -693,6 +693,10 @@ each bank row, beside that row's clock gates, since one buffer across a bank col
 behind the same gates at one tree depth, so each tile has one insertion delay, and the top tree
 is balanced to it. The lane gates of the feed, the collect, the output stage and the input write
 lanes hang below their unit's polarization gates, so each of these units has an X and a Y subtree.
+A port register behind such a lane gate is brought into the port window by hanging its lane gate on a tap of
+the polarization gate's own subtree, as a gate on the core tree is hung on the core tree (a8cf55a: on the top
+placed against int-2's tile, seven lane gates moved and no port register was left outside the flow's 35 ps
+window; int-1, without the step, left a scan chain's last register 97 ps after the mean at SS).
 ``clk_cfg`` is a small tree under the north pins.
 
 Inside the tile, ``clk_core`` feeds the ungated enable flops, the gates of the port registers

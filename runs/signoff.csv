@@ -3,18 +3,18 @@ nsq_tile,bench_cycles,800
 nsq_tile,bench_power_from_ns,297.304
 nsq_tile,bench_power_to_ns,700.818
 nsq_tile,bench_rail_gsps,15
-nsq_tile,cell_area_um2,2753.43
-nsq_tile,core_area_um2,4799.5
-nsq_tile,die_area_um2,5072.91
+nsq_tile,cell_area_um2,2737.15
+nsq_tile,core_area_um2,4732.32
+nsq_tile,die_area_um2,5003.86
 nsq_tile,excepted_endpoints,0
 nsq_tile,exceptions,1
-nsq_tile,hold_slack_ns,0.006014
+nsq_tile,hold_slack_ns,0.00517
 nsq_tile,period_ns,0.8888
-nsq_tile,power_mw,7.20962
-nsq_tile,setup_slack_ns,0.00757
-nsq_tile,synth_cells,19151
-nsq_tile,timed_endpoints,10274
-nsq_tile,wire_length_um,93555.3
+nsq_tile,power_mw,6.76702
+nsq_tile,setup_slack_ns,0.011229
+nsq_tile,synth_cells,19152
+nsq_tile,timed_endpoints,10290
+nsq_tile,wire_length_um,92474.7
 nsq_top,bench_cycles,800
 nsq_top,bench_power_from_ns,297.304
 nsq_top,bench_power_to_ns,700.818
