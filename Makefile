@@ -132,8 +132,10 @@ $(TILE_DIR)/nsq_tile_%.lib: $(TILE_VIEW_DB) $(TILE_DIR)/views.sdc flow/tile/view
 
 $(TILE_DIR)/nsq_tile.lef: $(TILE_DIR)/nsq_tile_slow.lib
 
-$(TILE_DIR)/nsq_tile.gds: $(TILE_DIR)/6_final.gds
-	cp $< $@
+# The GDS that the top merges and the hand-off gives: the tile's own cells (its via cells) carry its name, so that
+# they cannot join the top's cells of the same names (scripts/gds_prefix_cells.py).
+$(TILE_DIR)/nsq_tile.gds: $(TILE_DIR)/6_final.gds scripts/gds_prefix_cells.py
+	$(PYTHON_EXE) scripts/gds_prefix_cells.py $< $@ nsq_tile
 
 tile-views: $(TILE_VIEWS) $(TILE_DIR)/nsq_tile.lef
 

@@ -19,7 +19,7 @@ TILE_UNITS = [
     ("Engine sample and level registers", ENGINE),
     ("Tile feed", r"slot_feed\[\d\]\.feed"),
     ("Tile code", r"code_bus"),
-    ("Tile reset, index and root gate", r"(root_gate)?"),
+    ("Tile reset, index and root gates", r"(([xy]_)?root_gate)?"),
 ]
 
 TOP_UNITS = [
