@@ -507,11 +507,16 @@ proc buffer_far_tiles {reach_um} {
 # far loads read up to 149 ps of slew at TT once routed (clknet_3_1_0_clk_core_regs), against 68 ps on placement
 # parasitics. A buffer-driven clock net whose slowest load reads over limit_ps at SS is split: the loads over half
 # the driver's longest reach move to a copy of the driver, placed at their centre and off the macros, on the
-# driver's own input net, which keeps their depth in the tree. A driver fed from a port is left, since its copy
+# driver's own input net, which keeps their depth in the tree. When every load is in the far half, the driver sits
+# away from a single cluster of loads and moves to their centre instead: in int-3 the leaf buffer of ten input lane
+# 3 registers stood 55 um from them, since the leaf step leaves port registers' leaves in place, and signoff read
+# 65.6 ps of clock slew at TT there once routed (64.4 ps at SS on placement parasitics). The port-register step
+# that follows brings the port registers back to their window. A driver fed from a port is left, since its copy
 # would load the port.
 proc split_slow_clock_nets {limit_ps} {
   set block [ord::get_db_block]
   set split 0
+  set moved 0
   set nets {}
   # The slews are read before the first split, which leaves the split nets without parasitics.
   foreach net [$block getNets] {
@@ -564,7 +569,22 @@ proc split_slow_clock_nets {limit_ps} {
         lappend far $load
       }
     }
-    if {![llength $far] || [llength $far] == [llength $loads]} {
+    if {![llength $far]} {
+      continue
+    }
+    if {[llength $far] == [llength $loads]} {
+      # Every load lies in the far half: the driver sits away from one cluster of loads, so the driver itself moves
+      # to their centre and the long wire goes to its input net.
+      foreach load $loads {
+        set centre_x [expr {$centre_x + [lindex $load 1] / double([llength $loads])}]
+        set centre_y [expr {$centre_y + [lindex $load 2] / double([llength $loads])}]
+      }
+      lassign [off_macros [expr {int($centre_x)}] [expr {int($centre_y)}]] x y
+      $driver setLocation $x $y
+      incr moved
+      puts [format "clock slew: %s at %.1f ps, its driver %s moves %.0f um to the centre of its %d loads" \
+        [$net getName] $worst [$driver getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}] \
+        [llength $loads]]
       continue
     }
     foreach load $far {
@@ -576,5 +596,5 @@ proc split_slow_clock_nets {limit_ps} {
     puts [format "clock slew: %s at %.1f ps, %d of %d loads move to a copy of %s" [$net getName] $worst \
       [llength $far] [llength $loads] [$driver getName]]
   }
-  puts "clock slew: $split clock nets over $limit_ps ps at SS split"
+  puts "clock slew: $split clock nets over $limit_ps ps at SS split, $moved drivers moved to their loads"
 }
