@@ -390,6 +390,12 @@ and 0.6 mW under them with Y off, and gives the same ratio.
      - 7.558
      - 73.451
      - 54.9%
+   * - int-3
+     - main's build (a8cf55a): int-2's tile and the top, both final with their extracted SPEF
+     - 134.086
+     - 7.578
+     - 73.662
+     - 54.9%
 
 int-1 was built in a clean clone of main at 73273e8 with the tile tree of 91d08ed: the tile to its final database
 and views (setup +9.1 ps, hold +6.3 ps in the flow's final reports), then the top through its tree stage against
@@ -414,6 +420,67 @@ netlists with extracted parasitics.
   that floorplan (int-2, the same RTL and flow otherwise) is 56.160 by 89.100 um and routes at 57.8% (checks
   utilization passes), with setup +11.2 ps and hold +5.2 ps in the flow's final reports and empty route and ECO
   DRC reports. Signoff's slack, clocks and electrical checks pass on it (port skew 37.9 ps at SS). Its power was not run, and int-1's top was built against the larger tile.
+
+int-3 on final netlists
+-----------------------
+
+int-3 (*int-3: main's full build before release 1.1* in ``runs/``) is the first routed build of main: int-2's
+final tile and the top from a8cf55a's RTL and flow through its ECO and final stage, with the SPEF of both levels.
+``make power`` there gives 134.086 mW at full load, 7.578 mW idle (5.7%) and 73.662 mW with one polarization off
+(54.9%), within 0.4 mW of int-1's tree-stage estimate. It is not the release build, which builds the tile in the
+same command, and its top failed signoff's clock slew, DRC and LVS (see its record). ``make power-breakdown`` on
+the same files, against rebuild-9 (mW, one_pol run unless stated):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Row
+     - rebuild-9
+     - int-3
+     - int-3 ratio
+   * - tiles: tree above the gates and to ungated registers (every run)
+     - 4.236
+     - 1.673
+     - 100%
+   * - tiles: tree between the gates
+     - 1.613
+     - 1.000
+     - 68.8%
+   * - tiles: tree below the gates
+     - --
+     - 9.187
+     - 54.2%
+   * - tiles: gated registers
+     - --
+     - 13.458
+     - 52.2%
+   * - top: tree above the gates and to ungated registers (every run)
+     - 5.243
+     - 2.266
+     - 100%
+   * - top: tree between the gates
+     - --
+     - 0.743
+     - 49.6%
+   * - top: tree below the gates
+     - --
+     - 3.720
+     - 53.5%
+   * - ``u_feed``, ``u_collect``, ``u_in_stage``, ``u_out_stage`` (one_pol against workload)
+     - 63.2%, 63.6%, 62.7%, 59.9%
+     - 7.597, 4.932, 4.343, 2.254
+     - 53.9%, 55.8%, 58.3%, 55.1%
+   * - top level's own logic
+     - 80.9%
+     - 1.232
+     - 88.3%
+
+Rows marked -- were split otherwise in rebuild-9's breakdown (its tree below the tiles' gates included their
+gates). The trees above the first gates of both levels fell from 9.48 to 3.94 mW in every run; the tile's tree
+between its gates now stops with Y off (68.8% of full load); and each top unit that carries a polarization draws
+54 to 58% of its full load with Y off. The top level's own logic (1.232 mW with Y off, 88.3% of its full load) is
+the largest unit row that stays near its full-load figure; the breakdown does not split it further.
 
 The tiles' gates and the tree below them drew 60.1% of full load with Y off in rebuild-9, and their registers
 55.6%, where half the rails were off. The cause is the part of both that serves no single rail. The tree below the

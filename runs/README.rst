@@ -635,6 +635,28 @@ not measured in that run.
      - 0
      - 2,765 (design area, flow)
      - int-1.rst
+   * - int-3
+     - top (int-2's tile copied in)
+     - a8cf55a
+     - the top from its RTL through make signoff (both levels' runs, own checks, hand-off): power 134.086, 7.578 and 73.662 mW (54.9%); SIGNOFF FAIL at the top on drc and lvs (the tile's via cells merged with the top's of the same names), clock slew (65.6 ps at TT on 16 pins) and record, mutants open; tile SIGNOFF PASS once its rows were renewed
+     - +22.2
+     - 0
+     - +2.0
+     - 0
+     - 4 (M6.AUX.3)
+     - 5,332.2 (cell area, signoff)
+     - int-3.rst
+   * - top-cts-14
+     - top
+     - a6acde7
+     - int-3's placed top through the tree stage with the slow-net step that moves a far driver to its loads: eight drivers moved, register clock pins over 50 ps at SS on placement parasitics 92 to 34, port window clean
+     - +2.9
+     - 0
+     - +5.0
+     - -
+     - -
+     - -
+     - int-3.rst
    * - tile-roots
      - tile
      - dccac1a

@@ -59,8 +59,8 @@ sizes in `signoff/*.limits.toml` are 46,000 and 34,000 cells.
 ### What main holds beyond release 1.0.1
 
 main carries the power work of the next release, 1.1, which aims at one polarization off at most 57.0% of full load
-with neither full-load nor idle power above release 1.0.1's. No `make signoff` has built it yet, so none of it is
-signed off, and `signoff/pending` lists what main's build has not shown.
+with neither full-load nor idle power above release 1.0.1's. None of it is signed off: its one routed build (int-3,
+below) failed signoff at the top, and `signoff/pending` lists what main's build has not shown.
 
 * RTL: a clock root per polarization in the tile, and at the top a clock gate per polarization above the lane gates
   of the feed, collect, output stage and input write lanes, rotation and write selects copied per polarization,
@@ -73,19 +73,38 @@ signed off, and `signoff/pending` lists what main's build has not shown.
   and the top's gate checker, each with its bad inputs; the hand-off SDC writer now names signoff's reference
   registers.
 
-Power on main, estimated before any layout of it was routed (*Power ratios*, section Toward release 1.1):
+main's first routed build, int-3 (*int-3: main's full build before release 1.1* in `runs/`), built the top of
+a8cf55a from its RTL through `make signoff` against int-2's final tile, whose build folder was copied in. It is
+not a release build. Its figures, beside release 1.0.1's:
 
-| Figure | Release 1.0.1 (rebuild-9, b05e287, final) | main (int-1, 73273e8: tile final, top at its tree stage) | Aim of release 1.1 | State on main |
+| Figure | Release 1.0.1 (rebuild-9, b05e287) | main (int-3, a8cf55a, both levels final and extracted) | Aim of release 1.1 | State on main |
 |---|---|---|---|---|
-| Full load, standard cells | 143.192 mW | 133.724 mW | at most 143.19 mW | open: estimate only |
-| Idle | 12.717 mW, 8.9% | 7.558 mW, 5.7% | at most 12.72 mW and 15% | open: estimate only |
-| One polarization off | 85.676 mW, 59.8% | 73.451 mW, 54.9% | at most 57.0% | open: estimate only |
-| Top mutants, all draw | 26 of 30 | 24 of 30 (ci-7) | at least 26 of 30 | open, in `signoff/pending` |
-| Tile utilization | 57.4% | 57.8% (int-2, 8da1c77) | 58 +- 1% | passes on int-2, no release build |
+| Full load, standard cells (`make power`) | 143.192 mW | 134.086 mW | at most 143.19 mW | met in int-3, no release build |
+| Idle | 12.717 mW, 8.9% | 7.578 mW, 5.7% | at most 12.72 mW and 15% | met in int-3, no release build |
+| One polarization off | 85.676 mW, 59.8% | 73.662 mW, 54.9% | at most 57.0% | met in int-3, no release build |
+| Top signoff | `SIGNOFF PASS` | `SIGNOFF FAIL`: drc, lvs, levels, record; open: mutants, clocks | `SIGNOFF PASS` | open: see below |
+| Tile signoff | `SIGNOFF PASS` | `SIGNOFF PASS` once its reference rows were renewed (`--record`) | `SIGNOFF PASS` | passes on int-2's tile, no release build |
+| Top mutants, all draw | 26 of 30 | 24 of 30 | at least 26 of 30 | open: a `tool:` row in `signoff/pending`, `make survivors` stands in |
+| Setup at SS, hold at FF (signoff) | top +19.8 / +6.1 ps | top +22.2 / +2.0 ps, tile +11.2 / +5.2 ps | above 0 | met in int-3 |
+| Port skew, clock slew (signoff) | 29.3 ps, 46.1 ps | 38.1 ps; 65.6 ps at TT on 16 register pins | 44.4 ps, 60 ps | slew open: fixed in the flow, not yet routed |
+| Tile utilization | 57.4% | 57.8% | 58 +- 1% | met in int-3 |
 
-The same estimate on rebuild-9's own tree stage reads 142.361, 12.601 and 85.117 mW (59.8%). The top's six mutant
-survivors on main's RTL change no port under legal input (*Scan and reset simulations*, section Survivors of
-73273e8). Every other target of main is open until its release build, which no run has made yet.
+What failed in int-3 and what main does about it:
+
+* LVS and DRC at the top: the tile's via cells took the top's cells of the same names in the GDS merge (one via
+  0.064 um taller, four M6 bends). The tile's GDS for the top and the hand-off now gives its own cells the tile's
+  name as a prefix (d0bc7f8); signoff has not yet run on such a GDS.
+* Clock slew at the top: one input lane's leaf buffers stood 40 to 61 um from their registers. The tree stage now
+  moves a leaf driver whose loads all lie far from it to their centre (top-cts-14 in the record); no route of it
+  exists yet.
+* `record` at both levels: release 1.1's power and area differ from release 1.0.1's reference rows by more than
+  2%. The rows of both levels in `runs/signoff.csv` are int-3's now.
+* The top's mutant score is a limit of the tool: signoff does not try its proof that a mutant changes no output
+  on a design of this size, and no bench may look inside the design. `make survivors` runs the six survivors
+  beside the RTL instead (no difference), and `make survivors-bad` shows it failing.
+
+Every other own check, simulation and hand-off read-back passed on int-3. The release build of main, one
+uninterrupted `make signoff` from a clean checkout, has not been run.
 
 ## Own checks
 
@@ -102,7 +121,7 @@ Each is a short script of the project, seen to fail on a bad input (*Layout targ
 | Hand-off views read back | `make handoff` | pass, 26 of 26 |
 | The top's mutant survivors beside the RTL (stands in for signoff's no-output proof, which it does not try on the top) | `make survivors` | not run on release 1.0.1's RTL; on main (a8cf55a) all six survivors show no difference in 12 runs, and `make survivors-bad` fails as it must |
 
-On main's RTL, which no final build has yet, these checks of the RTL pass: `make sims-pol-return` (a core reset with
+On main (int-3, a8cf55a, on its final netlists and databases) every check above passed, and so did these newer ones: `make sims-pol-return` (a core reset with
 Y off, Y back in the next round, both reset lengths), `make sims-roots` (the tile's root gates, in the main testbench
 and a one-tile bench), `make sims-gates` (no lane gate opens under a closed polarization gate at the top),
 `make sims-lanes`, `make sims-capture` and `make sims-reset-rtl`, and each `-bad` target fails its bad inputs as
