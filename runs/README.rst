@@ -649,11 +649,11 @@ not measured in that run.
    * - top-cts-14
      - top
      - a6acde7
-     - int-3's placed top through the tree stage with the slow-net step that moves a far driver to its loads: eight drivers moved, register clock pins over 50 ps at SS on placement parasitics 92 to 34, port window clean
-     - +2.9
+     - int-3's placed top through the tree stage and global route with the slow-net step that moves a far driver to its loads: eight drivers moved, register clock pins over 50 ps at SS on placement parasitics 92 to 34, port window clean; global route +15.4 and +13.7 ps, 13 hold buffers
+     - +15.4
      - 0
-     - +5.0
-     - -
+     - +13.7
+     - 0
      - -
      - -
      - int-3.rst

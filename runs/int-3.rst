@@ -154,7 +154,9 @@ branch (a BUFx24 that repair had placed 75 um from its fourteen leaf buffers), t
 leaves. Hold repair inserted 1,191 buffers (int-3's tree stage 1,228). On placement parasitics, register clock pins
 over 50 ps at SS fell from 92 to 34 of 7,179, and the worst are now the register file's shadow dither registers
 (67.3 ps at SS, on a net whose driver already stood at its loads' centre), which signoff did not flag at TT in
-int-3. The tree was not routed, so signoff's clock slew on it is not known.
+int-3. Global route of the same database (``flow/top/grt.tcl``, 9 threads) had no overflow, split 138 long nets,
+sized 95 slow drivers and inserted 13 hold buffers (int-3: 502), and ended at setup +15.4 ps and hold +13.7 ps
+(int-3: +11.4 and +14.3 ps). The tree was not routed in detail, so signoff's clock slew on it is not known.
 
 Not run
 -------
