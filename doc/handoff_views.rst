@@ -23,7 +23,10 @@ LEVEL stands for ``nsq_tile`` or ``nsq_top``. Paths are under ``build/handoff/LE
    * - GDS, with fill
      - ``LEVEL.gds``
      - ``make tile-gds`` and ``make top-gds`` (KLayout's ``def2stream.py`` with the layer map of the platform's
-       ``asap7.lyt``), copied from ``build/tile/6_final.gds`` and ``build/top/6_final.gds``
+       ``asap7.lyt``): the top's ``build/top/6_final.gds`` as it is, the tile's ``build/tile/nsq_tile.gds``, its
+       ``6_final.gds`` with every cell of its own (its via cells) renamed with the prefix ``nsq_tile_``
+       (``scripts/gds_prefix_cells.py``), the file that the top merges. A level above that streams its own vias
+       names them alike, and the merge would join each pair into one cell (int-3)
    * - LEF abstract
      - ``LEVEL.lef``
      - tile: ``flow/tile/views.tcl`` (``make tile-views``); top: ``flow/top/views.tcl`` and
