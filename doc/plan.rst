@@ -1202,7 +1202,7 @@ Known weaknesses of the flow
 * KLayout's stream names a via cell after the via, and a merge joins cells of one name. In int-3 the top's
   ``VIA_VIA56_3_2_66_58`` was taller than the tile's, and signoff's lvs and drc failed on the tile inside the top's
   GDS. The tile's GDS for the top now carries its own cells under its name (d0bc7f8). The standard cells of the
-  kit are still merged from both files, as in every build since rebuild-1.
+  kit are still merged from both files (read so in rebuild-9 and int-3), where each cell is drawn alike.
 * The tree stage judges clock slew on placement parasitics, which read below the routed figure: int-3's input lane 3
   leaves read 64 ps at SS on placement parasitics and 65.6 ps at TT once routed. The slow-net step now also moves a
   driver to its loads (a6acde7), but no check before detailed routing reads clock slew at TT.
