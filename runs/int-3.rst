@@ -116,6 +116,12 @@ build/synth/nsq_tile/stat.txt: module path 'y_root_gate' is in no unit``); with 
 ``make hold-classes``: 558 hold buffers in the final tile, 2,684 in the final top (310 before scan-in pins, 1,401
 before functional pins, 32 before both, 941 on port paths).
 
+``make checks-bad`` on the same files passed: each of its six checks (utilization, channels, keep-out, SLVT, gated
+flops, flat timing) failed on its bad input and named every planted fault. ``make handoff-bad`` was started in the
+same clone and stopped by hand: make judged the tile's synthesis out of date there (the tile's build folder had
+been copied in) and began to build the tile again, which would have overwritten int-3's tile. It was not run on
+int-3, and the cause of make's judgement was not looked for.
+
 Power
 -----
 
