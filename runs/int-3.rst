@@ -118,7 +118,7 @@ before functional pins, 32 before both, 941 on port paths).
 
 ``make checks-bad`` on the same files passed: each of its six checks (utilization, channels, keep-out, SLVT, gated
 flops, flat timing) failed on its bad input and named every planted fault. ``make handoff-bad`` was started in the
-same clone and stopped by hand: make judged the tile's synthesis out of date there (the tile's build folder had
+same clone and stopped: make judged the tile's synthesis out of date there (the tile's build folder had
 been copied in) and began to build the tile again, which would have overwritten int-3's tile. It was not run on
 int-3, and the cause of make's judgement was not looked for.
 
@@ -136,7 +136,8 @@ Power
    PASS power ratios
 
 Against release 1.0.1 (rebuild-9: 143.192, 12.717 and 85.676 mW, 59.8%): full load -9.1 mW, idle -5.1 mW, one
-polarization off 54.9%. ``make power-breakdown`` gives the rows by unit and tree level; doc/power.rst quotes them.
+polarization off 54.9%. ``make power-breakdown`` gives the rows by unit and tree level, which *Power ratios* quotes in section int-3 on
+final netlists.
 
 top-cts-14: the slow-net step on int-3's placement
 --------------------------------------------------
