@@ -1,7 +1,7 @@
 ci-7: CI on main's RTL, the top's mutant score under its bar
 ============================================================
 
-``.ci/run`` on a clean clone of 73273e8 with ``env -i`` and an empty HOME, and no ``../shared`` beside it, stopped in
+``.ci/run`` on a clean clone of 73273e8 with ``env -i`` and an empty HOME, and without the lock folder beside it, stopped in
 its first signoff run:
 
 .. code-block:: none

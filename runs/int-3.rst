@@ -174,7 +174,7 @@ on a tree with the moved drivers: the release build gives all three.
 CI
 --
 
-``.ci/run`` on a clean clone of 793ea05 (``env -i`` with PATH, FLOW_HOME and PYTHON_EXE, an empty HOME, no
-``../shared`` beside it) passed in 1,235 s: the top's function checks gave ``SIGNOFF PARTIAL`` with the mutant score
+``.ci/run`` on a clean clone of 793ea05 (``env -i`` with PATH, FLOW_HOME and PYTHON_EXE, an empty HOME, without the lock folder
+beside it) passed in 1,235 s: the top's function checks gave ``SIGNOFF PARTIAL`` with the mutant score
 open under its tool row, and the tile and top flows through placement, the early check, the floorplan checks and
 the tile's bench passed. Later commits change documents and run records only.
