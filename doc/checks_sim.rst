@@ -892,11 +892,12 @@ a8cf55a it did::
    survivors: FAIL
    survivors-bad: the side-by-side run fails on top 28 under resets shorter than the specification's
 
-``make survivors`` on a8cf55a (2 Verilator threads, 7 min 36 s) ended ``SBS SAME`` in all twelve runs, each of
+``make survivors`` on a8cf55a's RTL (2 Verilator threads, 7 min 36 s) ended ``SBS SAME`` in all twelve runs, each of
 200,000 cycles with 129,772 or 133,276 beats, 356 or 367 commits and 4 to 6 core and 6 to 8 cfg resets, and
-printed::
+printed (in the script's present wording, run again on the same RTL with the same twelve results and the bad
+input failing as above)::
 
-   survivors: every run of p8 p9 p15 p22 p24 p28 ended as expected (SAME)
+   survivors: every run of p8 p9 p15 p22 p24 p28 shows no difference
 
 The runs use only the bench's default reset rate; the longer runs with a core reset every 400 cycles are those
 of section Survivors of 73273e8, which were not repeated by this target.

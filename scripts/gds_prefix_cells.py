@@ -4,7 +4,7 @@ cells that the DEF-to-GDS stream names after the via (VIA_VIA56_3_2_66_58), gets
 the top cell and the kit's standard cells keep theirs. A level above streams its own DEF to cells of the same
 names, and a merge then joins each pair into one cell: in int-3 the top's VIA_VIA56_3_2_66_58 was 0.064 um taller
 than the tile's, so the tile inside the top's GDS was no longer drawn as its own GDS, and its M6 bent at four
-vias. Usage: gds_prefix_cells.py IN.gds OUT.gds TOP [KIT_PATTERN]. Fails if the top cell is missing, if a new name
+vias. Usage: gds_prefix_cells.py IN.gds OUT.gds TOP. Fails if the top cell is missing, if a new name
 is taken already or if no cell was renamed."""
 import re
 import sys
@@ -13,11 +13,11 @@ import klayout.db as db
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
+    if len(sys.argv) != 4:
         print(__doc__)
         sys.exit(2)
     source, target, top = sys.argv[1:4]
-    kit = re.compile(sys.argv[4] if len(sys.argv) == 5 else r"_ASAP7_75t_(L|SL|R)$")
+    kit = re.compile(r"_ASAP7_75t_(L|SL|R)$")
     layout = db.Layout()
     layout.read(source)
     if layout.cell(top) is None:
