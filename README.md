@@ -86,7 +86,7 @@ not a release build. Its figures, beside release 1.0.1's:
 | Tile signoff | `SIGNOFF PASS` | `SIGNOFF PASS` once its reference rows were renewed (`--record`) | `SIGNOFF PASS` | passes on int-2's tile, no release build |
 | Top mutants, all draw | 26 of 30 | 24 of 30 | at least 26 of 30 | open: a `tool:` row in `signoff/pending`, `make survivors` stands in |
 | Setup at SS, hold at FF (signoff) | top +19.8 / +6.1 ps | top +22.2 / +2.0 ps, tile +11.2 / +5.2 ps | above 0 | met in int-3 |
-| Port skew, clock slew (signoff) | 29.3 ps, 46.1 ps | 38.1 ps; 65.6 ps at TT on 16 register pins | 44.4 ps, 60 ps | slew open: fixed in the flow, not yet routed |
+| Port skew, clock slew (signoff) | 29.3 ps, 46.1 ps | 38.1 ps; 65.6 ps at TT on 16 register pins | 44.4 ps, 60 ps | port skew met in int-3; slew open: a6acde7 changes the tree stage (top-cts-14), not yet routed |
 | Tile utilization | 57.4% | 57.8% | 58 +- 1% | met in int-3 |
 
 What failed in int-3 and what main does about it:
