@@ -572,14 +572,14 @@ proc split_slow_clock_nets {limit_ps} {
     if {![llength $far]} {
       continue
     }
+    foreach load $far {
+      set centre_x [expr {$centre_x + [lindex $load 1] / double([llength $far])}]
+      set centre_y [expr {$centre_y + [lindex $load 2] / double([llength $far])}]
+    }
+    lassign [off_macros [expr {int($centre_x)}] [expr {int($centre_y)}]] x y
     if {[llength $far] == [llength $loads]} {
       # Every load lies in the far half: the driver sits away from one cluster of loads, so the driver itself moves
       # to their centre and the long wire goes to its input net.
-      foreach load $loads {
-        set centre_x [expr {$centre_x + [lindex $load 1] / double([llength $loads])}]
-        set centre_y [expr {$centre_y + [lindex $load 2] / double([llength $loads])}]
-      }
-      lassign [off_macros [expr {int($centre_x)}] [expr {int($centre_y)}]] x y
       $driver setLocation $x $y
       incr moved
       puts [format "clock slew: %s at %.1f ps, its driver %s moves %.0f um to the centre of its %d loads" \
@@ -587,11 +587,6 @@ proc split_slow_clock_nets {limit_ps} {
         [llength $loads]]
       continue
     }
-    foreach load $far {
-      set centre_x [expr {$centre_x + [lindex $load 1] / double([llength $far])}]
-      set centre_y [expr {$centre_y + [lindex $load 2] / double([llength $far])}]
-    }
-    lassign [off_macros [expr {int($centre_x)}] [expr {int($centre_y)}]] x y
     copy_driver $driver clock_split_[incr split] $x $y [lmap load $far {lindex $load 0}]
     puts [format "clock slew: %s at %.1f ps, %d of %d loads move to a copy of %s" [$net getName] $worst \
       [llength $far] [llength $loads] [$driver getName]]
