@@ -14,6 +14,9 @@ set_timing_derate -late 1.05
 # The SRAM has a typical view only, so its own delays and checks get 10%.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+# Both of its checks are tightened: the early factor applies to hold checks.
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -192,10 +192,12 @@ module nsq_regs
   // A cfg reset clears the toggle on its first edge and leaves the held set alone.
   // On every later edge of the reset the toggle is 1 and the held set is the
   // defaults, so the held set only ever changes together with a toggle flip, and
-  // the crossing has a constant on both sides while both resets are active.
+  // the crossing has a constant on both sides while both resets are active. The
+  // commit term is qualified by the reset, since a COMMIT on the pins at the first
+  // edge would otherwise load the defaults there.
   nsq_clock_gate held_gate (
     .clk        (clk_cfg),
-    .enable     ((access && commit_write) || (!cfg_reset_n && reset_seen)),
+    .enable     ((cfg_reset_n && access && commit_write) || (!cfg_reset_n && reset_seen)),
     .test_enable(scan_en),
     .gated_clk  (held_clk)
   );
