@@ -99,8 +99,9 @@ Clocks and resets
    * - ``clk_cfg``
      - 5 ns (200 MHz), asynchronous to ``clk_core``
      - 10 ns
-     - register port and register file. The commit crossing needs one ``clk_cfg`` period to be longer than
-       four ``clk_core`` periods.
+     - register port and register file. ``clk_cfg`` may have any period longer than four ``clk_core``
+       periods. The minimum length of ``rst_core_n`` and the STATUS figures in ``clk_core`` cycles hold at
+       the rated 5 ns.
 
 Both clocks are defined at the block's pins with 27 ps of setup and 8 ps of hold uncertainty, which the
 chip's jitter must fit inside. Each clock has its own tree inside the block, so the chip delivers an ideal
@@ -162,8 +163,10 @@ synchronizer to one ``clk_core`` period and do not check removal.
      - Restores and commits the default settings. The core keeps running with its set.
 
 The lengths count edges, so each clock must run while its reset is low, and ``clk_cfg`` must also run
-during a core reset for STATUS to show the reset. No reset order is required: either reset can be applied
-alone, and both can be applied together or overlapping in either order. The testbench and the four-state
+during a core reset for STATUS to show the reset. ``clk_cfg`` may stop between accesses. ``clk_core`` must
+run while a commit is pending and while ``rst_cfg_n`` is low. No reset order is required: either reset can be
+applied alone, and both can be applied together or overlapping in either order. After power-up and after
+shift mode, apply both resets before traffic and register accesses start. The testbench and the four-state
 reset simulations apply them at exactly these lengths. The derivation is in *Wharfe-NSQ specification*,
 section Resets.
 

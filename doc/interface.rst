@@ -190,8 +190,8 @@ commit is pending. After a write ``cfg_rdata`` carries no defined value.
      - 0x40 for k = 1, else 0
      - [7:0] C_k, signed, 6 fraction bits, k = 1 to N
 
-Unused bits read 0. Every other address, including COEF_k for k above N, reads 0 and ignores
-writes. Writes to ID and STATUS are ignored. The reset values are those after a cfg reset, and a
+Unused bits read 0. RAIL_EN, DITHER and COEF_k read back the shadow, not the set in use. Every
+other address, including COEF_k for k above N, reads 0 and ignores writes. Writes to ID and STATUS are ignored. The reset values are those after a cfg reset, and a
 core reset changes no register. STATUS has no reset value of its own, because both bits follow
 the core (see STATUS timing).
 
@@ -339,7 +339,8 @@ Where requests meet
 
 In this table n is the first ``clk_core`` edge at which the core reset synchronizer samples
 ``rst_core_n`` high (the first edge after the rise, or the one after it), and n_c is the same for
-``rst_cfg_n`` on ``clk_cfg``.
+``rst_cfg_n`` on ``clk_cfg``. The reload is the core's capture of the held set after a core
+reset, at edge n+4, or at n+3 when the synchronized toggle changes on edge n+3.
 
 .. list-table::
    :header-rows: 1
@@ -365,13 +366,13 @@ In this table n is the first ``clk_core`` edge at which the core reset synchroni
      - Overrun and commit done read 0 once the reset has reached the port, at most 27
        ``clk_core`` cycles after the assertion
    * - STATUS read on the first ``clk_cfg`` edge after ``rst_core_n`` rises
-     - Overrun 0, commit done 0 (the reload at n+4 is not yet acknowledged)
+     - Overrun 0, commit done 0 (the reload is not yet acknowledged)
    * - ``COMMIT`` around the end of a core reset
-     - Round 0 uses one set whole. It is the newer set if its capture (the reload at n+4 or the
+     - Round 0 uses one set whole. It is the newer set if its capture (the reload or the
        capture by the synchronizer) is at an edge before the one that accepts beat 0, and the
        older one otherwise.
    * - Commit in flight when a core reset asserts
-     - The reload at n+4 captures the held set, which is already the new one. Commit done
+     - The reload captures the held set, which is already the new one. Commit done
        returns after the reload.
    * - ``in_valid`` during a core reset and up to edge n+8
      - Ignored. No beat is counted and no overrun run is counted.
@@ -398,7 +399,7 @@ In this table n is the first ``clk_core`` edge at which the core reset synchroni
      - The core may use S for rounds whose boundary comes before the defaults are captured, and
        then the defaults. It never uses a mix of the two.
    * - Both resets at once
-     - The core reloads the default set at n+4, and commit done returns when the acknowledge does.
+     - The reload captures the default set, and commit done returns when the acknowledge does.
        Every flop of the commit crossing is known once the cfg reset has reached its second edge
        while the core is in reset.
    * - STATUS read while a bit changes

@@ -428,8 +428,10 @@ Both levels have the modes func and shift, and the SDC is written in ps and fF. 
 between the domains are the commit toggle and its held set (a qualified crossing), the
 acknowledge toggle, and the overrun status bit, each through ``nsq_sync``.
 
-The crossing rules below assume that one ``clk_cfg`` period is longer than four ``clk_core``
-periods (5 ns against 3.56 ns). Functional behaviour in shift mode is not specified.
+``clk_cfg`` may have any period longer than four ``clk_core`` periods (5 ns against 3.56 ns),
+which the crossing rules below assume. The minimum length of ``rst_core_n`` and the STATUS
+figures in ``clk_core`` cycles hold at the rated 5 ns. Functional behaviour in shift mode is not
+specified.
 
 The design is full scan with ASAP7 ``SDFH`` flops. They have a QN output only, so every chain
 inverts. Each tile has eight chains and the top has four. Top chain 0 to 3 uses ``scan_in[c]`` and
@@ -488,8 +490,13 @@ overrun bit and the output port, and leaves the register file as it is.
 * The capture flag is held at the inverse of the synchronized toggle. The acknowledge is then
   the inverse of the request, so commit done reads 0 and a ``COMMIT`` write waits.
 * At edge n+4 the flag differs from the toggle, so the core captures the held set again (the
-  reload). This reload is not qualified, because the held set may have changed just before it.
-  ``in_valid`` is therefore ignored until edge n+9, and any capture from edge n+4 to edge n+8
+  reload). When the synchronized toggle changes on edge n+3 (for example with the default flip of
+  a cfg reset during the core reset), the flag loaded on n+3 already equals the new toggle and
+  there is no capture at n+4. The pending set then takes the held set on n+3, because during the
+  reset it loads on every edge at which the flag and the synchronized toggle differ. The reload is
+  at edge n+4, or at n+3 when the synchronized toggle changes on edge n+3.
+* The reload is not qualified, because the held set may have changed just before it.
+  ``in_valid`` is therefore ignored until edge n+9, and any capture from the reload to edge n+8
   replaces the set for round 0. A ``COMMIT`` that changed the held set within two core cycles of
   the reload is captured again by edge n+8, through the synchronizer, so round 0 always uses one
   committed set whole.
