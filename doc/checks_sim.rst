@@ -291,6 +291,107 @@ builds. Coverage stays at 98.9% of lines and 97.8% of branches, and the mutant s
 20. The main bench already reaches the same lines, and none of the eight mutants that survive it is caught by
 this bench either.
 
+COMMIT at the first edge of a cfg reset
+=======================================
+
+A cfg reset clears the request toggle on its first edge and leaves the held set alone, and on its second edge
+it sets the toggle to 1 and loads the defaults (*Wharfe-NSQ specification*, section Cfg reset alone). A COMMIT
+that waits with ``cfg_req`` high is decoded on the first edge of the reset if commit done reads 1 there. Before
+2ae6d50 that decode opened the held set's gate, and the reset term then loaded the defaults on the same edge
+as the toggle clear. When the toggle was 1, the clear was a flip, so the core captured the defaults one
+``clk_cfg`` period early and a round boundary in that period used them.
+
+``tb/nsq_commit_reset_tb.sv`` plays this sequence at the ports of ``nsq_top``, with ``clk_core`` at 888.8 ps and
+``clk_cfg`` at 5 ns from 1,371 ps. Edges of ``clk_cfg`` are counted from the COMMIT edge τ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Edge
+     - Register port, resets and input
+   * - Before τ
+     - Both resets at their minimum lengths. Set P is committed for round 0 (RAIL_EN 0xA). Set S is written to the
+       shadow (RAIL_EN 0x5, dither 30, 41, 52 and 63, C_1 = -60, C_2 to C_6 = 32, -12, 6, -3 and 1). Beats from
+       0 on five cycles in six.
+   * - τ
+     - COMMIT of S. It is the second commit since the reset, so the toggle flips from 0 to 1.
+   * - Between τ and τ+1
+     - ``rst_cfg_n`` falls on the falling edge of ``clk_cfg`` and stays low across 8 rising edges
+   * - τ+2 or τ+3
+     - A second COMMIT is first sampled (``+second_commit=2`` or ``3``). At τ+2 it waits, because commit done
+       reads 0.
+   * - τ+3
+     - First edge of the reset in the domain. Commit done reads 1, the COMMIT is decoded and ``cfg_ack`` stays
+       low.
+   * - 6th ``clk_core`` edge after τ+3
+     - Beat 55 is accepted, which is the boundary of round 1
+   * - n_c+4
+     - The waiting COMMIT is served and commits the default shadow
+   * - Later
+     - The input pauses at beat 60 until commit done reads 1, then runs to beat 267
+
+The bench places τ at the first ``clk_cfg`` edge whose boundary edge is no earlier than the slot of beat 55 in a
+plain cadence from beat 0. The input then idles ahead of beat 55 until that edge.
+
+One simulation makes two passes from both resets with the same input beats. The reference pass has no cfg reset.
+Its second COMMIT is performed at τ+3, and then the defaults are written and committed while the input pauses at
+beat 60. The reference therefore uses P in round 0, S in round 1 and the defaults in round 2, all through normal
+commits. The second pass is the sequence above. Its defaults are captured on the third or fourth ``clk_core``
+edge after τ+4, after the boundary at beat 55, so it must use the same three sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Rule
+   * - Output beats
+     - Output beats 0 to 167 (rounds 0 to 2) of the reset pass equal those of the reference pass. In both passes,
+       ``out_valid`` is high after edge e+6 when edge e accepted beat b+100 and low otherwise, and ``out_data``
+       holds without ``out_valid`` and is all code 8 from the release of the core reset.
+   * - Reference rails
+     - In the reference pass, a rail that the round's RAIL_EN disables carries code 8 in every lane of the round,
+       and an enabled rail does not. This ties rounds 0, 1 and 2 to P, S and the defaults, so equality with the
+       reference cannot pass on the wrong set.
+   * - Boundary
+     - Beat 55 is accepted on the 6th ``clk_core`` edge after τ+3 in both passes
+   * - Register port
+     - The COMMIT at τ is acknowledged at τ. ``cfg_ack`` is low after τ+1 and τ+2. In the reference pass the second
+       COMMIT is performed at τ+3, which shows that commit done reads 1 there. In the reset pass it is served at
+       n_c+4 (τ+13, or τ+14 when n_c is one edge late). STATUS never shows overrun.
+   * - Counts
+     - 168 output beats checked in each pass
+
+If the second COMMIT of the reference pass is not performed at τ+3, the sequence has not been reached and the bench
+fails with a ``bench:`` message instead of passing. A watchdog fails the run at 20 us.
+
+The bad input of ``make sims-commit-reset-bad`` is a copy of ``rtl/nsq_regs.sv`` in which the held set's gate
+enable loses the ``cfg_reset_n`` term of its COMMIT part. Apart from one comment, this copy is the RTL before
+2ae6d50. Both runs fail at the first output beat of round 1, where the reference has XQ off::
+
+   BENCH FAIL output beat 56 (round 1) after the cfg reset: sample 0 rail XQ code d, expected 8, as in the reference run (second COMMIT from edge +2)
+
+.. list-table:: Commit reset runs
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Run
+     - ``+second_commit=2``
+     - ``+second_commit=3``
+     - Time
+   * - Verilator, RTL of 2ae6d50
+     - pass
+     - pass
+     - 33 s for the build on 2 threads and both runs, each run 0.11 to 0.14 s
+   * - Verilator, bad copy of the register file
+     - fails at output beat 56
+     - fails at output beat 56
+     - 35 s for the build on 2 threads and both runs
+
+The RTL of 2ae6d50 also passed both runs from all zeros, all ones and two random initial states
+(``+verilator+rand+reset``).
+
 Tile root gates
 ===============
 
@@ -434,6 +535,9 @@ reports are ``SIMS_TILE_SCAN_REPORT`` and ``SIMS_TOP_SCAN_REPORT``.
    * - ``sims-pol-return``, ``sims-pol-return-bad``
      - Core reset with Y off and Y back in round 1, with ``POL_RETURN_FEED`` as the tile feed
        (``rtl/nsq_tile_feed.sv`` by default)
+   * - ``sims-commit-reset``, ``sims-commit-reset-bad``
+     - A COMMIT decoded on the first edge of a cfg reset just before a round boundary, with ``COMMIT_RESET_REGS``
+       as the register file (``rtl/nsq_regs.sv`` by default)
    * - ``sims-roots``, ``sims-roots-bad``
      - Root gates of the tile, in the main testbench and in the one-tile bench
    * - ``sims-gates``, ``sims-gates-bad``

@@ -18,9 +18,10 @@ SIMS_TIME = /usr/bin/time -f "%e s" -o $(1).time timeout $(SIMS_TIMEOUT)
 
 .PHONY: sims sims-placed-netlists sims-scan sims-scan-tile sims-scan-top sims-reset sims-reset-rtl sims-reset-tile \
   sims-reset-gates sims-bad sims-scan-bad sims-reset-bad sims-lanes sims-lanes-bad sims-capture sims-capture-bad \
-  sims-pol-return sims-pol-return-bad sims-roots sims-roots-bad sims-gates sims-gates-bad
+  sims-pol-return sims-pol-return-bad sims-commit-reset sims-commit-reset-bad sims-roots sims-roots-bad sims-gates \
+  sims-gates-bad
 
-sims: sims-scan sims-reset sims-lanes sims-capture sims-pol-return sims-roots sims-gates sims-bad
+sims: sims-scan sims-reset sims-lanes sims-capture sims-pol-return sims-commit-reset sims-roots sims-gates sims-bad
 
 # INPUT LANES
 # The lane checker is bound into the RTL input stage by its own Verilator build, since the signoff command's
@@ -83,6 +84,26 @@ sims-pol-return-bad:
 	! POL_RETURN_DIR=$(POL_RETURN_BAD) THREADS=2 tb/pol_return.sh $(POL_RETURN_BAD)/nsq_tile_feed.sv
 	grep -H "BENCH FAIL output beat 84 .* rail Y[IQ] (round 1, slot 8)" $(POL_RETURN_BAD)/run.32.log
 	grep -H "BENCH FAIL output beat 84 .* rail Y[IQ] (round 1, slot 8)" $(POL_RETURN_BAD)/run.64.log
+
+# COMMIT AT THE FIRST EDGE OF A CFG RESET
+# The commit_reset bench alone, with COMMIT_RESET_REGS as the register file, with the waiting COMMIT first sampled on
+# the second and on the third cfg edge after the COMMIT edge. Its bad input opens the held set's gate for a COMMIT
+# inside a cfg reset, so the first edge of the reset loads the defaults together with the toggle flip to 0.
+COMMIT_RESET_REGS ?= rtl/nsq_regs.sv
+COMMIT_RESET_BAD := $(SIMS_DIR)/commit_reset_bad
+
+sims-commit-reset:
+	COMMIT_RESET_DIR=$(SIMS_DIR)/commit_reset THREADS=2 tb/commit_reset.sh $(COMMIT_RESET_REGS)
+
+sims-commit-reset-bad:
+	mkdir -p $(COMMIT_RESET_BAD)
+	rm -f $(COMMIT_RESET_BAD)/run.*.log
+	sed 's/((cfg_reset_n \&\& access \&\& commit_write) ||/((access \&\& commit_write) ||/' $(COMMIT_RESET_REGS) \
+	  > $(COMMIT_RESET_BAD)/nsq_regs.sv
+	grep -q "enable *((access && commit_write) || (!cfg_reset_n && reset_seen))" $(COMMIT_RESET_BAD)/nsq_regs.sv
+	! COMMIT_RESET_DIR=$(COMMIT_RESET_BAD) THREADS=2 tb/commit_reset.sh $(COMMIT_RESET_BAD)/nsq_regs.sv
+	grep -H "BENCH FAIL output beat 56 (round 1) after the cfg reset: " $(COMMIT_RESET_BAD)/run.2.log
+	grep -H "BENCH FAIL output beat 56 (round 1) after the cfg reset: " $(COMMIT_RESET_BAD)/run.3.log
 
 # TILE ROOT GATES
 # The root-gate checker is bound into every tile, once in the main bench and once in a bench of one tile, which
@@ -274,4 +295,5 @@ sims-reset-bad: $(SIMS_DIR)/rtl/bad/reset_tb.vvp
 	grep -E '^cfg_ack: [0-9]+ failures' $(<D)/run.log
 	grep '^RESET FAIL' $(<D)/run.log
 
-sims-bad: sims-scan-bad sims-reset-bad sims-lanes-bad sims-capture-bad sims-pol-return-bad sims-roots-bad sims-gates-bad
+sims-bad: sims-scan-bad sims-reset-bad sims-lanes-bad sims-capture-bad sims-pol-return-bad sims-commit-reset-bad \
+  sims-roots-bad sims-gates-bad

@@ -18,6 +18,14 @@ top = "nsq_pol_return_tb"
 files = ["tb/nsq_pol_return_tb.sv"]
 plusargs = ["+reset_cycles=32", "+reset_cycles=64"]
 
+# A COMMIT waiting with cfg_req high meets the first edge of a cfg reset just before a round boundary, and the round
+# must still use the set committed before the reset. The waiting COMMIT is first sampled on the second or the third
+# cfg edge after the one before it.
+[[extra_bench]]
+top = "nsq_commit_reset_tb"
+files = ["tb/nsq_commit_reset_tb.sv"]
+plusargs = ["+second_commit=2", "+second_commit=3"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nsq_top_func.sdc"]
