@@ -296,10 +296,10 @@ COMMIT at the first edge of a cfg reset
 
 A cfg reset clears the request toggle on its first edge and leaves the held set alone, and on its second edge
 it sets the toggle to 1 and loads the defaults (*Wharfe-NSQ specification*, section Cfg reset alone). A COMMIT
-that waits with ``cfg_req`` high is decoded on the first edge of the reset if commit done reads 1 there. Before
-2ae6d50 that decode opened the held set's gate, and the reset term then loaded the defaults on the same edge
-as the toggle clear. When the toggle was 1, the clear was a flip, so the core captured the defaults one
-``clk_cfg`` period early and a round boundary in that period used them.
+that waits with ``cfg_req`` high is decoded on the first edge of the reset if commit done reads 1 there. That
+decode must not open the held set's gate. If it did, the reset term would load the defaults on the same edge as
+the toggle clear, and with the toggle at 1 the clear is a flip, so the core would capture the defaults one
+``clk_cfg`` period early and a round boundary in that period would use them.
 
 ``tb/nsq_commit_reset_tb.sv`` plays this sequence at the ports of ``nsq_top``, with ``clk_core`` at 888.8 ps and
 ``clk_cfg`` at 5 ns from 1,371 ps. Edges of ``clk_cfg`` are counted from the COMMIT edge τ.
@@ -367,8 +367,7 @@ If the second COMMIT of the reference pass is not performed at τ+3, the sequenc
 fails with a ``bench:`` message instead of passing. A watchdog fails the run at 20 us.
 
 The bad input of ``make sims-commit-reset-bad`` is a copy of ``rtl/nsq_regs.sv`` in which the held set's gate
-enable loses the ``cfg_reset_n`` term of its COMMIT part. Apart from one comment, this copy is the RTL before
-2ae6d50. Both runs fail at the first output beat of round 1, where the reference has XQ off::
+enable loses the ``cfg_reset_n`` term of its COMMIT part. Both runs fail at the first output beat of round 1, where the reference has XQ off::
 
    BENCH FAIL output beat 56 (round 1) after the cfg reset: sample 0 rail XQ code d, expected 8, as in the reference run (second COMMIT from edge +2)
 
