@@ -694,7 +694,8 @@ without overflow.
 ``clk_core`` enters at the north and a trunk runs down to the middle of the spine and along it to
 the tiles, both SRAM groups and the top flops. The SRAM clock pins get their own branch, 40 to
 80 ps ahead of the registers that drive them, because the macro view asks 50 ps of hold on every
-input and a flop beside the bank switches in about 31 ps at FF. The branch drives one buffer for
+input (55 ps with the SDC's 10% on the SRAM's checks) and a flop beside the bank switches in
+about 31 ps at FF. The branch drives one buffer for
 each bank row, beside that row's clock gates, since one buffer across a bank column left 124 to
 166 ps of slew on the gates at TT. Every tile port register sits
 behind the same gates at one tree depth, so each tile has one insertion delay, and the top tree
