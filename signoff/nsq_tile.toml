@@ -4,7 +4,7 @@ design = "designs/nsq_tile.json"
 [files]
 synth = "build/synth/nsq_tile.v"
 odb = "build/tile/6_final.odb"
-gds = "build/tile/6_final.gds"
+gds = "build/tile/nsq_tile.gds"
 
 [[mode]]
 name = "func"
