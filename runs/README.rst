@@ -657,6 +657,17 @@ not measured in that run.
      - -
      - -
      - int-3.rst
+   * - rebuild-10
+     - tile and top
+     - a876b97
+     - one make signoff from a clean checkout with the register-file mend and the SRAM check derate: tile SIGNOFF PASS (28); top SIGNOFF FAIL on port skew (49.7 ps at SS), one slew pin (0.326 ns), mutants (tool) and pending and record rows; drc and lvs pass; power 134.099, 7.592 and 73.589 mW (54.9%)
+     - +18.1
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 5,323.3 (cell area, signoff)
+     - rebuild-10.rst
    * - tile-roots
      - tile
      - dccac1a
