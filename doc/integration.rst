@@ -349,10 +349,10 @@ views*.
 Known weaknesses and estimates
 ==============================
 
-* The SRAM (``fakeregfile_128x64``) has a typical view only. Its timing at SS and FF is that view with 10%
-  derate, so every SRAM path and the SRAMs' power are estimates: in rebuild-3 the read path had +510.9 ps
-  of setup slack at SS on a typical read of 218 ps, and the SRAM inputs met hold at FF with +4.2 ps at the
-  least. A memory view for each corner can move the block's SS and FF timing.
+* The SRAM (``fakeregfile_128x64``) has a typical view only. Its timing at SS and FF is that view with its
+  delays and its setup and hold checks derated by 10%, so every SRAM path and the SRAMs' power are estimates:
+  in rebuild-3 the read path had +510.9 ps of setup slack at SS on a typical read of 218 ps, and in rebuild-10
+  the SRAM inputs met the derated 55 ps hold at FF with +6.6 ps at the least. A memory view for each corner can move the block's SS and FF timing.
 * The ECO judges slew before its new route of the whole top and does not repair after it. In rebuild-7 that
   route took three scan nets over the 320 ps limit; rebuild-8 splits the long nets of ports and macro outputs
   at global route and reads 303.6 ps at the worst, 16.4 ps under the limit.

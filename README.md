@@ -19,7 +19,9 @@ The signed-off design is **release 1.0.1, commit b05e287**. It was built by one 
 clean checkout of that commit (run rebuild-9, whose record is *rebuild-9: release 1.0.1 from one uninterrupted make
 signoff* in `runs/`). The signoff command gave `SIGNOFF PASS` for `nsq_tile` and `nsq_top`, in `make signoff`'s own
 runs and in its release runs (`signoff run --release`), and every own check, simulation, power ratio and hand-off
-read-back passed on the same build. Release 1.0.1 stays buildable from its commit.
+read-back passed on the same build. Release 1.0.1 stays buildable from its commit. It has neither of main's repairs of the top
+(the held set at the first edge of a cfg reset, and the 10% on the SRAM's setup and hold checks), which are built
+but not signed off (below).
 
 Every figure in the table below is rebuild-9's, so it describes release 1.0.1. Every target is closed there, the two
 cell counts against the specification's planned sizes rather than the requirements' estimates. Timing figures are
@@ -58,53 +60,44 @@ sizes in `signoff/*.limits.toml` are 46,000 and 34,000 cells.
 
 ### What main holds beyond release 1.0.1
 
-main carries the power work of the next release, 1.1, which aims at one polarization off at most 57.0% of full load
-with neither full-load nor idle power above release 1.0.1's. None of it is signed off: its one routed build (int-3,
-below) failed signoff at the top, and `signoff/pending` lists what main's build has not shown.
+main carries the power work of the next release, 1.1, and two repairs of the top that release 1.0.1 does not
+have. None of it is signed off: its one full build, rebuild-10 (*rebuild-10: the top with the register-file mend
+and the SRAM check derate* in `runs/`), gave `SIGNOFF PASS` for the tile and `SIGNOFF FAIL` for the top, and
+`signoff/pending` lists each miss with its figure.
 
-* RTL: a clock root per polarization in the tile, and at the top a clock gate per polarization above the lane gates
-  of the feed, collect, output stage and input write lanes, rotation and write selects copied per polarization,
-  the collect's reload flag and gates on the sequencer's start and the collect's plan registers (*Wharfe-NSQ
-  specification*, sections Power management and RTL freeze). Both levels' changes were reviewed again (*Wharfe-NSQ
-  design review*, cases R5-1 to R5-7 and R6-1 to R6-4; R6-3 and R6-4 are open in the specification's text).
-* Flow: smaller delay buffers and a resized trunk in both trees, no dummy loads at the top, buffers for the SRAM bank
-  rows, far tiles and clock ports, and a tile core sized for the smaller tree.
-* Checks: the pol_return bench (a core reset with Y off and Y back in the next round), the tile's root-gate checker
-  and the top's gate checker, each with its bad inputs; the hand-off SDC writer now names signoff's reference
-  registers.
+* Register file: a `COMMIT` on the port at the first edge of a cfg reset no longer opens the held set's gate, so
+  the held set changes only with a toggle flip (*Wharfe-NSQ specification*, section Cfg reset alone). The bench
+  `tb/nsq_commit_reset_tb.sv` (`make sims-commit-reset`, and an `[[extra_bench]]` of the top's signoff) plays that
+  sequence, and `make sims-commit-reset-bad` shows it failing on the register file without the mend.
+* SRAM checks: both top SDCs, and so the hand-off SDCs, derate the SRAM's setup and hold checks by 10%
+  (55 ps of hold and of setup in place of 50). rebuild-10 meets them (worst SRAM input +6.6 ps of hold at FF).
+* Power: a clock root per polarization in the tile, and at the top a clock gate per polarization above the lane
+  gates of the feed, collect, output stage and input write lanes (*Wharfe-NSQ specification*, sections Power
+  management and RTL freeze; *Wharfe-NSQ design review*, cases R5-1 to R5-7 and R6-1 to R6-4, of which R6-3 and
+  R6-4 are open in the specification's text).
+* Flow: smaller delay buffers and a resized trunk in both trees, buffers for the SRAM bank rows, far tiles and
+  clock ports, leaf drivers moved to far loads, and a tile core sized for the smaller tree. The tile's GDS for the
+  top and the hand-off gives its own cells the tile's name as a prefix.
 
-main's first routed build, int-3 (*int-3: main's full build before release 1.1* in `runs/`), built the top of
-a8cf55a from its RTL through `make signoff` against int-2's final tile, whose build folder was copied in. It is
-not a release build. Its figures, beside release 1.0.1's:
-
-| Figure | Release 1.0.1 (rebuild-9, b05e287) | main (int-3, a8cf55a, both levels final and extracted) | Aim of release 1.1 | State on main |
+| Figure | Release 1.0.1 (rebuild-9, b05e287) | main (rebuild-10, a876b97) | Aim | State on main |
 |---|---|---|---|---|
-| Full load, standard cells (`make power`) | 143.192 mW | 134.086 mW | at most 143.19 mW | met in int-3, no release build |
-| Idle | 12.717 mW, 8.9% | 7.578 mW, 5.7% | at most 12.72 mW and 15% | met in int-3, no release build |
-| One polarization off | 85.676 mW, 59.8% | 73.662 mW, 54.9% | at most 57.0% | met in int-3, no release build |
-| Top signoff | `SIGNOFF PASS` | `SIGNOFF FAIL`: drc, lvs, levels, record; open: mutants, clocks | `SIGNOFF PASS` | open: see below |
-| Tile signoff | `SIGNOFF PASS` | `SIGNOFF PASS` once its reference rows were renewed (`--record`) | `SIGNOFF PASS` | passes on int-2's tile, no release build |
-| Top mutants, all draw | 26 of 30 | 24 of 30 | at least 26 of 30 | open: a `tool:` row in `signoff/pending`, `make survivors` stands in |
-| Setup at SS, hold at FF (signoff) | top +19.8 / +6.1 ps | top +22.2 / +2.0 ps, tile +11.2 / +5.2 ps | above 0 | met in int-3 |
-| Port skew, clock slew (signoff) | 29.3 ps, 46.1 ps | 38.1 ps; 65.6 ps at TT on 16 register pins | 44.4 ps, 60 ps | port skew met in int-3; slew open: a6acde7 changes the tree stage (top-cts-14), not yet routed |
-| Tile utilization | 57.4% | 57.8% | 58 +- 1% | met in int-3 |
+| Tile signoff | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 passed, plain and `--release` | `SIGNOFF PASS` | met |
+| Top signoff | `SIGNOFF PASS` | `SIGNOFF FAIL`: port skew, one slew pin, the power reference row, mutants (tool), and levels and pending rows since mended | `SIGNOFF PASS` | open |
+| Setup at SS, hold at FF (signoff) | top +19.8 / +6.1 ps | top +18.1 / +4.3 ps | above 0 | met |
+| Port skew, clock slew (signoff) | 29.3 ps, 46.1 ps | 49.7 ps at SS (input lane 2); clock slew passes | 44.4 ps, 60 ps | port skew missed by 5.2 ps |
+| Slew (signoff, SS) | 303.6 ps | 326.0 ps on one pin (`wire1282/A`) | 320 ps | missed by 6.0 ps |
+| Top mutants, all draw | 26 of 30 | 24 of 30 | at least 26 of 30 | open: a `tool:` row, `make survivors` stands in |
+| DRC, LVS | pass | pass | pass | met |
+| Full load, standard cells (`make power`) | 143.192 mW | 134.099 mW | at most 143.19 mW | met |
+| Idle | 12.717 mW, 8.9% | 7.592 mW, 5.7% | at most 12.72 mW and 15% | met |
+| One polarization off | 85.676 mW, 59.8% | 73.589 mW, 54.9% | at most 57.0% | met |
 
-What failed in int-3 and what main does about it:
-
-* LVS and DRC at the top: the tile's via cells took the top's cells of the same names in the GDS merge (one via
-  0.064 um taller, four M6 bends). The tile's GDS for the top and the hand-off now gives its own cells the tile's
-  name as a prefix (d0bc7f8); signoff has not yet run on such a GDS.
-* Clock slew at the top: one input lane's leaf buffers stood 40 to 61 um from their registers. The tree stage now
-  moves a leaf driver whose loads all lie far from it to their centre (top-cts-14 in the record); no route of it
-  exists yet.
-* `record` at both levels: release 1.1's power and area differ from release 1.0.1's reference rows by more than
-  2%. The rows of both levels in `runs/signoff.csv` are int-3's now.
-* The top's mutant score is a limit of the tool: signoff does not try its proof that a mutant changes no output
-  on a design of this size, and no bench may look inside the design. `make survivors` runs the six survivors
-  beside the RTL instead (no difference), and `make survivors-bad` shows it failing.
-
-Every other own check, simulation and hand-off read-back passed on int-3. The release build of main, one
-uninterrupted `make signoff` from a clean checkout, has not been run.
+In rebuild-10 the tile's signoff read `6_final.gds` while the top merged `nsq_tile.gds`, so the top's levels
+check failed. The tile's configuration now names `nsq_tile.gds` (be43a97); `make tile-signoff` on rebuild-10 then
+passed, and so did the top's levels check run alone. The top's power reference row in `runs/signoff.csv`
+(159.88 mW) comes from runs without the full parasitics, against the full run's 105.74 mW, and stays listed until
+a full `--record` run. The port skew and the slew pin need a new tree stage or an ECO on rebuild-10's routed database, and
+none has been run. `make checks`, `make sims`, `make power` and `make handoff` passed on rebuild-10.
 
 ## Own checks
 
@@ -121,11 +114,12 @@ Each is a short script of the project, seen to fail on a bad input (*Layout targ
 | Hand-off views read back | `make handoff` | pass, 26 of 26 |
 | The top's mutant survivors beside the RTL (stands in for signoff's no-output proof, which it does not try on the top) | `make survivors` | not run on release 1.0.1's RTL; on main (a8cf55a) all six survivors show no difference in 12 runs, and `make survivors-bad` fails as it must |
 
-On main (int-3, a8cf55a, on its final netlists and databases) every check above passed, and so did these newer ones: `make sims-pol-return` (a core reset with
-Y off, Y back in the next round, both reset lengths), `make sims-roots` (the tile's root gates, in the main testbench
-and a one-tile bench), `make sims-gates` (no lane gate opens under a closed polarization gate at the top),
-`make sims-lanes`, `make sims-capture` and `make sims-reset-rtl`, and each `-bad` target fails its bad inputs as
-stated in *Scan and reset simulations*.
+On main (rebuild-10, a876b97, on its final netlists and databases) every check above passed, and so did these
+newer ones: `make sims-pol-return` (a core reset with Y off, Y back in the next round, both reset lengths),
+`make sims-commit-reset` (a `COMMIT` at the first edge of a cfg reset), `make sims-roots` (the tile's root gates,
+in the main testbench and a one-tile bench), `make sims-gates` (no lane gate opens under a closed polarization gate
+at the top), `make sims-lanes`, `make sims-capture` and `make sims-reset-rtl`, and each `-bad` target fails its bad
+inputs as stated in *Scan and reset simulations*. `make survivors` was not run on rebuild-10.
 
 ## Releases
 
