@@ -68,9 +68,10 @@ sims-capture-bad:
 # reset register, so they stay on after a reset until the root's next edge and the LFSRs leave S_0 one edge early.
 POL_RETURN_FEED ?= rtl/nsq_tile_feed.sv
 POL_RETURN_BAD := $(SIMS_DIR)/pol_return_bad
+POL_RETURN_ARGS := nsq_pol_return_tb reset_cycles rtl/nsq_tile_feed.sv
 
 sims-pol-return:
-	POL_RETURN_DIR=$(SIMS_DIR)/pol_return THREADS=2 tb/pol_return.sh $(POL_RETURN_FEED)
+	BENCH_DIR=$(SIMS_DIR)/pol_return THREADS=2 tb/extra_bench.sh $(POL_RETURN_ARGS) $(POL_RETURN_FEED) 32 64
 
 sims-pol-return-bad:
 	mkdir -p $(POL_RETURN_BAD)
@@ -81,7 +82,7 @@ sims-pol-return-bad:
 	  $(POL_RETURN_FEED) > $(POL_RETURN_BAD)/nsq_tile_feed.sv
 	grep -q "posedge enable_clk" $(POL_RETURN_BAD)/nsq_tile_feed.sv
 	grep -q "? reset : reset_next) ||" $(POL_RETURN_BAD)/nsq_tile_feed.sv
-	! POL_RETURN_DIR=$(POL_RETURN_BAD) THREADS=2 tb/pol_return.sh $(POL_RETURN_BAD)/nsq_tile_feed.sv
+	! BENCH_DIR=$(POL_RETURN_BAD) THREADS=2 tb/extra_bench.sh $(POL_RETURN_ARGS) $(POL_RETURN_BAD)/nsq_tile_feed.sv 32 64
 	grep -H "BENCH FAIL output beat 84 .* rail Y[IQ] (round 1, slot 8)" $(POL_RETURN_BAD)/run.32.log
 	grep -H "BENCH FAIL output beat 84 .* rail Y[IQ] (round 1, slot 8)" $(POL_RETURN_BAD)/run.64.log
 
@@ -91,9 +92,10 @@ sims-pol-return-bad:
 # inside a cfg reset, so the first edge of the reset loads the defaults together with the toggle flip to 0.
 COMMIT_RESET_REGS ?= rtl/nsq_regs.sv
 COMMIT_RESET_BAD := $(SIMS_DIR)/commit_reset_bad
+COMMIT_RESET_ARGS := nsq_commit_reset_tb second_commit rtl/nsq_regs.sv
 
 sims-commit-reset:
-	COMMIT_RESET_DIR=$(SIMS_DIR)/commit_reset THREADS=2 tb/commit_reset.sh $(COMMIT_RESET_REGS)
+	BENCH_DIR=$(SIMS_DIR)/commit_reset THREADS=2 tb/extra_bench.sh $(COMMIT_RESET_ARGS) $(COMMIT_RESET_REGS) 2 3
 
 sims-commit-reset-bad:
 	mkdir -p $(COMMIT_RESET_BAD)
@@ -101,7 +103,7 @@ sims-commit-reset-bad:
 	sed 's/((cfg_reset_n \&\& access \&\& commit_write) ||/((access \&\& commit_write) ||/' $(COMMIT_RESET_REGS) \
 	  > $(COMMIT_RESET_BAD)/nsq_regs.sv
 	grep -q "enable *((access && commit_write) || (!cfg_reset_n && reset_seen))" $(COMMIT_RESET_BAD)/nsq_regs.sv
-	! COMMIT_RESET_DIR=$(COMMIT_RESET_BAD) THREADS=2 tb/commit_reset.sh $(COMMIT_RESET_BAD)/nsq_regs.sv
+	! BENCH_DIR=$(COMMIT_RESET_BAD) THREADS=2 tb/extra_bench.sh $(COMMIT_RESET_ARGS) $(COMMIT_RESET_BAD)/nsq_regs.sv 2 3
 	grep -H "BENCH FAIL output beat 56 (round 1) after the cfg reset: " $(COMMIT_RESET_BAD)/run.2.log
 	grep -H "BENCH FAIL output beat 56 (round 1) after the cfg reset: " $(COMMIT_RESET_BAD)/run.3.log
 
