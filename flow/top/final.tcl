@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] libraries.tcl]
-read_db $::env(TOP_BUILD)/9_eco.odb
+read_db $::env(TOP_BUILD)/9_swap.odb
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
 

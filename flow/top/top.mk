@@ -119,6 +119,11 @@ export TOP_ECO_SETUP_MARGIN_PS ?= 15
 export TOP_ECO_HOLD_TARGET_PS ?= 5
 export TOP_SLVT_CAP ?= 0.33
 
+# THRESHOLD SWAPS AFTER THE ECO
+# The ECO's new route moves clock arrivals and slews a little: rebuild-10's routed ECO left input lane 2's port
+# registers 44.8 ps past the port registers' mean at SS (the tree stage's window, TOP_PORT_SKEW_PS, is 35 ps) and one
+# pin at 326 ps of slew. The swap stage takes what is left to SLVT twins, which keep the wires (flow/top/swap.tcl).
+
 # ROUTING AND FILL
 export TOP_LAYER_ADJUSTMENT ?= 0.25
 export TOP_BUS_LAYERS ?= M4 M6
@@ -132,7 +137,7 @@ export TOP_SCAN_CHAIN_CLOCKS := clk_core clk_core clk_core clk_cfg
 TOP_SCAN_EXCLUDE := *_synchronizer/* *_reset_sync/*
 
 # TARGETS
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-grt top-route top-eco top-final top-gds top-routed-picture top-paths top-ir top-check top-check-bad top-early top-picture
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-grt top-route top-eco top-swap top-final top-gds top-routed-picture top-paths top-ir top-check top-check-bad top-early top-picture
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -143,6 +148,7 @@ top-cts: $(TOP_BUILD)/6_cts.odb
 top-grt: $(TOP_BUILD)/7_grt.odb
 top-route: $(TOP_BUILD)/8_route.odb
 top-eco: $(TOP_BUILD)/9_eco.odb
+top-swap: $(TOP_BUILD)/9_swap.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
@@ -184,7 +190,13 @@ $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route.spef flow/
   $(TOP_SDC)
 	$(call TOP_OPENROAD,eco)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/9_eco.odb flow/top/final.tcl $(TOP_SDC)
+$(TOP_BUILD)/9_eco.spef: $(TOP_BUILD)/9_eco.odb
+
+$(TOP_BUILD)/9_swap.odb: $(TOP_BUILD)/9_eco.odb $(TOP_BUILD)/9_eco.spef flow/top/swap.tcl flow/top/timing_procs.tcl \
+  flow/top/clock_procs.tcl $(TOP_SDC)
+	$(call TOP_OPENROAD,swap)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/9_swap.odb flow/top/final.tcl $(TOP_SDC)
 	$(call TOP_OPENROAD,final)
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
