@@ -212,7 +212,9 @@ $(TOP_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_TILE_LEF)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_TILE_LEF) --reference-dir $(TOP_BUILD)
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TOP_TILE_GDS)
+# The GDS follows the database, which the final stage writes with the DEF: make keeps the DEF's old date, since its
+# own rule has no recipe, and did not stream a new final stage's DEF.
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt $(TOP_TILE_GDS)
 	GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' $(call TOP_RUN,gds) klayout -zz -rd design_name=nsq_top \
 	  -rd in_def=$(TOP_BUILD)/6_final.def -rd in_files="$(TOP_CELL_GDS) $(TOP_TILE_GDS)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
