@@ -94,13 +94,15 @@ tile-ci: $(TILE_DIR)/4_global.odb
 	signoff run signoff/nsq_tile.toml --early $(TILE_DIR)/4_global.odb --out $(TILE_DIR)/signoff_early_global
 
 # LAYOUT
-# KLayout finds the LEFs relative to the DEF's folder, so the technology file is written there.
+# KLayout finds the LEFs relative to the DEF's folder, so the technology file is written there. It reads the listed
+# LEFs alone, not the tile's own abstract that the views put beside the DEF.
 TILE_GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 $(TILE_DIR)/klayout.lyt: flow/common/platform.mk
 	mkdir -p $(TILE_DIR)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $@ --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(TILE_DIR)
+	sed -i 's#<lefdef>#<lefdef><read-lef-with-def>false</read-lef-with-def>#' $@
 
 $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb $(TILE_DIR)/klayout.lyt
 	klayout -zz -rd design_name=nsq_tile -rd in_def=$(TILE_DIR)/6_final.def -rd in_files="$(TILE_GDS_CELLS)" \

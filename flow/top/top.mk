@@ -203,7 +203,9 @@ $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP
 
 # GDS
 # The layer map and LEF list come from the platform's template, with LEF paths relative to the DEF's folder. The
-# SRAM has no GDS of its own, so its cell may stay empty.
+# reader takes the listed LEFs alone: by default it also reads every LEF beside the DEF, and the top's own abstract
+# (nsq_top.lef) lies there once the views are written, which stopped a second GDS of one build on a duplicate
+# macro. The SRAM has no GDS of its own, so its cell may stay empty.
 TOP_TILE_GDS ?= build/tile/nsq_tile.gds
 TOP_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 TOP_GDS_ALLOW_EMPTY ?= fakeregfile_128x64
@@ -211,6 +213,7 @@ TOP_GDS_ALLOW_EMPTY ?= fakeregfile_128x64
 $(TOP_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_TILE_LEF)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_TILE_LEF) --reference-dir $(TOP_BUILD)
+	sed -i 's#<lefdef>#<lefdef><read-lef-with-def>false</read-lef-with-def>#' $@
 
 # The GDS follows the database, which the final stage writes with the DEF: make keeps the DEF's old date, since its
 # own rule has no recipe, and did not stream a new final stage's DEF.
