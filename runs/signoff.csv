@@ -19,16 +19,16 @@ nsq_top,bench_cycles,800
 nsq_top,bench_power_from_ns,297.304
 nsq_top,bench_power_to_ns,700.818
 nsq_top,bench_rail_gsps,15
-nsq_top,cell_area_um2,5332.23
+nsq_top,cell_area_um2,5323.26
 nsq_top,core_area_um2,106334
 nsq_top,die_area_um2,107834
 nsq_top,excepted_endpoints,332
 nsq_top,exceptions,14
-nsq_top,hold_slack_ns,0.006061
+nsq_top,hold_slack_ns,0.004316
 nsq_top,max_delays_ns,0.8888
 nsq_top,period_ns,0.8888
-nsq_top,power_mw,159.883
-nsq_top,setup_slack_ns,0.019829
-nsq_top,synth_cells,28156
-nsq_top,timed_endpoints,34260
-nsq_top,wire_length_um,521501
+nsq_top,power_mw,159.886
+nsq_top,setup_slack_ns,0.018128
+nsq_top,synth_cells,28137
+nsq_top,timed_endpoints,34542
+nsq_top,wire_length_um,513871
