@@ -353,9 +353,10 @@ Known weaknesses and estimates
   delays and its setup and hold checks derated by 10%, so every SRAM path and the SRAMs' power are estimates:
   in rebuild-3 the read path had +510.9 ps of setup slack at SS on a typical read of 218 ps, and in rebuild-10
   the SRAM inputs met the derated 55 ps hold at FF with +6.6 ps at the least. A memory view for each corner can move the block's SS and FF timing.
-* The ECO judges slew before its new route of the whole top and does not repair after it. In rebuild-7 that
-  route took three scan nets over the 320 ps limit; rebuild-8 splits the long nets of ports and macro outputs
-  at global route and reads 303.6 ps at the worst, 16.4 ps under the limit.
+* The ECO judges slew before its new route of the whole top; after that route only threshold swaps, which keep
+  every wire, repair what is left. rebuild-10s reads 313.1 ps at the worst at SS (one scan-out net of
+  ``u_tile[7]``), 6.9 ps under the 320 ps limit, and 43.0 ps of port skew at SS against 44.4 ps, so the block has
+  little margin on either figure.
 * Hold across the tile boundary reads a few ps worse flat than through the tile's views (4.3 ps on one path of
   rebuild-6), so the top's hold repair leaves that margin on the tiles' outputs. The chip should time the block with the hand-off Liberty views, which are written from the
   final layout of each level.

@@ -1222,8 +1222,12 @@ Known weaknesses of the flow
   had read a tile's output 4.3 ps earlier than the tile's fast view gives it (rebuild-6).
 * The ECO routes the whole top again whenever a cell changes. That lengthened three port nets over the slew
   limit in rebuild-7, and an incremental route of the changed nets stopped on DRT-1231 in a probe (rebuild-6).
-  Global route now splits the long nets of input ports and macro outputs, but the ECO still judges slew before
-  its route and does not repair after it. Rebuild-8's worst slew is 303.6 ps against 320 ps.
+  Global route now splits the long nets of input ports and macro outputs, and the swap stage after the ECO takes
+  the drivers of pins over the ECO's slew margin, and the clock buffers of port registers past the tree stage's
+  window, to their SLVT twins, which keep the wires. A miss that no swap mends stays: the stage cannot resize,
+  move or add a cell without a new route. In rebuild-10s it took one pin from 326.0 to 313.1 ps of slew and input
+  lane 2's port registers from +44.8 to +36.3 ps of their mean at SS, where the output stage's early registers
+  (-36.2 ps) bound what a further swap can gain; signoff read 43.0 ps of port skew against 44.4 ps.
 * The flow's own extraction keeps ``/`` as the SPEF divider, so the ECO and final stages lose the parasitics of
   cloned clock-gate nets whose names hold a plain ``/`` (STA-1650 warnings). The hand-off SPEF and signoff's
   extraction read with every name found.

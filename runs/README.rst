@@ -668,6 +668,17 @@ not measured in that run.
      - 0
      - 5,323.3 (cell area, signoff)
      - rebuild-10.rst
+   * - rebuild-10s
+     - top
+     - 494992b
+     - swap stage on rebuild-10's ECO database (5 clock buffers and 1 slew driver to SLVT), final stage, GDS, full signoff --record, plain and --release: SIGNOFF OPEN (29 passed, open: mutants), release FAIL on mutants alone; port skew 43.0 ps at SS, slew 313.1 ps; power 134.111, 7.597 and 73.595 mW (54.9%)
+     - +18.1
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 5,323.3 (cell area, signoff)
+     - rebuild-10s.rst
    * - tile-roots
      - tile
      - dccac1a

@@ -61,9 +61,13 @@ sizes in `signoff/*.limits.toml` are 46,000 and 34,000 cells.
 ### What main holds beyond release 1.0.1
 
 main carries the power work of the next release, 1.1, and two repairs of the top that release 1.0.1 does not
-have. None of it is signed off: its one full build, rebuild-10 (*rebuild-10: the top with the register-file mend
-and the SRAM check derate* in `runs/`), gave `SIGNOFF PASS` for the tile and `SIGNOFF FAIL` for the top, and
-`signoff/pending` lists each miss with its figure.
+have. None of it is signed off. Its layout is rebuild-10 (*rebuild-10: the top with the register-file mend and the
+SRAM check derate* in `runs/`), one `make signoff` from a clean checkout, with the top taken from its ECO database
+through the swap stage and the final stage again in rebuild-10s (*rebuild-10s: threshold swaps on rebuild-10's
+routed top*). The tile gives `SIGNOFF PASS`. The top gives `SIGNOFF OPEN` (29 passed, open: mutants): every check passes but the top's mutant
+draw, which stays open as a `tool:` row in `signoff/pending` (signoff 1.6d does not try its no-output proof on a
+design of this size), so `signoff --release` fails on it. rebuild-10 and rebuild-10s are not one uninterrupted
+`make signoff` of one commit, which a release needs.
 
 * Register file: a `COMMIT` on the port at the first edge of a cfg reset no longer opens the held set's gate, so
   the held set changes only with a toggle flip (*Wharfe-NSQ specification*, section Cfg reset alone). The bench
@@ -77,27 +81,28 @@ and the SRAM check derate* in `runs/`), gave `SIGNOFF PASS` for the tile and `SI
   R6-4 are open in the specification's text).
 * Flow: smaller delay buffers and a resized trunk in both trees, buffers for the SRAM bank rows, far tiles and
   clock ports, leaf drivers moved to far loads, and a tile core sized for the smaller tree. The tile's GDS for the
-  top and the hand-off gives its own cells the tile's name as a prefix.
+  top and the hand-off gives its own cells the tile's name as a prefix. A swap stage after the ECO
+  (`flow/top/swap.tcl`, `make top-swap`) takes clock buffers of late port registers and drivers of pins near the
+  slew limit to their SLVT twins, which keep every wire.
 
-| Figure | Release 1.0.1 (rebuild-9, b05e287) | main (rebuild-10, a876b97) | Aim | State on main |
+| Figure | Release 1.0.1 (rebuild-9, b05e287) | main (rebuild-10s, 494992b) | Aim | State on main |
 |---|---|---|---|---|
-| Tile signoff | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 passed, plain and `--release` | `SIGNOFF PASS` | met |
-| Top signoff | `SIGNOFF PASS` | `SIGNOFF FAIL`: port skew, one slew pin, the power reference row, mutants (tool), and levels and pending rows since mended | `SIGNOFF PASS` | open |
+| Tile signoff | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 passed, plain and `--release` (rebuild-10) | `SIGNOFF PASS` | met |
+| Top signoff | `SIGNOFF PASS` | `SIGNOFF OPEN`, 29 passed, open: mutants; `--release`: `SIGNOFF FAIL` on mutants alone | `SIGNOFF PASS` | open: mutants (tool) |
 | Setup at SS, hold at FF (signoff) | top +19.8 / +6.1 ps | top +18.1 / +4.3 ps | above 0 | met |
-| Port skew, clock slew (signoff) | 29.3 ps, 46.1 ps | 49.7 ps at SS (input lane 2); clock slew passes | 44.4 ps, 60 ps | port skew missed by 5.2 ps |
-| Slew (signoff, SS) | 303.6 ps | 326.0 ps on one pin (`wire1282/A`) | 320 ps | missed by 6.0 ps |
+| Port skew, clock slew (signoff) | 29.3 ps, 46.1 ps | 43.0 ps at SS, 45.4 ps at TT | 44.4 ps, 60 ps | met, 1.4 ps to spare on port skew |
+| Slew (signoff, SS) | 303.6 ps | 313.1 ps (`wire1282/A`) | 320 ps | met |
 | Top mutants, all draw | 26 of 30 | 24 of 30 | at least 26 of 30 | open: a `tool:` row, `make survivors` stands in |
 | DRC, LVS | pass | pass | pass | met |
-| Full load, standard cells (`make power`) | 143.192 mW | 134.099 mW | at most 143.19 mW | met |
-| Idle | 12.717 mW, 8.9% | 7.592 mW, 5.7% | at most 12.72 mW and 15% | met |
-| One polarization off | 85.676 mW, 59.8% | 73.589 mW, 54.9% | at most 57.0% | met |
+| Full load, standard cells (`make power`) | 143.192 mW | 134.111 mW | at most 143.19 mW | met |
+| Idle | 12.717 mW, 8.9% | 7.597 mW, 5.7% | at most 12.72 mW and 15% | met |
+| One polarization off | 85.676 mW, 59.8% | 73.595 mW, 54.9% | at most 57.0% | met |
 
-In rebuild-10 the tile's signoff read `6_final.gds` while the top merged `nsq_tile.gds`, so the top's levels
-check failed. The tile's configuration now names `nsq_tile.gds` (be43a97); `make tile-signoff` on rebuild-10 then
-passed, and so did the top's levels check run alone. The top's power reference row in `runs/signoff.csv`
-(159.88 mW) comes from runs without the full parasitics, against the full run's 105.74 mW, and stays listed until
-a full `--record` run. The port skew and the slew pin need a new tree stage or an ECO on rebuild-10's routed database, and
-none has been run. `make checks`, `make sims`, `make power` and `make handoff` passed on rebuild-10.
+The top's reference rows in `runs/signoff.csv` are rebuild-10s's, from a full `signoff run --record`; its power
+reads 159.89 mW there and in rebuild-10s's plain and `--release` runs. rebuild-10's signoff runs had read 105.74 mW
+on the same workload (80.6 mW of it in the SRAMs in the release run, against 134.7 mW now); the cause was not
+found, and no run since has repeated it.
+`make checks`, `make sims`, `make power` and `make handoff` passed on rebuild-10s.
 
 ## Own checks
 
@@ -114,12 +119,12 @@ Each is a short script of the project, seen to fail on a bad input (*Layout targ
 | Hand-off views read back | `make handoff` | pass, 26 of 26 |
 | The top's mutant survivors beside the RTL (stands in for signoff's no-output proof, which it does not try on the top) | `make survivors` | not run on release 1.0.1's RTL; on main (a8cf55a) all six survivors show no difference in 12 runs, and `make survivors-bad` fails as it must |
 
-On main (rebuild-10, a876b97, on its final netlists and databases) every check above passed, and so did these
+On main (rebuild-10s, 494992b, on its final netlists and databases) every check above passed, and so did these
 newer ones: `make sims-pol-return` (a core reset with Y off, Y back in the next round, both reset lengths),
 `make sims-commit-reset` (a `COMMIT` at the first edge of a cfg reset), `make sims-roots` (the tile's root gates,
 in the main testbench and a one-tile bench), `make sims-gates` (no lane gate opens under a closed polarization gate
 at the top), `make sims-lanes`, `make sims-capture` and `make sims-reset-rtl`, and each `-bad` target fails its bad
-inputs as stated in *Scan and reset simulations*. `make survivors` was not run on rebuild-10.
+inputs as stated in *Scan and reset simulations*. `make survivors` was not run on rebuild-10 or rebuild-10s.
 
 ## Releases
 
