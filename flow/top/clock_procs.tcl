@@ -246,6 +246,19 @@ proc core_register_clocks {} {
   return [get_pins -of_objects $cells -filter "is_clock"]
 }
 
+# The registers on port paths, by name: those that the data and scan inputs reach and those that drive the outputs.
+proc port_register_names {} {
+  set names {}
+  foreach cell [get_cells -of_objects [get_fanout -from [get_ports -filter "direction == input" {in_* cfg_* scan_in*}] \
+    -endpoints_only -flat]] {
+    dict set names [get_full_name $cell] 1
+  }
+  foreach cell [get_fanin -to [get_ports {out_* cfg_* scan_out*}] -startpoints_only -only_cells -flat] {
+    dict set names [get_full_name $cell] 1
+  }
+  return $names
+}
+
 # The clock pins of the registers behind one clock gate.
 proc gated_clock_pins {gate} {
   set pins {}

@@ -117,13 +117,7 @@ estimate_parasitics -placement
 # are held at the mean, on taps within TOP_TAP_REACH_UM.
 set register_mean [mean_arrival [core_register_clocks] arrival_max_rise]
 set register_mean_ff [mean_arrival [core_register_clocks] arrival_min_rise]
-set port_registers {}
-foreach cell [get_cells -of_objects [get_fanout -from [get_ports -filter "direction == input" {in_* cfg_* scan_in*}] -endpoints_only -flat]] {
-  dict set port_registers [get_full_name $cell] 1
-}
-foreach cell [get_fanin -to [get_ports {out_* cfg_* scan_out*}] -startpoints_only -only_cells -flat] {
-  dict set port_registers [get_full_name $cell] 1
-}
+set port_registers [port_register_names]
 set late_gates {}
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
   set pin [get_property $path endpoint]

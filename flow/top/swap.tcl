@@ -54,13 +54,7 @@ proc swap_to_slvt {inst} {
 # PORT WINDOW
 # The registers on port paths, as the tree stage takes them, and their clock offsets from their own mean at SS
 # (late arrivals) and FF (early ones). Signoff judges port skew from the mean of the port registers.
-set port_registers {}
-foreach cell [get_cells -of_objects [get_fanout -from [get_ports -filter "direction == input" {in_* cfg_* scan_in*}] -endpoints_only -flat]] {
-  dict set port_registers [get_full_name $cell] 1
-}
-foreach cell [get_fanin -to [get_ports {out_* cfg_* scan_out*}] -startpoints_only -only_cells -flat] {
-  dict set port_registers [get_full_name $cell] 1
-}
+set port_registers [port_register_names]
 set port_clocks {}
 set pin_by_name {}
 foreach pin [core_register_clocks] {
