@@ -362,8 +362,9 @@ Open points
 
 * The top flow's final timing (``flow/top/final.tcl``), its ECO and its swap stage read ``6_final.spef`` and
   ``9_eco.spef`` by the database's stored names, and lose the parasitics of cloned clock-gate nets (64 STA-1650
-  warnings in rebuild-9's ``final.log``, 124 in ``eco.log``; 92 in rebuild-10s's ``swap.log`` and ``final.log``). The hand-off SPEF sets the divider to ``|``, and the SDC
-  writer, the top's views and the read-back each read it with every name found.
+  warnings in rebuild-9's ``final.log``, 124 in ``eco.log``; 92 in rebuild-10s's ``swap.log`` and ``final.log``).
+  The hand-off SPEF sets the divider to ``|``, and the SDC writer, the top's views and the read-back each read it
+  with every name found.
 * The reference register is the nearest to a mean that the next register misses by a fraction of a femtosecond
   (0.0003 ps at TT in rebuild-9). The writer finds it again in its own session and does not read signoff's
   ``effective.sdc``, because ``make signoff`` writes the hand-off before the top's signoff run. Any change in what
