@@ -107,6 +107,10 @@ commit-reset and pol-return benches with their bad inputs failing at output beat
      - 73.595
      - 54.9%
 
-Not run on this build: ``make handoff-bad``, ``make cell-table``, ``make hold-classes`` and ``make survivors``.
+Afterwards, in the same clone and build: ``make handoff-bad`` (the LEF read-back fails on an abstract without
+``clk_core`` and the SDC read-back on release 1.0's shift SDC, as they must), ``make cell-table`` (top 28,137
+synthesized and 34,661 final standard cells, 7,147 registers; 181,353 synthesized and 196,485 final for the whole
+design with eight tiles) and ``make hold-classes`` (2,636 hold buffers at the top's final stage: 305 on scan
+inputs, 1,445 functional, 27 both, 859 on ports) all exited 0. ``make survivors`` was not run on this build.
 The swaps change no wire, so no new layout picture was drawn: rebuild-10's (``nsq_top_rebuild10_routed.png``)
 shows the same metals.
