@@ -9,7 +9,6 @@ source [file join [file dirname [info script]] clock_procs.tcl]
 read_db $::env(TOP_BUILD)/9_eco.odb
 set ::clock_tree_built 1
 set_thread_count $::env(TOP_THREADS)
-set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
 read_spef -corner ss $::env(TOP_BUILD)/9_eco.spef
 read_spef -corner ff $::env(TOP_BUILD)/9_eco.spef
@@ -27,15 +26,7 @@ proc timing_kept {} {
 }
 
 # SLVT share, against the cap that the ECO keeps.
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match *_ASAP7_75t_* $master] && ![regexp {^(FILLER|TAPCELL)} $master]} {
-    incr cells
-    if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
-  }
-}
+lassign [slvt_count] slvt cells
 proc swap_to_slvt {inst} {
   set master [get_property $inst ref_name]
   set twin [vt_twin $master SL]
@@ -115,7 +106,8 @@ proc clock_buffers_above {pin} {
 # A port register past the window gets a clock buffer above it swapped to SLVT, the nearest to it first, up to its
 # clock gate: the gate and the tree above it stay, so the gate's enable check keeps its clock. A swap stays only if
 # the register comes at least 1 ps nearer the mean and no port register ends further from the mean than the furthest
-# one before: a buffer high in the tree moves the mean with its registers, and the port's own buffer moves them all. The registers most past the window go first.
+# one before: a buffer high in the tree moves the mean with its registers, and the port's own buffer moves them all.
+# The registers most past the window go first.
 report_port_offsets before $port_clocks
 set window $::env(TOP_PORT_SKEW_PS)
 set left {}
@@ -156,21 +148,11 @@ puts "swap: [llength $swapped] clock buffers to SLVT, [llength $left] port regis
 # SLEW
 # Drivers of pins over the slew limit less the ECO's margin go to SLVT; pins on the tiles and SRAMs keep their own
 # limits and are left out.
-set limit [expr {$::env(TOP_MAX_SLEW_PS) * (1.0 - $::env(TOP_ECO_SLEW_MARGIN_PCT) / 100.0)}]
-set_max_transition $limit [current_design]
-report_check_types -max_slew -violators > $reports/swap_slew_before.rpt
-set_max_transition 1e6 [current_design]
-set channel [open $reports/swap_slew_before.rpt]
-set lines [split [read $channel] \n]
-close $channel
 set drivers {}
-foreach line $lines {
-  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-    set pin [get_pins $pin_name]
-    if {[on_macro $pin]} continue
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [$driver instance]] [list [$driver instance] $pin]
-    }
+foreach {pin_name limit} [slew_pins_over $::env(TOP_ECO_SLEW_MARGIN_PCT) $reports/swap_slew_before.rpt] {
+  set pin [get_pins $pin_name]
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set drivers [get_full_name [$driver instance]] [list [$driver instance] $pin]
   }
 }
 set sized 0
@@ -183,7 +165,8 @@ dict for {inst_name entry} $drivers {
       [get_property $pin slew_max]]
   }
 }
-puts "swap: [dict size $drivers] drivers of pins over $limit ps, $sized swapped to SLVT ($slvt of $cells cells SLVT)"
+puts "swap: [dict size $drivers] drivers of pins over the slew limit less $::env(TOP_ECO_SLEW_MARGIN_PCT)%,\
+  $sized swapped to SLVT ($slvt of $cells cells SLVT)"
 
 # REPORTS
 puts [format "swap: after, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]

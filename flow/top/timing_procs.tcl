@@ -85,15 +85,8 @@ proc vt_twin {master flavour} {
   return $twin
 }
 
-# Misses under the target go one way and their data-path cells are swapped, as long as the other check through the
-# cell keeps its margin: for hold, SLVT cells go to LVT, which is slower at every corner; for setup, LVT cells go to
-# SLVT while the SLVT share stays under the cap.
-proc vt_swap {check target_ps other_margin_ps slvt_cap} {
-  if {$check eq "hold"} {
-    lassign {min slack_min slack_max SL L} delay own other from to
-  } else {
-    lassign {max slack_max slack_min L SL} delay own other from to
-  }
+# Standard cells in SLVT and in all, fillers and taps left out, as {slvt total}.
+proc slvt_count {} {
   set total 0
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -103,6 +96,19 @@ proc vt_swap {check target_ps other_margin_ps slvt_cap} {
       if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
     }
   }
+  return [list $slvt $total]
+}
+
+# Misses under the target go one way and their data-path cells are swapped, as long as the other check through the
+# cell keeps its margin: for hold, SLVT cells go to LVT, which is slower at every corner; for setup, LVT cells go to
+# SLVT while the SLVT share stays under the cap.
+proc vt_swap {check target_ps other_margin_ps slvt_cap} {
+  if {$check eq "hold"} {
+    lassign {min slack_min slack_max SL L} delay own other from to
+  } else {
+    lassign {max slack_max slack_min L SL} delay own other from to
+  }
+  lassign [slvt_count] slvt total
   set entries {}
   foreach path_end [find_timing_paths -path_delay $delay -group_path_count 2000 -endpoint_path_count 1 \
     -slack_max $target_ps] {
@@ -381,32 +387,39 @@ proc on_macro {pin} {
   return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
 }
 
-proc upsize_slew_drivers {margin_pct report} {
-  # The design limit is tightened for this report alone, and macro pins, which keep their own limits, are left out.
-  # A design limit stays once set, so it is then put far above every cell's, which gives back the cells' own.
+# Pins over the Liberty slew limit less margin_pct, as pin name and limit pairs, the report written to a file. The
+# design limit is tightened for this report alone, and macro pins, which keep their own limits, are left out. A
+# design limit stays once set, so it is then put far above every cell's, which gives back the cells' own.
+proc slew_pins_over {margin_pct report} {
   set_max_transition [expr {$::env(TOP_MAX_SLEW_PS) * (1.0 - $margin_pct / 100.0)}] [current_design]
   report_check_types -max_slew -violators > $report
   set_max_transition 1e6 [current_design]
   set channel [open $report]
   set lines [split [read $channel] \n]
   close $channel
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name limit] && \
+        ![on_macro [get_pins $pin_name]]} {
+      lappend pins $pin_name $limit
+    }
+  }
+  return $pins
+}
+
+proc upsize_slew_drivers {margin_pct report} {
   set drivers {}
   set ports {}
-  foreach line $lines {
-    if {[regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name limit]} {
-      if {[on_macro [get_pins $pin_name]]} {
-        continue
+  foreach {pin_name limit} [slew_pins_over $margin_pct $report] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set key [list [get_full_name [$driver instance]] [get_full_name $driver]]
+      if {![dict exists $drivers $key] || $limit < [dict get $drivers $key]} {
+        dict set drivers $key $limit
       }
-      set net [get_nets -of_objects [get_pins $pin_name]]
-      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-        set key [list [get_full_name [$driver instance]] [get_full_name $driver]]
-        if {![dict exists $drivers $key] || $limit < [dict get $drivers $key]} {
-          dict set drivers $key $limit
-        }
-      }
-      foreach port [get_ports -quiet -of_objects $net -filter "direction == input"] {
-        dict set ports [get_full_name $port] 1
-      }
+    }
+    foreach port [get_ports -quiet -of_objects $net -filter "direction == input"] {
+      dict set ports [get_full_name $port] 1
     }
   }
   set sized 0
