@@ -112,6 +112,7 @@ Afterwards, in the same clone and build: ``make handoff-bad`` (the LEF read-back
 synthesized and 34,661 final standard cells, 7,147 registers; 181,353 synthesized and 196,485 final for the whole
 design with eight tiles) and ``make hold-classes`` (2,636 hold buffers at the top's final stage: 305 on scan
 inputs, 1,445 functional, 27 both, 859 on ports) all exited 0. ``make survivors`` was not run on this build.
+
 The routed top, drawn from this build's GDS by ``make top-routed-picture``, which gave rebuild-10's picture byte for
 byte, since the swaps change no wire:
 
