@@ -60,14 +60,14 @@ sizes in `signoff/*.limits.toml` are 46,000 and 34,000 cells.
 
 ### What main holds beyond release 1.0.1
 
-main carries the power work of the next release, 1.1, and two repairs of the top that release 1.0.1 does not
-have. None of it is signed off. Its layout is rebuild-10 (*rebuild-10: the top with the register-file mend and the
-SRAM check derate* in `runs/`), one `make signoff` from a clean checkout, with the top taken from its ECO database
+main carries the power work of the next release, 1.1, and two repairs of the top that release 1.0.1 does not have.
+None of it is signed off. Its layout is rebuild-10 (*rebuild-10: the top with the register-file mend and the SRAM
+check derate* in `runs/`), one `make signoff` from a clean checkout, with the top taken from its ECO database
 through the swap stage and the final stage again in rebuild-10s (*rebuild-10s: threshold swaps on rebuild-10's
-routed top*). The tile gives `SIGNOFF PASS`. The top gives `SIGNOFF OPEN` (29 passed, open: mutants): every check passes but the top's mutant
-draw, which stays open as a `tool:` row in `signoff/pending` (signoff 1.6d does not try its no-output proof on a
-design of this size), so `signoff --release` fails on it. rebuild-10 and rebuild-10s are not one uninterrupted
-`make signoff` of one commit, which a release needs.
+routed top*). The tile gives `SIGNOFF PASS`. The top gives `SIGNOFF OPEN` (29 passed, open: mutants): every check
+passes but the top's mutant draw, which stays open as a `tool:` row in `signoff/pending` (signoff 1.6d does not try
+its no-output proof on a design of this size), so `signoff --release` fails on it. rebuild-10 and rebuild-10s are
+not one uninterrupted `make signoff` of one commit, which a release needs.
 
 * Register file: a `COMMIT` on the port at the first edge of a cfg reset no longer opens the held set's gate, so
   the held set changes only with a toggle flip (*Wharfe-NSQ specification*, section Cfg reset alone). The bench
